@@ -1,0 +1,26 @@
+module reg_port (
+  input  logic        clk_reg,
+  input  logic        regport_rst_n,
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [15:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic        reg_error,
+  output logic [31:0] reg_rdata,
+  output logic        local_sel,
+  output logic        local_write,
+  output logic [7:0]  local_addr,
+  output logic [31:0] local_wdata,
+  input  logic [31:0] local_rdata,
+  output logic        core_ready,
+  output logic        xreq,
+  output logic        xwrite,
+  output logic [15:0] xaddr,
+  output logic [31:0] xwdata,
+  input  logic        xack,
+  input  logic        xerror,
+  input  logic [31:0] xrdata,
+  input  logic        xbusy
+);
+endmodule

@@ -1,0 +1,48 @@
+module window_array
+  import vse_pkg::*;
+#(
+  parameter int BRIDGES = 32
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+  input  logic                dn_cmp_valid,
+  input  logic [1:0]          dn_cmp_space,
+  input  logic [63:0]         dn_cmp_addr,
+  input  logic [7:0]          dn_cmp_bus,
+  input  logic [4:0]          dn_cmp_dev,
+  output logic                dn_res_valid,
+  output logic                dn_res_hit,
+  output logic [BIDX_W-1:0]   dn_res_bridge,
+  output logic                dn_res_leaf,
+  output logic [3:0]          dn_res_path,
+  output logic                dn_res_sec_match,
+  output logic                dn_res_child_hit,
+  output logic [BIDX_W-1:0]   dn_res_child,
+  input  logic                up_cmp_valid,
+  input  logic [1:0]          up_cmp_space,
+  input  logic [63:0]         up_cmp_addr,
+  input  logic [7:0]          up_cmp_bus,
+  output logic                up_res_valid,
+  output logic                up_res_hit,
+  output logic [BIDX_W-1:0]   up_res_bridge,
+  output logic [3:0]          up_res_path,
+  output logic                up_res_own_window,
+  output logic                up_res_master,
+  input  logic                win_we,
+  input  logic [BIDX_W-1:0]   win_bridge,
+  input  logic [3:0]          win_reg,
+  input  logic [31:0]         win_wdata,
+  input  logic [BIDX_W-1:0]   win_rd_bridge,
+  input  logic [3:0]          win_rd_reg,
+  output logic [31:0]         win_rd_data,
+  input  logic                walk_start,
+  output logic                walk_busy,
+  output logic                walk_error,
+  input  logic                order_we,
+  input  logic [BIDX_W-1:0]   order_wr_index,
+  input  logic [BIDX_W-1:0]   order_wr_bridge,
+  output logic [BRIDGES-1:0]  bridge_leaf,
+  output logic [BRIDGES*4-1:0] bridge_path
+);
+endmodule

@@ -1,0 +1,27 @@
+// behavioural model of the 128x64 two-port register file, with the pins of its
+// LEF and Liberty views; a read of the word written in the same cycle gives the old data
+module fakeregfile_128x64 (
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] mem [128];
+
+  always_ff @(posedge wclk) begin
+    if (wen_in)
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+  always_ff @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= mem[raddr_in];
+  end
+
+endmodule
