@@ -17,4 +17,88 @@ module clock_reset (
   output logic pll_rst_n,
   output logic ref_rst_n
 );
+
+  logic lock_clear_n;
+  logic lock_meta_q;
+  logic lock_sync_q;
+  logic lock_seen_q;
+  logic core_sync_n;
+  logic regport_sync_n;
+  logic pll_sync_n;
+  logic ref_sync_n;
+
+  // test-clock muxes
+  clock_mux u_clk_mux (
+    .clk_func(clk_pll),
+    .clk_test(clk_scan),
+    .test_mode(test_mode),
+    .clk(clk)
+  );
+
+  clock_mux u_clk_reg_mux (
+    .clk_func(clk_reg_pin),
+    .clk_test(clk_scan),
+    .test_mode(test_mode),
+    .clk(clk_reg)
+  );
+
+  clock_mux u_clk_ref_mux (
+    .clk_func(clk_ref_pin),
+    .clk_test(clk_scan),
+    .test_mode(test_mode),
+    .clk(clk_ref)
+  );
+
+  // lock qualification of the core reset
+  // these flops are kept off the scan chains and cleared while rst_n or the PLL enable is
+  // low, because clk stops with the PLL and a lock left in them would release the core early
+  assign lock_clear_n = rst_n & pll_enable;
+
+  always_ff @(posedge clk or negedge lock_clear_n) begin
+    if (!lock_clear_n) begin
+      lock_meta_q <= 1'b0;
+      lock_sync_q <= 1'b0;
+      lock_seen_q <= 1'b0;
+    end else begin
+      lock_meta_q <= pll_lock;
+      lock_sync_q <= lock_meta_q;
+      if (lock_sync_q)
+        lock_seen_q <= 1'b1;
+    end
+  end
+
+  // one synchronizer per domain
+  reset_sync u_core_reset_sync (
+    .clk(clk),
+    .arst_n(lock_seen_q),
+    .rst_n(core_sync_n)
+  );
+
+  reset_sync u_regport_reset_sync (
+    .clk(clk_reg),
+    .arst_n(rst_reg_n),
+    .rst_n(regport_sync_n)
+  );
+
+  reset_sync u_pll_reset_sync (
+    .clk(clk_reg),
+    .arst_n(rst_n),
+    .rst_n(pll_sync_n)
+  );
+
+  reset_sync u_ref_reset_sync (
+    .clk(clk_ref),
+    .arst_n(rst_n),
+    .rst_n(ref_sync_n)
+  );
+
+  // scan capture takes every reset from its pin
+  assign core_rst_n = test_mode ? rst_n : core_sync_n;
+  assign regport_rst_n = test_mode ? rst_reg_n : regport_sync_n;
+  assign pll_rst_n = test_mode ? rst_n : pll_sync_n;
+  assign ref_rst_n = test_mode ? rst_n : ref_sync_n;
+
+  // port gate, dropped with the pin or the enable without waiting for clk
+  assign core_port_n = test_mode ? rst_n : core_sync_n & lock_clear_n;
+
 endmodule

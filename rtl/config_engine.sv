@@ -15,7 +15,9 @@ module config_engine
   input  logic [15:0]         cfg_rid,
   input  logic [7:0]          cfg_tag,
   input  logic [7:0]          cfg_bus,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [6:0]          cfg_attr,
+  // verilator lint_on UNUSEDSIGNAL
   output logic                cfg_release,
   output logic                hold_req_dn,
   output logic                hold_req_up,
@@ -41,9 +43,12 @@ module config_engine
   output logic [BIDX_W-1:0]   win_rd_bridge,
   output logic [3:0]          win_rd_reg,
   input  logic [31:0]         win_rd_data,
+  input  logic [15:0]         win_rd_cid,
   output logic                walk_start,
   input  logic                walk_busy,
+  input  logic                walk_done,
   input  logic                walk_error,
+  output logic                walk_error_clear,
   output logic                order_we,
   output logic [BIDX_W-1:0]   order_wr_index,
   output logic [BIDX_W-1:0]   order_wr_bridge,
@@ -56,6 +61,7 @@ module config_engine
   output logic                lsec_we,
   output logic [3:0]          lsec_path,
   output logic [7:0]          lsec_value,
+  input  logic [PATHS*8-1:0]  local_secondary,
   output logic                tab_req,
   output logic                tab_write,
   output logic [3:0]          tab_path,
@@ -70,8 +76,585 @@ module config_engine
   output logic [BIDX_W-1:0]   hp_status_bridge,
   output logic [31:0]         hp_status_wdata,
   output logic [BIDX_W-1:0]   hp_rd_bridge,
-  input  logic [3:0]          hp_rd_slot,
-  input  logic [3:0]          hp_rd_link,
+  input  logic [2:0]          hp_rd_slot,
+  input  logic                hp_rd_link,
   output logic [BRIDGES-1:0]  hp_msi_enable
 );
+
+  localparam int BANKS = BRIDGES / 2;
+  localparam int SEL_W = $clog2(BRIDGES);
+
+  // configuration dwords with a meaning to the engine
+  localparam logic [6:0] DW_ID = 7'd0;
+  localparam logic [6:0] DW_CLASS = 7'd2;
+  localparam logic [6:0] DW_BUS = 7'd6;
+  localparam logic [6:0] DW_MSI_CTRL = 7'd20;
+  localparam logic [6:0] DW_MSI_ADDR_LO = 7'd21;
+  localparam logic [6:0] DW_MSI_ADDR_HI = 7'd22;
+  localparam logic [6:0] DW_MSI_DATA = 7'd23;
+  localparam logic [6:0] DW_LINK_STATUS = 7'd28;
+  localparam logic [6:0] DW_SLOT = 7'd30;
+
+  localparam logic [3:0] REG_TOPOLOGY = 4'd8;
+  localparam logic [3:0] REG_ORDER = 4'd9;
+
+  localparam logic [3:0] ST_CLEAR = 4'd0;
+  localparam logic [3:0] ST_IDLE = 4'd1;
+  localparam logic [3:0] ST_HOLD = 4'd2;
+  localparam logic [3:0] ST_DRAIN = 4'd3;
+  localparam logic [3:0] ST_ACCESS = 4'd4;
+  localparam logic [3:0] ST_READ = 4'd5;
+  localparam logic [3:0] ST_WRITE = 4'd6;
+  localparam logic [3:0] ST_RESPOND = 4'd7;
+  localparam logic [3:0] ST_TABLE = 4'd8;
+  localparam logic [3:0] ST_FINISH = 4'd9;
+  localparam logic [3:0] ST_MSI_ADDR_LO = 4'd10;
+  localparam logic [3:0] ST_MSI_ADDR_HI = 4'd11;
+  localparam logic [3:0] ST_MSI_DATA = 4'd12;
+  localparam logic [3:0] ST_MSI_SEND = 4'd13;
+
+  localparam logic [2:0] KIND_TOPOLOGY = 3'd0;
+  localparam logic [2:0] KIND_ORDER = 3'd1;
+  localparam logic [2:0] KIND_WALK = 3'd2;
+  localparam logic [2:0] KIND_LOCAL_SECONDARY = 3'd3;
+  localparam logic [2:0] KIND_BUS0 = 3'd4;
+  localparam logic [2:0] KIND_REMAP = 3'd5;
+  localparam logic [2:0] KIND_CONFIG = 3'd6;
+  localparam logic [2:0] KIND_ERROR = 3'd7;
+
+  // window register code of a configuration dword, bit 4 set for window dwords
+  function automatic logic [4:0] window_code(input logic [6:0] dword);
+    case (dword)
+      7'd1: return 5'h10;
+      7'd6: return 5'h11;
+      7'd7: return 5'h12;
+      7'd8: return 5'h13;
+      7'd9: return 5'h14;
+      7'd10: return 5'h15;
+      7'd11: return 5'h16;
+      7'd12: return 5'h17;
+      default: return 5'h00;
+    endcase
+  endfunction
+
+  function automatic logic [4:0] window_code_below(input logic [9:0] dword);
+    return dword[9:7] == 3'd0 ? window_code(dword[6:0]) : 5'h00;
+  endfunction
+
+  function automatic logic [31:0] merge_bytes(input logic [31:0] old_value, input logic [31:0] new_value, input logic [3:0] enables);
+    logic [31:0] value;
+    for (int i = 0; i < 4; i++)
+      value[8 * i +: 8] = enables[i] ? new_value[8 * i +: 8] : old_value[8 * i +: 8];
+    return value;
+  endfunction
+
+  logic [3:0] state;
+  logic [2:0] drain_count;
+  logic [7:0] clear_index;
+
+  // operation in progress
+  logic op_host;
+  logic [2:0] op_kind;
+  logic op_write;
+  logic [BIDX_W-1:0] op_bridge;
+  logic [6:0] op_dword;
+  logic op_beyond;
+  logic [3:0] op_be;
+  logic [31:0] op_wdata;
+  logic [4:0] op_code;
+  logic [15:0] op_rid;
+  logic [7:0] op_tag;
+  logic [6:1] op_attr;
+  logic op_type0;
+  logic [7:0] op_bus;
+  logic op_walk;
+  logic op_error;
+  logic [31:0] merged_q;
+  logic [31:0] old_q;
+  logic [31:0] result_q;
+
+  // host request waiting behind a register-port access
+  logic host_pending;
+  logic host_after_acc;
+  logic host_write;
+  logic host_type0;
+  logic [BIDX_W-1:0] host_bridge;
+  logic [9:0] host_dword;
+  logic [3:0] host_be;
+  logic [31:0] host_wdata;
+  logic [15:0] host_rid;
+  logic [7:0] host_tag;
+  logic [7:0] host_bus;
+  logic [6:1] host_attr;
+
+  // register-port request, taken once per rising acc_req
+  logic acc_armed;
+  logic acc_waiting;
+  logic acc_seen;
+  logic hold_active;
+  logic held_dn_seen;
+  logic held_up_seen;
+
+  // choice in idle
+  logic host_ready;
+  logic host_first;
+  logic take_host;
+  logic take_acc;
+  logic take_msi;
+  logic walk_ok;
+  logic release_now;
+
+  assign acc_waiting = acc_req && acc_armed;
+  assign host_ready = host_pending || cfg_valid;
+  assign host_first = host_pending ? !host_after_acc : !acc_seen;
+  assign take_host = state == ST_IDLE && host_ready && (host_first || !acc_waiting);
+  assign take_acc = state == ST_IDLE && acc_waiting && !take_host;
+  assign take_msi = state == ST_IDLE && !host_ready && !acc_waiting && hp_msi_req && msi_can_reserve;
+  assign walk_ok = !op_walk || walk_done || !walk_busy;
+
+  // a host request that finds the engine idle is read in the cycle it arrives
+  logic direct;
+  logic read_now;
+  logic [BIDX_W-1:0] rd_bridge;
+  logic [6:0] rd_dword;
+  logic rd_beyond;
+  logic [3:0] rd_reg;
+  logic [3:0] rd_be;
+  logic [31:0] rd_wdata;
+
+  assign direct = take_host && !host_pending;
+  assign read_now = direct || state == ST_READ;
+  assign rd_bridge = direct ? cfg_bridge : op_bridge;
+  assign rd_dword = direct ? cfg_dword[6:0] : op_dword;
+  assign rd_beyond = direct ? cfg_dword[9:7] != 3'd0 : op_beyond;
+  assign rd_reg = direct ? 4'(window_code_below(cfg_dword)) : op_code[3:0];
+  assign rd_be = direct ? cfg_be : op_be;
+  assign rd_wdata = direct ? cfg_wdata : op_wdata;
+  assign release_now = state == ST_FINISH && walk_ok;
+
+  // register-port address decode
+  logic [2:0] acc_kind;
+  logic [BIDX_W-1:0] acc_index;
+  logic [4:0] acc_code;
+
+  always_comb begin
+    acc_kind = KIND_ERROR;
+    acc_index = '0;
+    acc_code = '0;
+    if (acc_addr[1:0] == 2'b00) begin
+      if (acc_addr[15]) begin
+        acc_index = acc_addr[14:9];
+        acc_code = window_code(acc_addr[8:2]);
+        if (acc_addr[14:9] < BIDX_W'(BRIDGES))
+          acc_kind = KIND_CONFIG;
+      end else if (acc_addr[15:14] == 2'b01) begin
+        acc_kind = KIND_REMAP;
+      end else if (acc_addr[15:8] == 8'h10) begin
+        acc_index = acc_addr[7:2];
+        acc_code = {1'b1, REG_TOPOLOGY};
+        if (acc_addr[7:2] < BIDX_W'(BRIDGES))
+          acc_kind = KIND_TOPOLOGY;
+      end else if (acc_addr[15:8] == 8'h11) begin
+        acc_index = acc_addr[7:2];
+        acc_code = {1'b0, REG_ORDER};
+        if (acc_addr[7:2] < BIDX_W'(BRIDGES))
+          acc_kind = KIND_ORDER;
+      end else if (acc_addr == 16'h1200) begin
+        acc_kind = KIND_WALK;
+      end else if (acc_addr[15:6] == 10'b0001_0011_00) begin
+        acc_index = {2'b00, acc_addr[5:2]};
+        acc_kind = KIND_LOCAL_SECONDARY;
+      end else if (acc_addr == 16'h1400) begin
+        acc_kind = KIND_BUS0;
+      end
+    end
+  end
+
+  // configuration banks, cleared after reset
+  logic [BANKS-1:0] bank_ce;
+  logic bank_we;
+  logic [7:0] bank_addr;
+  logic [31:0] bank_wdata;
+  logic [31:0] bank_rdata [BANKS];
+  logic [31:0] sram_rdata;
+  logic [SEL_W-2:0] op_bank;
+  logic [6:0] sram_dword;
+  logic writable;
+  logic [31:0] sram_merged;
+
+  assign op_bank = op_bridge[SEL_W-1:1];
+  assign sram_rdata = bank_rdata[op_bank];
+  assign sram_merged = merge_bytes(sram_rdata, op_wdata, op_be);
+  assign writable = !op_beyond && !(op_host && (op_dword == DW_ID || op_dword == DW_CLASS));
+
+  always_comb begin
+    case (state)
+      ST_MSI_ADDR_LO: sram_dword = DW_MSI_ADDR_LO;
+      ST_MSI_ADDR_HI: sram_dword = DW_MSI_ADDR_HI;
+      ST_MSI_DATA: sram_dword = DW_MSI_DATA;
+      default: sram_dword = rd_dword;
+    endcase
+  end
+
+  always_comb begin
+    bank_ce = '0;
+    bank_we = 1'b0;
+    bank_addr = {rd_bridge[0], sram_dword};
+    bank_wdata = sram_merged;
+    case (state)
+      ST_CLEAR: begin
+        bank_ce = '1;
+        bank_we = 1'b1;
+        bank_addr = clear_index;
+        bank_wdata = '0;
+      end
+      ST_WRITE: begin
+        if (op_kind == KIND_CONFIG && writable) begin
+          bank_ce[op_bank] = 1'b1;
+          bank_we = 1'b1;
+        end
+      end
+      ST_MSI_ADDR_LO, ST_MSI_ADDR_HI, ST_MSI_DATA: begin
+        bank_ce[op_bank] = 1'b1;
+      end
+      default: ;
+    endcase
+    if (read_now && (direct || op_kind == KIND_CONFIG) && !rd_beyond)
+      bank_ce[rd_bridge[SEL_W-1:1]] = 1'b1;
+  end
+
+  for (genvar k = 0; k < BANKS; k++) begin : g_bank
+    sram_1p_256x32 u_bank (
+      .clk(clk),
+      .ce(bank_ce[k]),
+      .we(bank_we),
+      .addr(bank_addr),
+      .wdata(bank_wdata),
+      .rdata(bank_rdata[k])
+    );
+  end
+
+  // read data with the hot-plug status laid over it
+  logic [31:0] read_value;
+
+  always_comb begin
+    read_value = sram_rdata;
+    if (op_dword == DW_LINK_STATUS)
+      read_value[29] = hp_rd_link;
+    if (op_dword == DW_SLOT) begin
+      read_value[19] = hp_rd_slot[0];
+      read_value[22] = hp_rd_slot[1];
+      read_value[24] = hp_rd_slot[2];
+    end
+    if (op_beyond)
+      read_value = '0;
+  end
+
+  // window registers, walk and path bus numbers
+  logic window_change;
+
+  assign win_rd_bridge = rd_bridge;
+  assign win_rd_reg = rd_reg;
+  assign win_bridge = op_bridge;
+  assign win_reg = op_code[3:0];
+  assign win_wdata = merged_q;
+  assign win_we = state == ST_WRITE && op_code[4];
+  assign window_change = op_code[4] && merged_q != old_q;
+  assign walk_start = state == ST_WRITE && window_change;
+
+  assign order_we = state == ST_ACCESS && op_kind == KIND_ORDER && op_write;
+  assign order_wr_index = op_bridge;
+  assign order_wr_bridge = op_wdata[BIDX_W-1:0];
+  assign walk_error_clear = state == ST_ACCESS && op_kind == KIND_WALK && op_write && op_wdata[0];
+
+  assign psec_we = state == ST_WRITE && op_kind == KIND_CONFIG && !op_beyond && op_dword == DW_BUS && op_be[1] && op_bridge != '0 && bridge_leaf[op_bridge[SEL_W-1:0]];
+  assign psec_path = bridge_path[op_bridge * 4 +: 4];
+  assign psec_value = merged_q[15:8];
+
+  assign lsec_we = state == ST_ACCESS && op_kind == KIND_LOCAL_SECONDARY && op_write;
+  assign lsec_path = op_bridge[3:0];
+  assign lsec_value = op_wdata[7:0];
+
+  assign tab_req = state == ST_TABLE;
+  assign tab_write = op_write;
+  assign tab_path = op_wdata[31:28];
+  assign tab_bus = op_wdata[27:20];
+  assign tab_wdata = op_wdata[8:0];
+
+  // slot control and the write-one-to-clear status bits
+  assign hp_status_we = state == ST_WRITE && op_kind == KIND_CONFIG && !op_beyond && op_dword == DW_SLOT;
+  assign hp_status_bridge = op_bridge;
+  assign hp_rd_bridge = op_bridge;
+
+  always_comb begin
+    hp_status_wdata = sram_merged;
+    hp_status_wdata[19] = op_be[2] && op_wdata[19];
+    hp_status_wdata[24] = op_be[3] && op_wdata[24];
+  end
+
+  // completions and MSIs
+  logic [15:0] completer_id;
+  logic cpl_load;
+  logic [1:0] cpl_flits_next;
+  logic [127:0] cpl_flit0_next;
+  logic [31:0] cpl_flit1_next;
+  logic [31:2] msi_addr_lo;
+  logic [31:0] msi_addr_hi;
+
+  assign completer_id = op_bridge == '0 ? {bus0, 8'd0} : win_rd_cid;
+
+  always_comb begin
+    logic [2:0] fmt;
+    logic [9:0] length;
+    logic [31:0] data;
+    cpl_load = 1'b0;
+    cpl_flits_next = 2'd1;
+    cpl_flit1_next = '0;
+    fmt = 3'b000;
+    length = 10'd0;
+    data = '0;
+    if (state == ST_RESPOND && op_host) begin
+      cpl_load = 1'b1;
+      fmt = 3'b010;
+      length = 10'd1;
+      data = read_value;
+    end
+    if (state == ST_WRITE && op_host)
+      cpl_load = 1'b1;
+    cpl_flit0_next = {data, op_rid, op_tag, 8'd0, completer_id, 3'b000, 1'b0, 12'd4, fmt, 5'b01010, 1'b0, op_attr[6:4], 1'b0, op_attr[3], 4'd0, op_attr[2:1], 2'b00, length};
+    if (state == ST_MSI_SEND) begin
+      cpl_load = 1'b1;
+      if (msi_addr_hi == '0)
+        cpl_flit0_next = {16'd0, sram_rdata[15:0], msi_addr_lo[31:2], 2'b00, completer_id, 8'd0, 8'h0f, 32'h4000_0001};
+      else begin
+        cpl_flits_next = 2'd2;
+        cpl_flit0_next = {msi_addr_lo[31:2], 2'b00, msi_addr_hi, completer_id, 8'd0, 8'h0f, 32'h6000_0001};
+        cpl_flit1_next = {16'd0, sram_rdata[15:0]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      cpl_valid <= 1'b0;
+    else
+      cpl_valid <= cpl_load;
+  end
+
+  always_ff @(posedge clk) begin
+    if (cpl_load) begin
+      cpl_flits <= cpl_flits_next;
+      cpl_flit0 <= cpl_flit0_next;
+      cpl_flit1 <= cpl_flit1_next;
+    end
+  end
+
+  assign msi_reserve = take_msi;
+  assign hp_msi_ack = take_msi;
+
+  // answers and releases
+  assign cfg_release = release_now && op_host;
+  assign acc_ack = release_now && !op_host;
+  assign acc_error = op_error;
+  assign acc_rdata = result_q;
+  assign hold_req_dn = hold_active && !release_now;
+  assign hold_req_up = hold_active && !release_now;
+
+  // control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= ST_CLEAR;
+      clear_index <= '0;
+      drain_count <= '0;
+      host_pending <= 1'b0;
+      host_after_acc <= 1'b0;
+      acc_armed <= 1'b1;
+      acc_seen <= 1'b0;
+      hold_active <= 1'b0;
+      held_dn_seen <= 1'b0;
+      held_up_seen <= 1'b0;
+      op_host <= 1'b0;
+      op_kind <= KIND_CONFIG;
+      op_walk <= 1'b0;
+      op_error <= 1'b0;
+      bus0 <= '0;
+      hp_msi_enable <= '0;
+    end else begin
+      acc_seen <= acc_waiting && !take_acc;
+      if (!acc_req)
+        acc_armed <= 1'b1;
+      else if (take_acc)
+        acc_armed <= 1'b0;
+
+      if (take_host)
+        host_pending <= 1'b0;
+      else if (cfg_valid) begin
+        host_pending <= 1'b1;
+        host_after_acc <= acc_seen;
+      end
+
+      case (state)
+        ST_CLEAR: begin
+          clear_index <= clear_index + 1'b1;
+          if (clear_index == 8'hff)
+            state <= ST_IDLE;
+        end
+        ST_IDLE: begin
+          op_walk <= 1'b0;
+          op_error <= 1'b0;
+          if (take_host) begin
+            op_host <= 1'b1;
+            op_kind <= KIND_CONFIG;
+            if (!host_pending)
+              state <= cfg_write ? ST_WRITE : ST_RESPOND;
+            else
+              state <= ST_READ;
+            if (!host_pending && cfg_type0 && cfg_write)
+              bus0 <= cfg_bus;
+          end else if (take_acc) begin
+            op_host <= 1'b0;
+            op_kind <= acc_kind;
+            if (acc_kind == KIND_ERROR) begin
+              op_error <= 1'b1;
+              state <= ST_FINISH;
+            end else begin
+              hold_active <= 1'b1;
+              held_dn_seen <= 1'b0;
+              held_up_seen <= 1'b0;
+              state <= ST_HOLD;
+            end
+          end else if (take_msi) begin
+            op_host <= 1'b0;
+            op_kind <= KIND_CONFIG;
+            state <= ST_MSI_ADDR_LO;
+          end
+        end
+        ST_HOLD: begin
+          held_dn_seen <= held_dn_seen || held_dn;
+          held_up_seen <= held_up_seen || held_up;
+          drain_count <= '0;
+          if ((held_dn_seen || held_dn) && (held_up_seen || held_up))
+            state <= ST_DRAIN;
+        end
+        ST_DRAIN: begin
+          drain_count <= drain_count + 1'b1;
+          if (drain_count == 3'd4)
+            state <= ST_ACCESS;
+        end
+        ST_ACCESS: begin
+          case (op_kind)
+            KIND_TOPOLOGY: state <= op_write ? ST_WRITE : ST_FINISH;
+            KIND_REMAP: state <= ST_TABLE;
+            KIND_CONFIG: state <= ST_READ;
+            default: state <= ST_FINISH;
+          endcase
+        end
+        ST_READ: begin
+          if (op_host && op_type0 && op_write)
+            bus0 <= op_bus;
+          state <= op_write ? ST_WRITE : ST_RESPOND;
+        end
+        ST_WRITE: begin
+          op_walk <= walk_start;
+          if (op_kind == KIND_CONFIG && !op_beyond && op_dword == DW_MSI_CTRL && op_be[2])
+            hp_msi_enable[op_bridge[SEL_W-1:0]] <= op_wdata[16];
+          state <= ST_FINISH;
+        end
+        ST_RESPOND: state <= ST_FINISH;
+        ST_TABLE: begin
+          if (tab_ack)
+            state <= ST_FINISH;
+        end
+        ST_FINISH: begin
+          if (walk_ok) begin
+            hold_active <= 1'b0;
+            state <= ST_IDLE;
+          end
+        end
+        ST_MSI_ADDR_LO: state <= ST_MSI_ADDR_HI;
+        ST_MSI_ADDR_HI: state <= ST_MSI_DATA;
+        ST_MSI_DATA: state <= ST_MSI_SEND;
+        ST_MSI_SEND: state <= ST_IDLE;
+        default: state <= ST_IDLE;
+      endcase
+    end
+  end
+
+  // host request latch
+  always_ff @(posedge clk) begin
+    if (cfg_valid && !take_host) begin
+      host_write <= cfg_write;
+      host_type0 <= cfg_type0;
+      host_bridge <= cfg_bridge;
+      host_dword <= cfg_dword;
+      host_be <= cfg_be;
+      host_wdata <= cfg_wdata;
+      host_rid <= cfg_rid;
+      host_tag <= cfg_tag;
+      host_bus <= cfg_bus;
+      host_attr <= cfg_attr[6:1];
+    end
+  end
+
+  // operation registers
+  always_ff @(posedge clk) begin
+    if (read_now) begin
+      old_q <= win_rd_data;
+      merged_q <= merge_bytes(win_rd_data, rd_wdata, rd_be);
+    end
+
+    if (take_host) begin
+      op_write <= host_pending ? host_write : cfg_write;
+      op_type0 <= host_pending ? host_type0 : cfg_type0;
+      op_bridge <= host_pending ? host_bridge : cfg_bridge;
+      op_dword <= host_pending ? host_dword[6:0] : cfg_dword[6:0];
+      op_beyond <= host_pending ? host_dword[9:7] != 3'd0 : cfg_dword[9:7] != 3'd0;
+      op_code <= host_pending ? window_code_below(host_dword) : window_code_below(cfg_dword);
+      op_be <= host_pending ? host_be : cfg_be;
+      op_wdata <= host_pending ? host_wdata : cfg_wdata;
+      op_rid <= host_pending ? host_rid : cfg_rid;
+      op_tag <= host_pending ? host_tag : cfg_tag;
+      op_bus <= host_pending ? host_bus : cfg_bus;
+      op_attr <= host_pending ? host_attr[6:1] : cfg_attr[6:1];
+    end else if (take_acc) begin
+      op_write <= acc_write;
+      op_type0 <= 1'b0;
+      op_bridge <= acc_index;
+      op_dword <= acc_addr[8:2];
+      op_beyond <= 1'b0;
+      op_code <= acc_code;
+      op_be <= 4'hf;
+      op_wdata <= acc_kind == KIND_REMAP ? {acc_addr[13:10], acc_addr[9:2], 11'd0, acc_wdata[8:0]} : acc_wdata;
+    end else if (take_msi) begin
+      op_write <= 1'b0;
+      op_type0 <= 1'b0;
+      op_bridge <= hp_msi_bridge;
+      op_dword <= DW_MSI_CTRL;
+      op_beyond <= 1'b0;
+      op_code <= '0;
+      op_be <= 4'h0;
+    end
+
+    case (state)
+      ST_ACCESS: begin
+        if (op_kind == KIND_TOPOLOGY) begin
+          old_q <= win_rd_data;
+          merged_q <= op_wdata & 32'h0f1f_3f01;
+        end
+        case (op_kind)
+          KIND_TOPOLOGY, KIND_ORDER: result_q <= op_write ? '0 : win_rd_data;
+          KIND_WALK: result_q <= op_write ? '0 : {31'd0, walk_error};
+          KIND_LOCAL_SECONDARY: result_q <= op_write ? '0 : {24'd0, local_secondary[op_bridge[3:0] * 8 +: 8]};
+          KIND_BUS0: result_q <= {24'd0, bus0};
+          default: result_q <= '0;
+        endcase
+      end
+      ST_RESPOND: result_q <= read_value;
+      ST_TABLE: result_q <= {23'd0, tab_rdata};
+      ST_MSI_ADDR_HI: msi_addr_lo <= sram_rdata[31:2];
+      ST_MSI_DATA: msi_addr_hi <= sram_rdata;
+      default: ;
+    endcase
+  end
+
 endmodule

@@ -4,6 +4,7 @@ module inject_queue #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic [15:0]  stamp_count,
+  input  logic [15:0]  rd_count,
   input  logic         a_valid,
   input  logic [1:0]   a_flits,
   input  logic [3:0]   a_path,
@@ -28,4 +29,114 @@ module inject_queue #(
   output logic [3:0]   merge_path,
   input  logic         pop
 );
+
+  import vse_pkg::*;
+
+  localparam int PW = $clog2(INJ_ENTRIES);
+
+  // entries
+  logic [1:0] entry_flits [INJ_ENTRIES];
+  logic [3:0] entry_path [INJ_ENTRIES];
+  logic [127:0] entry_flit0 [INJ_ENTRIES];
+  logic [31:0] entry_flit1 [INJ_ENTRIES];
+  logic [15:0] entry_stamp [INJ_ENTRIES];
+  logic [INJ_ENTRIES-1:0] entry_passed;
+  logic [INJ_ENTRIES-1:0] entry_write;
+  logic [INJ_ENTRIES-1:0] entry_from_b;
+
+  // pointers with a wrap bit: write, issue, pop
+  logic [PW:0] write_pointer;
+  logic [PW:0] issue_pointer;
+  logic [PW:0] pop_pointer;
+  logic [PW:0] used;
+  logic [PW:0] free;
+  logic [PW:0] reserved;
+  logic a_write;
+  logic b_write;
+  logic [PW-1:0] a_index;
+  logic [PW-1:0] b_index;
+  logic issue_ok;
+  logic pop_ok;
+
+  assign used = write_pointer - pop_pointer;
+  assign free = (PW+1)'(INJ_ENTRIES) - used;
+  assign full = free == '0;
+
+  // port a writes before port b in the same cycle
+  assign a_write = a_valid && (free != '0);
+  assign b_write = b_valid && (free > (PW+1)'(a_write));
+  assign a_index = write_pointer[PW-1:0];
+  assign b_index = write_pointer[PW-1:0] + PW'(a_write);
+
+  for (genvar i = 0; i < INJ_ENTRIES; i++) begin : g_entry
+    assign entry_write[i] = (a_write && (a_index == PW'(i))) || (b_write && (b_index == PW'(i)));
+    assign entry_from_b[i] = !(a_write && (a_index == PW'(i)));
+
+    always_ff @(posedge clk) begin
+      if (entry_write[i]) begin
+        entry_flits[i] <= entry_from_b[i] ? b_flits : a_flits;
+        entry_path[i] <= entry_from_b[i] ? b_path : a_path;
+        entry_flit0[i] <= entry_from_b[i] ? b_flit0 : a_flit0;
+        entry_flit1[i] <= entry_from_b[i] ? b_flit1 : a_flit1;
+        entry_stamp[i] <= stamp_count;
+      end
+    end
+
+    // the stamp is passed once every flit counted before it has left the head
+    always_ff @(posedge clk) begin
+      if (!rst_n || entry_write[i])
+        entry_passed[i] <= 1'b0;
+      else if ($signed(rd_count - entry_stamp[i]) >= 0)
+        entry_passed[i] <= 1'b1;
+    end
+  end
+
+  // head of the issue order
+  assign ready = (issue_pointer != write_pointer) && entry_passed[issue_pointer[PW-1:0]];
+  assign flits = entry_flits[issue_pointer[PW-1:0]];
+  assign issue_ok = issue && (issue_pointer != write_pointer);
+
+  // oldest entry, merged into the stream at stage 6
+  assign merge_flit0 = entry_flit0[pop_pointer[PW-1:0]];
+  assign merge_flit1 = entry_flit1[pop_pointer[PW-1:0]];
+  assign merge_path = entry_path[pop_pointer[PW-1:0]];
+  assign pop_ok = pop && (pop_pointer != issue_pointer);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      issue_pointer <= '0;
+      pop_pointer <= '0;
+    end else begin
+      write_pointer <= write_pointer + (PW+1)'(a_write) + (PW+1)'(b_write);
+      issue_pointer <= issue_pointer + (PW+1)'(issue_ok);
+      pop_pointer <= pop_pointer + (PW+1)'(pop_ok);
+    end
+  end
+
+  // reservations, each ended by a write or an unreserve
+  if (RESERVED) begin : g_reserve
+    logic [PW+2:0] reserved_sum;
+
+    assign reserved_sum = (PW+3)'(reserved) + (PW+3)'(np_reserve) + (PW+3)'(msi_reserve)
+                          - (PW+3)'(unreserve) - (PW+3)'(a_write) - (PW+3)'(b_write);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        reserved <= '0;
+      else if (reserved_sum[PW+2])
+        reserved <= '0;
+      else
+        reserved <= reserved_sum[PW:0];
+    end
+  end else begin : g_no_reserve
+    assign reserved = '0;
+
+    // nothing reserves entries in this queue
+    assert property (@(posedge clk) disable iff (!rst_n) !(np_reserve || unreserve || msi_reserve));
+  end
+
+  assign np_can_issue = free > reserved;
+  assign msi_can_reserve = free > (reserved + (PW+1)'(1));
+
 endmodule

@@ -86,6 +86,7 @@ module stirling_vse #(
   logic [31:0] xrdata;
   logic xbusy;
   logic core_ready_reg;
+  logic pll_locked_reg;
 
   // core register access
   logic acc_req;
@@ -123,6 +124,7 @@ module stirling_vse #(
   logic up_head_inject;
   logic up_held;
   logic up_cfg_write_wait;
+  logic up_np_reserve;
   logic [15:0] up_wr_count;
   logic [15:0] up_rd_count;
   logic up_credit;
@@ -242,9 +244,12 @@ module stirling_vse #(
   logic [BIDX_W-1:0] win_rd_bridge;
   logic [3:0] win_rd_reg;
   logic [31:0] win_rd_data;
+  logic [15:0] win_rd_cid;
   logic walk_start;
   logic walk_busy;
+  logic walk_done;
   logic walk_error;
+  logic walk_error_clear;
   logic [BIDX_W-1:0] order_wr_index;
   logic order_we;
   logic [BIDX_W-1:0] order_wr_bridge;
@@ -261,8 +266,8 @@ module stirling_vse #(
   logic [BIDX_W-1:0] hp_status_bridge;
   logic [31:0] hp_status_wdata;
   logic [BIDX_W-1:0] hp_rd_bridge;
-  logic [3:0] hp_rd_slot;
-  logic [3:0] hp_rd_link;
+  logic [2:0] hp_rd_slot;
+  logic hp_rd_link;
   logic [BRIDGES-1:0] hp_msi_enable;
 
   // edge outputs before the reset gate
@@ -316,7 +321,8 @@ module stirling_vse #(
     .pll_lock(pll_lock),
     .core_ready(core_ready_reg),
     .pll_enable(pll_enable),
-    .pll_divider(pll_divider)
+    .pll_divider(pll_divider),
+    .pll_locked(pll_locked_reg)
   );
 
   reg_port u_reg_port (
@@ -342,7 +348,10 @@ module stirling_vse #(
     .xack(xack),
     .xerror(xerror),
     .xrdata(xrdata),
-    .xbusy(xbusy)
+    .xbusy(xbusy),
+    .core_rst_n(core_rst_n),
+    .pll_locked(pll_locked_reg),
+    .pll_rst_n(pll_rst_n)
   );
 
   csr #(.BRIDGES(BRIDGES)) u_csr (
@@ -436,7 +445,7 @@ module stirling_vse #(
     .cfg_release(1'b0),
     .cfg_write_wait(up_cfg_write_wait),
     .np_can_issue(1'b1),
-    .np_reserve(),
+    .np_reserve(up_np_reserve),
     .inj_ready(upq_ready),
     .inj_flits(upq_flits),
     .inj_issue(upq_issue),
@@ -449,6 +458,7 @@ module stirling_vse #(
     .clk(clk),
     .rst_n(core_rst_n),
     .stamp_count(up_wr_count),
+    .rd_count(up_rd_count),
     .a_valid(upq_a_valid),
     .a_flits(2'd1),
     .a_path(4'd0),
@@ -479,6 +489,7 @@ module stirling_vse #(
     .clk(clk),
     .rst_n(core_rst_n),
     .stamp_count(dn_wr_count),
+    .rd_count(dn_rd_count),
     .a_valid(dnq_a_valid),
     .a_flits(2'd1),
     .a_path(dnq_a_path),
@@ -635,9 +646,12 @@ module stirling_vse #(
     .win_rd_bridge(win_rd_bridge),
     .win_rd_reg(win_rd_reg),
     .win_rd_data(win_rd_data),
+    .win_rd_cid(win_rd_cid),
     .walk_start(walk_start),
     .walk_busy(walk_busy),
+    .walk_done(walk_done),
     .walk_error(walk_error),
+    .walk_error_clear(walk_error_clear),
     .order_we(order_we),
     .order_wr_index(order_wr_index),
     .order_wr_bridge(order_wr_bridge),
@@ -711,9 +725,12 @@ module stirling_vse #(
     .win_rd_bridge(win_rd_bridge),
     .win_rd_reg(win_rd_reg),
     .win_rd_data(win_rd_data),
+    .win_rd_cid(win_rd_cid),
     .walk_start(walk_start),
     .walk_busy(walk_busy),
+    .walk_done(walk_done),
     .walk_error(walk_error),
+    .walk_error_clear(walk_error_clear),
     .order_we(order_we),
     .order_wr_index(order_wr_index),
     .order_wr_bridge(order_wr_bridge),
@@ -726,6 +743,7 @@ module stirling_vse #(
     .lsec_we(lsec_we),
     .lsec_path(lsec_path),
     .lsec_value(lsec_value),
+    .local_secondary(local_secondary),
     .tab_req(tab_req),
     .tab_write(tab_write),
     .tab_path(tab_path),

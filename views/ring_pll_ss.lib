@@ -1,0 +1,95 @@
+library (ring_pll_ss) {
+  delay_model : table_lookup ;
+  time_unit : "1ps" ;
+  voltage_unit : "1V" ;
+  current_unit : "1mA" ;
+  leakage_power_unit : "1pW" ;
+  pulling_resistance_unit : "1kohm" ;
+  capacitive_load_unit (1, ff) ;
+  nom_process : 1 ;
+  nom_temperature : 100 ;
+  nom_voltage : 0.63 ;
+  voltage_map (VDD_PLL, 0.63) ;
+  voltage_map (VSS_PLL, 0) ;
+  operating_conditions (PVT_0P63V_100C) {
+    process : 1 ;
+    temperature : 100 ;
+    voltage : 0.63 ;
+  }
+  default_operating_conditions : PVT_0P63V_100C ;
+  input_threshold_pct_rise : 50 ;
+  input_threshold_pct_fall : 50 ;
+  output_threshold_pct_rise : 50 ;
+  output_threshold_pct_fall : 50 ;
+  slew_lower_threshold_pct_rise : 10 ;
+  slew_lower_threshold_pct_fall : 10 ;
+  slew_upper_threshold_pct_rise : 90 ;
+  slew_upper_threshold_pct_fall : 90 ;
+  slew_derate_from_library : 1 ;
+  default_max_transition : 320 ;
+  default_cell_leakage_power : 0 ;
+
+  type (divider_bus) {
+    base_type : array ;
+    data_type : bit ;
+    bit_width : 6 ;
+    bit_from : 5 ;
+    bit_to : 0 ;
+    downto : true ;
+  }
+
+  cell (ring_pll) {
+    area : 1600 ;
+    is_macro_cell : true ;
+    dont_touch : true ;
+    dont_use : true ;
+
+    /* the PLL draws 2.5 mW from VDD_PLL; the IR-drop analysis adds it for each
+       instance, so it is not repeated here as leakage */
+    cell_leakage_power : 0 ;
+
+    pg_pin (VDD_PLL) {
+      voltage_name : VDD_PLL ;
+      pg_type : primary_power ;
+    }
+    pg_pin (VSS_PLL) {
+      voltage_name : VSS_PLL ;
+      pg_type : primary_ground ;
+    }
+
+    pin (ref_clk) {
+      direction : input ;
+      clock : true ;
+      capacitance : 1.2 ;
+      related_power_pin : VDD_PLL ;
+      related_ground_pin : VSS_PLL ;
+    }
+    pin (enable) {
+      direction : input ;
+      capacitance : 0.6 ;
+      related_power_pin : VDD_PLL ;
+      related_ground_pin : VSS_PLL ;
+    }
+    bus (divider) {
+      bus_type : divider_bus ;
+      direction : input ;
+      capacitance : 0.6 ;
+      related_power_pin : VDD_PLL ;
+      related_ground_pin : VSS_PLL ;
+    }
+
+    /* the clock on clk_out is created by the constraints, and lock is asynchronous */
+    pin (clk_out) {
+      direction : output ;
+      max_capacitance : 40 ;
+      related_power_pin : VDD_PLL ;
+      related_ground_pin : VSS_PLL ;
+    }
+    pin (lock) {
+      direction : output ;
+      max_capacitance : 40 ;
+      related_power_pin : VDD_PLL ;
+      related_ground_pin : VSS_PLL ;
+    }
+  }
+}
