@@ -1,0 +1,240 @@
+set flow_dir [file dirname [file normalize [info script]]]
+set results $::env(RESULTS_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_256x32.lef
+read_lef $platform/lef/fakeregfile_128x64.lef
+read_lef $::env(PLL_LEF)
+source $flow_dir/libraries.tcl
+
+read_verilog $::env(SYNTH_NETLIST)
+link_design stirling_vse
+
+set block [ord::get_db_block]
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+proc snap_near {value grid} {
+  return [expr {round($value / $grid) * $grid}]
+}
+
+proc macros_of {master_name unit} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name && [regexp "^${unit}\[./\]" [$inst getName]]} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  set sorted {}
+  foreach entry [lsort -dictionary -index 0 $found] {
+    lappend sorted [lindex $entry 1]
+  }
+  return $sorted
+}
+
+# outline from the synthesized area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+set utilization 0.62
+set row_height 0.27
+set site_width 0.054
+set core_margin 2.16
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25.0
+set tap_area [expr {0.108 * $row_height}]
+
+# die 2:1, a whole number of rows; tapcell puts about one tap a distance
+# along each row, plus endcaps at the row ends and at macros
+set best {}
+set rows_guess [expr {int(sqrt(($cell_area + $macro_area) / $utilization / 2.0) / $row_height)}]
+for {set rows [expr {$rows_guess - 40}]} {$rows <= $rows_guess + 40} {incr rows} {
+  set core_height [expr {$rows * $row_height}]
+  set die_height [expr {$core_height + 2 * $core_margin}]
+  set die_width [expr {2 * $die_height}]
+  set core_width [expr {$die_width - 2 * $core_margin}]
+  set taps [expr {$rows * (ceil($core_width / $tap_distance) + 3)}]
+  set estimate [expr {($cell_area + $macro_area + $taps * $tap_area) / ($core_width * $core_height)}]
+  if {$best eq {} || abs($estimate - $utilization) < abs([lindex $best 1] - $utilization)} {
+    set best [list $rows $estimate $die_width $die_height]
+  }
+}
+lassign $best rows estimate die_width die_height
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_x1 [expr {$die_width - $core_margin}]
+set core_y1 [expr {$die_height - $core_margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $platform/openRoad/make_tracks.tcl
+
+# pll on the south edge, a third of the way from the west corner. Its rows are cut back
+# to the keep-out while the srams are still unplaced, so no tap lands in the keep-out and
+# the srams keep the narrow halo that tapcell gives them below.
+set pll [$block findInst u_pll]
+set pll_size 40.0
+set keepout 5.0
+set pll_x [snap_near [expr {$die_width / 3.0 - $pll_size / 2}] 1.728]
+place_macro -macro_name u_pll -location [list $pll_x $core_y0] -orientation R0 -exact
+$pll setPlacementStatus FIRM
+suppress_message TAP 32
+cut_rows -halo_width_x $keepout -halo_width_y $keepout
+unsuppress_message TAP 32
+set keepout_box [list [expr {$pll_x - $keepout}] $core_y0 \
+  [expr {$pll_x + $pll_size + $keepout}] [expr {$core_y0 + $pll_size + $keepout}]]
+create_blockage -region $keepout_box
+
+# sram rows; every sram has its pins on its west edge, so pairs stand back to back
+# (R0 then MY) with a pin channel on each outer side
+set pair_gap 10.0
+set end_gap 5.0
+set least_gap 6.0
+set pin_halo 4.0
+
+proc width_of {inst} {
+  return [um [[$inst getMaster] getWidth]]
+}
+
+proc place_pair {left right x y} {
+  place_macro -macro_name [$left getName] -location [list $x $y] -orientation R0 -exact
+  place_macro -macro_name [$right getName] -location [list [expr {$x + [width_of $left]}] $y] \
+    -orientation MY -exact
+}
+
+proc check_gap {gap least what} {
+  if {$gap < $least} {
+    error "floorplan: $what leaves [format %.1f $gap] um pin channels, under $least"
+  }
+}
+
+# north row: configuration banks in pairs, centred over the configuration engine
+set config_banks [macros_of fakeram7_256x32 u_config_engine]
+set pairs [expr {[llength $config_banks] / 2}]
+set pair_width [expr {2 * [width_of [lindex $config_banks 0]]}]
+set gap [expr {min($pair_gap, ($core_x1 - $core_x0 - 2 * $end_gap - $pairs * $pair_width) / ($pairs - 1))}]
+check_gap $gap $least_gap "the north row"
+set span [expr {$pairs * $pair_width + ($pairs - 1) * $gap}]
+set x [snap_near [expr {($core_x0 + $core_x1 - $span) / 2}] $site_width]
+set bank_height [um [[[lindex $config_banks 0] getMaster] getHeight]]
+set north_y [snap_down [expr {$core_y1 - $bank_height}] 0.048]
+foreach {left right} $config_banks {
+  place_pair $left $right $x $north_y
+  set x [snap_near [expr {$x + $pair_width + $gap}] $site_width]
+}
+
+# south row, west to east: downstream buffers at the west inputs, the pll,
+# then the remap banks and the upstream buffers at the east inputs
+set down_buffers [macros_of fakeregfile_128x64 u_dn_buffer]
+place_pair {*}$down_buffers [snap_near [expr {$core_x0 + $end_gap}] $site_width] $core_y0
+
+set east_rams [concat [macros_of fakeram7_256x32 u_id_remap] [macros_of fakeregfile_128x64 u_up_buffer]]
+set pairs [expr {[llength $east_rams] / 2}]
+set pair_width [expr {2 * [width_of [lindex $east_rams 0]]}]
+set room [expr {$core_x1 - $end_gap - [lindex $keepout_box 2]}]
+set gap [expr {min($pair_gap, ($room - $pairs * $pair_width) / $pairs)}]
+check_gap $gap $least_gap "the south row east of the keep-out"
+set x [expr {$core_x1 - $end_gap - $pairs * $pair_width - ($pairs - 1) * $gap}]
+foreach {left right} $east_rams {
+  place_pair $left $right [snap_near $x $site_width] $core_y0
+  set x [expr {$x + $pair_width + $gap}]
+}
+
+# pin channels: soft halos on the pin edge, which turn with the macro
+foreach inst [concat $config_banks $down_buffers $east_rams] {
+  $inst setPlacementStatus FIRM
+  set_macro_halo -macro_name [$inst getName] -halo [list $pin_halo 0 0 0]
+}
+block_macro_channels
+
+# pins: streams and their forwarded clocks on the middle third of the west and east
+# edges, control and scan on the north edge, the pll reference south beside the keep-out
+set stream_y0 [expr {$die_height / 3.0}]
+set stream_y1 [expr {2.0 * $die_height / 3.0}]
+set_io_pin_constraint -pin_names [get_ports {up_* clk_west}] -region left:$stream_y0-$stream_y1
+set_io_pin_constraint -pin_names [get_ports {dn_* clk_east}] -region right:$stream_y0-$stream_y1
+set_io_pin_constraint -pin_names [get_ports {reg_* path_lost* rst_* test_mode scan_* clk_reg clk_scan}] \
+  -region top:*
+set clk_ref_x [snap_near [expr {[lindex $keepout_box 0] - 1.0}] 0.048]
+place_pin -pin_name clk_ref -layer M5 -location [list $clk_ref_x 0] -force_to_die_boundary
+
+# scan pins in pairs, evenly along the north edge: the chains are stitched in bands
+# from west to east, and chain k ends on the pair over its band
+set chains [llength [get_ports scan_in*]]
+set band [expr {($core_x1 - $core_x0) / $chains}]
+for {set k 0} {$k < $chains} {incr k} {
+  set x [expr {$core_x0 + ($k + 0.5) * $band}]
+  place_pin -pin_name "scan_in\[$k\]" -layer M5 -location [list [expr {$x - 1.0}] $die_height] \
+    -force_to_die_boundary
+  place_pin -pin_name "scan_out\[$k\]" -layer M5 -location [list [expr {$x + 1.0}] $die_height] \
+    -force_to_die_boundary
+}
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 5 -exclude bottom:*
+
+# taps, with rows cut around every macro
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x 1 -halo_width_y 1
+
+set taps 0
+set tap_total 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_WELLTAP" || [$master getType] eq "ENDCAP"} {
+    incr taps
+    set tap_total [expr {$tap_total + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set achieved [expr {100.0 * ($cell_area + $macro_area + $tap_total) / $core_area}]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" \
+  $die_width $die_height [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, %d taps %.1f um2" \
+  $cell_area $macro_area $taps $tap_total]
+puts [format "floorplan: starting utilization %.2f%% (target %.0f%%)" $achieved [expr {100 * $utilization}]]
+
+source $flow_dir/scan_swap.tcl
+source $flow_dir/pdn.tcl
+
+set report [open $results/2_floorplan.txt w]
+puts $report [format "utilization_pct %.3f" $achieved]
+puts $report [format "utilization_target_pct %.1f" [expr {100 * $utilization}]]
+puts $report [format "die_um %.3f %.3f" $die_width $die_height]
+puts $report [format "core_um %.3f %.3f %.3f %.3f" $core_x0 $core_y0 $core_x1 $core_y1]
+puts $report [format "pll_keepout_um %.3f %.3f %.3f %.3f" {*}$keepout_box]
+puts $report [format "cell_area_um2 %.3f" $cell_area]
+
+# m9 strap centres, where the bump feed points go
+foreach net_name {VDD VSS VDD_PLL VSS_PLL} {
+  set centres {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M9"} {
+        lappend centres [format "%.3f" [um [expr {([$shape xMin] + [$shape xMax]) / 2}]]]
+      }
+    }
+  }
+  puts $report "m9_${net_name}_x_um [lsort -real -unique $centres]"
+}
+close $report
+
+write_db $results/2_floorplan.odb
+write_def $results/2_floorplan.def

@@ -1,0 +1,57 @@
+set block [ord::get_db_block]
+
+# supply nets
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD_PLL -inst_pattern {^u_pll$} -pin_pattern {^VDD_PLL$} -power
+add_global_connection -net VSS_PLL -inst_pattern {^u_pll$} -pin_pattern {^VSS_PLL$} -ground
+global_connect
+
+# the pll pair is a domain of its own over the macro's north half,
+# where its bumps land beside its pins
+set pll [$block findInst u_pll]
+set pll_box [$pll getBBox]
+set pll_x0 [$pll_box xMin]
+set pll_x1 [$pll_box xMax]
+set pll_y1 [$pll_box yMax]
+set pll_ym [expr {([$pll_box yMin] + $pll_y1) / 2}]
+set pll_region [odb::dbRegion_create $block pll_supply]
+odb::dbBox_create $pll_region $pll_x0 $pll_ym $pll_x1 $pll_y1
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+set_voltage_domain -name PLL -region pll_supply -power VDD_PLL -ground VSS_PLL
+
+# core grid: rails, m5 and m6 straps over rows and srams, m8 and m9 mesh
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.12 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# m8 lies between the m6 pairs, so the m6 pads of its stacks down to m5 touch no m6 strap
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.75
+# m9 under the bumps: 40 um grid, vdd and vss 20 um apart
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 9.2 -starts_with POWER
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# the generator's own cut pitch breaks the deck's via spacing on V6 and V8, hence 0.08 and 0.114
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.08
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# srams: their m4 supply pins up to the m5 straps
+define_pdn_grid -name sram -macro -cells {fakeram7_256x32 fakeregfile_128x64} -voltage_domains CORE -halo 1.0
+add_pdn_connect -grid sram -layers {M4 M5}
+
+# pll pair: m8 straps across its m7 pins, m9 over them, big via arrays
+define_pdn_grid -name pll -voltage_domains PLL -pins {M9}
+add_pdn_stripe -grid pll -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0 -starts_with POWER
+add_pdn_stripe -grid pll -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0 -starts_with POWER
+add_pdn_connect -grid pll -layers {M8 M9} -cut_pitch 0.114
+define_pdn_grid -name pll_pins -macro -instances {^u_pll$} -voltage_domains PLL -grid_over_pg_pins
+add_pdn_connect -grid pll_pins -layers {M7 M8} -cut_pitch 0.08
+
+pdngen
+
+foreach net {VDD VSS VDD_PLL VSS_PLL} {
+  check_power_grid -net $net -floorplanning
+}
