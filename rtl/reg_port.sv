@@ -27,6 +27,8 @@ module reg_port (
   input  logic        pll_rst_n
 );
 
+  // the wait for an idle core and the core access have 64 cycles each, since after a reset the
+  // wait can last as long as the longest access
   localparam logic [5:0] WATCHDOG_LAST = 6'd63;
 
   // xreq stays low this long after a reset or a timeout, so that the core has seen it low
@@ -149,6 +151,7 @@ module reg_port (
             ack_q <= 1'b1;
             state_q <= RESPOND;
           end else if (core_idle) begin
+            watchdog_q <= '0;
             xreq_q <= 1'b1;
             state_q <= CORE_REQ;
           end
