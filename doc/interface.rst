@@ -692,10 +692,16 @@ The register port uses a four-phase level handshake on ``clk_reg``.
 #. The block lowers ``reg_ack``.
 
 Addresses below 0x0100 are served in the ``clk_reg`` domain. Core addresses (0x0100 and above) cross to the block
-clock, and are answered at once with ``reg_error`` while the core is in reset or the PLL is not locked. A local
-access waits while the PLL settings are in reset and is answered once they leave it. An unmapped address is answered
-with ``reg_error``, as is an address that is not a multiple of 4, and a write to a read-only register is ignored
-without an error.
+clock, and are answered at once with ``reg_error`` while the core is in reset or the PLL is not locked. An unmapped
+address is answered with ``reg_error``, as is an address that is not a multiple of 4, and a write to a read-only
+register is ignored without an error.
+
+The PLL settings (``PLL_CTRL`` and ``PLL_STATUS``) are in reset while ``rst_n`` is low and for two ``clk_reg`` cycles
+after it rises. A local access that arrives in that time waits until they leave reset and then takes effect. One
+that is still waiting after 64 ``clk_reg`` cycles is answered with ``reg_error`` and does nothing, so firmware must
+repeat a ``PLL_CTRL`` write that was refused during a longer reset. A local access that meets the assertion of
+``rst_n`` either takes effect before the reset or is answered with ``reg_error``. A local access answered without
+``reg_error`` has therefore always taken effect.
 
 A watchdog of 64 ``clk_reg`` cycles (320 ns) ends any core access with ``reg_error``. It is longer than the longest
 core access at divider 12, which waits for a TLP with 4 KB of payload (258 flits) to pass the heads, then for the
@@ -967,8 +973,8 @@ is asserted.
      - the stream outputs' valid, credit and ready go low at once. The core, the monitor and the PLL settings are
        reset, so the PLL is disabled and ``clk``, ``clk_west`` and ``clk_east`` stop. Flits in the buffers,
        pipelines and inject queues are lost. The register port keeps running and answers core addresses with
-       ``reg_error``. A core access in flight ends with ``reg_error`` by the watchdog, and a local access waits
-       until the PLL settings leave reset, two ``clk_reg`` cycles after ``rst_n`` rises.
+       ``reg_error``. A core access in flight ends with ``reg_error`` by the watchdog. Local accesses are
+       handled as described under Register port.
      - ``PLL_CTRL`` holds enable 0 and divider 12. The core stays in reset until firmware enables the PLL and it
        locks, then clears its SRAMs, returns 128 credits on each input and raises ready. Firmware then writes the
        topology, order, remap exceptions and configuration space again.

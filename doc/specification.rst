@@ -311,7 +311,7 @@ are asynchronous to each other. Every crossing is a two-flop synchronizer or is 
      - ``clk_ref``, ``clk``
      - level synchronized
    * - PLL lock
-     - PLL, ``clk_reg`` and ``clk``
+     - ``clk_ref``, ``clk_reg`` and ``clk``
      - synchronized for status and for the core reset release
    * - core ready
      - ``clk``, ``clk_reg``
@@ -335,7 +335,15 @@ The PLL comes out of reset disabled with a divider of 12. A loss of lock after t
 and leaves traffic running, because a reset that the neighbours cannot see would lose flits and credits.
 
 In ``test_mode`` the PLL enable is forced low, and each domain's reset is taken from its pin through a mux after its
-``reset_sync``, so that scan capture is not held by the lock qualification.
+``reset_sync``, so that scan capture is not held by the lock qualification. These muxes and the port gate
+(``core_port_n``, which gates the valid, credit and ready outputs) are AO22 kit cells placed by name, as the
+test-clock muxes are. Otherwise synthesis can merge a reset mux into the logic behind it, so that ``rst_n``
+structurally reaches every core register. With ``test_mode`` low a reset pin reaches registers only through the
+reset synchronizers and the lock release flops.
+
+The PLL's Liberty views time ``lock`` from the rising edge of ``ref_clk``, with a delay for each corner, so the lock
+crossings into ``clk`` and ``clk_reg`` are bounded like the other ``clk_ref`` crossings and the first stage of each
+lock synchronizer is a constrained endpoint.
 
 Floorplan
 =========

@@ -26,6 +26,7 @@ module clock_reset (
   logic regport_sync_n;
   logic pll_sync_n;
   logic ref_sync_n;
+  logic func_select;
 
   // test-clock muxes
   clock_mux u_clk_mux (
@@ -93,12 +94,54 @@ module clock_reset (
   );
 
   // scan capture takes every reset from its pin
-  assign core_rst_n = test_mode ? rst_n : core_sync_n;
-  assign regport_rst_n = test_mode ? rst_reg_n : regport_sync_n;
-  assign pll_rst_n = test_mode ? rst_n : pll_sync_n;
-  assign ref_rst_n = test_mode ? rst_n : ref_sync_n;
+  // the muxes are kit cells placed by name, so that synthesis cannot merge them into the logic that
+  // they reset. with test_mode low a pin then reaches no register but a reset_sync or the lock flops.
+  INVx1_ASAP7_75t_L u_func_select (
+    .A(test_mode),
+    .Y(func_select)
+  );
+
+  AO22x2_ASAP7_75t_L u_core_reset_mux (
+    .A1(core_sync_n),
+    .A2(func_select),
+    .B1(rst_n),
+    .B2(test_mode),
+    .Y(core_rst_n)
+  );
+
+  AO22x2_ASAP7_75t_L u_regport_reset_mux (
+    .A1(regport_sync_n),
+    .A2(func_select),
+    .B1(rst_reg_n),
+    .B2(test_mode),
+    .Y(regport_rst_n)
+  );
+
+  AO22x2_ASAP7_75t_L u_pll_reset_mux (
+    .A1(pll_sync_n),
+    .A2(func_select),
+    .B1(rst_n),
+    .B2(test_mode),
+    .Y(pll_rst_n)
+  );
+
+  AO22x2_ASAP7_75t_L u_ref_reset_mux (
+    .A1(ref_sync_n),
+    .A2(func_select),
+    .B1(rst_n),
+    .B2(test_mode),
+    .Y(ref_rst_n)
+  );
 
   // port gate, dropped with the pin or the enable without waiting for clk
-  assign core_port_n = test_mode ? rst_n : core_sync_n & lock_clear_n;
+  // lock_clear_n is low in test_mode, because the enable is forced low there, so it also
+  // deselects the functional side of this mux
+  AO22x2_ASAP7_75t_L u_core_port_gate (
+    .A1(core_sync_n),
+    .A2(lock_clear_n),
+    .B1(rst_n),
+    .B2(test_mode),
+    .Y(core_port_n)
+  );
 
 endmodule

@@ -39,6 +39,7 @@ module reg_port (
     IDLE,
     LOCAL_WAIT,
     LOCAL,
+    LOCAL_CHECK,
     CORE_WAIT,
     CORE_REQ,
     RESPOND
@@ -137,8 +138,20 @@ module reg_port (
         end
 
         LOCAL: begin
-          rdata_q <= local_mapped && pll_rst_n ? local_rdata : '0;
-          error_q <= ~local_mapped | ~pll_rst_n;
+          rdata_q <= local_rdata;
+          state_q <= LOCAL_CHECK;
+        end
+
+        // rst_n can assert pll_rst_n right at the write's edge, where pll_control and this port may
+        // take different values. one edge later it reads low after any reset near the write, so the
+        // answer is then reg_error, with the settings at their reset values.
+        LOCAL_CHECK: begin
+          if (!local_mapped || !pll_rst_n) begin
+            rdata_q <= '0;
+            error_q <= 1'b1;
+          end else begin
+            error_q <= 1'b0;
+          end
           ack_q <= 1'b1;
           state_q <= RESPOND;
         end

@@ -150,11 +150,32 @@ stage = "layout"
 reason = "scan flops and chains are put in by the layout flow after the floorplan"
 
 # supplies
-# feed points are the chip's bumps: VDD and VSS on a 40 um grid, offset by 20 um from each other, on the
-# M9 straps under each bump, and the PLL pair on its own M9 straps over the macro's north half
-# the coordinates come from the floorplan and are filled in once the outline is fixed
+# feed points are the chip's bumps, modelled on the M9 straps under them. VDD and VSS bumps stand on a
+# 40 um grid in four rows, each VSS bump 20 um east of a VDD bump. The PLL pair has its own bumps over
+# the macro's north half, with a point on each of its straps. x is the floorplan's strap centre.
 [power]
-sources.VDD = []
-sources.VSS = []
-sources.VDD_PLL = []
-sources.VSS_PLL = []
+sources.VDD = [
+  ["M9", 11.36, 12.50], ["M9", 51.36, 12.50], ["M9", 91.36, 12.50], ["M9", 131.36, 12.50], ["M9", 171.36, 12.50], ["M9", 211.36, 12.50], ["M9", 251.36, 12.50],
+  ["M9", 11.36, 52.50], ["M9", 51.36, 52.50], ["M9", 91.36, 52.50], ["M9", 131.36, 52.50], ["M9", 171.36, 52.50], ["M9", 211.36, 52.50], ["M9", 251.36, 52.50],
+  ["M9", 11.36, 92.50], ["M9", 51.36, 92.50], ["M9", 91.36, 92.50], ["M9", 131.36, 92.50], ["M9", 171.36, 92.50], ["M9", 211.36, 92.50], ["M9", 251.36, 92.50],
+  ["M9", 11.36, 132.50], ["M9", 51.36, 132.50], ["M9", 91.36, 132.50], ["M9", 131.36, 132.50], ["M9", 171.36, 132.50], ["M9", 211.36, 132.50], ["M9", 251.36, 132.50],
+]
+sources.VSS = [
+  ["M9", 31.36, 12.50], ["M9", 71.36, 12.50], ["M9", 111.36, 12.50], ["M9", 151.36, 12.50], ["M9", 191.36, 12.50], ["M9", 231.36, 12.50], ["M9", 271.36, 12.50],
+  ["M9", 31.36, 52.50], ["M9", 71.36, 52.50], ["M9", 111.36, 52.50], ["M9", 151.36, 52.50], ["M9", 191.36, 52.50], ["M9", 231.36, 52.50], ["M9", 271.36, 52.50],
+  ["M9", 31.36, 92.50], ["M9", 71.36, 92.50], ["M9", 111.36, 92.50], ["M9", 151.36, 92.50], ["M9", 191.36, 92.50], ["M9", 231.36, 92.50], ["M9", 271.36, 92.50],
+  ["M9", 31.36, 132.50], ["M9", 71.36, 132.50], ["M9", 111.36, 132.50], ["M9", 151.36, 132.50], ["M9", 191.36, 132.50], ["M9", 231.36, 132.50], ["M9", 271.36, 132.50],
+]
+sources.VDD_PLL = [
+  ["M9", 78.03, 32.16], ["M9", 88.03, 32.16], ["M9", 98.03, 32.16], ["M9", 108.03, 32.16],
+]
+sources.VSS_PLL = [
+  ["M9", 83.03, 32.16], ["M9", 93.03, 32.16], ["M9", 103.03, 32.16], ["M9", 113.03, 32.16],
+]
+
+# shift mode takes each reset straight from its pin through the test-mode bypass
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "in test mode each reset is taken straight from its pin, which the tester holds steady while it shifts and captures"

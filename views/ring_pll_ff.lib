@@ -38,6 +38,13 @@ library (ring_pll_ff) {
     downto : true ;
   }
 
+  lu_table_template (pll_output_template) {
+    variable_1 : input_net_transition ;
+    variable_2 : total_output_net_capacitance ;
+    index_1 ("10, 40, 160") ;
+    index_2 ("1, 8, 40") ;
+  }
+
   cell (ring_pll) {
     area : 1600 ;
     is_macro_cell : true ;
@@ -78,7 +85,8 @@ library (ring_pll_ff) {
       related_ground_pin : VSS_PLL ;
     }
 
-    /* the clock on clk_out is created by the constraints, and lock is asynchronous */
+    /* the clock on clk_out is created by the constraints. lock comes from a flop of the lock
+       detector on the reference's rising edge, so it is timed from ref_clk */
     pin (clk_out) {
       direction : output ;
       max_capacitance : 40 ;
@@ -90,6 +98,34 @@ library (ring_pll_ff) {
       max_capacitance : 40 ;
       related_power_pin : VDD_PLL ;
       related_ground_pin : VSS_PLL ;
+      timing () {
+        related_pin : "ref_clk" ;
+        timing_type : rising_edge ;
+        cell_rise (pll_output_template) {
+          values ( \
+            "82.9, 92.7, 137.5", \
+            "87.4, 97.2, 142.0", \
+            "105.4, 115.2, 160.0" ) ;
+        }
+        cell_fall (pll_output_template) {
+          values ( \
+            "78.8, 88.1, 130.6", \
+            "83.0, 92.3, 134.9", \
+            "100.1, 109.4, 152.0" ) ;
+        }
+        rise_transition (pll_output_template) {
+          values ( \
+            "12.2, 27.6, 98.0", \
+            "12.2, 27.6, 98.0", \
+            "12.2, 27.6, 98.0" ) ;
+        }
+        fall_transition (pll_output_template) {
+          values ( \
+            "11.0, 24.8, 88.2", \
+            "11.0, 24.8, 88.2", \
+            "11.0, 24.8, 88.2" ) ;
+        }
+      }
     }
   }
 }

@@ -38,6 +38,13 @@ library (ring_pll_ss) {
     downto : true ;
   }
 
+  lu_table_template (pll_output_template) {
+    variable_1 : input_net_transition ;
+    variable_2 : total_output_net_capacitance ;
+    index_1 ("10, 40, 160") ;
+    index_2 ("1, 8, 40") ;
+  }
+
   cell (ring_pll) {
     area : 1600 ;
     is_macro_cell : true ;
@@ -78,7 +85,8 @@ library (ring_pll_ss) {
       related_ground_pin : VSS_PLL ;
     }
 
-    /* the clock on clk_out is created by the constraints, and lock is asynchronous */
+    /* the clock on clk_out is created by the constraints. lock comes from a flop of the lock
+       detector on the reference's rising edge, so it is timed from ref_clk */
     pin (clk_out) {
       direction : output ;
       max_capacitance : 40 ;
@@ -90,6 +98,34 @@ library (ring_pll_ss) {
       max_capacitance : 40 ;
       related_power_pin : VDD_PLL ;
       related_ground_pin : VSS_PLL ;
+      timing () {
+        related_pin : "ref_clk" ;
+        timing_type : rising_edge ;
+        cell_rise (pll_output_template) {
+          values ( \
+            "155.1, 173.3, 256.5", \
+            "162.6, 180.8, 264.0", \
+            "192.6, 210.8, 294.0" ) ;
+        }
+        cell_fall (pll_output_template) {
+          values ( \
+            "147.3, 164.6, 243.7", \
+            "154.5, 171.8, 250.8", \
+            "183.0, 200.3, 279.3" ) ;
+        }
+        rise_transition (pll_output_template) {
+          values ( \
+            "22.0, 50.0, 178.0", \
+            "22.0, 50.0, 178.0", \
+            "22.0, 50.0, 178.0" ) ;
+        }
+        fall_transition (pll_output_template) {
+          values ( \
+            "19.8, 45.0, 160.2", \
+            "19.8, 45.0, 160.2", \
+            "19.8, 45.0, 160.2" ) ;
+        }
+      }
     }
   }
 }

@@ -38,6 +38,13 @@ library (ring_pll_tt) {
     downto : true ;
   }
 
+  lu_table_template (pll_output_template) {
+    variable_1 : input_net_transition ;
+    variable_2 : total_output_net_capacitance ;
+    index_1 ("10, 40, 160") ;
+    index_2 ("1, 8, 40") ;
+  }
+
   cell (ring_pll) {
     area : 1600 ;
     is_macro_cell : true ;
@@ -78,7 +85,8 @@ library (ring_pll_tt) {
       related_ground_pin : VSS_PLL ;
     }
 
-    /* the clock on clk_out is created by the constraints, and lock is asynchronous */
+    /* the clock on clk_out is created by the constraints. lock comes from a flop of the lock
+       detector on the reference's rising edge, so it is timed from ref_clk */
     pin (clk_out) {
       direction : output ;
       max_capacitance : 40 ;
@@ -90,6 +98,34 @@ library (ring_pll_tt) {
       max_capacitance : 40 ;
       related_power_pin : VDD_PLL ;
       related_ground_pin : VSS_PLL ;
+      timing () {
+        related_pin : "ref_clk" ;
+        timing_type : rising_edge ;
+        cell_rise (pll_output_template) {
+          values ( \
+            "108.8, 121.4, 179.0", \
+            "114.8, 127.4, 185.0", \
+            "138.8, 151.4, 209.0" ) ;
+        }
+        cell_fall (pll_output_template) {
+          values ( \
+            "103.4, 115.3, 170.0", \
+            "109.1, 121.0, 175.8", \
+            "131.9, 143.8, 198.5" ) ;
+        }
+        rise_transition (pll_output_template) {
+          values ( \
+            "15.8, 35.4, 125.0", \
+            "15.8, 35.4, 125.0", \
+            "15.8, 35.4, 125.0" ) ;
+        }
+        fall_transition (pll_output_template) {
+          values ( \
+            "14.2, 31.9, 112.5", \
+            "14.2, 31.9, 112.5", \
+            "14.2, 31.9, 112.5" ) ;
+        }
+      }
     }
   }
 }
