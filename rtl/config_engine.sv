@@ -149,6 +149,8 @@ module config_engine
   endfunction
 
   logic [3:0] state;
+  logic idle;
+  logic idle_next;
   logic [2:0] drain_count;
   logic [7:0] clear_index;
 
@@ -212,7 +214,9 @@ module config_engine
   assign take_msi = state == ST_IDLE && !host_ready && !acc_waiting && hp_msi_req && msi_can_reserve;
   assign walk_ok = !op_walk || walk_done || !walk_busy;
 
-  // a host request that finds the engine idle is read in the cycle it arrives
+  // a host request that finds the engine idle is read in the cycle it arrives. The read
+  // address follows the request input whenever the engine is idle and is used only if the
+  // request is taken, so its select does not wait for the arbitration.
   logic direct;
   logic read_now;
   logic [BIDX_W-1:0] rd_bridge;
@@ -224,12 +228,12 @@ module config_engine
 
   assign direct = take_host && !host_pending;
   assign read_now = direct || state == ST_READ;
-  assign rd_bridge = direct ? cfg_bridge : op_bridge;
-  assign rd_dword = direct ? cfg_dword[6:0] : op_dword;
-  assign rd_beyond = direct ? cfg_dword[9:7] != 3'd0 : op_beyond;
-  assign rd_reg = direct ? 4'(window_code_below(cfg_dword)) : op_code[3:0];
-  assign rd_be = direct ? cfg_be : op_be;
-  assign rd_wdata = direct ? cfg_wdata : op_wdata;
+  assign rd_bridge = idle ? cfg_bridge : op_bridge;
+  assign rd_dword = idle ? cfg_dword[6:0] : op_dword;
+  assign rd_beyond = idle ? cfg_dword[9:7] != 3'd0 : op_beyond;
+  assign rd_reg = idle ? 4'(window_code_below(cfg_dword)) : op_code[3:0];
+  assign rd_be = idle ? cfg_be : op_be;
+  assign rd_wdata = idle ? cfg_wdata : op_wdata;
   assign release_now = state == ST_FINISH && walk_ok;
 
   // register-port address decode
@@ -274,16 +278,27 @@ module config_engine
   logic [BANKS-1:0] bank_ce;
   logic bank_we;
   logic [7:0] bank_addr;
-  logic [31:0] bank_wdata;
+  logic [31:0] bank_wdata [BANKS];
   logic [31:0] bank_rdata [BANKS];
   logic [31:0] sram_rdata;
-  logic [SEL_W-2:0] op_bank;
+  logic [BANKS-1:0] op_bank;
   logic [6:0] sram_dword;
   logic writable;
   logic [31:0] sram_merged;
 
-  assign op_bank = op_bridge[SEL_W-1:1];
-  assign sram_rdata = bank_rdata[op_bank];
+  function automatic logic [BANKS-1:0] bank_of(input logic [SEL_W-2:0] bank);
+    logic [BANKS-1:0] onehot;
+    for (int k = 0; k < BANKS; k++)
+      onehot[k] = bank == (SEL_W-1)'(k);
+    return onehot;
+  endfunction
+
+  always_comb begin
+    sram_rdata = '0;
+    for (int k = 0; k < BANKS; k++)
+      sram_rdata = sram_rdata | (bank_rdata[k] & {32{op_bank[k]}});
+  end
+
   assign sram_merged = merge_bytes(sram_rdata, op_wdata, op_be);
   assign writable = !op_beyond && !(op_host && (op_dword == DW_ID || op_dword == DW_CLASS));
 
@@ -300,27 +315,32 @@ module config_engine
     bank_ce = '0;
     bank_we = 1'b0;
     bank_addr = {rd_bridge[0], sram_dword};
-    bank_wdata = sram_merged;
     case (state)
       ST_CLEAR: begin
         bank_ce = '1;
         bank_we = 1'b1;
         bank_addr = clear_index;
-        bank_wdata = '0;
       end
       ST_WRITE: begin
         if (op_kind == KIND_CONFIG && writable) begin
-          bank_ce[op_bank] = 1'b1;
+          bank_ce = op_bank;
           bank_we = 1'b1;
         end
       end
       ST_MSI_ADDR_LO, ST_MSI_ADDR_HI, ST_MSI_DATA: begin
-        bank_ce[op_bank] = 1'b1;
+        bank_ce = op_bank;
       end
       default: ;
     endcase
     if (read_now && (direct || op_kind == KIND_CONFIG) && !rd_beyond)
-      bank_ce[rd_bridge[SEL_W-1:1]] = 1'b1;
+      bank_ce = bank_ce | bank_of(rd_bridge[SEL_W-1:1]);
+  end
+
+  // each bank merges its own read data, because only the bank that was read is written.
+  // This keeps the read and write data off the long wires along the row.
+  always_comb begin
+    for (int k = 0; k < BANKS; k++)
+      bank_wdata[k] = state == ST_CLEAR ? '0 : merge_bytes(bank_rdata[k], op_wdata, op_be);
   end
 
   for (genvar k = 0; k < BANKS; k++) begin : g_bank
@@ -329,7 +349,7 @@ module config_engine
       .ce(bank_ce[k]),
       .we(bank_we),
       .addr(bank_addr),
-      .wdata(bank_wdata),
+      .wdata(bank_wdata[k]),
       .rdata(bank_rdata[k])
     );
   end
@@ -392,6 +412,18 @@ module config_engine
     hp_status_wdata[24] = op_be[3] && op_wdata[24];
   end
 
+  // window read of the cycle before. A completion, and the register-port access that
+  // reads a topology or order entry, always follow a cycle that read the same bridge and
+  // register with no window write between, so they take these copies and not the read
+  // path from the array.
+  logic [31:0] rd_data_q;
+  logic [15:0] rd_cid_q;
+
+  always_ff @(posedge clk) begin
+    rd_data_q <= win_rd_data;
+    rd_cid_q <= win_rd_cid;
+  end
+
   // completions and MSIs
   logic [15:0] completer_id;
   logic cpl_load;
@@ -401,7 +433,7 @@ module config_engine
   logic [31:2] msi_addr_lo;
   logic [31:0] msi_addr_hi;
 
-  assign completer_id = op_bridge == '0 ? {bus0, 8'd0} : win_rd_cid;
+  assign completer_id = op_bridge == '0 ? {bus0, 8'd0} : rd_cid_q;
 
   always_comb begin
     logic [2:0] fmt;
@@ -580,6 +612,26 @@ module config_engine
     end
   end
 
+  // a decoded copy of state == ST_IDLE, for the read selects
+  always_comb begin
+    case (state)
+      ST_CLEAR: idle_next = clear_index == 8'hff;
+      ST_IDLE: idle_next = !take_host && !take_acc && !take_msi;
+      ST_FINISH: idle_next = walk_ok;
+      ST_MSI_SEND: idle_next = 1'b1;
+      default: idle_next = state > ST_MSI_SEND;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      idle <= 1'b0;
+    else
+      idle <= idle_next;
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) idle == (state == ST_IDLE));
+
   // host request latch
   always_ff @(posedge clk) begin
     if (cfg_valid && !take_host) begin
@@ -607,6 +659,7 @@ module config_engine
       op_write <= host_pending ? host_write : cfg_write;
       op_type0 <= host_pending ? host_type0 : cfg_type0;
       op_bridge <= host_pending ? host_bridge : cfg_bridge;
+      op_bank <= bank_of(host_pending ? host_bridge[SEL_W-1:1] : cfg_bridge[SEL_W-1:1]);
       op_dword <= host_pending ? host_dword[6:0] : cfg_dword[6:0];
       op_beyond <= host_pending ? host_dword[9:7] != 3'd0 : cfg_dword[9:7] != 3'd0;
       op_code <= host_pending ? window_code_below(host_dword) : window_code_below(cfg_dword);
@@ -620,6 +673,7 @@ module config_engine
       op_write <= acc_write;
       op_type0 <= 1'b0;
       op_bridge <= acc_index;
+      op_bank <= bank_of(acc_index[SEL_W-1:1]);
       op_dword <= acc_addr[8:2];
       op_beyond <= 1'b0;
       op_code <= acc_code;
@@ -629,6 +683,7 @@ module config_engine
       op_write <= 1'b0;
       op_type0 <= 1'b0;
       op_bridge <= hp_msi_bridge;
+      op_bank <= bank_of(hp_msi_bridge[SEL_W-1:1]);
       op_dword <= DW_MSI_CTRL;
       op_beyond <= 1'b0;
       op_code <= '0;
@@ -638,11 +693,11 @@ module config_engine
     case (state)
       ST_ACCESS: begin
         if (op_kind == KIND_TOPOLOGY) begin
-          old_q <= win_rd_data;
+          old_q <= rd_data_q;
           merged_q <= op_wdata & 32'h0f1f_3f01;
         end
         case (op_kind)
-          KIND_TOPOLOGY, KIND_ORDER: result_q <= op_write ? '0 : win_rd_data;
+          KIND_TOPOLOGY, KIND_ORDER: result_q <= op_write ? '0 : rd_data_q;
           KIND_WALK: result_q <= op_write ? '0 : {31'd0, walk_error};
           KIND_LOCAL_SECONDARY: result_q <= op_write ? '0 : {24'd0, local_secondary[op_bridge[3:0] * 8 +: 8]};
           KIND_BUS0: result_q <= {24'd0, bus0};

@@ -67,6 +67,7 @@ module id_remap
   logic tab_armed;
   logic tab_start;
   logic [3:0] tab_path_q;
+  logic [BANKS-1:0] tab_bank_q;
   logic [7:0] tab_bus_q;
   logic [8:0] tab_wdata_q;
   logic tab_write_q;
@@ -129,7 +130,9 @@ module id_remap
   // entry p[0] of a word is its upper half
   always_comb begin
     logic [31:0] word;
-    word = bank_rdata[tab_path_q[3:1]];
+    word = '0;
+    for (int k = 0; k < BANKS; k++)
+      word = word | (bank_rdata[k] & {32{tab_bank_q[k]}});
     old_entry = tab_path_q[0] ? word[24:16] : word[8:0];
     tab_word = word;
     if (tab_path_q[0])
@@ -170,6 +173,8 @@ module id_remap
   always_ff @(posedge clk) begin
     if (tab_start) begin
       tab_path_q <= tab_path;
+      for (int k = 0; k < BANKS; k++)
+        tab_bank_q[k] <= tab_path[3:1] == 3'(k);
       tab_bus_q <= tab_bus;
       tab_wdata_q <= tab_wdata;
       tab_write_q <= tab_write;
@@ -228,6 +233,7 @@ module id_remap
   // lookup, global bus from the SRAM output in the next cycle
   logic lookup_read;
   logic [3:0] lookup_path_q;
+  logic [PATHS-1:0] lookup_path_hot;
   logic [7:0] lookup_bus_q;
   logic [8:0] lookup_entry;
 
@@ -238,12 +244,24 @@ module id_remap
       lookup_read <= lookup_valid && !clearing;
   end
 
+  // the path is decoded ahead into its own register, which picks the entry from the banks
+  // in one and-or level
   always_ff @(posedge clk) begin
     lookup_path_q <= lookup_path;
     lookup_bus_q <= lookup_bus;
+    for (int p = 0; p < PATHS; p++)
+      lookup_path_hot[p] <= lookup_path == 4'(p);
   end
 
-  assign lookup_entry = lookup_path_q[0] ? bank_rdata[lookup_path_q[3:1]][24:16] : bank_rdata[lookup_path_q[3:1]][8:0];
+  always_comb begin
+    lookup_entry = '0;
+    for (int p = 0; p < PATHS; p++) begin
+      if (p % 2 == 1)
+        lookup_entry = lookup_entry | (bank_rdata[p / 2][24:16] & {9{lookup_path_hot[p]}});
+      else
+        lookup_entry = lookup_entry | (bank_rdata[p / 2][8:0] & {9{lookup_path_hot[p]}});
+    end
+  end
 
   always_comb begin
     if (lookup_read && lookup_entry[8])

@@ -34,6 +34,29 @@ module inject_queue #(
 
   localparam int PW = $clog2(INJ_ENTRIES);
 
+  // rd_count - stamp >= 0 as a signed 16-bit difference, without the carry chain of the
+  // subtraction. Its sign is the parity of the two top bits and of a compare of the lower
+  // 15 bits, merged from four-bit chunks as a log-depth tree.
+  function automatic logic count_passed(input logic [15:0] count, input logic [15:0] stamp);
+    logic [15:0] low_count;
+    logic [15:0] low_stamp;
+    logic [3:0] greater;
+    logic [3:0] equal;
+    low_count = {1'b0, count[14:0]};
+    low_stamp = {1'b0, stamp[14:0]};
+    for (int c = 0; c < 4; c++) begin
+      greater[c] = low_count[4 * c +: 4] > low_stamp[4 * c +: 4];
+      equal[c] = low_count[4 * c +: 4] == low_stamp[4 * c +: 4];
+    end
+    for (int span = 1; span < 4; span = span * 2) begin
+      for (int i = 0; i + span < 4; i = i + 2 * span) begin
+        greater[i] = greater[i + span] | (equal[i + span] & greater[i]);
+        equal[i] = equal[i + span] & equal[i];
+      end
+    end
+    return count[15] ^ stamp[15] ^ (greater[0] | equal[0]);
+  endfunction
+
   // entries
   logic [1:0] entry_flits [INJ_ENTRIES];
   logic [3:0] entry_path [INJ_ENTRIES];
@@ -86,7 +109,7 @@ module inject_queue #(
     always_ff @(posedge clk) begin
       if (!rst_n || entry_write[i])
         entry_passed[i] <= 1'b0;
-      else if ($signed(rd_count - entry_stamp[i]) >= 0)
+      else if (count_passed(rd_count, entry_stamp[i]))
         entry_passed[i] <= 1'b1;
     end
   end
@@ -117,17 +140,25 @@ module inject_queue #(
   // reservations, each ended by a write or an unreserve
   if (RESERVED) begin : g_reserve
     logic [PW+2:0] reserved_sum;
+    logic [PW+2:0] reserved_sum_np;
+    logic [PW:0] reserved_next;
+    logic [PW:0] reserved_next_np;
 
-    assign reserved_sum = (PW+3)'(reserved) + (PW+3)'(np_reserve) + (PW+3)'(msi_reserve)
+    // np_reserve comes late from the downstream head, so the sum is formed both ways
+    // and np_reserve only selects
+    assign reserved_sum = (PW+3)'(reserved) + (PW+3)'(msi_reserve)
                           - (PW+3)'(unreserve) - (PW+3)'(a_write) - (PW+3)'(b_write);
+    assign reserved_sum_np = reserved_sum + (PW+3)'(1);
+    assign reserved_next = reserved_sum[PW+2] ? '0 : reserved_sum[PW:0];
+    assign reserved_next_np = reserved_sum_np[PW+2] ? '0 : reserved_sum_np[PW:0];
 
     always_ff @(posedge clk) begin
       if (!rst_n)
         reserved <= '0;
-      else if (reserved_sum[PW+2])
-        reserved <= '0;
+      else if (np_reserve)
+        reserved <= reserved_next_np;
       else
-        reserved <= reserved_sum[PW:0];
+        reserved <= reserved_next;
     end
   end else begin : g_no_reserve
     assign reserved = '0;

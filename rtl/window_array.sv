@@ -405,11 +405,30 @@ module window_array
   logic [BRIDGES-1:0] dn_hit;
   logic [BRIDGES-1:0] dn_sec_eq;
   logic [BRIDGES-1:0] dn_dev_eq;
+  logic [BRIDGES-1:0] dn_child_match;
   logic [BRIDGES-1:0] up_hit;
   logic [BRIDGES-1:0] up_own;
 
   assign dn_hi_zero = dn_cmp_addr[63:32] == 32'd0;
   assign up_hi_zero = up_cmp_addr[63:32] == 32'd0;
+
+  // unsigned a >= b, from greater and equal of eight-bit chunks merged in pairs as a log-depth
+  // tree. The default mapping is a ripple chain, too slow behind the broadcast.
+  function automatic logic at_least(input logic [63:0] a, input logic [63:0] b);
+    logic [7:0] greater;
+    logic [7:0] equal;
+    for (int c = 0; c < 8; c++) begin
+      greater[c] = a[8 * c +: 8] > b[8 * c +: 8];
+      equal[c] = a[8 * c +: 8] == b[8 * c +: 8];
+    end
+    for (int span = 1; span < 8; span = span * 2) begin
+      for (int i = 0; i + span < 8; i = i + 2 * span) begin
+        greater[i] = greater[i + span] | (equal[i + span] & greater[i]);
+        equal[i] = equal[i + span] & equal[i];
+      end
+    end
+    return greater[0] | equal[0];
+  endfunction
 
   function automatic logic window_hit(
     input logic [1:0] space,
@@ -421,9 +440,9 @@ module window_array
     logic pref_hit;
     logic mem_hit;
     logic io_hit;
-    pref_hit = addr[63:20] >= win[PREF_BASE +: 44] && addr[63:20] <= win[PREF_LIMIT +: 44];
-    mem_hit = hi_zero && addr[31:20] >= win[MEM_BASE +: 12] && addr[31:20] <= win[MEM_LIMIT +: 12];
-    io_hit = hi_zero && addr[31:12] >= win[IO_BASE +: 20] && addr[31:12] <= win[IO_LIMIT +: 20];
+    pref_hit = at_least(64'(addr[63:20]), 64'(win[PREF_BASE +: 44])) && at_least(64'(win[PREF_LIMIT +: 44]), 64'(addr[63:20]));
+    mem_hit = hi_zero && at_least(64'(addr[31:20]), 64'(win[MEM_BASE +: 12])) && at_least(64'(win[MEM_LIMIT +: 12]), 64'(addr[31:20]));
+    io_hit = hi_zero && at_least(64'(addr[31:12]), 64'(win[IO_BASE +: 20])) && at_least(64'(win[IO_LIMIT +: 20]), 64'(addr[31:12]));
     if (space == SPACE_MEM)
       return flags[1] && (pref_hit || mem_hit);
     if (space == SPACE_IO)
@@ -448,15 +467,26 @@ module window_array
     end
   end
 
+  // child lookup for configuration requests, done at compare so that resolve only picks the
+  // lowest bridge whose parent's secondary bus is the request's bus
+  always_comb begin
+    for (int c = 0; c < BRIDGES; c++)
+      dn_child_match[c] = dn_dev_eq[c] && parent[c] < BIDX_W'(BRIDGES) && dn_sec_eq[parent[c][SEL_W-1:0]];
+  end
+
   logic dn_cmp_clk;
   logic up_cmp_clk;
   logic dn_valid4;
   logic up_valid4;
-  logic [BRIDGES-1:0] dn_hit_q;
   logic [BRIDGES-1:0] dn_sec_eq_q;
-  logic [BRIDGES-1:0] dn_dev_eq_q;
-  logic [BRIDGES-1:0] up_hit_q;
+  logic [BRIDGES-1:0] dn_child_match_q;
   logic [BRIDGES-1:0] up_own_q;
+
+  // the hit register is kept in one copy for each group of eight bridges in the resolve,
+  // so that no hit bit drives the child clearing of every bridge
+  localparam int GROUPS = (BRIDGES + 7) / 8;
+  logic [BRIDGES-1:0] dn_hit_copy [GROUPS];
+  logic [BRIDGES-1:0] up_hit_copy [GROUPS];
 
   clock_gate u_dn_cmp_gate (
     .clk(clk),
@@ -473,13 +503,15 @@ module window_array
   );
 
   always_ff @(posedge dn_cmp_clk) begin
-    dn_hit_q <= dn_hit;
+    for (int g = 0; g < GROUPS; g++)
+      dn_hit_copy[g] <= dn_hit;
     dn_sec_eq_q <= dn_sec_eq;
-    dn_dev_eq_q <= dn_dev_eq;
+    dn_child_match_q <= dn_child_match;
   end
 
   always_ff @(posedge up_cmp_clk) begin
-    up_hit_q <= up_hit;
+    for (int g = 0; g < GROUPS; g++)
+      up_hit_copy[g] <= up_hit;
     up_own_q <= up_own;
   end
 
@@ -498,21 +530,20 @@ module window_array
   end
 
   // resolve, stage 5: a child that also hits clears its parent, then the lowest index wins
-  function automatic logic [BRIDGES-1:0] deepest(input logic [BRIDGES-1:0] hits);
+  function automatic logic [BRIDGES-1:0] deepest(input logic [BRIDGES-1:0] copies [GROUPS]);
     logic [BRIDGES-1:0] kept;
     for (int b = 0; b < BRIDGES; b++)
-      kept[b] = hits[b] && !(|(hits & child_q[b]));
+      kept[b] = copies[b / 8][b] && !(|(copies[b / 8] & child_q[b]));
     return kept;
   endfunction
 
+  // the bits below each one are or-ed as a log-depth prefix, not a chain
   function automatic logic [BRIDGES-1:0] lowest(input logic [BRIDGES-1:0] bits);
     logic [BRIDGES-1:0] below;
-    logic [BRIDGES-1:0] first;
-    below[0] = 1'b0;
-    for (int b = 1; b < BRIDGES; b++)
-      below[b] = below[b - 1] || bits[b - 1];
-    first = bits & ~below;
-    return first;
+    below = bits << 1;
+    for (int span = 1; span < BRIDGES; span = span * 2)
+      below = below | (below << span);
+    return bits & ~below;
   endfunction
 
   function automatic logic [BIDX_W-1:0] encode(input logic [BRIDGES-1:0] onehot);
@@ -525,30 +556,49 @@ module window_array
     return index;
   endfunction
 
-  function automatic logic [3:0] select_path(input logic [BRIDGES-1:0] onehot, input logic [BRIDGES*4-1:0] paths);
-    logic [3:0] value;
-    value = '0;
-    for (int b = 0; b < BRIDGES; b++) begin
-      if (onehot[b])
-        value = value | paths[b * 4 +: 4];
+  // bridge, path and two flags of the lowest set bit. A tournament of pairs keeps the lower
+  // half wherever it has a bit set, and an empty input gives zeros.
+  localparam int PICK_W = BIDX_W + 6;
+  localparam int SLOTS = 1 << $clog2(BRIDGES);
+
+  function automatic logic [PICK_W-1:0] pick_lowest(input logic [BRIDGES-1:0] bits, input logic [PICK_W-1:0] attrs [BRIDGES]);
+    logic [SLOTS-1:0] valid;
+    logic [PICK_W-1:0] value [SLOTS];
+    for (int b = 0; b < SLOTS; b++) begin
+      valid[b] = 1'b0;
+      value[b] = '0;
+      if (b < BRIDGES && bits[b]) begin
+        valid[b] = 1'b1;
+        value[b] = attrs[b];
+      end
     end
-    return value;
+    for (int span = 1; span < SLOTS; span = span * 2) begin
+      for (int i = 0; i + span < SLOTS; i = i + 2 * span) begin
+        value[i] = valid[i] ? value[i] : value[i + span];
+        valid[i] = valid[i] | valid[i + span];
+      end
+    end
+    return value[0];
   endfunction
 
-  logic [BRIDGES-1:0] dn_win;
-  logic [BRIDGES-1:0] dn_child_match;
+  logic [BRIDGES-1:0] dn_kept;
+  logic [BRIDGES-1:0] up_kept;
+  logic [PICK_W-1:0] dn_attrs [BRIDGES];
+  logic [PICK_W-1:0] up_attrs [BRIDGES];
+  logic [PICK_W-1:0] dn_pick;
+  logic [PICK_W-1:0] up_pick;
   logic [BRIDGES-1:0] dn_child_win;
-  logic [BRIDGES-1:0] up_win;
-  logic [BRIDGES-1:0] eff_master;
 
   always_comb begin
-    dn_win = lowest(deepest(dn_hit_q));
-    up_win = lowest(deepest(up_hit_q));
-    for (int c = 0; c < BRIDGES; c++) begin
-      dn_child_match[c] = dn_dev_eq_q[c] && parent[c] < BIDX_W'(BRIDGES) && dn_sec_eq_q[parent[c][SEL_W-1:0]];
-      eff_master[c] = eff_flags[c][2];
+    dn_kept = deepest(dn_hit_copy);
+    up_kept = deepest(up_hit_copy);
+    for (int b = 0; b < BRIDGES; b++) begin
+      dn_attrs[b] = {BIDX_W'(b), path[b], !has_children[b], dn_sec_eq_q[b]};
+      up_attrs[b] = {BIDX_W'(b), path[b], up_own_q[b], eff_flags[b][2]};
     end
-    dn_child_win = lowest(dn_child_match);
+    dn_pick = pick_lowest(dn_kept, dn_attrs);
+    up_pick = pick_lowest(up_kept, up_attrs);
+    dn_child_win = lowest(dn_child_match_q);
   end
 
   logic dn_res_clk;
@@ -569,21 +619,15 @@ module window_array
   );
 
   always_ff @(posedge dn_res_clk) begin
-    dn_res_hit <= |dn_win;
-    dn_res_bridge <= encode(dn_win);
-    dn_res_leaf <= |(dn_win & ~has_children);
-    dn_res_path <= select_path(dn_win, bridge_path);
-    dn_res_sec_match <= |(dn_win & dn_sec_eq_q);
-    dn_res_child_hit <= |dn_child_match;
+    dn_res_hit <= |dn_kept;
+    {dn_res_bridge, dn_res_path, dn_res_leaf, dn_res_sec_match} <= dn_pick;
+    dn_res_child_hit <= |dn_child_match_q;
     dn_res_child <= encode(dn_child_win);
   end
 
   always_ff @(posedge up_res_clk) begin
-    up_res_hit <= |up_win;
-    up_res_bridge <= encode(up_win);
-    up_res_path <= select_path(up_win, bridge_path);
-    up_res_own_window <= |(up_win & up_own_q);
-    up_res_master <= |(up_win & eff_master);
+    up_res_hit <= |up_kept;
+    {up_res_bridge, up_res_path, up_res_own_window, up_res_master} <= up_pick;
   end
 
 endmodule

@@ -74,15 +74,18 @@ module window_walk
   logic w1_last;
   logic [BIDX_W-1:0] w1_bridge;
   logic [BIDX_W-1:0] w1_parent;
+  logic [BIDX_W-1:0] index_step;
   logic [BIDX_W-1:0] index_next;
   logic [BIDX_W-1:0] fetch_bridge;
 
   assign fetching = (start && !busy) || fetch_active;
 
+  assign index_step = index == BIDX_W'(BRIDGES - 1) ? '0 : index + 1'b1;
+
   always_comb begin
     index_next = index;
     if (fetching)
-      index_next = index == BIDX_W'(BRIDGES - 1) ? '0 : index + 1'b1;
+      index_next = index_step;
   end
 
   always_ff @(posedge clk) begin
@@ -100,9 +103,13 @@ module window_walk
     end
   end
 
-  // the entry for the next cycle is read one cycle ahead
+  // the entry for the next cycle is read one cycle ahead. Both candidates are read from the
+  // index register and fetching picks one last, because start comes late from the engine.
   always_ff @(posedge clk) begin
-    fetch_bridge <= order[index_next[SEL_W-1:0]];
+    if (fetching)
+      fetch_bridge <= order[index_step[SEL_W-1:0]];
+    else
+      fetch_bridge <= order[index[SEL_W-1:0]];
   end
 
   always_ff @(posedge clk) begin
