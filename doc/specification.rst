@@ -8,8 +8,9 @@ paths, and carries TLP traffic between the host-side PCIe adapter on its west ed
 adapters on its east edge. It is one flat ASAP7 block, top module ``stirling_vse``, clocked at 1.2 GHz (833.3 ps) by
 the ring PLL macro ``ring_pll`` and timed at SS (0.63 V, 100 C), with hold also checked at FF.
 
-``BRIDGES`` is 32 as planned and may be set to any even value from 12 to 40. The block holds one configuration bank
-for every two bridges, so it has ``BRIDGES/2 + 12`` SRAMs (28 at 32 bridges) and about 80,000 cells.
+``BRIDGES`` was 32 as planned and may be any even value from 12 to 40. The block holds one configuration bank for
+every two bridges, so it has ``BRIDGES/2 + 12`` SRAMs. After the first synthesis ``BRIDGES`` is set to 28, which
+comes nearest the planned 80,000 cells (26 SRAMs; the run record of the bridge count gives both counts).
 
 What the ports, registers and TLPs show is specified in the interface specification (Stirling-VSE interface). This
 document gives the structure behind it, the floorplan, power grid, clocking and the budgets.

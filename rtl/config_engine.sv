@@ -1,7 +1,7 @@
 module config_engine
   import vse_pkg::*;
 #(
-  parameter int BRIDGES = 32
+  parameter int BRIDGES = 28
 ) (
   input  logic                clk,
   input  logic                rst_n,

@@ -1,5 +1,5 @@
 module csr #(
-  parameter int BRIDGES = 32
+  parameter int BRIDGES = 28
 ) (
   input  logic        clk,
   input  logic        core_rst_n,

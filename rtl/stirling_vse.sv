@@ -1,5 +1,5 @@
 module stirling_vse #(
-  parameter int BRIDGES = 32
+  parameter int BRIDGES = 28
 ) (
   // west, host side
   input  logic         up_rx_valid,

@@ -1,7 +1,7 @@
 module window_walk
   import vse_pkg::*;
 #(
-  parameter int BRIDGES = 32,
+  parameter int BRIDGES = 28,
   parameter int WIN_W = 152
 ) (
   input  logic                       clk,
