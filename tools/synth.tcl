@@ -72,7 +72,7 @@ set_clock_latency 0 [all_clocks]
 # synthesis aims 5% past the sign-off derate, to leave room for what placement and routing lose
 set_timing_derate -late -cell_delay 1.10
 
-synthesize -effort high
+synthesize -effort high -stages $out/stages
 
 # netlist and reports
 report_results > $out/synth_results.txt

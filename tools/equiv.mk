@@ -1,0 +1,71 @@
+# eqcheck: the last netlist of the layout flow against the rtl
+EQUIV_DB ?= build/stirling_vse/3_place.odb
+EQUIV_DIR ?= build/equiv
+EQUIV_LAYOUT_NETLIST = $(EQUIV_DIR)/$(notdir $(EQUIV_DB:.odb=.v))
+EQUIV_NETLIST ?= $(EQUIV_LAYOUT_NETLIST)
+EQUIV_WALL_S ?= 1800
+
+# the inner stages of the synthesis run that made the netlist; without them the search for
+# a relation between rtl and scan-swapped registers runs out of time
+EQUIV_HINTS ?= $(SYNTH_DIR)/stages
+
+, := ,
+EQUIV_RTL = rtl/vse_pkg.sv $(filter-out rtl/vse_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+EQUIV_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(addprefix $(EQUIV_NLDM)/asap7sc7p5t_, \
+	AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+	SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib)) \
+	$(EQUIV_NLDM)/fakeram7_256x32.lib $(EQUIV_NLDM)/fakeregfile_128x64.lib $(realpath views/ring_pll_ss.lib)
+
+# the pll clock is no top input, so it is named as a clock pin of its box
+# out-of-range reads of the bridge tables are x in the reference and any value in the netlist
+define EQUIV_JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: stirling_vse
+verilog_design2_top: stirling_vse
+liberty_files: [$(subst $() ,$(,) ,$(strip $(EQUIV_LIBS)))]
+mode: replace
+golden_x: dont_care
+coarse_cells: true
+clock: [clk_reg, clk_ref, clk_scan]
+box_controls: [ring_pll/clk_out]
+control_rule: off
+constants: {scan_en: 0, test_mode: 0}
+budget_wall_s: $(EQUIV_WALL_S)
+threads: $(THREADS)
+hints: [$(realpath $(EQUIV_HINTS))]
+report_json: report.json
+log_file: eqcheck.log
+endef
+
+# the copy is made on every run, since another netlist may be named
+.PHONY: equiv $(EQUIV_DIR)/in/net.v
+
+$(EQUIV_LAYOUT_NETLIST): $(EQUIV_DB) flow/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DB=$(EQUIV_DB) NETLIST_OUT=$@ $(PNR) flow/write_netlist.tcl > $(EQUIV_DIR)/write_netlist.log 2>&1 \
+	  || (tail -20 $(EQUIV_DIR)/write_netlist.log; exit 1)
+
+# reference without the scan outputs, which the rtl ties off
+$(EQUIV_DIR)/in/ref.v: $(EQUIV_RTL) tools/equiv.mk
+	@mkdir -p $(@D)
+	$(SYNTH) ref --top stirling_vse $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	  --threads $(THREADS) --findings $(EQUIV_DIR)/ref_findings.txt -o $@ $(EQUIV_RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  || (tail -20 $(EQUIV_DIR)/ref.log; exit 1)
+
+# netlist copy without the scan outputs
+$(EQUIV_DIR)/in/net.v: $(EQUIV_NETLIST)
+	@mkdir -p $(@D)
+	sed -e '1,/;/s/\<scan_out *, *//' -e 's/^\( *\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/' $< > $@
+	@if grep -q 'output.*\<scan_out\>' $@ || ! grep -q 'wire \[15:0\] scan_out;' $@; then \
+	  echo "scan_out left in $@"; rm -f $@; exit 1; fi
+
+# only a proof passes: 1 is a difference, 2 no answer, higher a refused input or setup
+equiv: $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/net.v
+	@test -d "$(EQUIV_HINTS)" || { echo "no synthesis stages in $(EQUIV_HINTS)"; exit 1; }
+	$(file >$(EQUIV_DIR)/job.yaml,$(EQUIV_JOB))
+	@status=0; cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) --config job.yaml > eqcheck.out 2>&1 || status=$$?; \
+	  grep -h Verdict eqcheck.out || tail -5 eqcheck.out; \
+	  if [ $$status -ne 0 ]; then echo "equivalence check failed, exit $$status"; exit 1; fi
