@@ -17,10 +17,15 @@ PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(PLL_LIB) $(PLACE_SDC) \
   $(wildcard constraints/func/*.sdc constraints/*.sdc) flow/place.tcl flow/libraries.tcl \
   flow/scan_stitch.tcl
 
-.PHONY: floorplan place check_floorplan layout_picture flow_inputs_changed
+.PHONY: floorplan place cts route final gds check_floorplan insertion_delay keepout_report layout_picture \
+  flow_inputs_changed
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.odb
+gds: $(FLOW_RESULTS)/6_final.gds
 
 # a stage's stamp is rewritten only when the content of its inputs or its command changes,
 # so a stage reruns on a real change and not on a new time stamp
@@ -48,6 +53,62 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_place.stamp
 	  || (tail -20 $(FLOW_RESULTS)/logs/3_place.log; exit 1)
 	@grep '^scan: [0-9]' $(FLOW_RESULTS)/logs/3_place.log
 	@cat $(FLOW_RESULTS)/3_place.txt
+
+# the stages after placement time the built tree with the constraints read again
+POST_CTS_SDC ?= constraints/after_cts.tcl
+LATE_SDC = $(POST_CTS_SDC) $(PLACE_SDC) $(wildcard constraints/func/*.sdc constraints/*.sdc)
+CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(PLL_LIB) $(LATE_SDC) flow/cts.tcl flow/libraries.tcl
+ROUTE_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(PLL_LIB) $(LATE_SDC) flow/route.tcl flow/libraries.tcl
+FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(PLL_LIB) $(LATE_SDC) flow/finish.tcl flow/libraries.tcl
+
+$(FLOW_RESULTS)/4_cts.stamp: $(CTS_INPUTS) flow_inputs_changed
+	$(call content_stamp,$(CTS_INPUTS))
+
+$(FLOW_RESULTS)/5_route.stamp: $(ROUTE_INPUTS) flow_inputs_changed
+	$(call content_stamp,$(ROUTE_INPUTS))
+
+$(FLOW_RESULTS)/6_final.stamp: $(FINAL_INPUTS) flow_inputs_changed
+	$(call content_stamp,$(FINAL_INPUTS))
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_cts.stamp
+	@mkdir -p $(FLOW_RESULTS)/logs
+	$(FLOW_ENV) POST_CTS_SDC=$(POST_CTS_SDC) $(PNR) flow/cts.tcl > $(FLOW_RESULTS)/logs/4_cts.log 2>&1 \
+	  || (tail -20 $(FLOW_RESULTS)/logs/4_cts.log; exit 1)
+	@grep '^cts:' $(FLOW_RESULTS)/logs/4_cts.log
+	@cat $(FLOW_RESULTS)/4_cts.txt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.stamp
+	@mkdir -p $(FLOW_RESULTS)/logs
+	$(FLOW_ENV) POST_CTS_SDC=$(POST_CTS_SDC) $(PNR) flow/route.tcl > $(FLOW_RESULTS)/logs/5_route.log 2>&1 \
+	  || (tail -20 $(FLOW_RESULTS)/logs/5_route.log; exit 1)
+	@cat $(FLOW_RESULTS)/5_global.txt $(FLOW_RESULTS)/5_route.txt
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.stamp
+	@mkdir -p $(FLOW_RESULTS)/logs
+	$(FLOW_ENV) POST_CTS_SDC=$(POST_CTS_SDC) $(PNR) flow/finish.tcl > $(FLOW_RESULTS)/logs/6_final.log 2>&1 \
+	  || (tail -20 $(FLOW_RESULTS)/logs/6_final.log; exit 1)
+	@cat $(FLOW_RESULTS)/6_final.txt
+
+# layout: the kit's cells from their gds, the srams and the pll as black boxes
+PYTHON_EXE ?= python3
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+CELL_GDS = $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYOUT_LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM)/lef/fakeram7_256x32.lef $(PLATFORM)/lef/fakeregfile_128x64.lef $(PLL_LEF)
+BLACK_BOXES = fakeram7_256x32|fakeregfile_128x64|ring_pll
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb scripts/merge_gds.py $(PLL_LEF)
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(FLOW_RESULTS)/6_final.def --top stirling_vse \
+	  --tech $(PLATFORM)/KLayout/asap7.lyt --lef $(LAYOUT_LEF) --gds $(CELL_GDS) \
+	  --black-box '$(BLACK_BOXES)' --output $@
+
+# the specification's insertion delay and pll keep-out, on the final layout
+insertion_delay: $(FLOW_RESULTS)/6_final.odb
+	RESULTS_DIR=$(FLOW_RESULTS) PLL_LIB=$(PLL_LIB) $(PNR) scripts/insertion_delay.tcl
+
+keepout_report: $(FLOW_RESULTS)/6_final.odb
+	RESULTS_DIR=$(FLOW_RESULTS) $(PNR) scripts/keepout_report.tcl
 
 check_floorplan: $(FLOW_RESULTS)/3_place.odb
 	RESULTS_DIR=$(FLOW_RESULTS) FLOW_DIR=flow $(PNR) scripts/check_floorplan.tcl

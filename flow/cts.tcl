@@ -1,0 +1,563 @@
+set flow_dir [file dirname [file normalize [info script]]]
+set results $::env(RESULTS_DIR)
+
+read_db $results/3_place.odb
+source $flow_dir/libraries.tcl
+read_sdc $::env(SDC_FILE)
+
+# worst hold on data paths. the test-clock muxes' select pins get inferred gating checks from
+# test_mode, which the flow's constraints leave free for scan; those are reported apart.
+proc hold_slacks {} {
+  set data {}
+  set muxes {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 10 -sort_by_slack] {
+    set endpoint [get_property $path endpoint]
+    set slack [get_property $path slack]
+    if {![catch {get_cells -of_objects $endpoint} cell] && $cell ne ""
+        && ![get_property $cell is_sequential] && ![get_property $cell is_memory]
+        && ![get_property $cell is_clock_gate]} {
+      lappend muxes $slack
+    } else {
+      lappend data $slack
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$data] [tcl::mathfunc::min 0 {*}$muxes]]
+}
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# clock wires are estimated on m5, the trunk's layer
+set_wire_rc -clock -layer M5
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc centre_of {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc is_clock_buffer {inst} {
+  return [regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]
+}
+
+proc is_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc new_net {name} {
+  return [odb::dbNet_create [ord::get_db_block] $name]
+}
+
+# a buffer of the trunk, left where it is put and kept by every later step
+proc trunk_buffer {name master_name input output x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master_name] $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# test-clock muxes: the cells whose test input is the clk_scan pin
+set scan_clock_net [[$block findBTerm clk_scan] getNet]
+set pll_pin [$block findITerm [get_full_name [lindex [get_property [get_clocks clk] sources] 0]]]
+set pll_net [$pll_pin getNet]
+set clock_mux NULL
+set other_roots {}
+foreach iterm [$scan_clock_net getITerms] {
+  set mux [$iterm getInst]
+  set output_net [[$mux findITerm Y] getNet]
+  if {[[$mux findITerm A1] getNet] eq $pll_net} {
+    set clock_mux $mux
+    set root_net $output_net
+  } else {
+    lappend other_roots $output_net
+  }
+}
+if {$clock_mux eq "NULL"} {
+  error "cts: no test-clock mux on the pll output"
+}
+
+# the mux goes against the pll's clock output, in the first row north of the keep-out
+set keepout 5.0
+set pll_box [[$pll_pin getInst] getBBox]
+set pin_box [$pll_pin getBBox]
+set keepout_top [expr {[um [$pll_box yMax]] + $keepout}]
+set mux_row {}
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  set row_y [um [$row_box yMin]]
+  if {$row_y >= $keepout_top - 1e-6 && [$row_box xMin] <= [$pin_box xMin] && [$row_box xMax] >= [$pin_box xMax]} {
+    if {$mux_row eq {} || $row_y < [um [[$mux_row getBBox] yMin]]} {
+      set mux_row $row
+    }
+  }
+}
+set site_width [um [[$mux_row getSite] getWidth]]
+set row_x0 [um [[$mux_row getBBox] xMin]]
+set pin_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set mux_width [um [[$clock_mux getMaster] getWidth]]
+set mux_x [expr {$row_x0 + round(($pin_x - $mux_width / 2 - $row_x0) / $site_width) * $site_width}]
+set mux_y [um [[$mux_row getBBox] yMin]]
+$clock_mux setLocation [dbu $mux_x] [dbu $mux_y]
+$clock_mux setPlacementStatus PLACED
+
+# the other test-clock muxes stand beside their clock pins. the reference then reaches the pll
+# over its own short wire, and the tree builder buffers the way to the monitor.
+set core [$block getCoreArea]
+foreach net $other_roots {
+  set mux [[driver_of $net] getInst]
+  set bterm [lindex [[[$mux findITerm A1] getNet] getBTerms] 0]
+  lassign [centre_of $bterm] x y
+  set width [[$mux getMaster] getWidth]
+  set height [[$mux getMaster] getHeight]
+  $mux setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}] \
+    [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+}
+
+# sinks of the block clock, before any tree
+set registers {}
+set memory_pins {}
+set port_drivers {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lappend memory_pins $iterm
+  } elseif {[is_clock_buffer $inst] && [llength [[[$inst findITerm Y] getNet] getBTerms]]} {
+    lappend port_drivers $iterm
+  } else {
+    lappend registers $iterm
+  }
+}
+set forwarded_ports {}
+foreach bterm [$root_net getBTerms] {
+  lappend forwarded_ports $bterm
+}
+foreach iterm $port_drivers {
+  lappend forwarded_ports {*}[[[[$iterm getInst] findITerm Y] getNet] getBTerms]
+}
+puts "cts: [llength $registers] register and gate clock pins, [llength $memory_pins] sram clock pins,\
+  [llength $forwarded_ports] forwarded clock ports"
+
+# the srams and the forwarded clocks come off the net until the register tree stands
+foreach iterm $memory_pins {
+  $iterm disconnect
+}
+foreach iterm $port_drivers {
+  odb::dbInst_destroy [$iterm getInst]
+}
+foreach bterm [$root_net getBTerms] {
+  $bterm disconnect
+}
+
+# regions: the middle band between the sram rows in west, centre and east thirds,
+# and the strips along the north and south rows
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set band_low [$core yMin]
+set band_high [$core yMax]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMax] < $middle} {
+    set band_low [expr {max($band_low, [$box yMax])}]
+  } else {
+    set band_high [expr {min($band_high, [$box yMin])}]
+  }
+}
+set third [expr {([$core xMax] - [$core xMin]) / 3.0}]
+set west_edge [expr {[$core xMin] + $third}]
+set east_edge [expr {[$core xMin] + 2 * $third}]
+
+# sectors of sector_size um, each inside one region
+set sector_size 20.0
+proc sector_of {x y} {
+  global band_low band_high west_edge east_edge core sector_size
+  if {$y >= $band_high} {
+    set region north
+  } elseif {$y < $band_low} {
+    set region south
+  } elseif {$x < $west_edge} {
+    set region west
+  } elseif {$x < $east_edge} {
+    set region centre
+  } else {
+    set region east
+  }
+  set column [expr {int(($x - [$core xMin]) / [dbu $sector_size])}]
+  set row [expr {int(($y - [$core yMin]) / [dbu $sector_size])}]
+  return ${region}_${column}_$row
+}
+
+proc region_of {sector} {
+  return [lindex [split $sector _] 0]
+}
+
+proc centroid {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [centre_of [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $iterms]
+  return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+}
+
+# clock pins of each region, and the registers that they clock
+set regions {west centre east north south}
+foreach region $regions {
+  dict set members $region {}
+  dict set clocked $region {}
+}
+proc add_member {region pin sinks} {
+  global members clocked
+  dict lappend members $region $pin
+  dict set clocked $region [concat [dict get $clocked $region] $sinks]
+}
+
+# gates sized for the registers that they clock
+proc gate_master {count} {
+  foreach {most drive} {3 1 6 2 8 3} {
+    if {$count <= $most} {
+      return [[ord::get_db] findMaster ICGx${drive}_ASAP7_75t_L]
+    }
+  }
+  return [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+}
+
+proc by_x {a b} {
+  lassign [centre_of [$a getInst]] ax ay
+  lassign [centre_of [$b getInst]] bx by
+  return [expr {$ax < $bx ? -1 : ($ax > $bx ? 1 : 0)}]
+}
+
+# a gate clocks the registers of the sector that holds most of them. where it clocks at least
+# copy_least registers in another sector, a copy of the gate there takes them over, and the few
+# left elsewhere join the nearest of these groups. a group of more than gate_most registers is
+# cut into equal parts from west to east. so no gated branch crosses the die, each gate drives
+# its registers without a tree of its own, and every gate stands in the middle of its registers.
+set copy_least 8
+set gate_most 10
+set copies 0
+foreach iterm $registers {
+  set inst [$iterm getInst]
+  if {![is_gate $inst]} {
+    add_member [region_of [sector_of {*}[centre_of $inst]]] $iterm [list $iterm]
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set by_sector {}
+  foreach sink [$gated_net getITerms] {
+    if {![$sink isOutputSignal]} {
+      dict lappend by_sector [sector_of {*}[centre_of [$sink getInst]]] $sink
+    }
+  }
+  set order [lsort -integer -decreasing -index 1 [lmap {sector sinks} $by_sector {list $sector [llength $sinks]}]]
+  set home [lindex $order 0 0]
+  set groups [dict create $home [dict get $by_sector $home]]
+  set left {}
+  foreach entry [lrange $order 1 end] {
+    lassign $entry sector count
+    if {$count >= $copy_least} {
+      dict set groups $sector [dict get $by_sector $sector]
+    } else {
+      lappend left {*}[dict get $by_sector $sector]
+    }
+  }
+  set centres [dict map {sector sinks} $groups {centroid $sinks}]
+  foreach sink $left {
+    lassign [centre_of [$sink getInst]] x y
+    set nearest {}
+    dict for {sector centre} $centres {
+      set distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
+      if {$nearest eq {} || $distance < $best} {
+        set nearest $sector
+        set best $distance
+      }
+    }
+    dict lappend groups $nearest $sink
+  }
+  set parts {}
+  dict for {sector sinks} $groups {
+    set count [expr {int(ceil([llength $sinks] / double($gate_most)))}]
+    set sinks [lsort -command by_x $sinks]
+    set size [expr {int(ceil([llength $sinks] / double($count)))}]
+    for {set k 0} {$k < $count} {incr k} {
+      lappend parts [list $sector [lrange $sinks [expr {$k * $size}] [expr {($k + 1) * $size - 1}]]]
+    }
+  }
+  set first 1
+  foreach part $parts {
+    lassign $part sector sinks
+    if {$first} {
+      set gate $inst
+      set first 0
+      $gate swapMaster [gate_master [llength $sinks]]
+    } else {
+      set gate [odb::dbInst_create $block [gate_master [llength $sinks]] "[$inst getName]_$copies"]
+      foreach pin [$inst getITerms] {
+        set pin_name [[$pin getMTerm] getName]
+        if {[$pin isInputSignal] && $pin_name ne "CLK" && [$pin getNet] ne "NULL"} {
+          [$gate findITerm $pin_name] connect [$pin getNet]
+        }
+      }
+      set copy_net [new_net "[$gated_net getName]_$copies"]
+      [$gate findITerm GCLK] connect $copy_net
+      incr copies
+    }
+    set gate_net [[$gate findITerm GCLK] getNet]
+    foreach sink $sinks {
+      if {[$sink getNet] ne $gate_net} {
+        $sink disconnect
+        $sink connect $gate_net
+      }
+    }
+    lassign [centroid $sinks] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    add_member [region_of $sector] [$gate findITerm CLK] $sinks
+  }
+}
+puts "cts: $copies copies of clock gates"
+
+# trunk: a driver beside the mux, north on m5 to the middle of the band, and there one driver
+# for each region, whose wire runs to the tap at the centre of the region's registers
+set trunk_net [new_net clk_trunk]
+[$clock_mux findITerm Y] disconnect
+[$clock_mux findITerm Y] connect $trunk_net
+set split_net [new_net clk_split]
+set trunk_cells {}
+lappend trunk_cells [trunk_buffer clk_trunk_root BUFx16f_ASAP7_75t_L $trunk_net $split_net \
+  [expr {$mux_x + $mux_width}] $mux_y]
+set split_x [um [expr {([$core xMin] + [$core xMax]) / 2}]]
+set split_y [um [expr {($band_low + $band_high) / 2}]]
+set tap_nets {}
+foreach region $regions {
+  lassign [centroid [dict get $clocked $region]] x y
+  set x [um $x]
+  set y [um $y]
+  set branch_net [new_net clk_branch_$region]
+  set net [new_net clk_tap_$region]
+  lappend trunk_cells [trunk_buffer clk_branch_$region BUFx24_ASAP7_75t_L $split_net $branch_net $split_x $split_y]
+  lappend trunk_cells [trunk_buffer clk_tap_$region BUFx16f_ASAP7_75t_L $branch_net $net $x $y]
+  foreach iterm [dict get $members $region] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend tap_nets $net
+  puts [format "cts: tap %s at %.1f %.1f, %d clock pins, %d registers" $region $x $y \
+    [llength [dict get $members $region]] [llength [dict get $clocked $region]]]
+}
+odb::dbNet_destroy $root_net
+
+# legal places for the mux and the trunk, which then stay
+detailed_placement
+foreach inst [concat $clock_mux $trunk_cells] {
+  $inst setPlacementStatus FIRM
+}
+set_dont_touch [concat [$clock_mux getName] [lmap inst $trunk_cells {$inst getName}]]
+
+# the trunk's long wires at double width and spacing. the trees below get no such rule,
+# since the many gated branches in the middle of the band would crowd the horizontal layers.
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net [concat $trunk_net $split_net [lmap region $regions {$block findNet clk_branch_$region}]] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# trees below the taps, and for clk_reg and clk_ref from their muxes. the gates drive their
+# few registers themselves: listed, each gated net got a buffer of its own and the latest
+# register came 50 ps later.
+set tree_nets [concat $tap_nets $other_roots]
+clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
+  -sink_clustering_size 30 -sink_clustering_max_diameter 60 -apply_ndr none \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# a clock of ten registers or fewer may be left without a tree
+foreach net $other_roots {
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [is_clock_buffer [$iterm getInst]]} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    set name [[[driver_of $net] getInst] getName]
+    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L \
+      -buffer_name clk_root_buffer -net_name clk_root
+    puts "cts: buffered the clock from $name"
+  }
+}
+
+# a gate whose registers see a slow edge at the slow corner takes the next size, which keeps
+# the clock pins within the specification's slew at the typical one
+set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+set slew_aim 65
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set resized 0
+  foreach gate [get_cells -filter "ref_name=~ICG*"] {
+    set output [get_pins -of_objects $gate -filter "direction==output"]
+    set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"]
+    set slew 0.0
+    foreach pin $loads {
+      set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+    }
+    regexp {^(ICG[^_]+)_(.*)$} [get_property $gate ref_name] -> size flavour
+    set next [lsearch -exact $gate_sizes $size]
+    if {$slew > $slew_aim && $next >= 0 && $next < [llength $gate_sizes] - 1} {
+      replace_cell $gate [lindex $gate_sizes [expr {$next + 1}]]_$flavour
+      incr resized
+    }
+  }
+  puts "cts: $resized gates one size up"
+  if {!$resized} {
+    break
+  }
+}
+
+# leaf nets: those of tree buffers that reach register clock pins without a gate between
+proc leaf_nets {net} {
+  set found {}
+  set has_registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_clock_buffer $inst]} {
+      lappend found {*}[leaf_nets [[$inst findITerm Y] getNet]]
+    } elseif {[[$inst getMaster] isSequential] && ![is_gate $inst]} {
+      set has_registers 1
+    }
+  }
+  if {$has_registers} {
+    lappend found $net
+  }
+  return $found
+}
+
+proc nearest_leaf {leaves x y} {
+  set best NULL
+  set best_distance 0
+  foreach net $leaves {
+    lassign [centre_of [[driver_of $net] getInst]] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set leaves {}
+foreach net $tap_nets {
+  lappend leaves {*}[leaf_nets $net]
+}
+
+# each sram gets a driver beside its clock pins, fed from the first level of the tree below the
+# tap, above the nearest leaf. the memories then see the clock ahead of the registers around them:
+# their views ask 50 ps of hold at every corner, which the write data missed at the fast one
+# behind a clock as late as the registers'.
+set memories {}
+foreach iterm $memory_pins {
+  dict lappend memories [$iterm getInst] $iterm
+}
+set drivers 0
+dict for {memory pins} $memories {
+  lassign [centre_of [lindex $pins 0]] x y
+  set parent [nearest_leaf $leaves $x $y]
+  while {1} {
+    set driver [[driver_of $parent] getInst]
+    set above [[$driver findITerm A] getNet]
+    if {![is_clock_buffer $driver] || [lsearch -exact $tap_nets $above] >= 0} {
+      break
+    }
+    set parent $above
+  }
+  set name clk_sram_$drivers
+  set net [new_net $name]
+  set inst [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] ${name}_driver]
+  [$inst findITerm A] connect $parent
+  [$inst findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr drivers
+}
+
+# forwarded clocks: a driver beside each port, fed from the nearest leaf
+foreach bterm $forwarded_ports {
+  lassign [centre_of $bterm] x y
+  set core_x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+  set leaf [nearest_leaf $leaves $core_x $y]
+  set port_net [$bterm getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [new_net [$bterm getName]]
+    $bterm connect $port_net
+  }
+  set inst [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] "[$bterm getName]_driver"]
+  [$inst findITerm A] connect $leaf
+  [$inst findITerm Y] connect $port_net
+  $inst setLocation $core_x $y
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+
+# the tree as built, before timing repair
+estimate_parasitics -placement
+report_clock_latency -clock clk
+report_clock_skew -clock clk
+report_clock_skew -clock {clk_reg clk_ref}
+
+# constraints as for a built tree, then setup and hold repair. the flow loads only the slow
+# corner, so the hold margin stands for the fast one, where the skew between the regions' trees
+# counts relatively more: with 35 ps, links between regions still missed hold by 9 ps there.
+source $::env(POST_CTS_SDC)
+estimate_parasitics -placement
+repair_timing -setup -hold -hold_margin 50
+detailed_placement
+check_placement -report_file_name $results/4_cts_check.txt
+
+write_db $results/4_cts.odb
+write_def $results/4_cts.def
+
+estimate_parasitics -placement
+set report [open $results/4_cts.txt w]
+puts $report "wns_ps [format %.1f [sta::worst_slack -max]]"
+puts $report "tns_ps [format %.1f [sta::total_negative_slack -max]]"
+lassign [hold_slacks] hold gating_hold
+puts $report "hold_wns_ps [format %.1f $hold]"
+puts $report "gating_hold_ps [format %.1f $gating_hold]"
+close $report
+report_clock_latency
+report_clock_skew
+report_wns
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded

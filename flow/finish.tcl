@@ -1,0 +1,69 @@
+set flow_dir [file dirname [file normalize [info script]]]
+set results $::env(RESULTS_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+read_db $results/5_route.odb
+source $flow_dir/libraries.tcl
+source $::env(POST_CTS_SDC)
+
+# worst hold on data paths. the test-clock muxes' select pins get inferred gating checks from
+# test_mode, which the flow's constraints leave free for scan; those are reported apart.
+proc hold_slacks {} {
+  set data {}
+  set muxes {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 10 -sort_by_slack] {
+    set endpoint [get_property $path endpoint]
+    set slack [get_property $path slack]
+    if {![catch {get_cells -of_objects $endpoint} cell] && $cell ne ""
+        && ![get_property $cell is_sequential] && ![get_property $cell is_memory]
+        && ![get_property $cell is_clock_gate]} {
+      lappend muxes $slack
+    } else {
+      lappend data $slack
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$data] [tcl::mathfunc::min 0 {*}$muxes]]
+}
+
+# fill every gap in the rows with plain fillers of each threshold flavour. decap cells put in
+# after routing can break the spacing to the wires.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -report_file_name $results/6_final_check.txt
+
+# every supply pin on a net, and each supply reaching its cells
+set block [ord::get_db_block]
+foreach net_name {VDD VSS VDD_PLL VSS_PLL} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+    error "finish: supply $net_name reaches no cell"
+  }
+}
+set empty 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      incr empty
+    }
+  }
+}
+if {$empty} {
+  error "finish: $empty supply pins without a net"
+}
+
+# the database and the def are written before extraction, which drops the router's patches
+write_db $results/6_final.odb
+write_def $results/6_final.def
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set report [open $results/6_final.txt w]
+puts $report "wns_ps [format %.1f [sta::worst_slack -max]]"
+puts $report "tns_ps [format %.1f [sta::total_negative_slack -max]]"
+lassign [hold_slacks] hold gating_hold
+puts $report "hold_wns_ps [format %.1f $hold]"
+puts $report "gating_hold_ps [format %.1f $gating_hold]"
+close $report
+report_wns
+report_tns
+report_worst_slack -min

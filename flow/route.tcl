@@ -1,0 +1,162 @@
+set flow_dir [file dirname [file normalize [info script]]]
+set results $::env(RESULTS_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+read_db $results/4_cts.odb
+source $flow_dir/libraries.tcl
+source $::env(POST_CTS_SDC)
+
+# worst hold on data paths. the test-clock muxes' select pins get inferred gating checks from
+# test_mode, which the flow's constraints leave free for scan; those are reported apart.
+proc hold_slacks {} {
+  set data {}
+  set muxes {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 10 -sort_by_slack] {
+    set endpoint [get_property $path endpoint]
+    set slack [get_property $path slack]
+    if {![catch {get_cells -of_objects $endpoint} cell] && $cell ne ""
+        && ![get_property $cell is_sequential] && ![get_property $cell is_memory]
+        && ![get_property $cell is_clock_gate]} {
+      lappend muxes $slack
+    } else {
+      lappend data $slack
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$data] [tcl::mathfunc::min 0 {*}$muxes]]
+}
+
+# signals on m2 to m7, and the clock trunk from the mux to the taps on m5 and m6
+set_routing_layers -signal M2-M7
+set_net_routing -layers M5-M6 [get_nets {clk_trunk clk_split clk_branch_*}]
+
+# where an m5 track runs through a dense column of sram pins (the register files' stand 144 nm
+# apart), the router drops vias onto neighbouring pins that the spacing rules can't hold. an m5
+# obstruction over such a column keeps the pins' exits on m4, whose tracks run through every pin.
+set block [ord::get_db_block]
+set m5 [[ord::get_db_tech] findLayer M5]
+lassign [[$block findTrackGrid $m5] getGridPatternX 0] track_origin track_count track_step
+set dense_pitch 200
+set column_margin 30
+set end_margin 200
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set boxes {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set on_m4 0
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq "M4"} {
+          set on_m4 1
+        }
+      }
+    }
+    if {$on_m4} {
+      set box [$iterm getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {[llength $boxes] < 2} {
+    continue
+  }
+  set boxes [lsort -integer -index 1 $boxes]
+  set pitch [expr {[lindex $boxes 1 1] - [lindex $boxes 0 1]}]
+  foreach lower [lrange $boxes 0 end-1] upper [lrange $boxes 1 end] {
+    set pitch [expr {min($pitch, [lindex $upper 1] - [lindex $lower 1])}]
+  }
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+  set track [expr {$track_origin + int(ceil(($x0 - $track_origin) / double($track_step))) * $track_step}]
+  if {$pitch < $dense_pitch && $track <= $x1} {
+    puts "route: m5 obstruction over the pins of [$inst getName]"
+    set y0 [expr {[lindex $boxes 0 1] - $end_margin}]
+    set y1 [expr {[lindex $boxes end 3] + $end_margin}]
+    odb::dbObstruction_create $block $m5 [expr {$x0 - $column_margin}] $y0 [expr {$x1 + $column_margin}] $y1
+  }
+}
+
+# capacity held back on each layer, from the congestion maps of the global routes. traffic runs
+# east to west, so the horizontal layers (m2, m4, m6) fill first and keep nothing back, and the
+# spots above the pll and at the corners of the remap banks took the last tracks of m2 and m3.
+set_global_routing_layer_adjustment M2 0.00
+set_global_routing_layer_adjustment M3 0.05
+set_global_routing_layer_adjustment M4 0.00
+set_global_routing_layer_adjustment M5 0.05
+set_global_routing_layer_adjustment M6 0.00
+set_global_routing_layer_adjustment M7 0.10
+
+global_route -verbose
+estimate_parasitics -global_routing
+report_wns
+report_tns
+report_worst_slack -min
+
+# timing repair on the global routes, with the hold margin of the tree's stage for the fast
+# corner, then a fresh global route around the new cells
+repair_design
+repair_timing -setup -hold -hold_margin 50
+detailed_placement
+
+# the router writes its congestion report only where gcells overflow
+set congestion $results/5_route_congestion.rpt
+file delete -force $congestion
+global_route -congestion_report_file $congestion -verbose
+set overflow 0
+if {[file exists $congestion]} {
+  set file [open $congestion]
+  set overflow [regexp -all -line {^violation type: .*congestion} [read $file]]
+  close $file
+}
+estimate_parasitics -global_routing
+set report [open $results/5_global.txt w]
+puts $report "wns_ps [format %.1f [sta::worst_slack -max]]"
+puts $report "tns_ps [format %.1f [sta::total_negative_slack -max]]"
+lassign [hold_slacks] hold gating_hold
+puts $report "hold_wns_ps [format %.1f $hold]"
+puts $report "gating_hold_ps [format %.1f $gating_hold]"
+puts $report "overflow_gcells $overflow"
+close $report
+
+# detailed routing starts only from a global route without overflow
+if {$overflow > 0} {
+  error "route: $overflow gcells over capacity after global routing, see 5_route_congestion.rpt"
+}
+
+# the kit's technology has no antenna rules, and no diode cell, so any violation is bridged
+set antennas [check_antennas]
+if {$antennas > 0} {
+  repair_antennas -jumper_only
+}
+
+# detailed routing at eight threads
+set_thread_count 8
+detailed_route -output_drc $results/5_route_drc.rpt -verbose 1 -spread_off_track
+set_thread_count 4
+check_placement -report_file_name $results/5_route_check.txt
+
+write_db $results/5_route.odb
+write_def $results/5_route.def
+
+# timing on the extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set file [open $results/5_route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+set report [open $results/5_route.txt w]
+puts $report "wns_ps [format %.1f [sta::worst_slack -max]]"
+puts $report "tns_ps [format %.1f [sta::total_negative_slack -max]]"
+lassign [hold_slacks] hold gating_hold
+puts $report "hold_wns_ps [format %.1f $hold]"
+puts $report "gating_hold_ps [format %.1f $gating_hold]"
+puts $report "antenna_violations $antennas"
+puts $report "drc_violations $violations"
+close $report
+report_wns
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
