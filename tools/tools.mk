@@ -12,7 +12,16 @@ SYNTH_NETLIST = $(SYNTH_DIR)/1_synth.v
 SYNTH_INPUTS = tools/synth.tcl $(wildcard rtl/*.sv) $(wildcard constraints/func/*.sdc) constraints/derates.sdc \
 	views/ring_pll_ss.lib views/ring_pll.lef
 
-$(SYNTH_NETLIST): $(SYNTH_INPUTS)
+# the netlist is remade when the content of its inputs changes, not their dates
+$(SYNTH_DIR)/1_synth.stamp: $(SYNTH_INPUTS) synth_inputs_changed
+	@mkdir -p $(@D)
+	@{ sha1sum $(SYNTH_INPUTS); echo '$(SYNTH) $(SYNTH_VT)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: synth_inputs_changed
+synth_inputs_changed:
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/1_synth.stamp
 	mkdir -p $(SYNTH_DIR)
 	THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_VT) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 
