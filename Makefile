@@ -1,0 +1,59 @@
+TOP := stirling_vse
+CONFIG := signoff/$(TOP).toml
+BUILD := build/$(TOP)
+SIGNOFF_OUT := build/signoff
+PENDING := signoff/pending
+
+include tools/tools.mk
+include flow/flow.mk
+include tools/equiv.mk
+include tools/sim.mk
+-include model/model.mk
+
+.DEFAULT_GOAL := help
+.PHONY: help ci lock function early layout_checks own_checks signoff full_signoff
+
+help:
+	@echo "make ci           the checks of every landing: sign-off's function checks, the flow to GDS,"
+	@echo "                  the early sign-off run, the layout checks and the equivalence check"
+	@echo "make synth        synthesis"
+	@echo "make place        floorplan and placement"
+	@echo "make gds          clock tree, routing, finishing and the GDS"
+	@echo "make signoff      everything from a clean build to GDS, the sign-off command and the own checks"
+	@echo "make model        the protocol model checks (outside CI)"
+
+lock:
+	signoff lock
+
+# testbench, design description and mutants on the RTL
+function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
+
+# constraints and taps on the placed design
+early: $(BUILD)/3_place.odb
+	signoff run $(CONFIG) --early $(BUILD)/3_place.def -j $(THREADS) --out $(SIGNOFF_OUT)/early
+
+# an own check whose key signoff/pending lists may fail without stopping the run
+own_check = $(1) || { grep -q "^$(2)[[:space:]]" $(PENDING) && echo "$(2): open, listed in $(PENDING)"; }
+
+layout_checks: $(BUILD)/6_final.gds
+	python3 scripts/check_flow.py $(BUILD) $(PENDING)
+	$(MAKE) check_floorplan
+	$(call own_check,$(MAKE) insertion_delay,insertion_delay)
+	$(call own_check,$(MAKE) keepout_report,keepout)
+
+own_checks: layout_checks xcheck
+
+ci: lock function gds early layout_checks xcheck
+	$(MAKE) equiv EQUIV_DB=$(BUILD)/6_final.odb
+
+# the whole sign-off from a clean build
+signoff:
+	rm -rf build/stirling_vse build/equiv build/sim $(SIGNOFF_OUT)/full
+	$(MAKE) gds
+	$(MAKE) own_checks
+	$(MAKE) equiv EQUIV_DB=$(BUILD)/6_final.odb
+	$(MAKE) full_signoff
+
+full_signoff:
+	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/full

@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+"""Holds the routed flow's own reports to zero overflow, no router violation and no negative slack.
+
+A miss passes only while signoff/pending lists its key (flow_overflow, flow_drc, flow_antenna, flow_setup,
+flow_hold). A missing report, an unreadable line or a missing figure fails.
+"""
+import sys
+from pathlib import Path
+
+
+def read_figures(path):
+    figures = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split()
+        if not words:
+            continue
+        if len(words) < 2:
+            raise ValueError(f"{path}:{number}: no value in '{line}'")
+        try:
+            figures[words[0]] = [float(word) for word in words[1:]]
+        except ValueError:
+            raise ValueError(f"{path}:{number}: unreadable '{line}'")
+    return figures
+
+
+def pending_keys(path):
+    keys = set()
+    if path.exists():
+        for line in path.read_text().splitlines():
+            line = line.strip()
+            if line and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
+
+
+def main():
+    results = Path(sys.argv[1] if len(sys.argv) > 1 else "build/stirling_vse")
+    pending = pending_keys(Path(sys.argv[2] if len(sys.argv) > 2 else "signoff/pending"))
+    try:
+        routed = read_figures(results / "5_route.txt") | read_figures(results / "5_global.txt")
+        final = read_figures(results / "6_final.txt")
+    except (OSError, ValueError) as error:
+        print(f"check_flow: FAIL, cannot read the reports: {error}")
+        return 1
+
+    rules = [
+        ("flow_overflow", routed, "overflow_gcells", lambda value: value == 0),
+        ("flow_drc", routed, "drc_violations", lambda value: value == 0),
+        ("flow_antenna", routed, "antenna_violations", lambda value: value == 0),
+        ("flow_setup", final, "wns_ps", lambda value: value >= 0),
+        ("flow_hold", final, "hold_wns_ps", lambda value: value >= 0),
+    ]
+    failed = 0
+    for key, figures, name, good in rules:
+        if name not in figures:
+            print(f"{key}: FAIL, {name} missing from the reports")
+            failed += 1
+            continue
+        value = figures[name][0]
+        if good(value):
+            print(f"{key}: pass, {name} {value:g}")
+        elif key in pending:
+            print(f"{key}: open, {name} {value:g} (listed in signoff/pending)")
+        else:
+            print(f"{key}: FAIL, {name} {value:g}")
+            failed += 1
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
