@@ -80,7 +80,8 @@
       "+test=monitor",
       "+test=lock",
       "+test=resets",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=model_cex"
     ]
   },
   "spec": "doc/specification.rst",
