@@ -282,6 +282,7 @@ module config_engine
   logic [31:0] bank_rdata [BANKS];
   logic [31:0] sram_rdata;
   logic [BANKS-1:0] op_bank;
+  logic [BANKS-1:0] op_bank_high;
   logic [6:0] sram_dword;
   logic writable;
   logic [31:0] sram_merged;
@@ -293,10 +294,17 @@ module config_engine
     return onehot;
   endfunction
 
+  // A dword beyond the configuration space selects no bank, so its read data is zero without a
+  // gate on the late read path. Such a request neither writes a bank nor reads an MSI.
+  function automatic logic [BANKS-1:0] bank_within(input logic [SEL_W-2:0] bank, input logic [2:0] dword_high);
+    return dword_high == 3'd0 ? bank_of(bank) : '0;
+  endfunction
+
+  // the upper half selects with its own copy of op_bank, so that each copy drives 16 bits
   always_comb begin
     sram_rdata = '0;
     for (int k = 0; k < BANKS; k++)
-      sram_rdata = sram_rdata | (bank_rdata[k] & {32{op_bank[k]}});
+      sram_rdata = sram_rdata | (bank_rdata[k] & {{16{op_bank_high[k]}}, {16{op_bank[k]}}});
   end
 
   assign sram_merged = merge_bytes(sram_rdata, op_wdata, op_be);
@@ -359,15 +367,13 @@ module config_engine
 
   always_comb begin
     read_value = sram_rdata;
-    if (op_dword == DW_LINK_STATUS)
+    if (op_dword == DW_LINK_STATUS && !op_beyond)
       read_value[29] = hp_rd_link;
-    if (op_dword == DW_SLOT) begin
+    if (op_dword == DW_SLOT && !op_beyond) begin
       read_value[19] = hp_rd_slot[0];
       read_value[22] = hp_rd_slot[1];
       read_value[24] = hp_rd_slot[2];
     end
-    if (op_beyond)
-      read_value = '0;
   end
 
   // window registers, walk and path bus numbers
@@ -659,7 +665,8 @@ module config_engine
       op_write <= host_pending ? host_write : cfg_write;
       op_type0 <= host_pending ? host_type0 : cfg_type0;
       op_bridge <= host_pending ? host_bridge : cfg_bridge;
-      op_bank <= bank_of(host_pending ? host_bridge[SEL_W-1:1] : cfg_bridge[SEL_W-1:1]);
+      op_bank <= host_pending ? bank_within(host_bridge[SEL_W-1:1], host_dword[9:7]) : bank_within(cfg_bridge[SEL_W-1:1], cfg_dword[9:7]);
+      op_bank_high <= host_pending ? bank_within(host_bridge[SEL_W-1:1], host_dword[9:7]) : bank_within(cfg_bridge[SEL_W-1:1], cfg_dword[9:7]);
       op_dword <= host_pending ? host_dword[6:0] : cfg_dword[6:0];
       op_beyond <= host_pending ? host_dword[9:7] != 3'd0 : cfg_dword[9:7] != 3'd0;
       op_code <= host_pending ? window_code_below(host_dword) : window_code_below(cfg_dword);
@@ -674,6 +681,7 @@ module config_engine
       op_type0 <= 1'b0;
       op_bridge <= acc_index;
       op_bank <= bank_of(acc_index[SEL_W-1:1]);
+      op_bank_high <= bank_of(acc_index[SEL_W-1:1]);
       op_dword <= acc_addr[8:2];
       op_beyond <= 1'b0;
       op_code <= acc_code;
@@ -684,6 +692,7 @@ module config_engine
       op_type0 <= 1'b0;
       op_bridge <= hp_msi_bridge;
       op_bank <= bank_of(hp_msi_bridge[SEL_W-1:1]);
+      op_bank_high <= bank_of(hp_msi_bridge[SEL_W-1:1]);
       op_dword <= DW_MSI_CTRL;
       op_beyond <= 1'b0;
       op_code <= '0;

@@ -237,7 +237,7 @@ module down_pipe
   logic path_up;
   logic internal;
   logic [7:0] bus;
-  logic [7:0] path_sec;
+  logic [PATHS-1:0] bus_is_secondary;
   logic [7:0] local_sec;
   logic [7:0] bus_local;
   logic go_engine;
@@ -271,11 +271,17 @@ module down_pipe
 
   // bus translation for the winner's path
   assign bus = flit[95:88];
-  assign path_sec = path_secondary[res_path*8 +: 8];
+
+  // The bus is compared with the secondary bus of every path, so that the late res_path only
+  // selects a result.
+  for (genvar p = 0; p < PATHS; p++) begin : g_secondary
+    assign bus_is_secondary[p] = bus == path_secondary[p*8 +: 8];
+  end
+
   assign local_sec = local_secondary[res_path*8 +: 8];
 
   always_comb begin
-    if (bus == path_sec)
+    if (bus_is_secondary[res_path])
       bus_local = local_sec;
     else if (rev_valid)
       bus_local = rev_local;

@@ -65,14 +65,18 @@ module inject_queue #(
   logic [15:0] entry_stamp [INJ_ENTRIES];
   logic [INJ_ENTRIES-1:0] entry_passed;
   logic [INJ_ENTRIES-1:0] entry_write;
+  logic [INJ_ENTRIES-1:0] entry_load;
   logic [INJ_ENTRIES-1:0] entry_from_b;
 
   // pointers with a wrap bit: write, issue, pop
   logic [PW:0] write_pointer;
   logic [PW:0] issue_pointer;
   logic [PW:0] pop_pointer;
+  logic [PW:0] write_pointer_next;
+  logic [PW:0] pop_pointer_next;
   logic [PW:0] used;
   logic [PW:0] free;
+  logic [PW:0] free_next;
   logic [PW:0] reserved;
   logic a_write;
   logic b_write;
@@ -91,12 +95,17 @@ module inject_queue #(
   assign a_index = write_pointer[PW-1:0];
   assign b_index = write_pointer[PW-1:0] + PW'(a_write);
 
+  // The valids arrive late from the stage 6 decisions, so the free entries at the write pointer
+  // load the port data in every cycle and the valids only move the pointers. A free entry shows
+  // only on the flits and merge outputs while no entry waits there, and nothing reads them then.
   for (genvar i = 0; i < INJ_ENTRIES; i++) begin : g_entry
     assign entry_write[i] = (a_write && (a_index == PW'(i))) || (b_write && (b_index == PW'(i)));
-    assign entry_from_b[i] = !(a_write && (a_index == PW'(i)));
+    assign entry_load[i] = ((a_index == PW'(i)) && (free != '0))
+                           || (b_valid && (a_index + PW'(1) == PW'(i)) && (free > (PW+1)'(1)));
+    assign entry_from_b[i] = (a_index != PW'(i)) || (b_valid && !a_valid);
 
     always_ff @(posedge clk) begin
-      if (entry_write[i]) begin
+      if (entry_load[i]) begin
         entry_flits[i] <= entry_from_b[i] ? b_flits : a_flits;
         entry_path[i] <= entry_from_b[i] ? b_path : a_path;
         entry_flit0[i] <= entry_from_b[i] ? b_flit0 : a_flit0;
@@ -125,15 +134,19 @@ module inject_queue #(
   assign merge_path = entry_path[pop_pointer[PW-1:0]];
   assign pop_ok = pop && (pop_pointer != issue_pointer);
 
+  assign write_pointer_next = write_pointer + (PW+1)'(a_write) + (PW+1)'(b_write);
+  assign pop_pointer_next = pop_pointer + (PW+1)'(pop_ok);
+  assign free_next = (PW+1)'(INJ_ENTRIES) - (write_pointer_next - pop_pointer_next);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       issue_pointer <= '0;
       pop_pointer <= '0;
     end else begin
-      write_pointer <= write_pointer + (PW+1)'(a_write) + (PW+1)'(b_write);
+      write_pointer <= write_pointer_next;
       issue_pointer <= issue_pointer + (PW+1)'(issue_ok);
-      pop_pointer <= pop_pointer + (PW+1)'(pop_ok);
+      pop_pointer <= pop_pointer_next;
     end
   end
 
@@ -152,22 +165,34 @@ module inject_queue #(
     assign reserved_next = reserved_sum[PW+2] ? '0 : reserved_sum[PW:0];
     assign reserved_next_np = reserved_sum_np[PW+2] ? '0 : reserved_sum_np[PW:0];
 
+    // np_can_issue is registered from the same next values, because the downstream head's issue
+    // decision waits for it across the die.
     always_ff @(posedge clk) begin
-      if (!rst_n)
+      if (!rst_n) begin
         reserved <= '0;
-      else if (np_reserve)
+        np_can_issue <= 1'b1;
+      end else if (np_reserve) begin
         reserved <= reserved_next_np;
-      else
+        np_can_issue <= free_next > reserved_next_np;
+      end else begin
         reserved <= reserved_next;
+        np_can_issue <= free_next > reserved_next;
+      end
     end
   end else begin : g_no_reserve
     assign reserved = '0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        np_can_issue <= 1'b1;
+      else
+        np_can_issue <= free_next != '0;
+    end
 
     // nothing reserves entries in this queue
     assert property (@(posedge clk) disable iff (!rst_n) !(np_reserve || unreserve || msi_reserve));
   end
 
-  assign np_can_issue = free > reserved;
   assign msi_can_reserve = free > (reserved + (PW+1)'(1));
 
 endmodule

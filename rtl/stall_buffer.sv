@@ -38,6 +38,7 @@ module stall_buffer #(
   logic in_eop;
   logic [3:0] in_path;
   logic [127:0] in_data;
+  logic in_nonposted;
   logic in_clk;
 
   clock_gate u_in_gate (
@@ -54,11 +55,14 @@ module stall_buffer #(
       in_valid <= rx_valid;
   end
 
+  // The non-posted class is decoded here, because the input port has time to spare and the
+  // head's issue decision has none.
   always_ff @(posedge in_clk) begin
     in_sop <= rx_sop;
     in_eop <= rx_eop;
     in_path <= rx_path;
     in_data <= rx_data;
+    in_nonposted <= tlp_is_nonposted(rx_data);
   end
 
   // buffer state
@@ -74,16 +78,19 @@ module stall_buffer #(
 
   // output stage after the sram read, two entries
   logic [1:0] out_count;
+  logic output_waiting;
   logic out0_sop;
   logic out0_eop;
   logic [3:0] out0_path;
   logic [127:0] out0_data;
+  logic out0_nonposted;
   logic out0_load;
   logic out0_clk;
   logic out1_sop;
   logic out1_eop;
   logic [3:0] out1_path;
   logic [127:0] out1_data;
+  logic out1_nonposted;
   logic out1_load;
   logic out1_clk;
 
@@ -115,23 +122,25 @@ module stall_buffer #(
   logic sram_write;
   logic sram_read;
   logic [2:0] out_after_pop;
+  logic [2:0] out_and_pending;
   logic output_fill;
   logic fill_sop;
   logic fill_eop;
   logic [3:0] fill_path;
   logic [127:0] fill_data;
+  logic fill_nonposted;
   logic [7:0] credit_owed;
   logic credit_next;
 
   // next flit for the head
-  assign buffer_empty = (sram_count == 8'd0) && !read_pending && (out_count == 2'd0);
+  assign buffer_empty = (sram_count == 8'd0) && !read_pending && !output_waiting;
   assign from_output = out_count != 2'd0;
-  assign available = from_output || (buffer_empty && in_valid);
-  assign next_sop = from_output ? out0_sop : in_sop;
+  assign available = output_waiting || (buffer_empty && in_valid);
+  assign next_sop = output_waiting ? out0_sop : in_sop;
   assign next_eop = from_output ? out0_eop : in_eop;
   assign next_path = from_output ? out0_path : in_path;
   assign next_data = from_output ? out0_data : in_data;
-  assign next_nonposted = tlp_is_nonposted(next_data);
+  assign next_nonposted = output_waiting ? out0_nonposted : in_nonposted;
 
   // issue decision: inject slots, then holds, then the next tlp
   assign hold_now = hold_req || cfg_wait;
@@ -146,12 +155,13 @@ module stall_buffer #(
   assign np_reserve = DOWNSTREAM && start_tlp && next_nonposted;
 
   // where each flit goes
-  assign pop_output = issue_flit && from_output;
-  assign bypass = issue_flit && !from_output;
+  assign pop_output = issue_flit && output_waiting;
+  assign bypass = issue_flit && !output_waiting;
   assign out_after_pop = {1'b0, out_count} - {2'b00, pop_output};
   assign in_to_output = in_valid && !bypass && (sram_count == 8'd0) && !read_pending && (out_after_pop != 3'd2);
   assign sram_write = in_valid && !bypass && !in_to_output;
-  assign sram_read = (sram_count != 8'd0) && ((out_after_pop + {2'b00, read_pending}) <= 3'd1);
+  assign out_and_pending = {1'b0, out_count} + {2'b00, read_pending};
+  assign sram_read = (sram_count != 8'd0) && (pop_output ? (out_and_pending <= 3'd2) : (out_and_pending <= 3'd1));
 
   // sram, 128 bits in two halves
   sram_2p_128x64 u_sram_low (
@@ -191,6 +201,7 @@ module stall_buffer #(
       read_side <= side[read_pointer];
   end
 
+  // the counts step by late enables, so each step is formed ahead and only selected
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sram_count <= 8'd0;
@@ -198,14 +209,24 @@ module stall_buffer #(
       read_pointer <= 7'd0;
       read_pending <= 1'b0;
       out_count <= 2'd0;
+      output_waiting <= 1'b0;
     end else begin
-      sram_count <= sram_count + {7'd0, sram_write} - {7'd0, sram_read};
-      write_pointer <= write_pointer + {6'd0, sram_write};
-      read_pointer <= read_pointer + {6'd0, sram_read};
+      if (sram_write && !sram_read)
+        sram_count <= sram_count + 8'd1;
+      else if (sram_read && !sram_write)
+        sram_count <= sram_count - 8'd1;
+      if (sram_write)
+        write_pointer <= write_pointer + 7'd1;
+      if (sram_read)
+        read_pointer <= read_pointer + 7'd1;
       read_pending <= sram_read;
       out_count <= out_after_pop[1:0] + {1'b0, output_fill};
+      output_waiting <= (out_after_pop[1:0] + {1'b0, output_fill}) != 2'd0;
     end
   end
+
+  // a copy of from_output for the issue decision, because from_output selects the head data
+  assert property (@(posedge clk) disable iff (!rst_n) output_waiting == from_output);
 
   // output stage fill and shift
   assign output_fill = read_pending || in_to_output;
@@ -213,6 +234,7 @@ module stall_buffer #(
   assign fill_eop = read_pending ? read_side[4] : in_eop;
   assign fill_path = read_pending ? read_side[3:0] : in_path;
   assign fill_data = read_pending ? {read_high, read_low} : in_data;
+  assign fill_nonposted = read_pending ? tlp_is_nonposted({read_high, read_low}) : in_nonposted;
   assign out0_load = (pop_output && (out_count == 2'd2)) || (output_fill && (out_after_pop == 3'd0));
   assign out1_load = output_fill && (out_after_pop == 3'd1);
 
@@ -223,17 +245,20 @@ module stall_buffer #(
     .gclk(out0_clk)
   );
 
+  // with two entries out0 can only shift, so the select needs no issue decision
   always_ff @(posedge out0_clk) begin
-    if (pop_output && (out_count == 2'd2)) begin
+    if (out_count == 2'd2) begin
       out0_sop <= out1_sop;
       out0_eop <= out1_eop;
       out0_path <= out1_path;
       out0_data <= out1_data;
+      out0_nonposted <= out1_nonposted;
     end else begin
       out0_sop <= fill_sop;
       out0_eop <= fill_eop;
       out0_path <= fill_path;
       out0_data <= fill_data;
+      out0_nonposted <= fill_nonposted;
     end
   end
 
@@ -249,6 +274,7 @@ module stall_buffer #(
     out1_eop <= fill_eop;
     out1_path <= fill_path;
     out1_data <= fill_data;
+    out1_nonposted <= fill_nonposted;
   end
 
   // stage 2, head register
@@ -324,7 +350,8 @@ module stall_buffer #(
       rx_credit <= 1'b0;
       rx_ready <= 1'b0;
     end else begin
-      credit_owed <= credit_owed + {7'd0, issue_flit} - {7'd0, credit_next};
+      if (!issue_flit && (credit_owed != 8'd0))
+        credit_owed <= credit_owed - 8'd1;
       rx_credit <= credit_next;
       rx_ready <= 1'b1;
     end
@@ -337,7 +364,8 @@ module stall_buffer #(
       rd_count <= 16'd0;
     end else begin
       wr_count <= wr_count + {15'd0, in_valid};
-      rd_count <= rd_count + {15'd0, issue_flit};
+      if (issue_flit)
+        rd_count <= rd_count + 16'd1;
     end
   end
 
