@@ -671,15 +671,16 @@ after it.
 Hot-plug
 ========
 
-``path_lost[p]`` is sampled on every rising edge of ``clk``. While it is high, path ``p`` is down. Every bridge
-whose path is ``p`` reads presence detect state and Data Link Layer Link Active as the inverse of the sampled
-``path_lost[p]``. Each change of ``path_lost[p]`` sets presence detect changed and DLL state changed on every leaf
-bridge of path ``p`` other than bridge 0, and a write of 1 clears them.
+``path_lost[p]`` is sampled on every rising edge of ``clk``. While it is high, path ``p`` is down. Each change of
+``path_lost[p]`` sets presence detect changed and DLL state changed on every active leaf bridge of path ``p`` other
+than bridge 0, and a write of 1 clears them. Those bridges read presence detect state and Data Link Layer Link Active
+as the inverse of the sampled ``path_lost[p]``. Other bridges read these bits as stored.
 
-Each such change also requests one MSI from each of those bridges whose MSI enable and hot-plug interrupt enable are
-set, with presence detect changed enable or DLL state changed enable. A request not yet sent when the next change
-comes stays one request, and the lowest bridge index is served first. The MSI waits while the upstream inject queue
-has no room for it beyond the entries kept for the downstream head, and is sent once there is.
+A bridge sends one MSI each time its interrupt condition rises, as a hot-plug capable PCIe port does. The condition
+is MSI enable and hot-plug interrupt enable set, with presence detect changed and its enable set or DLL state changed
+and its enable set. A path change that finds an enabled status bit still set therefore sends no new MSI. A request
+not yet sent stays one request, and the lowest bridge index is served first. The MSI waits while the upstream inject
+queue has no room for it beyond the entries kept for the downstream head, and is sent once there is.
 
 Register port
 =============
@@ -705,7 +706,7 @@ repeat a ``PLL_CTRL`` write that was refused during a longer reset. A local acce
 
 A watchdog of 64 ``clk_reg`` cycles (320 ns) ends any core access with ``reg_error``. It is longer than the longest
 core access at divider 12, which waits for a TLP with 4 KB of payload (258 flits) to pass the heads, then for the
-five-cycle drain and a walk, about 310 block cycles or 260 ns at 40 bridges, plus about 20 ns for the crossings. A
+two-cycle drain and a walk, about 305 block cycles or 260 ns at 40 bridges, plus about 20 ns for the crossings. A
 write that ended by the watchdog may still be done once, and the core's late answer is never taken for a later
 access.
 
@@ -889,8 +890,10 @@ Registers are 32 bits at byte addresses. Bits not listed read zero and are ignor
      - ``b < BRIDGES``, cleared after every core reset
 
 Every access in the engine's range (0x1000 and above) takes the routing hold, waits until both heads have stopped
-and the pipelines have drained, and is then done at once, so a remap, topology or window change never meets a TLP in
-flight. Addresses in the engine's range beyond those listed answer ``reg_error``, as does every other unmapped
+and two more cycles for the last header issued to pass resolve, and is then done at once, so a remap, topology or
+window change never meets a TLP in flight. An access does not start while a host configuration write is between the
+downstream head and the engine, and one that has raised its hold gives it up when such a write appears, so the
+write goes first and its hold is not lengthened by the access. Addresses in the engine's range beyond those listed answer ``reg_error``, as does every other unmapped
 address. A write to ``TOPOLOGY[b]`` or to a window dword that changes it starts a walk, whose end the answer waits
 for. A ``REMAP`` write also updates the reverse table, clearing the reverse entry of the old mapping when the old
 entry was valid and setting the new one when the new entry is valid.

@@ -617,7 +617,7 @@ package vse_model_pkg;
     endfunction
 
     function bit hotplug_shown(int b);
-      return active[b] && is_leaf(b);
+      return b != 0 && active[b] && is_leaf(b);
     endfunction
 
     function bit leaf_link_up(int b);
@@ -790,9 +790,9 @@ package vse_model_pkg;
         r.out.path_care = 1'b0;
         r.out.label = t.label;
       end else begin
+        // every failing TLP counts, answered or not
         r.action = ACT_DROP;
-        if (!is_nonposted(dw0))
-          count_up_drop = count_up_drop + 1;
+        count_up_drop = count_up_drop + 1;
         if (is_nonposted(dw0)) begin
           r.action = ACT_UR;
           r.reply = unsupported(t, 16'd0);
@@ -856,7 +856,7 @@ package vse_model_pkg;
           continue;
         path_down[p] = lost[p];
         for (int b = 0; b < bridges; b++) begin
-          if (active[b] && is_leaf(b) && path[b] == p) begin
+          if (hotplug_shown(b) && path[b] == p) begin
             presence_changed[b] = 1'b1;
             link_changed[b] = 1'b1;
           end

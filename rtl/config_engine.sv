@@ -23,6 +23,7 @@ module config_engine
   output logic                hold_req_up,
   input  logic                held_dn,
   input  logic                held_up,
+  input  logic                cfg_write_wait,
   output logic                cpl_valid,
   output logic [1:0]          cpl_flits,
   output logic [127:0]        cpl_flit0,
@@ -209,8 +210,9 @@ module config_engine
   assign acc_waiting = acc_req && acc_armed;
   assign host_ready = host_pending || cfg_valid;
   assign host_first = host_pending ? !host_after_acc : !acc_seen;
-  assign take_host = state == ST_IDLE && host_ready && (host_first || !acc_waiting);
-  assign take_acc = state == ST_IDLE && acc_waiting && !take_host;
+  // a register access defers to a host configuration write already past the head, whose hold it would lengthen
+  assign take_host = state == ST_IDLE && host_ready && (host_first || !acc_waiting || cfg_write_wait);
+  assign take_acc = state == ST_IDLE && acc_waiting && !take_host && !cfg_write_wait;
   assign take_msi = state == ST_IDLE && !host_ready && !acc_waiting && hp_msi_req && msi_can_reserve;
   assign walk_ok = !op_walk || walk_done || !walk_busy;
 
@@ -365,11 +367,16 @@ module config_engine
   // read data with the hot-plug status laid over it
   logic [31:0] read_value;
 
+  // only leaf bridges other than bridge 0 have a slot
+  logic hotplug_owner;
+
+  assign hotplug_owner = op_bridge != '0 && bridge_leaf[op_bridge[SEL_W-1:0]];
+
   always_comb begin
     read_value = sram_rdata;
-    if (op_dword == DW_LINK_STATUS && !op_beyond)
+    if (op_dword == DW_LINK_STATUS && !op_beyond && hotplug_owner)
       read_value[29] = hp_rd_link;
-    if (op_dword == DW_SLOT && !op_beyond) begin
+    if (op_dword == DW_SLOT && !op_beyond && hotplug_owner) begin
       read_value[19] = hp_rd_slot[0];
       read_value[22] = hp_rd_slot[1];
       read_value[24] = hp_rd_slot[2];
@@ -571,12 +578,18 @@ module config_engine
           held_dn_seen <= held_dn_seen || held_dn;
           held_up_seen <= held_up_seen || held_up;
           drain_count <= '0;
-          if ((held_dn_seen || held_dn) && (held_up_seen || held_up))
+          if (cfg_write_wait) begin
+            hold_active <= 1'b0;
+            acc_armed <= 1'b1;
+            state <= ST_IDLE;
+          end else if ((held_dn_seen || held_dn) && (held_up_seen || held_up)) begin
             state <= ST_DRAIN;
+          end
         end
+        // two cycles take the last header issued before the hold past resolve
         ST_DRAIN: begin
           drain_count <= drain_count + 1'b1;
-          if (drain_count == 3'd4)
+          if (drain_count == 3'd1)
             state <= ST_ACCESS;
         end
         ST_ACCESS: begin
@@ -623,6 +636,7 @@ module config_engine
     case (state)
       ST_CLEAR: idle_next = clear_index == 8'hff;
       ST_IDLE: idle_next = !take_host && !take_acc && !take_msi;
+      ST_HOLD: idle_next = cfg_write_wait;
       ST_FINISH: idle_next = walk_ok;
       ST_MSI_SEND: idle_next = 1'b1;
       default: idle_next = state > ST_MSI_SEND;

@@ -50,11 +50,26 @@ module hotplug
   logic [BRIDGES-1:0] int_enable;
   logic [BRIDGES-1:0] dllsc_enable;
   logic [BRIDGES-1:0] msi_pending;
+  logic [BRIDGES-1:0] interrupt;
+  logic [BRIDGES-1:0] interrupt_last;
 
   // a path change is an event on every leaf bridge of that path except the upstream port
   always_comb begin
     for (int b = 0; b < BRIDGES; b++)
       event_hit[b] = b != 0 && bridge_leaf[b] && path_change[bridge_path[b * 4 +: 4]];
+  end
+
+  // an MSI each time the slot's interrupt condition rises, as a hot-plug capable port does
+  always_comb begin
+    for (int b = 0; b < BRIDGES; b++)
+      interrupt[b] = msi_enable[b] && int_enable[b] && ((pdc[b] && pdc_enable[b]) || (dllsc[b] && dllsc_enable[b]));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      interrupt_last <= '0;
+    else
+      interrupt_last <= interrupt;
   end
 
   always_ff @(posedge clk) begin
@@ -84,7 +99,7 @@ module hotplug
           int_enable[b] <= status_wdata[HP_INT_ENABLE];
           dllsc_enable[b] <= status_wdata[DLLSC_ENABLE];
         end
-        if (event_hit[b] && msi_enable[b] && int_enable[b] && (pdc_enable[b] || dllsc_enable[b]))
+        if (interrupt[b] && !interrupt_last[b])
           msi_pending[b] <= 1'b1;
         else if (ack_here)
           msi_pending[b] <= 1'b0;

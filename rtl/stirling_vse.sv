@@ -705,6 +705,7 @@ module stirling_vse #(
     .hold_req_up(hold_req_up),
     .held_dn(dn_held),
     .held_up(up_held),
+    .cfg_write_wait(dn_cfg_write_wait),
     .cpl_valid(upq_b_valid),
     .cpl_flits(upq_b_flits),
     .cpl_flit0(upq_b_flit0),
