@@ -36,10 +36,14 @@ module id_remap
       for (int p = 0; p < PATHS; p++)
         local_secondary[p * 8 +: 8] <= 8'd1;
     end else begin
-      if (psec_we)
-        path_secondary[psec_path * 8 +: 8] <= psec_value;
-      if (lsec_we)
-        local_secondary[lsec_path * 8 +: 8] <= lsec_value;
+      // one decoded write per path: a part-select write at a variable base is read as an 8-bit mask by
+      // some front ends, which then write only path 0
+      for (int p = 0; p < PATHS; p++) begin
+        if (psec_we && psec_path == 4'(p))
+          path_secondary[p * 8 +: 8] <= psec_value;
+        if (lsec_we && lsec_path == 4'(p))
+          local_secondary[p * 8 +: 8] <= lsec_value;
+      end
     end
   end
 
