@@ -3,3 +3,9 @@
 # so the scan outputs are timed in shift mode only
 set_output_delay -clock clk 0 [get_ports {scan_out[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
+
+# scan inputs
+# in functional operation the scan inputs reach only the scan-data pins of the chains' first registers, which
+# scan_en leaves unselected, so they are timed in shift mode only
+set_input_delay -clock clk 0 [get_ports {scan_in[*]}]
+set_false_path -from [get_ports {scan_in[*]}]
