@@ -1,0 +1,78 @@
+====
+Runs
+====
+
+Each row is one run of the flow on the full design, at SS unless the column says otherwise. Setup and hold are the
+flow's own figures (estimated parasitics up to placement, extracted after routing); the sign-off columns come from
+the sign-off command on that layout. A record in this folder gives the cause and fix behind each run that decided
+something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - ``BRIDGES``
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - router DRC
+     - die (um)
+     - record
+   * - first placement
+     - 3475506
+     - 32
+     - placement
+     - -136.4
+     - -3.93
+     - 
+     - 
+     - 
+     - 290.0 x 145.0
+     - placement timing
+   * - compare and resolve trees
+     - f8928bd
+     - 32
+     - placement
+     - -35.2
+     - -1.25
+     - 
+     - 
+     - 
+     - 292.7 x 146.3
+     - placement timing
+   * - first routed layout
+     - f8928bd
+     - 32
+     - GDS
+     - +15.0
+     - 0
+     - +24.9 (FF -5.1)
+     - 0
+     - 0
+     - 292.7 x 146.3
+     - first routed layout
+   * - bridge count set
+     - 6ea8cc7
+     - 28
+     - GDS
+     - +21.1 (sign-off +22.9)
+     - 0
+     - +35.3 (shift mode -80.2)
+     - 0
+     - 6
+     - 282.4 x 141.2
+     - first routed layout
+   * - stall buffer and inject paths
+     - 6559417
+     - 28
+     - placement
+     - -20.5
+     - -0.02
+     - 
+     - 
+     - 
+     - 
+     - placement timing
