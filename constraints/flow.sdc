@@ -17,6 +17,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # each test-clock mux passes either the functional clocks or clk_scan, never both
 set_clock_groups -physically_exclusive -group [get_clocks {clk clk_west clk_east clk_reg clk_ref}] -group [get_clocks clk_scan]
 
+# test_mode selects the test-clock muxes and is a strap, set before the clocks start and held for a
+# whole test or for functional operation, so the gating checks that its select pins infer are false
+set_false_path -from [get_ports test_mode] -to [get_pins -of_objects [get_cells {u_clock_reset.*_mux.u_mux}] -filter "direction==input"]
+
 source $constraints/func/ports.sdc
 source $constraints/func/crossings.sdc
 

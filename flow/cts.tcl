@@ -5,29 +5,10 @@ read_db $results/3_place.odb
 source $flow_dir/libraries.tcl
 read_sdc $::env(SDC_FILE)
 
-# worst hold on data paths. the test-clock muxes' select pins get inferred gating checks from
-# test_mode, which the flow's constraints leave free for scan; those are reported apart.
-proc hold_slacks {} {
-  set data {}
-  set muxes {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 10 -sort_by_slack] {
-    set endpoint [get_property $path endpoint]
-    set slack [get_property $path slack]
-    if {![catch {get_cells -of_objects $endpoint} cell] && $cell ne ""
-        && ![get_property $cell is_sequential] && ![get_property $cell is_memory]
-        && ![get_property $cell is_clock_gate]} {
-      lappend muxes $slack
-    } else {
-      lappend data $slack
-    }
-  }
-  return [list [tcl::mathfunc::min {*}$data] [tcl::mathfunc::min 0 {*}$muxes]]
-}
-
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# clock wires are estimated on m5, the trunk's layer
+# clock wires below the taps are estimated on m5
 set_wire_rc -clock -layer M5
 
 proc um {value} {
@@ -64,7 +45,8 @@ proc new_net {name} {
   return [odb::dbNet_create [ord::get_db_block] $name]
 }
 
-# a buffer of the trunk, left where it is put and kept by every later step
+# a buffer of the trunk, left where it is put and kept by every later step. its name must differ
+# from its nets' names, or a parasitics file names both alike and the timer drops those nets.
 proc trunk_buffer {name master_name input output x y} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master_name] $name]
   [$inst findITerm A] connect $input
@@ -169,8 +151,8 @@ foreach bterm [$root_net getBTerms] {
   $bterm disconnect
 }
 
-# regions: the middle band between the sram rows in west, centre and east thirds,
-# and the strips along the north and south rows
+# regions: the north sram row, the middle band and the south sram row, each cut into west, centre
+# and east thirds. one tap over a whole sram row left its two ends up to 90 ps behind the band.
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set band_low [$core yMin]
 set band_high [$core yMax]
@@ -189,28 +171,71 @@ set third [expr {([$core xMax] - [$core xMin]) / 3.0}]
 set west_edge [expr {[$core xMin] + $third}]
 set east_edge [expr {[$core xMin] + 2 * $third}]
 
-# sectors of sector_size um, each inside one region
-set sector_size 20.0
-proc sector_of {x y} {
-  global band_low band_high west_edge east_edge core sector_size
-  if {$y >= $band_high} {
-    set region north
-  } elseif {$y < $band_low} {
-    set region south
-  } elseif {$x < $west_edge} {
-    set region west
-  } elseif {$x < $east_edge} {
-    set region centre
-  } else {
-    set region east
+# registers on port paths get taps of their own, on the side of the die that they face,
+# so that their latency can be set to the mean of the clock apart from the regions' trees
+set data_inputs {}
+set data_outputs {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  if {[regexp {^(clk_|rst_|scan_|test_mode)} [get_full_name $port]]} {
+    continue
   }
+  if {[get_property $port direction] eq "input"} {
+    lappend data_inputs $port
+  } else {
+    lappend data_outputs $port
+  }
+}
+set port_pins [concat [get_fanout -from $data_inputs -flat -endpoints_only] \
+  [get_fanin -to $data_outputs -flat -startpoints_only]]
+set port_registers {}
+foreach pin $port_pins {
+  if {[get_property $pin is_port]} {
+    continue
+  }
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_sequential] && ![get_property $cell is_clock_gate] && ![get_property $cell is_memory]} {
+    dict set port_registers [[sta::sta_to_db_inst $cell] getName] 1
+  }
+}
+puts "cts: [dict size $port_registers] registers on port paths"
+
+proc side_of {x y} {
+  set die [[ord::get_db_block] getDieArea]
+  set gaps [list [expr {$x - [$die xMin]}] west [expr {[$die xMax] - $x}] east \
+    [expr {[$die yMax] - $y}] north [expr {$y - [$die yMin]}] south]
+  return [lindex [lsort -real -stride 2 -index 0 $gaps] 1]
+}
+
+# sectors of sector_size um, each inside one region; port registers have sectors of their own,
+# in the region of their side's port tap
+set sector_size 20.0
+proc sector_of {inst} {
+  global band_low band_high west_edge east_edge core sector_size port_registers
+  lassign [centre_of $inst] x y
   set column [expr {int(($x - [$core xMin]) / [dbu $sector_size])}]
   set row [expr {int(($y - [$core yMin]) / [dbu $sector_size])}]
-  return ${region}_${column}_$row
+  if {[dict exists $port_registers [$inst getName]]} {
+    return port_[side_of $x $y]_${column}_$row
+  }
+  if {$y >= $band_high} {
+    set band north
+  } elseif {$y < $band_low} {
+    set band south
+  } else {
+    set band middle
+  }
+  if {$x < $west_edge} {
+    set part west
+  } elseif {$x < $east_edge} {
+    set part centre
+  } else {
+    set part east
+  }
+  return ${band}_${part}_${column}_$row
 }
 
 proc region_of {sector} {
-  return [lindex [split $sector _] 0]
+  return [join [lrange [split $sector _] 0 1] _]
 }
 
 proc centroid {iterms} {
@@ -226,15 +251,12 @@ proc centroid {iterms} {
 }
 
 # clock pins of each region, and the registers that they clock
-set regions {west centre east north south}
-foreach region $regions {
-  dict set members $region {}
-  dict set clocked $region {}
-}
+set members {}
+set clocked {}
 proc add_member {region pin sinks} {
   global members clocked
   dict lappend members $region $pin
-  dict set clocked $region [concat [dict get $clocked $region] $sinks]
+  dict lappend clocked $region {*}$sinks
 }
 
 # gates sized for the registers that they clock
@@ -255,23 +277,26 @@ proc by_x {a b} {
 
 # a gate clocks the registers of the sector that holds most of them. where it clocks at least
 # copy_least registers in another sector, a copy of the gate there takes them over, and the few
-# left elsewhere join the nearest of these groups. a group of more than gate_most registers is
-# cut into equal parts from west to east. so no gated branch crosses the die, each gate drives
-# its registers without a tree of its own, and every gate stands in the middle of its registers.
+# left elsewhere join the nearest of these groups within join_reach um, or else start a group of
+# their own (joined from afar, a largest gate drove nine registers 100 um apart at 61 ps of slew
+# at the typical corner). a group of more than gate_most registers is cut into equal parts from
+# west to east. so no gated branch crosses the die, each gate drives its registers without a tree
+# of its own, and every gate stands in the middle of its registers.
 set copy_least 8
+set join_reach 30.0
 set gate_most 10
 set copies 0
 foreach iterm $registers {
   set inst [$iterm getInst]
   if {![is_gate $inst]} {
-    add_member [region_of [sector_of {*}[centre_of $inst]]] $iterm [list $iterm]
+    add_member [region_of [sector_of $inst]] $iterm [list $iterm]
     continue
   }
   set gated_net [[$inst findITerm GCLK] getNet]
   set by_sector {}
   foreach sink [$gated_net getITerms] {
     if {![$sink isOutputSignal]} {
-      dict lappend by_sector [sector_of {*}[centre_of [$sink getInst]]] $sink
+      dict lappend by_sector [sector_of [$sink getInst]] $sink
     }
   }
   set order [lsort -integer -decreasing -index 1 [lmap {sector sinks} $by_sector {list $sector [llength $sinks]}]]
@@ -280,7 +305,7 @@ foreach iterm $registers {
   set left {}
   foreach entry [lrange $order 1 end] {
     lassign $entry sector count
-    if {$count >= $copy_least} {
+    if {$count >= $copy_least || [string match port_* $sector]} {
       dict set groups $sector [dict get $by_sector $sector]
     } else {
       lappend left {*}[dict get $by_sector $sector]
@@ -296,6 +321,10 @@ foreach iterm $registers {
         set nearest $sector
         set best $distance
       }
+    }
+    if {$best > [dbu $join_reach]} {
+      set nearest [sector_of [$sink getInst]]
+      dict set centres $nearest [list $x $y]
     }
     dict lappend groups $nearest $sink
   }
@@ -342,14 +371,31 @@ foreach iterm $registers {
 }
 puts "cts: $copies copies of clock gates"
 
-# trunk: a driver beside the mux, north on m5 to the middle of the band, and there one driver
-# for each region, whose wire runs to the tap at the centre of the region's registers
+# a region with few registers, such as the channels between the north srams, joins the middle band
+# region of its third
+set least_registers 100
+foreach region [dict keys $members] {
+  if {[string match port_* $region] || [string match middle_* $region]
+      || [llength [dict get $clocked $region]] >= $least_registers} {
+    continue
+  }
+  set into middle_[lindex [split $region _] 1]
+  dict lappend members $into {*}[dict get $members $region]
+  dict lappend clocked $into {*}[dict get $clocked $region]
+  dict unset members $region
+  dict unset clocked $region
+}
+
+# trunk: a driver beside the mux, north to the middle of the band, and there one driver for each
+# region and port tap, whose wire runs to the tap at the centre of its registers. the trunk runs
+# on m6 and m7, whose wires have about 40% less resistance than m5's.
+set regions [lsort [dict keys $members]]
 set trunk_net [new_net clk_trunk]
 [$clock_mux findITerm Y] disconnect
 [$clock_mux findITerm Y] connect $trunk_net
 set split_net [new_net clk_split]
 set trunk_cells {}
-lappend trunk_cells [trunk_buffer clk_trunk_root BUFx16f_ASAP7_75t_L $trunk_net $split_net \
+lappend trunk_cells [trunk_buffer clk_trunk_root BUFx24_ASAP7_75t_L $trunk_net $split_net \
   [expr {$mux_x + $mux_width}] $mux_y]
 set split_x [um [expr {([$core xMin] + [$core xMax]) / 2}]]
 set split_y [um [expr {($band_low + $band_high) / 2}]]
@@ -360,8 +406,9 @@ foreach region $regions {
   set y [um $y]
   set branch_net [new_net clk_branch_$region]
   set net [new_net clk_tap_$region]
-  lappend trunk_cells [trunk_buffer clk_branch_$region BUFx24_ASAP7_75t_L $split_net $branch_net $split_x $split_y]
-  lappend trunk_cells [trunk_buffer clk_tap_$region BUFx16f_ASAP7_75t_L $branch_net $net $x $y]
+  lappend trunk_cells [trunk_buffer clk_branch_driver_$region BUFx24_ASAP7_75t_L $split_net $branch_net \
+    $split_x $split_y]
+  lappend trunk_cells [trunk_buffer clk_tap_driver_$region BUFx16f_ASAP7_75t_L $branch_net $net $x $y]
   foreach iterm [dict get $members $region] {
     $iterm disconnect
     $iterm connect $net
@@ -371,6 +418,8 @@ foreach region $regions {
     [llength [dict get $members $region]] [llength [dict get $clocked $region]]]
 }
 odb::dbNet_destroy $root_net
+set trunk_nets [concat $trunk_net $split_net [lmap region $regions {$block findNet clk_branch_$region}]]
+set_net_routing -layers M6-M7 [get_nets [lmap net $trunk_nets {$net getName}]]
 
 # legal places for the mux and the trunk, which then stay
 detailed_placement
@@ -382,16 +431,18 @@ set_dont_touch [concat [$clock_mux getName] [lmap inst $trunk_cells {$inst getNa
 # the trunk's long wires at double width and spacing. the trees below get no such rule,
 # since the many gated branches in the middle of the band would crowd the horizontal layers.
 create_ndr -name clock_trunk -width *2 -spacing *2
-foreach net [concat $trunk_net $split_net [lmap region $regions {$block findNet clk_branch_$region}]] {
+foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# trees below the taps, and for clk_reg and clk_ref from their muxes. the gates drive their
-# few registers themselves: listed, each gated net got a buffer of its own and the latest
+# trees below the taps, and for clk_reg and clk_ref from their muxes, with edges at the slow corner
+# that keep the clock pins within the specification's slew at the typical one. the gates drive
+# their few registers themselves: listed, each gated net got a buffer of its own and the latest
 # register came 50 ps later.
 set tree_nets [concat $tap_nets $other_roots]
+set tree_slew 60
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
-  -sink_clustering_size 30 -sink_clustering_max_diameter 60 -apply_ndr none \
+  -sink_clustering_size 30 -sink_clustering_max_diameter 60 -apply_ndr none -max_slew $tree_slew \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # a clock of ten registers or fewer may be left without a tree
@@ -410,10 +461,9 @@ foreach net $other_roots {
   }
 }
 
-# a gate whose registers see a slow edge at the slow corner takes the next size, which keeps
-# the clock pins within the specification's slew at the typical one
+# a gate whose registers see a slow edge at the slow corner takes the next size
 set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
-set slew_aim 65
+set slew_aim $tree_slew
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
   set resized 0
@@ -489,7 +539,7 @@ set drivers 0
 dict for {memory pins} $memories {
   lassign [centre_of [lindex $pins 0]] x y
   set parent [nearest_leaf $leaves $x $y]
-  while {1} {
+  while {[lsearch -exact $tap_nets $parent] < 0} {
     set driver [[driver_of $parent] getInst]
     set above [[$driver findITerm A] getNet]
     if {![is_clock_buffer $driver] || [lsearch -exact $tap_nets $above] >= 0} {
@@ -528,18 +578,113 @@ foreach bterm $forwarded_ports {
 }
 detailed_placement
 
+# taps balanced at the slow corner: a region's tap whose registers see the clock earlier on average
+# than those of the latest region as first built gets delay buffers between its branch and its
+# driver, one a round, as long as its latest register stays under the latest of the tree as
+# built, which bounds the insertion delay. the port taps aim at the mean of all registers, which
+# sign-off holds the port registers to.
+proc clock_arrival {iterm} {
+  with_output_to_variable text {report_arrival -scene slow -digits 3 [sta::db_to_sta_pin $iterm]}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "cts: no arrival of clk at [[$iterm getInst] getName]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# mean and latest arrival of the block clock, midway between early and late, over at most 200
+# of the pins
+proc sample_arrival {iterms} {
+  set step [expr {max(1, [llength $iterms] / 200)}]
+  set sum 0.0
+  set latest 0.0
+  set count 0
+  for {set k 0} {$k < [llength $iterms]} {incr k $step} {
+    set arrival [clock_arrival [lindex $iterms $k]]
+    set sum [expr {$sum + $arrival}]
+    set latest [expr {max($latest, $arrival)}]
+    incr count
+  }
+  return [list [expr {$sum / $count}] $latest]
+}
+
+set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
+set delay_step 20.0
+set delay_cells {}
+for {set round 0} {$round < 12} {incr round} {
+  estimate_parasitics -placement
+  set means {}
+  set ends {}
+  set total 0.0
+  set count 0
+  foreach region $regions {
+    set sinks [dict get $clocked $region]
+    lassign [sample_arrival $sinks] mean end
+    dict set means $region $mean
+    dict set ends $region $end
+    set total [expr {$total + $mean * [llength $sinks]}]
+    incr count [llength $sinks]
+  }
+  if {!$round} {
+    set latest [tcl::mathfunc::max {*}[lmap region $regions {
+      expr {[string match port_* $region] ? [continue] : [dict get $means $region]}}]]
+    set ceiling [tcl::mathfunc::max {*}[dict values $ends]]
+  }
+  set overall [expr {$total / $count}]
+  set added 0
+  foreach region $regions {
+    set aim [expr {[string match port_* $region] ? $overall : $latest}]
+    if {$aim - [dict get $means $region] < $delay_step / 2
+        || [dict get $ends $region] + $delay_step > $ceiling} {
+      continue
+    }
+    set tap [$block findInst clk_tap_driver_$region]
+    set input [$tap findITerm A]
+    set above [$input getNet]
+    set net [new_net clk_delay_${region}_$round]
+    set inst [odb::dbInst_create $block $delay_master clk_delay_driver_${region}_$round]
+    [$inst findITerm A] connect $above
+    [$inst findITerm Y] connect $net
+    unset_dont_touch [$tap getName]
+    $input disconnect
+    $input connect $net
+    set_dont_touch [$tap getName]
+    $inst setLocation {*}[$tap getLocation]
+    $inst setPlacementStatus PLACED
+    lappend delay_cells $inst
+    incr added
+  }
+  puts [format "cts: round %d, latest tap %.1f ps, mean %.1f ps, %d delay buffers" $round $latest $overall $added]
+  if {!$added} {
+    break
+  }
+}
+foreach region $regions {
+  puts [format "cts: tap %s, mean arrival %.1f ps" $region [dict get $means $region]]
+}
+detailed_placement
+foreach inst $delay_cells {
+  $inst setPlacementStatus FIRM
+}
+if {[llength $delay_cells]} {
+  set_dont_touch [lmap inst $delay_cells {$inst getName}]
+}
+
 # the tree as built, before timing repair
 estimate_parasitics -placement
 report_clock_latency -clock clk
 report_clock_skew -clock clk
 report_clock_skew -clock {clk_reg clk_ref}
 
-# constraints as for a built tree, then setup and hold repair. the flow loads only the slow
-# corner, so the hold margin stands for the fast one, where the skew between the regions' trees
-# counts relatively more: with 35 ps, links between regions still missed hold by 9 ps there.
+# constraints as for a built tree, then setup repair, which the slow corner decides, and hold
+# repair at both corners, with a margin for the step from estimated to extracted wires. hold repair
+# that has to keep every setup slack stopped after a few hundred cells, once making room for them
+# cost setup slack, and left the input registers 70 ps short, so it may take setup slack here and
+# setup is repaired again after it.
 source $::env(POST_CTS_SDC)
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin 50
+repair_timing -setup
+repair_timing -hold -hold_margin 15 -allow_setup_violations
+repair_timing -setup
 detailed_placement
 check_placement -report_file_name $results/4_cts_check.txt
 
@@ -548,14 +693,10 @@ write_def $results/4_cts.def
 
 estimate_parasitics -placement
 set report [open $results/4_cts.txt w]
-puts $report "wns_ps [format %.1f [sta::worst_slack -max]]"
-puts $report "tns_ps [format %.1f [sta::total_negative_slack -max]]"
-lassign [hold_slacks] hold gating_hold
-puts $report "hold_wns_ps [format %.1f $hold]"
-puts $report "gating_hold_ps [format %.1f $gating_hold]"
+write_timing $report
 close $report
 report_clock_latency
-report_clock_skew
+report_clock_skew -clock clk
 report_wns
 report_tns
 report_worst_slack -min

@@ -6,25 +6,6 @@ read_db $results/5_route.odb
 source $flow_dir/libraries.tcl
 source $::env(POST_CTS_SDC)
 
-# worst hold on data paths. the test-clock muxes' select pins get inferred gating checks from
-# test_mode, which the flow's constraints leave free for scan; those are reported apart.
-proc hold_slacks {} {
-  set data {}
-  set muxes {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 10 -sort_by_slack] {
-    set endpoint [get_property $path endpoint]
-    set slack [get_property $path slack]
-    if {![catch {get_cells -of_objects $endpoint} cell] && $cell ne ""
-        && ![get_property $cell is_sequential] && ![get_property $cell is_memory]
-        && ![get_property $cell is_clock_gate]} {
-      lappend muxes $slack
-    } else {
-      lappend data $slack
-    }
-  }
-  return [list [tcl::mathfunc::min {*}$data] [tcl::mathfunc::min 0 {*}$muxes]]
-}
-
 # fill every gap in the rows with plain fillers of each threshold flavour. decap cells put in
 # after routing can break the spacing to the wires.
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
@@ -58,11 +39,7 @@ write_def $results/6_final.def
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 set report [open $results/6_final.txt w]
-puts $report "wns_ps [format %.1f [sta::worst_slack -max]]"
-puts $report "tns_ps [format %.1f [sta::total_negative_slack -max]]"
-lassign [hold_slacks] hold gating_hold
-puts $report "hold_wns_ps [format %.1f $hold]"
-puts $report "gating_hold_ps [format %.1f $gating_hold]"
+write_timing $report
 close $report
 report_wns
 report_tns

@@ -115,9 +115,64 @@ proc width_of {inst} {
   return [um [[$inst getMaster] getWidth]]
 }
 
+# x span of a master's signal pins on m4, from its west edge as placed in R0
+proc pin_span {master} {
+  set x0 {}
+  set x1 {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq "M4"} {
+          lappend x0 [um [$shape xMin]]
+          lappend x1 [um [$shape xMax]]
+        }
+      }
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$x0] [tcl::mathfunc::max {*}$x1]]
+}
+
+# distance from the middle of a pin column to the nearest m5 track
+proc track_gap {x0 x1} {
+  global m5_origin m5_step
+  set offset [expr {fmod(($x0 + $x1) / 2 - $m5_origin, $m5_step)}]
+  if {$offset < 0} {
+    set offset [expr {$offset + $m5_step}]
+  }
+  return [expr {min($offset, $m5_step - $offset)}]
+}
+
+# a pair moves east by less than one m5 pitch, so that both pin columns stand between m5 tracks.
+# with a track through a column, the router dropped vias onto neighbouring pins of the register
+# files, 144 nm apart, that the spacing rules could not hold.
+set m5_layer [[ord::get_db_tech] findLayer M5]
+lassign [[$block findTrackGrid $m5_layer] getGridPatternX 0] m5_origin m5_count m5_step
+set m5_origin [um $m5_origin]
+set m5_step [um $m5_step]
 proc place_pair {left right x y} {
+  global m5_step
+  set width [width_of $left]
+  lassign [pin_span [$left getMaster]] pin_x0 pin_x1
+  set best {}
+  for {set shift 0.0} {$shift < $m5_step} {set shift [expr {$shift + 0.001}]} {
+    set left_x [expr {$x + $shift}]
+    set right_x [expr {$left_x + $width}]
+    set gap [expr {min([track_gap [expr {$left_x + $pin_x0}] [expr {$left_x + $pin_x1}]], \
+      [track_gap [expr {$right_x + $width - $pin_x1}] [expr {$right_x + $width - $pin_x0}]])}]
+    if {$best eq {} || $gap > [lindex $best 1] + 1e-9} {
+      set best [list $shift $gap]
+    }
+  }
+  lassign $best shift gap
+  if {$gap <= ($pin_x1 - $pin_x0) / 2} {
+    error "floorplan: no place for [$left getName] with its pins between m5 tracks"
+  }
+  set x [expr {round(($x + $shift) * 1000) / 1000.0}]
   place_macro -macro_name [$left getName] -location [list $x $y] -orientation R0 -exact
-  place_macro -macro_name [$right getName] -location [list [expr {$x + [width_of $left]}] $y] \
+  place_macro -macro_name [$right getName] -location [list [expr {$x + $width}] $y] \
     -orientation MY -exact
 }
 

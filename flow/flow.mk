@@ -6,14 +6,16 @@ endif
 FLOW_RESULTS ?= build/stirling_vse
 PLL_LEF ?= views/ring_pll.lef
 PLL_LIB ?= views/ring_pll_ss.lib
+PLL_LIB_FAST ?= views/ring_pll_ff.lib
+PLL_LIBS = $(PLL_LIB) $(PLL_LIB_FAST)
 PLACE_SDC ?= constraints/flow.sdc
 
 FLOW_ENV = RESULTS_DIR=$(FLOW_RESULTS) SYNTH_NETLIST=$(SYNTH_NETLIST) PLL_LEF=$(PLL_LEF) \
-  PLL_LIB=$(PLL_LIB) SDC_FILE=$(PLACE_SDC)
+  PLL_LIB=$(PLL_LIB) PLL_LIB_FAST=$(PLL_LIB_FAST) SDC_FILE=$(PLACE_SDC)
 
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(PLL_LEF) $(PLL_LIB) flow/floorplan.tcl flow/libraries.tcl \
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(PLL_LEF) $(PLL_LIBS) flow/floorplan.tcl flow/libraries.tcl \
   flow/scan_swap.tcl flow/pdn.tcl
-PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(PLL_LIB) $(PLACE_SDC) \
+PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(PLL_LIBS) $(PLACE_SDC) \
   $(wildcard constraints/func/*.sdc constraints/*.sdc) flow/place.tcl flow/libraries.tcl \
   flow/scan_stitch.tcl
 
@@ -57,9 +59,9 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_place.stamp
 # the stages after placement time the built tree with the constraints read again
 POST_CTS_SDC ?= constraints/after_cts.tcl
 LATE_SDC = $(POST_CTS_SDC) $(PLACE_SDC) $(wildcard constraints/func/*.sdc constraints/*.sdc)
-CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(PLL_LIB) $(LATE_SDC) flow/cts.tcl flow/libraries.tcl
-ROUTE_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(PLL_LIB) $(LATE_SDC) flow/route.tcl flow/libraries.tcl
-FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(PLL_LIB) $(LATE_SDC) flow/finish.tcl flow/libraries.tcl
+CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(PLL_LIBS) $(LATE_SDC) flow/cts.tcl flow/libraries.tcl
+ROUTE_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(PLL_LIBS) $(LATE_SDC) flow/route.tcl flow/libraries.tcl
+FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(PLL_LIBS) $(LATE_SDC) flow/finish.tcl flow/libraries.tcl
 
 $(FLOW_RESULTS)/4_cts.stamp: $(CTS_INPUTS) flow_inputs_changed
 	$(call content_stamp,$(CTS_INPUTS))
@@ -105,7 +107,7 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb scripts/merge_gds.py $(
 
 # the specification's insertion delay and pll keep-out, on the final layout
 insertion_delay: $(FLOW_RESULTS)/6_final.odb
-	RESULTS_DIR=$(FLOW_RESULTS) PLL_LIB=$(PLL_LIB) $(PNR) scripts/insertion_delay.tcl
+	RESULTS_DIR=$(FLOW_RESULTS) PLL_LIB=$(PLL_LIB) PLL_LIB_FAST=$(PLL_LIB_FAST) $(PNR) scripts/insertion_delay.tcl
 
 keepout_report: $(FLOW_RESULTS)/6_final.odb
 	RESULTS_DIR=$(FLOW_RESULTS) $(PNR) scripts/keepout_report.tcl

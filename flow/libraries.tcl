@@ -1,17 +1,21 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 
-# slow corner, every threshold flavour that synthesis may use
-foreach vt {LVT RVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# the slow corner for setup and hold and the fast one for hold, each with every threshold flavour
+# that synthesis may use and the macros' views. the fakeram and fakeregfile views are typical only.
+define_corners slow fast
+foreach {corner tag pll_lib} [list slow SS $::env(PLL_LIB) fast FF $::env(PLL_LIB_FAST)] {
+  foreach vt {LVT RVT SLVT} {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  read_liberty -corner $corner $lib_dir/fakeram7_256x32.lib
+  read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
+  read_liberty -corner $corner $pll_lib
 }
-read_liberty $lib_dir/fakeram7_256x32.lib
-read_liberty $lib_dir/fakeregfile_128x64.lib
-read_liberty $::env(PLL_LIB)
 
 # repairs add no slvt cells, which the specification caps at 32%,
 # and none of the tiny or flop cells that have no scan twin
@@ -21,3 +25,22 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4_* DFFLQ* SDFL* ICG
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# a stage's figures in ps: setup over both corners, hold at each
+proc corner_slack {corner side} {
+  set paths [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    error "no $side path timed at the $corner corner"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc write_timing {report} {
+  set slow_hold [corner_slack slow min]
+  set fast_hold [corner_slack fast min]
+  puts $report "wns_ps [format %.1f [sta::worst_slack -max]]"
+  puts $report "tns_ps [format %.1f [sta::total_negative_slack -max]]"
+  puts $report "hold_wns_ps [format %.1f [expr {min($slow_hold, $fast_hold)}]]"
+  puts $report "hold_slow_ps [format %.1f $slow_hold]"
+  puts $report "hold_fast_ps [format %.1f $fast_hold]"
+}

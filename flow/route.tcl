@@ -6,35 +6,16 @@ read_db $results/4_cts.odb
 source $flow_dir/libraries.tcl
 source $::env(POST_CTS_SDC)
 
-# worst hold on data paths. the test-clock muxes' select pins get inferred gating checks from
-# test_mode, which the flow's constraints leave free for scan; those are reported apart.
-proc hold_slacks {} {
-  set data {}
-  set muxes {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 10 -sort_by_slack] {
-    set endpoint [get_property $path endpoint]
-    set slack [get_property $path slack]
-    if {![catch {get_cells -of_objects $endpoint} cell] && $cell ne ""
-        && ![get_property $cell is_sequential] && ![get_property $cell is_memory]
-        && ![get_property $cell is_clock_gate]} {
-      lappend muxes $slack
-    } else {
-      lappend data $slack
-    }
-  }
-  return [list [tcl::mathfunc::min {*}$data] [tcl::mathfunc::min 0 {*}$muxes]]
-}
-
-# signals on m2 to m7, and the clock trunk from the mux to the taps on m5 and m6
+# signals on m2 to m7, and the clock trunk from the mux to the taps on m6 and m7
 set_routing_layers -signal M2-M7
-set_net_routing -layers M5-M6 [get_nets {clk_trunk clk_split clk_branch_*}]
+set_net_routing -layers M6-M7 [get_nets {clk_trunk clk_split clk_branch_*}]
 
-# where an m5 track runs through a dense column of sram pins (the register files' stand 144 nm
-# apart), the router drops vias onto neighbouring pins that the spacing rules can't hold. an m5
-# obstruction over such a column keeps the pins' exits on m4, whose tracks run through every pin.
+# the register files' pins stand 144 nm apart on m4. with the nearest m5 tracks beside the pins,
+# as the floorplan places them, the router still dropped v4 vias there that the spacing rules to
+# the next pins can't hold (69 violations). an m5 obstruction over such a dense column keeps the
+# pins' exits on m4, whose tracks run through every pin.
 set block [ord::get_db_block]
 set m5 [[ord::get_db_tech] findLayer M5]
-lassign [[$block findTrackGrid $m5] getGridPatternX 0] track_origin track_count track_step
 set dense_pitch 200
 set column_margin 30
 set end_margin 200
@@ -70,8 +51,7 @@ foreach inst [$block getInsts] {
   }
   set x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
   set x1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
-  set track [expr {$track_origin + int(ceil(($x0 - $track_origin) / double($track_step))) * $track_step}]
-  if {$pitch < $dense_pitch && $track <= $x1} {
+  if {$pitch < $dense_pitch} {
     puts "route: m5 obstruction over the pins of [$inst getName]"
     set y0 [expr {[lindex $boxes 0 1] - $end_margin}]
     set y1 [expr {[lindex $boxes end 3] + $end_margin}]
@@ -95,10 +75,12 @@ report_wns
 report_tns
 report_worst_slack -min
 
-# timing repair on the global routes, with the hold margin of the tree's stage for the fast
-# corner, then a fresh global route around the new cells
+# timing repair on the global routes, in the order and with the hold margin of the tree's stage,
+# then a fresh global route around the new cells
 repair_design
-repair_timing -setup -hold -hold_margin 50
+repair_timing -setup
+repair_timing -hold -hold_margin 15 -allow_setup_violations
+repair_timing -setup
 detailed_placement
 
 # the router writes its congestion report only where gcells overflow
@@ -113,11 +95,7 @@ if {[file exists $congestion]} {
 }
 estimate_parasitics -global_routing
 set report [open $results/5_global.txt w]
-puts $report "wns_ps [format %.1f [sta::worst_slack -max]]"
-puts $report "tns_ps [format %.1f [sta::total_negative_slack -max]]"
-lassign [hold_slacks] hold gating_hold
-puts $report "hold_wns_ps [format %.1f $hold]"
-puts $report "gating_hold_ps [format %.1f $gating_hold]"
+write_timing $report
 puts $report "overflow_gcells $overflow"
 close $report
 
@@ -147,11 +125,7 @@ set file [open $results/5_route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $file]]
 close $file
 set report [open $results/5_route.txt w]
-puts $report "wns_ps [format %.1f [sta::worst_slack -max]]"
-puts $report "tns_ps [format %.1f [sta::total_negative_slack -max]]"
-lassign [hold_slacks] hold gating_hold
-puts $report "hold_wns_ps [format %.1f $hold]"
-puts $report "gating_hold_ps [format %.1f $gating_hold]"
+write_timing $report
 puts $report "antenna_violations $antennas"
 puts $report "drc_violations $violations"
 close $report

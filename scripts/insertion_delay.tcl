@@ -6,6 +6,9 @@ set limit_ps 380.0
 if {![info exists ::env(PLL_LIB)]} {
   set ::env(PLL_LIB) views/ring_pll_ss.lib
 }
+if {![info exists ::env(PLL_LIB_FAST)]} {
+  set ::env(PLL_LIB_FAST) views/ring_pll_ff.lib
+}
 set misses 0
 
 proc miss {text} {
@@ -32,9 +35,9 @@ proc check {} {
   read_db $database
   source $flow_dir/libraries.tcl
 
-  # functional mode at the slow corner with the tree built. the derates of on-chip variation are
-  # left out, since the insertion delay is the tree's own, and the late arrivals with them are
-  # printed after.
+  # functional mode with the tree built. the flow's libraries hold the slow and the fast corner, and
+  # the latest arrival is the slow corner's. the limit applies with the late derate of on-chip
+  # variation, and the tree's own delay without it is printed beside.
   set ::clock_tree_built 1
   foreach name {mode clocks ports scan crossings} {
     read_sdc $constraints/func/$name.sdc
@@ -92,35 +95,47 @@ proc check {} {
     error "no sram clock pin reached by clk"
   }
 
-  set sorted [lsort -real -index 1 $arrivals]
-  set earliest [lindex $sorted 0 1]
-  set latest [lindex $sorted end 1]
-  set sum 0.0
+  set plain {}
   foreach entry $arrivals {
-    set sum [expr {$sum + [lindex $entry 1]}]
+    dict set plain [lindex $entry 0] [lindex $entry 1]
   }
+  read_sdc $constraints/derates.sdc
+  set derated {}
+  foreach entry $arrivals {
+    lassign $entry name rise pin
+    set late [get_property $pin arrival_max_rise]
+    if {$late eq "" || $late eq "INF" || ![string is double $late] || $late < $rise} {
+      miss "no derated arrival at $name"
+      continue
+    }
+    lappend derated [list $name $late]
+  }
+  if {[llength $derated] != [llength $arrivals]} {
+    return
+  }
+
+  set sorted [lsort -real -index 1 $derated]
+  set latest [lindex $sorted end 1]
+  set plain_values [dict values $plain]
+  set plain_latest [tcl::mathfunc::max {*}$plain_values]
   puts "insertion: $parasitics, [llength $arrivals] clock pins, $memories of them on srams"
-  puts [format "insertion: min %.1f ps, mean %.1f ps, max %.1f ps, skew %.1f ps, limit %.0f ps" \
-    $earliest [expr {$sum / [llength $arrivals]}] $latest [expr {$latest - $earliest}] $limit_ps]
+  puts [format "insertion: without derate min %.1f ps, mean %.1f ps, max %.1f ps, skew %.1f ps" \
+    [tcl::mathfunc::min {*}$plain_values] [expr {[tcl::mathop::+ {*}$plain_values] / [llength $plain_values]}] \
+    $plain_latest [expr {$plain_latest - [tcl::mathfunc::min {*}$plain_values]}]]
+  puts [format "insertion: with the late derate max %.1f ps, limit %.0f ps" $latest $limit_ps]
   foreach entry [lrange [lreverse $sorted] 0 4] {
-    puts [format "insertion: %.1f ps at %s" [lindex $entry 1] [lindex $entry 0]]
+    puts [format "insertion: %.1f ps derated, %.1f ps without, at %s" [lindex $entry 1] \
+      [dict get $plain [lindex $entry 0]] [lindex $entry 0]]
   }
   set over 0
-  foreach entry $arrivals {
+  foreach entry $derated {
     if {[lindex $entry 1] > $limit_ps} {
       incr over
     }
   }
   if {$over} {
-    miss "$over clock pins over $limit_ps ps, the latest at [format %.1f $latest] ps"
+    miss "$over clock pins over $limit_ps ps with the late derate, the latest at [format %.1f $latest] ps"
   }
-
-  read_sdc $constraints/derates.sdc
-  set derated 0.0
-  foreach entry $arrivals {
-    set derated [expr {max($derated, [get_property [lindex $entry 2] arrival_max_rise])}]
-  }
-  puts [format "insertion: latest with the late derate %.1f ps" $derated]
 }
 
 if {[catch check error]} {

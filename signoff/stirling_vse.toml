@@ -167,10 +167,10 @@ sources.VSS = [
   ["M9", 31.36, 132.50], ["M9", 71.36, 132.50], ["M9", 111.36, 132.50], ["M9", 151.36, 132.50], ["M9", 191.36, 132.50], ["M9", 231.36, 132.50], ["M9", 271.36, 132.50],
 ]
 sources.VDD_PLL = [
-  ["M9", 79.76, 32.16], ["M9", 89.76, 32.16], ["M9", 99.76, 32.16], ["M9", 109.76, 32.16],
+  ["M9", 76.304, 32.16], ["M9", 86.304, 32.16], ["M9", 96.304, 32.16], ["M9", 106.304, 32.16],
 ]
 sources.VSS_PLL = [
-  ["M9", 84.76, 32.16], ["M9", 94.76, 32.16], ["M9", 104.76, 32.16], ["M9", 114.76, 32.16],
+  ["M9", 81.304, 32.16], ["M9", 91.304, 32.16], ["M9", 101.304, 32.16], ["M9", 111.304, 32.16],
 ]
 
 # shift mode takes each reset straight from its pin through the test-mode bypass
