@@ -12,6 +12,9 @@ set_routing_layers -signal M2-M7
 global_placement -timing_driven -routability_driven -density 0.70
 source $flow_dir/scan_stitch.tcl
 
+# a buffer between every switching port and its logic
+buffer_ports -inputs -outputs
+
 # repair and legalize
 estimate_parasitics -placement
 repair_tie_fanout -separation 1.0
