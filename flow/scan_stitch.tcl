@@ -109,7 +109,7 @@ set order {}
 foreach {domain flops} $domains {
   lappend order [list $domain [llength $flops]]
 }
-set order [lsort -integer -decreasing -index 1 $order]
+set order [lsort -integer -increasing -index 1 $order]
 set total 0
 foreach entry $order {
   lassign $entry domain count
@@ -117,8 +117,9 @@ foreach entry $order {
   incr total $count
 }
 
-# serpentine through each domain in columns, largest domain first, so that a chain
-# changes domain only where one domain's list ends; the column count keeps the sum of
+# serpentine through each domain in columns, largest domain last, so that a chain
+# changes domain only where one domain's list ends and every chain ends on a register of
+# the block clock, on which the scan outputs are timed; the column count keeps the sum of
 # the steps along and across the columns least
 set core [$block getCoreArea]
 set core_height [expr {[$core yMax] - [$core yMin]}]

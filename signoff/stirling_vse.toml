@@ -173,6 +173,12 @@ sources.VSS_PLL = [
   ["M9", 81.304, 32.16], ["M9", 91.304, 32.16], ["M9", 101.304, 32.16], ["M9", 111.304, 32.16],
 ]
 
+# lockup latches where a scan chain changes clock domain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the scan stitching places where a chain passes from one clock domain to the next"
+
 # shift mode takes each reset straight from its pin through the test-mode bypass
 [[crossing]]
 scheme = "other"
