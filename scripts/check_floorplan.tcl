@@ -348,10 +348,18 @@ proc check {} {
     }
     return $found
   }
+  # one configuration bank for every two bridges, as the top's parameter sets
+  set top_rtl [file join [file dirname [file normalize $::env(FLOW_DIR)]] rtl stirling_vse.sv]
+  set rtl_file [open $top_rtl]
+  set rtl_text [read $rtl_file]
+  close $rtl_file
+  if {![regexp {parameter\s+int\s+BRIDGES\s*=\s*(\d+)} $rtl_text -> bridges]} {
+    error "check_floorplan: no BRIDGES parameter in $top_rtl"
+  }
   set rams [dict get $macros fakeram7_256x32]
   set files [dict get $macros fakeregfile_128x64]
   set rows [dict create \
-    config [list north [under $rams u_config_engine] 16] \
+    config [list north [under $rams u_config_engine] [expr {$bridges / 2}]] \
     remap [list south [under $rams u_id_remap] 8] \
     down [list south [under $files u_dn_buffer] 2] \
     up [list south [under $files u_up_buffer] 2]]
