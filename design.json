@@ -81,7 +81,8 @@
       "+test=lock",
       "+test=resets",
       "+test=random +seed=1",
-      "+test=model_cex"
+      "+test=model_cex",
+      "+test=bridges"
     ]
   },
   "spec": "doc/specification.rst",

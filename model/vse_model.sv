@@ -553,7 +553,6 @@ package vse_model_pkg;
       bit [31:0] merged;
       bit walk_needed;
       bit was_leaf;
-      bit [7:0] old_secondary;
       walk_needed = 1'b0;
       if (d >= 128)
         return 1'b0;
@@ -582,9 +581,8 @@ package vse_model_pkg;
 
       if (is_window_dword(d)) begin
         was_leaf = active[b] && is_leaf(b);
-        old_secondary = secondary[b];
         walk_needed = set_window_fields(b, d, merged);
-        if (d == DW_BUS && was_leaf && secondary[b] != old_secondary)
+        if (d == DW_BUS && be[1] && b != 0 && was_leaf)
           path_secondary[path[b]] = secondary[b];
         if (walk_needed)
           walk();

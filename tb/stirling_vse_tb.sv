@@ -102,6 +102,8 @@ module stirling_vse_tb;
   localparam int CREDITS = 128;
 
   // clocks
+  bit clk_reg_stopped = 1'b0;
+
   initial begin
     clk_ref = 1'b0;
     forever #5 clk_ref = ~clk_ref;
@@ -110,7 +112,7 @@ module stirling_vse_tb;
   initial begin
     clk_reg = 1'b0;
     #1.3;
-    forever #2.5 clk_reg = ~clk_reg;
+    forever #2.5 clk_reg = clk_reg_stopped ? 1'b1 : ~clk_reg;
   end
 
   initial begin
@@ -177,6 +179,7 @@ module stirling_vse_tb;
   logic pin_rst_n = 1'b0;
   logic pin_rst_reg_n = 1'b0;
   logic [15:0] pin_path_lost = '0;
+  logic pin_test_mode = 1'b0;
   event pins_changed;
 
   // local bus of each path's device
@@ -430,22 +433,26 @@ module stirling_vse_tb;
     endtask
 
     // wait for the traffic to leave
+    // The loop ends on a flag, not on break: the compiled simulator loses the loop's assignments when a
+    // loop with a timing control is left by break.
     task wait_idle(int limit);
       int waited;
       int settled;
+      bit quiet;
       waited = 0;
       settled = 0;
-      while (waited < limit) begin
+      quiet = 1'b0;
+      while (!quiet && waited < limit) begin
         @(negedge clk_west);
         waited = waited + 1;
         if (down_queue.size() == 0 && up_queue.size() == 0 && down_current == null && up_current == null &&
             east_board.idle() && west_board.idle() && east_seen == null && west_seen == null) begin
           if ((east_board.injected.size() == 0 && west_board.forwarded.size() == 0) || settled > 200)
-            break;
+            quiet = 1'b1;
           settled = settled + 1;
         end
       end
-      if (waited >= limit) begin
+      if (!quiet) begin
         fail($sformatf("traffic not finished after %0d cycles: %0d to send west, %0d east; expected east %0d, west %0d",
                        limit, down_queue.size(), up_queue.size(), east_board.pending(), west_board.pending()));
         if (east_board.forwarded.size() > 0)
@@ -645,18 +652,18 @@ module stirling_vse_tb;
 
     // bridge 0, six dock ports and a chained device behind bridge 7
     int plan_count = 0;
-    int plan_bridge[20];
-    int plan_parent[20];
-    int plan_device[20];
-    int plan_path[20];
-    bit [7:0] plan_secondary[20];
-    bit [7:0] plan_subordinate[20];
-    bit [11:0] plan_mem_base[20];
-    bit [11:0] plan_mem_limit[20];
-    bit [43:0] plan_pref_base[20];
-    bit [43:0] plan_pref_limit[20];
-    bit [19:0] plan_io_base[20];
-    bit [19:0] plan_io_limit[20];
+    int plan_bridge[64];
+    int plan_parent[64];
+    int plan_device[64];
+    int plan_path[64];
+    bit [7:0] plan_secondary[64];
+    bit [7:0] plan_subordinate[64];
+    bit [11:0] plan_mem_base[64];
+    bit [11:0] plan_mem_limit[64];
+    bit [43:0] plan_pref_base[64];
+    bit [43:0] plan_pref_limit[64];
+    bit [19:0] plan_io_base[64];
+    bit [19:0] plan_io_limit[64];
 
     function void plan_add(int b, int parent, int dev, int p, bit [7:0] sec, bit [7:0] sub,
                                      bit [11:0] mem_base, bit [11:0] mem_limit, bit [43:0] pref_base,
@@ -935,7 +942,14 @@ module stirling_vse_tb;
         reg_check(16'(16'h1100 + 4 * i));
       end
       reg_check(16'h1200);
-      reg_check(16'h1300);
+      for (int p = 0; p < 16; p++)
+        reg_put(16'(16'h1300 + 4 * p), 32'(8'h20 + p));
+      for (int p = 0; p < 16; p++)
+        reg_check(16'(16'h1300 + 4 * p));
+      for (int p = 0; p < 16; p++)
+        reg_put(16'(16'h1300 + 4 * p), 32'd1);
+      for (int p = 0; p < 16; p++)
+        reg_check(16'(16'h1300 + 4 * p));
       program_windows();
       reg_check(16'h1400);
       for (int i = 0; i < plan_count; i++)
@@ -1374,6 +1388,44 @@ module stirling_vse_tb;
       host_cfg_read(5, DW_LINK);
       wait_idle(5000);
       reg_get(16'h0118, value);
+      ur_behind_backlog();
+    endtask
+
+    // A UR leaves after every upstream TLP that entered before its request, also when those still wait behind
+    // a hold. One UR a round, so that the URs take each inject queue entry in turn.
+    task ur_behind_backlog();
+      bit [15:0] addr;
+      addr = 16'(16'h1000 + 4 * (bridges - 3));
+      for (int k = 0; k < 8; k++) begin
+        bit [31:0] topology;
+        bit walked;
+        bit error;
+        int quiet;
+        int waited;
+        for (int j = 0; j < 150; j++)
+          up_queue.push_back(device_write(leaves[j % 6], 64'h0000_0005_8000_0000 + 64'(64 * j), 1, "backlog"));
+        wait_cycles(30);
+        topology = {4'd0, 4'd3, 3'd0, 5'(k + 8), 2'd0, 6'd0, 7'd0, 1'b0};
+        void'(model.reg_write(addr, topology, walked));
+        start_access(1'b1, addr, topology);
+
+        // the west output stops once the hold has taken the upstream head
+        quiet = 0;
+        waited = 0;
+        while (quiet < 12 && waited < 400) begin
+          @(negedge clk_west);
+          waited = waited + 1;
+          quiet = up_tx_valid === 1'b1 ? 0 : quiet + 1;
+        end
+        if (quiet < 12)
+          fail("west output did not stop for the register-port hold");
+        down_queue.push_back(mem_request(rng, 1'b0, 64'h0000_0000_4000_0000, 1, 16'h0000, 8'(k),
+                                         "read behind an upstream backlog"));
+        finish_access(error);
+        if (error)
+          fail("topology write refused");
+        wait_idle(4000);
+      end
     endtask
 
     // remap run
@@ -1604,6 +1656,7 @@ module stirling_vse_tb;
       enable_pll();
       if (ready_rise_time - enabled_at < 185.0)
         fail($sformatf("ready rose %0.1f ns after the enable, before the PLL can lock", ready_rise_time - enabled_at));
+      clear_race();
       check_credits_and_id();
 
       // stale lock
@@ -1638,6 +1691,69 @@ module stirling_vse_tb;
         up_queue.push_back(device_stream_tlp(k, leaves[k % 8]));
       end
       wait_idle(10000);
+      test_mode_port();
+    endtask
+
+    // A register-port write that reaches the engine while it clears its memories after the core reset is
+    // served before a host read of the same dword that arrives later.
+    task clear_race();
+      bit [15:0] addr;
+      bit walked;
+      bit error;
+      addr = 16'(16'h8000 + 4 * 16);
+      void'(model.reg_write(addr, 32'h600D_CAFE, walked));
+      start_access(1'b1, addr, 32'h600D_CAFE);
+      wait_ns(40.0);
+      down_queue.push_back(cfg_request(rng, 1'b0, 1'b0, 8'h00, 5'd0, 3'd0, 16, 4'hF, 32'd0, 16'h0000, 8'h31,
+                                       "read behind a register write during the clear"));
+      finish_access(error);
+      if (error)
+        fail("register write during the memory clear refused");
+      wait_idle(2000);
+    endtask
+
+    // In test mode the register port runs on the scan clock, so it answers with its own clock stopped.
+    task test_mode_port();
+      realtime start;
+      int waited;
+      bit seen;
+      checking = 1'b0;
+      ack_checking = 1'b0;
+      pin_test_mode = 1'b1;
+      -> pins_changed;
+      @(posedge clk_reg);
+      clk_reg_stopped = 1'b1;
+      repeat (8) @(negedge clk_scan);
+      @(posedge clk_west);
+      start = $realtime;
+      repeat (10) @(posedge clk_west);
+      if ($realtime - start < 99.9 || $realtime - start > 100.1)
+        fail($sformatf("clk_west period %0.3f ns in test mode, expected the scan clock's 10 ns",
+                       ($realtime - start) / 10.0));
+      pin_reg_write = 1'b0;
+      pin_reg_addr = 16'h0004;
+      pin_reg_req = 1'b1;
+      -> pins_changed;
+      seen = 1'b0;
+      waited = 0;
+      while (!seen && waited < 50) begin
+        @(negedge clk_scan);
+        waited = waited + 1;
+        seen = reg_ack === 1'b1;
+      end
+      if (!seen)
+        fail("no acknowledge in test mode with the register clock stopped");
+      pin_reg_req = 1'b0;
+      -> pins_changed;
+      seen = 1'b0;
+      waited = 0;
+      while (!seen && waited < 50) begin
+        @(negedge clk_scan);
+        waited = waited + 1;
+        seen = reg_ack === 1'b0;
+      end
+      if (!seen)
+        fail("reg_ack stays high in test mode");
     endtask
 
     // resets run
@@ -2208,6 +2324,202 @@ module stirling_vse_tb;
         fail($sformatf("UP_UR %0d, expected %0d", value[15:0], model.count_up_ur - lost));
       note($sformatf("random: %0d TLPs each way, %0d URs to devices lost to a full queue", 1500, lost));
     endtask
+
+    // bridges run
+    // Every bridge is a leaf of bridge 0 (from bridge 33 on they hang below bridge 1), and its windows leave a
+    // gap on each side, so that an access just outside one is claimed by bridge 0 alone. The prefetchable
+    // windows lie below 4 GB first and above it later.
+    function void plan_every(bit high_pref);
+      int span;
+      plan_count = 0;
+      plan_add(0, 0, 0, 0, 8'h01, 8'hFF, 12'h800, 12'hBFF, 44'h00000, 44'h1FFFF, 20'h10, 20'h3FF);
+      span = 253 / (bridges - 1);
+      for (int i = 0; i < bridges - 1; i++) begin
+        bit [7:0] secondary;
+        bit [11:0] mem_base;
+        bit [43:0] pref_base;
+        bit [43:0] pref_limit;
+        bit [19:0] io_base;
+        secondary = 8'(2 + span * i);
+        mem_base = 12'(12'h800 + 16 * i);
+        if (high_pref) begin
+          pref_base = 44'(44'h10100 + 44'h400 * i);
+          pref_limit = pref_base + 44'h1FF;
+        end else begin
+          pref_base = 44'(44'hC00 + 16 * i);
+          pref_limit = pref_base + 44'hB;
+        end
+        io_base = 20'(20'h20 + 16 * i);
+        plan_add(i + 1, i < 32 ? 0 : 1, i % 32, i % 16, secondary, 8'(secondary + span - 1), mem_base,
+                 12'(mem_base + 12'hB), pref_base, pref_limit, io_base, 20'(io_base + 20'h7));
+      end
+    endfunction
+
+    // the upper prefetchable dwords are left at their reset value of zero where the window is below 4 GB
+    task program_every();
+      for (int i = 0; i < plan_count; i++) begin
+        int b;
+        b = plan_bridge[i];
+        host_cfg_write(b, DW_BUS, {8'd0, plan_subordinate[i], plan_secondary[i], plan_parent_bus(i)});
+        host_cfg_write(b, DW_IO, {16'd0, plan_io_limit[i][3:0], 4'd0, plan_io_base[i][3:0], 4'd0});
+        host_cfg_write(b, DW_IO_HI, {plan_io_limit[i][19:4], plan_io_base[i][19:4]});
+        host_cfg_write(b, DW_MEM, {plan_mem_limit[i], 4'd0, plan_mem_base[i], 4'd0});
+        host_cfg_write(b, DW_PREF, {plan_pref_limit[i][11:0], 4'd0, plan_pref_base[i][11:0], 4'd0});
+        if (plan_pref_base[i][43:12] != 32'd0)
+          host_cfg_write(b, DW_PREF_BASE_HI, plan_pref_base[i][43:12]);
+        if (plan_pref_limit[i][43:12] != 32'd0)
+          host_cfg_write(b, DW_PREF_LIMIT_HI, plan_pref_limit[i][43:12]);
+        host_cfg_write(b, DW_COMMAND, 32'h0000_0007);
+      end
+      wait_idle(20000);
+    endtask
+
+    // prefetchable windows moved above 4 GB, with no command write after them
+    task move_pref_windows();
+      plan_every(1'b1);
+      for (int i = 1; i < plan_count; i++) begin
+        host_cfg_write(plan_bridge[i], DW_PREF, {plan_pref_limit[i][11:0], 4'd0, plan_pref_base[i][11:0], 4'd0});
+        host_cfg_write(plan_bridge[i], DW_PREF_BASE_HI, plan_pref_base[i][43:12]);
+        host_cfg_write(plan_bridge[i], DW_PREF_LIMIT_HI, plan_pref_limit[i][43:12]);
+      end
+      wait_idle(20000);
+    endtask
+
+    // accesses at both edges of every window, and just outside them
+    task edge_traffic();
+      for (int i = 1; i < plan_count; i++) begin
+        bit [63:0] edges[4];
+        bit [31:0] ports[2];
+        bit [15:0] own;
+        vse_tlp t;
+        edges[0] = {32'd0, plan_mem_base[i], 20'd0};
+        edges[1] = {32'd0, plan_mem_limit[i], 20'hFFFF0};
+        edges[2] = {plan_pref_base[i], 20'd0};
+        edges[3] = {plan_pref_limit[i], 20'hFFFF0};
+        ports[0] = {plan_io_base[i], 12'd0};
+        ports[1] = {plan_io_limit[i], 12'hFFC};
+        foreach (edges[k]) begin
+          down_queue.push_back(mem_request(rng, 1'b0, edges[k], 1, 16'h0000, 8'(k), "read at a window edge"));
+          down_queue.push_back(mem_request(rng, 1'b0, k % 2 == 0 ? edges[k] - 64'd16 : edges[k] + 64'd16, 1,
+                                           16'h0000, 8'(k), "read beside a window"));
+          down_queue.push_back(mem_request(rng, 1'b1, edges[k], 1, 16'h0000, 8'(k), "write at a window edge"));
+        end
+        down_queue.push_back(io_request(rng, 1'b0, ports[0], 16'h0000, 8'd1, "I/O at a window edge"));
+        down_queue.push_back(io_request(rng, 1'b0, ports[1], 16'h0000, 8'd2, "I/O at a window edge"));
+        down_queue.push_back(io_request(rng, 1'b0, ports[0] - 32'd4, 16'h0000, 8'd3, "I/O beside a window"));
+        down_queue.push_back(io_request(rng, 1'b1, ports[1] + 32'd4, 16'h0000, 8'd4, "I/O beside a window"));
+        down_queue.push_back(completion(rng, 16'h0000, 3'b000, {plan_secondary[i], 5'd0, 3'd0}, 8'(i), 1,
+                                        "completion to a secondary bus"));
+        down_queue.push_back(completion(rng, 16'h0000, 3'b000, {plan_subordinate[i], 5'd2, 3'd0}, 8'(i), 1,
+                                        "completion to a subordinate bus"));
+        down_queue.push_back(cfg_request(rng, 1'b0, 1'b1, plan_secondary[i], 5'd0, 3'd0, 0, 4'hF, 32'd0, 16'h0000,
+                                         8'(i), "type 1 read of a secondary bus"));
+
+        // a device request passes only outside its own bridge's windows
+        own = {plan_secondary[i], 5'd0, 3'd0};
+        foreach (edges[k]) begin
+          t = mem_request(rng, 1'b1, edges[k], 1, own, 8'(k), "device write at its own window edge");
+          t.path = 4'(plan_path[i]);
+          up_queue.push_back(t);
+          t = mem_request(rng, 1'b0, k % 2 == 0 ? edges[k] - 64'd16 : edges[k] + 64'd16, 1, own, 8'(k),
+                          "device read beside its own window");
+          t.path = 4'(plan_path[i]);
+          up_queue.push_back(t);
+        end
+        t = io_request(rng, 1'b1, ports[1] + 32'd4, own, 8'd5, "device I/O beside its own window");
+        t.path = 4'(plan_path[i]);
+        up_queue.push_back(t);
+      end
+      wait_idle(40000);
+    endtask
+
+    // every global bus in turn through one remap entry, each moved on from the one before
+    task reverse_sweep();
+      bit [15:0] entry;
+      entry = 16'(16'h4000 + 16'h400 * 3 + 4 * 8'h50);
+      for (int g = 2; g <= plan_subordinate[plan_count - 1]; g++) begin
+        reg_put(entry, {23'd0, 1'b1, 8'(g)});
+        down_queue.push_back(completion(rng, 16'h0000, 3'b000, {8'(g), 5'd1, 3'd0}, 8'(g), 1,
+                                        "completion to a remapped bus"));
+        down_queue.push_back(completion(rng, 16'h0000, 3'b000, {8'(g - 1), 5'd1, 3'd0}, 8'(g), 1,
+                                        "completion to the bus remapped before"));
+        wait_idle(2000);
+      end
+      reg_put(entry, 32'd0);
+      down_queue.push_back(completion(rng, 16'h0000, 3'b000, {plan_subordinate[plan_count - 1], 5'd1, 3'd0}, 8'd0,
+                                      1, "completion after the entry is cleared"));
+      wait_idle(2000);
+    endtask
+
+    // all path-loss lines at once
+    task set_paths(bit [15:0] lost);
+      @(negedge clk_west);
+      note($sformatf("path-loss lines 0x%04h", lost));
+      pin_path_lost = lost;
+      -> pins_changed;
+      model.set_path_lost(pin_path_lost);
+      take_pending_msi();
+    endtask
+
+    task read_slots();
+      for (int i = 0; i < plan_count; i++) begin
+        down_queue.push_back(plan_cfg(i, 1'b0, DW_SLOT, 4'hF, 32'd0, 8'(i)));
+        down_queue.push_back(plan_cfg(i, 1'b0, DW_LINK, 4'hF, 32'd0, 8'(i)));
+      end
+      wait_idle(20000);
+    endtask
+
+    // Each round gives every bridge another mix of the three slot enables, so every bridge meets every mix.
+    task slot_rounds();
+      for (int b = 1; b < bridges; b++) begin
+        host_cfg_write(b, DW_MSI_ADDR_LO, 32'hFEE0_0000 + 32'(16 * b));
+        host_cfg_write(b, DW_MSI_ADDR_HI, b % 3 == 0 ? 32'd1 : 32'd0);
+        host_cfg_write(b, DW_MSI_DATA, 32'(16'h4000 + b));
+        host_cfg_write(b, DW_MSI_CTRL, 32'h0001_0005);
+      end
+      wait_idle(20000);
+      read_slots();
+      for (int r = 0; r < 8; r++) begin
+        for (int b = 1; b < bridges; b++) begin
+          bit [2:0] mix;
+          mix = 3'((b + r) % 8);
+          host_cfg_write(b, DW_SLOT, {19'd0, mix[1], 6'd0, mix[2], 1'b0, mix[0], 3'd0});
+        end
+        wait_idle(20000);
+        set_paths(16'hFFFF);
+        wait_idle(20000);
+        read_slots();
+
+        // one change bit cleared, then the other
+        for (int i = 1; i < plan_count; i++) begin
+          if ((i + r) % 2 == 0)
+            down_queue.push_back(plan_cfg(i, 1'b1, DW_SLOT, 4'b0100, 32'h0008_0000, 8'(i)));
+          else
+            down_queue.push_back(plan_cfg(i, 1'b1, DW_SLOT, 4'b1000, 32'h0100_0000, 8'(i)));
+        end
+        read_slots();
+        set_paths(16'h0000);
+        wait_idle(20000);
+        read_slots();
+        for (int i = 1; i < plan_count; i++)
+          down_queue.push_back(plan_cfg(i, 1'b1, DW_SLOT, 4'b1100, 32'h0108_0000, 8'(i)));
+        read_slots();
+      end
+    endtask
+
+    task run_bridges();
+      power_on();
+      read_bridges();
+      check_credits_and_id();
+      plan_every(1'b0);
+      program_topology();
+      program_every();
+      edge_traffic();
+      move_pref_windows();
+      edge_traffic();
+      reverse_sweep();
+      slot_rounds();
+    endtask
   endclass
 
   vse_bench bench;
@@ -2241,6 +2553,7 @@ module stirling_vse_tb;
     rst_n = pin_rst_n;
     rst_reg_n = pin_rst_reg_n;
     path_lost = pin_path_lost;
+    test_mode = pin_test_mode;
   end
 
   // no transfer signalled in reset
@@ -2339,6 +2652,7 @@ module stirling_vse_tb;
       "resets": bench.run_resets();
       "random": bench.run_random();
       "model_cex": bench.run_model_cex();
+      "bridges": bench.run_bridges();
       default: bench.fail($sformatf("no run named %s", test_name));
     endcase
 
