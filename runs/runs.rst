@@ -76,3 +76,25 @@ something.
      - 
      - 
      - placement timing
+   * - port buffers, full sign-off run
+     - 74d2b54
+     - 28
+     - GDS
+     - +18.7 (placement -45.9)
+     - 0 (placement -0.37)
+     - +39.1 (FF -8.6)
+     - 0
+     - 0
+     - 282.96 x 141.48
+     - first sign-off run
+   * - chains end on the block clock
+     - 6c42d92
+     - 28
+     - GDS
+     - +19.9
+     - 0
+     - +39.9 (FF +3.0)
+     - 0
+     - 0
+     - 282.96 x 141.48
+     - first sign-off run
