@@ -91,8 +91,8 @@ something.
      - 6c42d92
      - 28
      - GDS
-     - +19.9
-     - 0
+     - +19.9 (placement -40.2)
+     - 0 (placement -0.28)
      - +39.9 (FF +3.0)
      - 0
      - 0
