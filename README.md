@@ -12,8 +12,10 @@ The routed layout (282.96 x 141.48 um; made by scripts/layout_picture.tcl from t
 
 **Status: not signed off.** The design is placed, routed and streamed to GDS at full size. The first whole run of
 the sign-off command (on the layout of commit 74d2b54, runs/first_signoff.rst) passed the testbench, coverage, gate
-simulation, equivalence, the RTL check, LVS, the grid, power, clocks and functional setup at every corner, and failed
-hold on one input clock gate, shift-mode port hold, two clock-port buffers, IR drop on VDD and VSS and one DRC rule.
+simulation, mutants, equivalence, the RTL check, routing, LVS, the grid, power, clocks and functional setup at every
+corner (+34.8 ps), and failed hold on one input clock gate, shift-mode port hold, two clock-port buffers, IR drop on
+VDD and VSS, one DRC rule and the record check (no figures recorded yet). Its structure and crossings misses were
+fixed in 6c42d92 and those checks pass on that layout.
 Each miss stands in signoff/pending with its figure. Figures below come from commit 74d2b54 unless a row says
 otherwise.
 
