@@ -490,18 +490,30 @@ through via stacks with small M6 and M7 pads. M7 carries no other supply shapes.
    * - M8
      - east-west
      - mesh between the M6 pairs, VDD and VSS alternating
-     - 1.6
-     - 10.8 a pair
+     - 0.6
+     - 2.7 a pair
    * - M9
      - north-south
-     - mesh under the bumps, VDD and VSS 20 um apart
-     - 1.6
-     - 40 a net
+     - four straps of a net under each bump pad, VDD and VSS groups 20 um apart
+     - 2.0
+     - 4.5 in a group, 40 a group
 
-The block is fed from the chip's bumps, on a 40 um grid with VDD and VSS offset by 20 um. Each bump is modelled as
-feed points on the M9 straps under its pad. IR drop is analysed with 1.5 mW on each 256x32, 1.2 mW on each 128x64,
-2.5 mW on the PLL and the workload's activity on the cells, and must stay within 2% (14 mV at 0.7 V) on each of VDD,
-VSS, ``VDD_PLL`` and ``VSS_PLL``. The SRAMs draw 40.8 mW together at 32 bridges.
+The M8 straps are 0.6 um wide because each stack down to M5 leaves an M6 pad as tall as the strap is wide, and the
+rules allow M6 shapes at most 0.64 um across their run. Two straps of each net fit between the M6 pairs of every
+5.4 um. The M9 straps stop at 2 um, the widest that the rules allow, so a bump's pad covers four of them.
+
+The block is fed from the chip's bumps, on a 40 um grid with VDD and VSS offset by 20 um and 16 um pads. VDD bumps
+stand at x = 11.41 + 40k um and VSS bumps 20 um east of them, in four rows at y = 12.5 + 40k um. Each bump is
+modelled as feed points on the four M9 straps under its pad, four points on each strap 4 um apart. IR drop is
+analysed with 1.5 mW on each 256x32, 1.2 mW on each 128x64, 2.5 mW on the PLL and the workload's activity on the
+cells, and must stay within 2% (14 mV at 0.7 V) on each of VDD, VSS, ``VDD_PLL`` and ``VSS_PLL``. The SRAMs draw
+37.8 mW together at 28 bridges.
+
+The sign-off analysis adds these figures to the power that the SRAMs' Liberty views give at the workload's activity
+(3.2 mW for each 256x32 and 6.4 mW for each 128x64). That makes about 4.7 and 7.6 mW, 134 mW together, and the grid
+is sized for that load. The
+stall-buffer register files in the south corners draw the most current in the smallest area, and the worst drop of
+each net lies there, where the nearest bump of that net is over 10 um away.
 
 The PLL pair has its own nets and its own grid over the macro's north half, where M8 and M9 carry no VDD or VSS. The
 macro's supply pins are M7 strips over that half, ``VDD_PLL`` at its west end and ``VSS_PLL`` at its east end. The

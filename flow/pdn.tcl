@@ -27,10 +27,15 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.12 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-# m8 lies between the m6 pairs, so the m6 pads of its stacks down to m5 touch no m6 strap
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.75
-# m9 under the bumps: 40 um grid, vdd and vss 20 um apart
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 9.2 -starts_with POWER
+# m8: two straps of each net in every 5.4 um, all between the m6 pairs. the m6 pads of their stacks
+# down to m5 are as tall as the strap is wide, and the deck allows 0.64 um of m6 across its run.
+add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 0.6 -pitch 2.7 -offset 1.46 -starts_with POWER
+# m9: four straps of each net under every bump's 16 um pad, on the 40 um bump grid with vdd and vss
+# 20 um apart. the generator drops a strap of 2 um that stands 2 um or less from one of its net.
+foreach offset {2.5 7.0 11.5 16.0} {
+  add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch 40.0 -offset $offset -nets VDD
+  add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch 40.0 -offset [expr {$offset + 20.0}] -nets VSS
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
