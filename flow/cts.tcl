@@ -56,13 +56,20 @@ proc trunk_buffer {name master_name input output x y} {
   return $inst
 }
 
-# test-clock muxes: the cells whose test input is the clk_scan pin
+# test-clock muxes: the cells that clk_scan reaches, through its port buffer
 set scan_clock_net [[$block findBTerm clk_scan] getNet]
+set port_loads [$scan_clock_net getITerms]
+if {[llength $port_loads] == 1 && [string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+  set scan_clock_net [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+}
 set pll_pin [$block findITerm [get_full_name [lindex [get_property [get_clocks clk] sources] 0]]]
 set pll_net [$pll_pin getNet]
 set clock_mux NULL
 set other_roots {}
 foreach iterm [$scan_clock_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
   set mux [$iterm getInst]
   set output_net [[$mux findITerm Y] getNet]
   if {[[$mux findITerm A1] getNet] eq $pll_net} {
@@ -100,17 +107,26 @@ set mux_y [um [[$mux_row getBBox] yMin]]
 $clock_mux setLocation [dbu $mux_x] [dbu $mux_y]
 $clock_mux setPlacementStatus PLACED
 
-# the other test-clock muxes stand beside their clock pins. the reference then reaches the pll
-# over its own short wire, and the tree builder buffers the way to the monitor.
+# the other test-clock muxes, and the buffer ahead of clk_ref's, stand beside their clock pins. the
+# reference then reaches the pll over its own short wire, and the tree builder buffers the way to the
+# monitor.
 set core [$block getCoreArea]
 foreach net $other_roots {
   set mux [[driver_of $net] getInst]
-  set bterm [lindex [[[$mux findITerm A1] getNet] getBTerms] 0]
-  lassign [centre_of $bterm] x y
-  set width [[$mux getMaster] getWidth]
-  set height [[$mux getMaster] getHeight]
-  $mux setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}] \
-    [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+  set moved [list $mux]
+  set source_net [[$mux findITerm A1] getNet]
+  if {![llength [$source_net getBTerms]]} {
+    set buffer [[driver_of $source_net] getInst]
+    lappend moved $buffer
+    set source_net [[$buffer findITerm A] getNet]
+  }
+  lassign [centre_of [lindex [$source_net getBTerms] 0]] x y
+  foreach inst $moved {
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    $inst setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}] \
+      [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+  }
 }
 
 # sinks of the block clock, before any tree
@@ -682,6 +698,52 @@ report_clock_skew -clock {clk_reg clk_ref}
 # setup is repaired again after it.
 source $::env(POST_CTS_SDC)
 estimate_parasitics -placement
+
+# in shift mode clk_scan reaches the clk_reg and clk_ref trees through their muxes' test inputs, without
+# the trunk and the taps, so their registers clock about 200 ps ahead of the main tree's. that skew would
+# have hold repair pad the paths out of those domains, the outputs that they drive among them, against the
+# functional budgets of the same paths. delay buffers on the two test inputs, which carry clk_scan alone,
+# bring each small tree to the main tree's mean arrival in shift mode.
+proc mean_scan_arrivals {} {
+  set_case_analysis 0 [get_ports test_mode]
+  set domains {}
+  foreach pin [get_pins -hierarchical * -filter "is_register_clock==1"] {
+    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    if {[llength $clocks] == 1} {
+      dict lappend domains [lindex $clocks 0] $pin
+    }
+  }
+  set_case_analysis 1 [get_ports test_mode]
+  set means {}
+  dict for {domain pins} $domains {
+    set total 0.0
+    foreach pin $pins {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    dict set means $domain [expr {$total / [llength $pins]}]
+  }
+  unset_case_analysis [get_ports test_mode]
+  return $means
+}
+set scan_delay_cell BUFx2_ASAP7_75t_L
+set scan_delay_step 20.0
+foreach net $other_roots {
+  set mux [[driver_of $net] getInst]
+  set test_input [get_pins [$mux getName]/B1]
+  set domain [lsearch -inline -not [lmap clock [get_property [get_pins [$mux getName]/Y] clocks] {get_name $clock}] clk_scan]
+  for {set added 0} {$added < 20} {incr added} {
+    set means [mean_scan_arrivals]
+    set behind [expr {[dict get $means clk] - [dict get $means $domain]}]
+    if {$behind < $scan_delay_step / 2} {
+      break
+    }
+    insert_buffer -buffer_cell $scan_delay_cell -load_pins $test_input \
+      -buffer_name clk_scan_delay_$domain -net_name clk_scan_delay_$domain
+    estimate_parasitics -placement
+  }
+  puts [format "cts: %s in shift mode, %d delay buffers, %.1f ps behind clk's mean arrival" $domain $added $behind]
+}
+
 repair_timing -setup
 repair_timing -hold -hold_margin 15 -allow_setup_violations
 repair_timing -setup

@@ -15,6 +15,17 @@ source $flow_dir/scan_stitch.tcl
 # a buffer between every switching port and its logic
 buffer_ports -inputs -outputs
 
+# buffer_ports leaves clock ports alone. clk_scan gets one buffer ahead of its three test-clock muxes,
+# and clk_ref one ahead of its mux, while the pll's reference pin stays on the bare port net.
+set reference_loads {}
+foreach pin [get_pins -of_objects [get_nets clk_ref] -filter "direction == input"] {
+  if {[get_full_name [get_cells -of_objects $pin]] ne "u_pll"} {
+    lappend reference_loads $pin
+  }
+}
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $reference_loads -buffer_name clk_ref_buffer -net_name clk_ref_mux
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net clk_scan -buffer_name clk_scan_buffer -net_name clk_scan_muxes
+
 # repair and legalize
 estimate_parasitics -placement
 repair_tie_fanout -separation 1.0
