@@ -33,4 +33,11 @@ set_input_delay {*}$tester_clock -min 0 $tester_inputs
 set_output_delay {*}$tester_clock -max 2000 $tester_outputs
 set_output_delay {*}$tester_clock -min 0 $tester_outputs
 
+# functional pins on the tester clock, early side only, so that hold repair covers shift mode's port
+# paths too. the late side is left to the functional budgets on the same pins.
+set shift_inputs [get_ports {up_rx_valid up_rx_sop up_rx_eop up_rx_data[*] dn_rx_valid dn_rx_sop dn_rx_eop dn_rx_path[*] dn_rx_data[*] path_lost[*] reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set shift_outputs [get_ports {up_rx_credit up_rx_ready up_tx_valid up_tx_sop up_tx_eop up_tx_data[*] dn_rx_credit dn_rx_ready dn_tx_valid dn_tx_sop dn_tx_eop dn_tx_path[*] dn_tx_data[*] reg_ack reg_error reg_rdata[*]}]
+set_input_delay {*}$tester_clock -min -add_delay 0 $shift_inputs
+set_output_delay {*}$tester_clock -min -add_delay 0 $shift_outputs
+
 source $constraints/derates.sdc

@@ -2,7 +2,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 set results $::env(RESULTS_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-read_db $results/5_route.odb
+read_db $results/5_eco.odb
 source $flow_dir/libraries.tcl
 source $::env(POST_CTS_SDC)
 

@@ -19,13 +19,14 @@ PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(PLL_LIBS) $(PLACE_SDC) \
   $(wildcard constraints/func/*.sdc constraints/*.sdc) flow/place.tcl flow/libraries.tcl \
   flow/scan_stitch.tcl
 
-.PHONY: floorplan place cts route final gds check_floorplan insertion_delay keepout_report layout_picture \
+.PHONY: floorplan place cts route eco final gds check_floorplan insertion_delay keepout_report layout_picture \
   flow_inputs_changed
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
+eco: $(FLOW_RESULTS)/5_eco.odb
 final: $(FLOW_RESULTS)/6_final.odb
 gds: $(FLOW_RESULTS)/6_final.gds
 
@@ -61,13 +62,17 @@ POST_CTS_SDC ?= constraints/after_cts.tcl
 LATE_SDC = $(POST_CTS_SDC) $(PLACE_SDC) $(wildcard constraints/func/*.sdc constraints/*.sdc)
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(PLL_LIBS) $(LATE_SDC) flow/cts.tcl flow/libraries.tcl
 ROUTE_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(PLL_LIBS) $(LATE_SDC) flow/route.tcl flow/libraries.tcl
-FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(PLL_LIBS) $(LATE_SDC) flow/finish.tcl flow/libraries.tcl
+ECO_INPUTS = $(FLOW_RESULTS)/5_route.odb $(PLL_LIBS) $(LATE_SDC) flow/eco.tcl flow/libraries.tcl
+FINAL_INPUTS = $(FLOW_RESULTS)/5_eco.odb $(PLL_LIBS) $(LATE_SDC) flow/finish.tcl flow/libraries.tcl
 
 $(FLOW_RESULTS)/4_cts.stamp: $(CTS_INPUTS) flow_inputs_changed
 	$(call content_stamp,$(CTS_INPUTS))
 
 $(FLOW_RESULTS)/5_route.stamp: $(ROUTE_INPUTS) flow_inputs_changed
 	$(call content_stamp,$(ROUTE_INPUTS))
+
+$(FLOW_RESULTS)/5_eco.stamp: $(ECO_INPUTS) flow_inputs_changed
+	$(call content_stamp,$(ECO_INPUTS))
 
 $(FLOW_RESULTS)/6_final.stamp: $(FINAL_INPUTS) flow_inputs_changed
 	$(call content_stamp,$(FINAL_INPUTS))
@@ -84,6 +89,12 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.stamp
 	$(FLOW_ENV) POST_CTS_SDC=$(POST_CTS_SDC) $(PNR) flow/route.tcl > $(FLOW_RESULTS)/logs/5_route.log 2>&1 \
 	  || (tail -20 $(FLOW_RESULTS)/logs/5_route.log; exit 1)
 	@cat $(FLOW_RESULTS)/5_global.txt $(FLOW_RESULTS)/5_route.txt
+
+$(FLOW_RESULTS)/5_eco.odb: $(FLOW_RESULTS)/5_eco.stamp
+	@mkdir -p $(FLOW_RESULTS)/logs
+	$(FLOW_ENV) POST_CTS_SDC=$(POST_CTS_SDC) $(PNR) flow/eco.tcl > $(FLOW_RESULTS)/logs/5_eco.log 2>&1 \
+	  || (tail -20 $(FLOW_RESULTS)/logs/5_eco.log; exit 1)
+	@cat $(FLOW_RESULTS)/5_eco.txt
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.stamp
 	@mkdir -p $(FLOW_RESULTS)/logs

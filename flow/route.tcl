@@ -81,11 +81,35 @@ repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 15 -allow_setup_violations
 repair_timing -setup
+
+# hold repair leaves the clock gates' enables, whose checks end at no register. an enable that misses
+# the margin at either corner gets buffers ahead of it, one at a time.
+set gate_margin 20
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == ENA"] {
+  for {set added 0} {$added < 4} {incr added} {
+    set worst 1e9
+    foreach corner {slow fast} {
+      set paths [find_timing_paths -to $pin -path_delay min -corner $corner]
+      if {[llength $paths]} {
+        set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}]
+      }
+    }
+    if {$worst >= $gate_margin} {
+      break
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name gate_hold -net_name gate_hold
+  }
+}
 detailed_placement
 
-# the router writes its congestion report only where gcells overflow
+# the router writes its congestion report only where gcells overflow, but it also writes the markers
+# that an earlier global route left in the database, so those go first
 set congestion $results/5_route_congestion.rpt
 file delete -force $congestion
+set old_markers [$block findMarkerCategory "Global route"]
+if {$old_markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $old_markers
+}
 global_route -congestion_report_file $congestion -verbose
 set overflow 0
 if {[file exists $congestion]} {

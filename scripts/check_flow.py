@@ -37,7 +37,8 @@ def main():
     results = Path(sys.argv[1] if len(sys.argv) > 1 else "build/stirling_vse")
     pending = pending_keys(Path(sys.argv[2] if len(sys.argv) > 2 else "signoff/pending"))
     try:
-        routed = read_figures(results / "5_route.txt") | read_figures(results / "5_global.txt")
+        routed = read_figures(results / "5_route.txt") | read_figures(results / "5_global.txt") \
+            | read_figures(results / "5_eco.txt")
         final = read_figures(results / "6_final.txt")
     except (OSError, ValueError) as error:
         print(f"check_flow: FAIL, cannot read the reports: {error}")

@@ -1,0 +1,38 @@
+set flow_dir [file dirname [file normalize [info script]]]
+set results $::env(RESULTS_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+read_db $results/5_route.odb
+source $flow_dir/libraries.tcl
+source $::env(POST_CTS_SDC)
+
+# the last hold misses, repaired on the extracted wires of the routed database. the margin covers the
+# step from this extraction to sign-off's.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_worst_slack -min
+global_route -start_incremental
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+detailed_placement
+global_route -end_incremental
+
+# only the nets that the repair touched are routed again
+set_thread_count 8
+detailed_route -output_drc $results/5_eco_drc.rpt -verbose 1 -spread_off_track
+set_thread_count 4
+check_placement -report_file_name $results/5_eco_check.txt
+
+write_db $results/5_eco.odb
+write_def $results/5_eco.def
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set file [open $results/5_eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+set report [open $results/5_eco.txt w]
+write_timing $report
+puts $report "drc_violations $violations"
+close $report
+report_wns
+report_tns
+report_worst_slack -min
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
