@@ -69,3 +69,38 @@ equiv: $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/net.v
 	@status=0; cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) --config job.yaml > eqcheck.out 2>&1 || status=$$?; \
 	  grep -h Verdict eqcheck.out || tail -5 eqcheck.out; \
 	  if [ $$status -ne 0 ]; then echo "equivalence check failed, exit $$status"; exit 1; fi
+
+# eqcheck: the routed netlist against the placed one, register by register. the placed netlist is
+# proved against the rtl above, so the two proofs together take the routed netlist to the rtl.
+# the tree's copies of clock gates are allowed, and the scan logic is compared as it stands.
+EQUIV_GOLDEN_DB ?= build/stirling_vse/3_place.odb
+EQUIV_FINAL_DB ?= build/stirling_vse/6_final.odb
+EQUIV_LAYOUT_DIR ?= build/equiv_layout
+
+define EQUIV_LAYOUT_JOB
+input_paths: [in/golden.v, in/candidate.v]
+verilog_design1_top: stirling_vse
+verilog_design2_top: stirling_vse
+liberty_files: [$(subst $() ,$(,) ,$(strip $(EQUIV_LIBS)))]
+registers: paired
+cloned_gates: allow
+clock: [clk_reg, clk_ref, clk_scan]
+box_controls: [ring_pll/clk_out]
+control_rule: off
+budget_wall_s: $(EQUIV_WALL_S)
+threads: $(THREADS)
+report_json: report.json
+log_file: eqcheck.log
+endef
+
+.PHONY: equiv_layout
+equiv_layout: $(EQUIV_GOLDEN_DB) $(EQUIV_FINAL_DB) flow/write_netlist.tcl
+	@mkdir -p $(EQUIV_LAYOUT_DIR)/in
+	NETLIST_DB=$(EQUIV_GOLDEN_DB) NETLIST_OUT=$(EQUIV_LAYOUT_DIR)/in/golden.v $(PNR) flow/write_netlist.tcl \
+	  > $(EQUIV_LAYOUT_DIR)/write_golden.log 2>&1 || (tail -20 $(EQUIV_LAYOUT_DIR)/write_golden.log; exit 1)
+	NETLIST_DB=$(EQUIV_FINAL_DB) NETLIST_OUT=$(EQUIV_LAYOUT_DIR)/in/candidate.v $(PNR) flow/write_netlist.tcl \
+	  > $(EQUIV_LAYOUT_DIR)/write_candidate.log 2>&1 || (tail -20 $(EQUIV_LAYOUT_DIR)/write_candidate.log; exit 1)
+	$(file >$(EQUIV_LAYOUT_DIR)/job.yaml,$(EQUIV_LAYOUT_JOB))
+	@status=0; cd "$$(realpath $(EQUIV_LAYOUT_DIR))" && $(EQUIV) --config job.yaml > eqcheck.out 2>&1 || status=$$?; \
+	  grep -h Verdict eqcheck.out || tail -5 eqcheck.out; \
+	  if [ $$status -ne 0 ]; then echo "equivalence check failed, exit $$status"; exit 1; fi
