@@ -44,16 +44,16 @@ layout_checks: $(BUILD)/6_final.gds
 
 own_checks: layout_checks xcheck
 
-# the placed netlist is proved equal to the RTL; the routed one's proof is still undecided and listed as open
+# the placed netlist is proved equal to the RTL, and the routed one equal to the placed one
 equivalence:
 	$(MAKE) equiv EQUIV_DB=$(BUILD)/3_place.odb
-	$(call own_check,$(MAKE) equiv EQUIV_DB=$(BUILD)/6_final.odb,equiv_final)
+	$(call own_check,$(MAKE) equiv_layout,equiv_final)
 
 ci: lock function gds early layout_checks xcheck equivalence
 
 # the whole sign-off from a clean build
 signoff:
-	rm -rf build/stirling_vse build/equiv build/sim $(SIGNOFF_OUT)/full
+	rm -rf build/stirling_vse build/equiv build/equiv_layout build/sim $(SIGNOFF_OUT)/full
 	$(MAKE) gds
 	$(MAKE) own_checks
 	$(MAKE) equivalence
