@@ -93,9 +93,11 @@ report_json: report.json
 log_file: eqcheck.log
 endef
 
+$(EQUIV_LAYOUT_DIR)/in:
+	mkdir -p $@
+
 .PHONY: equiv_layout
-equiv_layout: $(EQUIV_GOLDEN_DB) $(EQUIV_FINAL_DB) flow/write_netlist.tcl
-	@mkdir -p $(EQUIV_LAYOUT_DIR)/in
+equiv_layout: $(EQUIV_GOLDEN_DB) $(EQUIV_FINAL_DB) flow/write_netlist.tcl | $(EQUIV_LAYOUT_DIR)/in
 	NETLIST_DB=$(EQUIV_GOLDEN_DB) NETLIST_OUT=$(EQUIV_LAYOUT_DIR)/in/golden.v $(PNR) flow/write_netlist.tcl \
 	  > $(EQUIV_LAYOUT_DIR)/write_golden.log 2>&1 || (tail -20 $(EQUIV_LAYOUT_DIR)/write_golden.log; exit 1)
 	NETLIST_DB=$(EQUIV_FINAL_DB) NETLIST_OUT=$(EQUIV_LAYOUT_DIR)/in/candidate.v $(PNR) flow/write_netlist.tcl \
