@@ -23,9 +23,10 @@ if {[info exists ::env(PLL_LEF)]} {
 }
 read_def $def_file
 
-# cells and macros under the top supply straps; the lower metal would hide them
+# the upper signal layers (m5 to m7) over the cells and macros. the m8 and m9 mesh would cover
+# nearly all of it, and the lower metal would hide the cells.
 set hidden {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+foreach layer {M1 M2 M3 M4 M8 M9} {
   lappend hidden -display_option [list Layers/$layer false]
 }
 file delete $png_file
