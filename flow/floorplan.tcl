@@ -42,7 +42,7 @@ proc macros_of {master_name unit} {
   return $sorted
 }
 
-# outline from the synthesized area
+# synthesized area
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -61,24 +61,14 @@ set site_width 0.054
 set core_margin 2.16
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25.0
-set tap_area [expr {0.108 * $row_height}]
 
-# die 2:1, a whole number of rows; tapcell puts about one tap a distance
-# along each row, plus endcaps at the row ends and at macros
-set best {}
-set rows_guess [expr {int(sqrt(($cell_area + $macro_area) / $utilization / 2.0) / $row_height)}]
-for {set rows [expr {$rows_guess - 40}]} {$rows <= $rows_guess + 40} {incr rows} {
-  set core_height [expr {$rows * $row_height}]
-  set die_height [expr {$core_height + 2 * $core_margin}]
-  set die_width [expr {2 * $die_height}]
-  set core_width [expr {$die_width - 2 * $core_margin}]
-  set taps [expr {$rows * (ceil($core_width / $tap_distance) + 3)}]
-  set estimate [expr {($cell_area + $macro_area + $taps * $tap_area) / ($core_width * $core_height)}]
-  if {$best eq {} || abs($estimate - $utilization) < abs([lindex $best 1] - $utilization)} {
-    set best [list $rows $estimate $die_width $die_height]
-  }
-}
-lassign $best rows estimate die_width die_height
+# die 2:1, a whole number of rows. the outline was sized for the starting utilization from the
+# synthesized area and taps, and is frozen with the rtl at 507 rows, 282.42 x 141.21 um. the
+# utilization is measured after tapcell.
+set rows 507
+set core_height [expr {$rows * $row_height}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+set die_width [expr {2 * $die_height}]
 set core_x0 $core_margin
 set core_y0 $core_margin
 set core_x1 [expr {$die_width - $core_margin}]
