@@ -39,8 +39,10 @@ foreach offset {2.5 7.0 11.5 16.0} {
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# the generator's own cut pitch breaks the deck's via spacing on V6 and V8, hence 0.08 and 0.114
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.08
+# the generator's own cut pitch breaks the deck's via spacing on V6 and V8, hence 0.08 and 0.114.
+# the stacks' m7 pads are shorter than 0.64 um, so the deck holds their width to no even multiple of
+# 32 nm: two columns of cuts make them 0.112 um wide, where three made 0.192.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.08 -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # srams: their m4 supply pins up to the m5 straps
