@@ -41,6 +41,7 @@ layout_checks: $(BUILD)/6_final.gds
 	$(MAKE) check_floorplan
 	$(call own_check,$(MAKE) insertion_delay,insertion_delay)
 	$(call own_check,$(MAKE) keepout_report,keepout)
+	$(call own_check,python3 scripts/cell_report.py $(BUILD)/1_synth.v --slvt-limit 32 > $(BUILD)/cell_report.txt,slvt_share)
 
 own_checks: layout_checks xcheck
 
@@ -58,6 +59,7 @@ signoff:
 	$(MAKE) own_checks
 	$(MAKE) equivalence
 	$(MAKE) full_signoff
+	$(call own_check,python3 scripts/pll_ir_report.py $(SIGNOFF_OUT)/full/ir,pll_ir)
 
 full_signoff:
 	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/full
