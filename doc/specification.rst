@@ -582,6 +582,13 @@ Clock gates (``clock_gate``, an ICG with its test enable on ``scan_en``) gate th
 enable and each pipeline stage's data registers by valid. ``clk_reg`` and ``clk_ref`` have small trees of their own
 near the north pins and the monitor.
 
+``clk_scan`` enters through one buffer that drives the three test-clock muxes, and ``clk_ref`` reaches its mux through
+a buffer of its own while the PLL's reference pin stays on the bare port net. In shift mode ``clk_scan`` would reach
+the small ``clk_reg`` and ``clk_ref`` trees about 200 ps ahead of the main tree, which has the trunk and the taps in
+front of it. A chain of delay buffers on each of those two muxes' test inputs, which carry ``clk_scan`` alone, brings
+their registers to the main tree's mean arrival in shift mode, so that shift-mode hold between the domains and at the
+tester's ports needs no padding on functional paths.
+
 Timing budget
 =============
 
