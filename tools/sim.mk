@@ -10,7 +10,7 @@ BENCH_TOP = $(call design_field,[design["bench"]["top"]])
 BENCH_FILES = $(call design_field,design["bench"]["files"])
 BENCH_PLUSARGS = $(call design_field,("~".join(run.split()) for run in design["bench"]["plusargs"]))
 
-.PHONY: sim xcheck
+.PHONY: sim xcheck scan_shift
 
 # no control output may be unknown after reset
 xcheck:
@@ -36,3 +36,26 @@ sim:
 	done; \
 	echo "bench: $$passed passed, $$failed failed"; \
 	test $$failed = 0
+
+# scan shift through every chain of the final netlist, which is also the scan netlist handed off
+SCAN_DB ?= build/stirling_vse/6_final.odb
+SCAN_NETLIST ?= build/stirling_vse/6_final.v
+SCAN_CHAINS ?= build/stirling_vse/scan_chains.txt
+SCAN_LOG ?= $(SIM_DIR)/scan_shift.log
+SCAN_TIMEOUT_S ?= 600
+
+$(SCAN_NETLIST): $(SCAN_DB) flow/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DB=$(SCAN_DB) NETLIST_OUT=$@ timeout $(SCAN_TIMEOUT_S) $(PNR) flow/write_netlist.tcl \
+	  > $(@D)/write_netlist.log 2>&1 \
+	  || (tail -20 $(@D)/write_netlist.log; rm -f $@; exit 1)
+
+scan_shift: $(SCAN_NETLIST)
+	@mkdir -p $(dir $(SCAN_CHAINS)) $(dir $(SCAN_LOG))
+	SCAN_DB=$(SCAN_DB) SCAN_CHAINS=$(SCAN_CHAINS) timeout $(SCAN_TIMEOUT_S) $(PNR) scripts/scan_chains.tcl \
+	  > $(SCAN_LOG) 2>&1 \
+	  || { tail -20 $(SCAN_LOG); exit 1; }
+	@grep '^scan chains: [0-9]' $(SCAN_LOG)
+	$(SIM_RUN) --top scan_shift_tb tb/pll_stim_pkg.sv $(SIM_MODELS) $(SCAN_NETLIST) tests/scan_shift_tb.sv \
+	  +chains=$(SCAN_CHAINS) >> $(SCAN_LOG) 2>&1 || { tail -20 $(SCAN_LOG); exit 1; }
+	@grep '^SCAN SHIFT PASS' $(SCAN_LOG) || { tail -20 $(SCAN_LOG); exit 1; }
