@@ -43,14 +43,14 @@ layout_checks: $(BUILD)/6_final.gds
 	$(call own_check,$(MAKE) keepout_report,keepout)
 	$(call own_check,python3 scripts/cell_report.py $(BUILD)/1_synth.v --slvt-limit 32 > $(BUILD)/cell_report.txt,slvt_share)
 
-own_checks: layout_checks xcheck
+own_checks: layout_checks xcheck scan_shift
 
 # the placed netlist is proved equal to the RTL, and the routed one equal to the placed one
 equivalence:
 	$(MAKE) equiv EQUIV_DB=$(BUILD)/3_place.odb
 	$(call own_check,$(MAKE) equiv_layout,equiv_final)
 
-ci: lock function gds early layout_checks xcheck equivalence
+ci: lock function gds early layout_checks xcheck scan_shift equivalence
 
 # the whole sign-off from a clean build
 signoff:
