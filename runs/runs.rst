@@ -98,3 +98,25 @@ something.
      - 0
      - 282.96 x 141.48
      - first sign-off run
+   * - grid, hold, clock ports and ECO stage; second sign-off run
+     - bf072eb
+     - 28
+     - GDS
+     - +17.7 (placement -24.4)
+     - 0 (placement -0.25)
+     - +24.1 (FF +8.9)
+     - 0
+     - 0
+     - 282.42 x 141.21
+     - closing sign-off
+   * - two-column grid stacks, outline frozen; third sign-off run
+     - 7c25535
+     - 28
+     - GDS
+     - +20.1 (placement -31.8)
+     - 0 (placement -0.24)
+     - +36.4 (FF +12.7)
+     - 0
+     - 0
+     - 282.42 x 141.21
+     - closing sign-off

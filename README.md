@@ -8,51 +8,59 @@ requester and completer IDs, and handles hot-plug with Unsupported Request and M
 
 ![routed layout](doc/images/layout.png)
 
-The routed layout (282.96 x 141.48 um; made by scripts/layout_picture.tcl from the final DEF of commit 74d2b54).
+The routed layout (282.42 x 141.21 um), M5 to M7 over the cells and macros, made by scripts/layout_picture.tcl from
+the final DEF of commit 7c25535.
 
-**Status: not signed off.** The design is placed, routed and streamed to GDS at full size. The first whole run of
-the sign-off command (on the layout of commit 74d2b54, runs/first_signoff.rst) passed the testbench, coverage, gate
-simulation, mutants, equivalence, the RTL check, routing, LVS, the grid, power, clocks and functional setup at every
-corner (+34.8 ps), and failed hold on one input clock gate, shift-mode port hold, two clock-port buffers, IR drop on
-VDD and VSS, one DRC rule and the record check (no figures recorded yet). Its structure and crossings misses were
-fixed in 6c42d92 and those checks pass on that layout.
-Each miss stands in signoff/pending with its figure. Figures below come from commit 74d2b54 unless a row says
-otherwise.
+**Status: signed off.** The whole run of the sign-off command on the layout of commit 7c25535, with signoff/pending
+empty (commit aad6bb5), ended `SIGNOFF PASS stirling_vse: 28 passed` in both modes at SS, TT and FF
+(runs/closure_signoff.rst; figures recorded in runs/signoff.csv). The project's own checks pass on the same layout.
+Figures below come from that run and commit unless a row says otherwise.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bridges | 12 to 40, nearest 80,000 cells | 28 (81,217 cells at synthesis) | runs/bridge_count.rst |
-| throughput, each direction | 1.0 flit a cycle | 1.000 and 1.000 | testbench workload |
-| edge-to-edge latency | at most 9 cycles | 7 and 7 | testbench workload |
-| window hold | at most BRIDGES + 8 = 36 | 34 | testbench window |
-| setup at SS, 5% OCV, 25 ps uncertainty | slack >= 0 | +18.7 ps (flow, extracted) | 74d2b54 route |
-| hold at FF, 8 ps uncertainty | slack >= 0 | -11.0 ps, 70 endpoints (sign-off); flow's own +3.0 ps at 6c42d92 | runs/first_signoff.rst |
-| clock insertion from the PLL output | at most 380 ps | 334.6 ps with the late derate (318.6 without) | 6c42d92 route |
-| starting utilization | 62% | 61.9% | 74d2b54 floorplan |
-| SLVT share | at most 32% | 0% of cells at synthesis (LVT 8.5%, RVT 91.5%) | scripts/cell_report.py on 74d2b54 |
-| signal layers | M1 to M7 | M2 to M7 routed | flow/route.tcl |
+| bridges | 12 to 40, nearest 80,000 cells | 28 (80,117 cells at synthesis) | runs/bridge_count.rst, sign-off figures |
+| throughput, each direction | 1.0 flit a cycle | 1.000 and 1.000 | sign-off bench |
+| edge-to-edge latency | at most 9 cycles | 7 and 7 | sign-off bench |
+| window hold | at most BRIDGES + 8 = 36 | 34 | sign-off bench |
+| setup, 5% OCV, 25 ps uncertainty | slack >= 0 | +27.5 ps at SS (TT +167.1, FF +226.2); TNS 0 | sign-off slack |
+| hold, 8 ps uncertainty | slack >= 0 | func +40.4 / +23.3 / +7.3 ps, shift +40.4 / +18.1 / +2.8 ps at SS / TT / FF | sign-off slack |
+| clock insertion from the PLL output | at most 380 ps | 333.1 ps with the late derate (317.2 without) | scripts/insertion_delay.tcl |
+| starting utilization | 62% | 62.04% | floorplan |
+| SLVT share | at most 32% | 0.0% of cells | scripts/cell_report.py |
+| signal layers | M1 to M7 | M2 to M7 routed | sign-off routing |
 | keep-out and PLL area | no cell within 5 um, no M1 to M6 shape over the PLL | clear | scripts/keepout_report.tcl |
-| router violations, overflow | 0 | 0, 0 | 74d2b54 and 6c42d92 route |
-| DRC | no class beyond a stock block's | 295 markers of M6.W.2 | runs/first_signoff.rst |
+| router violations, overflow | 0 | 0, 0 | flow and sign-off routing |
+| DRC | no class beyond a stock block's | 0 | sign-off drc |
 | frequency monitor | flag at 0.3%, none at 0.1% | flags at +-0.3%, none at +-0.1% | testbench monitor |
-| static IR drop | 2% on VDD, VSS, VDD_PLL, VSS_PLL | VDD 7.04%, VSS 4.42%, VDD_PLL 0.22%, VSS_PLL within 2% | runs/first_signoff.rst |
+| static IR drop | 2% on each net | VDD 1.43%, VSS 1.78%, VDD_PLL 0.26%, VSS_PLL 0.69% | sign-off ir, scripts/pll_ir_report.py |
+| power | | 166.2 mW (SRAMs and PLL 137.2 mW) | sign-off power |
+
+## RTL freeze
+
+The RTL is frozen from commit 181f0a1 with the outline it fixes: a die of 282.42 x 141.21 um (2:1, 507 rows), a
+starting utilization of 62.04% measured at the floorplan. flow/floorplan.tcl now keeps that outline instead of
+sizing the die from the synthesized area. A later RTL change needs a reason from a report, a review or a failing
+test, named in its commit.
 
 ## Closed and open
 
 Closed: the specification and interface documents (doc/), the review table with every finding and its test, the two
 protocol models (make model, doc/model_check.rst), the RTL, the reference model and the self-checking testbench
-(twelve runs, all passing in both simulators and in sign-off's bench check), coverage above 90%, the mutant draw
-(29 of 30 caught over all modules and 19 of 20 in control logic, in a run of the mutant check on 79dca9f),
-constraints by mode, synthesis, the designed floorplan and power grid, scan swap and 16 chains, the clock tree with
-its trunk and port taps, routing and the GDS, the equivalence of the placed netlist to the RTL, and the flow's own
-checks. The block is flat, so no flat timing across levels is needed.
+(twelve runs), coverage (98.2% of lines, 96.9% of branches), the mutant draw (96.7% overall, 95.0% in control
+logic), constraints by mode, synthesis, the floorplan and power grid, scan with 16 chains and the scan shift check,
+the clock tree with its trunk and port taps, routing, the ECO stage, the GDS, the equivalence of the placed netlist
+to the RTL and of the routed netlist to the placed one, and every check of the sign-off command. The block is flat,
+so no flat timing across levels is needed.
 
-Open, each listed with its figure in signoff/pending: hold at FF on the downstream input clock gate, shift-mode hold
-on the register-port outputs, buffers on the clk_ref and clk_scan ports, IR drop on VDD and VSS, the M6 maximum-width
-rule at the grid's strap crossings, and the proof of the routed netlist (the placed netlist is proved). The fixes for
-the scan-chain end and the lockup latches (6c42d92) wait for the next sign-off run. The outline is not frozen yet.
+Open or thin, with nothing on the pending list:
+- Two mutants survive the draw (allowed by its bars). Neither changes anything at the ports: one is proved
+  equivalent, the other rests on reasoning and identical output traces (runs/closure_signoff.rst).
+- Hold in shift mode at FF has +2.8 ps, and the VSS drop is 1.78% against 2%.
+- The sign-off analysis adds the specified SRAM power to what the SRAMs' Liberty gives, so the grid is sized for
+  134 mW of SRAM power where the specification's figures alone give 37.8 mW.
+- The scan shift check runs without delays, so lockup-latch timing rests on shift-mode timing in sign-off.
 
 ## Building and testing
 
@@ -61,9 +69,10 @@ The test command, which CI runs from a clean checkout:
     make ci
 
 It runs the lock comparison, the sign-off command's function checks (design, testbench, mutants), the whole flow
-to GDS, the early sign-off run on the placed design, the flow and floorplan checks, the insertion-delay and
-keep-out reports, the four-state reset check and the equivalence check. `make signoff` rebuilds from a clean build
-to GDS and runs the full sign-off; `make model` runs the protocol models (outside CI, needs rumur).
+to GDS (with the ECO stage on the routed database), the early sign-off run on the placed design, the flow and
+floorplan checks, the insertion-delay, keep-out and SLVT reports, the four-state reset check, the scan shift check
+and the two equivalence proofs. `make signoff` rebuilds from a clean build to GDS, runs the own checks and the full
+sign-off, and reads the PLL-rail IR drop from it; `make model` runs the protocol models (outside CI, needs rumur).
 
 Needed on the machine: the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is signed off),
 the synthesis, place-and-route, simulation and equivalence tools named in tools/README.rst, OpenROAD, KLayout,
