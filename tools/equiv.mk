@@ -72,7 +72,9 @@ equiv: $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/net.v
 
 # eqcheck: the routed netlist against the placed one, register by register. the placed netlist is
 # proved against the rtl above, so the two proofs together take the routed netlist to the rtl.
-# the tree's copies of clock gates are allowed, and the scan logic is compared as it stands.
+# the tree's copies of clock gates are allowed and each library clock gate may stand for its enable,
+# since the copies that the tree and the repairs make have no partner otherwise. the scan logic is
+# compared as it stands.
 EQUIV_GOLDEN_DB ?= build/stirling_vse/3_place.odb
 EQUIV_FINAL_DB ?= build/stirling_vse/6_final.odb
 EQUIV_LAYOUT_DIR ?= build/equiv_layout
@@ -84,6 +86,7 @@ verilog_design2_top: stirling_vse
 liberty_files: [$(subst $() ,$(,) ,$(strip $(EQUIV_LIBS)))]
 registers: paired
 cloned_gates: allow
+clock_gates: as_enables
 clock: [clk_reg, clk_ref, clk_scan]
 box_controls: [ring_pll/clk_out]
 control_rule: off
