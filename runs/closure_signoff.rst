@@ -39,8 +39,10 @@ Clock-port buffers. clk_scan now has one buffer ahead of its three test-clock mu
 the PLL's reference pin stays on the bare port net.
 
 Routed-netlist proof. The routed netlist is now proved against the placed netlist, register by register with the
-tree's clock-gate copies allowed (20 s), and the placed netlist against the RTL. A copy of the routed netlist with one
-inverter turned into a buffer failed the proof (exit 2).
+tree's clock-gate copies allowed and each library clock gate standing for its enable (seconds), and the placed
+netlist against the RTL. Without the last setting the proof passed on bf072eb's layout but ended with no answer on
+7c25535's, where 256 clock-gate copies found no partner. A copy of the routed netlist with one inverter turned into a
+buffer is found not equivalent (exit 1).
 
 Second run
 ==========
@@ -150,4 +152,4 @@ The margins are thin in two places: hold in shift mode at FF (+2.8 ps) and the V
 Own checks on the same layout: check_flow (no overflow, no router violation, setup +20.1 ps, hold +12.7 ps), the
 floorplan check, insertion delay 333.1 ps with the late derate (317.2 ps without) against 380 ps, keep-out clear, SLVT share 0.0%, the four-state reset check, the scan shift
 (``SCAN SHIFT PASS: 16 chains, longest 1409, 2108 shifted bits compared, 22530 captured bits known``), the placed
-netlist proved equal to the RTL and the routed netlist proved equal to the placed one.
+netlist proved equal to the RTL and the routed netlist proved equal to the placed one (with the job of 7e699aa).
