@@ -5,6 +5,9 @@ PNR ?= laypnr -threads $(THREADS) -no_splash -exit
 SIM ?= poppy sim
 EQUIV ?= eqcheck
 
+# the router's own option for detailed routing: wires may slide between tracks, and tracks move to the pins
+ROUTE_OPTIONS ?= -spread_off_track
+
 # synthesis at the slow corner; SLVT joins the list only if timing needs it
 SYNTH_VT ?= LVT RVT
 SYNTH_DIR ?= build/stirling_vse
