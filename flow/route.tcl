@@ -135,8 +135,9 @@ if {$antennas > 0} {
 }
 
 # detailed routing at eight threads
+set route_options [expr {[info exists ::env(ROUTE_OPTIONS)] ? $::env(ROUTE_OPTIONS) : ""}]
 set_thread_count 8
-detailed_route -output_drc $results/5_route_drc.rpt -verbose 1 -spread_off_track
+detailed_route -output_drc $results/5_route_drc.rpt -verbose 1 {*}$route_options
 set_thread_count 4
 check_placement -report_file_name $results/5_route_check.txt
 
