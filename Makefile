@@ -25,9 +25,9 @@ help:
 lock:
 	signoff lock
 
-# testbench, design description and mutants on the RTL
+# testbench, design description, coverage and mutants on the RTL
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
 
 # constraints and taps on the placed design
 early: $(BUILD)/3_place.odb

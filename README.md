@@ -52,7 +52,8 @@ protocol models (make model, doc/model_check.rst), the RTL, the reference model 
 logic), constraints by mode, synthesis, the floorplan and power grid, scan with 16 chains and the scan shift check,
 the clock tree with its trunk and port taps, routing, the ECO stage, the GDS, the equivalence of the placed netlist
 to the RTL and of the routed netlist to the placed one, and every check of the sign-off command. The block is flat,
-so no flat timing across levels is needed.
+so no flat timing across levels is needed, and the SDC sets no clock-path slew limit, so no clock-slew script is
+needed either (sign-off's electrical check holds every pin to Liberty's slew limits).
 
 Open or thin, with nothing on the pending list:
 - Two mutants survive the draw (allowed by its bars). Neither changes anything at the ports: one is proved
@@ -68,7 +69,7 @@ The test command, which CI runs from a clean checkout:
 
     make ci
 
-It runs the lock comparison, the sign-off command's function checks (design, testbench, mutants), the whole flow
+It runs the lock comparison, the sign-off command's function checks (design, testbench, coverage, mutants), the whole flow
 to GDS (with the ECO stage on the routed database), the early sign-off run on the placed design, the flow and
 floorplan checks, the insertion-delay, keep-out and SLVT reports, the four-state reset check, the scan shift check
 and the two equivalence proofs. `make signoff` rebuilds from a clean build to GDS, runs the own checks and the full
