@@ -435,7 +435,7 @@ foreach region $regions {
 }
 odb::dbNet_destroy $root_net
 set trunk_nets [concat $trunk_net $split_net [lmap region $regions {$block findNet clk_branch_$region}]]
-set_net_routing -layers M6-M7 [get_nets [lmap net $trunk_nets {$net getName}]]
+route_nets_on_layers M6-M7 [get_nets [lmap net $trunk_nets {$net getName}]]
 
 # legal places for the mux and the trunk, which then stay
 detailed_placement
@@ -458,7 +458,7 @@ foreach net $trunk_nets {
 set tree_nets [concat $tap_nets $other_roots]
 set tree_slew 60
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
-  -sink_clustering_size 30 -sink_clustering_max_diameter 60 -apply_ndr none -max_slew $tree_slew \
+  -sink_clustering_size 30 -sink_clustering_max_diameter 60 -apply_ndr none {*}[tree_slew_options $tree_slew] \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # a clock of ten registers or fewer may be left without a tree
@@ -600,7 +600,7 @@ detailed_placement
 # built, which bounds the insertion delay. the port taps aim at the mean of all registers, which
 # sign-off holds the port registers to.
 proc clock_arrival {iterm} {
-  with_output_to_variable text {report_arrival -scene slow -digits 3 [sta::db_to_sta_pin $iterm]}
+  with_output_to_variable text {report_arrival -scene slow -digits 3 [timing_pin_of $iterm]}
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     error "cts: no arrival of clk at [[$iterm getInst] getName]"
   }

@@ -8,7 +8,7 @@ source $::env(POST_CTS_SDC)
 
 # the last hold misses, repaired on the extracted wires of the routed database. the margin covers the
 # step from this extraction to sign-off's.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_for_timing $platform/rcx_patterns.rules
 report_worst_slack -min
 global_route -start_incremental
 repair_timing -hold -hold_margin 10 -allow_setup_violations
@@ -25,7 +25,7 @@ check_placement -report_file_name $results/5_eco_check.txt
 write_db $results/5_eco.odb
 write_def $results/5_eco.def
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_for_timing $platform/rcx_patterns.rules
 set file [open $results/5_eco_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $file]]
 close $file

@@ -37,7 +37,7 @@ if {$empty} {
 write_db $results/6_final.odb
 write_def $results/6_final.def
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_for_timing $platform/rcx_patterns.rules
 set report [open $results/6_final.txt w]
 write_timing $report
 close $report

@@ -209,7 +209,7 @@ foreach inst [concat $config_banks $down_buffers $east_rams] {
   $inst setPlacementStatus FIRM
   set_macro_halo -macro_name [$inst getName] -halo [list $pin_halo 0 0 0]
 }
-block_macro_channels
+block_halo_channels
 
 # pins: streams and their forwarded clocks on the middle third of the west and east
 # edges, control and scan on the north edge, the pll reference south beside the keep-out

@@ -13,10 +13,10 @@ PLACE_SDC ?= constraints/flow.sdc
 FLOW_ENV = RESULTS_DIR=$(FLOW_RESULTS) SYNTH_NETLIST=$(SYNTH_NETLIST) PLL_LEF=$(PLL_LEF) \
   PLL_LIB=$(PLL_LIB) PLL_LIB_FAST=$(PLL_LIB_FAST) SDC_FILE=$(PLACE_SDC) ROUTE_OPTIONS="$(ROUTE_OPTIONS)"
 
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(PLL_LEF) $(PLL_LIBS) flow/floorplan.tcl flow/libraries.tcl \
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(PLL_LEF) $(PLL_LIBS) flow/floorplan.tcl flow/libraries.tcl tools/router_hooks.tcl \
   flow/scan_swap.tcl flow/pdn.tcl
 PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(PLL_LIBS) $(PLACE_SDC) \
-  $(wildcard constraints/func/*.sdc constraints/*.sdc) flow/place.tcl flow/libraries.tcl \
+  $(wildcard constraints/func/*.sdc constraints/*.sdc) flow/place.tcl flow/libraries.tcl tools/router_hooks.tcl \
   flow/scan_stitch.tcl
 
 .PHONY: floorplan place cts route eco final gds check_floorplan insertion_delay keepout_report layout_picture \
@@ -60,10 +60,10 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_place.stamp
 # the stages after placement time the built tree with the constraints read again
 POST_CTS_SDC ?= constraints/after_cts.tcl
 LATE_SDC = $(POST_CTS_SDC) $(PLACE_SDC) $(wildcard constraints/func/*.sdc constraints/*.sdc)
-CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(PLL_LIBS) $(LATE_SDC) flow/cts.tcl flow/libraries.tcl
-ROUTE_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(PLL_LIBS) $(LATE_SDC) flow/route.tcl flow/libraries.tcl
-ECO_INPUTS = $(FLOW_RESULTS)/5_route.odb $(PLL_LIBS) $(LATE_SDC) flow/eco.tcl flow/libraries.tcl
-FINAL_INPUTS = $(FLOW_RESULTS)/5_eco.odb $(PLL_LIBS) $(LATE_SDC) flow/finish.tcl flow/libraries.tcl
+CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(PLL_LIBS) $(LATE_SDC) flow/cts.tcl flow/libraries.tcl tools/router_hooks.tcl
+ROUTE_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(PLL_LIBS) $(LATE_SDC) flow/route.tcl flow/libraries.tcl tools/router_hooks.tcl
+ECO_INPUTS = $(FLOW_RESULTS)/5_route.odb $(PLL_LIBS) $(LATE_SDC) flow/eco.tcl flow/libraries.tcl tools/router_hooks.tcl
+FINAL_INPUTS = $(FLOW_RESULTS)/5_eco.odb $(PLL_LIBS) $(LATE_SDC) flow/finish.tcl flow/libraries.tcl tools/router_hooks.tcl
 
 $(FLOW_RESULTS)/4_cts.stamp: $(CTS_INPUTS) flow_inputs_changed
 	$(call content_stamp,$(CTS_INPUTS))

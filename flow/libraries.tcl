@@ -1,4 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
+
+# the router's own commands, kept with the tools
+source [file join [file dirname [file dirname [file normalize [info script]]]] tools router_hooks.tcl]
 set lib_dir $platform/lib/NLDM
 
 # the slow corner for setup and hold and the fast one for hold, each with every threshold flavour

@@ -8,7 +8,7 @@ source $::env(POST_CTS_SDC)
 
 # signals on m2 to m7, and the clock trunk from the mux to the taps on m6 and m7
 set_routing_layers -signal M2-M7
-set_net_routing -layers M6-M7 [get_nets {clk_trunk clk_split clk_branch_*}]
+route_nets_on_layers M6-M7 [get_nets {clk_trunk clk_split clk_branch_*}]
 
 # the register files' pins stand 144 nm apart on m4. with the nearest m5 tracks beside the pins,
 # as the floorplan places them, the router still dropped v4 vias there that the spacing rules to
@@ -145,7 +145,7 @@ write_db $results/5_route.odb
 write_def $results/5_route.def
 
 # timing on the extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_for_timing $platform/rcx_patterns.rules
 set file [open $results/5_route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $file]]
 close $file

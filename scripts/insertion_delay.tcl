@@ -45,7 +45,7 @@ proc check {} {
 
   set block [ord::get_db_block]
   if {[routed $block]} {
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules -for_timing
+    extract_for_timing $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
     set parasitics extracted
   } else {
     estimate_parasitics -placement
