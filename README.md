@@ -14,7 +14,8 @@ the final DEF of commit 7c25535.
 **Status: signed off.** The whole run of the sign-off command on the layout of commit 7c25535, with signoff/pending
 empty (commit aad6bb5), ended `SIGNOFF PASS stirling_vse: 28 passed` in both modes at SS, TT and FF
 (runs/closure_signoff.rst; figures recorded in runs/signoff.csv). The project's own checks pass on the same layout.
-Figures below come from that run and commit unless a row says otherwise.
+Figures below come from that run and commit unless a row says otherwise. Later commits change scripts, checks and
+documents only: the flow rebuilds the same layout (every DEF has the checksum of 7c25535's flow).
 
 ## Targets
 
