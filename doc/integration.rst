@@ -105,10 +105,13 @@ programs the divider and enable through the register port after every ``rst_n``.
 Bumps and feed points
 =====================
 
-The block is fed from the chip's bumps, which stand on a 40 um grid with VDD and VSS offset by 20 um. The sign-off
-analysis models each bump as feed points on the M9 straps under its pad, at the coordinates given in the sign-off
-configuration. The top's bump map must put VDD and VSS bumps at those places, and the PLL pair's bumps over the
-PLL's north half. A bump moved or left out changes the block's IR drop and needs a new analysis.
+The block is fed from the chip's bumps, which stand on a 40 um grid with VDD and VSS offset by 20 um. In block
+coordinates the VDD bumps are centred at x = 11.41 + 40k um (k = 0 to 6) and the VSS bumps 20 um east of them, in
+four rows at y = 12.5, 52.5, 92.5 and 132.5 um. Each bump's 16 um pad lies over four 2 um M9 straps of its net, and
+the sign-off analysis models it as four feed points on each of those straps, at the coordinates given in the sign-off
+configuration. The top's bump map must put VDD and VSS bumps at those places, with pads that reach all four straps,
+and the PLL pair's bumps over the PLL's north half. A bump moved or left out changes the block's IR drop and needs a
+new analysis. With these bumps the block's own drop is 1.43% on VDD and 1.78% on VSS.
 
 IR-drop share
 =============
