@@ -147,6 +147,9 @@ before a new compare reloads them. Both mutants, applied by hand, passed all twe
 with output traces identical to the RTL's. The second is proved equivalent. For the first, the equivalence rests on
 that reasoning and the traces, with no proof.
 
+A second draw of DRC windows (``signoff run signoff/stirling_vse.toml --only drc --seed 2``, on the same layout
+rebuilt at fc1d224) also passed: 3 of 3 items, 87 other windows.
+
 The margins are thin in two places: hold in shift mode at FF (+2.8 ps) and the VSS drop (1.78% against 2%).
 
 Own checks on the same layout: check_flow (no overflow, no router violation, setup +20.1 ps, hold +12.7 ps), the
