@@ -148,7 +148,7 @@ with output traces identical to the RTL's. The second is proved equivalent. For 
 that reasoning and the traces, with no proof.
 
 A second draw of DRC windows (``signoff run signoff/stirling_vse.toml --only drc --seed 2``, on the same layout
-rebuilt at fc1d224) also passed: 3 of 3 items, 87 other windows.
+rebuilt at fc1d224) also passed: 3 of 3 items on the 87 windows of that draw.
 
 The margins are thin in two places: hold in shift mode at FF (+2.8 ps) and the VSS drop (1.78% against 2%).
 
