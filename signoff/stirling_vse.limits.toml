@@ -35,6 +35,7 @@ uncertainty_ns = [0.008, 0.025]
 [[timing.port]]
 name = "up_*"
 modes = ["func"]
+against = "pin"                # from the forwarded clock at its pin
 input_ns = [0.0, 0.333]
 output_ns = [0.0, 0.333]
 driver = "BUFx4_ASAP7_75t_L"
@@ -43,6 +44,7 @@ load_ff = 4
 [[timing.port]]
 name = "dn_*"
 modes = ["func"]
+against = "pin"                # from the forwarded clock at its pin
 input_ns = [0.0, 0.417]
 output_ns = [0.0, 0.417]
 driver = "BUFx4_ASAP7_75t_L"
@@ -51,6 +53,7 @@ load_ff = 8
 [[timing.port]]
 name = "path_lost*"
 modes = ["func"]
+against = "pin"                # from the forwarded clock at its pin
 input_ns = [0.0, 0.375]
 driver = "BUFx4_ASAP7_75t_L"
 
@@ -95,6 +98,11 @@ max = 9
 figure = "window_hold_over_bridges"
 value = "bench_max_window_hold_cycles - bench_bridges"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"          # outline frozen with the RTL: 282.42 x 141.21 um, 2:1
+min = 39880
+max = 39881
 
 [power]
 macro_mw.fakeram7_256x32 = 1.5
