@@ -637,14 +637,18 @@ through the register port. Only the dwords below have a meaning to the block.
        enable), slot status bits 19 (presence detect changed), 22 (presence detect state), 24 (DLL state changed),
        the status bits read from the hot-plug unit
 
-The dwords 0x04 and 0x18 to 0x30 are the window dwords, which the block keeps in flops as well as in SRAM. A host
-write merges its first byte enables into the old value (taken from the flops for a window dword and read from SRAM
-otherwise), and writes the result to the SRAM and, for a window dword, to the flops. A window dword write that
-changes the flop value starts a walk, which holds both streams (see Window walk). A write that enables the
-secondary-bus byte of a leaf bridge other than bridge 0 also copies the new secondary bus into ``path_secondary`` of
-the bridge's path in the same hold. Reads return the SRAM data with the hot-plug bits of 0x70 and 0x78 taken from
-the hot-plug unit. A write of 1 to bit 19 or 24 of 0x78 clears that bit, and the enables of 0x78 and the MSI enable
-of 0x50 are also kept in flops for the hot-plug unit.
+The dwords 0x04 and 0x18 to 0x30 are the window dwords. Their window fields are the bits that the table above names
+for them, and the block keeps a copy of these fields in flops. The SRAM holds every dword whole and is the old value
+of every write. A host write replaces the bytes selected by its first byte enables and keeps the others as the SRAM
+holds them, writes the result to the SRAM and, for a window dword, writes its window fields to the flops. Bits of a
+window dword outside its fields (command bits 31:3, for example) are therefore stored and read back like any other
+SRAM bit and do not affect routing. Both copies of the fields are zero after a core reset and every write reaches
+both, so the flops always equal the fields in the SRAM. A window dword write that changes a window field starts a
+walk, which holds both streams (see Window walk), and one that changes only other bits starts none. A write that
+enables the secondary-bus byte of a leaf bridge other than bridge 0 also copies the new secondary bus into
+``path_secondary`` of the bridge's path in the same hold. Reads return the SRAM data with the hot-plug bits of 0x70
+and 0x78 taken from the hot-plug unit. A write of 1 to bit 19 or 24 of 0x78 clears that bit, and the enables of 0x78
+and the MSI enable of 0x50 are also kept in flops for the hot-plug unit.
 
 Register-port accesses to the configuration space write all 32 bits, dwords 0x00 and 0x08 included, take the same
 window and walk rules, and read what the host reads.
@@ -658,7 +662,7 @@ bridge gets empty ones, and any other bridge gets its programmed windows clipped
 the parent was visited earlier in this walk. Otherwise it gets empty windows and the sticky order error
 (``WALK_STATUS[0]``) is set. A bridge that no entry names keeps empty windows.
 
-A walk starts after a window dword write that changes the flop value and after a ``TOPOLOGY`` write that changes the
+A walk starts after a window dword write that changes a window field and after a ``TOPOLOGY`` write that changes the
 topology. An ``ORDER`` write does not start a walk, so firmware writes the order before the topology entries that
 need it.
 
@@ -894,9 +898,9 @@ and two more cycles for the last header issued to pass resolve, and is then done
 window change never meets a TLP in flight. An access does not start while a host configuration write is between the
 downstream head and the engine, and one that has raised its hold gives it up when such a write appears, so the
 write goes first and its hold is not lengthened by the access. Addresses in the engine's range beyond those listed answer ``reg_error``, as does every other unmapped
-address. A write to ``TOPOLOGY[b]`` or to a window dword that changes it starts a walk, whose end the answer waits
-for. A ``REMAP`` write also updates the reverse table, clearing the reverse entry of the old mapping when the old
-entry was valid and setting the new one when the new entry is valid.
+address. A write to ``TOPOLOGY[b]`` that changes it, or to a window dword that changes a window field, starts a
+walk, whose end the answer waits for. A ``REMAP`` write also updates the reverse table, clearing the reverse entry
+of the old mapping when the old entry was valid and setting the new one when the new entry is valid.
 
 Firmware writes the divider while the PLL is disabled, then sets the enable. A write that sets the enable and a new
 divider at once takes both. After clearing the enable, firmware waits at least the PLL lock time before setting it
