@@ -548,8 +548,6 @@ package vse_model_pkg;
     // configuration write from the host or the register port
     function bit config_write(int b, int d, bit [3:0] be, bit [31:0] data, bit from_host);
       bit [31:0] mask;
-      bit [31:0] old;
-      bit [31:0] old_known;
       bit [31:0] merged;
       bit walk_needed;
       bit was_leaf;
@@ -558,18 +556,12 @@ package vse_model_pkg;
         return 1'b0;
       if (from_host && (d == 0 || d == 2))
         return 1'b0;
+
+      // the SRAM dword is the old value of every dword
       mask = {{8{be[3]}}, {8{be[2]}}, {8{be[1]}}, {8{be[0]}}};
-      // window dword bits outside the fields are not predicted
-      if (is_window_dword(d)) begin
-        old = window_fields(b, d);
-        old_known = window_mask(d);
-      end else begin
-        old = config_data[b][d];
-        old_known = config_known[b][d];
-      end
-      merged = (old & ~mask) | (data & mask);
+      merged = (config_data[b][d] & ~mask) | (data & mask);
       config_data[b][d] = merged;
-      config_known[b][d] = (old_known & ~mask) | mask;
+      config_known[b][d] = config_known[b][d] | mask;
 
       // write one to clear
       if (from_host && d == DW_SLOT) begin
