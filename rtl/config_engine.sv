@@ -142,6 +142,17 @@ module config_engine
     return dword[9:7] == 3'd0 ? window_code(dword[6:0]) : 5'h00;
   endfunction
 
+  // bits of a window dword that the window flops hold, by window register
+  function automatic logic [31:0] window_fields(input logic [3:0] register);
+    case (register)
+      4'd0: return 32'h0000_0007;
+      4'd1: return 32'h00ff_ffff;
+      4'd2: return 32'h0000_f0f0;
+      4'd3, 4'd4: return 32'hfff0_fff0;
+      default: return 32'hffff_ffff;
+    endcase
+  endfunction
+
   function automatic logic [31:0] merge_bytes(input logic [31:0] old_value, input logic [31:0] new_value, input logic [3:0] enables);
     logic [31:0] value;
     for (int i = 0; i < 4; i++)
@@ -392,7 +403,7 @@ module config_engine
   assign win_reg = op_code[3:0];
   assign win_wdata = merged_q;
   assign win_we = state == ST_WRITE && op_code[4];
-  assign window_change = op_code[4] && merged_q != old_q;
+  assign window_change = op_code[4] && (merged_q & window_fields(op_code[3:0])) != old_q;
   assign walk_start = state == ST_WRITE && window_change;
 
   assign order_we = state == ST_ACCESS && op_kind == KIND_ORDER && op_write;
