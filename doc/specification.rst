@@ -712,7 +712,8 @@ seconds.
      - back-to-back traffic in both directions at full credit after a short set-up, throughput and latency
        figures, the activity for power
    * - config
-     - a Type 0 read on a non-zero bus from reset, enumeration, completion IDs, byte enables
+     - a Type 0 read on a non-zero bus from reset, enumeration, completion IDs, byte enables on every window dword
+       with each byte read back, a write outside the window fields that starts no walk
    * - enumeration
      - enumeration with no remap entry written, a bus below a leaf passing unchanged
    * - window

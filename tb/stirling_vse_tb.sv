@@ -977,6 +977,7 @@ module stirling_vse_tb;
       host_cfg_write(4, DW_COMMAND, 32'h0000_0007);
       wait_idle(20000);
       reg_check(16'(16'h8000 + 16'h200 * 3 + 4 * 17));
+      window_byte_enables(4);
 
       // extended registers read zero and ignore writes
       down_queue.push_back(plan_cfg(plan_index(2), 1'b1, 200, 4'hF, 32'h5555_AAAA, 8'h40));
@@ -1011,6 +1012,95 @@ module stirling_vse_tb;
       reg_put(16'h0100, 32'd0);
       reg_check(16'h0100);
       reg_check(16'h0000);
+    endtask
+
+    // data for a window dword of planned bridge i, with bus numbers inside its own planned range
+    function bit [31:0] window_data(int i, int dword);
+      bit [31:0] data;
+      data = rng.word();
+      if (dword == DW_BUS) begin
+        data[15:8] = plan_secondary[i] + 8'(rng.below(plan_subordinate[i] - plan_secondary[i] + 1));
+        data[23:16] = plan_secondary[i] + 8'(rng.below(plan_subordinate[i] - plan_secondary[i] + 1));
+      end
+      return data;
+    endfunction
+
+    // byte-enabled host writes to every window dword of leaf b, each read back whole
+    task window_byte_enables(int b);
+      int window_dwords[8] = '{DW_COMMAND, DW_BUS, DW_IO, DW_MEM, DW_PREF, DW_PREF_BASE_HI, DW_PREF_LIMIT_HI,
+                               DW_IO_HI};
+      bit [3:0] patterns[7] = '{4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0110, 4'b1001, 4'b1110};
+      bit [15:0] order_address;
+      bit [15:0] address;
+      bit [31:0] expected;
+      bit [31:0] fields;
+      bit [31:0] data;
+      bit [31:0] value;
+      int i;
+      int d;
+      i = plan_index(b);
+      order_address = 16'(16'h1100 + 4 * i);
+
+      // Bits outside the window fields must start no walk. A bad visiting order makes any walk set the order error.
+      reg_put(16'h1100, 32'(b));
+      reg_put(order_address, 32'd0);
+      foreach (window_dwords[k]) begin
+        d = window_dwords[k];
+        fields = model.window_fields(b, d);
+        for (int j = 0; j < 3; j++) begin
+          data = fields | (rng.word() & ~model.window_mask(d));
+          down_queue.push_back(plan_cfg(i, 1'b1, d, j == 0 ? 4'hF : 4'(5 << (j - 1)), data, 8'(8 * k + j)));
+        end
+        down_queue.push_back(plan_cfg(i, 1'b0, d, 4'hF, 32'd0, 8'(8 * k + 3)));
+      end
+      wait_idle(5000);
+      reg_get(16'h1200, value);
+      if (value[0])
+        fail("a write outside the window fields started a walk");
+      host_cfg_write(b, DW_COMMAND, 32'h0000_0003);
+      wait_idle(5000);
+      reg_get(16'h1200, value);
+      if (!value[0])
+        fail("a write of the command enables started no walk");
+      reg_put(16'h1100, 32'd0);
+      reg_put(order_address, 32'(b));
+      reg_put(16'h1200, 32'd1);
+
+      // every byte after each write, by the host and by the register port
+      foreach (window_dwords[k]) begin
+        d = window_dwords[k];
+        address = 16'(16'h8000 + 16'h200 * b + 4 * d);
+        expected = window_data(i, d);
+        down_queue.push_back(plan_cfg(i, 1'b1, d, 4'hF, expected, 8'(8 * k)));
+        foreach (patterns[j]) begin
+          data = window_data(i, d);
+          for (int n = 0; n < 4; n++)
+            if (patterns[j][n])
+              expected[8 * n +: 8] = data[8 * n +: 8];
+          down_queue.push_back(plan_cfg(i, 1'b1, d, patterns[j], data, 8'(8 * k + j + 1)));
+          down_queue.push_back(plan_cfg(i, 1'b0, d, 4'hF, 32'd0, 8'(8 * k + j + 1)));
+          wait_idle(5000);
+          if (model.config_known[b][d] != '1 || model.config_data[b][d] != expected)
+            fail($sformatf("model holds 0x%08h (known 0x%08h) for dword 0x%02h of bridge %0d, expected 0x%08h",
+                           model.config_data[b][d], model.config_known[b][d], 4 * d, b, expected));
+          reg_get(address, value);
+          if (value != expected)
+            fail($sformatf("dword 0x%02h of bridge %0d reads 0x%08h after byte enables %04b, expected 0x%08h",
+                           4 * d, b, value, patterns[j], expected));
+        end
+      end
+
+      // planned windows again
+      host_cfg_write(b, DW_BUS, {8'd0, plan_subordinate[i], plan_secondary[i], plan_parent_bus(i)});
+      host_cfg_write(b, DW_IO, {16'd0, plan_io_limit[i][3:0], 4'd0, plan_io_base[i][3:0], 4'd0});
+      host_cfg_write(b, DW_IO_HI, {plan_io_limit[i][19:4], plan_io_base[i][19:4]});
+      host_cfg_write(b, DW_MEM, {plan_mem_limit[i], 4'd0, plan_mem_base[i], 4'd0});
+      host_cfg_write(b, DW_PREF, {plan_pref_limit[i][11:0], 4'd0, plan_pref_base[i][11:0], 4'd0});
+      host_cfg_write(b, DW_PREF_BASE_HI, plan_pref_base[i][43:12]);
+      host_cfg_write(b, DW_PREF_LIMIT_HI, plan_pref_limit[i][43:12]);
+      host_cfg_write(b, DW_COMMAND, 32'h0000_0007);
+      wait_idle(5000);
+      reg_check(16'h1200);
     endtask
 
     // enumeration run
