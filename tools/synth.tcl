@@ -61,12 +61,12 @@ puts "cells placed by name: [llength $placed]"
 set_dont_touch $placed
 
 # functional mode
-foreach sdc {constraints/func/mode.sdc constraints/func/clocks.sdc constraints/func/ports.sdc constraints/func/scan.sdc constraints/func/crossings.sdc constraints/derates.sdc} {
+foreach sdc {constraints/func/mode.sdc constraints/func/clocks.sdc constraints/func/ports.sdc constraints/func/streams.sdc constraints/func/scan.sdc constraints/func/crossings.sdc constraints/derates.sdc} {
   read_sdc -read_dir /opt/signoff $sdc
 }
 
-# port budgets count from the registers' mean clock arrival, so the tree's latency is not charged to
-# the port paths as synthesis would otherwise do
+# port budgets count from the forwarded clocks, which the tree balances to the registers, or from the
+# registers' mean clock arrival, so the tree's latency is not charged to the port paths
 set_clock_latency 0 [all_clocks]
 
 # synthesis aims 5% past the sign-off derate, to leave room for what placement and routing lose
