@@ -22,6 +22,31 @@ set_clock_groups -physically_exclusive -group [get_clocks {clk clk_west clk_east
 set_false_path -from [get_ports test_mode] -to [get_pins -of_objects [get_cells {u_clock_reset.*_mux.u_mux}] -filter "direction==input"]
 
 source $constraints/func/ports.sdc
+
+# streams and path loss
+# sign-off times these from the forwarded clocks at their pins, one corner at a time. in this session,
+# which holds both corners, a generated clock's latency takes the fast corner's early edge and the
+# slow corner's late one, so the budgets count here from the registers' mean arrival instead, which
+# the clock tree balances the forwarded clocks to. each budget is 15 ps tighter on both sides to
+# cover what that balance leaves.
+set block_clock [at_mean_arrival clk]
+set west_inputs [get_ports {up_rx_valid up_rx_sop up_rx_eop up_rx_data[*]}]
+set west_outputs [get_ports {up_rx_credit up_rx_ready up_tx_valid up_tx_sop up_tx_eop up_tx_data[*]}]
+set_input_delay {*}$block_clock -max 348 $west_inputs
+set_input_delay {*}$block_clock -min -15 $west_inputs
+set_output_delay {*}$block_clock -max 348 $west_outputs
+set_output_delay {*}$block_clock -min -15 $west_outputs
+
+set east_inputs [get_ports {dn_rx_valid dn_rx_sop dn_rx_eop dn_rx_path[*] dn_rx_data[*]}]
+set east_outputs [get_ports {dn_rx_credit dn_rx_ready dn_tx_valid dn_tx_sop dn_tx_eop dn_tx_path[*] dn_tx_data[*]}]
+set_input_delay {*}$block_clock -max 432 $east_inputs
+set_input_delay {*}$block_clock -min -15 $east_inputs
+set_output_delay {*}$block_clock -max 432 $east_outputs
+set_output_delay {*}$block_clock -min -15 $east_outputs
+
+set_input_delay {*}$block_clock -max 390 [get_ports {path_lost[*]}]
+set_input_delay {*}$block_clock -min -15 [get_ports {path_lost[*]}]
+
 source $constraints/func/crossings.sdc
 
 # north: scan and straps on the tester clock

@@ -76,10 +76,10 @@ Forwarded clocks and the neighbours
 ===================================
 
 ``clk_west`` and ``clk_east`` carry the block clock to the host-side adapter and to the router. The neighbours'
-interface registers for the stream ports, and the registers that drive ``path_lost``, must run on these clocks and
-sit close enough to the block that their paths fit the budgets (333 ps west, 417 ps east, 375 ps for path loss, each
-taken from the forwarded clock's edge at the block's pin). The neighbours cross into their own clocks behind those
-registers.
+interface registers for the stream ports must run on these clocks, and the router's registers that drive
+``path_lost`` on ``clk_east``. They must sit close enough to the block that their paths fit the budgets (333 ps
+west, 417 ps east, 375 ps for path loss, each taken from the forwarded clock's edge at the block's pin). The
+neighbours cross into their own clocks behind those registers.
 
 The block's outputs carry no back pressure. The router's credit loop must be sized for the edge-to-edge latency,
 which is 7 cycles and at most 9. A sender starts with no credits, clears its count while ready is low, and treats a

@@ -265,7 +265,7 @@ before it. All stream and path-loss ports are sampled and launched on the rising
      - in
      - 16
      - north
-     - ``clk``
+     - ``clk_east``
      - 375 ps
      - bit ``p`` is high while tunnel path ``p`` is lost
    * - ``rst_n``
@@ -325,8 +325,8 @@ before it. All stream and path-loss ports are sampled and launched on the rising
      -
      - PLL supply pair, from its own bumps
 
-``scan_en`` and ``test_mode`` are low in functional mode and high in shift mode. ``path_lost`` is driven from a
-register on ``clk_west`` or ``clk_east``, which are the same clock.
+``scan_en`` and ``test_mode`` are low in functional mode and high in shift mode. ``path_lost`` is driven from the
+router's registers on ``clk_east``, and its budget counts from ``clk_east`` at the block's pin.
 
 Flits and TLP fields
 ====================

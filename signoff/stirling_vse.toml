@@ -24,7 +24,7 @@ model = ["views/fakeregfile_128x64.sv"]
 # modes
 [[mode]]
 name = "func"
-sdc = ["constraints/func/mode.sdc", "constraints/func/clocks.sdc", "constraints/func/ports.sdc", "constraints/func/scan.sdc", "constraints/func/crossings.sdc", "constraints/derates.sdc"]
+sdc = ["constraints/func/mode.sdc", "constraints/func/clocks.sdc", "constraints/func/ports.sdc", "constraints/func/streams.sdc", "constraints/func/scan.sdc", "constraints/func/crossings.sdc", "constraints/derates.sdc"]
 
 [[mode]]
 name = "shift"

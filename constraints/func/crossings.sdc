@@ -1,9 +1,11 @@
 # clk_reg and clk
 # register accesses cross both ways by a four-phase handshake whose words stay stable while the
-# synchronized level crosses, and the PLL divider and enable are static settings.
+# synchronized level crosses, and the PLL divider and enable are static settings. dropping the PLL
+# enable also drops the streams' valid, ready and credit outputs without waiting for clk, while the
+# forwarded clocks stop.
 # each path is bounded to one period of the capturing clock, with no hold check.
-set_max_delay -ignore_clock_latency 833.3 -from [get_clocks clk_reg] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 833.3 -from [get_clocks clk_reg] -to [get_clocks {clk clk_west clk_east}]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks {clk clk_west clk_east}]
 set_max_delay -ignore_clock_latency 5000 -from [get_clocks clk] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
 
