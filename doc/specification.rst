@@ -559,7 +559,10 @@ The test-clock mux of ``clk`` stands against the PLL's clock output pin, just no
 on M5 and M6 runs from it north into the middle band and splits into taps for the west, centre and east regions and
 for the two SRAM rows. The longest branch, to the east tap, is about 150 um. The tree builder works below the taps
 only. The SRAM clock pins are driven from the register tree, not from a macro tree. ``clk_west`` and ``clk_east``
-are driven from the west and east taps next to the stream pins.
+each have a driver beside their pin, fed from the port tap of their edge, which also clocks the registers on that
+edge's port paths. Delay buffers ahead of the driver, or a feed from above the tap driver, bring the clock at the pin
+to within 10 ps of the mean arrival of those registers at SS, so that a port path sees about the same clock at both
+ends.
 
 .. list-table::
    :header-rows: 1
@@ -675,6 +678,11 @@ first flop (inputs) and from the last flop to the pin (outputs).
    * - last flop to pin
      - about 340
      - about 260
+
+The layout flow times both corners in one session, in which a generated clock's latency takes one corner's early
+edge and the other's late one, so the flow's constraints count the stream budgets from the registers' mean arrival,
+each 15 ps tighter on both sides, and the forwarded clocks are judged at each corner in a session of its own
+(scripts/port_timing.tcl).
 
 Port registers stand within 60 um of their pins. That keeps the registers of one edge inside the region of one clock
 tap, where the 30 ps spread assumed above holds, and leaves nearly the whole budget to the neighbour's wire. The

@@ -129,39 +129,66 @@ foreach net $other_roots {
   }
 }
 
+# a load of the root net that starts a chain of buffers ending on output ports carries a forwarded
+# clock: synthesis and the port buffers leave one or two buffers ahead of each port
+proc forwarded_chain {iterm} {
+  set chain {}
+  set inst [$iterm getInst]
+  while {[string match BUF* [[$inst getMaster] getName]]} {
+    lappend chain $inst
+    set net [[$inst findITerm Y] getNet]
+    if {[llength [$net getBTerms]]} {
+      return $chain
+    }
+    set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    if {[llength $loads] != 1} {
+      return {}
+    }
+    set inst [[lindex $loads 0] getInst]
+  }
+  return {}
+}
+
 # sinks of the block clock, before any tree
 set registers {}
 set memory_pins {}
-set port_drivers {}
+set port_chains {}
 foreach iterm [$root_net getITerms] {
   if {[$iterm isOutputSignal]} {
     continue
   }
   set inst [$iterm getInst]
+  set chain [forwarded_chain $iterm]
   if {[[$inst getMaster] isBlock]} {
     lappend memory_pins $iterm
-  } elseif {[is_clock_buffer $inst] && [llength [[[$inst findITerm Y] getNet] getBTerms]]} {
-    lappend port_drivers $iterm
+  } elseif {[llength $chain]} {
+    lappend port_chains $chain
   } else {
     lappend registers $iterm
   }
 }
-set forwarded_ports {}
-foreach bterm [$root_net getBTerms] {
-  lappend forwarded_ports $bterm
-}
-foreach iterm $port_drivers {
-  lappend forwarded_ports {*}[[[[$iterm getInst] findITerm Y] getNet] getBTerms]
+set forwarded_ports [$root_net getBTerms]
+foreach chain $port_chains {
+  lappend forwarded_ports {*}[[[[lindex $chain end] findITerm Y] getNet] getBTerms]
 }
 puts "cts: [llength $registers] register and gate clock pins, [llength $memory_pins] sram clock pins,\
   [llength $forwarded_ports] forwarded clock ports"
+if {[llength $forwarded_ports] != 2} {
+  error "cts: clk_west and clk_east not both found on the block clock"
+}
 
 # the srams and the forwarded clocks come off the net until the register tree stands
 foreach iterm $memory_pins {
   $iterm disconnect
 }
-foreach iterm $port_drivers {
-  odb::dbInst_destroy [$iterm getInst]
+foreach chain $port_chains {
+  foreach inst $chain {
+    set inner [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {![llength [$inner getBTerms]] && ![llength [$inner getITerms]]} {
+      odb::dbNet_destroy $inner
+    }
+  }
 }
 foreach bterm [$root_net getBTerms] {
   $bterm disconnect
@@ -576,21 +603,28 @@ dict for {memory pins} $memories {
   incr drivers
 }
 
-# forwarded clocks: a driver beside each port, fed from the nearest leaf
+# forwarded clocks: a driver beside each port, fed from the port tap of its edge, whose registers
+# launch and capture the port paths. the neighbours' budgets count from the clock at the pin.
+set forwarded_drivers {}
 foreach bterm $forwarded_ports {
   lassign [centre_of $bterm] x y
   set core_x [expr {min(max($x, [$core xMin]), [$core xMax])}]
-  set leaf [nearest_leaf $leaves $core_x $y]
+  set side [expr {$x < ([$core xMin] + [$core xMax]) / 2 ? "west" : "east"}]
+  set tap_net [$block findNet clk_tap_port_$side]
+  if {$tap_net eq "NULL"} {
+    error "cts: no port tap on the $side edge for [$bterm getName]"
+  }
   set port_net [$bterm getNet]
   if {$port_net eq "NULL"} {
     set port_net [new_net [$bterm getName]]
     $bterm connect $port_net
   }
   set inst [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] "[$bterm getName]_driver"]
-  [$inst findITerm A] connect $leaf
+  [$inst findITerm A] connect $tap_net
   [$inst findITerm Y] connect $port_net
   $inst setLocation $core_x $y
   $inst setPlacementStatus PLACED
+  dict set forwarded_drivers $inst port_$side
 }
 detailed_placement
 
@@ -684,6 +718,51 @@ foreach inst $delay_cells {
 if {[llength $delay_cells]} {
   set_dont_touch [lmap inst $delay_cells {$inst getName}]
 }
+
+# forwarded clocks balanced by hand, because the two-corner session of the flow mixes the corners in
+# a generated clock's latency and cannot judge them. each driver takes delay buffers ahead of it, one
+# a round, until the clock at its pin is within half a step of the mean arrival of its edge's port
+# registers at the slow corner. a driver that comes out later than that moves above the tap driver.
+set forwarded_cells {}
+dict for {driver region} $forwarded_drivers {
+  set aim [dict get $means $region]
+  set output [$driver findITerm Y]
+  set added 0
+  for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics -placement
+    set arrival [clock_arrival $output]
+    if {$round == 0 && $arrival - $aim > $delay_step / 2} {
+      set input [$driver findITerm A]
+      set tap [[driver_of [$input getNet]] getInst]
+      $input disconnect
+      $input connect [[$tap findITerm A] getNet]
+      continue
+    }
+    if {$aim - $arrival < $delay_step / 2} {
+      break
+    }
+    set input [$driver findITerm A]
+    set above [$input getNet]
+    set net [new_net clk_delay_[$driver getName]_$round]
+    set inst [odb::dbInst_create $block $delay_master clk_delay_buffer_[$driver getName]_$round]
+    [$inst findITerm A] connect $above
+    [$inst findITerm Y] connect $net
+    $input disconnect
+    $input connect $net
+    $inst setLocation {*}[$driver getLocation]
+    $inst setPlacementStatus PLACED
+    lappend forwarded_cells $inst
+    incr added
+  }
+  lappend forwarded_cells $driver
+  puts [format "cts: %s at %.1f ps, its port registers' mean %.1f ps, %d delay buffers" [$driver getName] \
+    $arrival $aim $added]
+}
+detailed_placement
+foreach inst $forwarded_cells {
+  $inst setPlacementStatus FIRM
+}
+set_dont_touch [lmap inst $forwarded_cells {$inst getName}]
 
 # the tree as built, before timing repair
 estimate_parasitics -placement
