@@ -6,9 +6,13 @@ read_db $results/5_route.odb
 source $flow_dir/libraries.tcl
 source $::env(POST_CTS_SDC)
 
-# the last hold misses, repaired on the extracted wires of the routed database. the margin covers the
-# step from this extraction to sign-off's.
-extract_for_timing $platform/rcx_patterns.rules
+# the last hold misses, repaired on the routed database's wires as the open extractor gives them,
+# which sign-off uses too. the router's own extraction gave the long trunk branches up to 8 ps less
+# delay, and hold at the registers behind them up to 19 ps more slack than sign-off found. the margin
+# covers the repair's new wires and the step to one corner a session.
+read_spef -corner slow $results/5_route.spef
+read_spef -corner fast $results/5_route.spef
+report_parasitic_annotation
 report_worst_slack -min
 global_route -start_incremental
 repair_timing -hold -hold_margin 10 -allow_setup_violations

@@ -3,6 +3,7 @@ include tools/tools.mk
 endif
 
 # the netlist is synthesis's $(SYNTH_NETLIST), from tools/tools.mk
+OPENROAD ?= openroad
 FLOW_RESULTS ?= build/stirling_vse
 PLL_LEF ?= views/ring_pll.lef
 PLL_LIB ?= views/ring_pll_ss.lib
@@ -19,7 +20,7 @@ PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(PLL_LIBS) $(PLACE_SDC) \
   $(wildcard constraints/func/*.sdc constraints/*.sdc) flow/place.tcl flow/libraries.tcl tools/router_hooks.tcl \
   flow/scan_stitch.tcl
 
-.PHONY: floorplan place cts route eco final gds check_floorplan insertion_delay keepout_report layout_picture \
+.PHONY: floorplan place cts route eco final gds check_floorplan insertion_delay port_timing keepout_report layout_picture \
   flow_inputs_changed
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -62,7 +63,8 @@ POST_CTS_SDC ?= constraints/after_cts.tcl
 LATE_SDC = $(POST_CTS_SDC) $(PLACE_SDC) $(wildcard constraints/func/*.sdc constraints/*.sdc)
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(PLL_LIBS) $(LATE_SDC) flow/cts.tcl flow/libraries.tcl tools/router_hooks.tcl
 ROUTE_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(PLL_LIBS) $(LATE_SDC) flow/route.tcl flow/libraries.tcl tools/router_hooks.tcl
-ECO_INPUTS = $(FLOW_RESULTS)/5_route.odb $(PLL_LIBS) $(LATE_SDC) flow/eco.tcl flow/libraries.tcl tools/router_hooks.tcl
+ECO_INPUTS = $(FLOW_RESULTS)/5_route.odb $(PLL_LIBS) $(LATE_SDC) flow/eco.tcl flow/extract.tcl flow/libraries.tcl \
+  tools/router_hooks.tcl
 FINAL_INPUTS = $(FLOW_RESULTS)/5_eco.odb $(PLL_LIBS) $(LATE_SDC) flow/finish.tcl flow/libraries.tcl tools/router_hooks.tcl
 
 $(FLOW_RESULTS)/4_cts.stamp: $(CTS_INPUTS) flow_inputs_changed
@@ -92,6 +94,8 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.stamp
 
 $(FLOW_RESULTS)/5_eco.odb: $(FLOW_RESULTS)/5_eco.stamp
 	@mkdir -p $(FLOW_RESULTS)/logs
+	RESULTS_DIR=$(FLOW_RESULTS) EXTRACT_STAGE=5_route EXTRACT_LEFS="$(LAYOUT_LEF)" $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/extract.tcl \
+	  > $(FLOW_RESULTS)/logs/5_extract.log 2>&1 || (tail -20 $(FLOW_RESULTS)/logs/5_extract.log; exit 1)
 	$(FLOW_ENV) POST_CTS_SDC=$(POST_CTS_SDC) $(PNR) flow/eco.tcl > $(FLOW_RESULTS)/logs/5_eco.log 2>&1 \
 	  || (tail -20 $(FLOW_RESULTS)/logs/5_eco.log; exit 1)
 	@cat $(FLOW_RESULTS)/5_eco.txt
@@ -120,6 +124,16 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb scripts/merge_gds.py $(
 insertion_delay: $(FLOW_RESULTS)/6_final.odb
 	RESULTS_DIR=$(FLOW_RESULTS) PLL_LIB=$(PLL_LIB) PLL_LIB_FAST=$(PLL_LIB_FAST) $(PNR) scripts/insertion_delay.tcl
 
+# stream and path-loss ports against the forwarded clocks, one corner to a session
+port_timing: $(FLOW_RESULTS)/6_final.odb
+	@for corner in SS TT FF; do \
+	  RESULTS_DIR=$(FLOW_RESULTS) FLOW_HOME=$(FLOW_HOME) PORT_CORNER=$$corner PORT_REPORT=$(FLOW_RESULTS)/port_timing_$$corner.txt \
+	    $(PNR) scripts/port_timing.tcl > $(FLOW_RESULTS)/logs/port_timing_$$corner.log 2>&1; status=$$?; \
+	  grep '^port timing' $(FLOW_RESULTS)/logs/port_timing_$$corner.log || tail -5 $(FLOW_RESULTS)/logs/port_timing_$$corner.log; \
+	  test $$status = 0 || exit 1; \
+	done
+	@cat $(FLOW_RESULTS)/port_timing_SS.txt $(FLOW_RESULTS)/port_timing_TT.txt $(FLOW_RESULTS)/port_timing_FF.txt | grep -v ' clk_'
+
 keepout_report: $(FLOW_RESULTS)/6_final.odb
 	RESULTS_DIR=$(FLOW_RESULTS) $(PNR) scripts/keepout_report.tcl
 
@@ -129,7 +143,6 @@ check_floorplan: $(FLOW_RESULTS)/3_place.odb
 LAYOUT_DEF ?= $(FLOW_RESULTS)/3_place.def
 LAYOUT_PNG ?= $(FLOW_RESULTS)/layout.png
 
-OPENROAD ?= openroad
 
 layout_picture:
 	LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_PNG=$(LAYOUT_PNG) PLL_LEF=$(PLL_LEF) QT_QPA_PLATFORM=offscreen \

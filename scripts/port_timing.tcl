@@ -1,0 +1,79 @@
+set results [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "build/stirling_vse"}]
+set database [expr {[info exists ::env(LAYOUT_DB)] ? $::env(LAYOUT_DB) : "$results/6_final.odb"}]
+set corner $::env(PORT_CORNER)
+set report_file $::env(PORT_REPORT)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# the stream and path-loss budgets count from the forwarded clocks at their pins, which only a
+# session with one corner loaded times right, so each corner gets a session of its own
+if {![file exists $database]} {
+  error "port timing: no database $database"
+}
+set tags {SS slow TT typical FF fast}
+if {![dict exists $tags $corner]} {
+  error "port timing: unknown corner $corner"
+}
+source [file join [file dirname [file dirname [file normalize [info script]]]] tools router_hooks.tcl]
+set lib_dir $platform/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+read_liberty $lib_dir/fakeram7_256x32.lib
+read_liberty $lib_dir/fakeregfile_128x64.lib
+read_liberty views/ring_pll_[string tolower $corner].lib
+read_db $database
+extract_for_timing $platform/rcx_patterns.rules
+
+# functional mode as sign-off reads it
+set ::clock_tree_built 1
+foreach sdc {mode clocks ports streams scan crossings} {
+  read_sdc constraints/func/$sdc.sdc
+}
+read_sdc constraints/derates.sdc
+
+# worst setup and hold slack of each port group, in ps
+set groups {
+  west_in {up_rx_valid up_rx_sop up_rx_eop up_rx_data[*]}
+  west_out {up_rx_credit up_rx_ready up_tx_valid up_tx_sop up_tx_eop up_tx_data[*]}
+  east_in {dn_rx_valid dn_rx_sop dn_rx_eop dn_rx_path[*] dn_rx_data[*]}
+  east_out {dn_rx_credit dn_rx_ready dn_tx_valid dn_tx_sop dn_tx_eop dn_tx_path[*] dn_tx_data[*]}
+  path_lost_in {path_lost[*]}
+}
+set report [open $report_file w]
+set misses 0
+dict for {group names} $groups {
+  set ports [get_ports $names]
+  foreach {side check} {max setup min hold} {
+    if {[string match *_in $group]} {
+      set paths [find_timing_paths -from $ports -path_delay $side -sort_by_slack]
+    } else {
+      set paths [find_timing_paths -to $ports -path_delay $side -sort_by_slack]
+    }
+    if {![llength $paths]} {
+      error "port timing: no $check path for $group at $corner"
+    }
+    set path [lindex $paths 0]
+    set slack [get_property $path slack]
+    set end [get_full_name [get_property $path endpoint]]
+    puts $report [format "%s %s %s %.1f %s" $corner $group $check $slack $end]
+    if {$slack < 0} {
+      incr misses
+    }
+  }
+}
+
+# the forwarded clocks and the mean arrival at the registers
+foreach port {clk_west clk_east} {
+  with_output_to_variable arrival {report_arrival [get_ports $port]}
+  puts $report "$corner $port [string trim [string map {\n { }} $arrival]]"
+}
+puts $report [format "%s clk_mean %.1f" $corner [mean_clock_arrival clk]]
+close $report
+puts "port timing $corner: $misses groups with negative slack"
+if {$misses} {
+  exit 1
+}
