@@ -40,6 +40,7 @@ layout_checks: $(BUILD)/6_final.gds
 	python3 scripts/check_flow.py $(BUILD) $(PENDING)
 	$(MAKE) check_floorplan
 	$(call own_check,$(MAKE) insertion_delay,insertion_delay)
+	$(call own_check,$(MAKE) port_timing,port_timing)
 	$(call own_check,$(MAKE) keepout_report,keepout)
 	$(call own_check,python3 scripts/cell_report.py $(BUILD)/1_synth.v --slvt-limit 32 > $(BUILD)/cell_report.txt,slvt_share)
 
