@@ -40,9 +40,9 @@ proc clock_root {iterm} {
   return $net
 }
 
-# the first stage of a synchronizer samples another domain or the pll, directly or
-# through the few gates of a synchronous reset; registers that capture qualified data
-# from another domain match too, and no chain ends on any of them
+# the first stage of a synchronizer samples another domain or the pll, directly or through the
+# few gates of a synchronous reset or a test-mode reset mux; registers that capture qualified
+# data from another domain match too, and no chain ends on any of them
 proc samples_other_domain {flop domain} {
   set queue [list [list [[$flop findITerm D] getNet] 0]]
   set seen {}
@@ -72,11 +72,12 @@ proc samples_other_domain {flop domain} {
       }
       continue
     }
-    if {$depth < 4} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend queue [list [$iterm getNet] [expr {$depth + 1}]]
-        }
+    # buffers and inverters that placement's repairs put in count no level
+    set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set step [expr {[llength $inputs] > 1}]
+    if {$depth + $step <= 4} {
+      foreach iterm $inputs {
+        lappend queue [list [$iterm getNet] [expr {$depth + $step}]]
       }
     }
   }
@@ -136,8 +137,20 @@ foreach entry $order {
     set along [expr {$column % 2 ? $y : -$y}]
     lappend keyed [list $column $along $flop]
   }
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend sequence [list [lindex $item 2] $domain]
+  set walk [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+
+  # the chain changes domain after the last flop through a lockup latch, which a synchronizer's first
+  # stage must not feed: the nearest flop before it that samples its own domain takes its place
+  if {[samples_other_domain [lindex $walk end] $domain]} {
+    for {set j [expr {[llength $walk] - 2}]} {$j >= 0} {incr j -1} {
+      if {![samples_other_domain [lindex $walk $j] $domain]} {
+        set walk [concat [lreplace $walk $j $j] [list [lindex $walk $j]]]
+        break
+      }
+    }
+  }
+  foreach flop $walk {
+    lappend sequence [list $flop $domain]
   }
 }
 
