@@ -30,6 +30,13 @@ sdc = ["constraints/func/mode.sdc", "constraints/func/clocks.sdc", "constraints/
 name = "shift"
 sdc = ["constraints/shift/mode.sdc", "constraints/shift/clocks.sdc", "constraints/shift/ports.sdc", "constraints/derates.sdc"]
 
+# forwarded clocks, the stream ports' references: the block clock at the port pins
+[[timing.clock]]
+name = ["clk_west", "clk_east"]
+modes = ["func"]
+period_ns = 0.8333
+uncertainty_ns = [0.008, 0.025]
+
 # ports that the specification gives no budget
 # clocks, resets and the scan pins still need the neighbours' driver and load in functional operation
 [[timing.port]]
