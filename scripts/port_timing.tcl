@@ -26,7 +26,11 @@ read_liberty $lib_dir/fakeram7_256x32.lib
 read_liberty $lib_dir/fakeregfile_128x64.lib
 read_liberty views/ring_pll_[string tolower $corner].lib
 read_db $database
-extract_for_timing $platform/rcx_patterns.rules
+if {[info exists ::env(PORT_SPEF)]} {
+  read_spef $::env(PORT_SPEF)
+} else {
+  extract_for_timing $platform/rcx_patterns.rules
+}
 
 # functional mode as sign-off reads it
 set ::clock_tree_built 1
