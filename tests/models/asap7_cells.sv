@@ -136,6 +136,10 @@ module AO21x2_ASAP7_75t_L (input logic A1, input logic A2, input logic B, output
   assign Y = (A1 & A2) | B;
 endmodule
 
+module AO211x2_ASAP7_75t_L (input logic A1, input logic A2, input logic B, input logic C, output logic Y);
+  assign Y = (A1 & A2) | B | C;
+endmodule
+
 module AO221x1_ASAP7_75t_R (input logic A1, input logic A2, input logic B1, input logic B2, input logic C, output logic Y);
   assign Y = (A1 & A2) | (B1 & B2) | C;
 endmodule
