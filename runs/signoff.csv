@@ -5,17 +5,17 @@ stirling_vse,bench_downstream_latency_cycles,7
 stirling_vse,bench_upstream_flits_per_cycle,1
 stirling_vse,bench_upstream_latency_cycles,7
 stirling_vse,bench_window_hold_cycles,34
-stirling_vse,cell_area_um2,16543.9
+stirling_vse,cell_area_um2,16644.8
 stirling_vse,core_area_um2,38069.1
 stirling_vse,die_area_um2,39880.5
-stirling_vse,excepted_endpoints,17572
+stirling_vse,excepted_endpoints,17514
 stirling_vse,exceptions,22
-stirling_vse,hold_slack_ns,0.002836
+stirling_vse,hold_slack_ns,0.012339
 stirling_vse,max_delays_ns,15.8333
 stirling_vse,period_ns,10
-stirling_vse,power_mw,166.203
-stirling_vse,setup_slack_ns,0.027479
-stirling_vse,synth_cells,80117
-stirling_vse,timed_endpoints,96976
+stirling_vse,power_mw,166.387
+stirling_vse,setup_slack_ns,0.052468
+stirling_vse,synth_cells,80536
+stirling_vse,timed_endpoints,96914
 stirling_vse,window_hold_over_bridges,6
-stirling_vse,wire_length_um,827160
+stirling_vse,wire_length_um,856955
