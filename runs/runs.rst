@@ -120,3 +120,14 @@ something.
      - 0
      - 282.42 x 141.21
      - closing sign-off
+   * - forwarded-clock budgets, ECO on sign-off's parasitics; fourth sign-off run
+     - 25d8f79
+     - 28
+     - GDS
+     - +38.4 (placement -17.9)
+     - 0 (placement -0.06)
+     - +23.5 (FF +13.1)
+     - 0
+     - 0
+     - 282.42 x 141.21
+     - forwarded clocks

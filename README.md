@@ -4,52 +4,55 @@ Stirling-VSE is the PCIe virtual switch emulator of a USB4 dock controller. It s
 switch hierarchy of 28 bridges over 16 tunnel paths, carries one 128-bit flit a cycle in each direction between the
 host-side adapter (west) and the router's downstream side (east), answers configuration requests from SRAM, remaps
 requester and completer IDs, and handles hot-plug with Unsupported Request and MSI. It is one flat ASAP7 block at
-1.2 GHz from a ring PLL (a black box with views written here), with 26 SRAMs and about 81,000 cells.
+1.2 GHz from a ring PLL (a black box with views written here), with 26 SRAMs and about 80,500 cells.
 
 ![routed layout](doc/images/layout.png)
 
 The routed layout (282.42 x 141.21 um), M5 to M7 over the cells and macros, made by scripts/layout_picture.tcl from
-the final DEF of commit 7c25535.
+the final DEF of commit 7777543.
 
-**Status: signed off.** The whole run of the sign-off command on the layout of commit 7c25535, with signoff/pending
-empty (commit aad6bb5), ended `SIGNOFF PASS stirling_vse: 28 passed` in both modes at SS, TT and FF
-(runs/closure_signoff.rst; figures recorded in runs/signoff.csv). The project's own checks pass on the same layout.
-Figures below come from that run and commit unless a row says otherwise. Later commits change scripts, checks and
-documents only: the flow rebuilds the same layout (every DEF has the checksum of 7c25535's flow).
+**Status: signed off.** The whole run of the sign-off command on the layout of commit 7777543, with the
+configuration of 4330283 and signoff/pending empty, ended `SIGNOFF PASS stirling_vse: 28 passed` in both modes at
+SS, TT and FF, with the stream and path-loss budgets timed against the forwarded clocks at their pins
+(runs/forwarded_clocks.rst; figures recorded in runs/signoff.csv). The project's own checks pass on the same layout.
+Figures below come from that run unless a row says otherwise. Later commits change scripts, checks, models and
+documents only, and the flow rebuilds the same layout (final DEF checksum 645bdeb53611).
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bridges | 12 to 40, nearest 80,000 cells | 28 (80,117 cells at synthesis) | runs/bridge_count.rst, sign-off figures |
+| bridges | 12 to 40, nearest 80,000 cells | 28 (80,536 cells at synthesis) | runs/bridge_count.rst, sign-off figures |
 | throughput, each direction | 1.0 flit a cycle | 1.000 and 1.000 | sign-off bench |
 | edge-to-edge latency | at most 9 cycles | 7 and 7 | sign-off bench |
 | window hold | at most BRIDGES + 8 = 36 | 34 | sign-off bench |
-| setup, 5% OCV, 25 ps uncertainty | slack >= 0 | +27.5 ps at SS (TT +167.1, FF +226.2); TNS 0 | sign-off slack |
-| hold, 8 ps uncertainty | slack >= 0 | func +40.4 / +23.3 / +7.3 ps, shift +40.4 / +18.1 / +2.8 ps at SS / TT / FF | sign-off slack |
-| clock insertion from the PLL output | at most 380 ps | 333.1 ps with the late derate (317.2 without) | scripts/insertion_delay.tcl |
-| starting utilization | 62% | 62.04% | floorplan |
+| setup, 5% OCV, 25 ps uncertainty | slack >= 0 | +52.5 ps at SS (TT +184.1, FF +227.3); TNS 0 | sign-off slack |
+| hold, 8 ps uncertainty | slack >= 0 | +37.7 / +24.1 / +12.3 ps at SS / TT / FF, in func and shift alike | sign-off slack |
+| stream and path-loss ports | 333, 417 and 375 ps from clk_west or clk_east at the pin | least slack +78.8 ps setup (SS), +40.0 ps hold (FF) | scripts/port_timing.tcl on sign-off's parasitics |
+| clock insertion from the PLL output | at most 380 ps | 335.0 ps with the late derate (319.0 without) | scripts/insertion_delay.tcl |
+| starting utilization | 62% | 62.05% | floorplan |
 | SLVT share | at most 32% | 0.0% of cells | scripts/cell_report.py |
 | signal layers | M1 to M7 | M2 to M7 routed | sign-off routing |
 | keep-out and PLL area | no cell within 5 um, no M1 to M6 shape over the PLL | clear | scripts/keepout_report.tcl |
 | router violations, overflow | 0 | 0, 0 | flow and sign-off routing |
 | DRC | no class beyond a stock block's | 0 | sign-off drc |
 | frequency monitor | flag at 0.3%, none at 0.1% | flags at +-0.3%, none at +-0.1% | testbench monitor |
-| static IR drop | 2% on each net | VDD 1.43%, VSS 1.78%, VDD_PLL 0.26%, VSS_PLL 0.69% | sign-off ir, scripts/pll_ir_report.py |
-| power | | 166.2 mW (SRAMs and PLL 137.2 mW) | sign-off power |
+| static IR drop | 2% on each net | VDD 1.42%, VSS 1.82%, VDD_PLL 0.26%, VSS_PLL 0.69% | sign-off ir, scripts/pll_ir_report.py |
+| power | | 166.4 mW (SRAMs and PLL 137.2 mW) | sign-off power |
 
 ## RTL freeze
 
 The RTL is frozen from commit 181f0a1 with the outline it fixes: a die of 282.42 x 141.21 um (2:1, 507 rows), a
 starting utilization of 62.04% measured at the floorplan. flow/floorplan.tcl now keeps that outline instead of
 sizing the die from the synthesized area. A later RTL change needs a reason from a report, a review or a failing
-test, named in its commit.
+test, named in its commit. One has followed: 25d8f79 compares only the window fields when a configuration write
+decides whether to start a walk, after a review of the partial host write (doc/interface.rst).
 
 ## Closed and open
 
 Closed: the specification and interface documents (doc/), the review table with every finding and its test, the two
 protocol models (make model, doc/model_check.rst), the RTL, the reference model and the self-checking testbench
-(twelve runs), coverage (98.2% of lines, 96.9% of branches), the mutant draw (96.7% overall, 95.0% in control
+(twelve runs), coverage (98.2% of lines, 96.9% of branches), the mutant draw (100% overall, 95.0% in control
 logic), constraints by mode, synthesis, the floorplan and power grid, scan with 16 chains and the scan shift check,
 the clock tree with its trunk and port taps, routing, the ECO stage, the GDS, the equivalence of the placed netlist
 to the RTL and of the routed netlist to the placed one, and every check of the sign-off command. The block is flat,
@@ -57,9 +60,12 @@ so no flat timing across levels is needed, and the SDC sets no clock-path slew l
 needed either (sign-off's electrical check holds every pin to Liberty's slew limits).
 
 Open or thin, with nothing on the pending list:
-- Two mutants survive the draw (allowed by its bars). Neither changes anything at the ports: one is proved
-  equivalent, the other rests on reasoning and identical output traces (runs/closure_signoff.rst).
-- Hold in shift mode at FF has +2.8 ps, and the VSS drop is 1.78% against 2%.
+- One mutant survives the current draw (100% overall, 95.0% in control logic, allowed by its bars):
+  rtl/window_walk.sv:246, which changes nothing at the ports (runs/closure_signoff.rst). The earlier draw's survivor
+  at rtl/down_pipe.sv:126 is not drawn now; see runs/mutant_proofs.rst for its status.
+- The VSS drop is 1.82% against 2%. Hold at FF has +12.3 ps.
+- The flow's later reports (route, final) still use the router's own extraction, which reads long clock branches
+  faster than sign-off; only the ECO's hold repair uses sign-off's extractor (tools/README.rst).
 - The sign-off analysis adds the specified SRAM power to what the SRAMs' Liberty gives, so the grid is sized for
   134 mW of SRAM power where the specification's figures alone give 37.8 mW.
 - The scan shift check runs without delays, so lockup-latch timing rests on shift-mode timing in sign-off.
@@ -72,7 +78,7 @@ The test command, which CI runs from a clean checkout:
 
 It runs the lock comparison, the sign-off command's function checks (design, testbench, coverage, mutants), the whole flow
 to GDS (with the ECO stage on the routed database), the early sign-off run on the placed design, the flow and
-floorplan checks, the insertion-delay, keep-out and SLVT reports, the four-state reset check, the scan shift check
+floorplan checks, the insertion-delay, port-timing, keep-out and SLVT reports, the four-state reset check, the scan shift check
 and the two equivalence proofs. `make signoff` rebuilds from a clean build to GDS, runs the own checks and the full
 sign-off, and reads the PLL-rail IR drop from it; `make model` runs the protocol models (outside CI, needs rumur).
 
