@@ -8,6 +8,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/equiv.mk
 include tools/sim.mk
+include scripts/mutant_proofs.mk
 -include model/model.mk
 
 .DEFAULT_GOAL := help
@@ -21,6 +22,7 @@ help:
 	@echo "make gds          clock tree, routing, finishing and the GDS"
 	@echo "make signoff      everything from a clean build to GDS, the sign-off command and the own checks"
 	@echo "make model        the protocol model checks (outside CI)"
+	@echo "make mutant_proofs  the equivalence proofs of the surviving mutants (outside CI)"
 
 lock:
 	signoff lock
