@@ -120,3 +120,6 @@ something.
      - 0
      - 282.42 x 141.21
      - closing sign-off
+
+The mutant proofs record covers a check outside the flow, the proofs that the two survivors of the sign-off mutant
+draw leave the ports unchanged.
