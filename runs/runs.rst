@@ -131,3 +131,6 @@ something.
      - 0
      - 282.42 x 141.21
      - forwarded clocks
+
+The mutant proofs record covers a check outside the flow, the proofs that the two survivors of the sign-off mutant
+draw leave the ports unchanged.
