@@ -61,8 +61,9 @@ needed either (sign-off's electrical check holds every pin to Liberty's slew lim
 
 Open or thin, with nothing on the pending list:
 - One mutant survives the current draw (100% overall, 95.0% in control logic, allowed by its bars):
-  rtl/window_walk.sv:246, which changes nothing at the ports (runs/closure_signoff.rst). The earlier draw's survivor
-  at rtl/down_pipe.sv:126 is not drawn now; see runs/mutant_proofs.rst for its status.
+  rtl/window_walk.sv:246. It and the earlier draw's survivor at rtl/down_pipe.sv:126 are proved equal to the RTL
+  by induction (`make mutant_proofs`, outside CI, runs/mutant_proofs.rst), with `scan_en` held low. With `scan_en`
+  free the down_pipe mutant does change `tx_path` while `tx_valid` is low.
 - The VSS drop is 1.82% against 2%. Hold at FF has +12.3 ps.
 - The flow's later reports (route, final) still use the router's own extraction, which reads long clock branches
   faster than sign-off; only the ECO's hold repair uses sign-off's extractor (tools/README.rst).
