@@ -145,7 +145,9 @@ high at no more than the first reset edge, since the stall buffer clears its hea
 reset for at least five clock edges; a stale ``cmp_valid`` reloads only the hit copies, whose results no stage reads
 before a new compare reloads them. Both mutants, applied by hand, passed all twelve runs and eight more random seeds
 with output traces identical to the RTL's. The second is proved equivalent. For the first, the equivalence rests on
-that reasoning and the traces, with no proof.
+that reasoning and the traces, with no proof. Both were later proved equal to the RTL by induction (runs/mutant_proofs.rst),
+which also found that the drawn mutant of the first sets ``cmp_valid`` in every cycle out of reset rather than
+loading ``compare_next`` during reset, as described here. Both readings are proved.
 
 A second draw of DRC windows (``signoff run signoff/stirling_vse.toml --only drc --seed 2``, on the same layout
 rebuilt at fc1d224) also passed: 3 of 3 items on the 87 windows of that draw.
