@@ -4,7 +4,8 @@ Mutant proofs
 
 The sign-off mutant draw left two survivors, which the closing sign-off record argues change nothing at the
 ports. ``make mutant_proofs`` now proves both equal to the RTL by induction, with each proof built from the RTL as
-it stands and a copy in which a script changes exactly the mutated line. The runs below used the RTL at ccc0c06.
+it stands and a copy in which a script changes exactly the mutated line. The runs below used the RTL at ccc0c06. On
+the RTL of f8a7c0b, after the configuration engine's change, the three proofs passed again in 238, 399 and 3 s.
 
 The survivors
 =============
