@@ -1,0 +1,178 @@
+set results [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "build/stirling_vse"}]
+set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
+set out $::env(VIEW_OUT)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# one corner to a session: with several loaded, a written model takes the slow corner's delays
+set tags {SS slow TT typical FF fast}
+if {![dict exists $tags $corner]} {
+  error "block model: unknown corner $corner"
+}
+if {$mode ni {func shift}} {
+  error "block model: unknown mode $mode"
+}
+foreach input [list $results/6_final.odb $::env(VIEW_SPEF)] {
+  if {![file exists $input]} {
+    error "block model: no $input"
+  }
+}
+file mkdir $out
+source [file join [file dirname [file dirname [file normalize [info script]]]] tools router_hooks.tcl]
+
+set lib_dir $platform/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+read_liberty $lib_dir/fakeram7_256x32.lib
+read_liberty $lib_dir/fakeregfile_128x64.lib
+read_liberty views/ring_pll_[string tolower $corner].lib
+read_db $results/6_final.odb
+read_spef $::env(VIEW_SPEF)
+
+# clocks, case analysis, crossings and derates of the mode. the port budgets, drivers and loads stay
+# out, because the model must not count the neighbours' cells into its arcs
+set ::clock_tree_built 1
+set model_sdc(func) {func/mode func/clocks func/crossings derates}
+set model_sdc(shift) {shift/mode shift/clocks derates}
+foreach sdc $model_sdc($mode) {
+  read_sdc constraints/$sdc.sdc
+}
+write_timing_model -library_name stirling_vse -cell_name stirling_vse $out/model_${mode}_$corner.lib
+puts "block model: $mode model at $corner written"
+
+# early and late arrival of a port's rising edge, or of a clock at the register that its budgets count from
+source /opt/signoff/sdc.tcl
+proc rise_arrival {pin clock} {
+  with_output_to_variable arrival {report_arrival $pin}
+  if {![regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $arrival -> early late]} {
+    error "block model: no arrival of $clock at [get_full_name $pin] in: $arrival"
+  }
+  return [list $early $late]
+}
+proc reference_arrival {clock} {
+  set options [at_mean_arrival $clock]
+  set at [lsearch $options -reference_pin]
+  if {$at < 0} {
+    error "block model: no reference register for $clock"
+  }
+  return [rise_arrival [lindex $options $at+1] $clock]
+}
+
+if {$mode eq "shift"} {
+  set reference [open $out/shift_reference_$corner.txt w]
+  puts $reference [format "reference clk_scan %.2f %.2f" {*}[reference_arrival clk_scan]]
+  close $reference
+  exit
+}
+
+# stream and path-loss ports
+# the neighbours time these against the forwarded clock at its pin, which the model above cannot
+# relate to since the block clock starts inside the PLL. each port's check or delay is measured
+# against clk_west or clk_east with zero budgets and no uncertainty, so that the top, with the
+# forwarded clock at the pin as its reference, sees the same slack as the block does here. the
+# forwarded clocks carry the loads that the specification gives them.
+set stream_ports {
+  clk_west input {up_rx_valid up_rx_sop up_rx_eop up_rx_data[*]}
+  clk_west output {up_rx_credit up_rx_ready up_tx_valid up_tx_sop up_tx_eop up_tx_data[*]}
+  clk_east input {dn_rx_valid dn_rx_sop dn_rx_eop dn_rx_path[*] dn_rx_data[*] path_lost[*]}
+  clk_east output {dn_rx_credit dn_rx_ready dn_tx_valid dn_tx_sop dn_tx_eop dn_tx_path[*] dn_tx_data[*]}
+}
+set_clock_uncertainty 0 [all_clocks]
+set_load 4 [get_ports clk_west]
+set_load 8 [get_ports clk_east]
+set inputs {}
+set outputs {}
+foreach {clock direction names} $stream_ports {
+  set ports [get_ports $names]
+  if {$direction eq "input"} {
+    set_input_delay -clock $clock 0 $ports
+    lappend inputs {*}$ports
+  } else {
+    set_output_delay -clock $clock 0 $ports
+    lappend outputs {*}$ports
+  }
+}
+set period [get_property [get_clocks clk] period]
+
+# worst slack from or to the block clock's registers, one data edge
+proc edge_slack {port direction edge side} {
+  if {$direction eq "input"} {
+    set paths [find_timing_paths -${edge}_from $port -to [get_clocks clk] -path_delay $side -sort_by_slack]
+  } else {
+    set paths [find_timing_paths -from [get_clocks clk] -${edge}_to $port -path_delay $side -sort_by_slack]
+  }
+  if {![llength $paths]} {
+    error "block model: no $side path for [get_full_name $port] $edge"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set table [open $out/stream_arcs_$corner.txt w]
+puts $table "# period $period"
+set transitions {5 10 20 40 80 160}
+puts $table "# input_transitions $transitions"
+foreach transition $transitions {
+  set_input_transition $transition $inputs
+  foreach {clock direction names} $stream_ports {
+    if {$direction ne "input"} {
+      continue
+    }
+    foreach port [get_ports $names] {
+      set values {}
+      foreach edge {rise fall} {
+        lappend values [expr {$period - [edge_slack $port input $edge max]}]
+      }
+      foreach edge {rise fall} {
+        lappend values [expr {-[edge_slack $port input $edge min]}]
+      }
+      puts $table [format "input %s %s %g %.2f %.2f %.2f %.2f" [get_full_name $port] $clock $transition {*}$values]
+    }
+  }
+}
+
+set loads {1 2 4 8 16 32}
+puts $table "# output_loads $loads"
+foreach load $loads {
+  set_load $load $outputs
+  foreach {clock direction names} $stream_ports {
+    if {$direction ne "output"} {
+      continue
+    }
+    foreach port [get_ports $names] {
+      set values {}
+      foreach edge {rise fall} {
+        lappend values [expr {$period - [edge_slack $port output $edge max]}]
+      }
+      foreach edge {rise fall} {
+        lappend values [edge_slack $port output $edge min]
+      }
+      foreach property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+        lappend values [get_property $port $property]
+      }
+      puts $table [format "output %s %s %g %.2f %.2f %.2f %.2f %.2f %.2f %.2f %.2f" [get_full_name $port] $clock $load {*}$values]
+    }
+  }
+}
+
+# forwarded clocks at their pins: slew, and early and late arrival of the rising edge from the PLL output
+foreach port {clk_west clk_east} {
+  set pin [get_ports $port]
+  puts $table [format "clock %s %.2f %.2f %.2f %.2f" $port \
+    [get_property $pin slew_max_rise] [get_property $pin slew_max_fall] {*}[rise_arrival $pin $port]]
+}
+puts $table [format "reference clk_reg %.2f %.2f" {*}[reference_arrival clk_reg]]
+
+# clk_reg at the PLL enable register, whose paths to the stream outputs the crossing bound covers
+set paths [find_timing_paths -from [get_clocks clk_reg] -to [get_clocks {clk_west clk_east}] -sort_by_slack]
+if {![llength $paths]} {
+  error "block model: no path from clk_reg to the forwarded clocks"
+}
+set register [get_full_name [get_cells -of_objects [get_property [lindex $paths 0] startpoint]]]
+puts $table [format "arrival enable %.2f %.2f %s" {*}[rise_arrival [get_pins $register/CLK] clk_reg] $register]
+close $table
+puts "block model: stream arcs at $corner written"
