@@ -4,73 +4,313 @@ Integration notes
 
 Stirling-VSE is handed to the chip top as a hard block with its own PLL. It makes its block clock from the 100 MHz
 reference, forwards that clock to its two stream neighbours, and takes the PLL's supply pair from bumps of its own.
-The top places the block, connects its pins by abutment or short routes at the edges named below, and feeds its
-supplies from the bumps over it, without changing the outline or the pins.
+The top places the block, connects its pins by abutment or short routes at the edges named below, and lands its
+bumps on the block's M9 straps, without changing the outline or the pins.
 
-Hand-off views
-==============
+Unless a table names another run, the figures come from sign-off run 4 on the layout of commit 7777543 (final DEF
+checksum 645bdeb53611) with the sign-off configuration of commit 4330283. That run ended in ``SIGNOFF PASS`` with 28
+checks passed, and its figures are recorded in runs/signoff.csv. The fakeram and fakeregfile views are typical only,
+so every figure that rests on them is marked as an estimate. Coordinates are block coordinates in um, with the
+origin at the south-west corner of the die.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 26 52
+Outline
+=======
 
-   * - view
-     - form
-     - note
-   * - layout
-     - GDS
-     - the routed block with the kit's cells merged. The SRAMs are the kit's fakeram and fakeregfile views, and the
-       PLL is a black box whose layout the analog team supplies.
-   * - abstract
-     - LEF
-     - outline, pins with their layers, obstructions on M1 to M7, and the supply pins ``VDD``, ``VSS``,
-       ``VDD_PLL`` and ``VSS_PLL`` on M9
-   * - timing
-     - Liberty per corner
-     - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each written alone from the final layout and
-       from constraints without a driving cell, so that no corner's clock-to-output leaks into another
-   * - netlist
-     - Verilog
-     - the final netlist with its 16 scan chains stitched
-   * - parasitics
-     - SPEF per corner
-     - from the final layout, for flat timing across the boundary
-   * - constraints
-     - SDC per mode
-     - ``func`` and ``shift``, with the port budgets of the interface specification
-   * - PLL views
-     - LEF, Liberty per corner, behavioural model
-     - written by the block team from the PLL figures (40 x 40 um, pins on M7 along the north side, M1 to M6
-       obstructed, 2.5 mW), with the model's stimulus package for the testbench
-
-Every figure that rests on the fakeram or fakeregfile views is an estimate, because those views are typical only.
-The Makefile builds all of these views from a clean checkout.
-
-Outline and pins
-================
-
-The outline is a 2:1 rectangle, long east to west, and is fixed at RTL freeze from the first synthesis (see
-Floorplan in the specification). From then on the pins keep their edge, layer and order.
+The outline is a 2:1 rectangle, long east to west. It was fixed at RTL freeze from the first synthesis (see
+Floorplan in the specification), and the pins have kept their places since.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 56 30
+   :widths: 26 74
 
-   * - edge
-     - pins
-     - placement
-   * - west
-     - ``up_*`` and ``clk_west``, to the host-side PCIe adapter
-     - middle third, M4 and M6
-   * - east
-     - ``dn_*`` and ``clk_east``, to the router's downstream adapters and PCIe controllers
-     - middle third, M4 and M6
-   * - north
-     - register port, ``path_lost``, ``rst_n``, ``test_mode``, scan
-     - M5 and M7
-   * - south
-     - ``clk_ref``
-     - just west of the PLL keep-out
+   * - item
+     - value
+   * - die
+     - 0 to 282.42 by 0 to 141.21, 39,880.5 um2
+   * - core
+     - 2.16 to 280.26 by 2.16 to 139.05, 507 rows of 0.27 um
+   * - ``ring_pll`` (``u_pll``)
+     - 74.304 to 114.304 by 2.16 to 42.16, R0, its south side on the core edge
+   * - PLL keep-out
+     - 69.304 to 119.304 by 2.16 to 47.16, free of cells
+   * - signal layers
+     - M1 to M7, with M1 to M6 obstructed over the PLL
+   * - supply layers
+     - M1 and M2 rails, M5 and M6 straps, an M8 and M9 mesh, and the supply pins on M9
+
+Pins
+====
+
+The block has 681 pins. The 677 signal pins stand on the four edges, and the four supply pins are M9 straps over the
+block (see Bumps and feed points). Each signal pin is a small rectangle at the die edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 40 24
+
+   * - layer
+     - edges
+     - shape (um, across the edge by into the block)
+     - least pitch (um)
+   * - M4
+     - west, east
+     - 0.024 by 0.084
+     - 0.096
+   * - M6
+     - west, east
+     - 0.032 by 0.069
+     - 0.128
+   * - M5
+     - north, south
+     - 0.024 by 0.084
+     - 0.096
+   * - M7
+     - north
+     - 0.032 by 0.069
+     - 0.128
+
+The bits of a bus are shared between the two layers of their edge and do not stand in bit order, because each pin
+was placed next to its logic. The tables give the span of each group, and the abstract and the final DEF give every
+pin's exact place. Every span below is measured between pin centres.
+
+West edge, 265 pins between y = 47.12 and 94.10 (the middle third), to the host-side PCIe adapter:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 10 40
+
+   * - pins
+     - dir
+     - M4
+     - M6
+     - y
+   * - ``up_rx_data[127:0]``
+     - in
+     - 74
+     - 54
+     - 47.120 to 54.160
+   * - ``up_rx_sop``
+     - in
+     -
+     - 1
+     - 50.832
+   * - ``up_rx_eop``
+     - in
+     -
+     - 1
+     - 51.088
+   * - ``up_rx_valid``
+     - in
+     - 1
+     -
+     - 54.252
+   * - ``up_rx_credit``
+     - out
+     -
+     - 1
+     - 56.208
+   * - ``up_tx_valid``
+     - out
+     - 1
+     -
+     - 59.724
+   * - ``up_tx_data[127:0]``
+     - out
+     - 79
+     - 49
+     - 60.048 to 91.792
+   * - ``up_rx_ready``
+     - out
+     -
+     - 1
+     - 68.752
+   * - ``clk_west``
+     - out
+     - 1
+     -
+     - 81.420
+   * - ``up_tx_sop``
+     - out
+     - 1
+     -
+     - 92.268
+   * - ``up_tx_eop``
+     - out
+     -
+     - 1
+     - 94.096
+
+East edge, 273 pins between y = 47.12 and 83.82, to the router's downstream adapters and PCIe controllers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 10 40
+
+   * - pins
+     - dir
+     - M4
+     - M6
+     - y
+   * - ``dn_rx_data[127:0]``
+     - in
+     - 73
+     - 55
+     - 47.120 to 54.060
+   * - ``dn_tx_data[127:0]``
+     - out
+     - 71
+     - 57
+     - 54.156 to 72.204
+   * - ``dn_tx_sop``
+     - out
+     - 1
+     -
+     - 59.340
+   * - ``dn_tx_eop``
+     - out
+     - 1
+     -
+     - 59.916
+   * - ``dn_tx_path[3:0]``
+     - out
+     - 3
+     - 1
+     - 60.204 to 60.972
+   * - ``dn_rx_path[3:0]``
+     - in
+     - 4
+     -
+     - 61.740 to 62.700
+   * - ``dn_rx_sop``
+     - in
+     - 1
+     -
+     - 62.412
+   * - ``dn_rx_valid``
+     - in
+     - 1
+     -
+     - 62.796
+   * - ``dn_rx_eop``
+     - in
+     - 1
+     -
+     - 62.988
+   * - ``dn_tx_valid``
+     - out
+     -
+     - 1
+     - 70.544
+   * - ``dn_rx_ready``
+     - out
+     - 1
+     -
+     - 71.628
+   * - ``dn_rx_credit``
+     - out
+     -
+     - 1
+     - 71.824
+   * - ``clk_east``
+     - out
+     - 1
+     -
+     - 83.820
+
+North edge, 138 pins. The scan pins stand in pairs along the whole edge (their places are listed under Test mode
+and scan chains), and the rest between x = 136.21 and 182.61:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 10 40
+
+   * - pins
+     - dir
+     - M5
+     - M7
+     - x
+   * - ``scan_in[15:0]``
+     - in
+     - 16
+     -
+     - 9.852 to 270.588
+   * - ``scan_out[15:0]``
+     - out
+     - 16
+     -
+     - 11.868 to 272.556
+   * - ``scan_en``
+     - in
+     -
+     - 1
+     - 136.208
+   * - ``path_lost[15:0]``
+     - in
+     - 8
+     - 8
+     - 160.528 to 165.900
+   * - ``clk_scan``
+     - in
+     - 1
+     -
+     - 164.748
+   * - ``clk_reg``
+     - in
+     - 1
+     -
+     - 164.844
+   * - ``reg_rdata[31:0]``
+     - out
+     - 16
+     - 16
+     - 166.416 to 182.604
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - 169.740
+   * - ``reg_wdata[31:0]``
+     - in
+     - 16
+     - 16
+     - 172.560 to 181.836
+   * - ``rst_n``
+     - in
+     -
+     - 1
+     - 172.944
+   * - ``reg_addr[15:0]``
+     - in
+     - 10
+     - 6
+     - 174.096 to 180.876
+   * - ``rst_reg_n``
+     - in
+     - 1
+     -
+     - 175.980
+   * - ``reg_req``
+     - in
+     - 1
+     -
+     - 180.300
+   * - ``reg_write``
+     - in
+     - 1
+     -
+     - 181.164
+   * - ``reg_error``
+     - out
+     - 1
+     -
+     - 182.028
+   * - ``reg_ack``
+     - out
+     - 1
+     -
+     - 182.508
+
+South edge, one pin: ``clk_ref`` (in, M5) at x = 68.316, 0.99 um west of the PLL keep-out.
 
 Forwarded clocks and the neighbours
 ===================================
@@ -128,3 +368,42 @@ Resets, test and the register port
 and ``scan_en`` are static in each mode, low in ``func`` and high in ``shift``. In ``shift`` mode ``clk_scan`` (100
 MHz) clocks every flop, the PLL is disabled, and the 16 chains run from ``scan_in`` to ``scan_out``. The register
 port runs on its own asynchronous 200 MHz ``clk_reg`` with a 2.25 ns budget on every pin.
+
+Hand-off views
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - view
+     - form
+     - note
+   * - layout
+     - GDS
+     - the routed block with the kit's cells merged. The SRAMs are the kit's fakeram and fakeregfile views, and the
+       PLL is a black box whose layout the analog team supplies.
+   * - abstract
+     - LEF
+     - outline, pins with their layers, obstructions on M1 to M7, and the supply pins ``VDD``, ``VSS``,
+       ``VDD_PLL`` and ``VSS_PLL`` on M9
+   * - timing
+     - Liberty per corner
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each written alone from the final layout and
+       from constraints without a driving cell, so that no corner's clock-to-output leaks into another
+   * - netlist
+     - Verilog
+     - the final netlist with its 16 scan chains stitched
+   * - parasitics
+     - SPEF per corner
+     - from the final layout, for flat timing across the boundary
+   * - constraints
+     - SDC per mode
+     - ``func`` and ``shift``, with the port budgets of the interface specification
+   * - PLL views
+     - LEF, Liberty per corner, behavioural model
+     - written by the block team from the PLL figures (40 x 40 um, pins on M7 along the north side, M1 to M6
+       obstructed, 2.5 mW), with the model's stimulus package for the testbench
+
+Every figure that rests on the fakeram or fakeregfile views is an estimate, because those views are typical only.
+The Makefile builds all of these views from a clean checkout.
