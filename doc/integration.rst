@@ -312,19 +312,132 @@ and scan chains), and the rest between x = 136.21 and 182.61:
 
 South edge, one pin: ``clk_ref`` (in, M5) at x = 68.316, 0.99 um west of the PLL keep-out.
 
-Forwarded clocks and the neighbours
-===================================
+Forwarded clocks
+================
 
-``clk_west`` and ``clk_east`` carry the block clock to the host-side adapter and to the router. The neighbours'
-interface registers for the stream ports must run on these clocks, and the router's registers that drive
-``path_lost`` on ``clk_east``. They must sit close enough to the block that their paths fit the budgets (333 ps
-west, 417 ps east, 375 ps for path loss, each taken from the forwarded clock's edge at the block's pin). The
-neighbours cross into their own clocks behind those registers.
+``clk_west`` and ``clk_east`` carry the block clock ``clk`` out to the host-side adapter and to the router. Each has
+a driver beside its pin, fed from the clock tap of its edge that also clocks that edge's port registers. The
+neighbours' interface registers for the stream ports must run on these clocks, and so must the router's registers
+that drive ``path_lost``, on ``clk_east``. Both clocks stop while the PLL is disabled or ``rst_n`` is low, and in
+shift mode they carry ``clk_scan``.
 
-The block's outputs carry no back pressure. The router's credit loop must be sized for the edge-to-edge latency,
-which is 7 cycles and at most 9. A sender starts with no credits, clears its count while ready is low, and treats a
-stop of the forwarded clock (the PLL disabled, or ``rst_n``) as the end of its credits, because ready is low for at
-least two cycles when the clock starts again.
+The table gives the rising edge at each pin after the edge at the PLL's output, early and late under the 5% derates
+of the constraints, and the mean arrival of ``clk`` at the block's registers. The figures come from
+scripts/port_timing.tcl (``make port_timing``) on the layout of commit 7777543 with the router's extraction, one
+corner to a session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - corner
+     - ``clk_west`` (ps)
+     - ``clk_east`` (ps)
+     - ``clk`` at the registers, mean (ps)
+   * - SS
+     - 278.7 to 326.1
+     - 260.6 to 306.2
+     - 274.1
+   * - TT
+     - 219.4 to 256.1
+     - 203.8 to 239.2
+     - 214.2
+   * - FF
+     - 185.1 to 215.4
+     - 171.5 to 200.7
+     - 180.9
+
+On the parasitics of sign-off run 4 the same script reads ``clk_west`` at 284.3 to 332.1 ps and ``clk_east`` at
+266.1 to 312.2 ps at SS, about 6 ps later (run record of the forwarded clocks). Every stream and path-loss port is
+launched and sampled on the rising edge.
+
+The block's outputs carry no back pressure, so the router's credit loop must be sized for the edge-to-edge latency,
+which is 7 cycles and at most 9 (see Credits, ready and latency in the interface specification). The testbench
+measured 7 cycles in both directions in sign-off run 4. A sender starts with no credits and clears its count while
+ready is low. It must take a stop of its forwarded clock (the PLL disabled, or ``rst_n``) as the end of its credits,
+because ready is low for at least two cycles when the clock starts again.
+
+Port budgets
+============
+
+The stream and path-loss budgets count from the edge of the forwarded clock at the block's pin. For an input the
+budget is the latest arrival after that edge, and for an output it is the time that the receiver needs before the
+next edge. Hold is checked against no external delay, so an input must not change before the edge at the pin, and an
+output does not change before it. A neighbour's own clock insertion, from the block's pin to its registers, therefore
+counts against the budget of every input and against the hold margin of every output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 40 16
+
+   * - ports
+     - clock
+     - counted from
+     - budget
+   * - ``up_*``, in and out
+     - ``clk_west``
+     - the edge of ``clk_west`` at the block's pin
+     - 333 ps
+   * - ``dn_*``, in and out
+     - ``clk_east``
+     - the edge of ``clk_east`` at the block's pin
+     - 417 ps
+   * - ``path_lost[15:0]``
+     - ``clk_east``
+     - the edge of ``clk_east`` at the block's pin
+     - 375 ps
+   * - ``reg_*``, in and out
+     - ``clk_reg``
+     - the mean arrival of ``clk_reg`` at the block's registers
+     - 2.25 ns
+   * - every functional and scan pin, shift mode
+     - ``clk_scan``
+     - the mean arrival of ``clk_scan`` at the block's registers
+     - 2 ns
+
+The ``path_lost`` pins stand on the north edge while ``clk_east`` leaves on the east edge, so the router's wires to
+them cross to the north edge inside the 375 ps.
+
+``clk_reg`` is the register port's own 200 MHz clock, asynchronous to the others, and its constraints take the
+register nearest the mean arrival as the reference. In sign-off run 4 the mean arrival of ``clk_reg`` at its 88 port
+registers was 116.3 ps after the edge at the ``clk_reg`` pin at SS, 83.9 ps at TT and 65.6 ps at FF, so at SS a
+register-port input may arrive up to 2,366 ps after the edge at the pin. In the same run ``clk_scan`` reached its
+port registers at a mean of 363.4, 288.3 and 245.0 ps.
+
+The least slack of each port group, in ps, setup and hold, from the same port timing run as the arrivals above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - group
+     - SS
+     - TT
+     - FF
+   * - west in
+     - +84.0 / +190.8
+     - +213.0 / +131.4
+     - +281.2 / +91.8
+   * - west out
+     - +96.1 / +145.9
+     - +208.3 / +94.0
+     - +269.4 / +65.7
+   * - east in
+     - +78.6 / +163.4
+     - +186.9 / +108.8
+     - +243.4 / +78.0
+   * - east out
+     - +100.0 / +88.9
+     - +181.7 / +58.2
+     - +225.4 / +41.0
+   * - path loss in
+     - +84.1 / +156.8
+     - +195.2 / +98.0
+     - +256.5 / +67.2
+
+On the parasitics of sign-off run 4 the same script gives figures within 10.6 ps of these at SS and FF. The largest
+difference is the west outputs' hold at SS (+135.3 ps there), and the least hold at FF is then +40.0 ps at the east
+outputs. The setup and hold figures already include the 25 ps and 8 ps uncertainties.
 
 PLL reference and supply
 ========================
