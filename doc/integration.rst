@@ -439,40 +439,163 @@ On the parasitics of sign-off run 4 the same script gives figures within 10.6 ps
 difference is the west outputs' hold at SS (+135.3 ps there), and the least hold at FF is then +40.0 ps at the east
 outputs. The setup and hold figures already include the 25 ps and 8 ps uncertainties.
 
-PLL reference and supply
-========================
+PLL reference and supply pair
+=============================
 
-``clk_ref`` enters on the south edge just west of the PLL keep-out and reaches the PLL's reference pin without a
-buffer. The top must deliver a 100 MHz reference whose jitter, together with the PLL's, stays within the 25 ps setup
-uncertainty of the block clock.
+``ring_pll`` stands on the south edge a third of the way from the west corner. Its LEF, Liberty and model are
+written by the block team from the PLL's figures (40 x 40 um, pins on M7 along the north side, M1 to M6 obstructed
+over the whole macro, 2.5 mW). Its signal pins are 0.032 um wide and reach 0.5 um into the macro from its north
+edge, at y = 41.66 to 42.16. Only the supply pair reaches the top.
 
-``VDD_PLL`` and ``VSS_PLL`` are a separate supply pair at 0.7 V. Their bumps land over the PLL's north half, the
-``VDD_PLL`` bump over its west end and the ``VSS_PLL`` bump over its east end, where the macro's supply pins are,
-and the block is signed off with their feed points on its own M9 straps there. The PLL draws 2.5 mW. The top must
-not tie these nets to ``VDD`` and ``VSS`` inside the block's outline.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 36 40
 
-The PLL's lock time sets the minimum length of ``rst_n`` (see Resets in the interface specification). The testbench
-model locks in 20 reference cycles, and the top must take the real figure from the PLL's datasheet. Firmware
-programs the divider and enable through the register port after every ``rst_n``.
+   * - macro pin
+     - dir
+     - place
+     - connects to
+   * - ``ref_clk``
+     - in
+     - x = 88.512
+     - the ``clk_ref`` pin, without a buffer
+   * - ``enable``
+     - in
+     - x = 89.792
+     - ``pll_control``, forced low in ``test_mode``
+   * - ``divider[5:0]``
+     - in
+     - x = 91.072 to 97.472, 1.28 apart
+     - ``pll_control``
+   * - ``lock``
+     - out
+     - x = 98.752
+     - the lock synchronizers in ``clk`` and ``clk_reg``
+   * - ``clk_out``
+     - out
+     - x = 100.032
+     - the test-clock mux of ``clk``
+   * - ``VDD_PLL``
+     - supply
+     - four M7 strips, x = 76.032 to 82.720, y = 22.16 to 42.16
+     - the block's ``VDD_PLL`` pin through M8
+   * - ``VSS_PLL``
+     - supply
+     - four M7 strips, x = 105.856 to 112.544, y = 22.16 to 42.16
+     - the block's ``VSS_PLL`` pin through M8
+
+``clk_ref`` runs from its south pin north through the keep-out on M5 and steps up to M7 north of the macro to reach
+the reference pin. The top must deliver a 100 MHz reference whose jitter, together with the PLL's, stays within the
+25 ps setup uncertainty of the block clock. In shift mode the tester holds ``clk_ref`` low.
+
+``VDD_PLL`` and ``VSS_PLL`` are a separate supply pair at 0.7 V. The block's pins for them are the pair's own M9
+straps over the macro's north half, where M8 and M9 carry no ``VDD`` or ``VSS``. Each net has four straps 1.6 um
+wide, at x centres 10 um apart, interleaved with the other net's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - pin
+     - M9 strap centres, x
+     - y
+   * - ``VDD_PLL``
+     - 76.304, 86.304, 96.304, 106.304
+     - 22.16 to 42.16
+   * - ``VSS_PLL``
+     - 81.304, 91.304, 101.304, 111.304
+     - 22.16 to 42.16
+
+The top must not tie these nets to ``VDD`` and ``VSS`` inside the block's outline. The PLL's lock time sets the
+minimum length of ``rst_n`` (see Resets), and firmware programs the divider and enable through the register port
+after every ``rst_n``.
 
 Bumps and feed points
 =====================
 
-The block is fed from the chip's bumps, which stand on a 40 um grid with VDD and VSS offset by 20 um. In block
-coordinates the VDD bumps are centred at x = 11.41 + 40k um (k = 0 to 6) and the VSS bumps 20 um east of them, in
-four rows at y = 12.5, 52.5, 92.5 and 132.5 um. Each bump's 16 um pad lies over four 2 um M9 straps of its net, and
-the sign-off analysis models it as four feed points on each of those straps, at the coordinates given in the sign-off
-configuration. The top's bump map must put VDD and VSS bumps at those places, with pads that reach all four straps,
-and the PLL pair's bumps over the PLL's north half. A bump moved or left out changes the block's IR drop and needs a
-new analysis. With these bumps the block's own drop is 1.43% on VDD and 1.78% on VSS.
+The block is fed from the chip's bumps, which stand on a 40 um grid with ``VDD`` and ``VSS`` 20 um apart and have
+16 um pads. The ``VDD`` and ``VSS`` pins are M9 straps 2 um wide running the height of the core (y = 2.15 to
+139.06), in groups of four 4.5 um apart under each bump column. The straps that cross the PLL pair's region are cut
+between y = 21.2 and 43.2. Sign-off analyses the block with ideal sources at feed points on the straps under each
+pad, which scripts/bump_sources.py writes into the sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 26 24
+
+   * - net
+     - bump centres
+     - straps under a pad
+     - feed points
+   * - ``VDD``
+     - x = 11.41 + 40k (k = 0 to 6), in rows at y = 12.5, 52.5, 92.5 and 132.5, 28 bumps
+     - four, at 2.25 and 6.75 um either side of the bump centre
+     - four on each strap, at 2 and 6 um either side of the bump centre, 448 in all
+   * - ``VSS``
+     - x = 31.41 + 40k (k = 0 to 6), in the same rows, 28 bumps
+     - as ``VDD``
+     - as ``VDD``, 448 in all
+   * - ``VDD_PLL``
+     - over the macro's north half, at its west end
+     - ``VDD_PLL`` straps
+     - one on each of the four straps at y = 32.16
+   * - ``VSS_PLL``
+     - over the macro's north half, at its east end
+     - ``VSS_PLL`` straps
+     - one on each of the four straps at y = 32.16
+
+The lowest row's bumps at x = 71.41 (``VSS``), 91.41 (``VDD``) and 111.41 (``VSS``) stand over the PLL's south half.
+The PLL pair's feed points lie at y = 32.16, between the lowest two rows of the core grid.
+
+The top's bump map must put a bump of the right net at every one of these places, with a pad that reaches every
+strap that the model feeds. A bump moved or left out changes the block's IR drop and needs a new analysis. Note
+that one 16 um pad over an end of the macro reaches only two of its net's four straps, while the model feeds all
+four. The bound in the specification (Power grid), with feed points on two straps within 10 um of an M8 strap, is
+10.0 mV (1.4%) for each net of the pair.
 
 IR-drop share
 =============
 
-The block's analysis starts at ideal sources on its feed points, so its 2% limit (14 mV at 0.7 V) covers only the
-grid inside the block. The drops of the package, the bumps and any top-level grid add to it. The top must keep its
-own drop to each bump within its share of the chip's budget, so that the two together stay within what the cells and
-the PLL are specified for.
+The block's analysis is static, at 0.7 V, with the workload's activity at TT and ideal sources at the feed points.
+It adds 1.5 mW on each 256x32, 1.2 mW on each 128x64 and 2.5 mW on the PLL to what the macros' Liberty views give.
+Because the SRAM views are typical only, every figure in this section is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 32 14 18
+
+   * - net
+     - block's own drop
+     - worst place
+     - limit
+     - left for the chip
+   * - ``VDD``
+     - 9.93 mV, 1.42%
+     - upstream stall buffer, (271.1, 19.1)
+     - 14 mV, 2%
+     - 4.07 mV, 0.58%
+   * - ``VSS``
+     - 12.72 mV, 1.82%
+     - beside the downstream stall buffers, (4.9, 32.4)
+     - 14 mV, 2%
+     - 1.28 mV, 0.18%
+   * - ``VDD_PLL``
+     - 1.84 mV, 0.26%
+     - PLL, (79.4, 32.2)
+     - 14 mV, 2%
+     - 12.16 mV, 1.74%
+   * - ``VSS_PLL``
+     - 4.82 mV, 0.69%
+     - PLL, (109.2, 32.2)
+     - 14 mV, 2%
+     - 9.18 mV, 1.31%
+
+The drops of the levels add. The cells and the PLL see the block's own drop plus the drop of the package, the bumps
+and whatever the top puts above M9, so if the chip holds each net within 2% at the cells, its own share is the last
+column. On ``VSS`` that leaves 1.28 mV for the package, the bumps and the top together.
+
+The same run gives 166.4 mW for the block in the workload at TT, of which the SRAMs and the PLL take 137.2 mW (an
+estimate). That is about 234 mA on ``VDD`` and ``VSS`` and 3.6 mA on the PLL pair at 0.7 V.
 
 Resets, test and the register port
 ==================================
