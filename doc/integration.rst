@@ -597,13 +597,185 @@ column. On ``VSS`` that leaves 1.28 mV for the package, the bumps and the top to
 The same run gives 166.4 mW for the block in the workload at TT, of which the SRAMs and the PLL take 137.2 mW (an
 estimate). That is about 234 mA on ``VDD`` and ``VSS`` and 3.6 mA on the PLL pair at 0.7 V.
 
-Resets, test and the register port
-==================================
+Resets
+======
 
-``rst_n`` and ``rst_reg_n`` are asynchronous, active low, and must be held for their minimum lengths. ``test_mode``
-and ``scan_en`` are static in each mode, low in ``func`` and high in ``shift``. In ``shift`` mode ``clk_scan`` (100
-MHz) clocks every flop, the PLL is disabled, and the 16 chains run from ``scan_in`` to ``scan_out``. The register
-port runs on its own asynchronous 200 MHz ``clk_reg`` with a 2.25 ns budget on every pin.
+``rst_n`` and ``rst_reg_n`` are asynchronous and active low. Each is asserted at once and released through a
+synchronizer in every clock domain that it reaches, so the top may assert and release them at any time, but must
+hold each low for at least its minimum length (see Resets in the interface specification).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 54 32
+
+   * - reset
+     - resets
+     - minimum length
+   * - ``rst_n``
+     - the ``clk`` and ``clk_ref`` logic and the PLL settings, so the PLL is disabled and ``clk``, ``clk_west`` and
+       ``clk_east`` stop
+     - 40 ns + ``T_lock``
+   * - ``rst_reg_n``
+     - the register port's handshake only, while the PLL and the traffic keep running
+     - 4 ``clk_reg`` cycles, 20 ns
+
+``T_lock`` is the PLL's lock time, which the top must take from the PLL's datasheet. The testbench's model locks
+after 20 reference cycles, which makes ``rst_n`` 240 ns in simulation. The constraints bound the assertion inside
+the block to 833.3 ps from the ``rst_n`` pin and 5 ns from the ``rst_reg_n`` pin to every register and gated output.
+In ``test_mode`` each domain's reset is taken straight from its pin, so a reset then lasts exactly as long as the
+pin is low.
+
+After ``rst_n`` the PLL is disabled with a divider of 12. Firmware writes the divider and then sets the enable. The
+core leaves reset at least four block clock cycles after the PLL locks, clears its SRAMs in 256 cycles, returns 128
+credits on each input and raises ready.
+
+Test mode and scan chains
+=========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 62
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - func
+     - 0
+     - 0
+     - ``clk`` from the PLL, ``clk_reg`` and ``clk_ref``
+   * - shift
+     - 1
+     - 1
+     - ``clk_scan`` at 100 MHz through the test-clock muxes of all three, with ``clk_ref`` held low
+
+``test_mode`` and ``scan_en`` are straps, held for a whole test or for the whole of functional operation. In
+``test_mode`` the PLL enable is forced low and the resets come from their pins. In shift mode the tester drives and
+samples every pin on ``clk_scan`` with 2 ns in and out (see Port budgets), holds ``rst_n`` and ``rst_reg_n`` high,
+and sees ``clk_scan`` on ``clk_west`` and ``clk_east``. Sign-off times the two modes func and shift, and capture
+cycles (``test_mode`` high, ``scan_en`` low) are not timed as a mode of their own.
+
+The 16 chains hold 22,530 scan flops. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, whose M5 pins stand
+about 2 um apart. Only chain 0 changes clock domain. It starts with the
+``clk_ref`` and ``clk_reg`` flops, and a lockup latch (DLLx1, on the clock of the flop before it and open while that
+clock is low) stands at each change. Every chain ends on a block-clock register. Each flop passes its inverted output
+to the next one's scan input, and every chain has an odd number of inversions from ``scan_in`` to ``scan_out``, so
+a bit leaves its chain inverted. The 11 asynchronously reset flops of the reset synchronizers and the lock release
+have no scan twin and stay off the chains.
+
+A load of the longest chain takes 1,409 shift cycles, 14.09 us at 100 MHz. The chains below come from
+scripts/scan_chains.tcl on the layout of commit 7777543, and the scan shift check on that layout passed
+(``SCAN SHIFT PASS: 16 chains, longest 1409``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 12 10 30 28
+
+   * - chain
+     - ``scan_in`` x
+     - ``scan_out`` x
+     - flops
+     - clock domains, from ``scan_in``
+     - lockup latches
+   * - 0
+     - 9.852
+     - 11.868
+     - 1,409
+     - ``clk_ref`` (12), ``clk_reg`` (116), ``clk`` (1,281)
+     - ``scan_lockup_0_0`` after the ``clk_ref`` flops, ``scan_lockup_0_1`` after the ``clk_reg`` flops
+   * - 1
+     - 27.228
+     - 29.244
+     - 1,409
+     - ``clk``
+     - none
+   * - 2
+     - 44.604
+     - 46.620
+     - 1,409
+     - ``clk``
+     - none
+   * - 3
+     - 61.980
+     - 63.996
+     - 1,409
+     - ``clk``
+     - none
+   * - 4
+     - 79.356
+     - 81.372
+     - 1,409
+     - ``clk``
+     - none
+   * - 5
+     - 96.780
+     - 98.748
+     - 1,409
+     - ``clk``
+     - none
+   * - 6
+     - 114.156
+     - 116.124
+     - 1,409
+     - ``clk``
+     - none
+   * - 7
+     - 131.532
+     - 133.500
+     - 1,409
+     - ``clk``
+     - none
+   * - 8
+     - 148.908
+     - 150.924
+     - 1,409
+     - ``clk``
+     - none
+   * - 9
+     - 166.284
+     - 168.300
+     - 1,409
+     - ``clk``
+     - none
+   * - 10
+     - 183.660
+     - 185.676
+     - 1,409
+     - ``clk``
+     - none
+   * - 11
+     - 201.036
+     - 203.052
+     - 1,409
+     - ``clk``
+     - none
+   * - 12
+     - 218.412
+     - 220.428
+     - 1,409
+     - ``clk``
+     - none
+   * - 13
+     - 235.788
+     - 237.804
+     - 1,409
+     - ``clk``
+     - none
+   * - 14
+     - 253.212
+     - 255.180
+     - 1,409
+     - ``clk``
+     - none
+   * - 15
+     - 270.588
+     - 272.556
+     - 1,395
+     - ``clk``
+     - none
+
+The chain list among the hand-off views (stirling_vse_chains.txt) gives the chain, its scan-in and scan-out port,
+length, clock domains and lockup latches in a form that a test engineer can load.
 
 Hand-off views
 ==============
