@@ -777,6 +777,26 @@ scripts/scan_chains.tcl on the layout of commit 7777543, and the scan shift chec
 The chain list among the hand-off views (stirling_vse_chains.txt) gives the chain, its scan-in and scan-out port,
 length, clock domains and lockup latches in a form that a test engineer can load.
 
+What the top must not change
+============================
+
+The block was signed off as it stands, so the top must keep the following.
+
+- The outline and orientation. The block is placed as in its abstract (R0), with the west edge towards the
+  host-side adapter and its origin on the chip's bump grid, so that a ``VDD`` bump centre falls at (11.41, 12.5).
+- Every pin, by name, layer, shape and place. The top connects the pins by abutment or short routes at their own
+  edge.
+- The M9 straps and the feed points. A bump of the right net lands at every place given under Bumps and feed points,
+  with a pad that reaches the straps that the model feeds.
+- The supply pairs. ``VDD_PLL`` and ``VSS_PLL`` are not tied to ``VDD`` and ``VSS`` inside the outline.
+- The inside of the outline. The top adds no cells there, and no shapes on M1 to M9 apart from the bump connections
+  to the M9 pins. This keeps the PLL keep-out free of cells and the area over the PLL free of M1 to M6 shapes.
+- The reference path. ``clk_ref`` reaches the PLL from its south pin without a buffer, so the top's reference route
+  ends at that pin.
+- The forwarded clocks. The neighbours' interface registers and the router's ``path_lost`` drivers run on
+  ``clk_west`` and ``clk_east``, and not on any other copy of the block clock, because the budgets count from the
+  edges at those pins.
+
 Hand-off views
 ==============
 
