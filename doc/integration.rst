@@ -800,38 +800,63 @@ The block was signed off as it stands, so the top must keep the following.
 Hand-off views
 ==============
 
+``make views`` builds the hand-off views from the signed-off routed database into build/views/, and ``make
+signoff`` builds them as well. Committed copies of the small views stand in handoff/. The GDS, the netlist and the
+SPEF are built only.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 52
+   :widths: 34 14 52
 
-   * - view
-     - form
-     - note
-   * - layout
-     - GDS
-     - the routed block with the kit's cells merged. The SRAMs are the kit's fakeram and fakeregfile views, and the
-       PLL is a black box whose layout the analog team supplies.
-   * - abstract
-     - LEF
-     - outline, pins with their layers, obstructions on M1 to M7, and the supply pins ``VDD``, ``VSS``,
-       ``VDD_PLL`` and ``VSS_PLL`` on M9
-   * - timing
-     - Liberty per corner
-     - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each written alone from the final layout and
-       from constraints without a driving cell, so that no corner's clock-to-output leaks into another
-   * - netlist
-     - Verilog
-     - the final netlist with its 16 scan chains stitched
-   * - parasitics
-     - SPEF per corner
-     - from the final layout, for flat timing across the boundary
-   * - constraints
-     - SDC per mode
-     - ``func`` and ``shift``, with the port budgets of the interface specification
-   * - PLL views
-     - LEF, Liberty per corner, behavioural model
-     - written by the block team from the PLL figures (40 x 40 um, pins on M7 along the north side, M1 to M6
-       obstructed, 2.5 mW), with the model's stimulus package for the testbench
+   * - file
+     - view
+     - contents
+   * - stirling_vse.gds
+     - layout
+     - the routed block with the kit's cells merged. The SRAMs are the kit's fakeram and fakeregfile views, and
+       the PLL is a black box whose layout the analog team supplies.
+   * - stirling_vse.lef
+     - abstract
+     - the outline, every signal pin with its layer and shape, the obstructions, and the ``VDD``, ``VSS``,
+       ``VDD_PLL`` and ``VSS_PLL`` pins on M9 where the bumps land
+   * - stirling_vse_ss.lib, stirling_vse_tt.lib, stirling_vse_ff.lib
+     - timing
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), written from the final layout. Every input has
+       setup and hold and every output its clock-to-output against the clock that the top sees, and ``clk_west``
+       and ``clk_east`` are modelled so that the top can time the neighbours' interface registers.
+   * - stirling_vse.v
+     - netlist
+     - the final netlist with its 16 scan chains
+   * - stirling_vse_ss.spef, stirling_vse_tt.spef, stirling_vse_ff.spef
+     - parasitics
+     - from the final layout. ASAP7 has one set of extraction rules, so the three files hold the same extraction
+       under each corner's name.
+   * - stirling_vse_func.sdc, stirling_vse_shift.sdc
+     - constraints
+     - one file a mode, as the top reads them with the abstract, with every budget and exception and its reason
+   * - stirling_vse_chains.txt
+     - chain list
+     - one line a chain (see Test mode and scan chains)
+   * - ring_pll.lef, ring_pll_ss.lib, ring_pll_tt.lib, ring_pll_ff.lib, ring_pll.sv
+     - PLL views
+     - written by the block team from the PLL's figures. The model takes its frequency offset and lock time from
+       the testbench's package ``pll_stim_pkg``, which a simulation of the top must compile with it.
 
-Every figure that rests on the fakeram or fakeregfile views is an estimate, because those views are typical only.
-The Makefile builds all of these views from a clean checkout.
+The SDC files are read after the Tcl variable ``vse_instance`` is set to the block's instance name (``u_vse``
+here):
+
+.. code-block:: tcl
+
+   set vse_instance u_vse
+   read_sdc build/views/stirling_vse_func.sdc
+
+They create ``clk_west`` and ``clk_east`` as clocks on the instance's output pins, with source latencies for the
+clock's arrival at those pins, and take the stream and path-loss budgets from them.
+
+Acceptance tolerance
+--------------------
+
+The acceptance check reads the technology LEF, the abstract and the Liberty views into a fresh session, and compares
+the Liberty model's timing of each port group at SS and FF with the block's own timing of the same ports on the
+routed database. The two must agree within FIGURE-PENDING ps at every port group. The reason for that figure is
+FIGURE-PENDING.
