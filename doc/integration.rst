@@ -7,7 +7,7 @@ reference, forwards that clock to its two stream neighbours, and takes the PLL's
 The top places the block, connects its pins by abutment or short routes at the edges named below, and lands its
 bumps on the block's M9 straps, without changing the outline or the pins.
 
-Unless a table names another run, the figures come from sign-off run 4 on the layout of commit 7777543 (final DEF
+Unless a section names another run, its figures come from sign-off run 4 on the layout of commit 7777543 (final DEF
 checksum 645bdeb53611) with the sign-off configuration of commit 4330283. That run ended in ``SIGNOFF PASS`` with 28
 checks passed, and its figures are recorded in runs/signoff.csv. The fakeram and fakeregfile views are typical only,
 so every figure that rests on them is marked as an estimate. Coordinates are block coordinates in um, with the
@@ -17,7 +17,7 @@ Outline
 =======
 
 The outline is a 2:1 rectangle, long east to west. It was fixed at RTL freeze from the first synthesis (see
-Floorplan in the specification), and the pins have kept their places since.
+Floorplan in the specification). The pin places given below are those of the layout of commit 7777543.
 
 .. list-table::
    :header-rows: 1
@@ -310,15 +310,15 @@ and scan chains), and the rest between x = 136.21 and 182.61:
      -
      - 182.508
 
-South edge, one pin: ``clk_ref`` (in, M5) at x = 68.316, 0.99 um west of the PLL keep-out.
+The south edge has one pin, ``clk_ref`` (in, M5), at x = 68.316, 0.99 um west of the PLL keep-out.
 
 Forwarded clocks
 ================
 
 ``clk_west`` and ``clk_east`` carry the block clock ``clk`` out to the host-side adapter and to the router. Each has
 a driver beside its pin, fed from the clock tap of its edge that also clocks that edge's port registers. The
-neighbours' interface registers for the stream ports must run on these clocks, and so must the router's registers
-that drive ``path_lost``, on ``clk_east``. Both clocks stop while the PLL is disabled or ``rst_n`` is low, and in
+neighbours' interface registers for the stream ports must run on these clocks, and the router's registers that drive
+``path_lost`` on ``clk_east``. Both clocks stop while the PLL is disabled or ``rst_n`` is low, and in
 shift mode they carry ``clk_scan``.
 
 The table gives the rising edge at each pin after the edge at the PLL's output, early and late under the 5% derates
@@ -361,8 +361,8 @@ Port budgets
 ============
 
 The stream and path-loss budgets count from the edge of the forwarded clock at the block's pin. For an input the
-budget is the latest arrival after that edge, and for an output it is the time that the receiver needs before the
-next edge. Hold is checked against no external delay, so an input must not change before the edge at the pin, and an
+budget is the latest arrival after that edge, and for an output it is the time that the receiver needs before the next
+edge. Hold is checked with an external delay of zero, so an input must not change before the edge at the pin, and an
 output does not change before it. A neighbour's own clock insertion, from the block's pin to its registers, therefore
 counts against the budget of every input and against the hold margin of every output.
 
@@ -656,12 +656,11 @@ and sees ``clk_scan`` on ``clk_west`` and ``clk_east``. Sign-off times the two m
 cycles (``test_mode`` high, ``scan_en`` low) are not timed as a mode of their own.
 
 The 16 chains hold 22,530 scan flops. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, whose M5 pins stand
-about 2 um apart. Only chain 0 changes clock domain. It starts with the
-``clk_ref`` and ``clk_reg`` flops, and a lockup latch (DLLx1, on the clock of the flop before it and open while that
-clock is low) stands at each change. Every chain ends on a block-clock register. Each flop passes its inverted output
-to the next one's scan input, and every chain has an odd number of inversions from ``scan_in`` to ``scan_out``, so
-a bit leaves its chain inverted. The 11 asynchronously reset flops of the reset synchronizers and the lock release
-have no scan twin and stay off the chains.
+about 2 um apart. Only chain 0 changes clock domain. It starts with the ``clk_ref`` and ``clk_reg`` flops, and a
+lockup latch (DLLx1, on the clock of the flop before it and open while that clock is low) stands at each change. Every
+chain ends on a block-clock register. Each flop passes its inverted output to the next one's scan input, and every
+chain has an odd number of inversions from ``scan_in`` to ``scan_out``, so a bit leaves its chain inverted. The 11
+asynchronously reset flops of the reset synchronizers and the lock release have no scan twin and stay off the chains.
 
 A load of the longest chain takes 1,409 shift cycles, 14.09 us at 100 MHz. The chains below come from
 scripts/scan_chains.tcl on the layout of commit 7777543, and the scan shift check on that layout passed
@@ -800,9 +799,9 @@ The block was signed off as it stands, so the top must keep the following.
 Hand-off views
 ==============
 
-``make views`` builds the hand-off views from the signed-off routed database into build/views/, and ``make
-signoff`` builds them as well. Committed copies of the small views stand in handoff/. The GDS, the netlist and the
-SPEF are built only.
+``make views`` builds the hand-off views from the signed-off routed database into build/views/, and ``make signoff``
+builds them as well. Committed copies of the small views stand in handoff/. The GDS, the netlist and the SPEF are
+built only.
 
 .. list-table::
    :header-rows: 1
