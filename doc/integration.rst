@@ -544,8 +544,9 @@ pad, which scripts/bump_sources.py writes into the sign-off configuration.
      - ``VSS_PLL`` straps
      - one on each of the four straps at y = 32.16
 
-The lowest row's bumps at x = 71.41 (``VSS``), 91.41 (``VDD``) and 111.41 (``VSS``) stand over the PLL's south half.
-The PLL pair's feed points lie at y = 32.16, between the lowest two rows of the core grid.
+In the lowest row the bumps at x = 91.41 (``VDD``) and 111.41 (``VSS``) stand over the PLL's south half, and the pad
+of the one at 71.41 (``VSS``) reaches over its west edge. The PLL pair's feed points lie at y = 32.16, between the
+lowest two rows of the core grid.
 
 The top's bump map must put a bump of the right net at every one of these places, with a pad that reaches every
 strap that the model feeds. A bump moved or left out changes the block's IR drop and needs a new analysis. Note
