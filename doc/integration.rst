@@ -4,127 +4,859 @@ Integration notes
 
 Stirling-VSE is handed to the chip top as a hard block with its own PLL. It makes its block clock from the 100 MHz
 reference, forwards that clock to its two stream neighbours, and takes the PLL's supply pair from bumps of its own.
-The top places the block, connects its pins by abutment or short routes at the edges named below, and feeds its
-supplies from the bumps over it, without changing the outline or the pins.
+The top places the block, connects its pins by abutment or short routes at the edges named below, and lands its
+bumps on the block's M9 straps, without changing the outline or the pins.
 
-Hand-off views
-==============
+Unless a section names another run, its figures come from sign-off run 4 on the layout of commit 7777543 (final DEF
+checksum 645bdeb53611) with the sign-off configuration of commit 4330283. That run ended in ``SIGNOFF PASS`` with 28
+checks passed, and its figures are recorded in runs/signoff.csv. The fakeram and fakeregfile views are typical only,
+so every figure that rests on them is marked as an estimate. Coordinates are block coordinates in um, with the
+origin at the south-west corner of the die.
+
+Outline
+=======
+
+The outline is a 2:1 rectangle, long east to west. It was fixed at RTL freeze from the first synthesis (see
+Floorplan in the specification). The pin places given below are those of the layout of commit 7777543.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 52
+   :widths: 26 74
 
-   * - view
-     - form
-     - note
-   * - layout
-     - GDS
-     - the routed block with the kit's cells merged. The SRAMs are the kit's fakeram and fakeregfile views, and the
-       PLL is a black box whose layout the analog team supplies.
-   * - abstract
-     - LEF
-     - outline, pins with their layers, obstructions on M1 to M7, and the supply pins ``VDD``, ``VSS``,
-       ``VDD_PLL`` and ``VSS_PLL`` on M9
-   * - timing
-     - Liberty per corner
-     - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each written alone from the final layout and
-       from constraints without a driving cell, so that no corner's clock-to-output leaks into another
-   * - netlist
-     - Verilog
-     - the final netlist with its 16 scan chains stitched
-   * - parasitics
-     - SPEF per corner
-     - from the final layout, for flat timing across the boundary
-   * - constraints
-     - SDC per mode
-     - ``func`` and ``shift``, with the port budgets of the interface specification
-   * - PLL views
-     - LEF, Liberty per corner, behavioural model
-     - written by the block team from the PLL figures (40 x 40 um, pins on M7 along the north side, M1 to M6
-       obstructed, 2.5 mW), with the model's stimulus package for the testbench
+   * - item
+     - value
+   * - die
+     - 0 to 282.42 by 0 to 141.21, 39,880.5 um2
+   * - core
+     - 2.16 to 280.26 by 2.16 to 139.05, 507 rows of 0.27 um
+   * - ``ring_pll`` (``u_pll``)
+     - 74.304 to 114.304 by 2.16 to 42.16, R0, its south side on the core edge
+   * - PLL keep-out
+     - 69.304 to 119.304 by 2.16 to 47.16, free of cells
+   * - signal layers
+     - M1 to M7, with M1 to M6 obstructed over the PLL
+   * - supply layers
+     - M1 and M2 rails, M5 and M6 straps, an M8 and M9 mesh, and the supply pins on M9
 
-Every figure that rests on the fakeram or fakeregfile views is an estimate, because those views are typical only.
-The Makefile builds all of these views from a clean checkout.
+Pins
+====
 
-Outline and pins
+The block has 681 pins. The 677 signal pins stand on the four edges, and the four supply pins are M9 straps over the
+block (see Bumps and feed points). Each signal pin is a small rectangle at the die edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 40 24
+
+   * - layer
+     - edges
+     - shape (um, across the edge by into the block)
+     - least pitch (um)
+   * - M4
+     - west, east
+     - 0.024 by 0.084
+     - 0.096
+   * - M6
+     - west, east
+     - 0.032 by 0.069
+     - 0.128
+   * - M5
+     - north, south
+     - 0.024 by 0.084
+     - 0.096
+   * - M7
+     - north
+     - 0.032 by 0.069
+     - 0.128
+
+The bits of a bus are shared between the two layers of their edge and do not stand in bit order, because each pin
+was placed next to its logic. The tables give the span of each group, and the abstract and the final DEF give every
+pin's exact place. Every span below is measured between pin centres.
+
+West edge, 265 pins between y = 47.12 and 94.10 (the middle third), to the host-side PCIe adapter:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 10 40
+
+   * - pins
+     - dir
+     - M4
+     - M6
+     - y
+   * - ``up_rx_data[127:0]``
+     - in
+     - 74
+     - 54
+     - 47.120 to 54.160
+   * - ``up_rx_sop``
+     - in
+     -
+     - 1
+     - 50.832
+   * - ``up_rx_eop``
+     - in
+     -
+     - 1
+     - 51.088
+   * - ``up_rx_valid``
+     - in
+     - 1
+     -
+     - 54.252
+   * - ``up_rx_credit``
+     - out
+     -
+     - 1
+     - 56.208
+   * - ``up_tx_valid``
+     - out
+     - 1
+     -
+     - 59.724
+   * - ``up_tx_data[127:0]``
+     - out
+     - 79
+     - 49
+     - 60.048 to 91.792
+   * - ``up_rx_ready``
+     - out
+     -
+     - 1
+     - 68.752
+   * - ``clk_west``
+     - out
+     - 1
+     -
+     - 81.420
+   * - ``up_tx_sop``
+     - out
+     - 1
+     -
+     - 92.268
+   * - ``up_tx_eop``
+     - out
+     -
+     - 1
+     - 94.096
+
+East edge, 273 pins between y = 47.12 and 83.82, to the router's downstream adapters and PCIe controllers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 10 40
+
+   * - pins
+     - dir
+     - M4
+     - M6
+     - y
+   * - ``dn_rx_data[127:0]``
+     - in
+     - 73
+     - 55
+     - 47.120 to 54.060
+   * - ``dn_tx_data[127:0]``
+     - out
+     - 71
+     - 57
+     - 54.156 to 72.204
+   * - ``dn_tx_sop``
+     - out
+     - 1
+     -
+     - 59.340
+   * - ``dn_tx_eop``
+     - out
+     - 1
+     -
+     - 59.916
+   * - ``dn_tx_path[3:0]``
+     - out
+     - 3
+     - 1
+     - 60.204 to 60.972
+   * - ``dn_rx_path[3:0]``
+     - in
+     - 4
+     -
+     - 61.740 to 62.700
+   * - ``dn_rx_sop``
+     - in
+     - 1
+     -
+     - 62.412
+   * - ``dn_rx_valid``
+     - in
+     - 1
+     -
+     - 62.796
+   * - ``dn_rx_eop``
+     - in
+     - 1
+     -
+     - 62.988
+   * - ``dn_tx_valid``
+     - out
+     -
+     - 1
+     - 70.544
+   * - ``dn_rx_ready``
+     - out
+     - 1
+     -
+     - 71.628
+   * - ``dn_rx_credit``
+     - out
+     -
+     - 1
+     - 71.824
+   * - ``clk_east``
+     - out
+     - 1
+     -
+     - 83.820
+
+North edge, 138 pins. The scan pins stand in pairs along the whole edge (their places are listed under Test mode
+and scan chains), and the rest between x = 136.21 and 182.61:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 10 40
+
+   * - pins
+     - dir
+     - M5
+     - M7
+     - x
+   * - ``scan_in[15:0]``
+     - in
+     - 16
+     -
+     - 9.852 to 270.588
+   * - ``scan_out[15:0]``
+     - out
+     - 16
+     -
+     - 11.868 to 272.556
+   * - ``scan_en``
+     - in
+     -
+     - 1
+     - 136.208
+   * - ``path_lost[15:0]``
+     - in
+     - 8
+     - 8
+     - 160.528 to 165.900
+   * - ``clk_scan``
+     - in
+     - 1
+     -
+     - 164.748
+   * - ``clk_reg``
+     - in
+     - 1
+     -
+     - 164.844
+   * - ``reg_rdata[31:0]``
+     - out
+     - 16
+     - 16
+     - 166.416 to 182.604
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - 169.740
+   * - ``reg_wdata[31:0]``
+     - in
+     - 16
+     - 16
+     - 172.560 to 181.836
+   * - ``rst_n``
+     - in
+     -
+     - 1
+     - 172.944
+   * - ``reg_addr[15:0]``
+     - in
+     - 10
+     - 6
+     - 174.096 to 180.876
+   * - ``rst_reg_n``
+     - in
+     - 1
+     -
+     - 175.980
+   * - ``reg_req``
+     - in
+     - 1
+     -
+     - 180.300
+   * - ``reg_write``
+     - in
+     - 1
+     -
+     - 181.164
+   * - ``reg_error``
+     - out
+     - 1
+     -
+     - 182.028
+   * - ``reg_ack``
+     - out
+     - 1
+     -
+     - 182.508
+
+The south edge has one pin, ``clk_ref`` (in, M5), at x = 68.316, 0.99 um west of the PLL keep-out.
+
+Forwarded clocks
 ================
 
-The outline is a 2:1 rectangle, long east to west, and is fixed at RTL freeze from the first synthesis (see
-Floorplan in the specification). From then on the pins keep their edge, layer and order.
+``clk_west`` and ``clk_east`` carry the block clock ``clk`` out to the host-side adapter and to the router. Each has
+a driver beside its pin, fed from the clock tap of its edge that also clocks that edge's port registers. The
+neighbours' interface registers for the stream ports must run on these clocks, and the router's registers that drive
+``path_lost`` on ``clk_east``. Both clocks stop while the PLL is disabled or ``rst_n`` is low, and in
+shift mode they carry ``clk_scan``.
+
+The table gives the rising edge at each pin after the edge at the PLL's output, early and late under the 5% derates
+of the constraints, and the mean arrival of ``clk`` at the block's registers. The figures come from
+scripts/port_timing.tcl (``make port_timing``) on the layout of commit 7777543 with the router's extraction, one
+corner to a session.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 56 30
+   :widths: 16 28 28 28
 
-   * - edge
-     - pins
-     - placement
-   * - west
-     - ``up_*`` and ``clk_west``, to the host-side PCIe adapter
-     - middle third, M4 and M6
-   * - east
-     - ``dn_*`` and ``clk_east``, to the router's downstream adapters and PCIe controllers
-     - middle third, M4 and M6
-   * - north
-     - register port, ``path_lost``, ``rst_n``, ``test_mode``, scan
-     - M5 and M7
-   * - south
-     - ``clk_ref``
-     - just west of the PLL keep-out
+   * - corner
+     - ``clk_west`` (ps)
+     - ``clk_east`` (ps)
+     - ``clk`` at the registers, mean (ps)
+   * - SS
+     - 278.7 to 326.1
+     - 260.6 to 306.2
+     - 274.1
+   * - TT
+     - 219.4 to 256.1
+     - 203.8 to 239.2
+     - 214.2
+   * - FF
+     - 185.1 to 215.4
+     - 171.5 to 200.7
+     - 180.9
 
-Forwarded clocks and the neighbours
-===================================
+On the parasitics of sign-off run 4 the same script reads ``clk_west`` at 284.3 to 332.1 ps and ``clk_east`` at
+266.1 to 312.2 ps at SS, about 6 ps later (run record of the forwarded clocks). Every stream and path-loss port is
+launched and sampled on the rising edge.
 
-``clk_west`` and ``clk_east`` carry the block clock to the host-side adapter and to the router. The neighbours'
-interface registers for the stream ports must run on these clocks, and the router's registers that drive
-``path_lost`` on ``clk_east``. They must sit close enough to the block that their paths fit the budgets (333 ps
-west, 417 ps east, 375 ps for path loss, each taken from the forwarded clock's edge at the block's pin). The
-neighbours cross into their own clocks behind those registers.
+The block's outputs carry no back pressure, so the router's credit loop must be sized for the edge-to-edge latency,
+which is 7 cycles and at most 9 (see Credits, ready and latency in the interface specification). The testbench
+measured 7 cycles in both directions in sign-off run 4. A sender starts with no credits and clears its count while
+ready is low. It must take a stop of its forwarded clock (the PLL disabled, or ``rst_n``) as the end of its credits,
+because ready is low for at least two cycles when the clock starts again.
 
-The block's outputs carry no back pressure. The router's credit loop must be sized for the edge-to-edge latency,
-which is 7 cycles and at most 9. A sender starts with no credits, clears its count while ready is low, and treats a
-stop of the forwarded clock (the PLL disabled, or ``rst_n``) as the end of its credits, because ready is low for at
-least two cycles when the clock starts again.
+Port budgets
+============
 
-PLL reference and supply
-========================
+The stream and path-loss budgets count from the edge of the forwarded clock at the block's pin. For an input the
+budget is the latest arrival after that edge, and for an output it is the time that the receiver needs before the next
+edge. Hold is checked with an external delay of zero, so an input must not change before the edge at the pin, and an
+output does not change before it. A neighbour's own clock insertion, from the block's pin to its registers, therefore
+counts against the budget of every input and against the hold margin of every output.
 
-``clk_ref`` enters on the south edge just west of the PLL keep-out and reaches the PLL's reference pin without a
-buffer. The top must deliver a 100 MHz reference whose jitter, together with the PLL's, stays within the 25 ps setup
-uncertainty of the block clock.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 40 16
 
-``VDD_PLL`` and ``VSS_PLL`` are a separate supply pair at 0.7 V. Their bumps land over the PLL's north half, the
-``VDD_PLL`` bump over its west end and the ``VSS_PLL`` bump over its east end, where the macro's supply pins are,
-and the block is signed off with their feed points on its own M9 straps there. The PLL draws 2.5 mW. The top must
-not tie these nets to ``VDD`` and ``VSS`` inside the block's outline.
+   * - ports
+     - clock
+     - counted from
+     - budget
+   * - ``up_*``, in and out
+     - ``clk_west``
+     - the edge of ``clk_west`` at the block's pin
+     - 333 ps
+   * - ``dn_*``, in and out
+     - ``clk_east``
+     - the edge of ``clk_east`` at the block's pin
+     - 417 ps
+   * - ``path_lost[15:0]``
+     - ``clk_east``
+     - the edge of ``clk_east`` at the block's pin
+     - 375 ps
+   * - ``reg_*``, in and out
+     - ``clk_reg``
+     - the mean arrival of ``clk_reg`` at the block's registers
+     - 2.25 ns
+   * - every functional and scan pin, shift mode
+     - ``clk_scan``
+     - the mean arrival of ``clk_scan`` at the block's registers
+     - 2 ns
 
-The PLL's lock time sets the minimum length of ``rst_n`` (see Resets in the interface specification). The testbench
-model locks in 20 reference cycles, and the top must take the real figure from the PLL's datasheet. Firmware
-programs the divider and enable through the register port after every ``rst_n``.
+The ``path_lost`` pins stand on the north edge while ``clk_east`` leaves on the east edge, so the router's wires to
+them cross to the north edge inside the 375 ps.
+
+``clk_reg`` is the register port's own 200 MHz clock, asynchronous to the others, and its constraints take the
+register nearest the mean arrival as the reference. In sign-off run 4 the mean arrival of ``clk_reg`` at its 88 port
+registers was 116.3 ps after the edge at the ``clk_reg`` pin at SS, 83.9 ps at TT and 65.6 ps at FF, so at SS a
+register-port input may arrive up to 2,366 ps after the edge at the pin. In the same run ``clk_scan`` reached its
+port registers at a mean of 363.4, 288.3 and 245.0 ps.
+
+The least slack of each port group, in ps, setup and hold, from the same port timing run as the arrivals above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - group
+     - SS
+     - TT
+     - FF
+   * - west in
+     - +84.0 / +190.8
+     - +213.0 / +131.4
+     - +281.2 / +91.8
+   * - west out
+     - +96.1 / +145.9
+     - +208.3 / +94.0
+     - +269.4 / +65.7
+   * - east in
+     - +78.6 / +163.4
+     - +186.9 / +108.8
+     - +243.4 / +78.0
+   * - east out
+     - +100.0 / +88.9
+     - +181.7 / +58.2
+     - +225.4 / +41.0
+   * - path loss in
+     - +84.1 / +156.8
+     - +195.2 / +98.0
+     - +256.5 / +67.2
+
+On the parasitics of sign-off run 4 the same script gives figures within 10.6 ps of these at SS and FF. The largest
+difference is the west outputs' hold at SS (+135.3 ps there), and the least hold at FF is then +40.0 ps at the east
+outputs. The setup and hold figures already include the 25 ps and 8 ps uncertainties.
+
+PLL reference and supply pair
+=============================
+
+``ring_pll`` stands on the south edge a third of the way from the west corner. Its LEF, Liberty and model are
+written by the block team from the PLL's figures (40 x 40 um, pins on M7 along the north side, M1 to M6 obstructed
+over the whole macro, 2.5 mW). Its signal pins are 0.032 um wide and reach 0.5 um into the macro from its north
+edge, at y = 41.66 to 42.16. Only the supply pair reaches the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 36 40
+
+   * - macro pin
+     - dir
+     - place
+     - connects to
+   * - ``ref_clk``
+     - in
+     - x = 88.512
+     - the ``clk_ref`` pin, without a buffer
+   * - ``enable``
+     - in
+     - x = 89.792
+     - ``pll_control``, forced low in ``test_mode``
+   * - ``divider[5:0]``
+     - in
+     - x = 91.072 to 97.472, 1.28 apart
+     - ``pll_control``
+   * - ``lock``
+     - out
+     - x = 98.752
+     - the lock synchronizers in ``clk`` and ``clk_reg``
+   * - ``clk_out``
+     - out
+     - x = 100.032
+     - the test-clock mux of ``clk``
+   * - ``VDD_PLL``
+     - supply
+     - four M7 strips, x = 76.032 to 82.720, y = 22.16 to 42.16
+     - the block's ``VDD_PLL`` pin through M8
+   * - ``VSS_PLL``
+     - supply
+     - four M7 strips, x = 105.856 to 112.544, y = 22.16 to 42.16
+     - the block's ``VSS_PLL`` pin through M8
+
+``clk_ref`` runs from its south pin north through the keep-out on M5 and steps up to M7 north of the macro to reach
+the reference pin. The top must deliver a 100 MHz reference whose jitter, together with the PLL's, stays within the
+25 ps setup uncertainty of the block clock. In shift mode the tester holds ``clk_ref`` low.
+
+``VDD_PLL`` and ``VSS_PLL`` are a separate supply pair at 0.7 V. The block's pins for them are the pair's own M9
+straps over the macro's north half, where M8 and M9 carry no ``VDD`` or ``VSS``. Each net has four straps 1.6 um
+wide, at x centres 10 um apart, interleaved with the other net's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - pin
+     - M9 strap centres, x
+     - y
+   * - ``VDD_PLL``
+     - 76.304, 86.304, 96.304, 106.304
+     - 22.16 to 42.16
+   * - ``VSS_PLL``
+     - 81.304, 91.304, 101.304, 111.304
+     - 22.16 to 42.16
+
+The top must not tie these nets to ``VDD`` and ``VSS`` inside the block's outline. The PLL's lock time sets the
+minimum length of ``rst_n`` (see Resets), and firmware programs the divider and enable through the register port
+after every ``rst_n``.
 
 Bumps and feed points
 =====================
 
-The block is fed from the chip's bumps, which stand on a 40 um grid with VDD and VSS offset by 20 um. In block
-coordinates the VDD bumps are centred at x = 11.41 + 40k um (k = 0 to 6) and the VSS bumps 20 um east of them, in
-four rows at y = 12.5, 52.5, 92.5 and 132.5 um. Each bump's 16 um pad lies over four 2 um M9 straps of its net, and
-the sign-off analysis models it as four feed points on each of those straps, at the coordinates given in the sign-off
-configuration. The top's bump map must put VDD and VSS bumps at those places, with pads that reach all four straps,
-and the PLL pair's bumps over the PLL's north half. A bump moved or left out changes the block's IR drop and needs a
-new analysis. With these bumps the block's own drop is 1.43% on VDD and 1.78% on VSS.
+The block is fed from the chip's bumps, which stand on a 40 um grid with ``VDD`` and ``VSS`` 20 um apart and have
+16 um pads. The ``VDD`` and ``VSS`` pins are M9 straps 2 um wide running the height of the core (y = 2.15 to
+139.06), in groups of four 4.5 um apart under each bump column. The straps that cross the PLL pair's region are cut
+between y = 21.2 and 43.2. Sign-off analyses the block with ideal sources at feed points on the straps under each
+pad, which scripts/bump_sources.py writes into the sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 26 24
+
+   * - net
+     - bump centres
+     - straps under a pad
+     - feed points
+   * - ``VDD``
+     - x = 11.41 + 40k (k = 0 to 6), in rows at y = 12.5, 52.5, 92.5 and 132.5, 28 bumps
+     - four, at 2.25 and 6.75 um either side of the bump centre
+     - four on each strap, at 2 and 6 um either side of the bump centre, 448 in all
+   * - ``VSS``
+     - x = 31.41 + 40k (k = 0 to 6), in the same rows, 28 bumps
+     - as ``VDD``
+     - as ``VDD``, 448 in all
+   * - ``VDD_PLL``
+     - over the macro's north half, at its west end
+     - ``VDD_PLL`` straps
+     - one on each of the four straps at y = 32.16
+   * - ``VSS_PLL``
+     - over the macro's north half, at its east end
+     - ``VSS_PLL`` straps
+     - one on each of the four straps at y = 32.16
+
+In the lowest row the bumps at x = 91.41 (``VDD``) and 111.41 (``VSS``) stand over the PLL's south half, and the pad
+of the one at 71.41 (``VSS``) reaches over its west edge. The PLL pair's feed points lie at y = 32.16, between the
+lowest two rows of the core grid.
+
+The top's bump map must put a bump of the right net at every one of these places, with a pad that reaches every
+strap that the model feeds. A bump moved or left out changes the block's IR drop and needs a new analysis. Note
+that one 16 um pad over an end of the macro reaches only two of its net's four straps, while the model feeds all
+four. The bound in the specification (Power grid), with feed points on two straps within 10 um of an M8 strap, is
+10.0 mV (1.4%) for each net of the pair.
 
 IR-drop share
 =============
 
-The block's analysis starts at ideal sources on its feed points, so its 2% limit (14 mV at 0.7 V) covers only the
-grid inside the block. The drops of the package, the bumps and any top-level grid add to it. The top must keep its
-own drop to each bump within its share of the chip's budget, so that the two together stay within what the cells and
-the PLL are specified for.
+The block's analysis is static, at 0.7 V, with the workload's activity at TT and ideal sources at the feed points.
+It adds 1.5 mW on each 256x32, 1.2 mW on each 128x64 and 2.5 mW on the PLL to what the macros' Liberty views give.
+Because the SRAM views are typical only, every figure in this section is an estimate.
 
-Resets, test and the register port
-==================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 32 14 18
 
-``rst_n`` and ``rst_reg_n`` are asynchronous, active low, and must be held for their minimum lengths. ``test_mode``
-and ``scan_en`` are static in each mode, low in ``func`` and high in ``shift``. In ``shift`` mode ``clk_scan`` (100
-MHz) clocks every flop, the PLL is disabled, and the 16 chains run from ``scan_in`` to ``scan_out``. The register
-port runs on its own asynchronous 200 MHz ``clk_reg`` with a 2.25 ns budget on every pin.
+   * - net
+     - block's own drop
+     - worst place
+     - limit
+     - left for the chip
+   * - ``VDD``
+     - 9.93 mV, 1.42%
+     - upstream stall buffer, (271.1, 19.1)
+     - 14 mV, 2%
+     - 4.07 mV, 0.58%
+   * - ``VSS``
+     - 12.72 mV, 1.82%
+     - beside the downstream stall buffers, (4.9, 32.4)
+     - 14 mV, 2%
+     - 1.28 mV, 0.18%
+   * - ``VDD_PLL``
+     - 1.84 mV, 0.26%
+     - PLL, (79.4, 32.2)
+     - 14 mV, 2%
+     - 12.16 mV, 1.74%
+   * - ``VSS_PLL``
+     - 4.82 mV, 0.69%
+     - PLL, (109.2, 32.2)
+     - 14 mV, 2%
+     - 9.18 mV, 1.31%
+
+The drops of the levels add. The cells and the PLL see the block's own drop plus the drop of the package, the bumps
+and whatever the top puts above M9, so if the chip holds each net within 2% at the cells, its own share is the last
+column. On ``VSS`` that leaves 1.28 mV for the package, the bumps and the top together.
+
+The same run gives 166.4 mW for the block in the workload at TT, of which the SRAMs and the PLL take 137.2 mW (an
+estimate). That is about 234 mA on ``VDD`` and ``VSS`` and 3.6 mA on the PLL pair at 0.7 V.
+
+Resets
+======
+
+``rst_n`` and ``rst_reg_n`` are asynchronous and active low. Each is asserted at once and released through a
+synchronizer in every clock domain that it reaches, so the top may assert and release them at any time, but must
+hold each low for at least its minimum length (see Resets in the interface specification).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 54 32
+
+   * - reset
+     - resets
+     - minimum length
+   * - ``rst_n``
+     - the ``clk`` and ``clk_ref`` logic and the PLL settings, so the PLL is disabled and ``clk``, ``clk_west`` and
+       ``clk_east`` stop
+     - 40 ns + ``T_lock``
+   * - ``rst_reg_n``
+     - the register port's handshake only, while the PLL and the traffic keep running
+     - 4 ``clk_reg`` cycles, 20 ns
+
+``T_lock`` is the PLL's lock time, which the top must take from the PLL's datasheet. The testbench's model locks
+after 20 reference cycles, which makes ``rst_n`` 240 ns in simulation. The constraints bound the assertion inside
+the block to 833.3 ps from the ``rst_n`` pin and 5 ns from the ``rst_reg_n`` pin to every register and gated output.
+In ``test_mode`` each domain's reset is taken straight from its pin, so a reset then lasts exactly as long as the
+pin is low.
+
+After ``rst_n`` the PLL is disabled with a divider of 12. Firmware writes the divider and then sets the enable. The
+core leaves reset at least four block clock cycles after the PLL locks, clears its SRAMs in 256 cycles, returns 128
+credits on each input and raises ready.
+
+Test mode and scan chains
+=========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 62
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - func
+     - 0
+     - 0
+     - ``clk`` from the PLL, ``clk_reg`` and ``clk_ref``
+   * - shift
+     - 1
+     - 1
+     - ``clk_scan`` at 100 MHz through the test-clock muxes of all three, with ``clk_ref`` held low
+
+``test_mode`` and ``scan_en`` are straps, held for a whole test or for the whole of functional operation. In
+``test_mode`` the PLL enable is forced low and the resets come from their pins. In shift mode the tester drives and
+samples every pin on ``clk_scan`` with 2 ns in and out (see Port budgets), holds ``rst_n`` and ``rst_reg_n`` high,
+and sees ``clk_scan`` on ``clk_west`` and ``clk_east``. Sign-off times the two modes func and shift, and capture
+cycles (``test_mode`` high, ``scan_en`` low) are not timed as a mode of their own.
+
+The 16 chains hold 22,530 scan flops. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, whose M5 pins stand
+about 2 um apart. Only chain 0 changes clock domain. It starts with the ``clk_ref`` and ``clk_reg`` flops, and a
+lockup latch (DLLx1, on the clock of the flop before it and open while that clock is low) stands at each change. Every
+chain ends on a block-clock register. Each flop passes its inverted output to the next one's scan input, and every
+chain has an odd number of inversions from ``scan_in`` to ``scan_out``, so a bit leaves its chain inverted. The 11
+asynchronously reset flops of the reset synchronizers and the lock release have no scan twin and stay off the chains.
+
+A load of the longest chain takes 1,409 shift cycles, 14.09 us at 100 MHz. The chains below come from
+scripts/scan_chains.tcl on the layout of commit 7777543, and the scan shift check on that layout passed
+(``SCAN SHIFT PASS: 16 chains, longest 1409``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 12 10 30 28
+
+   * - chain
+     - ``scan_in`` x
+     - ``scan_out`` x
+     - flops
+     - clock domains, from ``scan_in``
+     - lockup latches
+   * - 0
+     - 9.852
+     - 11.868
+     - 1,409
+     - ``clk_ref`` (12), ``clk_reg`` (116), ``clk`` (1,281)
+     - ``scan_lockup_0_0`` after the ``clk_ref`` flops, ``scan_lockup_0_1`` after the ``clk_reg`` flops
+   * - 1
+     - 27.228
+     - 29.244
+     - 1,409
+     - ``clk``
+     - none
+   * - 2
+     - 44.604
+     - 46.620
+     - 1,409
+     - ``clk``
+     - none
+   * - 3
+     - 61.980
+     - 63.996
+     - 1,409
+     - ``clk``
+     - none
+   * - 4
+     - 79.356
+     - 81.372
+     - 1,409
+     - ``clk``
+     - none
+   * - 5
+     - 96.780
+     - 98.748
+     - 1,409
+     - ``clk``
+     - none
+   * - 6
+     - 114.156
+     - 116.124
+     - 1,409
+     - ``clk``
+     - none
+   * - 7
+     - 131.532
+     - 133.500
+     - 1,409
+     - ``clk``
+     - none
+   * - 8
+     - 148.908
+     - 150.924
+     - 1,409
+     - ``clk``
+     - none
+   * - 9
+     - 166.284
+     - 168.300
+     - 1,409
+     - ``clk``
+     - none
+   * - 10
+     - 183.660
+     - 185.676
+     - 1,409
+     - ``clk``
+     - none
+   * - 11
+     - 201.036
+     - 203.052
+     - 1,409
+     - ``clk``
+     - none
+   * - 12
+     - 218.412
+     - 220.428
+     - 1,409
+     - ``clk``
+     - none
+   * - 13
+     - 235.788
+     - 237.804
+     - 1,409
+     - ``clk``
+     - none
+   * - 14
+     - 253.212
+     - 255.180
+     - 1,409
+     - ``clk``
+     - none
+   * - 15
+     - 270.588
+     - 272.556
+     - 1,395
+     - ``clk``
+     - none
+
+The chain list among the hand-off views (stirling_vse_chains.txt) gives the chain, its scan-in and scan-out port,
+length, clock domains and lockup latches in a form that a test engineer can load.
+
+What the top must not change
+============================
+
+The block was signed off as it stands, so the top must keep the following.
+
+- The outline and orientation. The block is placed as in its abstract (R0), with the west edge towards the
+  host-side adapter and its origin on the chip's bump grid, so that a ``VDD`` bump centre falls at (11.41, 12.5).
+- Every pin, by name, layer, shape and place. The top connects the pins by abutment or short routes at their own
+  edge.
+- The M9 straps and the feed points. A bump of the right net lands at every place given under Bumps and feed points,
+  with a pad that reaches the straps that the model feeds.
+- The supply pairs. ``VDD_PLL`` and ``VSS_PLL`` are not tied to ``VDD`` and ``VSS`` inside the outline.
+- The inside of the outline. The top adds no cells there, and no shapes on M1 to M9 apart from the bump connections
+  to the M9 pins. This keeps the PLL keep-out free of cells and the area over the PLL free of M1 to M6 shapes.
+- The reference path. ``clk_ref`` reaches the PLL from its south pin without a buffer, so the top's reference route
+  ends at that pin.
+- The forwarded clocks. The neighbours' interface registers and the router's ``path_lost`` drivers run on
+  ``clk_west`` and ``clk_east``, and not on any other copy of the block clock, because the budgets count from the
+  edges at those pins.
+
+Hand-off views
+==============
+
+``make views`` builds the hand-off views from the signed-off routed database into build/views/, and ``make signoff``
+builds them as well. Committed copies of the small views stand in handoff/. The GDS, the netlist and the SPEF are
+built only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - file
+     - view
+     - contents
+   * - stirling_vse.gds
+     - layout
+     - the routed block with the kit's cells merged. The SRAMs are the kit's fakeram and fakeregfile views, and
+       the PLL is a black box whose layout the analog team supplies.
+   * - stirling_vse.lef
+     - abstract
+     - the outline, every signal pin with its layer and shape, the obstructions, and the ``VDD``, ``VSS``,
+       ``VDD_PLL`` and ``VSS_PLL`` pins on M9 where the bumps land
+   * - stirling_vse_ss.lib, stirling_vse_tt.lib, stirling_vse_ff.lib
+     - timing
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), written from the final layout. Every input has
+       setup and hold and every output its clock-to-output against the clock that the top sees, and ``clk_west``
+       and ``clk_east`` are modelled so that the top can time the neighbours' interface registers.
+   * - stirling_vse.v
+     - netlist
+     - the final netlist with its 16 scan chains
+   * - stirling_vse_ss.spef, stirling_vse_tt.spef, stirling_vse_ff.spef
+     - parasitics
+     - from the final layout. ASAP7 has one set of extraction rules, so the three files hold the same extraction
+       under each corner's name.
+   * - stirling_vse_func.sdc, stirling_vse_shift.sdc
+     - constraints
+     - one file a mode, as the top reads them with the abstract, with every budget and exception and its reason
+   * - stirling_vse_chains.txt
+     - chain list
+     - one line a chain (see Test mode and scan chains)
+   * - ring_pll.lef, ring_pll_ss.lib, ring_pll_tt.lib, ring_pll_ff.lib, ring_pll.sv
+     - PLL views
+     - written by the block team from the PLL's figures. The model takes its frequency offset and lock time from
+       the testbench's package ``pll_stim_pkg``, which a simulation of the top must compile with it.
+
+The SDC files are read after the Tcl variable ``vse_instance`` is set to the block's instance name (``u_vse``
+here):
+
+.. code-block:: tcl
+
+   set vse_instance u_vse
+   read_sdc build/views/stirling_vse_func.sdc
+
+They create ``clk_west`` and ``clk_east`` as clocks on the instance's output pins, with source latencies for the
+clock's arrival at those pins, and take the stream and path-loss budgets from them.
+
+Acceptance tolerance
+--------------------
+
+The acceptance check reads the technology LEF, the abstract and the Liberty views into a fresh session, and compares
+the Liberty model's timing of each port group at SS and FF with the block's own timing of the same ports on the
+routed database. The two must agree within FIGURE-PENDING ps at every port group. The reason for that figure is
+FIGURE-PENDING.
