@@ -1,5 +1,7 @@
 set database [expr {[info exists ::env(SCAN_DB)] ? $::env(SCAN_DB) : "build/stirling_vse/6_final.odb"}]
 set chain_file [expr {[info exists ::env(SCAN_CHAINS)] ? $::env(SCAN_CHAINS) : "build/stirling_vse/scan_chains.txt"}]
+set list_file [expr {[info exists ::env(SCAN_LIST)] ? $::env(SCAN_LIST) : ""}]
+set cell_file [expr {[info exists ::env(SCAN_CELLS)] ? $::env(SCAN_CELLS) : ""}]
 set chains 16
 set faults 0
 
@@ -71,6 +73,19 @@ proc clock_root {inst} {
 
 proc root_name {net} {
   return [expr {$net eq "NULL" ? "none" : [$net getName]}]
+}
+
+# the functional clock whose test-clock mux heads the tree, else the root net
+proc clock_name {inst} {
+  set root [clock_root $inst]
+  if {$root eq "NULL"} {
+    return none
+  }
+  set driver [driver_of $root]
+  if {$driver ne "NULL" && [regexp {u_(clk|clk_reg|clk_ref)_mux\.} [[$driver getInst] getName] -> clock]} {
+    return $clock
+  }
+  return [$root getName]
 }
 
 # a first stage samples the pll or a register of another clock tree within four gates of its d pin,
@@ -145,6 +160,7 @@ proc from_scan_enable {inst} {
 }
 
 # one chain, from scan_out back to scan_in. a fork towards two scan inputs shows as a flop reached twice.
+# each element keeps the inversions between the value it holds and scan_out.
 proc trace {block k} {
   set out_port [$block findBTerm "scan_out\[$k\]"]
   if {$out_port eq "NULL" || [$out_port getNet] eq "NULL"} {
@@ -180,12 +196,12 @@ proc trace {block k} {
     }
     if {[is_scan_flop $inst] && $pin eq "QN"} {
       dict set ::on_chain $inst $k
-      lappend elements [list flop $inst]
       incr inversions
+      lappend elements [list flop $inst $inversions]
       set net [input_net $inst SI]
     } elseif {[is_lockup $inst] && $pin eq "Q"} {
       dict set ::on_chain $inst $k
-      lappend elements [list lockup $inst]
+      lappend elements [list lockup $inst $inversions]
       set net [input_net $inst D]
     } elseif {[is_buffer $inst]} {
       set net [input_net $inst A]
@@ -203,7 +219,7 @@ proc trace {block k} {
 }
 
 proc check {} {
-  global database chain_file chains
+  global database chain_file list_file cell_file chains
   if {![file exists $database]} {
     error "no database $database"
   }
@@ -212,6 +228,8 @@ proc check {} {
   set ::on_chain {}
 
   set lines {}
+  set chain_rows {}
+  set cell_rows {}
   set total 0
   set longest 0
   for {set k 0} {$k < $chains} {incr k} {
@@ -256,6 +274,28 @@ proc check {} {
     incr total $flops
     set lockup_text [expr {[llength $lockups] ? [join $lockups ,] : "-"}]
     lappend lines "chain $k flops $flops inversions $inversions invert [expr {$inversions % 2}] lockups $lockup_text"
+
+    # hand-off lists: the clocks in shift order, and each element with the polarity on either side
+    set clocks {}
+    set position 0
+    foreach element $elements {
+      lassign $element kind inst to_out
+      set clock [clock_name $inst]
+      if {[lindex $clocks end] ne $clock} {
+        lappend clocks $clock
+      }
+      set place -
+      set inverts 0
+      if {$kind eq "flop"} {
+        set place [incr position]
+        set inverts 1
+      }
+      lappend cell_rows [format "%-5s %-8s %-6s %-7s %-9s %-10s %-7s %-28s %s" $k $place $kind $inverts \
+        [expr {($inversions - $to_out) % 2}] [expr {$to_out % 2}] $clock [master_of $inst] \
+        [string map {\\ {}} [$inst getName]]]
+    }
+    lappend chain_rows [format "%-5s %-12s %-13s %-6s %-9s %-20s %s" $k "scan_in\[$k\]" "scan_out\[$k\]" $flops \
+      [expr {$inversions % 2}] [join $clocks ,] $lockup_text]
   }
 
   # every register is on a chain, except asynchronously reset flops, which have no scan twin
@@ -287,6 +327,31 @@ proc check {} {
   puts $handle "chains $chains flops $total longest $longest"
   puts $handle [join [concat $lines $off_chain] "\n"]
   close $handle
+
+  set source "# written by scripts/scan_chains.tcl from [file tail $database]"
+  if {$list_file ne ""} {
+    set handle [open $list_file w]
+    puts $handle $source
+    puts $handle "# the chains shift on clk_scan with test_mode and scan_en high. inverting is 1 where scan_out gives\
+      the complement of the bit shifted in."
+    puts $handle [format "%-5s %-12s %-13s %-6s %-9s %-20s %s" chain scan_in scan_out length inverting clocks lockups]
+    puts $handle [join $chain_rows "\n"]
+    foreach line $off_chain {
+      puts $handle "# [string map {off_chain {not on a chain:}} $line]"
+    }
+    close $handle
+  }
+  if {$cell_file ne ""} {
+    set handle [open $cell_file w]
+    puts $handle $source
+    puts $handle "# position counts scan flops from scan_in. invert_in is the parity of inversions from scan_in to the\
+      value an element holds, invert_out from that value to scan_out."
+    puts $handle [format "%-5s %-8s %-6s %-7s %-9s %-10s %-7s %-28s %s" \
+      chain position kind inverts invert_in invert_out clock cell instance]
+    puts $handle [join $cell_rows "\n"]
+    close $handle
+  }
+
   foreach line $lines {
     puts "scan chains: $line"
   }
@@ -297,7 +362,7 @@ if {[catch check error]} {
   fault "check could not run: $error"
 }
 if {$faults} {
-  file delete -force $chain_file
+  file delete -force $chain_file $list_file $cell_file
   puts "scan chains: $faults faults"
   exit 1
 }
