@@ -9,6 +9,7 @@ include flow/flow.mk
 include tools/equiv.mk
 include tools/sim.mk
 include scripts/mutant_proofs.mk
+include flow/views.mk
 -include model/model.mk
 
 .DEFAULT_GOAL := help
@@ -20,6 +21,8 @@ help:
 	@echo "make synth        synthesis"
 	@echo "make place        floorplan and placement"
 	@echo "make gds          clock tree, routing, finishing and the GDS"
+	@echo "make views        the hand-off views of the final layout in build/views (views_layout, views_lib,"
+	@echo "                  views_sdc), and make handoff copies the small ones into handoff/"
 	@echo "make signoff      everything from a clean build to GDS, the sign-off command and the own checks"
 	@echo "make model        the protocol model checks (outside CI)"
 	@echo "make mutant_proofs  the equivalence proofs of the surviving mutants (outside CI)"
