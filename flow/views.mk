@@ -82,22 +82,32 @@ $(VIEWS)/ring_pll%: views/ring_pll%
 	@mkdir -p $(@D)
 	cp $< $@
 
-# block timing model, one session a corner
-VIEW_LIB_SCRIPT ?= scripts/write_block_lib.tcl
-VIEW_LIB_INPUTS ?= $(VIEW_LIB_SCRIPT) $(FINAL_DB) $(PLL_LIBS) views/ring_pll_tt.lib \
-  $(wildcard constraints/func/*.sdc constraints/*.sdc)
+# block timing models: the functional and shift models and the stream arcs, one session a corner and mode
+MODEL_INPUTS = $(FINAL_DB) scripts/block_model.tcl $(PLL_LIBS) views/ring_pll_tt.lib tools/router_hooks.tcl \
+  $(wildcard constraints/func/*.sdc constraints/shift/*.sdc constraints/*.sdc)
 
-$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(VIEW_LIB_INPUTS)
-	RESULTS_DIR=$(FLOW_RESULTS) VIEW_CORNER=$$(echo $* | tr a-z A-Z) VIEW_SPEF=$< VIEW_LIB=$@ \
-	  $(PNR) $(VIEW_LIB_SCRIPT) > $(VIEWS)/lib_$*.log 2>&1 || (tail -20 $(VIEWS)/lib_$*.log; rm -f $@; exit 1)
+$(VIEWS)/model.stamp: $(MODEL_INPUTS) views_inputs_changed
+	$(call content_stamp,$(MODEL_INPUTS))
 
-# constraints by mode as the chip top reads them
-VIEW_SDC_SCRIPT ?= scripts/write_handoff_sdc.py
-VIEW_SDC_INPUTS ?= $(VIEW_SDC_SCRIPT) $(wildcard constraints/*/*.sdc constraints/*.sdc constraints/*.tcl)
-
-$(VIEWS)/$(TOP)_%.sdc: $(VIEW_SDC_INPUTS)
+.PRECIOUS: $(VIEWS)/model/%.done
+$(VIEWS)/model/%.done: $(VIEWS)/$(TOP)_%.spef $(VIEWS)/model.stamp
 	@mkdir -p $(@D)
-	$(PYTHON_EXE) $(VIEW_SDC_SCRIPT) --mode $* --output $@ || (rm -f $@; exit 1)
+	@for mode in $(MODES); do \
+	  RESULTS_DIR=$(FLOW_RESULTS) FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$$(echo $* | tr a-z A-Z) VIEW_MODE=$$mode \
+	    VIEW_SPEF=$< VIEW_OUT=$(@D) $(PNR) scripts/block_model.tcl > $(@D)/$*_$$mode.log 2>&1 \
+	    || { tail -20 $(@D)/$*_$$mode.log; exit 1; }; \
+	  grep '^block model:' $(@D)/$*_$$mode.log; \
+	done
+	touch $@
+
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/model/%.done scripts/merge_block_lib.py
+	corner=$$(echo $* | tr a-z A-Z); $(PYTHON_EXE) scripts/merge_block_lib.py --corner $$corner \
+	  --func $(VIEWS)/model/model_func_$$corner.lib --shift $(VIEWS)/model/model_shift_$$corner.lib \
+	  --arcs $(VIEWS)/model/stream_arcs_$$corner.txt --output $@ || (rm -f $@; exit 1)
+
+# constraints by mode as the chip top reads them, with the clock arrivals of every corner
+$(VIEWS)/$(TOP)_%.sdc: $(foreach corner,$(CORNERS),$(VIEWS)/model/$(corner).done) scripts/write_handoff_sdc.py
+	$(PYTHON_EXE) scripts/write_handoff_sdc.py --mode $* --arcs-dir $(VIEWS)/model --output $@ || (rm -f $@; exit 1)
 
 # a committed view names its generator on its first line and carries no tool's stamp
 $(HANDOFF)/%: $(VIEWS)/%
