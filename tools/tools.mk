@@ -5,8 +5,8 @@ PNR ?= laypnr -threads $(THREADS) -no_splash -exit
 SIM ?= poppy sim
 EQUIV ?= eqcheck
 
-# a committed view that names one of these fails the hand-off
-TOOL_NAME_PATTERN = gatesyn|laypnr|poppy|eqcheck
+# a committed view that names one of these, or carries their stamp, fails the hand-off
+TOOL_NAME_PATTERN = generated-by:|gatesyn|laypnr|poppy|eqcheck
 
 # the router's own option for detailed routing: wires may slide between tracks, and tracks move to the pins
 ROUTE_OPTIONS ?= -spread_off_track
