@@ -58,14 +58,17 @@ equivalence:
 
 ci: lock function gds early layout_checks xcheck scan_shift equivalence
 
-# the whole sign-off from a clean build
+# the whole sign-off from a clean build, with the release bars
+SIGNOFF_FLAGS ?= --release
+
 signoff:
-	rm -rf build/stirling_vse build/equiv build/equiv_layout build/sim $(SIGNOFF_OUT)/full
+	rm -rf build/stirling_vse build/equiv build/equiv_layout build/sim build/views $(SIGNOFF_OUT)/full
 	$(MAKE) gds
+	$(MAKE) views
 	$(MAKE) own_checks
 	$(MAKE) equivalence
 	$(MAKE) full_signoff
 	$(call own_check,python3 scripts/pll_ir_report.py $(SIGNOFF_OUT)/full/ir,pll_ir)
 
 full_signoff:
-	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/full
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)/full

@@ -113,5 +113,5 @@ $(VIEWS)/$(TOP)_%.sdc: $(foreach corner,$(CORNERS),$(VIEWS)/model/$(corner).done
 $(HANDOFF)/%: $(VIEWS)/%
 	@mkdir -p $(@D)
 	@head -1 $< | grep -q 'scripts/' || { echo "$<: the first line names no generator"; exit 1; }
-	@! grep -Eiwq 'generated-by:$(if $(TOOL_NAME_PATTERN),|$(TOOL_NAME_PATTERN))' $< || { echo "$<: names a tool"; exit 1; }
+	@! grep -Eiq '$(TOOL_NAME_PATTERN)' $< || { echo "$<: names a tool"; exit 1; }
 	cp $< $@

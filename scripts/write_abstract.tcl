@@ -11,12 +11,12 @@ read_db $database
 # views, so the top routes nothing across the block. pins and supply pins come out as the def has them.
 write_abstract_lef -bloat_occupied_layers $lef_file.raw
 
-# the writer's stamp line gives way to the name of this script
+# the writer's comment lines give way to the name of this script
 set input [open $lef_file.raw]
 set output [open $lef_file w]
 puts $output "# written by scripts/write_abstract.tcl from [file tail $database]"
 while {[gets $input line] >= 0} {
-  if {![string match "# generated-by:*" $line]} {
+  if {![string match "#*" $line]} {
     puts $output $line
   }
 }
