@@ -536,28 +536,30 @@ pad, which scripts/bump_sources.py writes into the sign-off configuration.
      - as ``VDD``
      - as ``VDD``, 448 in all
    * - ``VDD_PLL``
-     - over the macro's north half, at its west end
-     - ``VDD_PLL`` straps
-     - one on each of the four straps at y = 32.16
+     - x = 81.30, y = 32.16, over the macro's north half at its west end
+     - two, at x = 76.30 and 86.30
+     - four on each strap, at 2 and 6 um either side of y = 32.16, 8 in all
    * - ``VSS_PLL``
-     - over the macro's north half, at its east end
-     - ``VSS_PLL`` straps
-     - one on each of the four straps at y = 32.16
+     - x = 106.30, y = 32.16, over the macro's north half at its east end
+     - two, at x = 101.30 and 111.30
+     - as ``VDD_PLL``, 8 in all
 
 In the lowest row the bumps at x = 91.41 (``VDD``) and 111.41 (``VSS``) stand over the PLL's south half, and the pad
-of the one at 71.41 (``VSS``) reaches over its west edge. The PLL pair's feed points lie at y = 32.16, between the
-lowest two rows of the core grid.
+of the one at 71.41 (``VSS``) reaches over its west edge. The PLL pair's pads reach from y = 24.16 to 40.16, between
+the pads of the lowest two rows of the core grid.
 
 The top's bump map must put a bump of the right net at every one of these places, with a pad that reaches every
-strap that the model feeds. A bump moved or left out changes the block's IR drop and needs a new analysis. Note
-that one 16 um pad over an end of the macro reaches only two of its net's four straps, while the model feeds all
-four. The bound in the specification (Power grid), with feed points on two straps within 10 um of an M8 strap, is
-10.0 mV (1.4%) for each net of the pair.
+strap that the model feeds. A bump moved or left out changes the block's IR drop and needs a new analysis. The bound
+in the specification (Power grid), with feed points on two straps within 10 um of an M8 strap, is 10.0 mV (1.4%) for
+each net of the pair.
 
 IR-drop share
 =============
 
 The block's analysis is static, at 0.7 V, with the workload's activity at TT and ideal sources at the feed points.
+The ``VDD`` and ``VSS`` figures come from sign-off run 4. The PLL pair's come from the sign-off IR check alone on the
+same layout with the feed points of the PLL pair's two bumps (see Bumps and feed points), which replaced run 4's
+points on all four straps of each net (0.26% and 0.69% there).
 It adds 1.5 mW on each 256x32, 1.2 mW on each 128x64 and 2.5 mW on the PLL to what the macros' Liberty views give.
 Because the SRAM views are typical only, every figure in this section is an estimate.
 
@@ -581,15 +583,15 @@ Because the SRAM views are typical only, every figure in this section is an esti
      - 14 mV, 2%
      - 1.28 mV, 0.18%
    * - ``VDD_PLL``
-     - 1.84 mV, 0.26%
+     - 1.33 mV, 0.19%
      - PLL, (79.4, 32.2)
      - 14 mV, 2%
-     - 12.16 mV, 1.74%
+     - 12.67 mV, 1.81%
    * - ``VSS_PLL``
-     - 4.82 mV, 0.69%
+     - 1.59 mV, 0.23%
      - PLL, (109.2, 32.2)
      - 14 mV, 2%
-     - 9.18 mV, 1.31%
+     - 12.41 mV, 1.77%
 
 The drops of the levels add. The cells and the PLL see the block's own drop plus the drop of the package, the bumps
 and whatever the top puts above M9, so if the chip holds each net within 2% at the cells, its own share is the last
@@ -843,15 +845,35 @@ built only.
        the testbench's package ``pll_stim_pkg``, which a simulation of the top must compile with it.
 
 The SDC files are read after the Tcl variable ``vse_instance`` is set to the block's instance name (``u_vse``
-here):
+here). ``vse_corner`` (``SS``, ``TT`` or ``FF``, default ``SS``) picks the clock arrivals of that corner, and
+``vse_budgets`` set to 0 leaves out the port budgets where the neighbours' own registers stand in for them:
 
 .. code-block:: tcl
 
    set vse_instance u_vse
+   set vse_corner FF
    read_sdc build/views/stirling_vse_func.sdc
 
-They create ``clk_west`` and ``clk_east`` as clocks on the instance's output pins, with source latencies for the
-clock's arrival at those pins, and take the stream and path-loss budgets from them.
+The functional file creates ``clk_reg`` and ``clk_ref`` on the block's input pins, and ``clk_west`` and
+``clk_east`` as clocks on its output pins, each with the late arrival of the rising edge at that pin as its source
+latency. That latency keeps the two forwarded clocks in their true phase. The stream and path-loss budgets count
+from the forwarded clock at the pin, and the register port's from the arrival of ``clk_reg`` at the register that
+the block's own budgets count from. The shift file creates ``clk_scan`` on its pin, and ``clk_west`` and
+``clk_east`` as clocks generated from it through the block.
+
+Each Liberty file joins three parts, all written from the routed layout with that corner alone loaded:
+
+- the functional model of the block (``test_mode`` and ``scan_en`` low), with the register port's checks against
+  ``clk_reg`` and the clock tree's delay on the clock pins;
+- the shift model's arcs against ``clk_scan``, which hold only while ``test_mode`` is high;
+- the stream and path-loss ports' checks and clock-to-output delays against ``clk_west`` or ``clk_east`` at the
+  pin, which hold only while ``test_mode`` is low. They are measured in the block with zero budgets and no
+  uncertainty, over the input slew and the output load, so that the top's own budgets and uncertainty give the
+  block's slack. An output's table counts from the capacitance of the model's pin, which is the wire inside the
+  block.
+
+The arcs already hold the block's own derates, so the top should not derate the block's instance again. The block
+clock starts inside the PLL, so no arc runs from ``clk_ref`` to the block clock.
 
 Acceptance tolerance
 --------------------

@@ -2,7 +2,8 @@
 """Prints the VDD and VSS feed points of the sign-off configuration's [power] table.
 
 Bumps stand on a 40 um grid with VDD and VSS 20 um apart. Each bump's 16 um pad covers four M9 straps of its
-net (flow/pdn.tcl), and is modelled as four feed points on each strap, 4 um apart along it.
+net (flow/pdn.tcl), and is modelled as four feed points on each strap, 4 um apart along it. The PLL pair has one
+bump a net over its own end of the macro's north half, whose pad covers two of that net's four straps.
 """
 
 PITCH = 40.0
@@ -24,6 +25,11 @@ def points(first_x):
     return found
 
 
+# PLL pair: strap centres under each pad, and the pad's centre along the straps
+PLL_STRAPS = {"VDD_PLL": [76.304, 86.304], "VSS_PLL": [101.304, 111.304]}
+PLL_PAD_Y = 32.16
+
+
 def main():
     print("# feed points written by scripts/bump_sources.py")
     for net, first in (("VDD", FIRST_VDD_X), ("VSS", FIRST_VDD_X + PITCH / 2)):
@@ -31,6 +37,11 @@ def main():
         print(f"sources.{net} = [")
         for start in range(0, len(rows), 8):
             print("  " + " ".join(f'["M9", {x:.2f}, {y:.2f}],' for x, y in rows[start:start + 8]))
+        print("]")
+    for net, straps in PLL_STRAPS.items():
+        rows = [(x, PLL_PAD_Y + step) for x in straps for step in ALONG]
+        print(f"sources.{net} = [")
+        print("  " + " ".join(f'["M9", {x:.3f}, {y:.2f}],' for x, y in rows))
         print("]")
 
 

@@ -158,8 +158,9 @@ reason = "scan flops and chains are put in by the layout flow after the floorpla
 
 # supplies
 # feed points are the chip's bumps, modelled on the M9 straps under their 16 um pads. VDD and VSS bumps
-# stand on a 40 um grid in four rows, each VSS bump 20 um east of a VDD bump. The PLL pair has its own
-# bumps over the macro's north half, with a point on each of its straps. x is the floorplan's strap centre.
+# stand on a 40 um grid in four rows, each VSS bump 20 um east of a VDD bump. The PLL pair has one bump a
+# net over its own end of the macro's north half, whose pad reaches two of that net's four straps.
+# x is the floorplan's strap centre.
 [power]
 # feed points written by scripts/bump_sources.py
 sources.VDD = [
@@ -279,10 +280,10 @@ sources.VSS = [
   ["M9", 273.66, 126.50], ["M9", 273.66, 130.50], ["M9", 273.66, 134.50], ["M9", 273.66, 138.50], ["M9", 278.16, 126.50], ["M9", 278.16, 130.50], ["M9", 278.16, 134.50], ["M9", 278.16, 138.50],
 ]
 sources.VDD_PLL = [
-  ["M9", 76.304, 32.16], ["M9", 86.304, 32.16], ["M9", 96.304, 32.16], ["M9", 106.304, 32.16],
+  ["M9", 76.304, 26.16], ["M9", 76.304, 30.16], ["M9", 76.304, 34.16], ["M9", 76.304, 38.16], ["M9", 86.304, 26.16], ["M9", 86.304, 30.16], ["M9", 86.304, 34.16], ["M9", 86.304, 38.16],
 ]
 sources.VSS_PLL = [
-  ["M9", 81.304, 32.16], ["M9", 91.304, 32.16], ["M9", 101.304, 32.16], ["M9", 111.304, 32.16],
+  ["M9", 101.304, 26.16], ["M9", 101.304, 30.16], ["M9", 101.304, 34.16], ["M9", 101.304, 38.16], ["M9", 111.304, 26.16], ["M9", 111.304, 30.16], ["M9", 111.304, 34.16], ["M9", 111.304, 38.16],
 ]
 
 # lockup latches where a scan chain changes clock domain
@@ -297,3 +298,20 @@ scheme = "other"
 from = ["rst_n", "rst_reg_n"]
 modes = ["shift"]
 reason = "in test mode each reset is taken straight from its pin, which the tester holds steady while it shifts and captures"
+
+# hand-off views: the committed copies in handoff/ are those that make views builds from this layout
+[[rebuilt]]
+committed = "handoff/stirling_vse.lef"
+built = "build/views/stirling_vse.lef"
+
+[[rebuilt]]
+committed = "handoff/stirling_vse_*.lib"
+built = "build/views/stirling_vse_*.lib"
+
+[[rebuilt]]
+committed = "handoff/stirling_vse_*.sdc"
+built = "build/views/stirling_vse_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/stirling_vse_chains.txt"
+built = "build/views/stirling_vse_chains.txt"
