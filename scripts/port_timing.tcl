@@ -40,16 +40,10 @@ foreach sdc {mode clocks ports streams scan crossings} {
 read_sdc constraints/derates.sdc
 
 # worst setup and hold slack of each port group, in ps
-set groups {
-  west_in {up_rx_valid up_rx_sop up_rx_eop up_rx_data[*]}
-  west_out {up_rx_credit up_rx_ready up_tx_valid up_tx_sop up_tx_eop up_tx_data[*]}
-  east_in {dn_rx_valid dn_rx_sop dn_rx_eop dn_rx_path[*] dn_rx_data[*]}
-  east_out {dn_rx_credit dn_rx_ready dn_tx_valid dn_tx_sop dn_tx_eop dn_tx_path[*] dn_tx_data[*]}
-  path_lost_in {path_lost[*]}
-}
+source [file join [file dirname [file normalize [info script]]] port_groups.tcl]
 set report [open $report_file w]
 set misses 0
-dict for {group names} $groups {
+dict for {group names} $port_groups {
   set ports [get_ports $names]
   foreach {side check} {max setup min hold} {
     if {[string match *_in $group]} {
