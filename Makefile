@@ -9,6 +9,7 @@ include flow/flow.mk
 include tools/equiv.mk
 include tools/sim.mk
 include scripts/mutant_proofs.mk
+include scripts/acceptance.mk
 -include model/model.mk
 
 .DEFAULT_GOAL := help
@@ -23,6 +24,8 @@ help:
 	@echo "make signoff      everything from a clean build to GDS, the sign-off command and the own checks"
 	@echo "make model        the protocol model checks (outside CI)"
 	@echo "make mutant_proofs  the equivalence proofs of the surviving mutants (outside CI)"
+	@echo "make acceptance   the hand-off views read into a test top and checked against the final layout"
+	@echo "make acceptance_cases  the acceptance check on edited views, each of which it must refuse"
 
 lock:
 	signoff lock
