@@ -71,6 +71,36 @@ def drop_liberty_port(text, name):
     return text[:start.start()] + text[end + 1:]
 
 
+def shift_checks(text, pattern, timing_type, delta):
+    edited = []
+    position = 0
+    count = 0
+    for start in re.finditer(r'^\s*pin\s*\(\s*"?([^"\s)]+)"?\s*\)\s*\{', text, re.M):
+        if start.start() < position or not re.fullmatch(pattern, start.group(1)):
+            continue
+        end = matching_brace(text, start.end() - 1)
+        body = text[start.end():end]
+        pieces = []
+        cursor = 0
+        for timing in re.finditer(r"\btiming\s*\(\s*\)\s*\{", body):
+            close = matching_brace(body, timing.end() - 1)
+            group = body[timing.end():close]
+            if re.search(rf"timing_type\s*:\s*{re.escape(timing_type)}\s*;", group):
+                group = re.sub(r'values\s*\((.*?)\)\s*;', lambda match: "values(" + re.sub(
+                    r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?",
+                    lambda number: f"{float(number.group(0)) + delta:g}", match.group(1)) + ");", group, flags=re.S)
+                pieces.append(body[cursor:timing.end()] + group)
+                cursor = close
+                count += 1
+        pieces.append(body[cursor:])
+        edited.append(text[position:start.end()] + "".join(pieces))
+        position = end
+    if not count:
+        raise CaseError(f"no {timing_type} check on a pin matching {pattern}")
+    edited.append(text[position:])
+    return "".join(edited)
+
+
 def drop_verilog_port(text, name):
     header = re.search(r"\bmodule\s+\w+\s*\((.*?)\)\s*;", text, re.S)
     if not header:
@@ -97,6 +127,8 @@ def edited_copy(case, source, work):
         text = move_pin(text, words[1], decimal.Decimal(words[2]), decimal.Decimal(words[3]))
     elif words[0] == "drop_port" and len(words) == 2:
         text = drop_liberty_port(text, words[1]) if source.endswith(".lib") else drop_verilog_port(text, words[1])
+    elif words[0] == "shift_checks" and len(words) == 4:
+        text = shift_checks(text, words[1], words[2], float(words[3]))
     elif words[0] == "append" and len(words) == 2:
         text += words[1] + "\n"
     elif words[0] == "replace" and len(words) == 3:
@@ -110,6 +142,17 @@ def edited_copy(case, source, work):
     return target
 
 
+def run_check(make, views, work):
+    command = shlex.split(make) + ["--no-print-directory", "acceptance", f"ACCEPT_OUT={os.path.join(work, 'out')}"]
+    command += [f"{view}={path}" for view, path in views.items()]
+    # every view is given in full, so nothing comes from the calling make
+    environment = {key: value for key, value in os.environ.items() if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
+    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, env=environment)
+    with open(os.path.join(work, "acceptance.log"), "w") as log:
+        log.write(result.stdout)
+    return result.returncode, result.stdout
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--make", required=True)
@@ -118,7 +161,15 @@ def main():
     parser.add_argument("cases", nargs="+")
     args = parser.parse_args()
 
+    # the views as they are, so that a case counts only if its message comes from its own edit
     views = dict(item.split("=", 1) for item in args.view)
+    work = os.path.join(args.work, "unedited")
+    os.makedirs(work, exist_ok=True)
+    started = time.time()
+    _, unedited = run_check(args.make, views, work)
+    verdicts = re.findall(r"^acceptance: (?:PASS|FAIL).*$", unedited, re.M) or ["no verdict"]
+    print(f"unedited views: {verdicts[-1]} ({time.time() - started:.0f} s)")
+
     failures = 0
     for path in args.cases:
         name = os.path.splitext(os.path.basename(path))[0]
@@ -134,24 +185,21 @@ def main():
             print(f"case {name}: cannot run: {error}")
             failures += 1
             continue
-        settings = [f"{view}={path}" for view, path in views.items() if view != case["view"]]
-        command = shlex.split(args.make) + ["--no-print-directory", "acceptance", f"{case['view']}={edited}",
-                                            f"ACCEPT_OUT={os.path.join(work, 'out')}"] + settings
-        # the edited view and the others are given in full, so nothing comes from the calling make
-        environment = {key: value for key, value in os.environ.items() if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
-        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, env=environment)
-        with open(os.path.join(work, "acceptance.log"), "w") as log:
-            log.write(result.stdout)
+        status, output = run_check(args.make, dict(views, **{case["view"]: edited}), work)
         seconds = time.time() - started
-        missing = [text for text in case["expect"] if text not in result.stdout]
-        if result.returncode == 0:
+        missing = [text for text in case["expect"] if text not in output]
+        already = [text for text in case["expect"] if text in unedited]
+        if status == 0:
             print(f"case {name}: MISSED, the check passed on the edited {case['view']} ({seconds:.0f} s)")
             failures += 1
         elif missing:
             print(f"case {name}: MISSED, the check failed without the message {missing[0]!r} ({seconds:.0f} s)")
             failures += 1
+        elif already:
+            print(f"case {name}: cannot show, the unedited views give the message {already[0]!r} too")
+            failures += 1
         else:
-            lines = [line for line in result.stdout.splitlines() if case["expect"][0] in line]
+            lines = [line for line in output.splitlines() if case["expect"][0] in line]
             print(f"case {name}: refused as expected ({seconds:.0f} s): {lines[0].strip()}")
     print(f"acceptance cases: {len(args.cases) - failures} of {len(args.cases)} refused as expected")
     sys.exit(1 if failures else 0)
