@@ -17,8 +17,14 @@ ACCEPT_SHIFT_SDC ?= $(VIEWS)/stirling_vse_shift.sdc
 ACCEPT_SDC_FILES = $(ACCEPT_FUNC_SDC) $(ACCEPT_SHIFT_SDC)
 ACCEPT_CORNERS = SS FF
 
-# the view's slack of a port group may differ from the block's by this much, in ps
-ACCEPT_TOLERANCE ?= 5
+# settings that the hand-off constraints read besides vse_instance; CORNER stands for SS or FF
+ACCEPT_SDC_SETTINGS ?= vse_corner=CORNER
+
+# the view's slack of a port group may differ from the block's by this much, in ps. the hand-off
+# budgets stand at the block's pins, so the view leaves out the delay of the neighbour's driver into
+# the port's wire, which the block's own timing counts (5.3 ps at SS into the heaviest stream or
+# path-loss pin, 3.4 fF). table interpolation in slew and load adds up to 2 ps, and rounding 0.1 ps.
+ACCEPT_TOLERANCE ?= 8
 
 ACCEPT_VIEWS = ACCEPT_DEF ACCEPT_LEF ACCEPT_GDS ACCEPT_NETLIST ACCEPT_LIB_SS ACCEPT_LIB_FF ACCEPT_SPEF_SS ACCEPT_SPEF_FF \
   ACCEPT_FUNC_SDC ACCEPT_SHIFT_SDC
@@ -37,7 +43,7 @@ acceptance:
 	cat $(ACCEPT_OUT)/ports.txt; \
 	$(foreach corner,$(ACCEPT_CORNERS),$(foreach sdc,$(ACCEPT_SDC_FILES),\
 	  log=$(ACCEPT_OUT)/view_$(corner)_$(basename $(notdir $(sdc))).log; \
-	  ACCEPT_CORNER=$(corner) ACCEPT_LEF=$(ACCEPT_LEF) ACCEPT_LIB=$(ACCEPT_LIB_$(corner)) ACCEPT_SDC=$(sdc) \
+	  ACCEPT_CORNER=$(corner) ACCEPT_LEF=$(ACCEPT_LEF) ACCEPT_LIB=$(ACCEPT_LIB_$(corner)) ACCEPT_SDC=$(sdc) ACCEPT_SDC_SETTINGS='$(ACCEPT_SDC_SETTINGS)' \
 	    ACCEPT_GROUPS=$(if $(filter $(sdc),$(ACCEPT_FUNC_SDC)),1,0) ACCEPT_REPORT=$(ACCEPT_OUT)/view_$(corner).txt \
 	    FLOW_HOME=$(FLOW_HOME) $(PNR) scripts/acceptance.tcl > $$log 2>&1 || failed="$$failed view_$(corner)_$(basename $(notdir $(sdc)))"; \
 	  grep -h '^acceptance\|^Error' $$log || tail -5 $$log;)) \

@@ -113,8 +113,18 @@ proc read_constraints {file} {
   return [expr {[llength $unmatched] + [llength $errors]}]
 }
 
-# the hand-off constraints name the block's pins through vse_instance
+# the hand-off constraints name the block's pins through vse_instance, and take any other setting
+# of theirs (NAME=VALUE, with CORNER standing for the session's corner) from ACCEPT_SDC_SETTINGS
 set vse_instance u_vse
+if {[info exists ::env(ACCEPT_SDC_SETTINGS)]} {
+  foreach setting $::env(ACCEPT_SDC_SETTINGS) {
+    if {![regexp {^(\w+)=(.*)$} $setting -> name value]} {
+      error "acceptance: setting $setting is not NAME=VALUE"
+    }
+    set ::$name [string map [list CORNER $corner] $value]
+    puts "acceptance: $name set to [set ::$name]"
+  }
+}
 if {[read_constraints $sdc_file]} {
   exit 1
 }
@@ -122,7 +132,7 @@ if {![info exists ::env(ACCEPT_GROUPS)] || !$::env(ACCEPT_GROUPS)} {
   exit 0
 }
 
-# the neighbours' drivers and loads that the block's own port timing assumes
+# the neighbours' drivers that the block's own port timing assumes
 if {[read_constraints $environment_file]} {
   exit 1
 }
