@@ -26,8 +26,8 @@ ACCEPT_SDC_SETTINGS ?= vse_corner=CORNER
 # path-loss pin, 3.4 fF). table interpolation in slew and load adds up to 2 ps, and rounding 0.1 ps.
 ACCEPT_TOLERANCE ?= 8
 
-ACCEPT_VIEWS = ACCEPT_DEF ACCEPT_LEF ACCEPT_GDS ACCEPT_NETLIST ACCEPT_LIB_SS ACCEPT_LIB_FF ACCEPT_SPEF_SS ACCEPT_SPEF_FF \
-  ACCEPT_FUNC_SDC ACCEPT_SHIFT_SDC
+ACCEPT_INPUTS = ACCEPT_DEF ACCEPT_DB ACCEPT_LEF ACCEPT_GDS ACCEPT_NETLIST ACCEPT_LIB_SS ACCEPT_LIB_FF ACCEPT_SPEF_SS \
+  ACCEPT_SPEF_FF ACCEPT_FUNC_SDC ACCEPT_SHIFT_SDC ACCEPT_SDC_SETTINGS ACCEPT_TOLERANCE
 
 .PHONY: acceptance acceptance_cases
 
@@ -62,4 +62,4 @@ acceptance:
 # each case edits one view and must make the check fail with its message
 acceptance_cases:
 	$(PYTHON_EXE) scripts/acceptance_cases.py --make '$(MAKE)' --work $(ACCEPT_OUT)_cases \
-	  $(foreach view,$(ACCEPT_VIEWS),--view $(view)=$($(view))) tests/cases/acceptance_*.txt
+	  $(foreach input,$(ACCEPT_INPUTS),--input '$(input)=$($(input))') tests/cases/acceptance_*.txt

@@ -157,12 +157,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--make", required=True)
     parser.add_argument("--work", required=True)
-    parser.add_argument("--view", action="append", default=[], help="NAME=PATH of each view the check reads")
+    parser.add_argument("--input", action="append", default=[], help="NAME=VALUE of each view and setting the check reads")
     parser.add_argument("cases", nargs="+")
     args = parser.parse_args()
 
     # the views as they are, so that a case counts only if its message comes from its own edit
-    views = dict(item.split("=", 1) for item in args.view)
+    views = dict(item.split("=", 1) for item in args.input)
     work = os.path.join(args.work, "unedited")
     os.makedirs(work, exist_ok=True)
     started = time.time()
