@@ -7,6 +7,7 @@ ACCEPT_LEF ?= $(VIEWS)/stirling_vse.lef
 ACCEPT_GDS ?= $(VIEWS)/stirling_vse.gds
 ACCEPT_NETLIST ?= $(VIEWS)/stirling_vse.v
 ACCEPT_LIB_SS ?= $(VIEWS)/stirling_vse_ss.lib
+ACCEPT_LIB_TT ?= $(VIEWS)/stirling_vse_tt.lib
 ACCEPT_LIB_FF ?= $(VIEWS)/stirling_vse_ff.lib
 # the block's own port timing is taken on the parasitics that its Liberty was written from, so that
 # the comparison measures the timing model and not a second extraction
@@ -26,8 +27,8 @@ ACCEPT_SDC_SETTINGS ?= vse_corner=CORNER
 # path-loss pin, 3.4 fF). table interpolation in slew and load adds up to 2 ps, and rounding 0.1 ps.
 ACCEPT_TOLERANCE ?= 8
 
-ACCEPT_INPUTS = ACCEPT_DEF ACCEPT_DB ACCEPT_LEF ACCEPT_GDS ACCEPT_NETLIST ACCEPT_LIB_SS ACCEPT_LIB_FF ACCEPT_SPEF_SS \
-  ACCEPT_SPEF_FF ACCEPT_FUNC_SDC ACCEPT_SHIFT_SDC ACCEPT_SDC_SETTINGS ACCEPT_TOLERANCE
+ACCEPT_INPUTS = ACCEPT_DEF ACCEPT_DB ACCEPT_LEF ACCEPT_GDS ACCEPT_NETLIST ACCEPT_LIB_SS ACCEPT_LIB_TT ACCEPT_LIB_FF \
+  ACCEPT_SPEF_SS ACCEPT_SPEF_FF ACCEPT_FUNC_SDC ACCEPT_SHIFT_SDC ACCEPT_SDC_SETTINGS ACCEPT_TOLERANCE
 
 .PHONY: acceptance acceptance_cases
 
@@ -38,7 +39,7 @@ acceptance:
 	$(PYTHON_EXE) scripts/acceptance_abstract.py --def $(ACCEPT_DEF) --lef $(ACCEPT_LEF) --gds $(ACCEPT_GDS) \
 	  --lyt $(PLATFORM)/KLayout/asap7.lyt > $(ACCEPT_OUT)/abstract.txt 2>&1 || failed="$$failed abstract"; \
 	cat $(ACCEPT_OUT)/abstract.txt; \
-	$(PYTHON_EXE) scripts/acceptance_ports.py --netlist $(ACCEPT_NETLIST) --liberty $(ACCEPT_LIB_SS) $(ACCEPT_LIB_FF) \
+	$(PYTHON_EXE) scripts/acceptance_ports.py --netlist $(ACCEPT_NETLIST) --liberty $(ACCEPT_LIB_SS) $(ACCEPT_LIB_TT) $(ACCEPT_LIB_FF) \
 	  --test-top tests/acceptance_top.v > $(ACCEPT_OUT)/ports.txt 2>&1 || failed="$$failed ports"; \
 	cat $(ACCEPT_OUT)/ports.txt; \
 	$(foreach corner,$(ACCEPT_CORNERS),$(foreach sdc,$(ACCEPT_SDC_FILES),\
