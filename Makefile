@@ -17,8 +17,9 @@ include scripts/acceptance.mk
 .PHONY: help ci lock function early layout_checks own_checks equivalence signoff full_signoff
 
 help:
-	@echo "make ci           the checks of every landing: sign-off's function checks, the flow to GDS,"
-	@echo "                  the early sign-off run, the layout checks and the equivalence check"
+	@echo "make ci           the checks of every landing: sign-off's function checks, the flow to GDS, the"
+	@echo "                  hand-off views and their acceptance, the early sign-off run, the layout checks"
+	@echo "                  and the equivalence check"
 	@echo "make synth        synthesis"
 	@echo "make place        floorplan and placement"
 	@echo "make gds          clock tree, routing, finishing and the GDS"
@@ -59,7 +60,7 @@ equivalence:
 	$(MAKE) equiv EQUIV_DB=$(BUILD)/3_place.odb
 	$(call own_check,$(MAKE) equiv_layout,equiv_final)
 
-ci: lock function gds early layout_checks xcheck scan_shift equivalence
+ci: lock function gds views acceptance acceptance_cases early layout_checks xcheck scan_shift equivalence
 
 # the whole sign-off from a clean build, with the release bars
 SIGNOFF_FLAGS ?= --release
@@ -68,6 +69,7 @@ signoff:
 	rm -rf build/stirling_vse build/equiv build/equiv_layout build/sim build/views $(SIGNOFF_OUT)/full
 	$(MAKE) gds
 	$(MAKE) views
+	$(MAKE) acceptance
 	$(MAKE) own_checks
 	$(MAKE) equivalence
 	$(MAKE) full_signoff

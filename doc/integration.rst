@@ -863,22 +863,82 @@ the block's own budgets count from. The shift file creates ``clk_scan`` on its p
 
 Each Liberty file joins three parts, all written from the routed layout with that corner alone loaded:
 
-- the functional model of the block (``test_mode`` and ``scan_en`` low), with the register port's checks against
-  ``clk_reg`` and the clock tree's delay on the clock pins;
+- the functional model of the block (``test_mode`` and ``scan_en`` low), with the clock tree's delay on the clock
+  pins;
 - the shift model's arcs against ``clk_scan``, which hold only while ``test_mode`` is high;
 - the stream and path-loss ports' checks and clock-to-output delays against ``clk_west`` or ``clk_east`` at the
-  pin, which hold only while ``test_mode`` is low. They are measured in the block with zero budgets and no
-  uncertainty, over the input slew and the output load, so that the top's own budgets and uncertainty give the
-  block's slack. An output's table counts from the capacitance of the model's pin, which is the wire inside the
-  block.
+  pin, and the register port's against ``clk_reg``, which hold only while ``test_mode`` is low. They are measured
+  in the block with zero budgets and no uncertainty, over the input slew and the output load, so that the top's
+  own budgets and uncertainty give the block's slack. An output's table counts from the capacitance of the model's
+  pin, which is the wire inside the block. The register port is measured with ``clk_reg`` driven as the block's
+  own constraints drive it (BUFx4), because the functional model's own register-port arcs fell up to 28 ps short
+  of the block's timing.
 
-The arcs already hold the block's own derates, so the top should not derate the block's instance again. The block
+The arcs already hold the block's own derates and clock tree, so the top should not derate the block's instance
+again, and times the block's clocks as propagated (the SDC files say so). The block
 clock starts inside the PLL, so no arc runs from ``clk_ref`` to the block clock.
 
 Acceptance tolerance
 --------------------
 
-The acceptance check reads the technology LEF, the abstract and the Liberty views into a fresh session, and compares
-the Liberty model's timing of each port group at SS and FF with the block's own timing of the same ports on the
-routed database. The two must agree within FIGURE-PENDING ps at every port group. The reason for that figure is
-FIGURE-PENDING.
+``make acceptance`` reads the technology LEF, the abstract and the Liberty views into a fresh session, places the
+block at the origin of a die equal to its outline in a test top (tests/acceptance_top.v), and reads both SDC files
+there. It fails unless the abstract's outline and every pin equal the final DEF's, the GDS's top cell has the same
+box and a label on every pin, the netlist's ports equal the Liberty pins, and both SDC files read without an object
+that matches nothing. It then times each port group at SS and FF in the test top, with the drivers that the block's
+own constraints assume (tests/acceptance_env.sdc), and compares the worst setup and hold slack of each group with the
+block's own timing of the same ports on the routed database and the views' SPEF.
+
+The view's slack may differ from the block's by 8 ps. The hand-off budgets stand at the block's pins, so the view
+leaves out the delay of the neighbour's driver into the port's wire inside the block, which the block's own timing
+counts (5.3 ps at SS into the heaviest stream or path-loss pin, 3.4 fF), and table interpolation in slew and load
+adds up to 2 ps. The register port's view may also fall up to 16 ps below the block. Its budgets count from a
+register inside the block, and the block's own timing credits the clock path that the port's registers share with
+that register, which no view at the pins can carry (13.1 ps at SS and 6.8 ps at FF on the outputs).
+
+On the layout of commit 7777543 the check passed with these differences (view minus block, in ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - group
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - west inputs
+     - +3.3
+     - -1.3
+     - +1.6
+     - -0.6
+   * - west outputs
+     - +0.8
+     - 0.0
+     - +1.6
+     - 0.0
+   * - east inputs
+     - +1.0
+     - -0.9
+     - +0.6
+     - -0.5
+   * - east outputs
+     - -0.2
+     - 0.0
+     - 0.0
+     - 0.0
+   * - path loss
+     - +4.7
+     - -1.9
+     - +2.2
+     - -1.7
+   * - register inputs
+     - +2.7
+     - -2.9
+     - +1.3
+     - -1.3
+   * - register outputs
+     - -13.1
+     - -13.1
+     - -6.8
+     - -6.8

@@ -17,9 +17,9 @@ set vse $vse_instance
 # early and late arrival of each forwarded clock's rising edge at its pin, from the PLL output, and
 # of clk_reg at the register that the register port's budgets count from
 set vse_arrivals {
-  SS {284.30 332.14 266.11 312.20 102.38 120.86 102.42}
-  TT {224.90 262.15 208.75 244.72 74.41 87.14 74.19}
-  FF {190.24 221.14 175.95 205.63 58.52 68.42 58.44}
+  SS {284.30 332.14 266.11 312.20 106.71 125.77 102.42}
+  TT {224.90 262.15 208.75 244.72 77.28 90.41 74.19}
+  FF {190.24 221.14 175.95 205.63 60.43 70.59 58.44}
 }
 if {![dict exists $vse_arrivals $vse_corner]} {
   error "stirling_vse: vse_corner must be one of [dict keys $vse_arrivals]"
@@ -45,6 +45,9 @@ set_clock_latency -source $east_late [get_clocks clk_east]
 # jitter and margin
 set_clock_uncertainty -setup 25 [get_clocks {clk_reg clk_ref clk_west clk_east}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_reg clk_ref clk_west clk_east}]
+
+# the block's arcs hold its own clock tree from each clock pin, which an ideal clock would take away again
+set_propagated_clock [get_clocks {clk_reg clk_ref clk_west clk_east}]
 
 # straps
 # test_mode and scan_en are held low in functional operation, which selects the PLL and the flops' data

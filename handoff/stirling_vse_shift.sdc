@@ -35,6 +35,9 @@ create_generated_clock -name clk_east -source [get_pins $vse/clk_scan] -divide_b
 set_clock_uncertainty -setup 25 [get_clocks {clk_scan clk_west clk_east}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_scan clk_west clk_east}]
 
+# the block's arcs hold its own clock tree from each clock pin, which an ideal clock would take away again
+set_propagated_clock [get_clocks {clk_scan clk_west clk_east}]
+
 # straps
 # test_mode selects clk_scan at every test-clock mux and scan_en selects the flops' scan inputs
 set_case_analysis 1 [get_pins $vse/test_mode]

@@ -27,8 +27,13 @@ ACCEPT_SDC_SETTINGS ?= vse_corner=CORNER
 # path-loss pin, 3.4 fF). table interpolation in slew and load adds up to 2 ps, and rounding 0.1 ps.
 ACCEPT_TOLERANCE ?= 8
 
+# the register port's budgets count from a register inside the block, and the block's own timing credits
+# the clock path that the port's registers share with that register (13.1 ps at SS, 6.8 ps at FF on the
+# outputs). a view at the pins cannot carry that credit, so the view may fall below the block by this much.
+ACCEPT_PESSIMISM ?= register_in=16 register_out=16
+
 ACCEPT_INPUTS = ACCEPT_DEF ACCEPT_DB ACCEPT_LEF ACCEPT_GDS ACCEPT_NETLIST ACCEPT_LIB_SS ACCEPT_LIB_TT ACCEPT_LIB_FF \
-  ACCEPT_SPEF_SS ACCEPT_SPEF_FF ACCEPT_FUNC_SDC ACCEPT_SHIFT_SDC ACCEPT_SDC_SETTINGS ACCEPT_TOLERANCE
+  ACCEPT_SPEF_SS ACCEPT_SPEF_FF ACCEPT_FUNC_SDC ACCEPT_SHIFT_SDC ACCEPT_SDC_SETTINGS ACCEPT_TOLERANCE ACCEPT_PESSIMISM
 
 .PHONY: acceptance acceptance_cases
 
@@ -55,7 +60,8 @@ acceptance:
 	    $(PNR) scripts/port_timing.tcl > $$log 2>&1 || failed="$$failed block_$(corner)"; \
 	  grep -h '^port timing\|^Error' $$log || tail -5 $$log;) \
 	$(PYTHON_EXE) scripts/acceptance_timing.py --corners $(ACCEPT_CORNERS) --block $(ACCEPT_OUT)/block_CORNER.txt \
-	  --model $(ACCEPT_OUT)/view_CORNER.txt --tolerance $(ACCEPT_TOLERANCE) --table $(ACCEPT_OUT)/port_timing.txt \
+	  --model $(ACCEPT_OUT)/view_CORNER.txt --tolerance $(ACCEPT_TOLERANCE) --pessimism $(ACCEPT_PESSIMISM) \
+	  --table $(ACCEPT_OUT)/port_timing.txt \
 	  || failed="$$failed port_timing"; \
 	if [ -n "$$failed" ]; then echo "acceptance: FAIL in$$failed"; exit 1; fi; \
 	echo "acceptance: PASS"

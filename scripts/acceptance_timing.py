@@ -40,8 +40,16 @@ def main():
     parser.add_argument("--block", required=True, help="the block's own report, with CORNER in its name")
     parser.add_argument("--model", required=True, help="the test top's report, with CORNER in its name")
     parser.add_argument("--tolerance", type=float, required=True, help="ps")
+    parser.add_argument("--pessimism", nargs="*", default=[], metavar="GROUP=PS",
+                        help="groups whose view may be this much below the block's slack")
     parser.add_argument("--table", required=True)
     args = parser.parse_args()
+    pessimism = {}
+    for setting in args.pessimism:
+        match = re.fullmatch(r"(\w+)=([0-9.]+)", setting)
+        if not match:
+            sys.exit(f"port timing: pessimism {setting} is not GROUP=PS")
+        pessimism[match.group(1)] = float(match.group(2))
 
     rows = []
     faults = []
@@ -64,18 +72,20 @@ def main():
             if key not in model:
                 continue
             difference = model[key] - block[key]
-            verdict = "ok" if abs(difference) <= args.tolerance else "over"
+            below = pessimism.get(key[0], args.tolerance)
+            verdict = "ok" if -below <= difference <= args.tolerance else "over"
             rows.append((key[0], corner, key[1], block[key], model[key], difference, verdict))
             if verdict != "ok":
                 faults.append(f"{key[0]} {key[1]} at {corner}: view {model[key]:.1f} ps, block {block[key]:.1f} ps, "
-                              f"{difference:+.1f} ps beyond {args.tolerance:g} ps")
+                              f"{difference:+.1f} ps beyond -{below:g} to +{args.tolerance:g} ps")
 
     header = ("group", "corner", "check", "block ps", "view ps", "difference", "")
     lines = [f"{header[0]:<14} {header[1]:<6} {header[2]:<6} {header[3]:>9} {header[4]:>9} {header[5]:>10}"]
     for group, corner, check, block_slack, model_slack, difference, verdict in rows:
         lines.append(f"{group:<14} {corner:<6} {check:<6} {block_slack:>9.1f} {model_slack:>9.1f} {difference:>+10.1f}"
                      f"  {verdict}")
-    lines.append(f"tolerance {args.tolerance:g} ps, {len(faults)} faults")
+    allowed = "".join(f", {group} down to -{value:g} ps" for group, value in sorted(pessimism.items()))
+    lines.append(f"tolerance {args.tolerance:g} ps{allowed}, {len(faults)} faults")
     with open(args.table, "w") as table:
         table.write("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -70,24 +70,28 @@ if {$mode eq "shift"} {
   exit
 }
 
-# stream and path-loss ports
-# the neighbours time these against the forwarded clock at its pin, which the model above cannot
-# relate to since the block clock starts inside the PLL. each port's check or delay is measured
-# against clk_west or clk_east with zero budgets and no uncertainty, so that the top, with the
-# forwarded clock at the pin as its reference, sees the same slack as the block does here. the
-# forwarded clocks carry the loads that the specification gives them.
-set stream_ports {
-  clk_west input {up_rx_valid up_rx_sop up_rx_eop up_rx_data[*]}
-  clk_west output {up_rx_credit up_rx_ready up_tx_valid up_tx_sop up_tx_eop up_tx_data[*]}
-  clk_east input {dn_rx_valid dn_rx_sop dn_rx_eop dn_rx_path[*] dn_rx_data[*] path_lost[*]}
-  clk_east output {dn_rx_credit dn_rx_ready dn_tx_valid dn_tx_sop dn_tx_eop dn_tx_path[*] dn_tx_data[*]}
+# stream, path-loss and register ports
+# the neighbours time the streams and the path loss against the forwarded clock at its pin, which the
+# model above cannot relate to since the block clock starts inside the PLL. each port's check or delay
+# is measured against clk_west or clk_east with zero budgets and no uncertainty, so that the top, with
+# the forwarded clock at the pin as its reference, sees the same slack as the block does here. the
+# forwarded clocks carry the loads that the specification gives them. the register port is measured
+# the same way against clk_reg at its pin, driven as the block's own constraints drive it, because
+# the model's own register-port arcs were seen to be up to 28 ps short of the block's timing.
+set measured_ports {
+  clk_west clk input {up_rx_valid up_rx_sop up_rx_eop up_rx_data[*]}
+  clk_west clk output {up_rx_credit up_rx_ready up_tx_valid up_tx_sop up_tx_eop up_tx_data[*]}
+  clk_east clk input {dn_rx_valid dn_rx_sop dn_rx_eop dn_rx_path[*] dn_rx_data[*] path_lost[*]}
+  clk_east clk output {dn_rx_credit dn_rx_ready dn_tx_valid dn_tx_sop dn_tx_eop dn_tx_path[*] dn_tx_data[*]}
+  clk_reg clk_reg input {reg_req reg_write reg_addr[*] reg_wdata[*]}
+  clk_reg clk_reg output {reg_ack reg_error reg_rdata[*]}
 }
 set_clock_uncertainty 0 [all_clocks]
 set_load 4 [get_ports clk_west]
 set_load 8 [get_ports clk_east]
 set inputs {}
 set outputs {}
-foreach {clock direction names} $stream_ports {
+foreach {clock register_clock direction names} $measured_ports {
   set ports [get_ports $names]
   if {$direction eq "input"} {
     set_input_delay -clock $clock 0 $ports
@@ -97,14 +101,23 @@ foreach {clock direction names} $stream_ports {
     lappend outputs {*}$ports
   }
 }
-set period [get_property [get_clocks clk] period]
 
-# worst slack from or to the block clock's registers, one data edge
-proc edge_slack {port direction edge side} {
+# clk_reg at the PLL enable register, whose paths to the stream outputs the crossing bound covers, taken
+# before the register port gets its driver because the model's arcs from clk_reg are written without one
+set paths [find_timing_paths -from [get_clocks clk_reg] -to [get_clocks {clk_west clk_east}] -sort_by_slack]
+if {![llength $paths]} {
+  error "block model: no path from clk_reg to the forwarded clocks"
+}
+set register [get_full_name [get_cells -of_objects [get_property [lindex $paths 0] startpoint]]]
+set enable_arrival [format "arrival enable %.2f %.2f %s" {*}[rise_arrival [get_pins $register/CLK] clk_reg] $register]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [get_ports clk_reg]
+
+# worst slack from or to the registers of a clock, one data edge
+proc edge_slack {port register_clock direction edge side} {
   if {$direction eq "input"} {
-    set paths [find_timing_paths -${edge}_from $port -to [get_clocks clk] -path_delay $side -sort_by_slack]
+    set paths [find_timing_paths -${edge}_from $port -to [get_clocks $register_clock] -path_delay $side -sort_by_slack]
   } else {
-    set paths [find_timing_paths -from [get_clocks clk] -${edge}_to $port -path_delay $side -sort_by_slack]
+    set paths [find_timing_paths -from [get_clocks $register_clock] -${edge}_to $port -path_delay $side -sort_by_slack]
   }
   if {![llength $paths]} {
     error "block model: no $side path for [get_full_name $port] $edge"
@@ -113,22 +126,22 @@ proc edge_slack {port direction edge side} {
 }
 
 set table [open $out/stream_arcs_$corner.txt w]
-puts $table "# period $period"
 set transitions {5 10 20 40 80 160}
 puts $table "# input_transitions $transitions"
 foreach transition $transitions {
   set_input_transition $transition $inputs
-  foreach {clock direction names} $stream_ports {
+  foreach {clock register_clock direction names} $measured_ports {
     if {$direction ne "input"} {
       continue
     }
+    set period [get_property [get_clocks $register_clock] period]
     foreach port [get_ports $names] {
       set values {}
       foreach edge {rise fall} {
-        lappend values [expr {$period - [edge_slack $port input $edge max]}]
+        lappend values [expr {$period - [edge_slack $port $register_clock input $edge max]}]
       }
       foreach edge {rise fall} {
-        lappend values [expr {-[edge_slack $port input $edge min]}]
+        lappend values [expr {-[edge_slack $port $register_clock input $edge min]}]
       }
       puts $table [format "input %s %s %g %.2f %.2f %.2f %.2f" [get_full_name $port] $clock $transition {*}$values]
     }
@@ -139,17 +152,18 @@ set loads {1 2 4 8 16 32}
 puts $table "# output_loads $loads"
 foreach load $loads {
   set_load $load $outputs
-  foreach {clock direction names} $stream_ports {
+  foreach {clock register_clock direction names} $measured_ports {
     if {$direction ne "output"} {
       continue
     }
+    set period [get_property [get_clocks $register_clock] period]
     foreach port [get_ports $names] {
       set values {}
       foreach edge {rise fall} {
-        lappend values [expr {$period - [edge_slack $port output $edge max]}]
+        lappend values [expr {$period - [edge_slack $port $register_clock output $edge max]}]
       }
       foreach edge {rise fall} {
-        lappend values [edge_slack $port output $edge min]
+        lappend values [edge_slack $port $register_clock output $edge min]
       }
       foreach property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
         lappend values [get_property $port $property]
@@ -167,12 +181,6 @@ foreach port {clk_west clk_east} {
 }
 puts $table [format "reference clk_reg %.2f %.2f" {*}[reference_arrival clk_reg]]
 
-# clk_reg at the PLL enable register, whose paths to the stream outputs the crossing bound covers
-set paths [find_timing_paths -from [get_clocks clk_reg] -to [get_clocks {clk_west clk_east}] -sort_by_slack]
-if {![llength $paths]} {
-  error "block model: no path from clk_reg to the forwarded clocks"
-}
-set register [get_full_name [get_cells -of_objects [get_property [lindex $paths 0] startpoint]]]
-puts $table [format "arrival enable %.2f %.2f %s" {*}[rise_arrival [get_pins $register/CLK] clk_reg] $register]
+puts $table $enable_arrival
 close $table
 puts "block model: stream arcs at $corner written"

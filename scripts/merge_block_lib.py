@@ -189,18 +189,27 @@ def main():
         fail(f"pins not in the functional model: {' '.join(missing[:10])}")
     if set(shift_pins) != set(func_pins):
         fail("the functional and shift models have different pins")
+    # a measured port's arcs take the place of the model's own against the same clock
+    measured = {port: arcs["clock"] for port, arcs in list(inputs.items()) + list(outputs.items())}
+    replaced = 0
     for name, (start, end) in sorted(func_pins.items(), key=lambda item: -item[1][0]):
-        if name in additions:
-            close = func.rindex("}", start, end)
-            func = func[:close] + "".join(additions[name]) + func[close:]
+        if name not in additions:
+            continue
+        body = func[start:end]
+        for group in timing_groups(body):
+            if related_pin(group) == measured.get(name):
+                body = re.sub(r"[ \t]*" + re.escape(group) + r"\n?", "", body, count=1)
+                replaced += 1
+        close = body.rindex("}")
+        func = func[:start] + body[:close] + "".join(additions[name]) + body[close:] + func[end:]
 
     # forwarded clocks: arrival of the rising edge from the PLL output, for the integration notes
     notes = "".join(f"/* {port} at {args.corner}: slew {v[0]:.2f} ps, arrival {v[2]:.2f} to {v[3]:.2f} ps */\n"
                     for port, v in sorted(clocks.items()))
     with open(args.output, "w") as output:
         output.write(func.replace(header, header + notes, 1))
-    print(f"merge_block_lib: {args.output}: {len(inputs)} stream inputs, {len(outputs)} stream outputs, "
-          f"{sum(len(v) for v in additions.values())} timing groups added")
+    print(f"merge_block_lib: {args.output}: {len(inputs)} measured inputs, {len(outputs)} measured outputs, "
+          f"{sum(len(v) for v in additions.values())} timing groups added, {replaced} of the model's replaced")
 
 
 if __name__ == "__main__":

@@ -77,6 +77,9 @@ set_clock_latency -source $east_late [get_clocks clk_east]
 set_clock_uncertainty -setup 25 [get_clocks {clk_reg clk_ref clk_west clk_east}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_reg clk_ref clk_west clk_east}]
 
+# the block's arcs hold its own clock tree from each clock pin, which an ideal clock would take away again
+set_propagated_clock [get_clocks {clk_reg clk_ref clk_west clk_east}]
+
 # straps
 # test_mode and scan_en are held low in functional operation, which selects the PLL and the flops' data
 set_case_analysis 0 [get_pins $vse/test_mode]
@@ -169,6 +172,9 @@ create_generated_clock -name clk_east -source [get_pins $vse/clk_scan] -divide_b
 # jitter and margin
 set_clock_uncertainty -setup 25 [get_clocks {clk_scan clk_west clk_east}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_scan clk_west clk_east}]
+
+# the block's arcs hold its own clock tree from each clock pin, which an ideal clock would take away again
+set_propagated_clock [get_clocks {clk_scan clk_west clk_east}]
 
 # straps
 # test_mode selects clk_scan at every test-clock mux and scan_en selects the flops' scan inputs
