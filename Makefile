@@ -64,6 +64,7 @@ ci: lock function gds views acceptance acceptance_cases early layout_checks xche
 
 # the whole sign-off from a clean build, with the release bars
 SIGNOFF_FLAGS ?= --release
+SIGNOFF_JOBS ?= $(THREADS)
 
 signoff:
 	rm -rf build/stirling_vse build/equiv build/equiv_layout build/sim build/views $(SIGNOFF_OUT)/full
@@ -76,4 +77,4 @@ signoff:
 	$(call own_check,python3 scripts/pll_ir_report.py $(SIGNOFF_OUT)/full/ir,pll_ir)
 
 full_signoff:
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)/full
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full
