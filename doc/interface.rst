@@ -320,7 +320,7 @@ before it. All stream and path-loss ports are sampled and launched on the rising
    * - ``VDD_PLL``, ``VSS_PLL``
      - supply
      -
-     - south
+     - M9 over the PLL
      -
      -
      - PLL supply pair, from its own bumps

@@ -448,8 +448,9 @@ reference pin without a buffer.
      - M5
      - west of the keep-out
 
-On the west edge 265 pins over 43 um, split between the two layers, stand about 0.33 um apart on each, which is
-every seventh M4 track (0.048 um) and every fifth M6 track (0.064 um).
+The pin placer puts each pin of the middle third next to its logic, on both layers of the edge, at a pitch of at
+least two M4 tracks (0.096 um) or two M6 tracks (0.128 um). On the layout of commit 7777543 the west pins span
+y = 47.1 to 94.1 um and the east pins y = 47.1 to 83.8 um (see the integration notes, Pins).
 
 Power grid
 ==========
