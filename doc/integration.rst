@@ -9,7 +9,9 @@ bumps on the block's M9 straps, without changing the outline or the pins.
 
 Unless a section names another run, its figures come from sign-off run 4 on the layout of commit 7777543 (final DEF
 checksum 645bdeb53611) with the sign-off configuration of commit 4330283. That run ended in ``SIGNOFF PASS`` with 28
-checks passed, and its figures are recorded in runs/signoff.csv. The fakeram and fakeregfile views are typical only,
+checks passed, and its figures are recorded in runs/signoff.csv. The release 1.0 run (runs/handoff_release.rst)
+rebuilt the same layout from a clean clone and gave the same figures, apart from the PLL pair's IR drop, whose feed
+points it models under the pair's two bumps. The fakeram and fakeregfile views are typical only,
 so every figure that rests on them is marked as an estimate. Coordinates are block coordinates in um, with the
 origin at the south-west corner of the die.
 

@@ -131,6 +131,18 @@ something.
      - 0
      - 282.42 x 141.21
      - forwarded clocks
+   * - release 1.0: make signoff from a clean clone, hand-off views, acceptance, release bars
+     - 25d8f79
+     - 28
+     - GDS
+     - +38.4 (placement -17.9)
+     - 0 (placement -0.06)
+     - +23.5 (FF +13.1)
+     - 0
+     - 0
+     - 282.42 x 141.21
+     - hand-off and release
 
-The mutant proofs record covers a check outside the flow, the proofs that the two survivors of the sign-off mutant
+The release run rebuilt the layout of the fourth sign-off run exactly (final DEF checksum 645bdeb53611), so its flow
+figures are those of that row. The mutant proofs record covers a check outside the flow, the proofs that the two survivors of the sign-off mutant
 draw leave the ports unchanged.

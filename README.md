@@ -11,12 +11,14 @@ requester and completer IDs, and handles hot-plug with Unsupported Request and M
 The routed layout (282.42 x 141.21 um), M5 to M7 over the cells and macros, made by scripts/layout_picture.tcl from
 the final DEF of commit 7777543.
 
-**Status: signed off.** The whole run of the sign-off command on the layout of commit 7777543, with the
-configuration of 4330283 and signoff/pending empty, ended `SIGNOFF PASS stirling_vse: 28 passed` in both modes at
-SS, TT and FF, with the stream and path-loss budgets timed against the forwarded clocks at their pins
-(runs/forwarded_clocks.rst; figures recorded in runs/signoff.csv). The project's own checks pass on the same layout.
-Figures below come from that run unless a row says otherwise. Later commits change scripts, checks, models and
-documents only, and the flow rebuilds the same layout (final DEF checksum 645bdeb53611).
+**Release 1.0, signed off.** Release 1.0 signs off the layout of commit 7777543 (final DEF checksum 645bdeb53611)
+with the configuration, checks and hand-off views of commit bc5d094. `make signoff` on a clean clone of bc5d094,
+with an empty build folder, rebuilt that same layout, built the hand-off views (equal to the committed ones), passed
+every own check, including the acceptance of the views as the chip top reads them, and ended with the sign-off
+command's release bars in `SIGNOFF PASS stirling_vse: 29 passed` in both modes at SS, TT and FF, with
+signoff/pending empty. A second release run in this checkout, where the locked limits can be compared, also passed
+(lock included). The run record is runs/handoff_release.rst. Figures below come from the release run unless a row
+says otherwise, and later commits change documents only.
 
 ## Targets
 
@@ -26,9 +28,10 @@ documents only, and the flow rebuilds the same layout (final DEF checksum 645bde
 | throughput, each direction | 1.0 flit a cycle | 1.000 and 1.000 | sign-off bench |
 | edge-to-edge latency | at most 9 cycles | 7 and 7 | sign-off bench |
 | window hold | at most BRIDGES + 8 = 36 | 34 | sign-off bench |
-| setup, 5% OCV, 25 ps uncertainty | slack >= 0 | +52.5 ps at SS (TT +184.1, FF +227.3); TNS 0 | sign-off slack |
+| setup, 5% OCV, 25 ps uncertainty | slack >= 0 | +52.5 ps at SS (TT +187.5, FF +244.4); shift +4379.3 / +4576.6 / +4668.0; TNS 0 | sign-off slack |
 | hold, 8 ps uncertainty | slack >= 0 | +37.7 / +24.1 / +12.3 ps at SS / TT / FF, in func and shift alike | sign-off slack |
-| stream and path-loss ports | 333, 417 and 375 ps from clk_west or clk_east at the pin | least slack +78.8 ps setup (SS), +40.0 ps hold (FF) | scripts/port_timing.tcl on sign-off's parasitics |
+| stream and path-loss ports | 333, 417 and 375 ps from clk_west or clk_east at the pin | least slack +78.8 ps setup (SS), +40.0 ps hold (FF) | scripts/port_timing.tcl on sign-off's parasitics of run 4 |
+| hand-off views | accepted by a test top at the outline | abstract, GDS, ports and SDC equal; port slacks within -13.1 to +4.7 ps of the block's | make acceptance |
 | clock insertion from the PLL output | at most 380 ps | 335.0 ps with the late derate (319.0 without) | scripts/insertion_delay.tcl |
 | starting utilization | 62% | 62.05% | floorplan |
 | SLVT share | at most 32% | 0.0% of cells | scripts/cell_report.py |
@@ -37,7 +40,7 @@ documents only, and the flow rebuilds the same layout (final DEF checksum 645bde
 | router violations, overflow | 0 | 0, 0 | flow and sign-off routing |
 | DRC | no class beyond a stock block's | 0 | sign-off drc |
 | frequency monitor | flag at 0.3%, none at 0.1% | flags at +-0.3%, none at +-0.1% | testbench monitor |
-| static IR drop | 2% on each net | VDD 1.42%, VSS 1.82%, VDD_PLL 0.26%, VSS_PLL 0.69% | sign-off ir, scripts/pll_ir_report.py |
+| static IR drop | 2% on each net | VDD 1.42%, VSS 1.82%, VDD_PLL 0.19%, VSS_PLL 0.23% | sign-off ir, scripts/pll_ir_report.py |
 | power | | 166.4 mW (SRAMs and PLL 137.2 mW) | sign-off power |
 
 ## RTL freeze
@@ -52,24 +55,39 @@ decides whether to start a walk, after a review of the partial host write (doc/i
 
 Closed: the specification and interface documents (doc/), the review table with every finding and its test, the two
 protocol models (make model, doc/model_check.rst), the RTL, the reference model and the self-checking testbench
-(twelve runs), coverage (98.2% of lines, 96.9% of branches), the mutant draw (100% overall, 95.0% in control
-logic), constraints by mode, synthesis, the floorplan and power grid, scan with 16 chains and the scan shift check,
+(twelve runs), coverage (98.2% of lines, 96.9% of branches), the mutant draw (100% overall and 95.0% in control
+logic in the clean-clone release run, 96.7% and 95.0% in the second), constraints by mode, synthesis, the floorplan and power grid, scan with 16 chains and the scan shift check,
 the clock tree with its trunk and port taps, routing, the ECO stage, the GDS, the equivalence of the placed netlist
-to the RTL and of the routed netlist to the placed one, and every check of the sign-off command. The block is flat,
+to the RTL and of the routed netlist to the placed one, the hand-off views and their acceptance, and every check of
+the sign-off command with its release bars. The block is flat,
 so no flat timing across levels is needed, and the SDC sets no clock-path slew limit, so no clock-slew script is
 needed either (sign-off's electrical check holds every pin to Liberty's slew limits).
 
 Open or thin, with nothing on the pending list:
-- One mutant survives the current draw (100% overall, 95.0% in control logic, allowed by its bars):
-  rtl/window_walk.sv:246. It and the earlier draw's survivor at rtl/down_pipe.sv:126 are proved equal to the RTL
-  by induction (`make mutant_proofs`, outside CI, runs/mutant_proofs.rst), with `scan_en` held low. With `scan_en`
-  free the down_pipe mutant does change `tx_path` while `tx_valid` is low.
+- Mutants survive the draws, within their bars: rtl/window_walk.sv:246 in both release runs, and
+  rtl/down_pipe.sv:126 in the second, which drew differently. Both are proved equal to the RTL by induction
+  (`make mutant_proofs`, outside CI, runs/mutant_proofs.rst), with `scan_en` held low, as the mutant check holds
+  it. With `scan_en` free the down_pipe mutant does change `tx_path` while `tx_valid` is low.
 - The VSS drop is 1.82% against 2%. Hold at FF has +12.3 ps.
 - The flow's later reports (route, final) still use the router's own extraction, which reads long clock branches
   faster than sign-off; only the ECO's hold repair uses sign-off's extractor (tools/README.rst).
 - The sign-off analysis adds the specified SRAM power to what the SRAMs' Liberty gives, so the grid is sized for
   134 mW of SRAM power where the specification's figures alone give 37.8 mW.
 - The scan shift check runs without delays, so lockup-latch timing rests on shift-mode timing in sign-off.
+- The register port's timing view is up to 13.1 ps pessimistic against the block (its budgets count from a register
+  inside the block, whose shared clock path no view at the pins can credit). The acceptance check allows 16 ps there
+  and 8 ps elsewhere (doc/integration.rst, Acceptance tolerance).
+- The pins are placed by the pin placer at each floorplan, as the layout of 7777543 has them. The flow rebuilds them
+  exactly from the same netlist, but it does not yet hold them fixed against a netlist change.
+- The abstract carries no antenna figures and no symmetry, so the top places the block unrotated.
+
+## Hand-off
+
+`make views` builds the hand-off views of the final layout into build/views: the GDS with the kit's cells merged, the
+abstract LEF, the Liberty views at SS, TT and FF, the final netlist with its 16 scan chains and the chain lists, the
+SPEF per corner, the SDC per mode, and the PLL's own views. `make handoff` copies the small ones (abstract, Liberty,
+SDC, chain list) into handoff/, where they are committed and sign-off's rebuilt check holds them equal to the built
+ones. `make acceptance` reads the views as the chip top would. doc/integration.rst is written for the chip-top team.
 
 ## Building and testing
 
@@ -78,10 +96,13 @@ The test command, which CI runs from a clean checkout:
     make ci
 
 It runs the lock comparison, the sign-off command's function checks (design, testbench, coverage, mutants), the whole flow
-to GDS (with the ECO stage on the routed database), the early sign-off run on the placed design, the flow and
-floorplan checks, the insertion-delay, port-timing, keep-out and SLVT reports, the four-state reset check, the scan shift check
-and the two equivalence proofs. `make signoff` rebuilds from a clean build to GDS, runs the own checks and the full
-sign-off, and reads the PLL-rail IR drop from it; `make model` runs the protocol models (outside CI, needs rumur).
+to GDS (with the ECO stage on the routed database), the hand-off views, their acceptance and the edited views that
+the acceptance must refuse, the early sign-off run on the placed design, the flow and floorplan checks, the
+insertion-delay, port-timing, keep-out and SLVT reports, the four-state reset check, the scan shift check and the two
+equivalence proofs. `make signoff` rebuilds from a clean build to GDS, builds the views, runs the acceptance and the
+own checks and the full sign-off with the release bars, and reads the PLL-rail IR drop from it (use
+`make signoff THREADS=4 SIGNOFF_JOBS=10`: the flow repeats exactly at four threads). `make model` runs the protocol
+models (outside CI, needs rumur). Run times on one machine are in tools/README.rst.
 
 Needed on the machine: the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is signed off),
 the synthesis, place-and-route, simulation and equivalence tools named in tools/README.rst, OpenROAD, KLayout,
@@ -94,11 +115,12 @@ Verilator and Python 3.
 | rtl/ | SystemVerilog, one module per file |
 | tb/, model/ | testbench and reference model; protocol models (Murphi) |
 | views/ | ring_pll LEF, Liberty and model; SRAM models |
+| handoff/ | the committed hand-off views (abstract, Liberty, SDC, chain list), written by make views |
 | constraints/ | SDC by mode (func, shift) and for the flow |
 | flow/ | floorplan, power grid, scan, placement, clock tree, routing and finishing stages |
 | scripts/ | own checks, reports and pictures |
 | signoff/ | sign-off configuration, the locked limits and the open items |
 | doc/ | specification, interface, review table, model checks, integration notes |
 | runs/ | run table and run records |
-| tests/ | model-check cases, kit-cell models and the reset check |
+| tests/ | model-check and acceptance cases, kit-cell models, the reset check and the acceptance test top |
 | tools/ | tool-specific scripts and notes |
