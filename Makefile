@@ -14,7 +14,7 @@ include scripts/acceptance.mk
 -include model/model.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help ci lock function early layout_checks own_checks equivalence signoff full_signoff
+.PHONY: help ci lock function early layout_checks own_checks equivalence signoff full_signoff handoff_pins
 
 help:
 	@echo "make ci           the checks of every landing: sign-off's function checks, the flow to GDS, the"
@@ -52,6 +52,11 @@ layout_checks: $(BUILD)/6_final.gds
 	$(call own_check,$(MAKE) port_timing,port_timing)
 	$(call own_check,$(MAKE) keepout_report,keepout)
 	$(call own_check,python3 scripts/cell_report.py $(BUILD)/1_synth.v --slvt-limit 32 > $(BUILD)/cell_report.txt,slvt_share)
+	$(call own_check,$(MAKE) handoff_pins,handoff_pins)
+
+# the outline and pins stay as handed off: the committed abstract against the final def
+handoff_pins: $(BUILD)/6_final.def
+	$(PYTHON_EXE) scripts/check_abstract.py $(HANDOFF)/$(TOP).lef $(BUILD)/6_final.def
 
 own_checks: layout_checks xcheck scan_shift
 

@@ -78,7 +78,9 @@ Open or thin, with nothing on the pending list:
   inside the block, whose shared clock path no view at the pins can credit). The acceptance check allows 16 ps there
   and 8 ps elsewhere (doc/integration.rst, Acceptance tolerance).
 - The pins are placed by the pin placer at each floorplan, as the layout of 7777543 has them. The flow rebuilds them
-  exactly from the same netlist, but it does not yet hold them fixed against a netlist change.
+  exactly from the same netlist but does not hold them fixed. The layout checks (`make handoff_pins`, in CI) compare
+  the final DEF's outline and pins with the committed abstract, so a change that moves a pin fails until the
+  hand-off is renewed.
 - The abstract carries no antenna figures and no symmetry, so the top places the block unrotated.
 
 ## Hand-off
