@@ -103,7 +103,8 @@ $(VIEWS)/model/%.done: $(VIEWS)/$(TOP)_%.spef $(VIEWS)/model.stamp
 $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/model/%.done scripts/merge_block_lib.py
 	corner=$$(echo $* | tr a-z A-Z); $(PYTHON_EXE) scripts/merge_block_lib.py --corner $$corner \
 	  --func $(VIEWS)/model/model_func_$$corner.lib --shift $(VIEWS)/model/model_shift_$$corner.lib \
-	  --arcs $(VIEWS)/model/stream_arcs_$$corner.txt --output $@ || (rm -f $@; exit 1)
+	  --arcs $(VIEWS)/model/stream_arcs_$$corner.txt --shift-arcs $(VIEWS)/model/shift_arcs_$$corner.txt \
+	  --output $@ || (rm -f $@; exit 1)
 
 # constraints by mode as the chip top reads them, with the clock arrivals of every corner
 $(VIEWS)/$(TOP)_%.sdc: $(foreach corner,$(CORNERS),$(VIEWS)/model/$(corner).done) scripts/write_handoff_sdc.py

@@ -15,9 +15,9 @@ set vse $vse_instance
 
 # early and late arrival of clk_scan at the register that the tester's budgets count from
 set vse_arrivals {
-  SS {321.71 383.65}
-  TT {258.01 304.43}
-  FF {220.63 259.32}
+  SS {331.47 395.70}
+  TT {264.59 312.45}
+  FF {225.32 264.95}
 }
 if {![dict exists $vse_arrivals $vse_corner]} {
   error "stirling_vse: vse_corner must be one of [dict keys $vse_arrivals]"
@@ -59,6 +59,10 @@ if {$vse_budgets} {
   set_input_delay -clock clk_scan -min $scan_early $tester_inputs
   set_output_delay -clock clk_scan -max [expr {2000 - $scan_early}] $tester_outputs
   set_output_delay -clock clk_scan -min [expr {-$scan_late}] $tester_outputs
+
+  # the tester's loads, as the block's own shift constraints give them
+  set_load 8 [get_nets -of_objects [get_pins [list $vse/dn_rx_credit $vse/dn_rx_ready $vse/dn_tx_valid $vse/dn_tx_sop     $vse/dn_tx_eop $vse/dn_tx_path[*] $vse/dn_tx_data[*]]]]
+  set_load 4 [get_nets -of_objects [get_pins [list $vse/up_rx_credit $vse/up_rx_ready $vse/up_tx_valid $vse/up_tx_sop     $vse/up_tx_eop $vse/up_tx_data[*] $vse/reg_ack $vse/reg_error $vse/reg_rdata[*] $vse/scan_out[*]]]]
 }
 
 # resets

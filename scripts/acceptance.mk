@@ -27,13 +27,20 @@ ACCEPT_SDC_SETTINGS ?= vse_corner=CORNER
 # path-loss pin, 3.4 fF). table interpolation in slew and load adds up to 2 ps, and rounding 0.1 ps.
 ACCEPT_TOLERANCE ?= 8
 
-# the register port's budgets count from a register inside the block, and the block's own timing credits
-# the clock path that the port's registers share with that register (13.1 ps at SS, 6.8 ps at FF on the
-# outputs). a view at the pins cannot carry that credit, so the view may fall below the block by this much.
-ACCEPT_PESSIMISM ?= register_in=16 register_out=16
+# outputs whose budgets count from a register inside the block: the block's own timing credits the clock path
+# that the launching registers share with that register, which a view at the pins cannot carry, so their view
+# may fall below the block by this much. the credit measured on the layout of 7777543 is 13.1 ps at SS on the
+# register port in functional mode, and 21.6 ps at SS (32.3 ps on the scan outputs' hold) in shift mode, where
+# every budget counts from the mean arrival of clk_scan. the view is never allowed to be more optimistic than
+# the tolerance above.
+ACCEPT_PESSIMISM_func ?= register_out=16
+ACCEPT_PESSIMISM_shift ?= west_out=36 east_out=36 scan_out=36
+
+# the mode of a hand-off constraints file
+accept_mode = $(if $(filter $(1),$(ACCEPT_FUNC_SDC)),func,shift)
 
 ACCEPT_INPUTS = ACCEPT_DEF ACCEPT_DB ACCEPT_LEF ACCEPT_GDS ACCEPT_NETLIST ACCEPT_LIB_SS ACCEPT_LIB_TT ACCEPT_LIB_FF \
-  ACCEPT_SPEF_SS ACCEPT_SPEF_FF ACCEPT_FUNC_SDC ACCEPT_SHIFT_SDC ACCEPT_SDC_SETTINGS ACCEPT_TOLERANCE ACCEPT_PESSIMISM
+  ACCEPT_SPEF_SS ACCEPT_SPEF_FF ACCEPT_FUNC_SDC ACCEPT_SHIFT_SDC ACCEPT_SDC_SETTINGS ACCEPT_TOLERANCE ACCEPT_PESSIMISM_func ACCEPT_PESSIMISM_shift
 
 .PHONY: acceptance acceptance_cases
 
@@ -50,19 +57,21 @@ acceptance:
 	$(foreach corner,$(ACCEPT_CORNERS),$(foreach sdc,$(ACCEPT_SDC_FILES),\
 	  log=$(ACCEPT_OUT)/view_$(corner)_$(basename $(notdir $(sdc))).log; \
 	  ACCEPT_CORNER=$(corner) ACCEPT_LEF=$(ACCEPT_LEF) ACCEPT_LIB=$(ACCEPT_LIB_$(corner)) ACCEPT_SDC=$(sdc) ACCEPT_SDC_SETTINGS='$(ACCEPT_SDC_SETTINGS)' \
-	    ACCEPT_GROUPS=$(if $(filter $(sdc),$(ACCEPT_FUNC_SDC)),1,0) ACCEPT_REPORT=$(ACCEPT_OUT)/view_$(corner).txt \
+	    ACCEPT_GROUPS=1 ACCEPT_MODE=$(call accept_mode,$(sdc)) ACCEPT_REPORT=$(ACCEPT_OUT)/view_$(corner)_$(call accept_mode,$(sdc)).txt \
 	    FLOW_HOME=$(FLOW_HOME) $(PNR) scripts/acceptance.tcl > $$log 2>&1 || failed="$$failed view_$(corner)_$(basename $(notdir $(sdc)))"; \
 	  grep -h '^acceptance\|^Error' $$log || tail -5 $$log;)) \
-	$(foreach corner,$(ACCEPT_CORNERS),\
-	  log=$(ACCEPT_OUT)/block_$(corner).log; \
-	  LAYOUT_DB=$(ACCEPT_DB) PORT_SPEF=$(ACCEPT_SPEF_$(corner)) PORT_CORNER=$(corner) \
-	    PORT_REPORT=$(ACCEPT_OUT)/block_$(corner).txt FLOW_HOME=$(FLOW_HOME) \
-	    $(PNR) scripts/port_timing.tcl > $$log 2>&1 || failed="$$failed block_$(corner)"; \
-	  grep -h '^port timing\|^Error' $$log || tail -5 $$log;) \
-	$(PYTHON_EXE) scripts/acceptance_timing.py --corners $(ACCEPT_CORNERS) --block $(ACCEPT_OUT)/block_CORNER.txt \
-	  --model $(ACCEPT_OUT)/view_CORNER.txt --tolerance $(ACCEPT_TOLERANCE) --pessimism $(ACCEPT_PESSIMISM) \
-	  --table $(ACCEPT_OUT)/port_timing.txt \
-	  || failed="$$failed port_timing"; \
+	$(foreach corner,$(ACCEPT_CORNERS),$(foreach mode,func shift,\
+	  log=$(ACCEPT_OUT)/block_$(corner)_$(mode).log; \
+	  LAYOUT_DB=$(ACCEPT_DB) PORT_SPEF=$(ACCEPT_SPEF_$(corner)) PORT_CORNER=$(corner) PORT_MODE=$(mode) \
+	    PORT_REPORT=$(ACCEPT_OUT)/block_$(corner)_$(mode).txt FLOW_HOME=$(FLOW_HOME) \
+	    $(PNR) scripts/port_timing.tcl > $$log 2>&1 || failed="$$failed block_$(corner)_$(mode)"; \
+	  grep -h '^port timing\|^Error' $$log || tail -5 $$log;)) \
+	$(foreach mode,func shift,\
+	  echo "$(mode) mode:"; \
+	  $(PYTHON_EXE) scripts/acceptance_timing.py --corners $(ACCEPT_CORNERS) --block $(ACCEPT_OUT)/block_CORNER_$(mode).txt \
+	    --model $(ACCEPT_OUT)/view_CORNER_$(mode).txt --tolerance $(ACCEPT_TOLERANCE) \
+	    --pessimism $(ACCEPT_PESSIMISM_$(mode)) --table $(ACCEPT_OUT)/port_timing_$(mode).txt \
+	    || failed="$$failed port_timing_$(mode)";) \
 	if [ -n "$$failed" ]; then echo "acceptance: FAIL in$$failed"; exit 1; fi; \
 	echo "acceptance: PASS"
 

@@ -139,6 +139,9 @@ if {[read_constraints $environment_file]} {
 
 # worst setup and hold slack of each port group at the block's pins, in ps
 source [file join [file dirname [file normalize [info script]]] port_groups.tcl]
+if {[info exists ::env(ACCEPT_MODE)] && $::env(ACCEPT_MODE) eq "shift"} {
+  set port_groups [dict merge $port_groups $shift_port_groups]
+}
 set report [open $report_file w]
 set missing {}
 dict for {group names} $port_groups {

@@ -63,10 +63,106 @@ proc reference_arrival {clock} {
   return [rise_arrival [lindex $options $at+1] $clock]
 }
 
+
+# zero budgets and no uncertainty on the measured ports, against their clock at the pin
+proc zero_budgets {measured_ports} {
+  set_clock_uncertainty 0 [all_clocks]
+  set_load 4 [get_ports clk_west]
+  set_load 8 [get_ports clk_east]
+  set inputs {}
+  set outputs {}
+  foreach {clock register_clock direction names} $measured_ports {
+    set ports [get_ports $names]
+    if {$direction eq "input"} {
+      set_input_delay -clock $clock 0 $ports
+      lappend inputs {*}$ports
+    } else {
+      set_output_delay -clock $clock 0 $ports
+      lappend outputs {*}$ports
+    }
+  }
+  return [list $inputs $outputs]
+}
+
+# worst slack from or to the registers of a clock, one data edge
+proc edge_slack {port register_clock direction edge side} {
+  if {$direction eq "input"} {
+    set paths [find_timing_paths -${edge}_from $port -to [get_clocks $register_clock] -path_delay $side -sort_by_slack]
+  } else {
+    set paths [find_timing_paths -from [get_clocks $register_clock] -${edge}_to $port -path_delay $side -sort_by_slack]
+  }
+  if {![llength $paths]} {
+    error "block model: no $side path for [get_full_name $port] $edge"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# each port's checks over the input slew and its delays and slews over the output load
+proc write_arcs {table measured_ports inputs outputs} {
+  set transitions {5 10 20 40 80 160}
+  puts $table "# input_transitions $transitions"
+  foreach transition $transitions {
+    set_input_transition $transition $inputs
+    foreach {clock register_clock direction names} $measured_ports {
+      if {$direction ne "input"} {
+        continue
+      }
+      set period [get_property [get_clocks $register_clock] period]
+      foreach port [get_ports $names] {
+        set values {}
+        foreach edge {rise fall} {
+          lappend values [expr {$period - [edge_slack $port $register_clock input $edge max]}]
+        }
+        foreach edge {rise fall} {
+          lappend values [expr {-[edge_slack $port $register_clock input $edge min]}]
+        }
+        puts $table [format "input %s %s %g %.2f %.2f %.2f %.2f" [get_full_name $port] $clock $transition {*}$values]
+      }
+    }
+  }
+  set loads {1 2 4 8 16 32}
+  puts $table "# output_loads $loads"
+  foreach load $loads {
+    set_load $load $outputs
+    foreach {clock register_clock direction names} $measured_ports {
+      if {$direction ne "output"} {
+        continue
+      }
+      set period [get_property [get_clocks $register_clock] period]
+      foreach port [get_ports $names] {
+        set values {}
+        foreach edge {rise fall} {
+          lappend values [expr {$period - [edge_slack $port $register_clock output $edge max]}]
+        }
+        foreach edge {rise fall} {
+          lappend values [edge_slack $port $register_clock output $edge min]
+        }
+        foreach property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+          lappend values [get_property $port $property]
+        }
+        puts $table [format "output %s %s %g %.2f %.2f %.2f %.2f %.2f %.2f %.2f %.2f" [get_full_name $port] $clock $load {*}$values]
+      }
+    }
+  }
+}
+
+# shift mode: every port that the tester drives or samples, against clk_scan at its pin
+# the model's own arcs against clk_scan were seen up to 20 ps off the block's timing, so they are measured
+# here as the functional ports are below, with clk_scan driven as the block's own constraints drive it
 if {$mode eq "shift"} {
-  set reference [open $out/shift_reference_$corner.txt w]
-  puts $reference [format "reference clk_scan %.2f %.2f" {*}[reference_arrival clk_scan]]
-  close $reference
+  set measured_ports {
+    clk_scan clk_scan input {up_rx_valid up_rx_sop up_rx_eop up_rx_data[*] dn_rx_valid dn_rx_sop dn_rx_eop dn_rx_path[*]
+      dn_rx_data[*] path_lost[*] reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[*]}
+    clk_scan clk_scan output {up_rx_credit up_rx_ready up_tx_valid up_tx_sop up_tx_eop up_tx_data[*] dn_rx_credit
+      dn_rx_ready dn_tx_valid dn_tx_sop dn_tx_eop dn_tx_path[*] dn_tx_data[*] reg_ack reg_error reg_rdata[*] scan_out[*]}
+  }
+  lassign [zero_budgets $measured_ports] inputs outputs
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [get_ports clk_scan]
+  set table [open $out/shift_arcs_$corner.txt w]
+  write_arcs $table $measured_ports $inputs $outputs
+  puts $table [format "reference clk_scan %.2f %.2f" {*}[reference_arrival clk_scan]]
+  close $table
+  puts "block model: shift arcs at $corner written"
   exit
 }
 
@@ -86,21 +182,7 @@ set measured_ports {
   clk_reg clk_reg input {reg_req reg_write reg_addr[*] reg_wdata[*]}
   clk_reg clk_reg output {reg_ack reg_error reg_rdata[*]}
 }
-set_clock_uncertainty 0 [all_clocks]
-set_load 4 [get_ports clk_west]
-set_load 8 [get_ports clk_east]
-set inputs {}
-set outputs {}
-foreach {clock register_clock direction names} $measured_ports {
-  set ports [get_ports $names]
-  if {$direction eq "input"} {
-    set_input_delay -clock $clock 0 $ports
-    lappend inputs {*}$ports
-  } else {
-    set_output_delay -clock $clock 0 $ports
-    lappend outputs {*}$ports
-  }
-}
+lassign [zero_budgets $measured_ports] inputs outputs
 
 # clk_reg at the PLL enable register, whose paths to the stream outputs the crossing bound covers, taken
 # before the register port gets its driver because the model's arcs from clk_reg are written without one
@@ -112,66 +194,8 @@ set register [get_full_name [get_cells -of_objects [get_property [lindex $paths 
 set enable_arrival [format "arrival enable %.2f %.2f %s" {*}[rise_arrival [get_pins $register/CLK] clk_reg] $register]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [get_ports clk_reg]
 
-# worst slack from or to the registers of a clock, one data edge
-proc edge_slack {port register_clock direction edge side} {
-  if {$direction eq "input"} {
-    set paths [find_timing_paths -${edge}_from $port -to [get_clocks $register_clock] -path_delay $side -sort_by_slack]
-  } else {
-    set paths [find_timing_paths -from [get_clocks $register_clock] -${edge}_to $port -path_delay $side -sort_by_slack]
-  }
-  if {![llength $paths]} {
-    error "block model: no $side path for [get_full_name $port] $edge"
-  }
-  return [get_property [lindex $paths 0] slack]
-}
-
 set table [open $out/stream_arcs_$corner.txt w]
-set transitions {5 10 20 40 80 160}
-puts $table "# input_transitions $transitions"
-foreach transition $transitions {
-  set_input_transition $transition $inputs
-  foreach {clock register_clock direction names} $measured_ports {
-    if {$direction ne "input"} {
-      continue
-    }
-    set period [get_property [get_clocks $register_clock] period]
-    foreach port [get_ports $names] {
-      set values {}
-      foreach edge {rise fall} {
-        lappend values [expr {$period - [edge_slack $port $register_clock input $edge max]}]
-      }
-      foreach edge {rise fall} {
-        lappend values [expr {-[edge_slack $port $register_clock input $edge min]}]
-      }
-      puts $table [format "input %s %s %g %.2f %.2f %.2f %.2f" [get_full_name $port] $clock $transition {*}$values]
-    }
-  }
-}
-
-set loads {1 2 4 8 16 32}
-puts $table "# output_loads $loads"
-foreach load $loads {
-  set_load $load $outputs
-  foreach {clock register_clock direction names} $measured_ports {
-    if {$direction ne "output"} {
-      continue
-    }
-    set period [get_property [get_clocks $register_clock] period]
-    foreach port [get_ports $names] {
-      set values {}
-      foreach edge {rise fall} {
-        lappend values [expr {$period - [edge_slack $port $register_clock output $edge max]}]
-      }
-      foreach edge {rise fall} {
-        lappend values [edge_slack $port $register_clock output $edge min]
-      }
-      foreach property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
-        lappend values [get_property $port $property]
-      }
-      puts $table [format "output %s %s %g %.2f %.2f %.2f %.2f %.2f %.2f %.2f %.2f" [get_full_name $port] $clock $load {*}$values]
-    }
-  }
-}
+write_arcs $table $measured_ports $inputs $outputs
 
 # forwarded clocks at their pins: slew, and early and late arrival of the rising edge from the PLL output
 foreach port {clk_west clk_east} {

@@ -8,3 +8,9 @@ set port_groups {
   register_in {reg_req reg_write reg_addr[*] reg_wdata[*]}
   register_out {reg_ack reg_error reg_rdata[*]}
 }
+
+# shift mode adds the scan chains' pins, which the tester times with the others
+set shift_port_groups {
+  scan_in {scan_in[*]}
+  scan_out {scan_out[*]}
+}

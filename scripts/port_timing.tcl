@@ -32,22 +32,35 @@ if {[info exists ::env(PORT_SPEF)]} {
   extract_for_timing $platform/rcx_patterns.rules
 }
 
-# functional mode as sign-off reads it
+# the mode as sign-off reads it, functional unless PORT_MODE names shift
+set mode [expr {[info exists ::env(PORT_MODE)] ? $::env(PORT_MODE) : "func"}]
+set mode_sdc(func) {mode clocks ports streams scan crossings}
+set mode_sdc(shift) {mode clocks ports}
+if {![info exists mode_sdc($mode)]} {
+  error "port timing: unknown mode $mode"
+}
 set ::clock_tree_built 1
-foreach sdc {mode clocks ports streams scan crossings} {
-  read_sdc constraints/func/$sdc.sdc
+foreach sdc $mode_sdc($mode) {
+  read_sdc constraints/$mode/$sdc.sdc
 }
 read_sdc constraints/derates.sdc
 
 # worst setup and hold slack of each port group, in ps
 source [file join [file dirname [file normalize [info script]]] port_groups.tcl]
+if {$mode eq "shift"} {
+  set port_groups [dict merge $port_groups $shift_port_groups]
+}
 set report [open $report_file w]
 set misses 0
 dict for {group names} $port_groups {
   set ports [get_ports $names]
   foreach {side check} {max setup min hold} {
+    # in shift mode the reset pins reach the outputs under their own bound alone, which the timing view
+    # leaves to the top, so only clocked paths count there
     if {[string match *_in $group]} {
       set paths [find_timing_paths -from $ports -path_delay $side -sort_by_slack]
+    } elseif {$mode eq "shift"} {
+      set paths [find_timing_paths -from [all_clocks] -to $ports -path_delay $side -sort_by_slack]
     } else {
       set paths [find_timing_paths -to $ports -path_delay $side -sort_by_slack]
     }
@@ -65,6 +78,11 @@ dict for {group names} $port_groups {
 }
 
 # the forwarded clocks and the mean arrival at the registers
+if {$mode eq "shift"} {
+  close $report
+  puts "port timing $corner $mode: $misses groups with negative slack"
+  exit [expr {$misses > 0}]
+}
 foreach port {clk_west clk_east} {
   with_output_to_variable arrival {report_arrival [get_ports $port]}
   puts $report "$corner $port [string trim [string map {\n { }} $arrival]]"

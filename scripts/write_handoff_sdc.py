@@ -197,6 +197,12 @@ if {$vse_budgets} {
   set_input_delay -clock clk_scan -min $scan_early $tester_inputs
   set_output_delay -clock clk_scan -max [expr {2000 - $scan_early}] $tester_outputs
   set_output_delay -clock clk_scan -min [expr {-$scan_late}] $tester_outputs
+
+  # the tester's loads, as the block's own shift constraints give them
+  set_load 8 [get_nets -of_objects [get_pins [list $vse/dn_rx_credit $vse/dn_rx_ready $vse/dn_tx_valid $vse/dn_tx_sop \
+    $vse/dn_tx_eop $vse/dn_tx_path[*] $vse/dn_tx_data[*]]]]
+  set_load 4 [get_nets -of_objects [get_pins [list $vse/up_rx_credit $vse/up_rx_ready $vse/up_tx_valid $vse/up_tx_sop \
+    $vse/up_tx_eop $vse/up_tx_data[*] $vse/reg_ack $vse/reg_error $vse/reg_rdata[*] $vse/scan_out[*]]]]
 }
 
 # resets
@@ -223,7 +229,7 @@ def main():
             west, east, register = found["clk_west"], found["clk_east"], found["clk_reg"]
             values = [west[2], west[3], east[2], east[3], register[0], register[1], found["enable"][0]]
         else:
-            found = read_fields(os.path.join(args.arcs_dir, f"shift_reference_{corner}.txt"), ("reference",))
+            found = read_fields(os.path.join(args.arcs_dir, f"shift_arcs_{corner}.txt"), ("reference",))
             if "clk_scan" not in found:
                 fail(f"no arrival of clk_scan at {corner}")
             values = found["clk_scan"]
