@@ -867,7 +867,9 @@ Each Liberty file joins three parts, all written from the routed layout with tha
 
 - the functional model of the block (``test_mode`` and ``scan_en`` low), with the clock tree's delay on the clock
   pins;
-- the shift model's arcs against ``clk_scan``, which hold only while ``test_mode`` is high;
+- the shift-mode checks and clock-to-output delays of every pin that the tester drives or samples, against
+  ``clk_scan`` at its pin, which hold only while ``test_mode`` is high, and the shift model's arcs from
+  ``clk_scan`` to the forwarded clocks;
 - the stream and path-loss ports' checks and clock-to-output delays against ``clk_west`` or ``clk_east`` at the
   pin, and the register port's against ``clk_reg``, which hold only while ``test_mode`` is low. They are measured
   in the block with zero budgets and no uncertainty, over the input slew and the output load, so that the top's
@@ -887,60 +889,116 @@ Acceptance tolerance
 block at the origin of a die equal to its outline in a test top (tests/acceptance_top.v), and reads both SDC files
 there. It fails unless the abstract's outline and every pin equal the final DEF's, the GDS's top cell has the same
 box and a label on every pin, the netlist's ports equal the Liberty pins, and both SDC files read without an object
-that matches nothing. It then times each port group at SS and FF in the test top, with the drivers that the block's
-own constraints assume (tests/acceptance_env.sdc), and compares the worst setup and hold slack of each group with the
-block's own timing of the same ports on the routed database and the views' SPEF.
+that matches nothing. It then times each port group at SS and FF in both modes in the test top, with the drivers
+that the block's own constraints assume (tests/acceptance_env.sdc), and compares the worst setup and hold slack of
+each group with the block's own timing of the same ports on the routed database and the views' SPEF.
 
-The view's slack may differ from the block's by 8 ps. The hand-off budgets stand at the block's pins, so the view
-leaves out the delay of the neighbour's driver into the port's wire inside the block, which the block's own timing
-counts (5.3 ps at SS into the heaviest stream or path-loss pin, 3.4 fF), and table interpolation in slew and load
-adds up to 2 ps. The register port's view may also fall up to 16 ps below the block. Its budgets count from a
-register inside the block, and the block's own timing credits the clock path that the port's registers share with
-that register, which no view at the pins can carry (13.1 ps at SS and 6.8 ps at FF on the outputs).
+The view's slack may be up to 8 ps above or below the block's. The hand-off budgets stand at the block's pins, so
+the view leaves out the delay of the neighbour's driver into the port's wire inside the block, which the block's
+own timing counts (5.3 ps at SS into the heaviest stream or path-loss pin, 3.4 fF), and table interpolation in slew
+and load adds up to 2 ps. Outputs whose budgets count from a register inside the block may also fall further below
+the block: the block's own timing credits the clock path that the launching registers share with that register,
+which no view at the pins can carry. That allowance is 16 ps for the register port's outputs in functional mode
+(13.1 ps measured at SS) and 36 ps for the stream and scan outputs in shift mode, where every budget counts from the
+mean arrival of ``clk_scan`` (21.6 ps measured at SS, 32.3 ps on the scan outputs' hold). A view more optimistic than
+the block by over 8 ps always fails.
 
 On the layout of commit 7777543 the check passed with these differences (view minus block, in ps):
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 20 10 10 10 10 10 10 10 10
 
    * - group
-     - SS setup
-     - SS hold
-     - FF setup
-     - FF hold
+     - func SS setup
+     - func SS hold
+     - func FF setup
+     - func FF hold
+     - shift SS setup
+     - shift SS hold
+     - shift FF setup
+     - shift FF hold
    * - west inputs
      - +3.3
      - -1.3
      - +1.6
      - -0.6
+     - +2.4
+     - -2.0
+     - +2.3
+     - 0.0
    * - west outputs
      - +0.8
      - 0.0
      - +1.6
      - 0.0
+     - -21.5
+     - -21.6
+     - -11.8
+     - -11.8
    * - east inputs
      - +1.0
      - -0.9
      - +0.6
      - -0.5
+     - +0.2
+     - -1.7
+     - +1.4
+     - +0.1
    * - east outputs
      - -0.2
      - 0.0
      - 0.0
      - 0.0
+     - -21.6
+     - -21.6
+     - -11.8
+     - -11.8
    * - path loss
      - +4.7
      - -1.9
      - +2.2
      - -1.7
+     - +3.9
+     - -2.7
+     - +2.9
+     - -1.2
    * - register inputs
      - +2.7
      - -2.9
      - +1.3
      - -1.3
+     - +1.8
+     - -3.7
+     - +2.0
+     - -0.7
    * - register outputs
      - -13.1
      - -13.1
      - -6.8
      - -6.8
+     - -5.3
+     - -5.3
+     - -1.5
+     - -1.5
+   * - scan inputs
+     -
+     -
+     -
+     -
+     - +1.7
+     - -4.4
+     - +1.9
+     - -1.2
+   * - scan outputs
+     -
+     -
+     -
+     -
+     - -21.6
+     - -32.3
+     - -11.8
+     - -11.8
+
+In shift mode the reset pins reach the outputs under their own bound alone, which the hand-off SDC leaves to the
+top's reset distribution, so the block's side counts only clocked paths there.

@@ -53,22 +53,36 @@ but three faults showed on the way (slack in ps at SS, view against block):
 An ideal ``clk_reg`` in the top also took the model's clock tree away again (``-106.99 clock network delay
 (ideal)`` at the capturing pin), so the hand-off SDC propagates the block's clocks.
 
+The acceptance then compared shift mode too. The shift model's own arcs against ``clk_scan`` were up to 19.6 ps
+optimistic (the register outputs' hold at SS) and up to 11.4 ps on the inputs, so every pin that the tester drives
+or samples is now measured against ``clk_scan`` at its pin as well. The first comparison after that still read the
+register outputs' setup 9.9 ps optimistic, because the hand-off shift SDC set none of the tester's loads, which the
+block's own shift constraints give (4 and 8 fF). With the loads, every shift output group reads the same
+pessimism, 21.6 ps at SS and 11.8 ps at FF (32.3 ps on the scan outputs' hold at SS): the clock path that the
+launching registers share with the register the tester's budgets count from, which the block's timing credits.
+
 Acceptance
 ==========
 
 scripts/acceptance.tcl and its Python parts read the technology LEF, the abstract and each Liberty view into a
 fresh session with the block placed at the origin of a die equal to its outline, and compare the abstract and the
 GDS with the final DEF, the netlist's ports with the Liberty pins, and each port group's slack with the block's own
-timing on the views' SPEF. The register port's view stays 13.1 ps (SS) and 6.8 ps (FF) below the block on its
-outputs: its budgets count from a register inside the block, whose clock path the port's registers share and the
-block's timing credits, which no view at the pins can carry. The check allows the register port 16 ps of pessimism
-and every group 8 ps either way.
+timing on the views' SPEF, in both modes. Outputs whose budgets count from a register inside the block stay below
+the block: the register port by 13.1 ps (SS) and 6.8 ps (FF) in functional mode, and the stream and scan outputs by
+up to 32.3 ps in shift mode, where every budget counts from the mean arrival of ``clk_scan``. The block's timing
+credits the clock path that the launching registers share with that register, which no view at the pins can carry.
+The check allows those outputs 16 ps (functional) and 36 ps (shift) of pessimism, and every group 8 ps either way.
 
 .. code-block:: text
 
+   func mode:
    register_out   SS     setup     2239.5    2226.4      -13.1  ok
    path_lost_in   SS     setup       83.7      88.4       +4.7  ok
-   tolerance 8 ps, register_in down to -16 ps, register_out down to -16 ps, 0 faults
+   tolerance 8 ps, register_out down to -16 ps, 0 faults
+   shift mode:
+   scan_out       SS     hold       126.4      94.1      -32.3  ok
+   path_lost_in   SS     setup     7614.5    7618.4       +3.9  ok
+   tolerance 8 ps, east_out down to -36 ps, scan_out down to -36 ps, west_out down to -36 ps, 0 faults
    acceptance: PASS
 
 ``make acceptance_cases`` edits one view at a time and passed only because the check refused all eight (a pin moved
@@ -105,18 +119,18 @@ The drop fell because the pads now stand over the ends of the macro that hold ea
 Release run
 ===========
 
-``make signoff THREADS=4 SIGNOFF_JOBS=10`` on a clean clone of commit bc5d094, with no build folder, took 36 min 3 s
-on one machine of 15 cores (largest process 16.4 GB). It rebuilt the layout exactly (final DEF checksum
-645bdeb53611), built the views, whose committed copies in handoff/ equal them (sign-off's rebuilt check, 7 of 7),
-and passed every own check, the two equivalence proofs included (exit 0, the placed netlist against the RTL and
-the routed netlist against the placed one):
+``make signoff THREADS=4 SIGNOFF_JOBS=10`` on a clean clone of commit 7e740b9, with no build folder, took 37 min 34 s
+on one machine of 15 cores (largest process 16.5 GB), while ``make ci`` ran on another clean clone for most of that
+time. It rebuilt the layout exactly (final DEF checksum 645bdeb53611), built the views, whose committed copies in
+handoff/ equal them (sign-off's rebuilt check, 7 of 7), and passed every own check, the two equivalence proofs
+included (exit 0, the placed netlist against the RTL and the routed netlist against the placed one):
 
 .. code-block:: text
 
    acceptance: PASS
-   insertion: with the late derate max 335.0 ps, limit 380 ps
-   keepout: 0 cells within 5.0 um, 0 m1 to m6 shapes over the pll
-   port timing SS: 0 groups with negative slack
+   check_floorplan: passed
+   insertion_delay: passed
+   keepout_report: passed
    RESET X CHECK PASS: 2000 block cycles, 128 credit pulses
    SCAN SHIFT PASS: 16 chains, longest 1409, 2108 shifted bits compared, 22530 captured bits known, 11285 changed by the capture
    SIGNOFF PASS stirling_vse: 29 passed; not applicable: lock, frozen, antenna, levels, faults
@@ -126,8 +140,9 @@ the routed netlist against the placed one):
 The sign-off run there had the release bars (``--release``) and an empty signoff/pending. The clone stands where
 no locked limits are within reach, so its lock check had nothing to compare. A second run with the release bars,
 ``signoff run signoff/stirling_vse.toml --release -j 10`` in the project's own checkout on the same layout and
-views (commit 83a7461, which changes documents only), compared the locked limits too and ended
-``SIGNOFF PASS stirling_vse: 30 passed; not applicable: frozen, antenna, levels, faults``.
+views, compared the locked limits too and ended ``SIGNOFF PASS stirling_vse: 30 passed; not applicable: frozen, antenna, levels, faults``. An earlier release run of the same kind, on
+commit bc5d094 before the shift-mode views were measured at the pins, had passed the same way (36 min 3 s on an
+otherwise idle machine).
 
 .. list-table::
    :header-rows: 1
@@ -162,11 +177,11 @@ views (commit 83a7461, which changes documents only), compared the locked limits
      - 166.4 mW
      -
 
-Both runs' main figures lie within the recorded ones of runs/signoff.csv (record check, 22 of 22), which were not
-written again. The mutant draw differed between the two runs: the clean clone caught 30 of 30 overall and 19 of 20 in
-control logic (survivor rtl/window_walk.sv:246), the second 29 of 30 and 19 of 20 (survivors rtl/down_pipe.sv:126
-and rtl/window_walk.sv:246). Both survivors are proved equal to the RTL with ``scan_en`` held low
-(runs/mutant_proofs.rst).
+Every release run's main figures lie within the recorded ones of runs/signoff.csv (record check, 22 of 22), which
+were not written again. The mutant draw caught 30 of 30 overall and 19 of 20 in control logic in the clean clones
+(survivor rtl/window_walk.sv:246). A run in this checkout drew differently and caught 29 of 30 and 19 of 20
+(survivors rtl/down_pipe.sv:126 and rtl/window_walk.sv:246). Both survivors are proved equal to the RTL with
+``scan_en`` held low (runs/mutant_proofs.rst).
 
 The README and the run record of the forwarded clocks gave the fourth sign-off run's setup at TT and FF and in shift
 mode as +184.1, +227.3 and +2543.1 to +2779.5 ps, which that run's report does not give. Its report gives the

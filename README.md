@@ -12,13 +12,14 @@ The routed layout (282.42 x 141.21 um), M5 to M7 over the cells and macros, made
 the final DEF of commit 7777543.
 
 **Release 1.0, signed off.** Release 1.0 signs off the layout of commit 7777543 (final DEF checksum 645bdeb53611)
-with the configuration, checks and hand-off views of commit bc5d094. `make signoff` on a clean clone of bc5d094,
+with the configuration, checks and hand-off views of commit 7e740b9. `make signoff` on a clean clone of 7e740b9,
 with an empty build folder, rebuilt that same layout, built the hand-off views (equal to the committed ones), passed
 every own check, including the acceptance of the views as the chip top reads them, and ended with the sign-off
 command's release bars in `SIGNOFF PASS stirling_vse: 29 passed` in both modes at SS, TT and FF, with
-signoff/pending empty. A second release run in this checkout, where the locked limits can be compared, also passed
-(lock included). The run record is runs/handoff_release.rst. Figures below come from the release run unless a row
-says otherwise, and later commits change documents only.
+signoff/pending empty. The clone could not reach the locked limits, so its lock check had nothing to compare; a
+second release run in this checkout, on the same layout and views, compared them too. The run record is
+runs/handoff_release.rst. Figures below come from the release run unless a row says otherwise, and later commits
+change documents only.
 
 ## Targets
 
@@ -31,7 +32,7 @@ says otherwise, and later commits change documents only.
 | setup, 5% OCV, 25 ps uncertainty | slack >= 0 | +52.5 ps at SS (TT +187.5, FF +244.4); shift +4379.3 / +4576.6 / +4668.0; TNS 0 | sign-off slack |
 | hold, 8 ps uncertainty | slack >= 0 | +37.7 / +24.1 / +12.3 ps at SS / TT / FF, in func and shift alike | sign-off slack |
 | stream and path-loss ports | 333, 417 and 375 ps from clk_west or clk_east at the pin | least slack +78.8 ps setup (SS), +40.0 ps hold (FF) | scripts/port_timing.tcl on sign-off's parasitics of run 4 |
-| hand-off views | accepted by a test top at the outline | abstract, GDS, ports and SDC equal; port slacks within -13.1 to +4.7 ps of the block's | make acceptance |
+| hand-off views | accepted by a test top at the outline | abstract, GDS, ports and SDC equal; port slacks -13.1 to +4.7 ps (func) and -32.3 to +3.9 ps (shift) from the block's | make acceptance |
 | clock insertion from the PLL output | at most 380 ps | 335.0 ps with the late derate (319.0 without) | scripts/insertion_delay.tcl |
 | starting utilization | 62% | 62.05% | floorplan |
 | SLVT share | at most 32% | 0.0% of cells | scripts/cell_report.py |
@@ -56,7 +57,7 @@ decides whether to start a walk, after a review of the partial host write (doc/i
 Closed: the specification and interface documents (doc/), the review table with every finding and its test, the two
 protocol models (make model, doc/model_check.rst), the RTL, the reference model and the self-checking testbench
 (twelve runs), coverage (98.2% of lines, 96.9% of branches), the mutant draw (100% overall and 95.0% in control
-logic in the clean-clone release run, 96.7% and 95.0% in the second), constraints by mode, synthesis, the floorplan and power grid, scan with 16 chains and the scan shift check,
+logic in the release run), constraints by mode, synthesis, the floorplan and power grid, scan with 16 chains and the scan shift check,
 the clock tree with its trunk and port taps, routing, the ECO stage, the GDS, the equivalence of the placed netlist
 to the RTL and of the routed netlist to the placed one, the hand-off views and their acceptance, and every check of
 the sign-off command with its release bars. The block is flat,
@@ -64,8 +65,8 @@ so no flat timing across levels is needed, and the SDC sets no clock-path slew l
 needed either (sign-off's electrical check holds every pin to Liberty's slew limits).
 
 Open or thin, with nothing on the pending list:
-- Mutants survive the draws, within their bars: rtl/window_walk.sv:246 in both release runs, and
-  rtl/down_pipe.sv:126 in the second, which drew differently. Both are proved equal to the RTL by induction
+- Mutants survive the draws, within their bars: rtl/window_walk.sv:246 in every release run, and
+  rtl/down_pipe.sv:126 in a run in this checkout, which drew differently. Both are proved equal to the RTL by induction
   (`make mutant_proofs`, outside CI, runs/mutant_proofs.rst), with `scan_en` held low, as the mutant check holds
   it. With `scan_en` free the down_pipe mutant does change `tx_path` while `tx_valid` is low.
 - The VSS drop is 1.82% against 2%. Hold at FF has +12.3 ps.
@@ -74,9 +75,10 @@ Open or thin, with nothing on the pending list:
 - The sign-off analysis adds the specified SRAM power to what the SRAMs' Liberty gives, so the grid is sized for
   134 mW of SRAM power where the specification's figures alone give 37.8 mW.
 - The scan shift check runs without delays, so lockup-latch timing rests on shift-mode timing in sign-off.
-- The register port's timing view is up to 13.1 ps pessimistic against the block (its budgets count from a register
-  inside the block, whose shared clock path no view at the pins can credit). The acceptance check allows 16 ps there
-  and 8 ps elsewhere (doc/integration.rst, Acceptance tolerance).
+- Outputs whose budgets count from a register inside the block are pessimistic in the timing views, since no view at
+  the pins can credit the clock path the launching registers share with that register: the register port by up to
+  13.1 ps in functional mode, the stream and scan outputs by up to 32.3 ps in shift mode. The acceptance check
+  allows 16 and 36 ps there, and 8 ps either way elsewhere (doc/integration.rst, Acceptance tolerance).
 - The pins are placed by the pin placer at each floorplan, as the layout of 7777543 has them. The flow rebuilds them
   exactly from the same netlist but does not hold them fixed. The layout checks (`make handoff_pins`, in CI) compare
   the final DEF's outline and pins with the committed abstract, so a change that moves a pin fails until the
