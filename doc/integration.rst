@@ -838,9 +838,10 @@ built only.
    * - stirling_vse_func.sdc, stirling_vse_shift.sdc
      - constraints
      - one file a mode, as the top reads them with the abstract, with every budget and exception and its reason
-   * - stirling_vse_chains.txt
-     - chain list
-     - one line a chain (see Test mode and scan chains)
+   * - stirling_vse_chains.txt, stirling_vse_chain_cells.txt
+     - chain lists
+     - one line a chain (scan-in and scan-out port, length, inversion, clock domains in shift order, lockup
+       latches), and one line a scan cell in shift order with its clock and polarity (built only)
    * - ring_pll.lef, ring_pll_ss.lib, ring_pll_tt.lib, ring_pll_ff.lib, ring_pll.sv
      - PLL views
      - written by the block team from the PLL's figures. The model takes its frequency offset and lock time from
@@ -878,7 +879,8 @@ Each Liberty file joins three parts, all written from the routed layout with tha
   own constraints drive it (BUFx4), because the functional model's own register-port arcs fell up to 28 ps short
   of the block's timing.
 
-The arcs already hold the block's own derates and clock tree, so the top should not derate the block's instance
+``test_mode`` and ``scan_en`` are straps and carry no arcs. The arcs already hold the block's own derates and clock
+tree, so the top should not derate the block's instance
 again, and times the block's clocks as propagated (the SDC files say so). The block
 clock starts inside the PLL, so no arc runs from ``clk_ref`` to the block clock.
 
