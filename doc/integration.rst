@@ -880,9 +880,8 @@ Each Liberty file joins three parts, all written from the routed layout with tha
   of the block's timing.
 
 ``test_mode`` and ``scan_en`` are straps and carry no arcs. The arcs already hold the block's own derates and clock
-tree, so the top should not derate the block's instance
-again, and times the block's clocks as propagated (the SDC files say so). The block
-clock starts inside the PLL, so no arc runs from ``clk_ref`` to the block clock.
+tree, so the top should not derate the block's instance again, and times the block's clocks as propagated (the SDC
+files say so). The block clock starts inside the PLL, so no arc runs from ``clk_ref`` to the block clock.
 
 Acceptance tolerance
 --------------------
