@@ -139,23 +139,20 @@ in runs/signoff.csv:
      - +52.5
      - +37.7
    * - func, TT
-     - +187.5
+     - +184.1
      - +24.1
    * - func, FF
-     - +244.4
+     - +227.3
      - +12.3
    * - shift, SS
-     - +4379.3
+     - +2543.1
      - +37.7
    * - shift, TT
-     - +4576.6
+     - +2695.9
      - +24.1
    * - shift, FF
-     - +4668.0
+     - +2779.5
      - +12.3
-
-The TT and FF setup figures and the shift setup figures of this table stood here as +184.1, +227.3, +2543.1, +2695.9
-and +2779.5 ps, which the run's report does not give. They are corrected from that report.
 
 IR drop: VDD 1.42% (9.93 mV), VSS 1.82% (12.7 mV), ``VDD_PLL`` 0.26%, ``VSS_PLL`` 0.69%. Power 166.4 mW (SRAMs
 and PLL 137.2 mW). Synthesis gave 80,536 standard cells. The first run on this layout's predecessor failed two

@@ -29,7 +29,7 @@ change documents only.
 | throughput, each direction | 1.0 flit a cycle | 1.000 and 1.000 | sign-off bench |
 | edge-to-edge latency | at most 9 cycles | 7 and 7 | sign-off bench |
 | window hold | at most BRIDGES + 8 = 36 | 34 | sign-off bench |
-| setup, 5% OCV, 25 ps uncertainty | slack >= 0 | +52.5 ps at SS (TT +187.5, FF +244.4); shift +4379.3 / +4576.6 / +4668.0; TNS 0 | sign-off slack |
+| setup, 5% OCV, 25 ps uncertainty | slack >= 0 | +52.5 ps at SS (TT +184.1, FF +227.3, both at output ports); shift +2543.1 / +2695.9 / +2779.5 (at reg_ack); TNS 0 | sign-off slack |
 | hold, 8 ps uncertainty | slack >= 0 | +37.7 / +24.1 / +12.3 ps at SS / TT / FF, in func and shift alike | sign-off slack |
 | stream and path-loss ports | 333, 417 and 375 ps from clk_west or clk_east at the pin | least slack +78.8 ps setup (SS), +40.0 ps hold (FF) | scripts/port_timing.tcl on sign-off's parasitics of run 4 |
 | hand-off views | accepted by a test top at the outline | abstract, GDS, ports and SDC equal; port slacks -13.1 to +4.7 ps (func) and -32.3 to +3.9 ps (shift) from the block's | make acceptance |
