@@ -11,6 +11,7 @@ include tools/sim.mk
 include scripts/mutant_proofs.mk
 include flow/views.mk
 include scripts/acceptance.mk
+include eco/eco.mk
 -include model/model.mk
 
 .DEFAULT_GOAL := help

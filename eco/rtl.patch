@@ -1,0 +1,162 @@
+--- rtl/config_engine.sv
++++ rtl/config_engine.sv
+@@ -79,7 +79,8 @@
+   output logic [BIDX_W-1:0]   hp_rd_bridge,
+   input  logic [2:0]          hp_rd_slot,
+   input  logic                hp_rd_link,
+-  output logic [BRIDGES-1:0]  hp_msi_enable
++  output logic [BRIDGES-1:0]  hp_msi_enable,
++  output logic [BRIDGES-1:0]  link_disable
+ );
+ 
+   localparam int BANKS = BRIDGES / 2;
+@@ -535,6 +536,7 @@
+       op_error <= 1'b0;
+       bus0 <= '0;
+       hp_msi_enable <= '0;
++      link_disable <= '0;
+     end else begin
+       acc_seen <= acc_waiting && !take_acc;
+       if (!acc_req)
+@@ -620,6 +622,11 @@
+           op_walk <= walk_start;
+           if (op_kind == KIND_CONFIG && !op_beyond && op_dword == DW_MSI_CTRL && op_be[2])
+             hp_msi_enable[op_bridge[SEL_W-1:0]] <= op_wdata[16];
++          // bridge 0 has no link of its own, so its bit is only stored
++          for (int b = 1; b < BRIDGES; b++) begin
++            if (op_kind == KIND_CONFIG && !op_beyond && op_dword == DW_LINK_STATUS && op_be[0] && op_bridge == BIDX_W'(b))
++              link_disable[b] <= op_wdata[4];
++          end
+           state <= ST_FINISH;
+         end
+         ST_RESPOND: state <= ST_FINISH;
+--- rtl/down_pipe.sv
++++ rtl/down_pipe.sv
+@@ -30,6 +30,7 @@
+   input  logic [PATHS*8-1:0]  path_secondary,
+   input  logic [PATHS*8-1:0]  local_secondary,
+   input  logic [15:0]         path_down,
++  input  logic [BRIDGES-1:0]  link_disable,
+   input  logic [7:0]          bus0,
+   output logic                cfg_valid,
+   output logic                cfg_write,
+@@ -266,7 +267,11 @@
+ 
+   assign hit = res_valid && res_hit;
+   assign leaf_hit = hit && res_leaf;
+-  assign path_up = !path_down[res_path];
++  // padded to every bridge number, so that the read stays in range
++  logic [2**BIDX_W-1:0] disable_index;
++
++  assign disable_index = (2**BIDX_W)'(link_disable);
++  assign path_up = !path_down[res_path] && !disable_index[res_bridge];
+   assign internal = hit && res_sec_match && ((res_bridge == '0) || !res_leaf);
+ 
+   // bus translation for the winner's path
+--- rtl/hotplug.sv
++++ rtl/hotplug.sv
+@@ -10,6 +10,7 @@
+   input  logic [BRIDGES-1:0]  bridge_leaf,
+   input  logic [BRIDGES*4-1:0] bridge_path,
+   input  logic [BRIDGES-1:0]  msi_enable,
++  input  logic [BRIDGES-1:0]  link_disable,
+   output logic                msi_req,
+   output logic [BIDX_W-1:0]   msi_bridge,
+   input  logic                msi_ack,
+@@ -43,7 +44,27 @@
+ 
+   assign path_change = path_down ^ path_down_last;
+ 
++  // link state of each bridge through its current path
++  logic [BRIDGES-1:0] link_down;
++  logic [BRIDGES-1:0] link_down_last;
++  logic [BRIDGES-1:0] link_change;
++
++  always_comb begin
++    for (int b = 0; b < BRIDGES; b++)
++      link_down[b] = path_down[bridge_path[b * 4 +: 4]] || link_disable[b];
++  end
++
++  always_ff @(posedge clk) begin
++    if (!rst_n)
++      link_down_last <= '0;
++    else
++      link_down_last <= link_down;
++  end
++
++  assign link_change = link_down ^ link_down_last;
++
+   logic [BRIDGES-1:0] event_hit;
++  logic [BRIDGES-1:0] link_hit;
+   logic [BRIDGES-1:0] pdc;
+   logic [BRIDGES-1:0] dllsc;
+   logic [BRIDGES-1:0] pdc_enable;
+@@ -59,6 +80,11 @@
+       event_hit[b] = b != 0 && bridge_leaf[b] && path_change[bridge_path[b * 4 +: 4]];
+   end
+ 
++  always_comb begin
++    for (int b = 0; b < BRIDGES; b++)
++      link_hit[b] = b != 0 && bridge_leaf[b] && link_change[b];
++  end
++
+   // an MSI each time the slot's interrupt condition rises, as a hot-plug capable port does
+   always_comb begin
+     for (int b = 0; b < BRIDGES; b++)
+@@ -90,7 +116,7 @@
+           pdc[b] <= 1'b1;
+         else if (write_here && status_wdata[PDC])
+           pdc[b] <= 1'b0;
+-        if (event_hit[b])
++        if (link_hit[b])
+           dllsc[b] <= 1'b1;
+         else if (write_here && status_wdata[DLLSC])
+           dllsc[b] <= 1'b0;
+@@ -129,6 +155,10 @@
+   assign rd_valid = rd_bridge < BIDX_W'(BRIDGES);
+   assign rd_present = rd_valid && !path_down[bridge_path[rd * 4 +: 4]];
+   assign rd_slot = {rd_valid && dllsc[rd], rd_present, rd_valid && pdc[rd]};
+-  assign rd_link = rd_present;
++  // padded to every select value, so that the read stays in range
++  logic [2**SEL_W-1:0] rd_disable;
++
++  assign rd_disable = (2**SEL_W)'(link_disable);
++  assign rd_link = rd_present && !rd_disable[rd];
+ 
+ endmodule
+--- rtl/stirling_vse.sv
++++ rtl/stirling_vse.sv
+@@ -269,6 +269,7 @@
+   logic [2:0] hp_rd_slot;
+   logic hp_rd_link;
+   logic [BRIDGES-1:0] hp_msi_enable;
++  logic [BRIDGES-1:0] link_disable;
+ 
+   // edge outputs before the reset gate
+   logic dn_tx_valid_q;
+@@ -543,6 +544,7 @@
+     .path_secondary(path_secondary),
+     .local_secondary(local_secondary),
+     .path_down(path_down),
++    .link_disable(link_disable),
+     .bus0(bus0),
+     .cfg_valid(cfg_valid),
+     .cfg_write(cfg_write),
+@@ -761,7 +763,8 @@
+     .hp_rd_bridge(hp_rd_bridge),
+     .hp_rd_slot(hp_rd_slot),
+     .hp_rd_link(hp_rd_link),
+-    .hp_msi_enable(hp_msi_enable)
++    .hp_msi_enable(hp_msi_enable),
++    .link_disable(link_disable)
+   );
+ 
+   hotplug #(.BRIDGES(BRIDGES)) u_hotplug (
+@@ -769,6 +772,7 @@
+     .rst_n(core_rst_n),
+     .path_lost(path_lost),
+     .path_down(path_down),
++    .link_disable(link_disable),
+     .bridge_leaf(bridge_leaf),
+     .bridge_path(bridge_path),
+     .msi_enable(hp_msi_enable),
