@@ -542,7 +542,13 @@ downstream drop counter.
      - dropped
 
 A Type 0 configuration write to bridge 0 also sets bridge 0's bus number (``BUS0``) from DW2[31:24]. A TLP that
-would be forwarded to a path that is down (see Hot-plug) is dropped instead, with a UR if it is non-posted. A
+would be forwarded to a leaf whose link is down (see Hot-plug) is dropped instead, with a UR if it is non-posted. The
+link state is read when the header is decided, in stage 6 of the downstream pipeline (Stirling-VSE specification,
+Pipelines), and the data flits follow that decision. A header decided in the cycle in which the configuration engine
+writes Link Disable takes the old value, and every later one the new value. The engine sends the write's completion
+after the write, so a TLP that the host sends after that completion is decided on the new value. A TLP that waits in
+the stall buffer while Link Disable is set and is decided after it has been cleared is forwarded. Upstream TLPs are
+not checked against the link state. A
 forwarded TLP leaves with ``dn_tx_path`` set to the winner's path and only the bus field named above changed. The
 payload is never changed.
 
@@ -631,7 +637,8 @@ through the register port. Only the dwords below have a meaning to the block.
    * - 0x54, 0x58, 0x5C
      - MSI address low, address high, message data [15:0]
    * - 0x70
-     - link status, bit 29 Data Link Layer Link Active (read from the hot-plug unit)
+     - link control bit 4 Link Disable (kept in flops for the routing and the hot-plug unit as well), link
+       status bit 29 Data Link Layer Link Active (read from the hot-plug unit)
    * - 0x78
      - slot control bits 3 (presence detect changed enable), 5 (hot-plug interrupt enable), 12 (DLL state changed
        enable), slot status bits 19 (presence detect changed), 22 (presence detect state), 24 (DLL state changed),
@@ -675,10 +682,36 @@ after it.
 Hot-plug
 ========
 
-``path_lost[p]`` is sampled on every rising edge of ``clk``. While it is high, path ``p`` is down. Each change of
-``path_lost[p]`` sets presence detect changed and DLL state changed on every active leaf bridge of path ``p`` other
-than bridge 0, and a write of 1 clears them. Those bridges read presence detect state and Data Link Layer Link Active
-as the inverse of the sampled ``path_lost[p]``. Other bridges read these bits as stored.
+``path_lost[p]`` is sampled on every rising edge of ``clk``. While it is high, path ``p`` is down. Every active leaf
+bridge other than bridge 0 has a slot on its path and a link. Its link is down while its path is down or its Link
+Disable bit (bit 4 of dword 0x70) is set, and up otherwise. Link Disable has this effect from release 1.1 on, and
+release 1.0 only stores it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Bit
+     - Behaviour on a leaf bridge other than bridge 0
+   * - presence detect state (0x78 bit 22)
+     - the inverse of the sampled ``path_lost[p]`` of the bridge's path. Link Disable does not change it, because the
+       device stays present.
+   * - presence detect changed (0x78 bit 19)
+     - set by each change of the sampled ``path_lost[p]``
+   * - Data Link Layer Link Active (0x70 bit 29)
+     - 1 while the link is up
+   * - DLL state changed (0x78 bit 24)
+     - set in the cycle after the link state differs from its state one cycle earlier
+
+The link state is taken through the bridge's current path and leaf status, so a topology write that gives a leaf
+bridge a path in another state also sets DLL state changed. When a path change and a Link Disable write change one
+bridge's link state in the same cycle, DLL state changed is set once, and when they cancel (the path comes up as Link
+Disable is set, for example) the link stays down and the bit is not set. A write of 1 clears either changed bit. Other
+bridges read all these bits as stored, and on them and on bridge 0 Link Disable is stored only.
+
+Link Disable takes effect in the cycle after the configuration engine writes dword 0x70, from a host request or the
+register port. It is written only when the write enables byte 0, and it is clear after a core reset, like the SRAM
+copy that the read returns.
 
 A bridge sends one MSI each time its interrupt condition rises, as a hot-plug capable PCIe port does. The condition
 is MSI enable and hot-plug interrupt enable set, with presence detect changed and its enable set or DLL state changed

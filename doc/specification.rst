@@ -783,3 +783,44 @@ from RTL freeze on, and needs the runs to catch 26 of 30 mutants and 14 of 20 mo
 own checks add a scan shift simulation through every chain with one capture cycle and the PLL model unlocked, a
 four-state simulation in which no control output is unknown after reset, and reports from the routed database of the
 PLL keep-out, the PLL-rail IR drop and the clock insertion delay.
+
+Release 1.1: Link Disable
+=========================
+
+Release 1.1 gives the Link Disable bit of a leaf bridge's Link Control register (PCI Express Base Specification,
+Link Control register, bit 4) its effect, as the interface specification describes under Hot-plug and Routing. It is
+made as an ECO on the routed release 1.0 database, so the outline, the pins and the clock tree stay as handed off.
+The released RTL and testbench are kept unchanged, and the change is a patch in ``eco/`` that the build applies to
+a copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - unit
+     - change
+   * - ``config_engine``
+     - one Link Disable flop per bridge 1 to ``BRIDGES-1``, written in the engine's write state with the SRAM's copy
+       of dword 0x70 when byte 0 is enabled, cleared by the core reset
+   * - ``hotplug``
+     - the link state of each bridge (its path's sampled loss OR its Link Disable) and a flop per bridge with the
+       state of the cycle before. DLL state changed is set by a change of the link state, presence detect changed
+       still by a change of the path, and Data Link Layer Link Active reads the link state.
+   * - ``down_pipe``
+     - the decision in stage 6 takes a leaf as down when its path is down or the resolved bridge's Link Disable is
+       set, so the existing drop and UR rules apply
+   * - ``stirling_vse``
+     - the Link Disable vector from the engine to the hot-plug unit and the downstream pipe
+
+The new logic is small: 54 flops, a 16-to-1 path select per bridge and a 28-to-1 select of the resolved bridge's
+bit. The path select per bridge is the same as the one that the presence events already use. The stage 6 select
+starts from the resolved bridge register of stage 5, so it is no longer than the path select beside it, and the
+Link Disable flops sit by the configuration engine. No new crossing and no new port is made.
+
+The ECO is computed from the patched RTL. The copy is synthesized with the release script, the registers whose next
+state differs from the 1.0 netlist's are found by simulation of both netlists, and their changed logic is copied into
+the routed database up to nets that both netlists share. The new cells are placed next to their loads, and only
+cells in their way move. The nets that changed are routed again, setup and hold are judged and repaired on the
+sign-off extraction, and the outline, the pins and the pin order are held to the 1.0 database by the ECO's own
+sign-off configuration. The patched testbench runs on the patched RTL and on the ECO netlist, and the ECO netlist is
+proved equal to the patched RTL's synthesis.
