@@ -813,7 +813,7 @@ a copy.
      - the Link Disable vector from the engine to the hot-plug unit and the downstream pipe
 
 The new logic is small: 54 flops, a 16-to-1 path select per bridge and a 28-to-1 select of the resolved bridge's
-bit. The path select per bridge is the same as the one that the presence events already use. The stage 6 select
+bit. The path select per bridge has the same form as the one that the presence events already use. The stage 6 select
 starts from the resolved bridge register of stage 5, so it is no longer than the path select beside it, and the
 Link Disable flops sit by the configuration engine. No new crossing and no new port is made.
 
