@@ -133,3 +133,82 @@ are reports of the first full layout pass.
      - high
      - busy level from the core, and the port starts no access until busy and acknowledge read low
      - resets run
+
+Release 1.1: Link Disable
+=========================
+
+The Link Disable change (Release 1.1: Link Disable in the specification) was reviewed from its interface change and
+its plan alone, before the ECO was made. The review took its cases from the PCI Express Base Specification's rules for
+a disabled link and from the block's pipeline and hold timing. The fixes went into the interface, the plan and the
+RTL patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - LD-1
+     - the host disables bridge 3's link and frees the buffer that its device was writing by DMA, but the device's
+       next memory write still passes the upstream source check and lands in freed memory
+     - high
+     - the upstream source check fails a TLP whose source is a leaf with Link Disable set
+     - link_disable run (DMA write and read from the disabled device)
+   * - LD-2
+     - Link Disable on a downstream port with a chained switch below it takes nothing down, while the PCI Express
+       Base Specification takes the whole hierarchy below a disabled link down
+     - medium
+     - none in the block. The interface states that Link Disable of a bridge with children is stored only, as a
+       departure from the PCI Express Base Specification, and that software disables the leaves below.
+     - interface, Hot-plug
+   * - LD-3
+     - a topology write that activates bridge 4 as a leaf on a lost path sets DLL state changed or not depending on
+       the state of path 0, which the bridge never used
+     - medium
+     - the link state is compared through the bridge's current path in both cycles, with the Link Disable of the
+       cycle before kept in a flop, so a topology write sets no changed bit
+     - link_disable run (activation on a lost path)
+   * - LD-4
+     - a bridge reused for another device keeps the Link Disable of its last use, and every request to the new device
+       gets a UR
+     - medium
+     - firmware writes dword 0x70 whenever it activates a bridge again, which clears Link Disable (interface,
+       Hot-plug)
+     - link_disable run (register-port write of dword 0x70)
+   * - LD-5
+     - the device behind a disabled link is never reset and firmware gets no event of the disable
+     - medium
+     - none in the block. The interface states that the device is not reset and that firmware reads Link Disable
+       through the register port, and with LD-1 no TLP of the device reaches the host meanwhile.
+     - interface, Hot-plug
+   * - LD-6
+     - the plan left out scan for the new flops, the clock tree leaves that they load, the nets of moved cells, and
+       the own checks on the ECO layout, so full scan could be lost silently
+     - medium
+     - new flops are scan flops stitched into the nearest chain, clock pins join the nearest leaf net, moved cells'
+       nets are routed again, and every own check runs on the ECO layout
+     - scan shift, insertion delay and the other own checks on the ECO layout
+   * - LD-7
+     - moving a leaf to a lost path changes presence detect state without setting presence detect changed
+     - low
+     - none, as in release 1.0: a topology write sets neither changed bit, which the interface now states
+     - interface, Hot-plug
+   * - LD-8
+     - a register-port write of dword 0x70 with an old value clears the host's Link Disable
+     - low
+     - the interface has firmware write dword 0x70 only while the bridge is inactive
+     - interface, Hot-plug
+   * - LD-9
+     - the plan called the 28-to-1 select of stage 6 no longer than the 16-to-1 path select, but it has one more
+       level
+     - low
+     - the plan no longer assumes it, and the select's slack is taken from the ECO's sign-off timing
+     - sign-off timing of the ECO layout
+   * - LD-10
+     - the ECO netlist was to be proved equal only to the patched synthesis, so a fault of that synthesis would pass
+     - low
+     - a second proof takes the patched synthesis to the patched RTL
+     - ECO equivalence proofs

@@ -547,8 +547,8 @@ link state is read when the header is decided, in stage 6 of the downstream pipe
 Pipelines), and the data flits follow that decision. A header decided in the cycle in which the configuration engine
 writes Link Disable takes the old value, and every later one the new value. The engine sends the write's completion
 after the write, so a TLP that the host sends after that completion is decided on the new value. A TLP that waits in
-the stall buffer while Link Disable is set and is decided after it has been cleared is forwarded. Upstream TLPs are
-not checked against the link state. A
+the stall buffer while Link Disable is set and is decided after it has been cleared is forwarded. Upstream, a TLP whose source
+is a leaf with Link Disable set fails the source check, so no TLP from a disabled device reaches the host. A
 forwarded TLP leaves with ``dn_tx_path`` set to the winner's path and only the bus field named above changed. The
 payload is never changed.
 
@@ -564,7 +564,8 @@ messages, the completer bus of completions), a local bus ``L`` on path ``p`` = `
 remap entry of (``p``, ``L``) when that entry is valid, ``path_secondary[p]`` when ``L`` equals
 ``local_secondary[p]``, and ``L`` otherwise. The source is the winner of a bus hit on the global bus.
 
-A TLP passes when a source exists and its path equals ``p``. A memory or I/O request must also fall outside the
+A TLP passes when a source exists, its path equals ``p`` and, from release 1.1 on, it is not a leaf with Link
+Disable set (see Hot-plug). A memory or I/O request must also fall outside the
 source's own effective windows of its space, and the source's effective bus master enable must be set. A
 configuration request from the east never passes. A passing TLP leaves on the west with DW1[31:24] replaced by the
 global bus, and upstream requests that hit another bridge's window also go to the host, as Access Control Services
@@ -701,17 +702,26 @@ release 1.0 only stores it.
    * - Data Link Layer Link Active (0x70 bit 29)
      - 1 while the link is up
    * - DLL state changed (0x78 bit 24)
-     - set in the cycle after the link state differs from its state one cycle earlier
+     - set one cycle after the link state changes
 
-The link state is taken through the bridge's current path and leaf status, so a topology write that gives a leaf
-bridge a path in another state also sets DLL state changed. When a path change and a Link Disable write change one
-bridge's link state in the same cycle, DLL state changed is set once, and when they cancel (the path comes up as Link
-Disable is set, for example) the link stays down and the bit is not set. A write of 1 clears either changed bit. Other
-bridges read all these bits as stored, and on them and on bridge 0 Link Disable is stored only.
+A change is judged through the bridge's current path: the link state of this cycle is compared with the one that the
+same path and the bridge's Link Disable gave a cycle earlier. A topology write that makes a bridge a leaf or gives it
+another path therefore changes the state bits that it reads at once and sets neither changed bit, as for presence in
+release 1.0. When a path change and a Link Disable write change one bridge's link state in the same cycle, DLL state
+changed is set once, and when they cancel (the path comes up as Link Disable is set, for example) the link stays down
+and the bit is not set. A write of 1 clears either changed bit. Other bridges read all these bits as stored.
+
+Link Disable of bridge 0 and of a bridge with children is stored only. Such a bridge is an upstream port or a
+downstream port with a chained switch below it, whose own leaves carry the traffic, so software that takes that part
+of the hierarchy down sets Link Disable on those leaves. This departs from the PCI Express Base Specification, under
+which the whole hierarchy below a disabled link goes down.
 
 Link Disable takes effect in the cycle after the configuration engine writes dword 0x70, from a host request or the
 register port. It is written only when the write enables byte 0, and it is clear after a core reset, like the SRAM
-copy that the read returns.
+copy that the read returns. A register-port write of dword 0x70 writes Link Disable too, so firmware writes that
+dword only while the bridge is inactive, and writes it whenever it activates a bridge again for another device, which
+clears a Link Disable left from the bridge's last use. The block does not reset the device behind a disabled link.
+Firmware that must reset it, or take its path down, reads Link Disable in dword 0x70 through the register port.
 
 A bridge sends one MSI each time its interrupt condition rises, as a hot-plug capable PCIe port does. The condition
 is MSI enable and hot-plug interrupt enable set, with presence detect changed and its enable set or DLL state changed

@@ -803,24 +803,31 @@ a copy.
      - one Link Disable flop per bridge 1 to ``BRIDGES-1``, written in the engine's write state with the SRAM's copy
        of dword 0x70 when byte 0 is enabled, cleared by the core reset
    * - ``hotplug``
-     - the link state of each bridge (its path's sampled loss OR its Link Disable) and a flop per bridge with the
-       state of the cycle before. DLL state changed is set by a change of the link state, presence detect changed
-       still by a change of the path, and Data Link Layer Link Active reads the link state.
+     - a flop per bridge with its Link Disable of the cycle before, and two path selects per bridge, of the path's
+       loss now and a cycle earlier. DLL state changed is set when the link state (path loss OR Link Disable)
+       differs between the two, presence detect changed still by a change of the path, and Data Link Layer Link
+       Active reads the link state.
    * - ``down_pipe``
      - the decision in stage 6 takes a leaf as down when its path is down or the resolved bridge's Link Disable is
        set, so the existing drop and UR rules apply
+   * - ``up_pipe``
+     - the source check in stage 6 fails a TLP whose source is a leaf with Link Disable set
    * - ``stirling_vse``
-     - the Link Disable vector from the engine to the hot-plug unit and the downstream pipe
+     - the Link Disable vector from the engine to the hot-plug unit and the downstream pipe, and to the upstream
+       pipe masked by the leaf bits
 
-The new logic is small: 54 flops, a 16-to-1 path select per bridge and a 28-to-1 select of the resolved bridge's
-bit. The path select per bridge has the same form as the one that the presence events already use. The stage 6 select
-starts from the resolved bridge register of stage 5, so it is no longer than the path select beside it, and the
-Link Disable flops sit by the configuration engine. No new crossing and no new port is made.
+The new logic is small: 54 flops, two 16-to-1 path selects per bridge and a 28-to-1 select of the resolved bridge's
+bit in each pipeline. The stage 6 selects start from the resolved bridge register of stage 5. With five select bits
+they are one level deeper than the 16-to-1 path select beside them, so their slack is taken from the ECO's timing
+and not assumed. No new crossing and no new port is made.
 
 The ECO is computed from the patched RTL. The copy is synthesized with the release script, the registers whose next
 state differs from the 1.0 netlist's are found by simulation of both netlists, and their changed logic is copied into
-the routed database up to nets that both netlists share. The new cells are placed next to their loads, and only
-cells in their way move. The nets that changed are routed again, setup and hold are judged and repaired on the
-sign-off extraction, and the outline, the pins and the pin order are held to the 1.0 database by the ECO's own
-sign-off configuration. The patched testbench runs on the patched RTL and on the ECO netlist, and the ECO netlist is
-proved equal to the patched RTL's synthesis.
+the routed database up to nets that both netlists share. The new cells are placed next to the cells that they
+connect, and only cells in their way move. The new flops are scan flops, stitched into the nearest chain, and their
+clock pins join the nearest leaf net of the clock tree. The nets that changed, and those of any cell that moved, are
+routed again. Setup and hold are judged and repaired on the sign-off extraction, and the outline, the pins and the pin
+order are held to the 1.0 database by the ECO's own sign-off configuration. Every own check of the release runs again
+on the ECO layout, the scan shift through every chain and the insertion delay among them, and the hand-off views and
+chain lists are written again. The patched testbench runs on the patched RTL and on the ECO netlist. The patched
+synthesis is proved equal to the patched RTL, and the ECO netlist equal to the patched synthesis.

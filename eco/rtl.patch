@@ -63,35 +63,39 @@
    output logic                msi_req,
    output logic [BIDX_W-1:0]   msi_bridge,
    input  logic                msi_ack,
-@@ -43,7 +44,27 @@
+@@ -43,7 +44,31 @@
  
    assign path_change = path_down ^ path_down_last;
  
-+  // link state of each bridge through its current path
++  // link state of each bridge now and one cycle earlier, both through its current path, so that
++  // a topology write sets no changed bit, as for presence
++  logic [BRIDGES-1:0] link_disable_last;
 +  logic [BRIDGES-1:0] link_down;
-+  logic [BRIDGES-1:0] link_down_last;
++  logic [BRIDGES-1:0] link_down_before;
 +  logic [BRIDGES-1:0] link_change;
-+
-+  always_comb begin
-+    for (int b = 0; b < BRIDGES; b++)
-+      link_down[b] = path_down[bridge_path[b * 4 +: 4]] || link_disable[b];
-+  end
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n)
-+      link_down_last <= '0;
++      link_disable_last <= '0;
 +    else
-+      link_down_last <= link_down;
++      link_disable_last <= link_disable;
 +  end
 +
-+  assign link_change = link_down ^ link_down_last;
++  always_comb begin
++    for (int b = 0; b < BRIDGES; b++) begin
++      link_down[b] = path_down[bridge_path[b * 4 +: 4]] || link_disable[b];
++      link_down_before[b] = path_down_last[bridge_path[b * 4 +: 4]] || link_disable_last[b];
++    end
++  end
++
++  assign link_change = link_down ^ link_down_before;
 +
    logic [BRIDGES-1:0] event_hit;
 +  logic [BRIDGES-1:0] link_hit;
    logic [BRIDGES-1:0] pdc;
    logic [BRIDGES-1:0] dllsc;
    logic [BRIDGES-1:0] pdc_enable;
-@@ -59,6 +80,11 @@
+@@ -59,6 +84,11 @@
        event_hit[b] = b != 0 && bridge_leaf[b] && path_change[bridge_path[b * 4 +: 4]];
    end
  
@@ -103,7 +107,7 @@
    // an MSI each time the slot's interrupt condition rises, as a hot-plug capable port does
    always_comb begin
      for (int b = 0; b < BRIDGES; b++)
-@@ -90,7 +116,7 @@
+@@ -90,7 +120,7 @@
            pdc[b] <= 1'b1;
          else if (write_here && status_wdata[PDC])
            pdc[b] <= 1'b0;
@@ -112,7 +116,7 @@
            dllsc[b] <= 1'b1;
          else if (write_here && status_wdata[DLLSC])
            dllsc[b] <= 1'b0;
-@@ -129,6 +155,10 @@
+@@ -129,6 +159,10 @@
    assign rd_valid = rd_bridge < BIDX_W'(BRIDGES);
    assign rd_present = rd_valid && !path_down[bridge_path[rd * 4 +: 4]];
    assign rd_slot = {rd_valid && dllsc[rd], rd_present, rd_valid && pdc[rd]};
@@ -126,15 +130,16 @@
  endmodule
 --- rtl/stirling_vse.sv
 +++ rtl/stirling_vse.sv
-@@ -269,6 +269,7 @@
+@@ -269,6 +269,8 @@
    logic [2:0] hp_rd_slot;
    logic hp_rd_link;
    logic [BRIDGES-1:0] hp_msi_enable;
 +  logic [BRIDGES-1:0] link_disable;
++  logic [BRIDGES-1:0] leaf_disable;
  
    // edge outputs before the reset gate
    logic dn_tx_valid_q;
-@@ -543,6 +544,7 @@
+@@ -543,6 +545,7 @@
      .path_secondary(path_secondary),
      .local_secondary(local_secondary),
      .path_down(path_down),
@@ -142,7 +147,25 @@
      .bus0(bus0),
      .cfg_valid(cfg_valid),
      .cfg_write(cfg_write),
-@@ -761,7 +763,8 @@
+@@ -572,6 +575,9 @@
+     .drop_event(dn_drop_event)
+   );
+ 
++  // only a leaf's Link Disable stops the traffic from its device
++  assign leaf_disable = link_disable & bridge_leaf;
++
+   up_pipe #(.BRIDGES(BRIDGES)) u_up_pipe (
+     .clk(clk),
+     .rst_n(core_rst_n),
+@@ -596,6 +602,7 @@
+     .res_path(up_res_path),
+     .res_own_window(up_res_own_window),
+     .res_master(up_res_master),
++    .link_disable(leaf_disable),
+     .ur_valid(dnq_a_valid),
+     .ur_flit(dnq_a_flit0),
+     .ur_path(dnq_a_path),
+@@ -761,7 +768,8 @@
      .hp_rd_bridge(hp_rd_bridge),
      .hp_rd_slot(hp_rd_slot),
      .hp_rd_link(hp_rd_link),
@@ -152,7 +175,7 @@
    );
  
    hotplug #(.BRIDGES(BRIDGES)) u_hotplug (
-@@ -769,6 +772,7 @@
+@@ -769,6 +777,7 @@
      .rst_n(core_rst_n),
      .path_lost(path_lost),
      .path_down(path_down),
@@ -160,3 +183,26 @@
      .bridge_leaf(bridge_leaf),
      .bridge_path(bridge_path),
      .msi_enable(hp_msi_enable),
+--- rtl/up_pipe.sv
++++ rtl/up_pipe.sv
+@@ -26,6 +26,7 @@
+   input  logic [3:0]          res_path,
+   input  logic                res_own_window,
+   input  logic                res_master,
++  input  logic [BRIDGES-1:0]  link_disable,
+   output logic                ur_valid,
+   output logic [127:0]        ur_flit,
+   output logic [3:0]          ur_path,
+@@ -258,7 +259,11 @@
+   assign is_data = s5_valid && !s5_sop;
+   assign is_slot = s5_inject;
+ 
+-  assign source_ok = res_valid && res_hit && (res_path == flit_path);
++  // padded to every bridge number, so that the read stays in range
++  logic [2**BIDX_W-1:0] disable_index;
++
++  assign disable_index = (2**BIDX_W)'(link_disable);
++  assign source_ok = res_valid && res_hit && (res_path == flit_path) && !disable_index[res_bridge];
+ 
+   always_comb begin
+     if (kind.cfg)
