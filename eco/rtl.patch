@@ -10,22 +10,33 @@
  );
  
    localparam int BANKS = BRIDGES / 2;
-@@ -535,6 +536,7 @@
+@@ -187,6 +188,11 @@
+   logic [31:0] old_q;
+   logic [31:0] result_q;
+ 
++  // link disable of each bridge; bridge 0 has no link of its own, so its bit is only stored
++  logic [BRIDGES-1:1] disable_q;
++
++  assign link_disable = {disable_q, 1'b0};
++
+   // host request waiting behind a register-port access
+   logic host_pending;
+   logic host_after_acc;
+@@ -535,6 +541,7 @@
        op_error <= 1'b0;
        bus0 <= '0;
        hp_msi_enable <= '0;
-+      link_disable <= '0;
++      disable_q <= '0;
      end else begin
        acc_seen <= acc_waiting && !take_acc;
        if (!acc_req)
-@@ -620,6 +622,11 @@
+@@ -620,6 +627,10 @@
            op_walk <= walk_start;
            if (op_kind == KIND_CONFIG && !op_beyond && op_dword == DW_MSI_CTRL && op_be[2])
              hp_msi_enable[op_bridge[SEL_W-1:0]] <= op_wdata[16];
-+          // bridge 0 has no link of its own, so its bit is only stored
 +          for (int b = 1; b < BRIDGES; b++) begin
 +            if (op_kind == KIND_CONFIG && !op_beyond && op_dword == DW_LINK_STATUS && op_be[0] && op_bridge == BIDX_W'(b))
-+              link_disable[b] <= op_wdata[4];
++              disable_q[b] <= op_wdata[4];
 +          end
            state <= ST_FINISH;
          end
