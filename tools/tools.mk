@@ -33,3 +33,6 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/1_synth.stamp
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
+
+# the synthesis command for another source folder, run from that folder; $(1) is the output folder
+synth_in_folder = THREADS=$(THREADS) $(SYNTH) $(CURDIR)/tools/synth.tcl $(1) $(SYNTH_VT)
