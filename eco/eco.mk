@@ -19,3 +19,71 @@ $(ECO_SRC)/patched.stamp: $(ECO_PATCHES) $(ECO_SOURCES) eco/eco.mk
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p0 --no-backup-if-mismatch -s < $$patch || exit 1; done
 	ln -s $(CURDIR)/constraints $(CURDIR)/views $(ECO_SRC)/
 	sha1sum $(ECO_PATCHES) $(ECO_SOURCES) > $@
+
+# synthesis of the patched copy, for the equivalence checks and the ECO's sign-off
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/1_synth.v
+
+.PHONY: eco_synth
+
+eco_synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_DIR)/1_synth.stamp: $(ECO_SRC)/patched.stamp tools/synth.tcl synth_inputs_changed
+	@mkdir -p $(@D)
+	@{ cat $(ECO_SRC)/patched.stamp; sha1sum tools/synth.tcl; echo '$(SYNTH) $(SYNTH_VT)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/1_synth.stamp
+	cd $(ECO_SRC) && $(call synth_in_folder,$(CURDIR)/$(ECO_SYNTH_DIR)) > $(CURDIR)/$(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	  || (tail -20 $(CURDIR)/$(ECO_SYNTH_DIR)/synth.log; exit 1)
+
+# the ECO on the routed 1.0 database: the patch applied and routed, then repaired on the sign-off
+# extraction and finished as the release was
+ECO_LAYOUT ?= $(ECO_DIR)/layout
+ECO_START ?= $(FLOW_RESULTS)/6_final.odb
+ECO_PATCH_FILE ?= $(ECO_DIR)/patch/link_disable.patch
+ECO_ENV = RESULTS_DIR=$(ECO_LAYOUT) FLOW_HOME=$(FLOW_HOME) PLL_LIB=$(PLL_LIB) PLL_LIB_FAST=$(PLL_LIB_FAST) \
+  POST_CTS_SDC=$(POST_CTS_SDC) ROUTE_OPTIONS="$(ROUTE_OPTIONS)"
+ECO_PATCH_INPUTS = $(ECO_START) $(ECO_PATCH_FILE) $(PLL_LIBS) $(LATE_SDC) flow/functional_eco.tcl flow/libraries.tcl \
+  tools/router_hooks.tcl
+ECO_REPAIR_INPUTS = $(ECO_LAYOUT)/1_patched.odb $(PLL_LIBS) $(LATE_SDC) flow/functional_eco_repair.tcl flow/extract.tcl \
+  flow/libraries.tcl tools/router_hooks.tcl
+ECO_FINAL_INPUTS = $(ECO_LAYOUT)/5_eco.odb $(PLL_LIBS) $(LATE_SDC) flow/finish.tcl flow/libraries.tcl tools/router_hooks.tcl
+
+.PHONY: eco_layout eco_gds
+
+eco_layout: $(ECO_LAYOUT)/6_final.odb
+eco_gds: $(ECO_LAYOUT)/6_final.gds
+
+$(ECO_LAYOUT)/1_patched.stamp: $(ECO_PATCH_INPUTS) flow_inputs_changed
+	$(call content_stamp,$(ECO_PATCH_INPUTS))
+
+$(ECO_LAYOUT)/5_eco.stamp: $(ECO_REPAIR_INPUTS) flow_inputs_changed
+	$(call content_stamp,$(ECO_REPAIR_INPUTS))
+
+$(ECO_LAYOUT)/6_final.stamp: $(ECO_FINAL_INPUTS) flow_inputs_changed
+	$(call content_stamp,$(ECO_FINAL_INPUTS))
+
+$(ECO_LAYOUT)/1_patched.odb: $(ECO_LAYOUT)/1_patched.stamp
+	@mkdir -p $(ECO_LAYOUT)/logs
+	$(ECO_ENV) ECO_START_DB=$(ECO_START) ECO_PATCH=$(ECO_PATCH_FILE) $(PNR) flow/functional_eco.tcl \
+	  > $(ECO_LAYOUT)/logs/1_patched.log 2>&1 || (tail -20 $(ECO_LAYOUT)/logs/1_patched.log; exit 1)
+	@grep '^functional eco:' $(ECO_LAYOUT)/logs/1_patched.log
+	@cat $(ECO_LAYOUT)/1_patched.txt
+
+$(ECO_LAYOUT)/5_eco.odb: $(ECO_LAYOUT)/5_eco.stamp
+	RESULTS_DIR=$(ECO_LAYOUT) EXTRACT_STAGE=1_patched EXTRACT_LEFS="$(LAYOUT_LEF)" $(OPENROAD) -no_splash -threads $(THREADS) \
+	  -exit flow/extract.tcl > $(ECO_LAYOUT)/logs/1_extract.log 2>&1 || (tail -20 $(ECO_LAYOUT)/logs/1_extract.log; exit 1)
+	$(ECO_ENV) $(PNR) flow/functional_eco_repair.tcl > $(ECO_LAYOUT)/logs/5_eco.log 2>&1 \
+	  || (tail -20 $(ECO_LAYOUT)/logs/5_eco.log; exit 1)
+	@cat $(ECO_LAYOUT)/5_eco.txt
+
+$(ECO_LAYOUT)/6_final.odb: $(ECO_LAYOUT)/6_final.stamp
+	$(ECO_ENV) $(PNR) flow/finish.tcl > $(ECO_LAYOUT)/logs/6_final.log 2>&1 \
+	  || (tail -20 $(ECO_LAYOUT)/logs/6_final.log; exit 1)
+	@cat $(ECO_LAYOUT)/6_final.txt
+
+$(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/6_final.odb scripts/merge_gds.py $(PLL_LEF)
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_LAYOUT)/6_final.def --top stirling_vse \
+	  --tech $(PLATFORM)/KLayout/asap7.lyt --lef $(LAYOUT_LEF) --gds $(CELL_GDS) \
+	  --black-box '$(BLACK_BOXES)' --output $@

@@ -1,5 +1,6 @@
 set flow_dir [file dirname [file normalize [info script]]]
 set results $::env(RESULTS_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
 
 read_db $::env(ECO_START_DB)
 source $flow_dir/libraries.tcl
@@ -22,6 +23,28 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# the patch names cells and nets as the netlist writes them; the database keeps the brackets of a
+# cell's escaped name escaped, and those of a port's bus bits plain
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [db_name $name]]
+  }
+  return $inst
+}
+
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    set net [[ord::get_db_block] findNet [db_name $name]]
+  }
+  return $net
+}
+
 # the patch, in its order: nets, cells, connections, removals
 set touched [dict create]
 set added {}
@@ -37,25 +60,26 @@ foreach line [split [read $patch] \n] {
   set words [regexp -all -inline {\S+} $line]
   switch -- [lindex $words 0] {
     net {
-      if {[$block findNet [lindex $words 1]] ne "NULL"} {
+      if {[find_net [lindex $words 1]] ne "NULL"} {
         error "patch line $line_number: net [lindex $words 1] exists"
       }
-      odb::dbNet_create $block [lindex $words 1]
+      odb::dbNet_create $block [db_name [lindex $words 1]]
     }
     cell {
       lassign $words - name master_name
       set master [$db findMaster $master_name]
-      if {$master eq "NULL" || [$block findInst $name] ne "NULL"} {
+      if {$master eq "NULL" || [find_inst $name] ne "NULL"} {
         error "patch line $line_number: no master $master_name, or $name exists"
       }
+      set name [db_name $name]
       odb::dbInst_create $block $master $name
       lappend added $name
       dict set is_added $name 1
     }
     connect {
       lassign $words - name pin net_name
-      set inst [$block findInst $name]
-      set net [$block findNet $net_name]
+      set inst [find_inst $name]
+      set net [find_net $net_name]
       if {$inst eq "NULL" || $net eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
         error "patch line $line_number: no $name/$pin or no net $net_name"
       }
@@ -65,11 +89,11 @@ foreach line [split [read $patch] \n] {
         $iterm disconnect
       }
       $iterm connect $net
-      dict set touched $net_name 1
+      dict set touched [$net getName] 1
     }
     disconnect {
       lassign $words - name pin
-      set inst [$block findInst $name]
+      set inst [find_inst $name]
       if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
         error "patch line $line_number: no $name/$pin"
       }
@@ -80,7 +104,7 @@ foreach line [split [read $patch] \n] {
       }
     }
     remove {
-      set inst [$block findInst [lindex $words 1]]
+      set inst [find_inst [lindex $words 1]]
       if {$inst eq "NULL"} {
         error "patch line $line_number: no cell [lindex $words 1]"
       }
@@ -296,3 +320,16 @@ puts "functional eco: $stitched flops stitched, $moved start cells moved, [dict 
 
 write_db $results/1_patched.odb
 write_def $results/1_patched.def
+
+# the router's own figures of the patched layout, for the flow check
+set antennas [check_antennas]
+set file [open $results/1_patched_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+extract_for_timing $platform/rcx_patterns.rules
+set report [open $results/1_patched.txt w]
+write_timing $report
+puts $report "antenna_violations $antennas"
+puts $report "drc_violations $violations"
+puts $report "cells_moved $moved"
+close $report

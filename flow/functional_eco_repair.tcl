@@ -1,0 +1,67 @@
+set flow_dir [file dirname [file normalize [info script]]]
+set results $::env(RESULTS_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+read_db $results/1_patched.odb
+source $flow_dir/libraries.tcl
+source $::env(POST_CTS_SDC)
+
+# setup and hold of the patched layout on the open extractor's parasitics, which sign-off uses too, and
+# not on the router's own extraction. the hold margin is the release's.
+read_spef -corner slow $results/1_patched.spef
+read_spef -corner fast $results/1_patched.spef
+report_parasitic_annotation
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded
+
+set block [ord::get_db_block]
+set start_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set start_masters [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+
+# cells that the repair left as they were stay where they are; new and resized ones are legalized
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_masters $name] && [dict get $start_masters $name] eq [[$inst getMaster] getName] \
+        && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+
+set route_options [expr {[info exists ::env(ROUTE_OPTIONS)] ? $::env(ROUTE_OPTIONS) : ""}]
+set_thread_count 8
+detailed_route -output_drc $results/5_eco_drc.rpt -verbose 1 {*}$route_options
+set_thread_count 4
+check_placement -report_file_name $results/5_eco_check.txt
+
+write_db $results/5_eco.odb
+write_def $results/5_eco.def
+
+set file [open $results/5_eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+puts "functional eco repair: drc_violations $violations"
+
+extract_for_timing $platform/rcx_patterns.rules
+set report [open $results/5_eco.txt w]
+write_timing $report
+puts $report "drc_violations $violations"
+close $report
+report_wns
+report_tns
+report_worst_slack -min
