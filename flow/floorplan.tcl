@@ -211,29 +211,55 @@ foreach inst [concat $config_banks $down_buffers $east_rams] {
 }
 block_halo_channels
 
-# pins: streams and their forwarded clocks on the middle third of the west and east
-# edges, control and scan on the north edge, the pll reference south beside the keep-out
-set stream_y0 [expr {$die_height / 3.0}]
-set stream_y1 [expr {2.0 * $die_height / 3.0}]
-set_io_pin_constraint -pin_names [get_ports {up_* clk_west}] -region left:$stream_y0-$stream_y1
-set_io_pin_constraint -pin_names [get_ports {dn_* clk_east}] -region right:$stream_y0-$stream_y1
-set_io_pin_constraint -pin_names [get_ports {reg_* path_lost* rst_* test_mode scan_* clk_reg clk_scan}] \
-  -region top:*
-set clk_ref_x [snap_near [expr {[lindex $keepout_box 0] - 1.0}] 0.048]
-place_pin -pin_name clk_ref -layer M5 -location [list $clk_ref_x 0] -force_to_die_boundary
-
-# scan pins in pairs, evenly along the north edge: the chains are stitched in bands
-# from west to east, and chain k ends on the pair over its band
-set chains [llength [get_ports scan_in*]]
-set band [expr {($core_x1 - $core_x0) / $chains}]
-for {set k 0} {$k < $chains} {incr k} {
-  set x [expr {$core_x0 + ($k + 0.5) * $band}]
-  place_pin -pin_name "scan_in\[$k\]" -layer M5 -location [list [expr {$x - 1.0}] $die_height] \
-    -force_to_die_boundary
-  place_pin -pin_name "scan_out\[$k\]" -layer M5 -location [list [expr {$x + 1.0}] $die_height] \
-    -force_to_die_boundary
+# pins, fixed where the handed-off abstract has them. The pin table is written from that abstract
+# by scripts/pin_table.py, so a netlist change cannot move a pin that the top has connected.
+# The power grid makes the supply pins.
+set table_file [open $::env(PIN_TABLE)]
+set table_lines [split [string trim [read $table_file]] "\n"]
+close $table_file
+if {[lindex $table_lines 1] ne "name,layer,edge,x0,y0,x1,y1"} {
+  error "floorplan: $::env(PIN_TABLE) has no pin table header"
 }
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 5 -exclude bottom:*
+set die [$block getDieArea]
+set edge_lines [dict create west [$die xMin] east [$die xMax] north [$die yMax] south [$die yMin]]
+set table_pins {}
+foreach line [lrange $table_lines 2 end] {
+  set fields [split $line ,]
+  if {[llength $fields] != 7} {
+    error "floorplan: unreadable pin table row '$line'"
+  }
+  lassign $fields name layer_name edge x0 y0 x1 y1
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "floorplan: pin $name of the pin table is not a port of the netlist"
+  }
+  if {[dict exists $table_pins $name]} {
+    error "floorplan: pin $name has two rows in the pin table"
+  }
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+    error "floorplan: pin $name on $layer_name, which is no routing layer"
+  }
+  set on [dict create west $x0 east $x1 north $y1 south $y0]
+  if {![dict exists $edge_lines $edge] || [dict get $on $edge] != [dict get $edge_lines $edge]} {
+    error "floorplan: pin $name at ($x0 $y0 $x1 $y1) is not on the $edge edge of the die"
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+  # firm is the database's name for the DEF's FIXED
+  $bpin setPlacementStatus FIRM
+  dict set table_pins $name 1
+}
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $table_pins [$bterm getName]]} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced]} {
+  error "floorplan: ports without a row in the pin table ([llength $unplaced]): [join [lrange $unplaced 0 9] {, }]"
+}
+puts "floorplan: [dict size $table_pins] signal pins fixed from $::env(PIN_TABLE)"
 
 # taps, with rows cut around every macro
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

@@ -10,18 +10,19 @@ PLL_LIB ?= views/ring_pll_ss.lib
 PLL_LIB_FAST ?= views/ring_pll_ff.lib
 PLL_LIBS = $(PLL_LIB) $(PLL_LIB_FAST)
 PLACE_SDC ?= constraints/flow.sdc
+PIN_TABLE ?= flow/pins.csv
 
 FLOW_ENV = RESULTS_DIR=$(FLOW_RESULTS) SYNTH_NETLIST=$(SYNTH_NETLIST) PLL_LEF=$(PLL_LEF) \
   PLL_LIB=$(PLL_LIB) PLL_LIB_FAST=$(PLL_LIB_FAST) SDC_FILE=$(PLACE_SDC) ROUTE_OPTIONS="$(ROUTE_OPTIONS)"
 
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(PLL_LEF) $(PLL_LIBS) flow/floorplan.tcl flow/libraries.tcl tools/router_hooks.tcl \
-  flow/scan_swap.tcl flow/pdn.tcl
+  flow/scan_swap.tcl flow/pdn.tcl $(PIN_TABLE)
 PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(PLL_LIBS) $(PLACE_SDC) \
   $(wildcard constraints/func/*.sdc constraints/*.sdc) flow/place.tcl flow/libraries.tcl tools/router_hooks.tcl \
   flow/scan_stitch.tcl
 
 .PHONY: floorplan place cts route eco final gds check_floorplan insertion_delay port_timing keepout_report layout_picture \
-  flow_inputs_changed
+  flow_inputs_changed pin_table
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
@@ -30,6 +31,13 @@ route: $(FLOW_RESULTS)/5_route.odb
 eco: $(FLOW_RESULTS)/5_eco.odb
 final: $(FLOW_RESULTS)/6_final.odb
 gds: $(FLOW_RESULTS)/6_final.gds
+
+# the pin table is written from the committed abstract only on request, since a new abstract is made
+# from the layout that the table places
+PIN_ABSTRACT ?= handoff/stirling_vse.lef
+
+pin_table:
+	$(PYTHON_EXE) scripts/pin_table.py $(PIN_ABSTRACT) $(PIN_TABLE)
 
 # a stage's stamp is rewritten only when the content of its inputs or its command changes,
 # so a stage reruns on a real change and not on a new time stamp
@@ -47,7 +55,7 @@ $(FLOW_RESULTS)/3_place.stamp: $(PLACE_INPUTS) flow_inputs_changed
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_floorplan.stamp
 	@mkdir -p $(FLOW_RESULTS)/logs
-	$(FLOW_ENV) $(PNR) flow/floorplan.tcl > $(FLOW_RESULTS)/logs/2_floorplan.log 2>&1 \
+	$(FLOW_ENV) PIN_TABLE=$(PIN_TABLE) $(PNR) flow/floorplan.tcl > $(FLOW_RESULTS)/logs/2_floorplan.log 2>&1 \
 	  || (tail -20 $(FLOW_RESULTS)/logs/2_floorplan.log; exit 1)
 	@grep '^floorplan:' $(FLOW_RESULTS)/logs/2_floorplan.log
 
