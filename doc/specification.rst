@@ -448,9 +448,11 @@ reference pin without a buffer.
      - M5
      - west of the keep-out
 
-The pin placer puts each pin of the middle third next to its logic, on both layers of the edge, at a pitch of at
-least two M4 tracks (0.096 um) or two M6 tracks (0.128 um). On the layout of commit 7777543 the west pins span
-y = 47.1 to 94.1 um and the east pins y = 47.1 to 83.8 um (see the integration notes, Pins).
+For the layout of commit 7777543 the pin placer put each pin of the middle third next to its logic, on both layers
+of the edge, at a pitch of at least two M4 tracks (0.096 um) or two M6 tracks (0.128 um). The west pins span
+y = 47.1 to 94.1 um and the east pins y = 47.1 to 83.8 um (see the integration notes, Pins). These pins are handed
+off and frozen, so the floorplan now fixes every signal pin at its rectangle in the block abstract, through a pin
+table generated from the abstract, and a netlist change cannot move a pin.
 
 Power grid
 ==========
