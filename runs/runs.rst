@@ -142,7 +142,19 @@ something.
      - 0
      - 282.42 x 141.21
      - hand-off and release
+   * - pins fixed from the 1.0 abstract by a pin table; release netlist
+     - 25d8f79
+     - 28
+     - GDS
+     - +38.4 (placement -17.9)
+     - 0 (placement -0.06)
+     - +23.5 (FF +13.1)
+     - 0
+     - 0
+     - 282.42 x 141.21
+     - pins fixed
 
 The release run rebuilt the layout of the fourth sign-off run exactly (final DEF checksum 645bdeb53611), so its flow
-figures are those of that row. The mutant proofs record covers a check outside the flow, the proofs that the two survivors of the sign-off mutant
+figures are those of that row. The run with fixed pins rebuilt it again from the floorplan, equal but for the status
+of 644 pins (final DEF checksum 9d3a1d98fd3d). The mutant proofs record covers a check outside the flow, the proofs that the two survivors of the sign-off mutant
 draw leave the ports unchanged.
