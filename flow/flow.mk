@@ -148,10 +148,12 @@ keepout_report: $(FLOW_RESULTS)/6_final.odb
 check_floorplan: $(FLOW_RESULTS)/3_place.odb
 	RESULTS_DIR=$(FLOW_RESULTS) FLOW_DIR=flow $(PNR) scripts/check_floorplan.tcl
 
-LAYOUT_DEF ?= $(FLOW_RESULTS)/3_place.def
+# floorplan picture of a placed or routed layout without its wiring, for any DEF of the block
+LAYOUT_DEF ?= $(FLOW_RESULTS)/6_final.def
 LAYOUT_PNG ?= $(FLOW_RESULTS)/layout.png
-
+LAYOUT_WIDTH ?= 1000
+LAYOUT_TITLE ?=
 
 layout_picture:
-	LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_PNG=$(LAYOUT_PNG) PLL_LEF=$(PLL_LEF) QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl < /dev/null
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(LAYOUT_DEF) --lef $(LAYOUT_LEF) --output $(LAYOUT_PNG) \
+	  --width $(LAYOUT_WIDTH) --title '$(LAYOUT_TITLE)'

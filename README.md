@@ -6,10 +6,12 @@ host-side adapter (west) and the router's downstream side (east), answers config
 requester and completer IDs, and handles hot-plug with Unsupported Request and MSI. It is one flat ASAP7 block at
 1.2 GHz from a ring PLL (a black box with views written here), with 26 SRAMs and about 80,500 cells.
 
-![routed layout](doc/images/layout.png)
+![floorplan of the release 1.0 layout](doc/images/layout.png)
 
-The routed layout (282.42 x 141.21 um), M5 to M7 over the cells and macros, made by scripts/layout_picture.tcl from
-the final DEF of commit 7777543.
+The release 1.0 layout (282.42 x 141.21 um, the layout of commit 7777543, final DEF checksum 645bdeb53611) without
+its wiring, drawn by `make layout_picture` (scripts/layout_picture.py): standard cells over their rows, the SRAMs
+and register files with their pin edges dark, the ring PLL with its keep-out hatched, and the signal pins as ticks
+coloured by port group, as the legend gives.
 
 **Release 1.0, signed off.** Release 1.0 signs off the layout of commit 7777543 (final DEF checksum 645bdeb53611)
 with the configuration, checks and hand-off views of commit 7e740b9. `make signoff` on a clean clone of 7e740b9,
