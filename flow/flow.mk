@@ -34,7 +34,7 @@ gds: $(FLOW_RESULTS)/6_final.gds
 
 # the pin table is written from the committed abstract only on request, since a new abstract is made
 # from the layout that the table places
-PIN_ABSTRACT ?= handoff/stirling_vse.lef
+PIN_ABSTRACT ?= handoff/release_1.0/stirling_vse.lef
 
 pin_table:
 	$(PYTHON_EXE) scripts/pin_table.py $(PIN_ABSTRACT) $(PIN_TABLE)
