@@ -51,19 +51,57 @@
    input  logic [7:0]          bus0,
    output logic                cfg_valid,
    output logic                cfg_write,
-@@ -266,7 +267,11 @@
+@@ -235,6 +236,7 @@
+   logic hit;
+   logic leaf_hit;
+   logic path_up;
++  logic link_up;
+   logic internal;
+   logic [7:0] bus;
+   logic [PATHS-1:0] bus_is_secondary;
+@@ -266,7 +268,12 @@
  
    assign hit = res_valid && res_hit;
    assign leaf_hit = hit && res_leaf;
--  assign path_up = !path_down[res_path];
 +  // padded to every bridge number, so that the read stays in range
 +  logic [2**BIDX_W-1:0] disable_index;
 +
 +  assign disable_index = (2**BIDX_W)'(link_disable);
-+  assign path_up = !path_down[res_path] && !disable_index[res_bridge];
+   assign path_up = !path_down[res_path];
++  assign link_up = path_up && !disable_index[res_bridge];
    assign internal = hit && res_sec_match && ((res_bridge == '0) || !res_leaf);
  
    // bus translation for the winner's path
+@@ -310,7 +317,10 @@
+           go_ur = !(res_child_hit && kind.function0);
+           engine_bridge = res_child;
+         end else if (leaf_hit && path_up) begin
+-          go_forward = 1'b1;
++          // the rewrite keeps the path condition alone: a header that is not forwarded is never
++          // captured, and the data register's logic stays as released
++          go_forward = link_up;
++          go_ur = !link_up;
+           rewrite_bus = 1'b1;
+           to_type0 = res_sec_match;
+           if (res_sec_match)
+@@ -319,12 +329,12 @@
+           go_ur = 1'b1;
+         end
+       end else if (kind.by_address) begin
+-        go_forward = leaf_hit && path_up;
+-        go_ur = !(leaf_hit && path_up) && kind.nonposted;
+-        go_drop = !(leaf_hit && path_up) && !kind.nonposted;
++        go_forward = leaf_hit && link_up;
++        go_ur = !(leaf_hit && link_up) && kind.nonposted;
++        go_drop = !(leaf_hit && link_up) && !kind.nonposted;
+       end else if (kind.by_id) begin
+-        go_forward = leaf_hit && path_up;
+-        go_drop = !(leaf_hit && path_up);
++        go_forward = leaf_hit && link_up;
++        go_drop = !(leaf_hit && link_up);
+         rewrite_bus = 1'b1;
+       end else begin
+         go_drop = 1'b1;
 --- rtl/hotplug.sv
 +++ rtl/hotplug.sv
 @@ -10,6 +10,7 @@
