@@ -168,8 +168,8 @@ RTL patch.
      - a topology write that activates bridge 4 as a leaf on a lost path sets DLL state changed or not depending on
        the state of path 0, which the bridge never used
      - medium
-     - the link state is compared through the bridge's current path in both cycles, with the Link Disable of the
-       cycle before kept in a flop, so a topology write sets no changed bit
+     - changes are judged through the bridge's current path: a path change counts where Link Disable is clear,
+       and a Link Disable change where the path is up, so a topology write sets no changed bit
      - link_disable run (activation on a lost path)
    * - LD-4
      - a bridge reused for another device keeps the Link Disable of its last use, and every request to the new device

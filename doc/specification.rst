@@ -803,31 +803,38 @@ a copy.
      - change
    * - ``config_engine``
      - one Link Disable flop per bridge 1 to ``BRIDGES-1``, written in the engine's write state with the SRAM's copy
-       of dword 0x70 when byte 0 is enabled, cleared by the core reset
+       of dword 0x70 when byte 0 is enabled, cleared by the core reset, and a flop that tells the hot-plug unit in
+       the next cycle that a write has changed the bit of a leaf bridge other than bridge 0
    * - ``hotplug``
-     - a flop per bridge with its Link Disable of the cycle before, and two path selects per bridge, of the path's
-       loss now and a cycle earlier. DLL state changed is set when the link state (path loss OR Link Disable)
-       differs between the two, presence detect changed still by a change of the path, and Data Link Layer Link
+     - DLL state changed is set by a path change on a bridge whose Link Disable is clear, and by a Link Disable
+       change on a bridge whose path is up. The engine still addresses the changed bridge in the cycle after its
+       write, so that bridge's path state comes from the select that the status reads already use, and no path
+       select per bridge is added. When both change in one cycle the link changes only if the path and Link
+       Disable now agree. Presence detect changed is still set by a change of the path, and Data Link Layer Link
        Active reads the link state.
    * - ``down_pipe``
      - the decision in stage 6 takes a leaf as down when its path is down or the resolved bridge's Link Disable is
        set, so the existing drop and UR rules apply
    * - ``up_pipe``
-     - the source check in stage 6 fails a TLP whose source is a leaf with Link Disable set
+     - the source check in stage 6 fails a TLP whose source is a leaf with Link Disable set. The resolved source
+       bridge, which release 1.0 did not use, is registered again in stage 5.
    * - ``stirling_vse``
      - the Link Disable vector from the engine to the hot-plug unit and the downstream pipe, and to the upstream
        pipe masked by the leaf bits
 
-The new logic is small: 54 flops, two 16-to-1 path selects per bridge and a 28-to-1 select of the resolved bridge's
-bit in each pipeline. The stage 6 selects start from the resolved bridge register of stage 5. With five select bits
-they are one level deeper than the 16-to-1 path select beside them, so their slack is taken from the ECO's timing
-and not assumed. No new crossing and no new port is made.
+The new logic is small: 34 flops (27 Link Disable flops, the toggle flop and the 6 source bridge flops of stage 5)
+and a 28-to-1 select of the resolved bridge's bit in each pipeline. The stage 6 selects start from the resolved
+bridge register of stage 5. With five select bits they are one level deeper than the 16-to-1 path select beside
+them, so their slack is taken from the ECO's timing and not assumed. No new crossing and no new port is made.
+Release 1.1's RTL change was written so that the released logic stays where it can: the downstream bus rewrite
+keeps its path condition, because a header that is not forwarded is never captured, and the hot-plug unit reuses
+the status select instead of a path select per bridge, which took the ECO from about 1,400 new cells to about 700.
 
 The ECO is computed from the patched RTL. The copy is synthesized with the release script, the registers whose next
 state differs from the 1.0 netlist's are found by simulation of both netlists, and their changed logic is copied into
 the routed database up to nets that both netlists share. The new cells are placed next to the cells that they
-connect, and only cells in their way move. The new flops are scan flops, stitched into the nearest chain, and their
-clock pins join the nearest leaf net of the clock tree. The nets that changed, and those of any cell that moved, are
+connect, and only cells in their way move. The new flops are scan flops, stitched into a chain behind a flop on the
+same clock leaf net, and their clock pins join the leaf net of the nearest flop of the same clock. The nets that changed, and those of any cell that moved, are
 routed again. Setup and hold are judged and repaired on the sign-off extraction, and the outline, the pins and the pin
 order are held to the 1.0 database by the ECO's own sign-off configuration. Every own check of the release runs again
 on the ECO layout, the scan shift through every chain and the insertion delay among them, and the hand-off views and

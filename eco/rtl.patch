@@ -1,16 +1,17 @@
 --- rtl/config_engine.sv
 +++ rtl/config_engine.sv
-@@ -79,7 +79,8 @@
+@@ -79,7 +79,9 @@
    output logic [BIDX_W-1:0]   hp_rd_bridge,
    input  logic [2:0]          hp_rd_slot,
    input  logic                hp_rd_link,
 -  output logic [BRIDGES-1:0]  hp_msi_enable
 +  output logic [BRIDGES-1:0]  hp_msi_enable,
-+  output logic [BRIDGES-1:0]  link_disable
++  output logic [BRIDGES-1:0]  link_disable,
++  output logic                disable_toggled
  );
  
    localparam int BANKS = BRIDGES / 2;
-@@ -187,6 +188,11 @@
+@@ -187,6 +189,11 @@
    logic [31:0] old_q;
    logic [31:0] result_q;
  
@@ -22,7 +23,27 @@
    // host request waiting behind a register-port access
    logic host_pending;
    logic host_after_acc;
-@@ -535,6 +541,7 @@
+@@ -430,6 +437,19 @@
+   assign hp_status_bridge = op_bridge;
+   assign hp_rd_bridge = op_bridge;
+ 
++  // a write that changes a slot's Link Disable, told to the hot-plug unit in the next cycle, while
++  // op_bridge still addresses the bridge
++  logic disable_write;
++
++  assign disable_write = state == ST_WRITE && op_kind == KIND_CONFIG && !op_beyond && op_dword == DW_LINK_STATUS && op_be[0] && hotplug_owner;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n)
++      disable_toggled <= 1'b0;
++    else
++      disable_toggled <= disable_write && op_wdata[4] != link_disable[op_bridge[SEL_W-1:0]];
++  end
++
+   always_comb begin
+     hp_status_wdata = sram_merged;
+     hp_status_wdata[19] = op_be[2] && op_wdata[19];
+@@ -535,6 +555,7 @@
        op_error <= 1'b0;
        bus0 <= '0;
        hp_msi_enable <= '0;
@@ -30,7 +51,7 @@
      end else begin
        acc_seen <= acc_waiting && !take_acc;
        if (!acc_req)
-@@ -620,6 +627,10 @@
+@@ -620,6 +641,10 @@
            op_walk <= walk_start;
            if (op_kind == KIND_CONFIG && !op_beyond && op_dword == DW_MSI_CTRL && op_be[2])
              hp_msi_enable[op_bridge[SEL_W-1:0]] <= op_wdata[16];
@@ -104,59 +125,63 @@
          go_drop = 1'b1;
 --- rtl/hotplug.sv
 +++ rtl/hotplug.sv
-@@ -10,6 +10,7 @@
+@@ -10,6 +10,8 @@
    input  logic [BRIDGES-1:0]  bridge_leaf,
    input  logic [BRIDGES*4-1:0] bridge_path,
    input  logic [BRIDGES-1:0]  msi_enable,
 +  input  logic [BRIDGES-1:0]  link_disable,
++  input  logic                disable_toggled,
    output logic                msi_req,
    output logic [BIDX_W-1:0]   msi_bridge,
    input  logic                msi_ack,
-@@ -43,7 +44,31 @@
+@@ -43,7 +45,20 @@
  
    assign path_change = path_down ^ path_down_last;
  
-+  // link state of each bridge now and one cycle earlier, both through its current path, so that
-+  // a topology write sets no changed bit, as for presence
-+  logic [BRIDGES-1:0] link_disable_last;
-+  logic [BRIDGES-1:0] link_down;
-+  logic [BRIDGES-1:0] link_down_before;
-+  logic [BRIDGES-1:0] link_change;
++  // status for configuration reads, and the path state of the bridge that the engine addresses
++  localparam int SEL_W = $clog2(BRIDGES);
 +
-+  always_ff @(posedge clk) begin
-+    if (!rst_n)
-+      link_disable_last <= '0;
-+    else
-+      link_disable_last <= link_disable;
-+  end
++  logic rd_valid;
++  logic [SEL_W-1:0] rd;
++  logic rd_present;
 +
-+  always_comb begin
-+    for (int b = 0; b < BRIDGES; b++) begin
-+      link_down[b] = path_down[bridge_path[b * 4 +: 4]] || link_disable[b];
-+      link_down_before[b] = path_down_last[bridge_path[b * 4 +: 4]] || link_disable_last[b];
-+    end
-+  end
++  assign rd = rd_bridge[SEL_W-1:0];
 +
-+  assign link_change = link_down ^ link_down_before;
++  assign rd_valid = rd_bridge < BIDX_W'(BRIDGES);
++  assign rd_present = rd_valid && !path_down[bridge_path[rd * 4 +: 4]];
 +
    logic [BRIDGES-1:0] event_hit;
 +  logic [BRIDGES-1:0] link_hit;
    logic [BRIDGES-1:0] pdc;
    logic [BRIDGES-1:0] dllsc;
    logic [BRIDGES-1:0] pdc_enable;
-@@ -59,6 +84,11 @@
+@@ -59,6 +74,25 @@
        event_hit[b] = b != 0 && bridge_leaf[b] && path_change[bridge_path[b * 4 +: 4]];
    end
  
++  // The link is down while the path is down or Link Disable is set, and its changes are judged
++  // through the bridge's current path, so that a topology write sets no changed bit, as for
++  // presence. A path change alone changes the link of the bridges whose Link Disable is clear. A
++  // Link Disable toggle comes one cycle after the engine's write, while the engine still addresses
++  // that bridge, so the path state read for the status is that bridge's. With a path change in
++  // the same cycle the link changes only if the path and Link Disable now agree.
++  logic path_is_down;
++
++  assign path_is_down = !rd_present;
++
 +  always_comb begin
-+    for (int b = 0; b < BRIDGES; b++)
-+      link_hit[b] = b != 0 && bridge_leaf[b] && link_change[b];
++    for (int b = 0; b < BRIDGES; b++) begin
++      if (disable_toggled && status_bridge == BIDX_W'(b))
++        link_hit[b] = event_hit[b] ? path_is_down == link_disable[b] : !path_is_down;
++      else
++        link_hit[b] = event_hit[b] && !link_disable[b];
++    end
 +  end
 +
    // an MSI each time the slot's interrupt condition rises, as a hot-plug capable port does
    always_comb begin
      for (int b = 0; b < BRIDGES; b++)
-@@ -90,7 +120,7 @@
+@@ -90,7 +124,7 @@
            pdc[b] <= 1'b1;
          else if (write_here && status_wdata[PDC])
            pdc[b] <= 1'b0;
@@ -165,13 +190,26 @@
            dllsc[b] <= 1'b1;
          else if (write_here && status_wdata[DLLSC])
            dllsc[b] <= 1'b0;
-@@ -129,6 +159,10 @@
-   assign rd_valid = rd_bridge < BIDX_W'(BRIDGES);
-   assign rd_present = rd_valid && !path_down[bridge_path[rd * 4 +: 4]];
+@@ -117,18 +151,13 @@
+     end
+   end
+ 
+-  // status for configuration reads
+-  localparam int SEL_W = $clog2(BRIDGES);
+-
+-  logic rd_valid;
+-  logic [SEL_W-1:0] rd;
+-  logic rd_present;
+-
+-  assign rd = rd_bridge[SEL_W-1:0];
++  // status for configuration reads; the disable vector is padded to every select value, so that
++  // the read stays in range
++  logic [2**SEL_W-1:0] rd_disable;
+ 
+-  assign rd_valid = rd_bridge < BIDX_W'(BRIDGES);
+-  assign rd_present = rd_valid && !path_down[bridge_path[rd * 4 +: 4]];
    assign rd_slot = {rd_valid && dllsc[rd], rd_present, rd_valid && pdc[rd]};
 -  assign rd_link = rd_present;
-+  // padded to every select value, so that the read stays in range
-+  logic [2**SEL_W-1:0] rd_disable;
 +
 +  assign rd_disable = (2**SEL_W)'(link_disable);
 +  assign rd_link = rd_present && !rd_disable[rd];
@@ -179,16 +217,17 @@
  endmodule
 --- rtl/stirling_vse.sv
 +++ rtl/stirling_vse.sv
-@@ -269,6 +269,8 @@
+@@ -269,6 +269,9 @@
    logic [2:0] hp_rd_slot;
    logic hp_rd_link;
    logic [BRIDGES-1:0] hp_msi_enable;
 +  logic [BRIDGES-1:0] link_disable;
 +  logic [BRIDGES-1:0] leaf_disable;
++  logic disable_toggled;
  
    // edge outputs before the reset gate
    logic dn_tx_valid_q;
-@@ -543,6 +545,7 @@
+@@ -543,6 +546,7 @@
      .path_secondary(path_secondary),
      .local_secondary(local_secondary),
      .path_down(path_down),
@@ -196,7 +235,7 @@
      .bus0(bus0),
      .cfg_valid(cfg_valid),
      .cfg_write(cfg_write),
-@@ -572,6 +575,9 @@
+@@ -572,6 +576,9 @@
      .drop_event(dn_drop_event)
    );
  
@@ -206,7 +245,7 @@
    up_pipe #(.BRIDGES(BRIDGES)) u_up_pipe (
      .clk(clk),
      .rst_n(core_rst_n),
-@@ -596,6 +602,7 @@
+@@ -596,6 +603,7 @@
      .res_path(up_res_path),
      .res_own_window(up_res_own_window),
      .res_master(up_res_master),
@@ -214,21 +253,23 @@
      .ur_valid(dnq_a_valid),
      .ur_flit(dnq_a_flit0),
      .ur_path(dnq_a_path),
-@@ -761,7 +768,8 @@
+@@ -761,7 +769,9 @@
      .hp_rd_bridge(hp_rd_bridge),
      .hp_rd_slot(hp_rd_slot),
      .hp_rd_link(hp_rd_link),
 -    .hp_msi_enable(hp_msi_enable)
 +    .hp_msi_enable(hp_msi_enable),
-+    .link_disable(link_disable)
++    .link_disable(link_disable),
++    .disable_toggled(disable_toggled)
    );
  
    hotplug #(.BRIDGES(BRIDGES)) u_hotplug (
-@@ -769,6 +777,7 @@
+@@ -769,6 +779,8 @@
      .rst_n(core_rst_n),
      .path_lost(path_lost),
      .path_down(path_down),
 +    .link_disable(link_disable),
++    .disable_toggled(disable_toggled),
      .bridge_leaf(bridge_leaf),
      .bridge_path(bridge_path),
      .msi_enable(hp_msi_enable),
