@@ -87,3 +87,38 @@ $(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/6_final.odb scripts/merge_gds.py $(PLL_
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_LAYOUT)/6_final.def --top stirling_vse \
 	  --tech $(PLATFORM)/KLayout/asap7.lyt --lef $(LAYOUT_LEF) --gds $(CELL_GDS) \
 	  --black-box '$(BLACK_BOXES)' --output $@
+
+# the functional patch of the routed 1.0 netlist, from the netlist synthesized from the patched RTL. the script checks
+# the patch applied to the 1.0 netlist by simulation and proofs, and make equiv_eco proves that patched netlist
+# equal to the synthesized one.
+ECO_PATCH_DIR ?= $(ECO_DIR)/patch
+ECO_PATCH_BASE ?= $(FLOW_RESULTS)/6_final.v
+ECO_PATCH_DEF ?= $(FLOW_RESULTS)/6_final.def
+ECO_PATCH_NEW ?= $(ECO_SYNTH_NETLIST)
+ECO_NETLIST_PATCH = $(ECO_PATCH_DIR)/link_disable.patch
+ECO_PATCH_ARGS = --base $(ECO_PATCH_BASE) --new $(ECO_PATCH_NEW) --def $(ECO_PATCH_DEF) --lib $(EQUIV_LIBS)
+
+.PHONY: eco_patch eco_patch_case
+
+eco_patch: $(ECO_NETLIST_PATCH)
+
+$(ECO_NETLIST_PATCH) $(ECO_PATCH_DIR)/patched.v &: $(ECO_PATCH_BASE) $(ECO_PATCH_DEF) $(ECO_PATCH_NEW) scripts/eco_patch.py
+	@mkdir -p $(ECO_PATCH_DIR)
+	python3 scripts/eco_patch.py $(ECO_PATCH_ARGS) --patch $(ECO_NETLIST_PATCH) --report $(ECO_PATCH_DIR)/link_disable.txt \
+	  --netlist $(ECO_PATCH_DIR)/patched.v > $(ECO_PATCH_DIR)/eco_patch.log 2>&1 \
+	  || { tail -20 $(ECO_PATCH_DIR)/eco_patch.log; rm -f $(ECO_NETLIST_PATCH); exit 1; }
+	@grep -E 'changed endpoints|^ *[0-9.]+ s  patch:|check (passed|failed)' $(ECO_PATCH_DIR)/eco_patch.log
+
+# both checks must refuse the patch with one of its new AND gates made an OR gate
+ECO_PATCH_CASE = $(ECO_PATCH_DIR)/case_and_as_or
+
+eco_patch_case: $(ECO_NETLIST_PATCH)
+	@mkdir -p $(ECO_PATCH_CASE)
+	cell=$$(grep -m1 -E '^cell eco_cell_[0-9]+ AND2x2_ASAP7_75t_[RL]$$' $(ECO_NETLIST_PATCH) | cut -d' ' -f2); \
+	  test -n "$$cell" && sed -E "s/^cell $$cell AND2x2_/cell $$cell OR2x2_/" $(ECO_NETLIST_PATCH) > $(ECO_PATCH_CASE)/case.patch
+	@status=0; python3 scripts/eco_patch.py $(ECO_PATCH_ARGS) --check-only --patch $(ECO_PATCH_CASE)/case.patch \
+	  --report $(ECO_PATCH_CASE)/case.txt --netlist $(ECO_PATCH_CASE)/patched.v > $(ECO_PATCH_CASE)/case.log 2>&1 || status=$$?; \
+	  grep -m3 '^check failed' $(ECO_PATCH_CASE)/case.log; \
+	  if [ $$status -ne 1 ]; then echo "the patch check did not refuse the case (exit $$status)"; exit 1; fi
+	$(MAKE) equiv_eco EQUIV_ECO_GOLDEN=$(ECO_PATCH_NEW) EQUIV_ECO_CANDIDATE=$(ECO_PATCH_CASE)/patched.v \
+	  EQUIV_ECO_DIR=$(ECO_PATCH_CASE)/equiv EQUIV_ECO_EXIT=1
