@@ -109,3 +109,50 @@ equiv_layout: $(EQUIV_GOLDEN_DB) $(EQUIV_FINAL_DB) flow/write_netlist.tcl | $(EQ
 	@status=0; cd "$$(realpath $(EQUIV_LAYOUT_DIR))" && $(EQUIV) --config job.yaml > eqcheck.out 2>&1 || status=$$?; \
 	  grep -h Verdict eqcheck.out || tail -5 eqcheck.out; \
 	  if [ $$status -ne 0 ]; then echo "equivalence check failed, exit $$status"; exit 1; fi
+
+# eqcheck: the patched netlist of a functional ECO against the netlist synthesized from the changed rtl, register by
+# register, with the clock gates and their tree copies as in equiv_layout. that netlist has no scan, so scan_en and
+# test_mode are held at 0 and the scan outputs come off both copies. the lockup latches pass only scan data and have
+# no partner there, so the candidate's copy has them as buffers; the script refuses any other latch.
+EQUIV_ECO_GOLDEN ?= build/eco/synth/1_synth.v
+EQUIV_ECO_CANDIDATE ?= build/eco/patch/patched.v
+EQUIV_ECO_DIR ?= build/equiv_eco
+# only a proof passes; a case that must be refused sets 1, a difference found
+EQUIV_ECO_EXIT ?= 0
+EQUIV_ECO_LOCKUP = s/^\( *\)DLLx[0-9]*_ASAP7_75t_[RL] \(scan_lockup_[0-9_]*\) (\.Q(\([^)]*\)), \.CLK([^)]*), \.D(\([^)]*\)));/\1BUFx2_ASAP7_75t_R \2 (.Y(\3), .A(\4));/
+
+define EQUIV_ECO_JOB
+input_paths: [in/golden.v, in/candidate.v]
+verilog_design1_top: stirling_vse
+verilog_design2_top: stirling_vse
+liberty_files: [$(subst $() ,$(,) ,$(strip $(EQUIV_LIBS)))]
+registers: paired
+cloned_gates: allow
+clock_gates: as_enables
+clock: [clk_reg, clk_ref, clk_scan]
+box_controls: [ring_pll/clk_out]
+control_rule: off
+constants: {scan_en: 0, test_mode: 0}
+budget_wall_s: $(EQUIV_WALL_S)
+threads: $(THREADS)
+report_json: report.json
+log_file: eqcheck.log
+endef
+
+$(EQUIV_ECO_DIR)/in:
+	mkdir -p $@
+
+.PHONY: equiv_eco
+equiv_eco: $(EQUIV_ECO_GOLDEN) $(EQUIV_ECO_CANDIDATE) | $(EQUIV_ECO_DIR)/in
+	sed -e '1,/;/s/\<scan_out *, *//' -e 's/^\( *\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/' \
+	  $(EQUIV_ECO_GOLDEN) > $(EQUIV_ECO_DIR)/in/golden.v
+	sed -e '1,/;/s/\<scan_out *, *//' -e 's/^\( *\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/' \
+	  -e '$(EQUIV_ECO_LOCKUP)' $(EQUIV_ECO_CANDIDATE) > $(EQUIV_ECO_DIR)/in/candidate.v
+	@for copy in golden candidate; do \
+	  if grep -q '^ *output.*\<scan_out\>' $(EQUIV_ECO_DIR)/in/$$copy.v || ! grep -q 'wire \[15:0\] scan_out;' $(EQUIV_ECO_DIR)/in/$$copy.v; \
+	  then echo "scan_out left in the $$copy copy"; exit 1; fi; done
+	@if grep -q '^ *DLL' $(EQUIV_ECO_DIR)/in/candidate.v; then echo "a latch other than a lockup latch in the candidate"; exit 1; fi
+	$(file >$(EQUIV_ECO_DIR)/job.yaml,$(EQUIV_ECO_JOB))
+	@status=0; cd "$$(realpath $(EQUIV_ECO_DIR))" && $(EQUIV) --config job.yaml > eqcheck.out 2>&1 || status=$$?; \
+	  grep -h Verdict eqcheck.out || tail -5 eqcheck.out; \
+	  if [ $$status -ne $(EQUIV_ECO_EXIT) ]; then echo "equivalence check: exit $$status, not $(EQUIV_ECO_EXIT)"; exit 1; fi
