@@ -1367,7 +1367,7 @@ class Eco:
             if verdict:
                 self.cuts.append((net, candidate, method))
                 return candidate
-            self.rejected[method if verdict is None else f"{method}, differs"] += 1
+            self.rejected[f"{method}, " + ("no answer" if verdict is None else "differs")] += 1
         return None
 
     def exact(self, new_net, base_net, budget):
