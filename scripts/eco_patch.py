@@ -17,6 +17,7 @@ SKIPPED_OUTPUTS = re.compile(r"^scan_out(\[\d+\])?$")
 NEAR_CONSTANT = 12
 EXHAUSTIVE_SUPPORT = 18
 SAMPLE = 200
+NEW_PER_CLOCK_NET = 8
 
 
 class EcoError(Exception):
@@ -1229,6 +1230,7 @@ class Eco:
         self.net_count = 0
         self.new_register_nets = {}
         self.clock_choice = {}
+        self.clock_loads = Counter()
         self.buffers_skipped = 0
 
     # changed endpoints
@@ -1504,12 +1506,17 @@ class Eco:
                     self.masters[self.base.cells[other][0]].kind == "register"]
         if not partners:
             raise EcoError(f"no old register shares the clock of {name}")
+        # the nearest partner's clock net, unless that net already takes its share of new registers
         anchor = self.anchors[name]
-        partner = min(partners, key=lambda other: (distance(self.placement.get(other), anchor), other))
-        master = self.masters[self.base.cells[partner][0]]
-        base_pin = next(iter(sorted(master.clock_pins)))
-        self.clock_choice[name] = partner
-        return self.base.cells[partner][1][base_pin]
+        choices = []
+        for partner in sorted(partners, key=lambda other: (distance(self.placement.get(other), anchor), other)):
+            partner_master = self.masters[self.base.cells[partner][0]]
+            choices.append((partner, self.base.cells[partner][1][sorted(partner_master.clock_pins)[0]]))
+        partner, net = next((choice for choice in choices if self.clock_loads[choice[1]] < NEW_PER_CLOCK_NET),
+                            choices[0])
+        self.clock_loads[net] += 1
+        self.clock_choice[name] = f"{partner}, net {net}"
+        return net
 
     # the patch
 
@@ -1781,7 +1788,8 @@ def write_report(arguments, eco, patch, failures, summary, inputs, log_lines):
     lines += [f"  {key}" for key in unchanged]
     lines += ["", f"Sample endpoints without an answer ({len(eco.sample_open)})"]
     lines += [f"  {key}" for key in eco.sample_open]
-    lines += ["", f"New registers ({len(eco.new_registers)}), with the old register whose clock net each takes"]
+    lines += ["", f"New registers ({len(eco.new_registers)}), with the old register whose clock net each takes "
+                  f"(at most {NEW_PER_CLOCK_NET} new registers a net while another partner is left)"]
     lines += [f"  {name}  {eco.new.cells[name][0]}  {eco.clock_choice.get(name, '-')}" for name in eco.new_registers]
     lines += ["", f"Endpoints only in the old netlist: {', '.join(eco.base_only) or 'none'}", ""]
     added = Counter(master for _, master in patch.cells)
