@@ -122,3 +122,54 @@ eco_patch_case: $(ECO_NETLIST_PATCH)
 	  if [ $$status -ne 1 ]; then echo "the patch check did not refuse the case (exit $$status)"; exit 1; fi
 	$(MAKE) equiv_eco EQUIV_ECO_GOLDEN=$(ECO_PATCH_NEW) EQUIV_ECO_CANDIDATE=$(ECO_PATCH_CASE)/patched.v \
 	  EQUIV_ECO_DIR=$(ECO_PATCH_CASE)/equiv EQUIV_ECO_EXIT=1
+
+# views, acceptance and own checks of the ECO layout, by the release's own targets on the ECO's folders;
+# -o keeps the sub-make from remaking the ECO's final database by the 1.0 flow's rules
+ECO_VIEWS ?= $(ECO_DIR)/views
+ECO_FILES = $(ECO_LAYOUT)/6_final.odb $(ECO_LAYOUT)/6_final.gds
+ECO_MAKE = $(MAKE) FLOW_RESULTS=$(ECO_LAYOUT) BUILD=$(ECO_LAYOUT) VIEWS=$(ECO_VIEWS) \
+  SCAN_DB=$(ECO_LAYOUT)/6_final.odb SCAN_NETLIST=$(ECO_LAYOUT)/6_final.v SCAN_CHAINS=$(ECO_LAYOUT)/scan_chains.txt \
+  SCAN_LOG=$(ECO_DIR)/sim/scan_shift.log SIM_DIR=$(ECO_DIR)/sim $(addprefix -o ,$(ECO_FILES))
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])'))
+RELEASE_1_0_LEF = $(HANDOFF)/release_1.0/$(TOP).lef
+
+.PHONY: eco_views eco_handoff eco_acceptance eco_layout_checks eco_own_checks eco_equivalence eco_function eco_signoff
+
+eco_views: $(ECO_FILES)
+	$(ECO_MAKE) views
+
+# the 1.1 hand-off views replace the committed ones; the 1.0 copies stay under handoff/release_1.0
+eco_handoff: eco_views
+	$(ECO_MAKE) handoff
+
+eco_acceptance: eco_views
+	$(ECO_MAKE) acceptance ACCEPT_OUT=$(ECO_DIR)/acceptance
+
+# the release's layout checks that apply to a layout made by an ECO; the floorplan check reads the
+# placed 1.0 database, which the ECO leaves as it was
+eco_layout_checks: $(ECO_FILES)
+	python3 scripts/check_flow.py $(ECO_LAYOUT) $(PENDING)
+	$(call own_check,$(ECO_MAKE) insertion_delay,eco_insertion_delay)
+	$(call own_check,$(ECO_MAKE) port_timing,eco_port_timing)
+	$(call own_check,$(ECO_MAKE) keepout_report,eco_keepout)
+	$(call own_check,python3 scripts/cell_report.py $(ECO_SYNTH_NETLIST) --slvt-limit 32 > $(ECO_LAYOUT)/cell_report.txt,eco_slvt_share)
+	$(call own_check,$(PYTHON_EXE) scripts/check_abstract.py $(RELEASE_1_0_LEF) $(ECO_LAYOUT)/6_final.def,eco_handoff_pins)
+
+eco_own_checks: eco_src eco_layout_checks
+	$(ECO_MAKE) xcheck SIM_RTL="$(ECO_RTL)"
+	$(ECO_MAKE) scan_shift
+
+# the patched synthesis is proved equal to the patched rtl, and the ECO netlist to the patched synthesis
+eco_equivalence: eco_synth $(ECO_FILES)
+	$(MAKE) equiv EQUIV_RTL="$(ECO_RTL)" EQUIV_NETLIST=$(ECO_SYNTH_NETLIST) EQUIV_HINTS=$(ECO_SYNTH_DIR)/stages \
+	  EQUIV_DIR=$(ECO_DIR)/equiv_rtl
+	$(call own_check,$(MAKE) equiv_eco,eco_equiv_layout)
+
+# the patched testbench, coverage and mutants on the patched rtl
+eco_function: eco_src
+	signoff run signoff/stirling_vse_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(SIGNOFF_OUT)/eco_function
+
+eco_signoff:
+	signoff run signoff/stirling_vse_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eco_full
+	$(call own_check,python3 scripts/pll_ir_report.py $(SIGNOFF_OUT)/eco_full/ir,eco_pll_ir)

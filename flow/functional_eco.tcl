@@ -159,14 +159,14 @@ foreach name $added {
 
 # new cells start at the mean place of the placed cells that they connect, repeated so that cells
 # joined only to other new cells follow them
-proc connected_places {inst} {
+proc connected_places {inst fanout_limit} {
   set places {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$iterm isSpecial] || [$net getSigType] ne "SIGNAL"} {
       continue
     }
-    if {[llength [$net getITerms]] > 40} {
+    if {[llength [$net getITerms]] > $fanout_limit} {
       continue
     }
     foreach other [$net getITerms] {
@@ -179,12 +179,13 @@ proc connected_places {inst} {
   return $places
 }
 
+# nets of many pins count only for cells that have no other
 set unplaced $added
-for {set round 0} {$round < 8 && [llength $unplaced]} {incr round} {
+for {set round 0} {$round < 16 && [llength $unplaced]} {incr round} {
   set waiting {}
   foreach name $unplaced {
     set inst [$block findInst $name]
-    set places [connected_places $inst]
+    set places [connected_places $inst [expr {$round < 8 ? 40 : 100000}]]
     if {![llength $places]} {
       lappend waiting $name
       continue

@@ -36,16 +36,23 @@ def pending_keys(path):
 def main():
     results = Path(sys.argv[1] if len(sys.argv) > 1 else "build/stirling_vse")
     pending = pending_keys(Path(sys.argv[2] if len(sys.argv) > 2 else "signoff/pending"))
+    # a layout made by the ECO stages on a routed database has no full global route, so no overflow count
+    eco = (results / "1_patched.txt").exists()
     try:
-        routed = read_figures(results / "5_route.txt") | read_figures(results / "5_global.txt") \
-            | read_figures(results / "5_eco.txt")
+        if eco:
+            routed = read_figures(results / "1_patched.txt") | read_figures(results / "5_eco.txt")
+        else:
+            routed = read_figures(results / "5_route.txt") | read_figures(results / "5_global.txt") \
+                | read_figures(results / "5_eco.txt")
         final = read_figures(results / "6_final.txt")
     except (OSError, ValueError) as error:
         print(f"check_flow: FAIL, cannot read the reports: {error}")
         return 1
 
-    rules = [
-        ("flow_overflow", routed, "overflow_gcells", lambda value: value == 0),
+    rules = [] if eco else [("flow_overflow", routed, "overflow_gcells", lambda value: value == 0)]
+    if eco:
+        print("flow_overflow: not judged, the ECO routes only the nets it touched and counts no gcell overflow")
+    rules += [
         ("flow_drc", routed, "drc_violations", lambda value: value == 0),
         ("flow_antenna", routed, "antenna_violations", lambda value: value == 0),
         ("flow_setup", final, "wns_ps", lambda value: value >= 0),
