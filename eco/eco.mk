@@ -163,7 +163,8 @@ eco_own_checks: eco_src eco_layout_checks
 eco_equivalence: eco_synth $(ECO_FILES)
 	$(MAKE) equiv EQUIV_RTL="$(ECO_RTL)" EQUIV_NETLIST=$(ECO_SYNTH_NETLIST) EQUIV_HINTS=$(ECO_SYNTH_DIR)/stages \
 	  EQUIV_DIR=$(ECO_DIR)/equiv_rtl
-	$(call own_check,$(MAKE) equiv_eco,eco_equiv_layout)
+	$(ECO_MAKE) $(ECO_LAYOUT)/6_final.v
+	$(call own_check,$(MAKE) equiv_eco EQUIV_ECO_CANDIDATE=$(ECO_LAYOUT)/6_final.v EQUIV_ECO_DIR=$(ECO_DIR)/equiv_layout,eco_equiv_layout)
 
 # the patched testbench, coverage and mutants on the patched rtl
 eco_function: eco_src

@@ -64,14 +64,14 @@
          ST_RESPOND: state <= ST_FINISH;
 --- rtl/down_pipe.sv
 +++ rtl/down_pipe.sv
-@@ -30,6 +30,7 @@
-   input  logic [PATHS*8-1:0]  path_secondary,
-   input  logic [PATHS*8-1:0]  local_secondary,
-   input  logic [15:0]         path_down,
-+  input  logic [BRIDGES-1:0]  link_disable,
-   input  logic [7:0]          bus0,
-   output logic                cfg_valid,
-   output logic                cfg_write,
+@@ -20,6 +20,7 @@
+   input  logic                res_hit,
+   input  logic [BIDX_W-1:0]   res_bridge,
+   input  logic                res_leaf,
++  input  logic                res_disabled,
+   input  logic [3:0]          res_path,
+   input  logic                res_sec_match,
+   input  logic                res_child_hit,
 @@ -235,6 +236,7 @@
    logic hit;
    logic leaf_hit;
@@ -80,20 +80,15 @@
    logic internal;
    logic [7:0] bus;
    logic [PATHS-1:0] bus_is_secondary;
-@@ -266,7 +268,12 @@
- 
+@@ -267,6 +269,7 @@
    assign hit = res_valid && res_hit;
    assign leaf_hit = hit && res_leaf;
-+  // padded to every bridge number, so that the read stays in range
-+  logic [2**BIDX_W-1:0] disable_index;
-+
-+  assign disable_index = (2**BIDX_W)'(link_disable);
    assign path_up = !path_down[res_path];
-+  assign link_up = path_up && !disable_index[res_bridge];
++  assign link_up = path_up && !res_disabled;
    assign internal = hit && res_sec_match && ((res_bridge == '0) || !res_leaf);
  
    // bus translation for the winner's path
-@@ -310,7 +317,10 @@
+@@ -310,7 +313,10 @@
            go_ur = !(res_child_hit && kind.function0);
            engine_bridge = res_child;
          end else if (leaf_hit && path_up) begin
@@ -105,7 +100,7 @@
            rewrite_bus = 1'b1;
            to_type0 = res_sec_match;
            if (res_sec_match)
-@@ -319,12 +329,12 @@
+@@ -319,12 +325,12 @@
            go_ur = 1'b1;
          end
        end else if (kind.by_address) begin
@@ -217,43 +212,74 @@
  endmodule
 --- rtl/stirling_vse.sv
 +++ rtl/stirling_vse.sv
-@@ -269,6 +269,9 @@
+@@ -182,6 +182,7 @@
+   logic dn_res_hit;
+   logic [BIDX_W-1:0] dn_res_bridge;
+   logic dn_res_leaf;
++  logic dn_res_disabled;
+   logic [3:0] dn_res_path;
+   logic dn_res_sec_match;
+   logic dn_res_child_hit;
+@@ -198,6 +199,7 @@
+   logic [3:0] up_res_path;
+   logic up_res_own_window;
+   logic up_res_master;
++  logic up_res_disabled;
+ 
+   // bus translation
+   logic up_lookup_valid;
+@@ -269,6 +271,8 @@
    logic [2:0] hp_rd_slot;
    logic hp_rd_link;
    logic [BRIDGES-1:0] hp_msi_enable;
 +  logic [BRIDGES-1:0] link_disable;
-+  logic [BRIDGES-1:0] leaf_disable;
 +  logic disable_toggled;
  
    // edge outputs before the reset gate
    logic dn_tx_valid_q;
-@@ -543,6 +546,7 @@
-     .path_secondary(path_secondary),
-     .local_secondary(local_secondary),
-     .path_down(path_down),
-+    .link_disable(link_disable),
-     .bus0(bus0),
-     .cfg_valid(cfg_valid),
-     .cfg_write(cfg_write),
-@@ -572,6 +576,9 @@
-     .drop_event(dn_drop_event)
-   );
- 
-+  // only a leaf's Link Disable stops the traffic from its device
-+  assign leaf_disable = link_disable & bridge_leaf;
-+
-   up_pipe #(.BRIDGES(BRIDGES)) u_up_pipe (
-     .clk(clk),
-     .rst_n(core_rst_n),
-@@ -596,6 +603,7 @@
+@@ -533,6 +537,7 @@
+     .res_hit(dn_res_hit),
+     .res_bridge(dn_res_bridge),
+     .res_leaf(dn_res_leaf),
++    .res_disabled(dn_res_disabled),
+     .res_path(dn_res_path),
+     .res_sec_match(dn_res_sec_match),
+     .res_child_hit(dn_res_child_hit),
+@@ -596,6 +601,7 @@
      .res_path(up_res_path),
      .res_own_window(up_res_own_window),
      .res_master(up_res_master),
-+    .link_disable(leaf_disable),
++    .res_disabled(up_res_disabled),
      .ur_valid(dnq_a_valid),
      .ur_flit(dnq_a_flit0),
      .ur_path(dnq_a_path),
-@@ -761,7 +769,9 @@
+@@ -625,6 +631,7 @@
+     .dn_res_hit(dn_res_hit),
+     .dn_res_bridge(dn_res_bridge),
+     .dn_res_leaf(dn_res_leaf),
++    .dn_res_disabled(dn_res_disabled),
+     .dn_res_path(dn_res_path),
+     .dn_res_sec_match(dn_res_sec_match),
+     .dn_res_child_hit(dn_res_child_hit),
+@@ -639,6 +646,7 @@
+     .up_res_path(up_res_path),
+     .up_res_own_window(up_res_own_window),
+     .up_res_master(up_res_master),
++    .up_res_disabled(up_res_disabled),
+     .win_we(win_we),
+     .win_bridge(win_bridge),
+     .win_reg(win_reg),
+@@ -656,7 +664,8 @@
+     .order_wr_index(order_wr_index),
+     .order_wr_bridge(order_wr_bridge),
+     .bridge_leaf(bridge_leaf),
+-    .bridge_path(bridge_path)
++    .bridge_path(bridge_path),
++    .link_disable(link_disable)
+   );
+ 
+   id_remap u_id_remap (
+@@ -761,7 +770,9 @@
      .hp_rd_bridge(hp_rd_bridge),
      .hp_rd_slot(hp_rd_slot),
      .hp_rd_link(hp_rd_link),
@@ -264,7 +290,7 @@
    );
  
    hotplug #(.BRIDGES(BRIDGES)) u_hotplug (
-@@ -769,6 +779,8 @@
+@@ -769,6 +780,8 @@
      .rst_n(core_rst_n),
      .path_lost(path_lost),
      .path_down(path_down),
@@ -279,20 +305,81 @@
    input  logic [3:0]          res_path,
    input  logic                res_own_window,
    input  logic                res_master,
-+  input  logic [BRIDGES-1:0]  link_disable,
++  input  logic                res_disabled,
    output logic                ur_valid,
    output logic [127:0]        ur_flit,
    output logic [3:0]          ur_path,
-@@ -258,7 +259,11 @@
+@@ -258,7 +259,7 @@
    assign is_data = s5_valid && !s5_sop;
    assign is_slot = s5_inject;
  
 -  assign source_ok = res_valid && res_hit && (res_path == flit_path);
-+  // padded to every bridge number, so that the read stays in range
-+  logic [2**BIDX_W-1:0] disable_index;
-+
-+  assign disable_index = (2**BIDX_W)'(link_disable);
-+  assign source_ok = res_valid && res_hit && (res_path == flit_path) && !disable_index[res_bridge];
++  assign source_ok = res_valid && res_hit && (res_path == flit_path) && !res_disabled;
  
    always_comb begin
      if (kind.cfg)
+--- rtl/window_array.sv
++++ rtl/window_array.sv
+@@ -17,6 +17,7 @@
+   output logic                dn_res_hit,
+   output logic [BIDX_W-1:0]   dn_res_bridge,
+   output logic                dn_res_leaf,
++  output logic                dn_res_disabled,
+   output logic [3:0]          dn_res_path,
+   output logic                dn_res_sec_match,
+   output logic                dn_res_child_hit,
+@@ -33,6 +34,7 @@
+   output logic [3:0]          up_res_path,
+   output logic                up_res_own_window,
+   output logic                up_res_master,
++  output logic                up_res_disabled,
+   input  logic                win_we,
+   input  logic [BIDX_W-1:0]   win_bridge,
+   input  logic [3:0]          win_reg,
+@@ -50,7 +52,8 @@
+   input  logic [BIDX_W-1:0]   order_wr_index,
+   input  logic [BIDX_W-1:0]   order_wr_bridge,
+   output logic [BRIDGES-1:0]  bridge_leaf,
+-  output logic [BRIDGES*4-1:0] bridge_path
++  output logic [BRIDGES*4-1:0] bridge_path,
++  input  logic [BRIDGES-1:0]  link_disable
+ );
+ 
+   localparam int WIN_W = 152;
+@@ -558,7 +561,7 @@
+ 
+   // bridge, path and two flags of the lowest set bit. A tournament of pairs keeps the lower
+   // half wherever it has a bit set, and an empty input gives zeros.
+-  localparam int PICK_W = BIDX_W + 6;
++  localparam int PICK_W = BIDX_W + 7;
+   localparam int SLOTS = 1 << $clog2(BRIDGES);
+ 
+   function automatic logic [PICK_W-1:0] pick_lowest(input logic [BRIDGES-1:0] bits, input logic [PICK_W-1:0] attrs [BRIDGES]);
+@@ -593,8 +596,8 @@
+     dn_kept = deepest(dn_hit_copy);
+     up_kept = deepest(up_hit_copy);
+     for (int b = 0; b < BRIDGES; b++) begin
+-      dn_attrs[b] = {BIDX_W'(b), path[b], !has_children[b], dn_sec_eq_q[b]};
+-      up_attrs[b] = {BIDX_W'(b), path[b], up_own_q[b], eff_flags[b][2]};
++      dn_attrs[b] = {BIDX_W'(b), path[b], !has_children[b], dn_sec_eq_q[b], link_disable[b]};
++      up_attrs[b] = {BIDX_W'(b), path[b], up_own_q[b], eff_flags[b][2], link_disable[b] && !has_children[b]};
+     end
+     dn_pick = pick_lowest(dn_kept, dn_attrs);
+     up_pick = pick_lowest(up_kept, up_attrs);
+@@ -620,14 +623,14 @@
+ 
+   always_ff @(posedge dn_res_clk) begin
+     dn_res_hit <= |dn_kept;
+-    {dn_res_bridge, dn_res_path, dn_res_leaf, dn_res_sec_match} <= dn_pick;
++    {dn_res_bridge, dn_res_path, dn_res_leaf, dn_res_sec_match, dn_res_disabled} <= dn_pick;
+     dn_res_child_hit <= |dn_child_match_q;
+     dn_res_child <= encode(dn_child_win);
+   end
+ 
+   always_ff @(posedge up_res_clk) begin
+     up_res_hit <= |up_kept;
+-    {up_res_bridge, up_res_path, up_res_own_window, up_res_master} <= up_pick;
++    {up_res_bridge, up_res_path, up_res_own_window, up_res_master, up_res_disabled} <= up_pick;
+   end
+ 
+ endmodule
