@@ -542,12 +542,15 @@ downstream drop counter.
      - dropped
 
 A Type 0 configuration write to bridge 0 also sets bridge 0's bus number (``BUS0``) from DW2[31:24]. A TLP that
-would be forwarded to a leaf whose link is down (see Hot-plug) is dropped instead, with a UR if it is non-posted. The
-link state is read when the header is decided, in stage 6 of the downstream pipeline (Stirling-VSE specification,
-Pipelines), and the data flits follow that decision. A header decided in the cycle in which the configuration engine
-writes Link Disable takes the old value, and every later one the new value. The engine sends the write's completion
-after the write, so a TLP that the host sends after that completion is decided on the new value. A TLP that waits in
-the stall buffer while Link Disable is set and is decided after it has been cleared is forwarded. Upstream, a TLP whose source
+would be forwarded to a leaf whose link is down (see Hot-plug) is dropped instead, with a UR if it is non-posted. Link
+Disable is read with the resolved bridge, in stage 5 of the downstream pipeline (Stirling-VSE specification,
+Pipelines), and the path state when the header is decided, in stage 6. The data flits follow that decision. A header
+resolved in the cycle in which the configuration engine writes Link Disable, or earlier, takes the old value, and
+every later one the new value. The engine holds both heads around its writes (see Requests that meet), so the
+headers ahead of a write in the stream take the old value and those behind it the new one. The engine sends the
+write's completion after the write, so a TLP that the host sends after that completion is decided on the new value.
+A TLP that waits in the stall buffer while Link Disable is set and is resolved after it has been cleared is
+forwarded. Upstream, a TLP whose source
 is a leaf with Link Disable set fails the source check, so no TLP from a disabled device reaches the host. A
 forwarded TLP leaves with ``dn_tx_path`` set to the winner's path and only the bus field named above changed. The
 payload is never changed.

@@ -812,23 +812,26 @@ a copy.
        select per bridge is added. When both change in one cycle the link changes only if the path and Link
        Disable now agree. Presence detect changed is still set by a change of the path, and Data Link Layer Link
        Active reads the link state.
+   * - ``window_array``
+     - the resolve stage picks each bridge's Link Disable with its other attributes and registers it in stage 5,
+       downstream as stored and upstream only for a leaf
    * - ``down_pipe``
-     - the decision in stage 6 takes a leaf as down when its path is down or the resolved bridge's Link Disable is
-       set, so the existing drop and UR rules apply
+     - the decision in stage 6 takes a leaf as down when its path is down or the resolved bridge's Link Disable bit
+       is set, so the existing drop and UR rules apply
    * - ``up_pipe``
-     - the source check in stage 6 fails a TLP whose source is a leaf with Link Disable set. The resolved source
-       bridge, which release 1.0 did not use, is registered again in stage 5.
+     - the source check in stage 6 fails a TLP whose source is a leaf with Link Disable set
    * - ``stirling_vse``
-     - the Link Disable vector from the engine to the hot-plug unit and the downstream pipe, and to the upstream
-       pipe masked by the leaf bits
+     - the Link Disable vector from the engine to the hot-plug unit and the window array, and the resolved bits to
+       the pipelines
 
-The new logic is small: 34 flops (27 Link Disable flops, the toggle flop and the 6 source bridge flops of stage 5)
-and a 28-to-1 select of the resolved bridge's bit in each pipeline. The stage 6 selects start from the resolved
-bridge register of stage 5. With five select bits they are one level deeper than the 16-to-1 path select beside
-them, so their slack is taken from the ECO's timing and not assumed. No new crossing and no new port is made.
-Release 1.1's RTL change was written so that the released logic stays where it can: the downstream bus rewrite
-keeps its path condition, because a header that is not forwarded is never captured, and the hot-plug unit reuses
-the status select instead of a path select per bridge, which took the ECO from about 1,400 new cells to about 700.
+The new logic is small: 30 flops (27 Link Disable flops, the toggle flop and a resolved bit in each direction) and
+one more bit in each resolve stage's pick, which selects it by the same one-hot winner as the path and leaf bits
+beside it. A first form selected the bit in stage 6 by the resolved bridge number, through a 28-to-1 select after
+the stage 5 register, and missed setup by 113 ps after repair on the ECO layout, so the bit now travels with the
+other attributes and stage 6 reads a register. Release 1.1's RTL change was written so that the released logic
+stays where it can: the downstream bus rewrite keeps its path condition, because a header that is not forwarded is
+never captured, and the hot-plug unit reuses the status select instead of a path select per bridge, which took the
+ECO from about 1,400 new cells to about 700. No new crossing and no new port is made.
 
 The ECO is computed from the patched RTL. The copy is synthesized with the release script, the registers whose next
 state differs from the 1.0 netlist's are found by simulation of both netlists, and their changed logic is copied into
