@@ -827,7 +827,7 @@ a copy.
 The new logic is small: 30 flops (27 Link Disable flops, the toggle flop and a resolved bit in each direction) and
 one more bit in each resolve stage's pick, which selects it by the same one-hot winner as the path and leaf bits
 beside it. A first form selected the bit in stage 6 by the resolved bridge number, through a 28-to-1 select after
-the stage 5 register, and missed setup by 113 ps after repair on the ECO layout, so the bit now travels with the
+the stage 5 register, and still missed setup by 113 ps after a first repair (the router's extraction), so the bit now travels with the
 other attributes and stage 6 reads a register. Release 1.1's RTL change was written so that the released logic
 stays where it can: the downstream bus rewrite keeps its path condition, because a header that is not forwarded is
 never captured, and the hot-plug unit reuses the status select instead of a path select per bridge, which took the
