@@ -70,10 +70,13 @@ ci: lock function gds views acceptance acceptance_cases early layout_checks xche
 
 # the whole sign-off from a clean build, with the release bars
 SIGNOFF_FLAGS ?= --release
+SIGNOFF_FLAGS_1_0 ?= $(SIGNOFF_FLAGS)
 SIGNOFF_JOBS ?= $(THREADS)
 
+# release 1.0 is rebuilt and signed off, then the release 1.1 ECO is made on its database and signed off
 signoff:
-	rm -rf build/stirling_vse build/equiv build/equiv_layout build/sim build/views $(SIGNOFF_OUT)/full
+	rm -rf build/stirling_vse build/equiv build/equiv_layout build/sim build/views $(SIGNOFF_OUT)/full \
+	  $(ECO_DIR) $(SIGNOFF_OUT)/eco_full
 	$(MAKE) gds
 	$(MAKE) views
 	$(MAKE) acceptance
@@ -81,6 +84,12 @@ signoff:
 	$(MAKE) equivalence
 	$(MAKE) full_signoff
 	$(call own_check,python3 scripts/pll_ir_report.py $(SIGNOFF_OUT)/full/ir,pll_ir)
+	$(MAKE) eco_gds
+	$(MAKE) eco_views
+	$(MAKE) eco_acceptance
+	$(MAKE) eco_own_checks
+	$(MAKE) eco_equivalence
+	$(MAKE) eco_signoff
 
 full_signoff:
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS_1_0) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full

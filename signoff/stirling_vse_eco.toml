@@ -12,3 +12,20 @@ gds = "build/eco/layout/6_final.gds"
 start = "build/stirling_vse/6_final.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "release 1.0 is handed to the chip top, which has placed the block by its outline and wired its pins"
+
+# hand-off views of release 1.1: the committed copies are those that the views of the ECO layout build
+[[rebuilt]]
+committed = "handoff/stirling_vse.lef"
+built = "build/eco/views/stirling_vse.lef"
+
+[[rebuilt]]
+committed = "handoff/stirling_vse_*.lib"
+built = "build/eco/views/stirling_vse_*.lib"
+
+[[rebuilt]]
+committed = "handoff/stirling_vse_*.sdc"
+built = "build/eco/views/stirling_vse_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/stirling_vse_chains.txt"
+built = "build/eco/views/stirling_vse_chains.txt"
