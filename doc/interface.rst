@@ -542,15 +542,21 @@ downstream drop counter.
      - dropped
 
 A Type 0 configuration write to bridge 0 also sets bridge 0's bus number (``BUS0``) from DW2[31:24]. A TLP that
-would be forwarded to a leaf whose link is down (see Hot-plug) is dropped instead, with a UR if it is non-posted. The
-link state is read when the header is decided, in stage 6 of the downstream pipeline (Stirling-VSE specification,
-Pipelines), and the data flits follow that decision. A header decided in the cycle in which the configuration engine
-writes Link Disable takes the old value, and every later one the new value. The engine sends the write's completion
-after the write, so a TLP that the host sends after that completion is decided on the new value. A TLP that waits in
-the stall buffer while Link Disable is set and is decided after it has been cleared is forwarded. Upstream TLPs are
-not checked against the link state. A
-forwarded TLP leaves with ``dn_tx_path`` set to the winner's path and only the bus field named above changed. The
-payload is never changed.
+would be forwarded to a leaf whose link is down (see Hot-plug) is dropped instead, with a UR if it is non-posted.
+Bridge 0 has no link, and as a leaf it is taken as down while its path is down. A forwarded TLP leaves with
+``dn_tx_path`` set to the winner's path and only the bus field named above changed. The payload is never changed.
+
+The link state is read when the header is decided, in stage 6 of the downstream pipeline (Stirling-VSE
+specification, Pipelines), and the data flits follow that decision. A TLP that waits in the stall buffer is decided
+only when it leaves it, so one that waits while Link Disable is set and leaves after it has been cleared is
+forwarded. The configuration engine writes Link Disable only while the downstream head is held and every header
+issued before the hold has been decided. A host configuration write holds the head from its issue until the engine
+has finished it (see Requests that meet), and a register-port access waits for the hold as described under Register
+map. No header is therefore decided in the cycle of a Link Disable write. Every header that the head issued before
+the write is decided on the old value and every later one on the new value, so the TLPs that the host sends behind
+its own write are decided on the new value even before the write's completion arrives. The engine queues that
+completion in the cycle in which the new value takes effect. Which TLPs leave the head before a register-port write
+is free. Upstream TLPs are not checked against the link state.
 
 Bus translation downstream takes the winner's path ``p`` and the global bus ``g`` from the header.
 
@@ -703,15 +709,20 @@ release 1.0 only stores it.
    * - DLL state changed (0x78 bit 24)
      - set in the cycle after the link state differs from its state one cycle earlier
 
-The link state is taken through the bridge's current path and leaf status, so a topology write that gives a leaf
-bridge a path in another state also sets DLL state changed. When a path change and a Link Disable write change one
+The link state of every bridge is taken through its current path, whether or not the bridge is a leaf, and a
+change of it sets DLL state changed only on a bridge that is an active leaf in the cycle after the change. A topology
+write that moves a leaf bridge to a path in another state therefore sets DLL state changed, and a bridge that
+becomes a leaf sets neither changed bit by that alone. When a path change and a Link Disable write change one
 bridge's link state in the same cycle, DLL state changed is set once, and when they cancel (the path comes up as Link
-Disable is set, for example) the link stays down and the bit is not set. A write of 1 clears either changed bit. Other
-bridges read all these bits as stored, and on them and on bridge 0 Link Disable is stored only.
+Disable is set, or is lost as it is cleared) the link stays down and the bit is not set. A write of 1 clears either
+changed bit, from the host or the register port. Other bridges read all these bits as stored, and on them and on
+bridge 0 Link Disable is stored only.
 
 Link Disable takes effect in the cycle after the configuration engine writes dword 0x70, from a host request or the
 register port. It is written only when the write enables byte 0, and it is clear after a core reset, like the SRAM
-copy that the read returns.
+copy that the read returns. A host write whose flit is sampled at edge ``t``, while the stall buffer is empty, no
+hold is active and the engine is idle, takes effect at edge ``t + 7``. A change of ``path_lost[p]`` sampled at that
+same edge meets it in one cycle.
 
 A bridge sends one MSI each time its interrupt condition rises, as a hot-plug capable PCIe port does. The condition
 is MSI enable and hot-plug interrupt enable set, with presence detect changed and its enable set or DLL state changed
@@ -969,6 +980,13 @@ Requests that meet
        ``path_lost[p]`` is high at all of these edges and forwarded when it is low at all of them. Otherwise the
        outcome is free, but the TLP is forwarded whole or dropped whole. A header that waits ``k`` cycles in the
        buffer moves the window by ``k``. Upstream TLPs are not affected by path loss.
+   * - a Link Disable write and a TLP to that leaf
+     - a TLP that the head issued before the write is decided on the old value, and every later one on the new
+       value (see Routing). Behind a host write that is every later TLP of the host stream. Around a register-port
+       write the split is free, but the TLPs on the old value come first and each TLP is forwarded or dropped whole.
+   * - a Link Disable write and a change of ``path_lost[p]`` on the leaf's path
+     - both act on the link in the cycle in which each takes effect. In one cycle they make one change of the link,
+       or none when they cancel (see Hot-plug).
    * - an injected TLP and forwarded traffic
      - injected TLPs leave between forwarded TLPs, never inside one. A UR or completion leaves after every TLP of its
        output direction whose first flit entered the block at or before the edge at which the request it answers
