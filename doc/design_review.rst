@@ -133,3 +133,12 @@ are reports of the first full layout pass.
      - high
      - busy level from the core, and the port starts no access until busy and acknowledge read low
      - resets run
+
+Release 1.1: Link Disable
+=========================
+
+The Link Disable change of release 1.1 (see Release 1.1 in the specification) goes through the same review as the
+plan, with the reviewers given the requirements, the plan and the interface specification as changed for it. Its
+findings are entered here as R3-1 onwards, in a table of the form above, and none had been reported when this
+section was written. The runs that cover them are those of the patched testbench, whose link_disable run follows
+the hotplug run in one simulation.

@@ -744,6 +744,13 @@ seconds.
      - mixed random traffic against the model, seeded by ``+seed=N``
    * - model_cex
      - the model checks' counterexamples as directed cases
+   * - link_disable
+     - release 1.1 only, run after hotplug in the same simulation: Link Disable set and cleared by the host and by
+       the register port in mid-traffic, requests of every kind to the disabled leaf with a UR for each non-posted
+       one, a path loss in the same window, a path change at the write's own edge and one edge either side
+       (including both cancelling cases), a register-port write that splits a stream, requests waiting behind a
+       window walk, the bit on bridge 0, on a bridge with children and at both ends of the bridge index, a leaf
+       moved to a lost path, and a core reset
 
 The testbench prints these figures, which the specification's sign-off limits bound.
 
@@ -824,3 +831,8 @@ cells in their way move. The nets that changed are routed again, setup and hold 
 sign-off extraction, and the outline, the pins and the pin order are held to the 1.0 database by the ECO's own
 sign-off configuration. The patched testbench runs on the patched RTL and on the ECO netlist, and the ECO netlist is
 proved equal to the patched RTL's synthesis.
+
+The testbench patch brings the reference model to release 1.1 and adds the link_disable run (see Verification). That
+run follows the hotplug run in the same simulation (``+test=hotplug +next=link_disable``), so the patched testbench
+keeps the twelve runs that the sign-off allows. The released runs pass on the patched RTL with the released model
+and with the patched one.
