@@ -749,8 +749,8 @@ seconds.
        the register port in mid-traffic, requests of every kind to the disabled leaf with a UR for each non-posted
        one, a path loss in the same window, a path change at the write's own edge and one edge either side
        (including both cancelling cases), a register-port write that splits a stream, requests waiting behind a
-       window walk, the bit on bridge 0, on a bridge with children and at both ends of the bridge index, a leaf
-       moved to a lost path, and a core reset
+       window walk, the bit on bridge 0, on a bridge with children and on every bridge as a leaf, writes that
+       must leave it, a leaf moved to a lost path, and a core reset
 
 The testbench prints these figures, which the specification's sign-off limits bound.
 

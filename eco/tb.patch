@@ -280,7 +280,7 @@
        end
        if (down_expect != null)
          down_expect.in_cycle.push_back(cycle + 1);
-@@ -2610,6 +2618,544 @@
+@@ -2610,6 +2618,575 @@
        reverse_sweep();
        slot_rounds();
      endtask
@@ -354,9 +354,8 @@
 +      model.config_read(b, DW_LINK, link, known);
 +      model.config_read(b, DW_SLOT, slot, known);
 +      if (link[29] != up || slot[22] != present || slot[19] != presence_changed || slot[24] != link_changed)
-+        fail($sformatf("%s: bridge %0d predicted as link active %0d, presence %0d, changed %0d %0d, stated %0d %0d %0d %0d",
-+                       what, b, link[29], slot[22], slot[19], slot[24], up, present, presence_changed,
-+                       link_changed));
++        fail($sformatf("%s: bridge %0d predicted %0d %0d %0d %0d, stated %0d %0d %0d %0d (DLLLA, PDS, PDC, DLLSC)",
++                       what, b, link[29], slot[22], slot[19], slot[24], up, present, presence_changed, link_changed));
 +    endfunction
 +
 +    function void expect_msis(int first_msi, int count, string what);
@@ -767,6 +766,37 @@
 +      wait_idle(5000);
 +    endtask
 +
++    // Every bridge a leaf of bridge 0, as in the bridges run, since the Link Disable logic is built once per
++    // bridge. Writes that must leave the bit come first, and each bridge's neighbour is read while it is set.
++    task link_every_bridge();
++      plan_every(1'b0);
++      program_topology();
++      program_every();
++      for (int b = 1; b < bridges; b++) begin
++        int next;
++        next = b % (bridges - 1) + 1;
++        down_queue.push_back(plan_cfg(plan_index(b), 1'b1, 128 + DW_LINK, 4'hF, 32'h0000_0010, 8'(b)));
++        down_queue.push_back(link_write(b, 1'b1, 4'b1110));
++        down_queue.push_back(plan_cfg(plan_index(b), 1'b1, 16, 4'b0001, 32'h0000_0010, 8'(b)));
++        host_cfg_read(b, DW_LINK);
++        down_queue.push_back(link_write(b, 1'b1, 4'b0001));
++        read_link_status(b);
++        host_cfg_read(next, DW_LINK);
++        down_queue.push_back(mem_request(rng, 1'b1, mem_address(b, 0), 1, 16'h0000, 8'(b),
++                                         "write to a disabled bridge"));
++        down_queue.push_back(mem_request(rng, 1'b0, mem_address(b, 64), 1, 16'h0000, 8'(b),
++                                         "read to a disabled bridge"));
++        down_queue.push_back(link_write(b, 1'b0, 4'b0001));
++        read_link_status(b);
++        down_queue.push_back(mem_request(rng, 1'b1, mem_address(b, 128), 1, 16'h0000, 8'(b),
++                                         "write to an enabled bridge"));
++        clear_changes(b);
++      end
++      wait_idle(40000);
++      reg_check(16'h0110);
++      reg_check(16'h011C);
++    endtask
++
 +    task run_link_disable();
 +      setup_standard();
 +      host_cfg_write(4, DW_MSI_ADDR_LO, 32'hFEE0_4000);
@@ -790,6 +820,7 @@
 +      reg_check(16'h0110);
 +      reg_check(16'h011C);
 +      link_after_reset();
++      link_every_bridge();
 +    endtask
 +
 +    task run_named(string name);
@@ -825,7 +856,7 @@
    endclass
  
    vse_bench bench;
-@@ -2730,21 +3276,9 @@
+@@ -2730,21 +3307,9 @@
      bench = new();
      $display("run %s, seed %0d", test_name, seed);
  
