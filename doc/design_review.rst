@@ -205,7 +205,8 @@ RTL patch.
      - the plan called the 28-to-1 select of stage 6 no longer than the 16-to-1 path select, but it has one more
        level
      - low
-     - the plan no longer assumes it, and the select's slack is taken from the ECO's sign-off timing
+     - the select missed setup on the first ECO layout, so the bit now travels with the resolved bridge's other
+       attributes into stage 5 and stage 6 reads a register
      - sign-off timing of the ECO layout
    * - LD-10
      - the ECO netlist was to be proved equal only to the patched synthesis, so a fault of that synthesis would pass

@@ -542,18 +542,21 @@ downstream drop counter.
      - dropped
 
 A Type 0 configuration write to bridge 0 also sets bridge 0's bus number (``BUS0``) from DW2[31:24]. A TLP that
-would be forwarded to a leaf whose link is down (see Hot-plug) is dropped instead, with a UR if it is non-posted. Link
-Disable is read with the resolved bridge, in stage 5 of the downstream pipeline (Stirling-VSE specification,
-Pipelines), and the path state when the header is decided, in stage 6. The data flits follow that decision. A header
-resolved in the cycle in which the configuration engine writes Link Disable, or earlier, takes the old value, and
-every later one the new value. The engine holds both heads around its writes (see Requests that meet), so the
-headers ahead of a write in the stream take the old value and those behind it the new one. The engine sends the
-write's completion after the write, so a TLP that the host sends after that completion is decided on the new value.
-A TLP that waits in the stall buffer while Link Disable is set and is resolved after it has been cleared is
-forwarded. Upstream, a TLP whose source
-is a leaf with Link Disable set fails the source check, so no TLP from a disabled device reaches the host. A
-forwarded TLP leaves with ``dn_tx_path`` set to the winner's path and only the bus field named above changed. The
-payload is never changed.
+would be forwarded to a leaf whose link is down (see Hot-plug) is dropped instead, with a UR if it is non-posted.
+Bridge 0 has no link, and as a leaf it is taken as down while its path is down. A forwarded TLP leaves with
+``dn_tx_path`` set to the winner's path and only the bus field named above changed. The payload is never changed.
+
+Link Disable is read with the resolved bridge, in stage 5 of the downstream pipeline (Stirling-VSE specification,
+Pipelines), and the path state when the header is decided, in stage 6. The data flits follow that decision. A TLP
+that waits in the stall buffer is resolved only after it leaves it, so one that waits while Link Disable is set and
+leaves after it has been cleared is forwarded. The configuration engine writes Link Disable only while the downstream
+head is held and every header issued before the hold has been decided. A host configuration write holds the head
+from its issue until the engine has finished it (see Requests that meet), and a register-port access waits for the
+hold as described under Register map. Every header that the head issued before the write therefore takes the old
+value and every later one the new value, so the TLPs that the host sends behind its own write are decided on the new
+value even before the write's completion arrives. The engine queues that completion in the cycle in which the new
+value takes effect. Which TLPs leave the head before a register-port write is free. Upstream, a TLP whose source is a
+leaf with Link Disable set fails the source check (see below), so no TLP from a disabled device reaches the host.
 
 Bus translation downstream takes the winner's path ``p`` and the global bus ``g`` from the header.
 
@@ -707,12 +710,13 @@ release 1.0 only stores it.
    * - DLL state changed (0x78 bit 24)
      - set one cycle after the link state changes
 
-A change is judged through the bridge's current path: the link state of this cycle is compared with the one that the
-same path and the bridge's Link Disable gave a cycle earlier. A topology write that makes a bridge a leaf or gives it
-another path therefore changes the state bits that it reads at once and sets neither changed bit, as for presence in
-release 1.0. When a path change and a Link Disable write change one bridge's link state in the same cycle, DLL state
-changed is set once, and when they cancel (the path comes up as Link Disable is set, for example) the link stays down
-and the bit is not set. A write of 1 clears either changed bit. Other bridges read all these bits as stored.
+A change is judged through the bridge's current path. A change of the sampled ``path_lost[p]`` changes the link of
+the bridges of path ``p`` whose Link Disable is clear, and a change of Link Disable changes the link of its bridge if
+the bridge's path is up. A topology write that makes a bridge a leaf or gives it another path therefore changes the
+state bits that it reads at once and sets neither changed bit, as for presence. When a path change and a Link Disable
+write change one bridge's link state in the same cycle, DLL state changed is set once, and when they cancel (the path
+comes up as Link Disable is set, or is lost as it is cleared) the link stays down and the bit is not set. A write of 1
+clears either changed bit, from the host or the register port. Other bridges read all these bits as stored.
 
 Link Disable of bridge 0 and of a bridge with children is stored only. Such a bridge is an upstream port or a
 downstream port with a chained switch below it, whose own leaves carry the traffic, so software that takes that part
@@ -721,7 +725,9 @@ which the whole hierarchy below a disabled link goes down.
 
 Link Disable takes effect in the cycle after the configuration engine writes dword 0x70, from a host request or the
 register port. It is written only when the write enables byte 0, and it is clear after a core reset, like the SRAM
-copy that the read returns. A register-port write of dword 0x70 writes Link Disable too, so firmware writes that
+copy that the read returns. A host write whose flit is sampled at edge ``t``, while the stall buffer is empty, no
+hold is active and the engine is idle, takes effect at edge ``t + 7``. A change of ``path_lost[p]`` sampled at that
+same edge meets it in one cycle. A register-port write of dword 0x70 writes Link Disable too, so firmware writes that
 dword only while the bridge is inactive, and writes it whenever it activates a bridge again for another device, which
 clears a Link Disable left from the bridge's last use. The block does not reset the device behind a disabled link.
 Firmware that must reset it, or take its path down, reads Link Disable in dword 0x70 through the register port.
@@ -982,6 +988,13 @@ Requests that meet
        ``path_lost[p]`` is high at all of these edges and forwarded when it is low at all of them. Otherwise the
        outcome is free, but the TLP is forwarded whole or dropped whole. A header that waits ``k`` cycles in the
        buffer moves the window by ``k``. Upstream TLPs are not affected by path loss.
+   * - a Link Disable write and a TLP to that leaf
+     - a TLP that the head issued before the write is decided on the old value, and every later one on the new
+       value (see Routing). Behind a host write that is every later TLP of the host stream. Around a register-port
+       write the split is free, but the TLPs on the old value come first and each TLP is forwarded or dropped whole.
+   * - a Link Disable write and a change of ``path_lost[p]`` on the leaf's path
+     - both act on the link in the cycle in which each takes effect. In one cycle they make one change of the link,
+       or none when they cancel (see Hot-plug).
    * - an injected TLP and forwarded traffic
      - injected TLPs leave between forwarded TLPs, never inside one. A UR or completion leaves after every TLP of its
        output direction whose first flit entered the block at or before the edge at which the request it answers

@@ -746,6 +746,13 @@ seconds.
      - mixed random traffic against the model, seeded by ``+seed=N``
    * - model_cex
      - the model checks' counterexamples as directed cases
+   * - link_disable
+     - release 1.1 only, run after hotplug in the same simulation: Link Disable set and cleared by the host and by
+       the register port in mid-traffic, requests of every kind to the disabled leaf with a UR for each non-posted
+       one, a path loss in the same window, a path change at the write's own edge and one edge either side
+       (including both cancelling cases), a register-port write that splits a stream, requests waiting behind a
+       window walk, the bit on bridge 0, on a bridge with children and on every bridge as a leaf, writes that
+       must leave it, a leaf moved to a lost path, and a core reset
 
 The testbench prints these figures, which the specification's sign-off limits bound.
 
@@ -827,8 +834,8 @@ a copy.
 The new logic is small: 30 flops (27 Link Disable flops, the toggle flop and a resolved bit in each direction) and
 one more bit in each resolve stage's pick, which selects it by the same one-hot winner as the path and leaf bits
 beside it. A first form selected the bit in stage 6 by the resolved bridge number, through a 28-to-1 select after
-the stage 5 register, and still missed setup by 113 ps after a first repair (the router's extraction), so the bit now travels with the
-other attributes and stage 6 reads a register. Release 1.1's RTL change was written so that the released logic
+the stage 5 register, and still missed setup by 113 ps after a first repair (the router's extraction), so the bit
+now travels with the other attributes and stage 6 reads a register. Release 1.1's RTL change was written so that the released logic
 stays where it can: the downstream bus rewrite keeps its path condition, because a header that is not forwarded is
 never captured, and the hot-plug unit reuses the status select instead of a path select per bridge, which took the
 ECO from about 1,400 new cells to about 700. No new crossing and no new port is made.
@@ -837,9 +844,14 @@ The ECO is computed from the patched RTL. The copy is synthesized with the relea
 state differs from the 1.0 netlist's are found by simulation of both netlists, and their changed logic is copied into
 the routed database up to nets that both netlists share. The new cells are placed next to the cells that they
 connect, and only cells in their way move. The new flops are scan flops, stitched into a chain behind a flop on the
-same clock leaf net, and their clock pins join the leaf net of the nearest flop of the same clock. The nets that changed, and those of any cell that moved, are
-routed again. Setup and hold are judged and repaired on the sign-off extraction, and the outline, the pins and the pin
+same clock leaf net, and their clock pins join the leaf net of the nearest flop of the same clock. The nets that
+changed, and those of any cell that moved, are routed again. Setup and hold are judged and repaired on the sign-off extraction, and the outline, the pins and the pin
 order are held to the 1.0 database by the ECO's own sign-off configuration. Every own check of the release runs again
 on the ECO layout, the scan shift through every chain and the insertion delay among them, and the hand-off views and
 chain lists are written again. The patched testbench runs on the patched RTL and on the ECO netlist. The patched
 synthesis is proved equal to the patched RTL, and the ECO netlist equal to the patched synthesis.
+
+The testbench patch brings the reference model to release 1.1 and adds the link_disable run (see Verification). That
+run follows the hotplug run in the same simulation (``+test=hotplug +next=link_disable``), so the patched testbench
+keeps the twelve runs that the sign-off allows. The released runs pass on the patched RTL with the released model
+and with the patched one.
