@@ -30,7 +30,7 @@ eco_synth: $(ECO_SYNTH_NETLIST)
 
 $(ECO_SYNTH_DIR)/1_synth.stamp: $(ECO_SRC)/patched.stamp tools/synth.tcl synth_inputs_changed
 	@mkdir -p $(@D)
-	@{ cat $(ECO_SRC)/patched.stamp; sha1sum tools/synth.tcl; echo '$(SYNTH) $(SYNTH_VT)'; } > $@.new
+	@{ sha1sum $(ECO_SRC)/rtl/*.sv tools/synth.tcl; echo '$(SYNTH) $(SYNTH_VT)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/1_synth.stamp
