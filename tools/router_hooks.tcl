@@ -24,3 +24,8 @@ proc block_halo_channels {} {
 proc timing_pin_of {iterm} {
   return [sta::db_to_sta_pin $iterm]
 }
+
+# mend the markers that a detailed route leaves on a routed design; returns the count left
+proc mend_route_markers {} {
+  return [finish_route]
+}
