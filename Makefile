@@ -66,7 +66,10 @@ equivalence:
 	$(MAKE) equiv EQUIV_DB=$(BUILD)/3_place.odb
 	$(call own_check,$(MAKE) equiv_layout,equiv_final)
 
-ci: lock function gds views acceptance acceptance_cases early layout_checks xcheck scan_shift equivalence
+# the function checks of both releases and the flow run side by side, each at its own thread count
+ci: lock
+	$(MAKE) -j 3 function gds eco_function ECO_FUNCTION_CHECKS=lock,design,bench,coverage
+	$(MAKE) views acceptance acceptance_cases early layout_checks xcheck scan_shift equivalence eco_ci
 
 # the whole sign-off from a clean build, with the release bars
 SIGNOFF_FLAGS ?= --release

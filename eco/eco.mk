@@ -166,10 +166,20 @@ eco_equivalence: eco_synth $(ECO_FILES)
 	$(ECO_MAKE) $(ECO_LAYOUT)/6_final.v
 	$(call own_check,$(MAKE) equiv_eco EQUIV_ECO_CANDIDATE=$(ECO_LAYOUT)/6_final.v EQUIV_ECO_DIR=$(ECO_DIR)/equiv_layout,eco_equiv_layout)
 
-# the patched testbench, coverage and mutants on the patched rtl
+# the patched testbench, coverage and mutants on the patched rtl; CI leaves the mutants to make signoff, whose
+# sign-off of the ECO runs them
+ECO_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+
 eco_function: eco_src
-	signoff run signoff/stirling_vse_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	signoff run signoff/stirling_vse_eco.toml --only $(ECO_FUNCTION_CHECKS) -j $(THREADS) \
 	  --out $(SIGNOFF_OUT)/eco_function
+
+# the parts of the ECO that CI runs: the patched testbench, and the functional patch of the 1.0 netlist with its
+# two checks and the case that both must refuse. The ECO layout and its sign-off run only in make signoff.
+.PHONY: eco_ci
+eco_ci: eco_patch
+	$(MAKE) equiv_eco EQUIV_ECO_DIR=$(ECO_DIR)/equiv_patch
+	$(MAKE) eco_patch_case
 
 eco_signoff:
 	signoff run signoff/stirling_vse_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eco_full

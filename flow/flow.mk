@@ -156,4 +156,4 @@ LAYOUT_TITLE ?=
 
 layout_picture:
 	$(PYTHON_EXE) scripts/layout_picture.py --def $(LAYOUT_DEF) --lef $(LAYOUT_LEF) --output $(LAYOUT_PNG) \
-	  --width $(LAYOUT_WIDTH) --title '$(LAYOUT_TITLE)'
+	  --width $(LAYOUT_WIDTH) --title '$(LAYOUT_TITLE)' $(if $(LAYOUT_MARK),--mark $(LAYOUT_MARK) --mark-label '$(LAYOUT_MARK_LABEL)')

@@ -304,9 +304,16 @@ foreach net_name [dict keys $touched] {
 }
 global_route -end_incremental
 
+# the route is bounded in passes, and the markers that it leaves are mended on the routed wires
 set route_options [expr {[info exists ::env(ROUTE_OPTIONS)] ? $::env(ROUTE_OPTIONS) : ""}]
 set_thread_count 8
-detailed_route -output_drc $results/1_patched_drc.rpt -verbose 1 {*}$route_options
+detailed_route -output_drc $results/1_patched_drc.rpt -verbose 1 -droute_end_iter 30 {*}$route_options
+set file [open $results/1_patched_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+if {$violations > 0} {
+  set violations [mend_route_markers]
+}
 set_thread_count 4
 
 # start cells moved, for the record
@@ -324,9 +331,6 @@ write_def $results/1_patched.def
 
 # the router's own figures of the patched layout, for the flow check
 set antennas [check_antennas]
-set file [open $results/1_patched_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $file]]
-close $file
 extract_for_timing $platform/rcx_patterns.rules
 set report [open $results/1_patched.txt w]
 write_timing $report

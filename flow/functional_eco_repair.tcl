@@ -43,18 +43,21 @@ foreach inst $locked {
 }
 global_route -end_incremental
 
+# the route is bounded in passes, and the markers that it leaves are mended on the routed wires
 set route_options [expr {[info exists ::env(ROUTE_OPTIONS)] ? $::env(ROUTE_OPTIONS) : ""}]
 set_thread_count 8
-detailed_route -output_drc $results/5_eco_drc.rpt -verbose 1 {*}$route_options
+detailed_route -output_drc $results/5_eco_drc.rpt -verbose 1 -droute_end_iter 30 {*}$route_options
+set file [open $results/5_eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+if {$violations > 0} {
+  set violations [mend_route_markers]
+}
 set_thread_count 4
 check_placement -report_file_name $results/5_eco_check.txt
 
 write_db $results/5_eco.odb
 write_def $results/5_eco.def
-
-set file [open $results/5_eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $file]]
-close $file
 puts "functional eco repair: drc_violations $violations"
 
 extract_for_timing $platform/rcx_patterns.rules

@@ -34,6 +34,7 @@ FILLER = re.compile(r"^(FILLER|DECAP)")
 STYLE = {
     "rows": ("#e9edf2", 0, None),
     "cells": ("#8aa1b8", 0, None),
+    "marked": ("#d6336c", 0, None),
     "sram": ("#e8b04b", 0, "#8a6414"),
     "regfile": ("#7fbf6a", 0, "#3c6e2e"),
     "pll": ("#d64541", 0, "#7a1f1c"),
@@ -190,7 +191,7 @@ def pin_group(name):
     return len(PIN_GROUPS)
 
 
-def draw(design, masters, sites, title):
+def draw(design, masters, sites, title, marked, mark_label):
     units = design["units"]
     die = design["die"]
     layout = db.Layout()
@@ -213,7 +214,7 @@ def draw(design, masters, sites, title):
                       if master not in masters or masters[master]["size"] is None})
     if missing:
         raise ValueError(f"masters without a LEF size: {' '.join(missing[:5])}")
-    counts = {"cells": 0, "sram": 0, "regfile": 0, "pll": 0}
+    counts = {"cells": 0, "marked": 0, "sram": 0, "regfile": 0, "pll": 0}
     pll_boxes = []
     for name, master_name, x, y, orient in design["components"]:
         if FILLER.match(master_name):
@@ -223,7 +224,7 @@ def draw(design, masters, sites, title):
         trans = placed_box(ORIENTATIONS[orient], x, y, width, height)
         box = trans * db.Box(0, 0, width, height)
         if master["class"] != "BLOCK":
-            kind = "cells"
+            kind = "marked" if name.replace("\\", "") in marked else "cells"
         elif master_name == "ring_pll":
             kind = "pll"
             pll_boxes.append(box)
@@ -231,7 +232,7 @@ def draw(design, masters, sites, title):
             kind = "regfile" if "regfile" in master_name else "sram"
         counts[kind] += 1
         add(kind, box)
-        if kind != "cells":
+        if kind not in ("cells", "marked"):
             edge = macro_pin_edge(master, width, height, units)
             if not edge.empty():
                 add("macro_pins", trans * edge)
@@ -268,6 +269,8 @@ def draw(design, masters, sites, title):
     # legend under the die, title over it
     legend = [("cells", "standard cells"), ("rows", "free row sites (fillers)"), ("sram", "SRAM 256x32"),
               ("regfile", "register file 128x64"), ("pll", "ring PLL"), ("keepout", "PLL keep-out")]
+    if counts["marked"]:
+        legend.insert(1, ("marked", mark_label))
     legend += [(f"pins {index}", f"pins: {label}") for index, (label, _, _) in enumerate(PIN_GROUPS)
                if groups[index]]
     if groups[-1]:
@@ -327,12 +330,23 @@ def main():
     parser.add_argument("--width", type=int, default=1000)
     parser.add_argument("--max-bytes", type=int, default=300000)
     parser.add_argument("--title", default="")
+    parser.add_argument("--mark", help="patch whose new cells are drawn in their own colour")
+    parser.add_argument("--mark-label", default="cells of the patch")
     arguments = parser.parse_args()
 
     try:
         masters, sites = read_lef(arguments.lef)
         design = read_def(arguments.def_file)
-        layout, top, layers, counts, groups = draw(design, masters, sites, arguments.title)
+        marked = set()
+        if arguments.mark:
+            with open(arguments.mark) as handle:
+                marked = {line.split()[1] for line in handle if line.startswith("cell ")}
+            if not marked:
+                raise ValueError(f"{arguments.mark} names no cell")
+        layout, top, layers, counts, groups = draw(design, masters, sites, arguments.title, marked,
+                                                   arguments.mark_label)
+        if marked and counts["marked"] != len(marked):
+            raise ValueError(f"{counts['marked']} of the {len(marked)} cells of {arguments.mark} are in the DEF")
         render(layout, top, layers, arguments.width, arguments.output)
         with open(arguments.output, "rb") as handle:
             picture = handle.read()
@@ -345,7 +359,7 @@ def main():
     width, height = struct.unpack(">II", picture[16:24])
     pins = ", ".join(f"{groups[index]} {label}" for index, (label, _, _) in enumerate(PIN_GROUPS))
     print(f"layout picture: {arguments.output}, {width} x {height} pixels, {len(picture)} bytes; "
-          f"{counts['cells']} cells, {counts['sram']} SRAMs, {counts['regfile']} register files, "
+          f"{counts['cells']} cells, {counts['marked']} marked, {counts['sram']} SRAMs, {counts['regfile']} register files, "
           f"{counts['pll']} PLL; pins {pins}, {groups[-1]} other")
     if len(picture) > arguments.max_bytes:
         print(f"layout picture: {len(picture)} bytes, over the limit of {arguments.max_bytes}")
