@@ -29,3 +29,8 @@ proc timing_pin_of {iterm} {
 proc mend_route_markers {} {
   return [finish_route]
 }
+
+# the price of area in the timing repair: 1% of the period against this many % of cell area
+proc repair_area_price {percent} {
+  set_opt_config -area_per_period $percent
+}
