@@ -44,9 +44,9 @@ ECO_START ?= $(FLOW_RESULTS)/6_final.odb
 ECO_PATCH_FILE ?= $(ECO_DIR)/patch/link_disable.patch
 ECO_ENV = RESULTS_DIR=$(ECO_LAYOUT) FLOW_HOME=$(FLOW_HOME) PLL_LIB=$(PLL_LIB) PLL_LIB_FAST=$(PLL_LIB_FAST) \
   POST_CTS_SDC=$(POST_CTS_SDC) ROUTE_OPTIONS="$(ROUTE_OPTIONS)"
-ECO_PATCH_INPUTS = $(ECO_START) $(ECO_PATCH_FILE) $(PLL_LIBS) $(LATE_SDC) flow/functional_eco.tcl flow/libraries.tcl \
+ECO_PATCH_INPUTS = $(ECO_START) $(ECO_PATCH_FILE) $(PLL_LIBS) $(LATE_SDC) flow/functional_eco.tcl flow/eco_route.tcl flow/libraries.tcl \
   tools/router_hooks.tcl
-ECO_REPAIR_INPUTS = $(ECO_LAYOUT)/1_patched.odb $(PLL_LIBS) $(LATE_SDC) flow/functional_eco_repair.tcl flow/extract.tcl \
+ECO_REPAIR_INPUTS = $(ECO_LAYOUT)/1_patched.odb $(PLL_LIBS) $(LATE_SDC) flow/functional_eco_repair.tcl flow/eco_route.tcl flow/extract.tcl \
   flow/libraries.tcl tools/router_hooks.tcl
 ECO_FINAL_INPUTS = $(ECO_LAYOUT)/5_eco.odb $(PLL_LIBS) $(LATE_SDC) flow/finish.tcl flow/libraries.tcl tools/router_hooks.tcl
 

@@ -23,7 +23,17 @@
    // host request waiting behind a register-port access
    logic host_pending;
    logic host_after_acc;
-@@ -430,6 +437,19 @@
+@@ -386,7 +393,8 @@
+   always_comb begin
+     read_value = sram_rdata;
+     if (op_dword == DW_LINK_STATUS && !op_beyond && hotplug_owner)
+-      read_value[29] = hp_rd_link;
++      // Link Disable is bit 4 of the same dword, so the SRAM's copy takes the link down in the read
++      read_value[29] = hp_rd_link && !sram_rdata[4];
+     if (op_dword == DW_SLOT && !op_beyond && hotplug_owner) begin
+       read_value[19] = hp_rd_slot[0];
+       read_value[22] = hp_rd_slot[1];
+@@ -430,6 +438,19 @@
    assign hp_status_bridge = op_bridge;
    assign hp_rd_bridge = op_bridge;
  
@@ -43,7 +53,7 @@
    always_comb begin
      hp_status_wdata = sram_merged;
      hp_status_wdata[19] = op_be[2] && op_wdata[19];
-@@ -535,6 +555,7 @@
+@@ -535,6 +556,7 @@
        op_error <= 1'b0;
        bus0 <= '0;
        hp_msi_enable <= '0;
@@ -51,7 +61,7 @@
      end else begin
        acc_seen <= acc_waiting && !take_acc;
        if (!acc_req)
-@@ -620,6 +641,10 @@
+@@ -620,6 +642,10 @@
            op_walk <= walk_start;
            if (op_kind == KIND_CONFIG && !op_beyond && op_dword == DW_MSI_CTRL && op_be[2])
              hp_msi_enable[op_bridge[SEL_W-1:0]] <= op_wdata[16];
@@ -185,11 +195,10 @@
            dllsc[b] <= 1'b1;
          else if (write_here && status_wdata[DLLSC])
            dllsc[b] <= 1'b0;
-@@ -117,18 +151,13 @@
-     end
+@@ -118,16 +152,6 @@
    end
  
--  // status for configuration reads
+   // status for configuration reads
 -  localparam int SEL_W = $clog2(BRIDGES);
 -
 -  logic rd_valid;
@@ -197,19 +206,12 @@
 -  logic rd_present;
 -
 -  assign rd = rd_bridge[SEL_W-1:0];
-+  // status for configuration reads; the disable vector is padded to every select value, so that
-+  // the read stays in range
-+  logic [2**SEL_W-1:0] rd_disable;
- 
+-
 -  assign rd_valid = rd_bridge < BIDX_W'(BRIDGES);
 -  assign rd_present = rd_valid && !path_down[bridge_path[rd * 4 +: 4]];
    assign rd_slot = {rd_valid && dllsc[rd], rd_present, rd_valid && pdc[rd]};
--  assign rd_link = rd_present;
-+
-+  assign rd_disable = (2**SEL_W)'(link_disable);
-+  assign rd_link = rd_present && !rd_disable[rd];
+   assign rd_link = rd_present;
  
- endmodule
 --- rtl/stirling_vse.sv
 +++ rtl/stirling_vse.sv
 @@ -182,6 +182,7 @@

@@ -4,6 +4,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 
 read_db $::env(ECO_START_DB)
 source $flow_dir/libraries.tcl
+source $flow_dir/eco_route.tcl
 source $::env(POST_CTS_SDC)
 
 set db [ord::get_db]
@@ -304,17 +305,7 @@ foreach net_name [dict keys $touched] {
 }
 global_route -end_incremental
 
-# the route is bounded in passes, and the markers that it leaves are mended on the routed wires
-set route_options [expr {[info exists ::env(ROUTE_OPTIONS)] ? $::env(ROUTE_OPTIONS) : ""}]
-set_thread_count 8
-detailed_route -output_drc $results/1_patched_drc.rpt -verbose 1 -droute_end_iter 30 {*}$route_options
-set file [open $results/1_patched_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $file]]
-close $file
-if {$violations > 0} {
-  set violations [mend_route_markers]
-}
-set_thread_count 4
+set violations [route_eco $results/1_patched_drc.rpt]
 
 # start cells moved, for the record
 set moved 0

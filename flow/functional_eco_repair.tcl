@@ -4,6 +4,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 
 read_db $results/1_patched.odb
 source $flow_dir/libraries.tcl
+source $flow_dir/eco_route.tcl
 source $::env(POST_CTS_SDC)
 
 # setup and hold of the patched layout on the open extractor's parasitics, which sign-off uses too, and
@@ -22,9 +23,12 @@ foreach inst [$block getInsts] {
   dict set start_masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# the ECO adds a few hundred cells, so area is cheap against slack here; the setup margin covers the
+# step from this extraction to the one after the repair's own routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_area_price 20
+repair_timing -setup -skip_pin_swap -setup_margin 10
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 
 # cells that the repair left as they were stay where they are; new and resized ones are legalized
@@ -43,17 +47,7 @@ foreach inst $locked {
 }
 global_route -end_incremental
 
-# the route is bounded in passes, and the markers that it leaves are mended on the routed wires
-set route_options [expr {[info exists ::env(ROUTE_OPTIONS)] ? $::env(ROUTE_OPTIONS) : ""}]
-set_thread_count 8
-detailed_route -output_drc $results/5_eco_drc.rpt -verbose 1 -droute_end_iter 30 {*}$route_options
-set file [open $results/5_eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $file]]
-close $file
-if {$violations > 0} {
-  set violations [mend_route_markers]
-}
-set_thread_count 4
+set violations [route_eco $results/5_eco_drc.rpt]
 check_placement -report_file_name $results/5_eco_check.txt
 
 write_db $results/5_eco.odb
