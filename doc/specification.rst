@@ -811,14 +811,15 @@ a copy.
    * - ``config_engine``
      - one Link Disable flop per bridge 1 to ``BRIDGES-1``, written in the engine's write state with the SRAM's copy
        of dword 0x70 when byte 0 is enabled, cleared by the core reset, and a flop that tells the hot-plug unit in
-       the next cycle that a write has changed the bit of a leaf bridge other than bridge 0
+       the next cycle that a write has changed the bit of a leaf bridge other than bridge 0. A read of dword 0x70
+       takes Data Link Layer Link Active from the hot-plug unit's path state and the SRAM's copy of Link Disable
+       in the same dword, which equals the flop on every bridge that has a link.
    * - ``hotplug``
      - DLL state changed is set by a path change on a bridge whose Link Disable is clear, and by a Link Disable
        change on a bridge whose path is up. The engine still addresses the changed bridge in the cycle after its
        write, so that bridge's path state comes from the select that the status reads already use, and no path
        select per bridge is added. When both change in one cycle the link changes only if the path and Link
-       Disable now agree. Presence detect changed is still set by a change of the path, and Data Link Layer Link
-       Active reads the link state.
+       Disable now agree. Presence detect changed is still set by a change of the path.
    * - ``window_array``
      - the resolve stage picks each bridge's Link Disable with its other attributes and registers it in stage 5,
        downstream as stored and upstream only for a leaf
