@@ -24,13 +24,14 @@
        t.gap = gap;
        t.label = label;
        return t;
-@@ -253,6 +256,13 @@
+@@ -253,6 +256,14 @@
      bit msi_event[MAX_BRIDGES];
      vse_tlp pending_msi[$];
  
-+    // link disable and the link state of the last update
++    // link disable, and the link events of the cycle not yet applied
 +    bit link_disable[MAX_BRIDGES];
-+    bit link_was_down[MAX_BRIDGES];
++    bit path_event[MAX_BRIDGES];
++    bit disable_event[MAX_BRIDGES];
 +
 +    // set while events of one cycle are applied, so that they count as one change
 +    bit same_cycle;
@@ -38,18 +39,19 @@
      // event counters
      int unsigned count_dn_ur;
      int unsigned count_up_ur;
-@@ -315,7 +325,10 @@
+@@ -315,7 +326,11 @@
          presence_changed[b] = 1'b0;
          link_changed[b] = 1'b0;
          msi_event[b] = 1'b0;
 +        link_disable[b] = 1'b0;
-+        link_was_down[b] = 1'b0;
++        path_event[b] = 1'b0;
++        disable_event[b] = 1'b0;
        end
 +      same_cycle = 1'b0;
        walk_error = 1'b0;
        bus0 = '0;
        for (int p = 0; p < PATHS; p++) begin
-@@ -563,14 +576,18 @@
+@@ -563,14 +578,21 @@
        config_data[b][d] = merged;
        config_known[b][d] = config_known[b][d] | mask;
  
@@ -63,14 +65,17 @@
            link_changed[b] = 1'b0;
        end
  
-+      // bridge 0 only stores the bit
-+      if (d == DW_LINK && be[0] && b != 0)
++      // bridge 0 only stores the bit, and a change on a slot is a link event
++      if (d == DW_LINK && be[0] && b != 0) begin
++        if (hotplug_shown(b) && data[4] != link_disable[b])
++          disable_event[b] = 1'b1;
 +        link_disable[b] = data[4];
++      end
 +
        if (is_window_dword(d)) begin
          was_leaf = active[b] && is_leaf(b);
          walk_needed = set_window_fields(b, d, merged);
-@@ -579,7 +596,7 @@
+@@ -579,7 +601,7 @@
          if (walk_needed)
            walk();
        end
@@ -79,7 +84,7 @@
        return walk_needed;
      endfunction
  
-@@ -593,12 +610,12 @@
+@@ -593,12 +615,12 @@
        data = config_data[b][d];
        known = config_known[b][d];
        if (d == DW_LINK && hotplug_shown(b)) begin
@@ -94,7 +99,7 @@
          data[24] = link_changed[b];
          known[19] = 1'b1;
          known[22] = 1'b1;
-@@ -610,8 +627,33 @@
+@@ -610,8 +632,40 @@
        return b != 0 && active[b] && is_leaf(b);
      endfunction
  
@@ -105,16 +110,23 @@
 +      return !path_down[path[b]] && !link_disable[b];
 +    endfunction
 +
-+    // DLL state changed on every change of a leaf's link state, once for the events of one cycle
++    // DLL state changed, judged through the bridge's current path. A path change counts on a leaf whose
++    // link is enabled and a Link Disable change on a leaf whose path is up. Both in one cycle count once,
++    // and only when the path state and Link Disable now agree. A topology write is no event.
 +    function void update_links();
 +      if (same_cycle)
 +        return;
 +      for (int b = 0; b < bridges; b++) begin
 +        bit down;
-+        down = !link_up(b);
-+        if (down != link_was_down[b] && hotplug_shown(b))
-+          link_changed[b] = 1'b1;
-+        link_was_down[b] = down;
++        down = path_down[path[b]];
++        if (disable_event[b] && path_event[b])
++          link_changed[b] = link_changed[b] | (down == link_disable[b]);
++        else if (disable_event[b])
++          link_changed[b] = link_changed[b] | !down;
++        else if (path_event[b])
++          link_changed[b] = link_changed[b] | !link_disable[b];
++        path_event[b] = 1'b0;
++        disable_event[b] = 1'b0;
 +      end
 +      update_msi_events();
 +    endfunction
@@ -130,7 +142,7 @@
      endfunction
  
      // configuration request handled by the engine
-@@ -692,7 +734,7 @@
+@@ -692,7 +746,7 @@
              end
            end else if (winner >= 0 && is_leaf(winner)) begin
              p = path[winner];
@@ -139,7 +151,7 @@
                r.action = ACT_UR;
              end else begin
                r.action = ACT_FORWARD;
-@@ -711,7 +753,7 @@
+@@ -711,7 +765,7 @@
          end
        end else if (is_mem(dw0) || is_io(dw0)) begin
          winner = resolve(is_io(dw0) ? SPACE_IO : SPACE_MEM, tlp_address(t), '0);
@@ -148,7 +160,7 @@
            r.action = ACT_FORWARD;
            r.out = t.copy();
            r.out.path = path[winner];
-@@ -720,7 +762,7 @@
+@@ -720,7 +774,7 @@
          end
        end else if (is_cpl(dw0) || (is_msg(dw0) && dw0[26:24] == 3'b010)) begin
          winner = resolve(SPACE_BUS, '0, dw2[31:24]);
@@ -157,25 +169,30 @@
            r.action = ACT_FORWARD;
            r.out = t.copy();
            r.out.set_dw(2, {translate_down(path[winner], dw2[31:24]), dw2[23:0]});
-@@ -845,14 +887,11 @@
-         if (lost[p] == path_down[p])
-           continue;
-         path_down[p] = lost[p];
--        for (int b = 0; b < bridges; b++) begin
--          if (hotplug_shown(b) && path[b] == p) begin
-+        for (int b = 0; b < bridges; b++)
-+          if (hotplug_shown(b) && path[b] == p)
+@@ -761,6 +815,8 @@
+       global_bus = translate_up(t.path, dw1[31:24]);
+       source = resolve(SPACE_BUS, '0, global_bus);
+       pass = source >= 0 && path[source] == t.path;
++      if (pass && hotplug_shown(source) && link_disable[source])
++        pass = 1'b0;
+       if (is_cfg(dw0))
+         pass = 1'b0;
+       if (pass && (is_mem(dw0) || is_io(dw0))) begin
+@@ -848,11 +904,11 @@
+         for (int b = 0; b < bridges; b++) begin
+           if (hotplug_shown(b) && path[b] == p) begin
              presence_changed[b] = 1'b1;
 -            link_changed[b] = 1'b1;
--          end
--        end
++            path_event[b] = 1'b1;
+           end
+         end
        end
 -      update_msi_events();
 +      update_links();
      endfunction
  
      // register write, returns the error flag
-@@ -907,7 +946,7 @@
+@@ -907,7 +963,7 @@
            walk();
            walked = 1'b1;
          end
@@ -280,7 +297,7 @@
        end
        if (down_expect != null)
          down_expect.in_cycle.push_back(cycle + 1);
-@@ -2610,6 +2618,575 @@
+@@ -2610,6 +2618,754 @@
        reverse_sweep();
        slot_rounds();
      endtask
@@ -329,11 +346,35 @@
 +        down_queue.push_back(host_stream_tlp(k, others[k % 5]));
 +    endtask
 +
-+    // device traffic from every dock port, bridge 4's included
++    // Device traffic from the dock ports other than bridge 4. Traffic from bridge 4 itself is sent only while
++    // its link stays as it is, or as a group that may split at the change.
 +    task device_traffic(int count, string why);
++      int others[6] = '{1, 2, 3, 5, 6, 9};
 +      for (int k = 0; k < count; k++)
-+        up_queue.push_back(device_write(leaves[k % 6], 64'h0000_0009_0000_0000 + 64'(64 * k), 1 + k % 4,
++        up_queue.push_back(device_write(others[k % 6], 64'h0000_0009_0000_0000 + 64'(64 * k), 1 + k % 4,
 +                                        $sformatf("%s %0d", why, k)));
++    endtask
++
++    function vse_tlp device_read(int b, bit [63:0] addr, int length, string label);
++      vse_tlp t;
++      int p;
++      p = plan_path[plan_index(b)];
++      t = mem_request(rng, 1'b0, addr, length, {local_bus[p], 5'd0, 3'd0}, 8'(rng.below(256)), label);
++      t.path = 4'(p);
++      return t;
++    endfunction
++
++    // DMA-like writes, a read and a completion from the device behind bridge 4, between writes of other ports
++    task device_dma(string why);
++      for (int k = 0; k < 4; k++) begin
++        up_queue.push_back(device_write(4, 64'h0000_000A_0000_0000 + 64'(4096 * k), 1 << (2 * k),
++                                        $sformatf("%s dma write %0d", why, k)));
++        up_queue.push_back(device_write(k == 2 ? 6 : 2 + k, 64'h0000_000A_8000_0000 + 64'(64 * k), 2,
++                                        $sformatf("%s other port %0d", why, k)));
++      end
++      up_queue.push_back(device_read(4, 64'h0000_000A_0000_0100, 8, {why, " read"}));
++      up_queue.push_back(device_completion(4, 2, {why, " completion"}));
++      up_queue.push_back(device_write(1, 64'h0000_000A_8000_1000, 1, {why, " after the device"}));
 +    endtask
 +
 +    task read_link_status(int b);
@@ -554,6 +595,7 @@
 +      end
 +      wait_idle(5000);
 +      dropped = east_board.optional_total - total;
++      east_board.forwarded_expected = east_board.forwarded_expected - dropped;
 +      model.count_dn_drop = model.count_dn_drop + dropped;
 +      note($sformatf("register-port Link Disable %0d after %0d cycles: %0d of 48 writes dropped", disable_link, delay,
 +                     dropped));
@@ -574,6 +616,10 @@
 +      for (int k = 0; k < 4; k++) begin
 +        register_link_sweep(1'b1, 4 * k, dropped);
 +        register_link_sweep(1'b0, 4 * k, dropped);
++      end
++      for (int k = 0; k < 2; k++) begin
++        device_link_sweep(1'b1, 6 * k);
++        device_link_sweep(1'b0, 6 * k);
 +      end
 +      expect_msis(first_msi, 0, "register-port writes in a stream");
 +      reg_check(16'h011C);
@@ -702,23 +748,171 @@
 +      expect_link(last, 1'b1, 1'b1, 1'b0, 1'b1, "the last bridge disabled and enabled");
 +    endtask
 +
-+    // a leaf moved onto a lost path, its change bit cleared by the register port
++    function bit [15:0] slot_register(int b);
++      return 16'(16'h8000 + 16'h200 * b + 4 * DW_SLOT);
++    endfunction
++
++    // A topology write sets neither changed bit: a leaf moved onto a lost path and back, with its change bit
++    // cleared by the register port, and an unused bridge made a leaf on a lost path and then moved to a path
++    // that is up. A later change of its own path is an event again.
 +    task link_topology();
++      int first_msi;
++      int spare;
++      first_msi = msi_count;
 +      set_path(9, 1'b1);
 +      reg_put(16'h1000 + 16'd4 * 16'd6, {4'd0, 4'd9, 3'd0, 5'd5, 2'd0, 6'd0, 7'd0, 1'b1});
 +      read_link_status(6);
 +      requests_to(6, "moved to a lost path");
 +      wait_idle(5000);
-+      expect_link(6, 1'b0, 1'b0, 1'b0, 1'b1, "moved to a lost path");
-+      reg_put(16'(16'h8000 + 16'h200 * 6 + 4 * DW_SLOT), 32'h0100_0000);
-+      reg_check(16'(16'h8000 + 16'h200 * 6 + 4 * DW_SLOT));
++      expect_link(6, 1'b0, 1'b0, 1'b0, 1'b0, "moved to a lost path");
++      reg_put(slot_register(6), 32'h0100_0000);
++      reg_check(slot_register(6));
 +      reg_put(16'h1000 + 16'd4 * 16'd6, {4'd0, 4'd5, 3'd0, 5'd5, 2'd0, 6'd0, 7'd0, 1'b1});
 +      set_path(9, 1'b0);
 +      wait_cycles(8);
 +      read_link_status(6);
 +      requests_to(6, "moved back");
 +      wait_idle(5000);
-+      expect_link(6, 1'b1, 1'b1, 1'b0, 1'b1, "moved back");
++      expect_link(6, 1'b1, 1'b1, 1'b0, 1'b0, "moved back");
++
++      // a spare bridge that the standard topology leaves unused, with its slot interrupt enabled
++      spare = bridges - 2;
++      reg_put(slot_register(spare), 32'h0000_1028);
++      set_path(11, 1'b1);
++      reg_put(16'(16'h1000 + 4 * spare), {4'd0, 4'd11, 3'd0, 5'd9, 2'd0, 6'd0, 7'd0, 1'b1});
++      reg_check(link_register(spare));
++      reg_check(slot_register(spare));
++      expect_link(spare, 1'b0, 1'b0, 1'b0, 1'b0, "made a leaf on a lost path");
++      reg_put(16'(16'h1000 + 4 * spare), {4'd0, 4'd12, 3'd0, 5'd9, 2'd0, 6'd0, 7'd0, 1'b1});
++      reg_check(link_register(spare));
++      reg_check(slot_register(spare));
++      expect_link(spare, 1'b1, 1'b1, 1'b0, 1'b0, "moved from a lost path to one that is up");
++      reg_put(16'(16'h1000 + 4 * spare), {4'd0, 4'd11, 3'd0, 5'd9, 2'd0, 6'd0, 7'd0, 1'b1});
++      expect_link(spare, 1'b0, 1'b0, 1'b0, 1'b0, "moved back to the lost path");
++      set_path(11, 1'b0);
++      wait_cycles(8);
++      reg_check(link_register(spare));
++      reg_check(slot_register(spare));
++      expect_link(spare, 1'b1, 1'b1, 1'b1, 1'b1, "its own path back");
++      reg_put(16'(16'h1000 + 4 * spare), 32'd0);
++      reg_put(slot_register(spare), 32'h0108_0000);
++      expect_msis(first_msi, 0, "topology writes");
++    endtask
++
++    // A register-port write of dword 0x70 writes every byte, so a write of zero clears Link Disable. With the
++    // path up the link comes up and DLL state changed is set, with the path lost neither changes.
++    task link_register_clear();
++      int first_msi;
++      down_queue.push_back(link_write(4, 1'b1, 4'b0001));
++      wait_idle(5000);
++      clear_changes(4);
++      wait_idle(5000);
++      first_msi = msi_count;
++      reg_put(link_register(4), 32'h0000_0000);
++      read_link_status(4);
++      requests_to(4, "cleared by the register port");
++      wait_idle(5000);
++      reg_check(link_register(4));
++      expect_link(4, 1'b1, 1'b1, 1'b0, 1'b1, "cleared by the register port");
++      expect_msis(first_msi, 1, "cleared by the register port");
++      clear_changes(4);
++      wait_idle(5000);
++
++      down_queue.push_back(link_write(4, 1'b1, 4'b0001));
++      wait_idle(5000);
++      set_path(3, 1'b1);
++      wait_cycles(8);
++      clear_changes(4);
++      wait_idle(5000);
++      first_msi = msi_count;
++      reg_put(link_register(4), 32'h0000_0000);
++      read_link_status(4);
++      wait_idle(5000);
++      expect_link(4, 1'b0, 1'b0, 1'b0, 1'b0, "cleared by the register port with the path lost");
++      expect_msis(first_msi, 0, "cleared by the register port with the path lost");
++      set_path(3, 1'b0);
++      wait_cycles(8);
++      read_link_status(4);
++      wait_idle(5000);
++      expect_link(4, 1'b1, 1'b1, 1'b1, 1'b1, "path back after the clear");
++      clear_changes(4);
++      wait_idle(5000);
++    endtask
++
++    // The device behind a disabled leaf: its writes, read and completion fail the source check and never reach
++    // the host, and its read is answered with a UR, while the other ports' traffic passes. The same traffic
++    // passes once the link is enabled again.
++    task link_device_traffic();
++      reg_put(16'h0114, 32'd0);
++      reg_put(16'h0118, 32'd0);
++      reg_put(16'h0120, 32'd0);
++      down_queue.push_back(link_write(4, 1'b1, 4'b0001));
++      wait_idle(5000);
++      device_dma("disabled");
++      wait_idle(5000);
++      if (model.count_up_drop != 6 || model.count_up_ur != 1)
++        fail($sformatf("device behind a disabled leaf: %0d drops and %0d URs predicted, stated 6 and 1",
++                       model.count_up_drop, model.count_up_ur));
++      reg_check(16'h0114);
++      reg_check(16'h0118);
++      reg_check(16'h0120);
++      down_queue.push_back(link_write(4, 1'b0, 4'b0001));
++      wait_idle(5000);
++      device_dma("enabled");
++      wait_idle(5000);
++      reg_check(16'h0114);
++      reg_check(16'h0120);
++      clear_changes(4);
++      wait_idle(5000);
++    endtask
++
++    // A register-port write of Link Disable against a stream of device writes from bridge 4. The split is free,
++    // but the forwarded writes come first when the link is disabled and last when it is enabled, and each write
++    // is forwarded or dropped whole.
++    task device_link_sweep(bit disable_link, int delay);
++      bit [15:0] addr;
++      bit [31:0] value;
++      bit walked;
++      bit error;
++      int total;
++      int dropped;
++      addr = link_register(4);
++      value = {27'd0, disable_link, 4'd0};
++      total = west_board.optional_total;
++      if (!disable_link) begin
++        void'(model.reg_write(addr, value, walked));
++        take_pending_msi();
++      end
++      for (int k = 0; k < 64; k++) begin
++        vse_tlp t;
++        t = device_write(4, 64'h0000_000B_0000_0000 + 64'(64 * k), 1, $sformatf("device sweep write %0d", k));
++        t.may_be_lost = 1'b1;
++        t.lost_first = !disable_link;
++        up_queue.push_back(t);
++      end
++      up_queue.push_back(device_write(5, 64'h0000_000B_8000_0000, 1, "after the device sweep"));
++      wait_cycles(delay);
++      start_access(1'b1, addr, value);
++      finish_access(error);
++      if (error)
++        fail("register-port write of Link Disable refused");
++      while (up_queue.size() > 0 || up_current != null)
++        @(negedge clk_west);
++      if (disable_link) begin
++        void'(model.reg_write(addr, value, walked));
++        take_pending_msi();
++      end
++      wait_idle(5000);
++      dropped = west_board.optional_total - total;
++      west_board.forwarded_expected = west_board.forwarded_expected - dropped;
++      model.count_up_drop = model.count_up_drop + dropped;
++      note($sformatf("register-port Link Disable %0d after %0d cycles: %0d of 64 device writes dropped",
++                     disable_link, delay, dropped));
++      if (dropped == 0 || dropped == 64)
++        fail("the register-port write did not fall inside the device stream");
++      reg_check(16'h0120);
++      clear_changes(4);
++      wait_idle(5000);
 +    endtask
 +
 +    // A core reset clears the bit. Bridge 0 alone is a leaf without a slot, with its MSI and slot enables set,
@@ -809,6 +1003,7 @@
 +      expect_link(4, 1'b1, 1'b1, 1'b0, 1'b0, "after set-up");
 +
 +      link_in_stream();
++      link_device_traffic();
 +      link_with_path_loss();
 +      link_same_cycle();
 +      link_register_sweep();
@@ -817,6 +1012,7 @@
 +      link_stored_only();
 +      link_index_ends();
 +      link_topology();
++      link_register_clear();
 +      reg_check(16'h0110);
 +      reg_check(16'h011C);
 +      link_after_reset();
@@ -856,7 +1052,7 @@
    endclass
  
    vse_bench bench;
-@@ -2730,21 +3307,9 @@
+@@ -2730,21 +3486,9 @@
      bench = new();
      $display("run %s, seed %0d", test_name, seed);
  
