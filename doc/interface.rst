@@ -992,6 +992,9 @@ Requests that meet
      - a TLP that the head issued before the write is decided on the old value, and every later one on the new
        value (see Routing). Behind a host write that is every later TLP of the host stream. Around a register-port
        write the split is free, but the TLPs on the old value come first and each TLP is forwarded or dropped whole.
+       An upstream TLP from the device behind that leaf is checked with the value in effect when its header is
+       resolved, in stage 5. Which of the device's TLPs around the write pass is free, but those on the old value
+       come first, and each is forwarded or dropped whole.
    * - a Link Disable write and a change of ``path_lost[p]`` on the leaf's path
      - both act on the link in the cycle in which each takes effect. In one cycle they make one change of the link,
        or none when they cancel (see Hot-plug).

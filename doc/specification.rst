@@ -749,10 +749,13 @@ seconds.
    * - link_disable
      - release 1.1 only, run after hotplug in the same simulation: Link Disable set and cleared by the host and by
        the register port in mid-traffic, requests of every kind to the disabled leaf with a UR for each non-posted
-       one, a path loss in the same window, a path change at the write's own edge and one edge either side
-       (including both cancelling cases), a register-port write that splits a stream, requests waiting behind a
-       window walk, the bit on bridge 0, on a bridge with children and on every bridge as a leaf, writes that
-       must leave it, a leaf moved to a lost path, and a core reset
+       one, memory writes, a read and a completion from the device behind a disabled leaf (none reaches the host,
+       and the read gets a UR), a path loss in the same window, a path change at the write's own edge and one
+       edge either side (including both cancelling cases), register-port writes that split a host stream and a
+       device stream, a register-port write of dword 0x70 that clears the bit with the path up and with it lost,
+       requests waiting behind a window walk, the bit on bridge 0, on a bridge with children and on every bridge
+       as a leaf, writes that must leave it, a leaf moved to a lost path and back and a bridge made a leaf on a
+       lost path and moved to a path that is up (no changed bit), and a core reset
 
 The testbench prints these figures, which the specification's sign-off limits bound.
 
