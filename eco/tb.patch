@@ -297,7 +297,7 @@
        end
        if (down_expect != null)
          down_expect.in_cycle.push_back(cycle + 1);
-@@ -2610,6 +2618,754 @@
+@@ -2610,6 +2618,781 @@
        reverse_sweep();
        slot_rounds();
      endtask
@@ -680,6 +680,8 @@
 +      requests_to(5, "written without byte 0 and beyond the space");
 +      requests_to(9, "below a bridge with the bit");
 +      requests_to(10, "below a bridge with the bit");
++      for (int b = 8; b <= 10; b++)
++        up_queue.push_back(device_write(b, 64'h0000_000A_E000_0000, 1, $sformatf("from bridge %0d below the bit", b)));
 +      wait_idle(5000);
 +      set_path(6, 1'b1);
 +      wait_cycles(8);
@@ -775,7 +777,7 @@
 +      wait_idle(5000);
 +      expect_link(6, 1'b1, 1'b1, 1'b0, 1'b0, "moved back");
 +
-+      // a spare bridge that the standard topology leaves unused, with its slot interrupt enabled
++      // a spare bridge that the standard topology leaves unused
 +      spare = bridges - 2;
 +      reg_put(slot_register(spare), 32'h0000_1028);
 +      set_path(11, 1'b1);
@@ -794,8 +796,9 @@
 +      reg_check(link_register(spare));
 +      reg_check(slot_register(spare));
 +      expect_link(spare, 1'b1, 1'b1, 1'b1, 1'b1, "its own path back");
-+      reg_put(16'(16'h1000 + 4 * spare), 32'd0);
 +      reg_put(slot_register(spare), 32'h0108_0000);
++      reg_check(slot_register(spare));
++      reg_put(16'(16'h1000 + 4 * spare), 32'd0);
 +      expect_msis(first_msi, 0, "topology writes");
 +    endtask
 +
@@ -864,6 +867,30 @@
 +      reg_check(16'h0120);
 +      clear_changes(4);
 +      wait_idle(5000);
++
++      // every other dock port, since the source check takes the bit of each bridge
++      foreach (leaves[k]) begin
++        int b;
++        int other;
++        b = leaves[k];
++        other = b == 1 ? 2 : 1;
++        if (b == 4)
++          continue;
++        down_queue.push_back(link_write(b, 1'b1, 4'b0001));
++        wait_idle(5000);
++        up_queue.push_back(device_write(b, 64'h0000_000A_C000_0000, 2, $sformatf("from disabled bridge %0d", b)));
++        up_queue.push_back(device_read(b, 64'h0000_000A_C000_0040, 1, $sformatf("read from disabled bridge %0d", b)));
++        up_queue.push_back(device_write(other, 64'h0000_000A_C000_0080, 1, $sformatf("behind bridge %0d", b)));
++        wait_idle(5000);
++        down_queue.push_back(link_write(b, 1'b0, 4'b0001));
++        wait_idle(5000);
++        up_queue.push_back(device_write(b, 64'h0000_000A_C000_00C0, 1, $sformatf("from enabled bridge %0d", b)));
++        wait_idle(5000);
++        clear_changes(b);
++      end
++      wait_idle(5000);
++      reg_check(16'h0114);
++      reg_check(16'h0120);
 +    endtask
 +
 +    // A register-port write of Link Disable against a stream of device writes from bridge 4. The split is free,
@@ -1052,7 +1079,7 @@
    endclass
  
    vse_bench bench;
-@@ -2730,21 +3486,9 @@
+@@ -2730,21 +3513,9 @@
      bench = new();
      $display("run %s, seed %0d", test_name, seed);
  
