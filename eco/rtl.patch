@@ -82,52 +82,123 @@
    input  logic [3:0]          res_path,
    input  logic                res_sec_match,
    input  logic                res_child_hit,
-@@ -235,6 +236,7 @@
-   logic hit;
-   logic leaf_hit;
-   logic path_up;
-+  logic link_up;
-   logic internal;
-   logic [7:0] bus;
-   logic [PATHS-1:0] bus_is_secondary;
-@@ -267,6 +269,7 @@
-   assign hit = res_valid && res_hit;
-   assign leaf_hit = hit && res_leaf;
-   assign path_up = !path_down[res_path];
-+  assign link_up = path_up && !res_disabled;
-   assign internal = hit && res_sec_match && ((res_bridge == '0) || !res_leaf);
+@@ -244,6 +245,9 @@
+   logic go_forward;
+   logic go_ur;
+   logic go_drop;
++  (* keep *) logic path_forward;
++  (* keep *) logic path_ur;
++  (* keep *) logic path_drop;
+   logic engine_type0;
+   logic [BIDX_W-1:0] engine_bridge;
+   logic rewrite_bus;
+@@ -252,6 +256,7 @@
+   logic tlp_forward;
+   logic [3:0] tlp_path;
+   logic out_valid;
++  (* keep *) logic out_valid_path;
+   logic out_sop;
+   logic out_eop;
+   logic [3:0] out_path;
+@@ -291,9 +296,9 @@
  
-   // bus translation for the winner's path
-@@ -310,7 +313,10 @@
-           go_ur = !(res_child_hit && kind.function0);
+   always_comb begin
+     go_engine = 1'b0;
+-    go_forward = 1'b0;
+-    go_ur = 1'b0;
+-    go_drop = 1'b0;
++    path_forward = 1'b0;
++    path_ur = 1'b0;
++    path_drop = 1'b0;
+     engine_type0 = 1'b0;
+     engine_bridge = '0;
+     rewrite_bus = 1'b0;
+@@ -302,62 +307,71 @@
+     if (is_header) begin
+       if (kind.cfg && kind.type0) begin
+         go_engine = kind.function0;
+-        go_ur = !kind.function0;
++        path_ur = !kind.function0;
+         engine_type0 = 1'b1;
+       end else if (kind.cfg) begin
+         if (internal) begin
+           go_engine = res_child_hit && kind.function0;
+-          go_ur = !(res_child_hit && kind.function0);
++          path_ur = !(res_child_hit && kind.function0);
            engine_bridge = res_child;
          end else if (leaf_hit && path_up) begin
 -          go_forward = 1'b1;
-+          // the rewrite keeps the path condition alone: a header that is not forwarded is never
-+          // captured, and the data register's logic stays as released
-+          go_forward = link_up;
-+          go_ur = !link_up;
++          path_forward = 1'b1;
            rewrite_bus = 1'b1;
            to_type0 = res_sec_match;
            if (res_sec_match)
-@@ -319,12 +325,12 @@
-           go_ur = 1'b1;
+             new_bus = local_sec;
+         end else begin
+-          go_ur = 1'b1;
++          path_ur = 1'b1;
          end
        end else if (kind.by_address) begin
 -        go_forward = leaf_hit && path_up;
 -        go_ur = !(leaf_hit && path_up) && kind.nonposted;
 -        go_drop = !(leaf_hit && path_up) && !kind.nonposted;
-+        go_forward = leaf_hit && link_up;
-+        go_ur = !(leaf_hit && link_up) && kind.nonposted;
-+        go_drop = !(leaf_hit && link_up) && !kind.nonposted;
++        path_forward = leaf_hit && path_up;
++        path_ur = !(leaf_hit && path_up) && kind.nonposted;
++        path_drop = !(leaf_hit && path_up) && !kind.nonposted;
        end else if (kind.by_id) begin
 -        go_forward = leaf_hit && path_up;
 -        go_drop = !(leaf_hit && path_up);
-+        go_forward = leaf_hit && link_up;
-+        go_drop = !(leaf_hit && link_up);
++        path_forward = leaf_hit && path_up;
++        path_drop = !(leaf_hit && path_up);
          rewrite_bus = 1'b1;
        end else begin
-         go_drop = 1'b1;
+-        go_drop = 1'b1;
++        path_drop = 1'b1;
+       end
+     end
+   end
+ 
++  // A disabled link turns a forward into the drop or UR that a lost path gives. The decisions on the
++  // path alone are kept as nets, as released, so that the ECO of the routed layout adds gates behind
++  // them rather than building them anew.
++  assign go_forward = path_forward && !res_disabled;
++  assign go_ur = path_ur || (path_forward && res_disabled && kind.nonposted);
++  assign go_drop = path_drop || (path_forward && res_disabled && !kind.nonposted);
++
+   // rewrite and inject merge
+   always_comb begin
+-    out_valid = 1'b0;
++    out_valid_path = 1'b0;
+     out_sop = s5_sop;
+     out_eop = s5_eop;
+     out_path = res_path;
+     out_data = flit;
+     if (is_slot) begin
+-      out_valid = 1'b1;
++      out_valid_path = 1'b1;
+       out_path = inj_path;
+       if (s5_sop)
+         out_data = inj_flit0;
+       else
+         out_data = {96'd0, inj_flit1};
+     end else if (is_header) begin
+-      out_valid = go_forward;
++      out_valid_path = path_forward;
+       if (rewrite_bus)
+         out_data[95:88] = new_bus;
+       if (to_type0)
+         out_data[24] = 1'b0;
+     end else if (is_data) begin
+-      out_valid = tlp_forward;
++      out_valid_path = tlp_forward;
+       out_path = tlp_path;
+     end
+   end
+ 
++  assign out_valid = out_valid_path && !(is_header && !is_slot && res_disabled);
++
+   assign inj_pop = is_slot && s5_eop;
+ 
+   // unsupported request completion towards the host
 --- rtl/hotplug.sv
 +++ rtl/hotplug.sv
 @@ -10,6 +10,8 @@
@@ -139,10 +210,11 @@
    output logic                msi_req,
    output logic [BIDX_W-1:0]   msi_bridge,
    input  logic                msi_ack,
-@@ -43,7 +45,20 @@
+@@ -43,7 +45,21 @@
  
    assign path_change = path_down ^ path_down_last;
  
+-  logic [BRIDGES-1:0] event_hit;
 +  // status for configuration reads, and the path state of the bridge that the engine addresses
 +  localparam int SEL_W = $clog2(BRIDGES);
 +
@@ -155,12 +227,13 @@
 +  assign rd_valid = rd_bridge < BIDX_W'(BRIDGES);
 +  assign rd_present = rd_valid && !path_down[bridge_path[rd * 4 +: 4]];
 +
-   logic [BRIDGES-1:0] event_hit;
++  // kept as released, so that the ECO of the routed layout adds gates behind it
++  (* keep *) logic [BRIDGES-1:0] event_hit;
 +  logic [BRIDGES-1:0] link_hit;
    logic [BRIDGES-1:0] pdc;
    logic [BRIDGES-1:0] dllsc;
    logic [BRIDGES-1:0] pdc_enable;
-@@ -59,6 +74,25 @@
+@@ -59,6 +75,25 @@
        event_hit[b] = b != 0 && bridge_leaf[b] && path_change[bridge_path[b * 4 +: 4]];
    end
  
@@ -186,7 +259,7 @@
    // an MSI each time the slot's interrupt condition rises, as a hot-plug capable port does
    always_comb begin
      for (int b = 0; b < BRIDGES; b++)
-@@ -90,7 +124,7 @@
+@@ -90,7 +125,7 @@
            pdc[b] <= 1'b1;
          else if (write_here && status_wdata[PDC])
            pdc[b] <= 1'b0;
@@ -195,7 +268,7 @@
            dllsc[b] <= 1'b1;
          else if (write_here && status_wdata[DLLSC])
            dllsc[b] <= 1'b0;
-@@ -118,16 +152,6 @@
+@@ -118,16 +153,6 @@
    end
  
    // status for configuration reads
@@ -311,15 +384,65 @@
    output logic                ur_valid,
    output logic [127:0]        ur_flit,
    output logic [3:0]          ur_path,
-@@ -258,7 +259,7 @@
-   assign is_data = s5_valid && !s5_sop;
-   assign is_slot = s5_inject;
+@@ -246,9 +247,11 @@
+   logic is_slot;
+   logic source_ok;
+   logic pass;
++  (* keep *) logic pass_path;
+   logic fail;
+   logic tlp_pass;
+   logic out_valid;
++  (* keep *) logic out_valid_path;
+   logic [127:0] out_data;
  
--  assign source_ok = res_valid && res_hit && (res_path == flit_path);
-+  assign source_ok = res_valid && res_hit && (res_path == flit_path) && !res_disabled;
+   assign flit = s5_data;
+@@ -262,33 +265,39 @@
  
    always_comb begin
      if (kind.cfg)
+-      pass = 1'b0;
++      pass_path = 1'b0;
+     else if (kind.by_address)
+-      pass = source_ok && !res_own_window && res_master;
++      pass_path = source_ok && !res_own_window && res_master;
+     else
+-      pass = source_ok;
++      pass_path = source_ok;
+   end
+ 
++  // A source behind a disabled link fails the check. The check as released is kept as a net, so that
++  // the ECO of the routed layout adds gates behind it rather than building it anew.
++  assign pass = pass_path && !res_disabled;
++
+   assign fail = is_header && !pass;
+ 
+   // rewrite of the source bus and inject merge
+   always_comb begin
+-    out_valid = 1'b0;
++    out_valid_path = 1'b0;
+     out_data = flit;
+     if (is_slot) begin
+-      out_valid = 1'b1;
++      out_valid_path = 1'b1;
+       if (s5_sop)
+         out_data = inj_flit0;
+       else
+         out_data = {96'd0, inj_flit1};
+     end else if (is_header) begin
+-      out_valid = pass;
++      out_valid_path = pass_path;
+       out_data[63:56] = s5_global;
+     end else if (is_data) begin
+-      out_valid = tlp_pass;
++      out_valid_path = tlp_pass;
+     end
+   end
+ 
++  assign out_valid = out_valid_path && !(is_header && !is_slot && res_disabled);
++
+   assign inj_pop = is_slot && s5_eop;
+ 
+   // unsupported request completion towards the device, completer id 0
 --- rtl/window_array.sv
 +++ rtl/window_array.sv
 @@ -17,6 +17,7 @@
