@@ -842,7 +842,9 @@ the stage 5 register, and still missed setup by 113 ps after a first repair (the
 now travels with the other attributes and stage 6 reads a register. Release 1.1's RTL change was written so that the released logic
 stays where it can: the downstream bus rewrite keeps its path condition, because a header that is not forwarded is
 never captured, and the hot-plug unit reuses the status select instead of a path select per bridge, which took the
-ECO from about 1,400 new cells to about 700. No new crossing and no new port is made.
+ECO from about 1,400 new cells to about 700. The pipelines' decisions on the path alone and the hot-plug unit's path
+events are kept as nets, and Link Disable gates behind them, so that the ECO adds a few gates behind the released
+logic instead of rebuilding its deep decision cones, whose copies missed setup by about 100 ps on the ECO layout. No new crossing and no new port is made.
 
 The ECO is computed from the patched RTL. The copy is synthesized with the release script, the registers whose next
 state differs from the 1.0 netlist's are found by simulation of both netlists, and their changed logic is copied into
