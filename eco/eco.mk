@@ -46,7 +46,7 @@ ECO_ENV = RESULTS_DIR=$(ECO_LAYOUT) FLOW_HOME=$(FLOW_HOME) PLL_LIB=$(PLL_LIB) PL
   POST_CTS_SDC=$(POST_CTS_SDC) ROUTE_OPTIONS="$(ROUTE_OPTIONS)"
 ECO_PATCH_INPUTS = $(ECO_START) $(ECO_PATCH_FILE) $(PLL_LIBS) $(LATE_SDC) flow/functional_eco.tcl flow/eco_route.tcl flow/libraries.tcl \
   tools/router_hooks.tcl
-ECO_REPAIR_INPUTS = $(ECO_LAYOUT)/1_patched.odb $(PLL_LIBS) $(LATE_SDC) flow/functional_eco_repair.tcl flow/eco_route.tcl flow/extract.tcl \
+ECO_REPAIR_SCRIPTS = $(PLL_LIBS) $(LATE_SDC) flow/functional_eco_repair.tcl flow/eco_route.tcl flow/extract.tcl \
   flow/libraries.tcl tools/router_hooks.tcl
 ECO_FINAL_INPUTS = $(ECO_LAYOUT)/5_eco.odb $(PLL_LIBS) $(LATE_SDC) flow/finish.tcl flow/libraries.tcl tools/router_hooks.tcl
 
@@ -58,8 +58,11 @@ eco_gds: $(ECO_LAYOUT)/6_final.gds
 $(ECO_LAYOUT)/1_patched.stamp: $(ECO_PATCH_INPUTS) flow_inputs_changed
 	$(call content_stamp,$(ECO_PATCH_INPUTS))
 
-$(ECO_LAYOUT)/5_eco.stamp: $(ECO_REPAIR_INPUTS) flow_inputs_changed
-	$(call content_stamp,$(ECO_REPAIR_INPUTS))
+$(ECO_LAYOUT)/2_repaired.stamp: $(ECO_LAYOUT)/1_patched.odb $(ECO_REPAIR_SCRIPTS) flow_inputs_changed
+	$(call content_stamp,$(ECO_LAYOUT)/1_patched.odb $(ECO_REPAIR_SCRIPTS))
+
+$(ECO_LAYOUT)/5_eco.stamp: $(ECO_LAYOUT)/2_repaired.odb $(ECO_REPAIR_SCRIPTS) flow_inputs_changed
+	$(call content_stamp,$(ECO_LAYOUT)/2_repaired.odb $(ECO_REPAIR_SCRIPTS))
 
 $(ECO_LAYOUT)/6_final.stamp: $(ECO_FINAL_INPUTS) flow_inputs_changed
 	$(call content_stamp,$(ECO_FINAL_INPUTS))
@@ -71,12 +74,20 @@ $(ECO_LAYOUT)/1_patched.odb: $(ECO_LAYOUT)/1_patched.stamp
 	@grep '^functional eco:' $(ECO_LAYOUT)/logs/1_patched.log
 	@cat $(ECO_LAYOUT)/1_patched.txt
 
+# two rounds of repair, each on the sign-off extraction of the stage before it
+define eco_repair_round
+	RESULTS_DIR=$(ECO_LAYOUT) EXTRACT_STAGE=$(1) EXTRACT_LEFS="$(LAYOUT_LEF)" $(OPENROAD) -no_splash -threads $(THREADS) \
+	  -exit flow/extract.tcl > $(ECO_LAYOUT)/logs/$(1)_extract.log 2>&1 || (tail -20 $(ECO_LAYOUT)/logs/$(1)_extract.log; exit 1)
+	$(ECO_ENV) ECO_REPAIR_FROM=$(1) ECO_REPAIR_TO=$(2) $(PNR) flow/functional_eco_repair.tcl > $(ECO_LAYOUT)/logs/$(2).log 2>&1 \
+	  || (tail -20 $(ECO_LAYOUT)/logs/$(2).log; exit 1)
+	@cat $(ECO_LAYOUT)/$(2).txt
+endef
+
+$(ECO_LAYOUT)/2_repaired.odb: $(ECO_LAYOUT)/2_repaired.stamp
+	$(call eco_repair_round,1_patched,2_repaired)
+
 $(ECO_LAYOUT)/5_eco.odb: $(ECO_LAYOUT)/5_eco.stamp
-	RESULTS_DIR=$(ECO_LAYOUT) EXTRACT_STAGE=1_patched EXTRACT_LEFS="$(LAYOUT_LEF)" $(OPENROAD) -no_splash -threads $(THREADS) \
-	  -exit flow/extract.tcl > $(ECO_LAYOUT)/logs/1_extract.log 2>&1 || (tail -20 $(ECO_LAYOUT)/logs/1_extract.log; exit 1)
-	$(ECO_ENV) $(PNR) flow/functional_eco_repair.tcl > $(ECO_LAYOUT)/logs/5_eco.log 2>&1 \
-	  || (tail -20 $(ECO_LAYOUT)/logs/5_eco.log; exit 1)
-	@cat $(ECO_LAYOUT)/5_eco.txt
+	$(call eco_repair_round,2_repaired,5_eco)
 
 $(ECO_LAYOUT)/6_final.odb: $(ECO_LAYOUT)/6_final.stamp
 	$(ECO_ENV) $(PNR) flow/finish.tcl > $(ECO_LAYOUT)/logs/6_final.log 2>&1 \

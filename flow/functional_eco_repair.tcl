@@ -2,15 +2,18 @@ set flow_dir [file dirname [file normalize [info script]]]
 set results $::env(RESULTS_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-read_db $results/1_patched.odb
+# a round of repair reads one stage and its extraction and writes the next
+set from $::env(ECO_REPAIR_FROM)
+set to $::env(ECO_REPAIR_TO)
+read_db $results/$from.odb
 source $flow_dir/libraries.tcl
 source $flow_dir/eco_route.tcl
 source $::env(POST_CTS_SDC)
 
 # setup and hold of the patched layout on the open extractor's parasitics, which sign-off uses too, and
 # not on the router's own extraction. the hold margin is the release's.
-read_spef -corner slow $results/1_patched.spef
-read_spef -corner fast $results/1_patched.spef
+read_spef -corner slow $results/$from.spef
+read_spef -corner fast $results/$from.spef
 report_parasitic_annotation
 report_worst_slack -max
 report_worst_slack -min
@@ -47,15 +50,15 @@ foreach inst $locked {
 }
 global_route -end_incremental
 
-set violations [route_eco $results/5_eco_drc.rpt]
-check_placement -report_file_name $results/5_eco_check.txt
+set violations [route_eco $results/${to}_drc.rpt]
+check_placement -report_file_name $results/${to}_check.txt
 
-write_db $results/5_eco.odb
-write_def $results/5_eco.def
+write_db $results/$to.odb
+write_def $results/$to.def
 puts "functional eco repair: drc_violations $violations"
 
 extract_for_timing $platform/rcx_patterns.rules
-set report [open $results/5_eco.txt w]
+set report [open $results/$to.txt w]
 write_timing $report
 puts $report "drc_violations $violations"
 close $report
