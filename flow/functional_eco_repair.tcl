@@ -26,11 +26,15 @@ foreach inst [$block getInsts] {
   dict set start_masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# the ECO adds a few hundred cells, so area is cheap against slack here; the setup margin covers the
-# step from this extraction to the one after the repair's own routing
+# In the first round the copied logic misses by hundreds of ps, and its few hundred cells make area cheap
+# against slack. The second round only closes the margin, at the repair's own price, which in a trial
+# at the low price put 903 buffers on 19 endpoints. The setup margin covers the step from this
+# extraction to the one after the repair's own routing.
 global_route -start_incremental
 repair_design
-repair_area_price 20
+if {$from eq "1_patched"} {
+  repair_area_price 20
+}
 repair_timing -setup -skip_pin_swap -setup_margin 10
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 
