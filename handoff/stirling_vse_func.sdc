@@ -17,9 +17,9 @@ set vse $vse_instance
 # early and late arrival of each forwarded clock's rising edge at its pin, from the PLL output, and
 # of clk_reg at the register that the register port's budgets count from
 set vse_arrivals {
-  SS {284.30 332.14 266.11 312.20 106.71 125.77 102.42}
-  TT {224.90 262.15 208.75 244.72 77.28 90.41 74.19}
-  FF {190.24 221.14 175.95 205.63 60.43 70.59 58.44}
+  SS {285.53 333.49 268.69 315.03 106.72 125.78 102.42}
+  TT {226.00 263.32 210.91 247.05 77.29 90.41 74.20}
+  FF {191.24 222.25 177.81 207.64 60.43 70.61 58.44}
 }
 if {![dict exists $vse_arrivals $vse_corner]} {
   error "stirling_vse: vse_corner must be one of [dict keys $vse_arrivals]"

@@ -15,9 +15,9 @@ set vse $vse_instance
 
 # early and late arrival of clk_scan at the register that the tester's budgets count from
 set vse_arrivals {
-  SS {331.47 395.70}
-  TT {264.59 312.45}
-  FF {225.32 264.95}
+  SS {339.62 402.25}
+  TT {269.41 320.37}
+  FF {230.72 271.17}
 }
 if {![dict exists $vse_arrivals $vse_corner]} {
   error "stirling_vse: vse_corner must be one of [dict keys $vse_arrivals]"
