@@ -109,13 +109,21 @@ ECO_PATCH_NEW ?= $(ECO_SYNTH_NETLIST)
 ECO_NETLIST_PATCH = $(ECO_PATCH_DIR)/link_disable.patch
 ECO_PATCH_ARGS = --base $(ECO_PATCH_BASE) --new $(ECO_PATCH_NEW) --def $(ECO_PATCH_DEF) --lib $(EQUIV_LIBS)
 
-.PHONY: eco_patch eco_patch_case
+.PHONY: eco_patch eco_patch_case eco_patch_round
 
 eco_patch: $(ECO_NETLIST_PATCH)
 
+# eco_patch_rounds runs the generator, then proves its patched netlist equal to the synthesized one. A register that
+# the proof finds changed, where the generator's patterns and proofs saw none, is named to the generator for the
+# next round. Only a proved patch is kept.
 $(ECO_NETLIST_PATCH) $(ECO_PATCH_DIR)/patched.v &: $(ECO_PATCH_BASE) $(ECO_PATCH_DEF) $(ECO_PATCH_NEW) scripts/eco_patch.py
 	@mkdir -p $(ECO_PATCH_DIR)
-	python3 scripts/eco_patch.py $(ECO_PATCH_ARGS) --patch $(ECO_NETLIST_PATCH) --report $(ECO_PATCH_DIR)/link_disable.txt \
+	$(MAKE) eco_patch_rounds || { rm -f $(ECO_NETLIST_PATCH); exit 1; }
+
+# one round of the generator; named.txt lists the registers that the proof of an earlier round found changed
+eco_patch_round:
+	python3 scripts/eco_patch.py $(ECO_PATCH_ARGS) --changed $(ECO_PATCH_DIR)/named.txt \
+	  --patch $(ECO_NETLIST_PATCH) --report $(ECO_PATCH_DIR)/link_disable.txt \
 	  --netlist $(ECO_PATCH_DIR)/patched.v > $(ECO_PATCH_DIR)/eco_patch.log 2>&1 \
 	  || { tail -20 $(ECO_PATCH_DIR)/eco_patch.log; rm -f $(ECO_NETLIST_PATCH); exit 1; }
 	@grep -E 'changed endpoints|^ *[0-9.]+ s  patch:|check (passed|failed)' $(ECO_PATCH_DIR)/eco_patch.log

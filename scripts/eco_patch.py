@@ -1235,7 +1235,7 @@ class Eco:
 
     # changed endpoints
 
-    def detect(self, chunks, budget):
+    def detect(self, chunks, budget, named=()):
         base_model, new_model = self.base_model, self.new_model
         base_keys, new_keys = set(base_model.endpoints), set(new_model.endpoints)
         self.base_only = sorted(base_keys - new_keys)
@@ -1278,6 +1278,12 @@ class Eco:
                 changed[key] = "proof of the sample"
             elif verdict is None:
                 self.sample_open.append(key)
+        # registers that the proof of an earlier patch found changed, which the patterns and proofs above missed
+        for name in named:
+            key = f"reg:{name}"
+            if key not in base_keys & new_keys:
+                raise EcoError(f"{name} is no register of both netlists")
+            changed.setdefault(key, "named by the proof of an earlier patch")
         self.changed = changed
         return changed
 
@@ -1726,6 +1732,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="patched netlist to write")
     parser.add_argument("--check-only", action="store_true", help="check an existing patch")
     parser.add_argument("--chunks", type=int, default=4, help="random pattern sets of 16384 for the comparison")
+    parser.add_argument("--changed", help="file of registers, one a line, that a proof of an earlier patch found "
+                        "changed, taken as changed endpoints")
     arguments = parser.parse_args()
 
     start = time.time()
@@ -1743,7 +1751,11 @@ def main():
     placement = read_placement(arguments.def_file)
     log(f"base {len(base.cells)} cells, new {len(new.cells)} cells, {len(placement)} placed components")
     eco = Eco(masters, base, new, placement, log)
-    changed = eco.detect(arguments.chunks, 20000)
+    named = []
+    if arguments.changed:
+        with open(arguments.changed) as handle:
+            named = [line.strip() for line in handle if line.strip()]
+    changed = eco.detect(arguments.chunks, 20000, named)
     log(f"{len(changed)} changed endpoints, {len(eco.new_registers)} new registers; sample of {len(eco.sample)} "
         f"other endpoints proved, {len(eco.sample_open)} without an answer")
     eco.signatures()
