@@ -119,7 +119,6 @@ EQUIV_ECO_CANDIDATE ?= build/eco/patch/patched.v
 EQUIV_ECO_DIR ?= build/equiv_eco
 # only a proof passes; a case that must be refused sets 1, a difference found
 EQUIV_ECO_EXIT ?= 0
-EQUIV_ECO_LOCKUP = s/^\( *\)DLLx[0-9]*_ASAP7_75t_[RL] \(scan_lockup_[0-9_]*\) (\.Q(\([^)]*\)), \.CLK([^)]*), \.D(\([^)]*\)));/\1BUFx2_ASAP7_75t_R \2 (.Y(\3), .A(\4));/
 
 define EQUIV_ECO_JOB
 input_paths: [in/golden.v, in/candidate.v]
@@ -146,8 +145,10 @@ $(EQUIV_ECO_DIR)/in:
 equiv_eco: $(EQUIV_ECO_GOLDEN) $(EQUIV_ECO_CANDIDATE) | $(EQUIV_ECO_DIR)/in
 	sed -e '1,/;/s/\<scan_out *, *//' -e 's/^\( *\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/' \
 	  $(EQUIV_ECO_GOLDEN) > $(EQUIV_ECO_DIR)/in/golden.v
+	python3 scripts/lockup_buffers.py $(EQUIV_ECO_CANDIDATE) $(EQUIV_ECO_DIR)/in/candidate_buffers.v
 	sed -e '1,/;/s/\<scan_out *, *//' -e 's/^\( *\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/' \
-	  -e '$(EQUIV_ECO_LOCKUP)' $(EQUIV_ECO_CANDIDATE) > $(EQUIV_ECO_DIR)/in/candidate.v
+	  $(EQUIV_ECO_DIR)/in/candidate_buffers.v > $(EQUIV_ECO_DIR)/in/candidate.v
+	rm $(EQUIV_ECO_DIR)/in/candidate_buffers.v
 	@for copy in golden candidate; do \
 	  if grep -q '^ *output.*\<scan_out\>' $(EQUIV_ECO_DIR)/in/$$copy.v || ! grep -q 'wire \[15:0\] scan_out;' $(EQUIV_ECO_DIR)/in/$$copy.v; \
 	  then echo "scan_out left in the $$copy copy"; exit 1; fi; done
@@ -156,3 +157,21 @@ equiv_eco: $(EQUIV_ECO_GOLDEN) $(EQUIV_ECO_CANDIDATE) | $(EQUIV_ECO_DIR)/in
 	@status=0; cd "$$(realpath $(EQUIV_ECO_DIR))" && $(EQUIV) --config job.yaml > eqcheck.out 2>&1 || status=$$?; \
 	  grep -h Verdict eqcheck.out || tail -5 eqcheck.out; \
 	  if [ $$status -ne $(EQUIV_ECO_EXIT) ]; then echo "equivalence check: exit $$status, not $(EQUIV_ECO_EXIT)"; exit 1; fi
+
+# rounds of the functional ECO patch: the generator, then eqcheck on its patched netlist. A register that eqcheck
+# finds different is named to the next round of the generator, up to five rounds, and the registers named are
+# kept in the patch folder for the record.
+.PHONY: eco_patch_rounds
+eco_patch_rounds:
+	@: > $(ECO_PATCH_DIR)/named.txt; for round in 1 2 3 4 5; do \
+	  $(MAKE) -s eco_patch_round || exit 1; \
+	  status=0; $(MAKE) -s equiv_eco EQUIV_ECO_CANDIDATE=$(ECO_PATCH_DIR)/patched.v EQUIV_ECO_DIR=$(ECO_PATCH_DIR)/proof \
+	    > $(ECO_PATCH_DIR)/proof.log 2>&1 || status=$$?; \
+	  if [ $$status = 0 ]; then \
+	    grep -h Verdict $(ECO_PATCH_DIR)/proof/eqcheck.out; echo "eco patch: proved in round $$round"; exit 0; fi; \
+	  sed -n 's/.*Found difference for PO: \(.*\):data.*/\1/p' $(ECO_PATCH_DIR)/proof/eqcheck.out > $(ECO_PATCH_DIR)/found.txt; \
+	  if [ ! -s $(ECO_PATCH_DIR)/found.txt ]; then tail -5 $(ECO_PATCH_DIR)/proof.log; \
+	    echo "eco patch: the proof failed and named no register"; exit 1; fi; \
+	  echo "eco patch: round $$round, the proof found $$(cat $(ECO_PATCH_DIR)/found.txt) changed"; \
+	  cat $(ECO_PATCH_DIR)/found.txt >> $(ECO_PATCH_DIR)/named.txt; \
+	done; echo "eco patch: not proved after five rounds"; exit 1
