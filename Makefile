@@ -26,7 +26,9 @@ help:
 	@echo "make gds          clock tree, routing, finishing and the GDS"
 	@echo "make views        the hand-off views of the final layout in build/views (views_layout, views_lib,"
 	@echo "                  views_sdc), and make handoff copies the small ones into handoff/"
-	@echo "make signoff      everything from a clean build to GDS, the sign-off command and the own checks"
+	@echo "make signoff      both releases from a clean build to GDS, the sign-off command and the own checks"
+	@echo "make eco_gds      the release 1.1 ECO on the 1.0 database (eco_src, eco_synth, eco_patch first)"
+	@echo "make eco_views    the 1.1 hand-off views; eco_acceptance, eco_own_checks, eco_equivalence, eco_signoff"
 	@echo "make model        the protocol model checks (outside CI)"
 	@echo "make mutant_proofs  the equivalence proofs of the surviving mutants (outside CI)"
 	@echo "make acceptance   the hand-off views read into a test top and checked against the final layout"
@@ -85,8 +87,15 @@ signoff:
 	$(MAKE) acceptance
 	$(MAKE) own_checks
 	$(MAKE) equivalence
+	$(MAKE) -j 2 signoff_1_0 signoff_1_1
+
+# the sign-off of release 1.0 runs beside the making of the ECO, and each holds its largest process under 17 GB
+.PHONY: signoff_1_0 signoff_1_1
+signoff_1_0:
 	$(MAKE) full_signoff
 	$(call own_check,python3 scripts/pll_ir_report.py $(SIGNOFF_OUT)/full/ir,pll_ir)
+
+signoff_1_1:
 	$(MAKE) eco_gds
 	$(MAKE) eco_views
 	$(MAKE) eco_acceptance
