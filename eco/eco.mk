@@ -94,7 +94,14 @@ $(ECO_LAYOUT)/6_final.odb: $(ECO_LAYOUT)/6_final.stamp
 	  || (tail -20 $(ECO_LAYOUT)/logs/6_final.log; exit 1)
 	@cat $(ECO_LAYOUT)/6_final.txt
 
-$(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/6_final.odb scripts/merge_gds.py $(PLL_LEF)
+# the final figures on the sign-off extraction, which the flow check reads for a layout made by the ECO
+$(ECO_LAYOUT)/6_final_extracted.txt: $(ECO_LAYOUT)/6_final.odb flow/eco_timing.tcl flow/extract.tcl
+	RESULTS_DIR=$(ECO_LAYOUT) EXTRACT_STAGE=6_final EXTRACT_LEFS="$(LAYOUT_LEF)" $(OPENROAD) -no_splash -threads $(THREADS) \
+	  -exit flow/extract.tcl > $(ECO_LAYOUT)/logs/6_extract.log 2>&1 || (tail -20 $(ECO_LAYOUT)/logs/6_extract.log; exit 1)
+	$(ECO_ENV) $(PNR) flow/eco_timing.tcl > $(ECO_LAYOUT)/logs/6_timing.log 2>&1 || (tail -20 $(ECO_LAYOUT)/logs/6_timing.log; exit 1)
+	@cat $@
+
+$(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/6_final.odb $(ECO_LAYOUT)/6_final_extracted.txt scripts/merge_gds.py $(PLL_LEF)
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_LAYOUT)/6_final.def --top stirling_vse \
 	  --tech $(PLATFORM)/KLayout/asap7.lyt --lef $(LAYOUT_LEF) --gds $(CELL_GDS) \
 	  --black-box '$(BLACK_BOXES)' --output $@

@@ -44,7 +44,8 @@ def main():
         else:
             routed = read_figures(results / "5_route.txt") | read_figures(results / "5_global.txt") \
                 | read_figures(results / "5_eco.txt")
-        final = read_figures(results / "6_final.txt")
+        # the ECO's final setup and hold are judged on the sign-off extraction, as its repair is
+        final = read_figures(results / ("6_final_extracted.txt" if eco else "6_final.txt"))
     except (OSError, ValueError) as error:
         print(f"check_flow: FAIL, cannot read the reports: {error}")
         return 1

@@ -1,0 +1,16 @@
+set flow_dir [file dirname [file normalize [info script]]]
+set results $::env(RESULTS_DIR)
+
+# the ECO layout's own figures on the open extractor's parasitics, which sign-off uses too
+read_db $results/6_final.odb
+source $flow_dir/libraries.tcl
+source $::env(POST_CTS_SDC)
+read_spef -corner slow $results/6_final.spef
+read_spef -corner fast $results/6_final.spef
+report_parasitic_annotation
+set report [open $results/6_final_extracted.txt w]
+write_timing $report
+close $report
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -format end
