@@ -31,19 +31,19 @@ committed = "handoff/stirling_vse_chains.txt"
 built = "build/eco/views/stirling_vse_chains.txt"
 
 # goals of the ECO against the 1.0 final database, the specification's ECO rules in figures. The bounds hold
-# the ECO to the change and its repair, well under a new layout of the block's 97,800 cells and 99,800 nets.
+# the ECO to the change and its repair, far under a new layout of the block's 97,800 cells and 99,800 nets.
 [[goal]]
-figure = "cells_added"         # the patch's 586 cells, 30 of them flops, and the repair's buffers and hold cells
-max = 2000
+figure = "cells_added"         # the patch's 592 cells, 30 of them flops, and the repair's hold and slew cells
+max = 1200
 
 [[goal]]
 figure = "cells_removed"       # only released cells of the changed logic that the patch leaves without a load
-max = 200
+max = 150
 
 [[goal]]
 figure = "cells_moved"         # only cells that the repair resized, or that stood where a new cell needed room
-max = 400
+max = 200
 
 [[goal]]
-figure = "nets_rerouted"       # the patch's nets and those it touched, the repair's, and neighbours the router moved
-max = 10000
+figure = "nets_rerouted"       # the patch's nets and those it touched, the repair's, and the nets that the route
+max = 8000                     # took up again within 5 um of its leftover markers
