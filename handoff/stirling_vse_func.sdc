@@ -17,9 +17,9 @@ set vse $vse_instance
 # early and late arrival of each forwarded clock's rising edge at its pin, from the PLL output, and
 # of clk_reg at the register that the register port's budgets count from
 set vse_arrivals {
-  SS {285.53 333.49 268.69 315.03 106.72 125.78 102.42}
-  TT {226.00 263.32 210.91 247.05 77.29 90.41 74.20}
-  FF {191.24 222.25 177.81 207.64 60.43 70.61 58.44}
+  SS {283.74 331.56 267.97 314.28 106.72 125.78 102.42}
+  TT {224.46 261.73 210.32 246.51 77.29 90.41 74.20}
+  FF {189.88 220.74 177.33 207.15 60.40 70.64 58.44}
 }
 if {![dict exists $vse_arrivals $vse_corner]} {
   error "stirling_vse: vse_corner must be one of [dict keys $vse_arrivals]"

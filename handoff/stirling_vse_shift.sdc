@@ -15,9 +15,9 @@ set vse $vse_instance
 
 # early and late arrival of clk_scan at the register that the tester's budgets count from
 set vse_arrivals {
-  SS {339.62 402.25}
-  TT {269.41 320.37}
-  FF {230.72 271.17}
+  SS {336.43 399.60}
+  TT {267.30 317.35}
+  FF {229.30 267.73}
 }
 if {![dict exists $vse_arrivals $vse_corner]} {
   error "stirling_vse: vse_corner must be one of [dict keys $vse_arrivals]"
