@@ -149,10 +149,15 @@ eco_patch_case: $(ECO_NETLIST_PATCH)
 	$(MAKE) equiv_eco EQUIV_ECO_GOLDEN=$(ECO_PATCH_NEW) EQUIV_ECO_CANDIDATE=$(ECO_PATCH_CASE)/patched.v \
 	  EQUIV_ECO_DIR=$(ECO_PATCH_CASE)/equiv EQUIV_ECO_EXIT=1
 
+# the final netlist of the ECO layout, made here because the sub-makes below take the database as it stands
+$(ECO_LAYOUT)/6_final.v: $(ECO_LAYOUT)/6_final.odb flow/write_netlist.tcl
+	NETLIST_DB=$< NETLIST_OUT=$@ $(PNR) flow/write_netlist.tcl > $(ECO_LAYOUT)/logs/write_netlist.log 2>&1 \
+	  || (tail -20 $(ECO_LAYOUT)/logs/write_netlist.log; rm -f $@; exit 1)
+
 # views, acceptance and own checks of the ECO layout, by the release's own targets on the ECO's folders;
 # -o keeps the sub-make from remaking the ECO's final database by the 1.0 flow's rules
 ECO_VIEWS ?= $(ECO_DIR)/views
-ECO_FILES = $(ECO_LAYOUT)/6_final.odb $(ECO_LAYOUT)/6_final.gds
+ECO_FILES = $(ECO_LAYOUT)/6_final.odb $(ECO_LAYOUT)/6_final.gds $(ECO_LAYOUT)/6_final.v
 ECO_MAKE = $(MAKE) FLOW_RESULTS=$(ECO_LAYOUT) BUILD=$(ECO_LAYOUT) VIEWS=$(ECO_VIEWS) \
   SCAN_DB=$(ECO_LAYOUT)/6_final.odb SCAN_NETLIST=$(ECO_LAYOUT)/6_final.v SCAN_CHAINS=$(ECO_LAYOUT)/scan_chains.txt \
   SCAN_LOG=$(ECO_DIR)/sim/scan_shift.log SIM_DIR=$(ECO_DIR)/sim $(addprefix -o ,$(ECO_FILES))
@@ -189,7 +194,6 @@ eco_own_checks: eco_src eco_layout_checks
 eco_equivalence: eco_synth $(ECO_FILES)
 	$(MAKE) equiv EQUIV_RTL="$(ECO_RTL)" EQUIV_NETLIST=$(ECO_SYNTH_NETLIST) EQUIV_HINTS=$(ECO_SYNTH_DIR)/stages \
 	  EQUIV_DIR=$(ECO_DIR)/equiv_rtl
-	$(ECO_MAKE) $(ECO_LAYOUT)/6_final.v
 	$(call own_check,$(MAKE) equiv_eco EQUIV_ECO_CANDIDATE=$(ECO_LAYOUT)/6_final.v EQUIV_ECO_DIR=$(ECO_DIR)/equiv_layout,eco_equiv_layout)
 
 # the patched testbench, coverage and mutants on the patched rtl; CI leaves the mutants to make signoff, whose

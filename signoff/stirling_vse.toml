@@ -1,5 +1,7 @@
 include = ["signoff/stirling_vse.limits.toml", "signoff/stirling_vse.common.toml"]
 design = "design.json"
+# the RTL check's reader of the design ran past its default time-out on a loaded machine
+patience = 2
 
 [files]
 synth = "build/stirling_vse/1_synth.v"

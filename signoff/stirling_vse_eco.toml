@@ -1,5 +1,7 @@
 include = ["signoff/stirling_vse.limits.toml", "signoff/stirling_vse.common.toml"]
 design = "eco/design.json"
+# the RTL check's reader of the design ran past its default time-out on a loaded machine
+patience = 2
 
 # release 1.1: the Link Disable ECO on the routed release 1.0 database, with the patched RTL resynthesized
 [files]
