@@ -19,3 +19,23 @@ stirling_vse,synth_cells,80536
 stirling_vse,timed_endpoints,96914
 stirling_vse,window_hold_over_bridges,6
 stirling_vse,wire_length_um,856955
+stirling_vse_eco,bench_bridges,28
+stirling_vse_eco,bench_downstream_flits_per_cycle,1
+stirling_vse_eco,bench_downstream_latency_cycles,7
+stirling_vse_eco,bench_upstream_flits_per_cycle,1
+stirling_vse_eco,bench_upstream_latency_cycles,7
+stirling_vse_eco,bench_window_hold_cycles,34
+stirling_vse_eco,cell_area_um2,16716.8
+stirling_vse_eco,core_area_um2,38069.1
+stirling_vse_eco,die_area_um2,39880.5
+stirling_vse_eco,excepted_endpoints,17570
+stirling_vse_eco,exceptions,22
+stirling_vse_eco,hold_slack_ns,0.012309
+stirling_vse_eco,max_delays_ns,15.8333
+stirling_vse_eco,period_ns,10
+stirling_vse_eco,power_mw,166.517
+stirling_vse_eco,setup_slack_ns,0.010469
+stirling_vse_eco,synth_cells,80827
+stirling_vse_eco,timed_endpoints,97034
+stirling_vse_eco,window_hold_over_bridges,6
+stirling_vse_eco,wire_length_um,872829
