@@ -15,6 +15,33 @@ points it models under the pair's two bumps. The fakeram and fakeregfile views a
 so every figure that rests on them is marked as an estimate. Coordinates are block coordinates in um, with the
 origin at the south-west corner of the die.
 
+Release 1.1
+===========
+
+Release 1.1 gives Link Disable its effect (interface specification, Hot-plug and Routing). It is an ECO on the routed
+release 1.0 database (runs/eco_link_disable.rst), so for the top:
+
+- The outline, every pin (name, layer, shape and place), the pin order, the M9 straps, the bumps and feed points and
+  the supply pins are those of release 1.0. The ECO's sign-off holds outline, pins and pin order to the 1.0 layout,
+  the hand-off pin check holds the 1.1 layout to the 1.0 abstract, and the 1.1 abstract equals it.
+- The Liberty views, the SDC files and the chain lists are written again from the ECO layout, and the netlist and
+  SPEF with them. The 30 new flops are on chains 9 and 10, which now hold 1,427 and 1,421 flops (1,409 in 1.0), so a
+  load of the longest chain takes 1,427 shift cycles (14.27 us at 100 MHz).
+- In the SDC files only the clock arrivals at the pins moved, by at most 2.1 ps in functional mode and 5.0 ps in
+  shift mode.
+- In the Liberty views the hold cells and resized cells of the ECO's repair moved the arcs of many pins. At SS,
+  633 of the 2,747 setup and hold tables and 665 of the 1,288 clock-to-output tables changed by more than 5 ps. The
+  largest functional change is 54.7 ps more setup on ``path_lost[9]`` and ``path_lost[11]`` against ``clk_east``,
+  and in shift mode 71.0 ps more setup on ``rst_n`` and 49.9 ps more clock-to-output on ``up_tx_valid``. The
+  block's own port timing with these views (scripts/port_timing.tcl) still meets every budget (see Port budgets
+  for the figures of release 1.1 in runs/eco_link_disable.rst), and the acceptance check accepts them.
+- Firmware writes dword 0x70 of a bridge only while the bridge is inactive, and writes it again whenever it
+  activates a bridge for another device, which clears a Link Disable left from the bridge's last use. The block does
+  not reset the device behind a disabled link.
+
+The 1.0 views stay in handoff/release_1.0/, and handoff/ holds those of 1.1. Figures in the sections below are those
+of release 1.0 unless a section names release 1.1.
+
 Outline
 =======
 

@@ -153,8 +153,31 @@ something.
      - 0
      - 282.42 x 141.21
      - pins fixed
+   * - release 1.1 ECO, first form of the change: patch of 1,568 cells routed on the 1.0 database
+     - ECO
+     - 28
+     - ECO route
+     - -886.2
+     - -55.78
+     - -12.6
+     - 3,019 (incremental)
+     - 22,871
+     - 282.42 x 141.21
+     - Link Disable ECO
+   * - release 1.1 ECO, final form: patch of 592 cells, two repair rounds on the sign-off extraction
+     - ECO
+     - 28
+     - GDS
+     - +10.1 (sign-off extraction; router -7.4)
+     - 0
+     - +12.3 (FF)
+     - not counted
+     - 0
+     - 282.42 x 141.21
+     - Link Disable ECO
 
 The release run rebuilt the layout of the fourth sign-off run exactly (final DEF checksum 645bdeb53611), so its flow
 figures are those of that row. The run with fixed pins rebuilt it again from the floorplan, equal but for the status
-of 644 pins (final DEF checksum 9d3a1d98fd3d). The mutant proofs record covers a check outside the flow, the proofs that the two survivors of the sign-off mutant
+of 644 pins (final DEF checksum 9d3a1d98fd3d). The two ECO rows start from that layout, and their RTL column names
+the patched copy of eco/rtl.patch; the record gives every form of the change between them. The mutant proofs record covers a check outside the flow, the proofs that the two survivors of the sign-off mutant
 draw leave the ports unchanged.
