@@ -1,0 +1,184 @@
+================================
+Release 1.1: the Link Disable ECO
+================================
+
+Release 1.1 gives Link Disable its effect as an ECO on the routed release 1.0 database (final DEF checksum
+9d3a1d98fd3d, the 1.0 layout with its pins fixed from the pin table). The RTL change is eco/rtl.patch, which
+``make eco_src`` applies to a copy. The copy is synthesized with the release script, scripts/eco_patch.py computes the
+functional patch of the 1.0 routed netlist from that synthesis, and flow/functional_eco.tcl applies it to the routed
+database. Two rounds of flow/functional_eco_repair.tcl then repair setup and hold on the sign-off extraction
+(flow/extract.tcl), and flow/finish.tcl fills the rows as in the release.
+
+How the patch is found
+======================
+
+The generator evaluates the 1.0 routed netlist and the patched synthesis on random bit-parallel patterns, with every
+register, macro output and input port a shared variable. A register, clock-gate enable, macro input or output whose
+next state differs is an endpoint of the patch, and the 14 endpoints that read a new register are proved changed or
+unchanged. The patched synthesis's logic of each endpoint is copied back from the endpoint until it meets a net that
+the 1.0 netlist already has. Each such cut is proved equal, by exhaustive simulation up to 18 inputs and by SAT
+above, and near-constant signatures are never cut. The copied cells keep the synthesis's masters, new registers keep
+their synthesis names, and 1.0 cells left without a load are removed. The generator checks its own result on all
+24,751 endpoints with 32,794 patterns, and the equivalence checker proves the patched netlist equal to the patched
+synthesis.
+
+The form of the RTL change decided the size of the patch
+========================================================
+
+The first form of the change built what the interface asks for in the most direct way. Its patch could not be
+routed, and each later form kept more of the released logic as it was:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 10 12 12 22
+
+   * - form of the RTL change
+     - cells added
+     - cells removed
+     - markers after routing
+     - setup (ps)
+     - worst path
+   * - a flop of the link state per bridge and two path selects per bridge; stage 6 selects Link Disable by the
+       resolved bridge number; the bus rewrite follows the new decision
+     - 1,568
+     - 259
+     - 22,871
+     - -886 (placed, unrepaired)
+     - incremental global route overflowed by 3,019 above the lower SRAM row
+   * - the bus rewrite keeps its path condition, since a header that is not forwarded is never captured
+     - 1,430
+     - 121
+     -
+     -
+     - not routed
+   * - DLL state changed from the existing path change select
+     - 1,393
+     - 97
+     - 21,465
+     - -878 (unrepaired)
+     - overflow 2,560 at the same place
+   * - a toggle flop from the engine and the status select for the addressed bridge, no path select per bridge
+     - 671
+     - 102
+     - 0
+     - -113 (after repair)
+     - Link Disable flop, 28-to-1 select, stage 6 clock-gate enable
+   * - Link Disable picked with the resolved bridge in stage 5
+     - 636
+     - 104
+     - 13
+     - -18.5 (after repair)
+     - Link Disable flop, read data select, completion data
+   * - Link Active read from the SRAM's copy of Link Disable; markers' nets routed again; area priced low in repair
+     - 635
+     - 93
+     - 0
+     - -107.3 (after repair)
+     - copied decision cone into the stage 6 clock-gate enables, only sized by the repair on extracted wires
+   * - the released decisions and path events kept as nets, with Link Disable gating behind them
+     - 586
+     - 92
+     - 0
+     - -15.1 after one round (router's extraction), +3.1 on the sign-off extraction
+     - path select into DLL state changed, stage 6 clock-gate enables
+   * - the same, with the two read-data registers that the proof found missing (the release form)
+     - 592
+     - 98
+     - 0
+     - +10.1 on the sign-off extraction after two rounds
+     - stage 6 clock-gate enables
+
+Setup figures of the table are the router's extraction at SS after the stage named, unless the row says otherwise.
+The generator copies the logic of a changed endpoint up to the first nets that the 1.0 netlist shares, and where
+synthesis had merged Link Disable deep into a decision, no such net was near the endpoint: the copy rebuilt whole
+decision cones, eight levels deep, from synthesis cells sized for ideal wires. On extracted wires the repair only
+resizes cells, so it could not win those paths back. With the released decisions kept as nets (``(* keep *)``) the
+copy stops at them, and the change is two or three gates behind the released logic.
+
+The release form
+================
+
+The generator ran in rounds around the proof. In the first round its patterns and proofs found 55 changed
+endpoints, and the equivalence checker found ``u_config_engine.result_q[29]`` different in its patched netlist: Link
+Active now reads the SRAM's copy of Link Disable, a read that no new register feeds and that the random patterns
+never decoded. Named to the second round, that register was patched, and the proof then found
+``u_config_engine.cpl_flit0[125]``, the same bit on the completion path. The third round's patch was proved equal
+(``make eco_patch``, build/eco/patch/named.txt). The patched synthesis is proved equal to the patched RTL too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - release form
+   * - patch
+     - 592 cells (30 flops), 592 nets, 98 cells removed, 333 cut points, 56 changed endpoints
+   * - patch stage
+     - 0 start cells moved by the placement of the new cells; the first bounded route left 22 markers beside the
+       lower SRAM row's top corners, and two rounds of routing again the nets within 5 um (3,290 and 639 nets) left
+       none
+   * - first repair round
+     - from -262.7 ps of setup on the sign-off extraction: 264 cells resized, 177 hold cells, no marker left
+   * - second repair round
+     - from +7.2 ps: 32 cells resized, 36 hold cells, no marker left
+   * - final, sign-off extraction (flow/eco_timing.tcl)
+     - setup +10.1 ps, hold +12.3 ps (FF), +31.0 ps (SS); the router's own extraction reads -7.4 ps of setup
+   * - frozen against the 1.0 final DEF (sign-off)
+     - pins, pin order and outline unchanged; 812 cells added (592 of the patch, 213 hold cells, 7 slew cells), 98
+       removed, 203 resized, 40 moved, 6,604 nets rerouted
+
+Checks of the release form
+=========================
+
+On the final ECO layout, in this checkout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check
+     - result
+   * - function checks of the patched copy (sign-off, build/signoff/eco_function)
+     - bench 17 of 17 items, the link_disable run included; coverage 98.2% of lines and 97.1% of branches; mutants
+       96.7% overall and 90.0% in control logic, with survivors down_pipe.sv:127 and window_walk.sv:246 (both
+       proved harmless on release 1.0) and config_engine.sv:646 in the new logic (see below)
+   * - equivalence (``make eco_equivalence``)
+     - the patched synthesis equal to the patched RTL (EQUIVALENT, mode replace with the synthesis hints), and the
+       ECO netlist equal to the patched synthesis register by register (EQUIVALENT, mode strict)
+   * - hand-off views and acceptance (``make eco_handoff eco_acceptance``)
+     - acceptance PASS; the abstract equal to 1.0's; chains 9 and 10 of 1,427 and 1,421 flops
+   * - own checks (``make eco_own_checks``)
+     - flow check on the sign-off extraction: setup +10.1 ps, hold +12.3 ps, 0 router markers; port timing: no
+       group negative at SS, TT or FF, least +69.9 ps of setup (SS, east inputs) and +41.0 ps of hold (FF, east
+       outputs); insertion 334.7 ps with the late derate (limit 380); PLL keep-out clear; SLVT 0%; the 1.0
+       abstract's outline and pins equal the ECO layout's; four-state reset check and scan shift through the 16
+       chains pass
+   * - sign-off
+     - the whole run with ``--record`` passed 29 checks and failed the RTL check, whose reader ran past its time-out
+       on a machine shared with two other sign-off runs. With ``patience = 2`` the RTL check alone passed, and the
+       release run on commit 4017df7 ended in ``SIGNOFF PASS stirling_vse_eco: 31 passed`` (not applicable:
+       antenna, levels, faults): setup +10.5 ps at SS, hold +12.3 ps at FF, IR drop VDD 1.42% and VSS 1.82%, power
+       166.5 mW, DRC 0
+
+The survivor in the new logic makes ``op_kind == KIND_CONFIG`` always true in the Link Disable write. Only a
+topology write also reaches the engine's write state with a dword of 0x70, and at 28 bridges its bridge index is 28,
+which has no Link Disable flop, so the mutant cannot change a port. This rests on reading the RTL, not on a proof.
+
+What failed on the way, besides the forms above:
+
+- The router's own ECO command (``update_netlist``, tools/README.rst) took the routed 1.0 database to the patched
+  synthesis by undoing its scan: 22,530 registers changed kind and 31,214 cells went.
+- On extracted wires the router's timing repair only resizes cells. A trial with placement estimates buffered and
+  rebuilt logic but resized 33,783 cells of the 1.0 layout, so the repair stays on extracted wires, and the RTL's
+  kept nets do the rest.
+- A second repair round at the low area price of the first put 903 buffers on 19 endpoints that missed the 10 ps
+  margin by a few ps. The second round now runs at the repair's own price and resized 32 cells instead.
+- The bounded route left 1 to 13 markers beside the lower SRAM row's top corners in three layouts, and the router's
+  own mending did not clear them. Routing again only the nets that the markers named, or those within 2 um, left 2;
+  within 5 um and with another seed of the router, none.
+- The patch stage did not repeat exactly: two runs of the same patch on the same 1.0 database read -272.3 and -274.3
+  ps of setup after the first route, and the second needed the rounds of routing again where the first did not. The
+  detailed route is the only step of the ECO that is known to vary; the 1.0 flow still repeats exactly.
+- The generator's detection is by patterns, proofs of the endpoints that read new registers, and a sample of 200
+  others. It missed the two read-data registers above, which the rounds around the proof caught, so the patch rests on
+  the equivalence checker's proof and not on the patterns.

@@ -3,97 +3,127 @@
 Stirling-VSE is the PCIe virtual switch emulator of a USB4 dock controller. It shows the host one virtual PCIe
 switch hierarchy of 28 bridges over 16 tunnel paths, carries one 128-bit flit a cycle in each direction between the
 host-side adapter (west) and the router's downstream side (east), answers configuration requests from SRAM, remaps
-requester and completer IDs, and handles hot-plug with Unsupported Request and MSI. It is one flat ASAP7 block at
-1.2 GHz from a ring PLL (a black box with views written here), with 26 SRAMs and about 80,500 cells.
+requester and completer IDs, and handles hot-plug and Link Disable with Unsupported Request and MSI. It is one flat
+ASAP7 block at 1.2 GHz from a ring PLL (a black box with views written here), with 26 SRAMs and about 80,500 cells.
 
-![floorplan of the release 1.0 layout](doc/images/layout.png)
+![floorplan of the release 1.1 layout](doc/images/layout_1_1.png)
 
-The release 1.0 layout (282.42 x 141.21 um, the layout of commit 7777543, final DEF checksum 645bdeb53611) without
-its wiring, drawn by `make layout_picture` (scripts/layout_picture.py): standard cells over their rows, the SRAMs
-and register files with their pin edges dark, the ring PLL with its keep-out hatched, and the signal pins as ticks
-coloured by port group, as the legend gives.
+The release 1.1 layout (282.42 x 141.21 um) without its wiring, drawn by `make layout_picture`
+(scripts/layout_picture.py) from the final DEF of the ECO layout of commit 845596b: standard cells over their rows, the 592 cells of the Link
+Disable ECO in red, the SRAMs and register files with their pin edges dark, the ring PLL with its keep-out hatched,
+and the signal pins as ticks coloured by port group. doc/images/layout.png is the same picture of release 1.0.
 
-**Release 1.0, signed off.** Release 1.0 signs off the layout of commit 7777543 (final DEF checksum 645bdeb53611)
-with the configuration, checks and hand-off views of commit 7e740b9. `make signoff` on a clean clone of 7e740b9,
-with an empty build folder, rebuilt that same layout, built the hand-off views (equal to the committed ones), passed
-every own check, including the acceptance of the views as the chip top reads them, and ended with the sign-off
-command's release bars in `SIGNOFF PASS stirling_vse: 29 passed` in both modes at SS, TT and FF, with
-signoff/pending empty. The clone could not reach the locked limits, so its lock check had nothing to compare; a
-second release run in this checkout, on the same layout and views, compared them too. The run record is
-runs/handoff_release.rst. Figures below come from the release run unless a row says otherwise, and later commits
-change documents only.
+**Release 1.1: signed off in this checkout, not yet from a clean clone.** Release 1.1 is the Link Disable ECO on the
+routed 1.0 database. Its sign-off configuration (signoff/stirling_vse_eco.toml, same locked limits) ran on the
+final ECO layout in this checkout: with the release bars and an empty pending list it ended in `SIGNOFF PASS
+stirling_vse_eco: 31 passed` (not applicable: antenna, levels, faults), in both modes at SS, TT and FF, on commit
+4017df7, whose runs/signoff.csv holds the figures of the run before it. The own checks, both equivalence
+proofs, the hand-off views of the ECO layout and their acceptance passed on the same layout; the ECO's frozen figures
+are 812 cells added, 98 removed, 40 moved and 6,604 nets rerouted, with no change of outline, pins or pin order.
+`make signoff` now makes and signs off both releases from a clean build, but it has not been run from a clean clone
+since the ECO was added, so the 1.1 layout of a clean build is not yet shown to pass: the ECO's routing does not
+repeat exactly (see Open).
+
+**Release 1.0** signed off the layout of commit 7777543 (final DEF checksum 645bdeb53611) with the configuration,
+checks and views of commit 7e740b9: `make signoff` on a clean clone of 7e740b9 ended in `SIGNOFF PASS
+stirling_vse: 29 passed` with the release bars (runs/handoff_release.rst). The flow now places every pin from a
+committed table, fixed, and rebuilds that layout with only the pins' status changed from PLACED to FIXED (final DEF
+checksum 9d3a1d98fd3d, runs/pins_fixed.rst). A whole sign-off run of the 1.0 configuration on the rebuilt layout in
+this checkout passed the 19 checks that it reached (lock, rebuilt, size, placement, structure, design, crossings,
+coverage, LVS, bench, equivalence, grid, parasitics, electrical, slack, corners, RTL, power, macros) before the
+kernel ended it for memory while two other runs shared the machine; the checks after those (mutants, gate-level
+simulation, routing, IR, DRC, SDC, constraints, exceptions, clocks, goals, record) were started again on it in a second run with those checks alone, which had not ended when this was written.
 
 ## Targets
 
-| target | limit | measured | run |
+Release 1.0 figures come from its release run on the layout of commit 7777543 (runs/handoff_release.rst), which the
+flow rebuilds with its pins fixed (final DEF checksum 9d3a1d98fd3d, runs/pins_fixed.rst). Release 1.1 figures come
+from the ECO sign-off runs in this checkout on the ECO layout of commit 845596b (runs/eco_link_disable.rst).
+
+| target | limit | release 1.0 | release 1.1 (ECO) |
 |---|---|---|---|
-| bridges | 12 to 40, nearest 80,000 cells | 28 (80,536 cells at synthesis) | runs/bridge_count.rst, sign-off figures |
-| throughput, each direction | 1.0 flit a cycle | 1.000 and 1.000 | sign-off bench |
-| edge-to-edge latency | at most 9 cycles | 7 and 7 | sign-off bench |
-| window hold | at most BRIDGES + 8 = 36 | 34 | sign-off bench |
-| setup, 5% OCV, 25 ps uncertainty | slack >= 0 | +52.5 ps at SS (TT +184.1, FF +227.3, both at output ports); shift +2543.1 / +2695.9 / +2779.5 (at reg_ack); TNS 0 | sign-off slack |
-| hold, 8 ps uncertainty | slack >= 0 | +37.7 / +24.1 / +12.3 ps at SS / TT / FF, in func and shift alike | sign-off slack |
-| stream and path-loss ports | 333, 417 and 375 ps from clk_west or clk_east at the pin | least slack +78.8 ps setup (SS), +40.0 ps hold (FF) | scripts/port_timing.tcl on sign-off's parasitics of run 4 |
-| hand-off views | accepted by a test top at the outline | abstract, GDS, ports and SDC equal; port slacks -13.1 to +4.7 ps (func) and -32.3 to +3.9 ps (shift) from the block's | make acceptance |
-| clock insertion from the PLL output | at most 380 ps | 335.0 ps with the late derate (319.0 without) | scripts/insertion_delay.tcl |
-| starting utilization | 62% | 62.05% | floorplan |
-| SLVT share | at most 32% | 0.0% of cells | scripts/cell_report.py |
-| signal layers | M1 to M7 | M2 to M7 routed | sign-off routing |
-| keep-out and PLL area | no cell within 5 um, no M1 to M6 shape over the PLL | clear | scripts/keepout_report.tcl |
-| router violations, overflow | 0 | 0, 0 | flow and sign-off routing |
-| DRC | no class beyond a stock block's | 0 | sign-off drc |
-| frequency monitor | flag at 0.3%, none at 0.1% | flags at +-0.3%, none at +-0.1% | testbench monitor |
-| static IR drop | 2% on each net | VDD 1.42%, VSS 1.82%, VDD_PLL 0.19%, VSS_PLL 0.23% | sign-off ir, scripts/pll_ir_report.py |
-| power | | 166.4 mW (SRAMs and PLL 137.2 mW) | sign-off power |
+| bridges | 12 to 40, nearest 80,000 cells | 28 (80,536 cells at synthesis) | 28 (592 cells added by the patch) |
+| throughput, each direction | 1.0 flit a cycle | 1.000 and 1.000 | 1.000 and 1.000 |
+| edge-to-edge latency | at most 9 cycles | 7 and 7 | 7 and 7 |
+| window hold | at most BRIDGES + 8 = 36 | 34 | 34 |
+| setup, 5% OCV, 25 ps uncertainty | slack >= 0 | +52.5 ps at SS (TT +184.1, FF +227.3); shift +2543.1 at SS; TNS 0 | +10.5 ps at SS (TT +179.6, FF +222.9, the FF one at output ports); shift +2543.1 / +2695.9 / +2779.5 (outputs); TNS 0 |
+| hold, 8 ps uncertainty | slack >= 0 | +37.7 / +24.1 / +12.3 ps at SS / TT / FF | +37.3 / +24.4 / +12.3 ps at SS / TT / FF, in func and shift alike |
+| stream and path-loss ports | 333, 417 and 375 ps from clk_west or clk_east at the pin | least slack +78.8 ps setup (SS), +40.0 ps hold (FF) | +69.9 ps setup (SS, east inputs), +41.0 ps hold (FF, east outputs) |
+| hand-off views | accepted by a test top at the outline | abstract, GDS, ports and SDC equal; port slacks within tolerance | the same; abstract equal to 1.0's |
+| outline, pins, pin order | unchanged after hand-off | frozen at RTL freeze | 0 changes against the 1.0 layout (sign-off frozen) |
+| ECO size | goals of the ECO configuration | | 812 cells added, 98 removed, 40 moved, 6,604 nets rerouted (at most 1,200, 150, 200 and 8,000) |
+| clock insertion from the PLL output | at most 380 ps | 335.0 ps with the late derate | 334.7 ps with the late derate |
+| starting utilization | 62% | 62.05% | (layout of 1.0) |
+| SLVT share | at most 32% | 0.0% of cells | 0.0% of cells |
+| signal layers | M1 to M7 | M2 to M7 routed | M2 to M7 routed |
+| keep-out and PLL area | no cell within 5 um, no M1 to M6 shape over the PLL | clear | clear |
+| router violations | 0 | 0 | 0 |
+| DRC | no class beyond a stock block's | 0 | 0 |
+| static IR drop | 2% on each net | VDD 1.42%, VSS 1.82%, VDD_PLL 0.19%, VSS_PLL 0.23% | VDD 1.42%, VSS 1.82%, VDD_PLL 0.19%, VSS_PLL 0.23% |
+| power | | 166.4 mW (SRAMs and PLL 137.2 mW) | 166.5 mW (SRAMs and PLL 137.2 mW) |
+| coverage | | 98.2% lines, 96.9% branches | 98.2% lines, 97.1% branches (patched testbench) |
+| mutants | sign-off's bars | 30/30 and 19/20 | 96.7% and 90.0% (29/30 and 18/20) |
 
-## RTL freeze
+## Release 1.1: the Link Disable ECO
 
-The RTL is frozen from commit 181f0a1 with the outline it fixes: a die of 282.42 x 141.21 um (2:1, 507 rows), a
-starting utilization of 62.04% measured at the floorplan. flow/floorplan.tcl now keeps that outline instead of
-sizing the die from the synthesized area. A later RTL change needs a reason from a report, a review or a failing
-test, named in its commit. One has followed: 25d8f79 compares only the window fields when a configuration write
-decides whether to start a walk, after a review of the partial host write (doc/interface.rst).
+The Link Disable bit of a leaf bridge now takes its link down (doc/interface.rst, Hot-plug and Routing; plan and
+review in doc/specification.rst and doc/design_review.rst, LD-1 to LD-10). The release 1.0 RTL, testbench, flow and
+database stay as they were, and `make` still rebuilds 1.0. eco/rtl.patch and eco/tb.patch are applied to a copy
+(`make eco_src`); the copy is synthesized (`make eco_synth`) and proved equal to the patched RTL; the functional
+patch of the routed 1.0 netlist is found by scripts/eco_patch.py and proved equal to the patched synthesis
+(`make eco_patch`); and the ECO stages (flow/functional_eco.tcl, flow/functional_eco_repair.tcl, `make eco_gds`)
+apply it to the routed 1.0 database, route the touched nets and repair setup and hold in two rounds on the sign-off
+extraction. signoff/stirling_vse_eco.toml signs the ECO off with the same locked limits, holds the outline, pins and
+pin order to the 1.0 database (`[frozen]`) and bounds the cells added, removed and moved and the nets rerouted.
+`make eco_views eco_acceptance eco_own_checks eco_equivalence eco_signoff` run the hand-off views, their acceptance,
+the own checks, the equivalence proofs and the sign-off on the ECO layout.
 
 ## Closed and open
 
-Closed: the specification and interface documents (doc/), the review table with every finding and its test, the two
-protocol models (make model, doc/model_check.rst), the RTL, the reference model and the self-checking testbench
-(twelve runs), coverage (98.2% of lines, 96.9% of branches), the mutant draw (100% overall and 95.0% in control
-logic in the release run), constraints by mode, synthesis, the floorplan and power grid, scan with 16 chains and the scan shift check,
-the clock tree with its trunk and port taps, routing, the ECO stage, the GDS, the equivalence of the placed netlist
-to the RTL and of the routed netlist to the placed one, the hand-off views and their acceptance, and every check of
-the sign-off command with its release bars. The block is flat,
-so no flat timing across levels is needed, and the SDC sets no clock-path slew limit, so no clock-slew script is
-needed either (sign-off's electrical check holds every pin to Liberty's slew limits).
+Closed: the specification and interface documents (doc/), the review tables with every finding and its test, the
+two protocol models (make model, doc/model_check.rst), the RTL, the reference model and the self-checking testbench
+(twelve runs, the patched one with the link_disable run), coverage, the mutant draws, constraints by mode,
+synthesis, the floorplan and power grid with the pins fixed from a committed pin table (flow/pins.csv, written once
+from the 1.0 abstract), scan with 16 chains and the scan shift check, the clock tree with its trunk and port taps,
+routing, the ECO stages, the GDS, the equivalence proofs, the hand-off views of both releases and their acceptance,
+and every check of the sign-off command with its release bars.
 
-Open or thin, with nothing on the pending list:
-- Mutants survive the draws, within their bars: rtl/window_walk.sv:246 in every release run, and
-  rtl/down_pipe.sv:126 in a run in this checkout, which drew differently. Both are proved equal to the RTL by induction
-  (`make mutant_proofs`, outside CI, runs/mutant_proofs.rst), with `scan_en` held low, as the mutant check holds
-  it. With `scan_en` free the down_pipe mutant does change `tx_path` while `tx_valid` is low.
-- The VSS drop is 1.82% against 2%. Hold at FF has +12.3 ps.
-- The flow's later reports (route, final) still use the router's own extraction, which reads long clock branches
-  faster than sign-off; only the ECO's hold repair uses sign-off's extractor (tools/README.rst).
+Open or thin:
+- `make signoff` makes and signs off both releases from a clean build, but has not been run from a clean clone since the
+  ECO was added. Release 1.1 is signed off by runs in this checkout.
+- A mutant of the new logic survives the draw of release 1.1: config_engine.sv:646 with `op_kind == KIND_CONFIG`
+  stuck at 1 in the Link Disable write. Only a topology write also reaches the engine's write state, and it would
+  need the dword of a bridge index of 28, which does not exist at 28 bridges, so no test can show it. This rests on
+  reasoning, not on a proof.
+- The ECO's patch stage did not repeat exactly: two runs of one patch on one database differed after the first
+  detailed route (runs/eco_link_disable.rst). `make` rebuilds release 1.0 exactly, and the 1.1 layout up to the
+  router's variation.
+- The patch generator's own detection missed two read-data registers, which its rounds around the equivalence
+  proof caught; the patch rests on that proof.
+- The ECO's repair moved the Liberty arcs of many pins (doc/integration.rst, Release 1.1), by up to 54.7 ps of setup
+  on the path-loss inputs in functional mode; the block's own port timing still meets every budget.
+- Link Disable on bridge 0 and on a bridge with children is stored only, and the device behind a disabled link is
+  not reset: both are stated in the interface as departures from the PCI Express Base Specification (LD-2, LD-5).
+- The VSS drop is 1.82% against 2% in release 1.0. Hold at FF has +12.3 ps in both releases.
+- The flow's later reports of release 1.0 (route, final) use the router's own extraction; the ECO judges its final
+  setup and hold on sign-off's extractor.
 - The sign-off analysis adds the specified SRAM power to what the SRAMs' Liberty gives, so the grid is sized for
   134 mW of SRAM power where the specification's figures alone give 37.8 mW.
 - The scan shift check runs without delays, so lockup-latch timing rests on shift-mode timing in sign-off.
-- Outputs whose budgets count from a register inside the block are pessimistic in the timing views, since no view at
-  the pins can credit the clock path the launching registers share with that register: the register port by up to
-  13.1 ps in functional mode, the stream and scan outputs by up to 32.3 ps in shift mode. The acceptance check
-  allows 16 and 36 ps there, and 8 ps either way elsewhere (doc/integration.rst, Acceptance tolerance).
-- The pins are placed by the pin placer at each floorplan, as the layout of 7777543 has them. The flow rebuilds them
-  exactly from the same netlist but does not hold them fixed. The layout checks (`make handoff_pins`, in CI) compare
-  the final DEF's outline and pins with the committed abstract, so a change that moves a pin fails until the
-  hand-off is renewed.
+- Outputs whose budgets count from a register inside the block are pessimistic in the timing views by up to 13.1 ps
+  (register port, functional) and 32.3 ps (shift), within the acceptance's allowance (doc/integration.rst).
 - The abstract carries no antenna figures and no symmetry, so the top places the block unrotated.
+- The proofs of the surviving mutants of release 1.0 (`make mutant_proofs`) run outside CI and were not run on the
+  patched copy.
 
 ## Hand-off
 
-`make views` builds the hand-off views of the final layout into build/views: the GDS with the kit's cells merged, the
-abstract LEF, the Liberty views at SS, TT and FF, the final netlist with its 16 scan chains and the chain lists, the
-SPEF per corner, the SDC per mode, and the PLL's own views. `make handoff` copies the small ones (abstract, Liberty,
-SDC, chain list) into handoff/, where they are committed and sign-off's rebuilt check holds them equal to the built
-ones. `make acceptance` reads the views as the chip top would. doc/integration.rst is written for the chip-top team.
+`make views` builds the hand-off views of the 1.0 layout into build/views, and `make eco_views` those of the 1.1
+layout into build/eco/views: the GDS with the kit's cells merged, the abstract LEF, the Liberty views at SS, TT and
+FF, the final netlist with its 16 scan chains and the chain lists, the SPEF per corner, the SDC per mode, and the
+PLL's own views. handoff/ holds the committed small views (abstract, Liberty, SDC, chain list) of release 1.1, and
+handoff/release_1.0/ those of 1.0; sign-off's rebuilt check holds each set equal to the built one. The 1.1 abstract
+equals the 1.0 one. doc/integration.rst is written for the chip-top team and says what changed in 1.1.
 
 ## Building and testing
 
@@ -101,12 +131,14 @@ The test command, which CI runs from a clean checkout:
 
     make ci
 
-It runs the lock comparison, the sign-off command's function checks (design, testbench, coverage, mutants), the whole flow
-to GDS (with the ECO stage on the routed database), the hand-off views, their acceptance and the edited views that
-the acceptance must refuse, the early sign-off run on the placed design, the flow and floorplan checks, the
-insertion-delay, port-timing, keep-out and SLVT reports, the four-state reset check, the scan shift check and the two
-equivalence proofs. `make signoff` rebuilds from a clean build to GDS, builds the views, runs the acceptance and the
-own checks and the full sign-off with the release bars, and reads the PLL-rail IR drop from it (use
+It runs the lock comparison; the sign-off command's function checks of release 1.0 (design, testbench, coverage,
+mutants) and of the patched release 1.1 copy (design, testbench, coverage) beside the flow to GDS; the 1.0 hand-off
+views, their acceptance and the edited views that the acceptance must refuse; the early sign-off run on the placed
+design; the flow and floorplan checks; the insertion-delay, port-timing, keep-out and SLVT reports; the four-state
+reset check; the scan shift check; the two equivalence proofs of 1.0; and the ECO's synthesis and functional patch,
+with its proof and the edited patch that both of its checks must refuse. The ECO layout, its views and checks, the
+1.1 mutants and both sign-off runs are left to `make signoff`, which rebuilds both releases from a clean build, runs
+every own check and the equivalence proofs on each, and runs the sign-off command on each with the release bars (use
 `make signoff THREADS=4 SIGNOFF_JOBS=10`: the flow repeats exactly at four threads). `make model` runs the protocol
 models (outside CI, needs rumur). Run times on one machine are in tools/README.rst.
 
@@ -118,14 +150,15 @@ Verilator and Python 3.
 
 | folder | contents |
 |---|---|
-| rtl/ | SystemVerilog, one module per file |
+| rtl/ | SystemVerilog, one module per file (release 1.0) |
+| eco/ | the release 1.1 RTL and testbench patches, the patched copy's design description, and the ECO's make rules |
 | tb/, model/ | testbench and reference model; protocol models (Murphi) |
 | views/ | ring_pll LEF, Liberty and model; SRAM models |
-| handoff/ | the committed hand-off views (abstract, Liberty, SDC, chain list), written by make views |
+| handoff/ | the committed hand-off views of release 1.1, and of 1.0 under release_1.0/ |
 | constraints/ | SDC by mode (func, shift) and for the flow |
-| flow/ | floorplan, power grid, scan, placement, clock tree, routing and finishing stages |
-| scripts/ | own checks, reports and pictures |
-| signoff/ | sign-off configuration, the locked limits and the open items |
+| flow/ | floorplan, pin table, power grid, scan, placement, clock tree, routing, finishing and ECO stages |
+| scripts/ | own checks, reports, pictures and the ECO patch generator |
+| signoff/ | sign-off configurations of both releases, their shared settings, the locked limits and the open items |
 | doc/ | specification, interface, review table, model checks, integration notes |
 | runs/ | run table and run records |
 | tests/ | model-check and acceptance cases, kit-cell models, the reset check and the acceptance test top |
