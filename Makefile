@@ -33,6 +33,8 @@ help:
 	@echo "make mutant_proofs  the equivalence proofs of the surviving mutants (outside CI)"
 	@echo "make acceptance   the hand-off views read into a test top and checked against the final layout"
 	@echo "make acceptance_cases  the acceptance check on edited views, each of which it must refuse"
+	@echo "make clock_port_driver  the delay of the clock ports' driver in the measured arcs (outside CI;"
+	@echo "                  eco_clock_port_driver on the 1.1 layout)"
 
 lock:
 	signoff lock

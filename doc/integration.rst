@@ -906,6 +906,30 @@ Each Liberty file joins three parts, all written from the routed layout with tha
   own constraints drive it (BUFx4), because the functional model's own register-port arcs fell up to 28 ps short
   of the block's timing.
 
+The BUFx4 on ``clk_reg`` and ``clk_scan`` stays in those measured arcs. It delays the clock at its first load inside
+the block by the amounts below (``make clock_port_driver`` and ``make eco_clock_port_driver``, the same on the 1.0
+and 1.1 layouts). A top that creates these clocks on the block's pins, as the hand-off SDC does, sees the block's own
+slack. A top that times its own clock tree up to the pin counts its driver a second time, so it reads the hold of the
+register port's outputs (or of every output in shift mode) better by that amount, and their setup and the inputs'
+hold worse by it. Hold at the top should then keep that much margin on those outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk_reg`` (functional)
+     - 2.6 ps
+     - 1.8 ps
+     - 1.4 ps
+   * - ``clk_scan`` (shift)
+     - 6.4 ps
+     - 4.6 ps
+     - 3.5 ps
+
 ``test_mode`` and ``scan_en`` are straps and carry no arcs. The arcs already hold the block's own derates and clock
 tree, so the top should not derate the block's instance again, and times the block's clocks as propagated (the SDC
 files say so). The block clock starts inside the PLL, so no arc runs from ``clk_ref`` to the block clock.

@@ -169,6 +169,10 @@ RELEASE_1_0_LEF = $(HANDOFF)/release_1.0/$(TOP).lef
 eco_views: $(ECO_FILES)
 	$(ECO_MAKE) views
 
+.PHONY: eco_clock_port_driver
+eco_clock_port_driver: eco_views
+	$(ECO_MAKE) clock_port_driver
+
 # the 1.1 hand-off views replace the committed ones; the 1.0 copies stay under handoff/release_1.0
 eco_handoff: eco_views
 	$(ECO_MAKE) handoff

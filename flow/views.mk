@@ -116,3 +116,18 @@ $(HANDOFF)/%: $(VIEWS)/%
 	@head -1 $< | grep -q 'scripts/' || { echo "$<: the first line names no generator"; exit 1; }
 	@! grep -Eiq '$(TOOL_NAME_PATTERN)' $< || { echo "$<: names a tool"; exit 1; }
 	cp $< $@
+
+# delay of the BUFx4 that the measured register and scan arcs take at clk_reg and clk_scan (outside CI)
+.PHONY: clock_port_driver
+clock_port_driver: $(VIEWS)/clock_port_driver.txt
+
+$(VIEWS)/clock_port_driver.txt: $(VIEWS)/$(TOP)_ss.spef $(FINAL_DB) scripts/clock_port_driver.tcl
+	rm -f $@.part
+	@for corner in SS TT FF; do for mode in $(MODES); do \
+	  RESULTS_DIR=$(FLOW_RESULTS) FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_SPEF=$< \
+	    DRIVER_REPORT=$@.part $(PNR) scripts/clock_port_driver.tcl > $(VIEWS)/clock_port_driver_$${corner}_$$mode.log 2>&1 \
+	    || { tail -20 $(VIEWS)/clock_port_driver_$${corner}_$$mode.log; exit 1; }; \
+	  grep '^clock port driver:' $(VIEWS)/clock_port_driver_$${corner}_$$mode.log; \
+	done; done
+	{ echo "# corner mode port load arrival_without_driver arrival_with_bufx4 (ps, late, rising)"; cat $@.part; } > $@
+	rm $@.part
