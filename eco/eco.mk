@@ -1,10 +1,10 @@
-# release 1.1: the link disable change as an ECO on the release 1.0 layout. rtl/ and tb/ stay as
-# released, the patches here are applied to a copy in $(ECO_SRC), and the copy is synthesized for
-# the equivalence checks and the ECO's own sign-off.
+# release 1.1: the link disable change as an ECO on the release 1.0 layout. rtl/, tb/ and the proof
+# wrapper in tests/ stay as released, the patches here are applied to a copy in $(ECO_SRC), and the
+# copy is synthesized for the equivalence checks and the ECO's own sign-off.
 ECO_DIR ?= build/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_PATCHES = $(wildcard eco/*.patch)
-ECO_SOURCES = $(wildcard rtl/*.sv tb/*.sv) model/vse_model.sv
+ECO_SOURCES = $(wildcard rtl/*.sv tb/*.sv) model/vse_model.sv tests/down_compare.sv
 
 .PHONY: eco_src
 
@@ -13,12 +13,22 @@ eco_src: $(ECO_SRC)/patched.stamp
 # the copy is made again when a patch or a released source changes content
 $(ECO_SRC)/patched.stamp: $(ECO_PATCHES) $(ECO_SOURCES) eco/eco.mk
 	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/model
+	mkdir -p $(ECO_SRC)/model $(ECO_SRC)/tests
 	cp -r rtl tb $(ECO_SRC)/
 	cp model/vse_model.sv $(ECO_SRC)/model/
+	cp tests/down_compare.sv $(ECO_SRC)/tests/
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p0 --no-backup-if-mismatch -s < $$patch || exit 1; done
 	ln -s $(CURDIR)/constraints $(CURDIR)/views $(ECO_SRC)/
 	sha1sum $(ECO_PATCHES) $(ECO_SOURCES) > $@
+
+# the survivors of the ECO's mutant draw, and those of release 1.0, proved on the patched copy (outside CI)
+ECO_MUTANT_PROOFS = eco_down_pipe_127 eco_down_pipe_127_reset eco_window_walk_246 eco_config_engine_646 \
+  eco_config_engine_646_every
+
+.PHONY: eco_mutant_proofs
+
+eco_mutant_proofs: eco_src
+	python3 scripts/mutant_proof.py --work $(ECO_DIR)/mutant_proofs --eco-source $(ECO_SRC) $(ECO_MUTANT_PROOFS)
 
 # synthesis of the patched copy, for the equivalence checks and the ECO's sign-off
 ECO_SYNTH_DIR = $(ECO_DIR)/synth

@@ -67,12 +67,39 @@ def gates_to_enables(module):
                 fail(f"a gated clock reaches {cell.name.str()}.{port.str()}")
 
 
+# An SRAM is cut at its pins: its read data becomes an input that both copies share, and its
+# inputs become outputs that the miter compares. Equal inputs in every cycle give equal read data
+# whatever the array holds, so the cut stands for every content of the memory.
+def cut_boxes(design, module):
+    boxes = [cell for cell in cells(module) if cell.type.str()[1:] in job["boxes"]]
+    for cell in boxes:
+        box = design.module(cell.type)
+        if box is None:
+            fail(f"no ports known for {cell.type.str()[1:]}")
+        for port, signal in cell.connections().items():
+            wire = box.wire(port)
+            pin = module.addWire(ident(f"{cell.name.str()[1:]}.{port.str()[1:]}"), signal.size())
+            if wire.port_output:
+                pin.port_input = True
+                module.connect(signal, ys.SigSpec(pin))
+            else:
+                pin.port_output = True
+                module.connect(ys.SigSpec(pin), signal)
+        module.remove(cell)
+    module.fixup_ports()
+    print(f"mutant proof: {len(boxes)} memories cut at their pins")
+
+
 # one copy, flat, with single-edge registers
 def read_copy(name, files):
     design = ys.Design()
     ys.run_pass(f"read_liberty -lib {job['cell_library']}", design)
-    ys.run_pass(f"read_slang --top {top} --ignore-assertions --ignore-timing --unroll-limit 100000 " + " ".join(files), design)
-    ys.run_pass("proc", design)
+    boxes = "".join(f" --blackboxed-module {box}" for box in job["boxes"])
+    ys.run_pass(f"read_slang --top {top} --ignore-assertions --ignore-timing --unroll-limit 100000 --no-proc{boxes} " + " ".join(files), design)
+
+    # Case tables stay logic. Read as ROMs, a table whose output is registered takes that register
+    # into its read port under a private name, which the pairing of the two copies does not see.
+    ys.run_pass("proc -norom", design)
     ys.run_pass("flatten", design)
     ys.run_pass("memory -nomap", design)
     ys.run_pass("memory_map", design)
@@ -85,6 +112,10 @@ def read_copy(name, files):
     ys.run_pass("opt_clean", design)
 
     gates_to_enables(design.module(ident(top)))
+    cut_boxes(design, design.module(ident(top)))
+    for box in job["boxes"]:
+        if design.module(ident(box)) is not None:
+            design.remove(design.module(ident(box)))
     ys.run_pass("opt_clean", design)
     ys.run_pass("check -assert", design)
     ys.run_pass(f"rename {top} {name}", design)
@@ -101,12 +132,22 @@ ys.run_pass("miter -equiv -flatten gold gate miter", design)
 miter = design.module(ident("miter"))
 
 
+# a one-bit signal, or a signal compared with a number ("gold:op_kind == 0")
 def signal(reference):
-    copy, name = reference.split(":")
+    parts = reference.split()
+    copy, name = parts[0].split(":")
     wire = miter.wire(ident(f"{copy}.{name}"))
     if wire is None:
         fail(f"no signal {reference}")
-    return sig(wire)
+    if len(parts) == 1:
+        if wire.width != 1:
+            fail(f"{reference} is {wire.width} bits wide and has no comparison")
+        return sig(wire)
+    if len(parts) != 3 or parts[1] not in ("==", "!=", "<") or not parts[2].isdigit():
+        fail(f"cannot read {reference}")
+    value = constant(int(parts[2]), wire.width)
+    compare = {"==": miter.Eq, "!=": miter.Ne, "<": miter.Lt}[parts[1]]
+    return compare(fresh(), sig(wire), value)
 
 
 def register_matches(name, patterns):

@@ -63,14 +63,63 @@ PROOFS = {
 PROOFS["down_pipe_126_reset"] = dict(PROOFS["down_pipe_126"], line=126, before="cmp_valid <= 1'b0;",
                                      after="cmp_valid <= compare_next;")
 
+# Release 1.1 proofs read the patched copy. Its down_pipe lines sit one lower, and the resolve
+# carries Link Disable, which a stale compare can load as it loads the other resolve registers.
+ECO_DOWN_FREE = PROOFS["down_pipe_126"]["free"] + ["u_window_array.dn_res_disabled"]
+ECO_DOWN_INVARIANTS = [
+    invariant if invariant[0] != "gold:u_window_array.dn_res_valid" or not invariant[1].startswith("equal:")
+    else [invariant[0], invariant[1] + " u_window_array.dn_res_disabled"]
+    for invariant in PROOFS["down_pipe_126"]["invariants"]
+]
+PROOFS["eco_down_pipe_127"] = dict(PROOFS["down_pipe_126"], source="eco", line=129, free=ECO_DOWN_FREE,
+                                   invariants=ECO_DOWN_INVARIANTS)
+PROOFS["eco_down_pipe_127_reset"] = dict(PROOFS["eco_down_pipe_127"], line=127, before="cmp_valid <= 1'b0;",
+                                         after="cmp_valid <= compare_next;")
+PROOFS["eco_window_walk_246"] = dict(PROOFS["window_walk_246"], source="eco")
 
-def bridges():
-    text = (ROOT / "rtl/stirling_vse.sv").read_text()
+# The drawn mutant sets op_kind == KIND_CONFIG to 1 in the unrolled condition of bridge 26 alone.
+# Only a topology access reaches ST_WRITE with another kind, and its dword is its bridge index,
+# below BRIDGES, so it never addresses DW_LINK_STATUS. Induction needs that fact stated (kind 0 is
+# KIND_TOPOLOGY), since a state it cannot reach could hold such an access in ST_HOLD for any number
+# of cycles.
+PROOFS["eco_config_engine_646"] = {
+    "source": "eco",
+    "top": "config_engine",
+    "files": ["rtl/vse_pkg.sv", "views/fakeram7_256x32.sv", "rtl/sram_1p_256x32.sv", "rtl/config_engine.sv"],
+    "file": "rtl/config_engine.sv",
+    "line": 646,
+    "before": "if (op_kind == KIND_CONFIG && !op_beyond",
+    "after": "if ((op_kind == KIND_CONFIG || b == 26) && !op_beyond",
+    "held": {},
+    "boxes": ["fakeram7_256x32"],
+    "free": [],
+    "invariants": [
+        ["gold:op_kind == 0", "gold:op_dword < BRIDGES"],
+    ],
+}
+
+# the reading of the run record, the same term set to 1 for every bridge
+PROOFS["eco_config_engine_646_every"] = dict(PROOFS["eco_config_engine_646"],
+                                             after="if (1'b1 && !op_beyond")
+
+
+def bridges(source):
+    text = (source / "rtl/stirling_vse.sv").read_text()
     return int(re.search(r"parameter\s+int\s+BRIDGES\s*=\s*(\d+)", text).group(1))
 
 
-def mutate(proof, work):
-    source = (ROOT / proof["file"]).read_text().splitlines(keepends=True)
+# the released sources, or the copy that make eco_src patches
+def source_root(proof, args):
+    if proof.get("source") != "eco":
+        return ROOT
+    root = (ROOT / args.eco_source).resolve()
+    if not (root / "patched.stamp").exists():
+        raise SystemExit(f"no patched copy in {root}: make eco_src first")
+    return root
+
+
+def mutate(proof, work, root):
+    source = (root / proof["file"]).read_text().splitlines(keepends=True)
     mutated = list(source)
     line = source[proof["line"] - 1]
     if line.count(proof["before"]) != 1:
@@ -126,12 +175,16 @@ def run_sby(work, task, miter, mode, depth, timeout, engine, prologue=""):
 def prove(name, proof, args):
     work = (ROOT / args.work / name).resolve()
     work.mkdir(parents=True, exist_ok=True)
+    root = source_root(proof, args)
     print(f"{name}:")
-    mutant = mutate(proof, work)
+    print(f"  source  {root}")
+    mutant = mutate(proof, work, root)
 
-    gold_files = [str(ROOT / f) for f in proof["files"]]
-    gate_files = [str(mutant) if f == proof["file"] else str(ROOT / f) for f in proof["files"]]
-    parameter = f"-G BRIDGES={bridges()}"
+    gold_files = [str(root / f) for f in proof["files"]]
+    gate_files = [str(mutant) if f == proof["file"] else str(root / f) for f in proof["files"]]
+    count = bridges(root)
+    parameter = f"-G BRIDGES={count}"
+    invariants = [[term.replace("BRIDGES", str(count)) for term in pair] for pair in proof["invariants"]]
     job = {
         "top": proof["top"],
         "gold_files": [parameter] + gold_files,
@@ -140,9 +193,10 @@ def prove(name, proof, args):
         "clock_gate": CLOCK_GATE,
         "reset": "rst_n",
         "reset_edges": args.reset_edges,
-        "held_inputs": {"scan_en": 0},
+        "held_inputs": proof.get("held", {"scan_en": 0}),
+        "boxes": proof.get("boxes", []),
         "free_registers": proof["free"],
-        "invariants": proof["invariants"],
+        "invariants": invariants,
         "work": str(work),
     }
     (work / "job.json").write_text(json.dumps(job, indent=1))
@@ -176,6 +230,7 @@ def main():
     parser = argparse.ArgumentParser(description="prove surviving mutants equal to the rtl at the ports of their scope")
     parser.add_argument("names", nargs="*", default=["down_pipe_126", "down_pipe_126_reset", "window_walk_246"])
     parser.add_argument("--work", default="build/mutant_proofs")
+    parser.add_argument("--eco-source", default="build/eco/src", help="the patched copy of make eco_src")
     parser.add_argument("--reset-edges", type=int, default=RESET_EDGES)
     parser.add_argument("--bmc-cycles", type=int, default=12)
     # four steps carry the alignment of each header with its compare and resolve, which no
@@ -186,6 +241,10 @@ def main():
     parser.add_argument("--before", help="another change: the text replaced")
     parser.add_argument("--after", help="another change: the new text")
     args = parser.parse_args()
+
+    unknown = [name for name in args.names if name not in PROOFS]
+    if unknown:
+        raise SystemExit(f"no proof named {' '.join(unknown)}; known: {' '.join(PROOFS)}")
 
     results = {}
     for name in args.names:
