@@ -141,7 +141,8 @@ On the final ECO layout, in this checkout:
    * - function checks of the patched copy (sign-off, build/signoff/eco_function)
      - bench 17 of 17 items, the link_disable run included; coverage 98.2% of lines and 97.1% of branches; mutants
        96.7% overall and 90.0% in control logic, with survivors down_pipe.sv:127 and window_walk.sv:246 (both
-       proved harmless on release 1.0) and config_engine.sv:646 in the new logic (see below)
+       proved harmless on release 1.0 and on the patched copy) and config_engine.sv:646 in the new logic, also
+       proved harmless (see below)
    * - equivalence (``make eco_equivalence``)
      - the patched synthesis equal to the patched RTL (EQUIVALENT, mode replace with the synthesis hints), and the
        ECO netlist equal to the patched synthesis register by register (EQUIVALENT, mode strict)
@@ -160,9 +161,52 @@ On the final ECO layout, in this checkout:
        antenna, levels, faults): setup +10.5 ps at SS, hold +12.3 ps at FF, IR drop VDD 1.42% and VSS 1.82%, power
        166.5 mW, DRC 0
 
-The survivor in the new logic makes ``op_kind == KIND_CONFIG`` always true in the Link Disable write. Only a
-topology write also reaches the engine's write state with a dword of 0x70, and at 28 bridges its bridge index is 28,
-which has no Link Disable flop, so the mutant cannot change a port. This rests on reading the RTL, not on a proof.
+The survivor in the new logic makes ``op_kind == KIND_CONFIG`` always true in the Link Disable write. In the netlist
+that the draw mutates, the term is set in the unrolled condition of bridge 26 alone. Only a topology write also
+reaches the engine's write state, and its dword is its own bridge index, which is below 28, so it never addresses the
+Link Status dword (0x70, dword 28). ``make eco_mutant_proofs`` proves the mutant equal to the patched RTL at the ports
+of ``config_engine`` by induction over 4 steps, with every register pair held equal and the configuration banks cut at
+their pins (read data free and shared by both copies, bank inputs compared). The induction also proves that an
+operation of the topology kind holds a dword below ``BRIDGES``. Without that fact it fails on a topology write of
+dword 28 to bridge 26 that no reset state reaches. The same target proves release 1.0's survivors again on the patched
+copy, with ``dn_res_disabled`` among the resolve registers that a stale compare may load. Every proof passed, and the
+target took 22 min 39 s on a machine shared with a sign-off run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 10 10
+
+   * - proof
+     - change in the patched copy
+     - result
+     - time (s)
+   * - ``eco_config_engine_646``, as drawn
+     - ``(op_kind == KIND_CONFIG || b == 26)`` in the condition of line 646
+     - PASS
+     - 2
+   * - ``eco_config_engine_646_every``
+     - ``1'b1`` for the term, for every bridge
+     - PASS
+     - 2
+   * - ``eco_down_pipe_127``
+     - ``cmp_valid <= 1'b1;`` on line 129, as drawn
+     - PASS
+     - 646
+   * - ``eco_down_pipe_127_reset``
+     - ``cmp_valid <= compare_next;`` on line 127, as the closing record of 1.0 reads it
+     - PASS
+     - 670
+   * - ``eco_window_walk_246``
+     - ``assign done = 1'b1 && w1_last;``
+     - PASS
+     - 2
+
+The two ``config_engine`` proofs also pass with the core reset held for a single edge. The proofs refuse bad inputs.
+With the dword term of line 646 set to 1, so that any configuration write to a bridge's Link Status sets its Link
+Disable, the induction failed on ``disable_q`` and a bounded run from reset found the ports differing at step 263,
+after the banks are cleared. ``assign done = w1_valid || w1_last;`` failed on the patched copy as on release 1.0
+(ports differing at step 6). The harness on the patched copy joins ``down_pipe`` and ``window_array`` through the
+patched wrapper (eco/tests.patch), and the release 1.0 proofs on rtl/ passed again in 233, 423 and 3 s.
 
 What failed on the way, besides the forms above:
 

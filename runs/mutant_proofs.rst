@@ -5,7 +5,10 @@ Mutant proofs
 The sign-off mutant draw left two survivors, which the closing sign-off record argues change nothing at the
 ports. ``make mutant_proofs`` now proves both equal to the RTL by induction, with each proof built from the RTL as
 it stands and a copy in which a script changes exactly the mutated line. The runs below used the RTL at ccc0c06. On
-the RTL of f8a7c0b, after the configuration engine's change, the three proofs passed again in 238, 399 and 3 s.
+the RTL of f8a7c0b, after the configuration engine's change, the three proofs passed again in 238, 399 and 3 s. The
+script now keeps case tables as logic and can cut an SRAM at its pins, for the proofs of release 1.1 on the patched
+copy (Release 1.1: the Link Disable ECO, Checks of the release form). With that script the three passed in 233, 423
+and 3 s.
 
 The survivors
 =============
@@ -48,6 +51,8 @@ inputs, with these assumptions:
   through the lock flops and two through the synchronizer.
 - ``scan_en`` is held at 0, as in functional mode and in the sign-off mutant check.
 - Out-of-range reads of the bridge tables, which the RTL leaves undefined, read as zero in both copies.
+- Where the scope holds an SRAM, its read data is an input that both copies share and its inputs are compared as
+  outputs. Equal inputs in every cycle give equal read data, so the proof holds for every content of the memory.
 - Each library clock gate is read as a load enable on ``clk``, since its latch holds the enable through the high
   phase. The script stops if a gated clock reaches anything but a register clock or if a register is on another
   clock.

@@ -92,9 +92,8 @@ Open or thin:
 - `make signoff` makes and signs off both releases from a clean build, but has not been run from a clean clone since the
   ECO was added. Release 1.1 is signed off by runs in this checkout.
 - A mutant of the new logic survives the draw of release 1.1: config_engine.sv:646 with `op_kind == KIND_CONFIG`
-  stuck at 1 in the Link Disable write. Only a topology write also reaches the engine's write state, and it would
-  need the dword of a bridge index of 28, which does not exist at 28 bridges, so no test can show it. This rests on
-  reasoning, not on a proof.
+  stuck at 1 in the Link Disable write. No test can show it, and `make eco_mutant_proofs` proves it equal to the
+  patched RTL at the engine's ports (runs/eco_link_disable.rst). That target runs outside CI.
 - The ECO's patch stage did not repeat exactly: two runs of one patch on one database differed after the first
   detailed route (runs/eco_link_disable.rst). `make` rebuilds release 1.0 exactly, and the 1.1 layout up to the
   router's variation.
@@ -113,8 +112,8 @@ Open or thin:
 - Outputs whose budgets count from a register inside the block are pessimistic in the timing views by up to 13.1 ps
   (register port, functional) and 32.3 ps (shift), within the acceptance's allowance (doc/integration.rst).
 - The abstract carries no antenna figures and no symmetry, so the top places the block unrotated.
-- The proofs of the surviving mutants of release 1.0 (`make mutant_proofs`) run outside CI and were not run on the
-  patched copy.
+- The proofs of the surviving mutants (`make mutant_proofs`, and `make eco_mutant_proofs` for the patched copy) run
+  outside CI.
 
 ## Hand-off
 
