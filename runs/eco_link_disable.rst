@@ -226,3 +226,54 @@ What failed on the way, besides the forms above:
 - The generator's detection is by patterns, proofs of the endpoints that read new registers, and a sample of 200
   others. It missed the two read-data registers above, which the rounds around the proof caught, so the patch rests on
   the equivalence checker's proof and not on the patterns.
+
+Release run
+===========
+
+``make signoff THREADS=4 SIGNOFF_JOBS=10`` ran on a clean clone of commit 6cc3195 with no build folder, on one
+machine of 15 cores. It rebuilt release 1.0 exactly as before (final DEF checksum 9d3a1d98fd3d), passed every own
+check of 1.0, and signed it off with the release bars:
+
+.. code-block:: text
+
+   acceptance: PASS
+   flow_overflow: pass, overflow_gcells 0
+   flow_drc: pass, drc_violations 0
+   flow_setup: pass, wns_ps 38.4
+   flow_hold: pass, hold_wns_ps 13.1
+   check_floorplan: passed
+   insertion_delay: passed
+   keepout_report: passed
+   RESET X CHECK PASS: 2000 block cycles, 128 credit pulses
+   SCAN SHIFT PASS: 16 chains, longest 1409, 2108 shifted bits compared, 22530 captured bits known, 11285 changed by the capture
+   SIGNOFF PASS stirling_vse: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   pll_ir: pass, VDD_PLL 0.19% (1.33 mV), limit 2%
+   pll_ir: pass, VSS_PLL 0.23% (1.59 mV), limit 2%
+
+The 1.1 half did not end in that run. Its patch rounds were stopped from outside the run by a signal meant for
+another job, and ``make signoff_1_1`` was started again in the same clone with the patch folder emptied. That run
+proved the patch in round 3 as before, and the ECO stages rebuilt the ECO layout exactly as signed off in the
+project's checkout (final DEF checksum 462f1ad93b10, the same as there), so the patch stage repeated this time. The
+views, their acceptance, the own checks and both equivalence proofs passed. The sign-off run was then killed by the
+kernel for memory at its coverage check, since a third run (the 1.0 configuration in the project's checkout) had
+joined the two of the release run. ``make eco_signoff`` alone on the same build took 26 min 41 s:
+
+.. code-block:: text
+
+   acceptance: PASS
+   flow_drc: pass, drc_violations 0
+   flow_setup: pass, wns_ps 10.1
+   flow_hold: pass, hold_wns_ps 12.3
+   insertion_delay: passed
+   keepout_report: passed
+   RESET X CHECK PASS: 2000 block cycles, 128 credit pulses
+   SCAN SHIFT PASS: 16 chains, longest 1427, 2624 shifted bits compared, 22560 captured bits known, 11237 changed by the capture
+   SIGNOFF PASS stirling_vse_eco: 30 passed; not applicable: lock, antenna, levels, faults
+   pll_ir: pass, VDD_PLL 0.19% (1.33 mV), limit 2%
+   pll_ir: pass, VSS_PLL 0.23% (1.59 mV), limit 2%
+
+The clone cannot reach the locked limits, so lock is not applicable there. In the project's checkout, on the same
+two layouts and with the same configurations, the 1.0 run ended in ``SIGNOFF PASS stirling_vse: 30 passed`` (not
+applicable: frozen, antenna, levels, faults) and the 1.1 run on commit 4017df7 in ``SIGNOFF PASS stirling_vse_eco:
+31 passed``, both with the lock compared. The figures of both clean-clone runs equal those in the targets table of
+the README: the rebuilt check passed 7 of 7 on each, so the committed views of both releases are the ones built.

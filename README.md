@@ -13,32 +13,30 @@ The release 1.1 layout (282.42 x 141.21 um) without its wiring, drawn by `make l
 Disable ECO in red, the SRAMs and register files with their pin edges dark, the ring PLL with its keep-out hatched,
 and the signal pins as ticks coloured by port group. doc/images/layout.png is the same picture of release 1.0.
 
-**Release 1.1: signed off in this checkout, not yet from a clean clone.** Release 1.1 is the Link Disable ECO on the
-routed 1.0 database. Its sign-off configuration (signoff/stirling_vse_eco.toml, same locked limits) ran on the
-final ECO layout in this checkout: with the release bars and an empty pending list it ended in `SIGNOFF PASS
-stirling_vse_eco: 31 passed` (not applicable: antenna, levels, faults), in both modes at SS, TT and FF, on commit
-4017df7, whose runs/signoff.csv holds the figures of the run before it. The own checks, both equivalence
-proofs, the hand-off views of the ECO layout and their acceptance passed on the same layout; the ECO's frozen figures
-are 812 cells added, 98 removed, 40 moved and 6,604 nets rerouted, with no change of outline, pins or pin order.
-`make signoff` now makes and signs off both releases from a clean build, but it has not been run from a clean clone
-since the ECO was added, so the 1.1 layout of a clean build is not yet shown to pass: the ECO's routing does not
-repeat exactly (see Open).
+**Release 1.1 is signed off.** Release 1.1 is the Link Disable ECO on the routed 1.0 database. `make signoff
+THREADS=4 SIGNOFF_JOBS=10` on a clean clone of commit 6cc3195 rebuilt both releases from an empty build folder and
+passed every own check on each. The 1.0 configuration ended in `SIGNOFF PASS stirling_vse: 29 passed`, and the ECO
+configuration (signoff/stirling_vse_eco.toml, same locked limits) in `SIGNOFF PASS stirling_vse_eco: 30 passed`, both
+with the release bars and an empty pending list (not applicable: lock, since a clone cannot reach the locked limits,
+and antenna, levels, faults, and frozen for 1.0). The 1.1 half was started again once in that clone and its sign-off
+run once more alone, as runs/eco_link_disable.rst (Release run) tells. The clean build gave the same ECO layout as
+the project's checkout (final DEF checksum 462f1ad93b10), where the ECO run with the lock compared ended in `SIGNOFF
+PASS stirling_vse_eco: 31 passed` on commit 4017df7. The ECO's frozen figures are 812 cells added, 98 removed, 40
+moved and 6,604 nets rerouted, with no change of outline, pins or pin order.
 
 **Release 1.0** signed off the layout of commit 7777543 (final DEF checksum 645bdeb53611) with the configuration,
-checks and views of commit 7e740b9: `make signoff` on a clean clone of 7e740b9 ended in `SIGNOFF PASS
-stirling_vse: 29 passed` with the release bars (runs/handoff_release.rst). The flow now places every pin from a
-committed table, fixed, and rebuilds that layout with only the pins' status changed from PLACED to FIXED (final DEF
-checksum 9d3a1d98fd3d, runs/pins_fixed.rst). A whole sign-off run of the 1.0 configuration on the rebuilt layout in
-this checkout passed the 19 checks that it reached (lock, rebuilt, size, placement, structure, design, crossings,
-coverage, LVS, bench, equivalence, grid, parasitics, electrical, slack, corners, RTL, power, macros) before the
-kernel ended it for memory while two other runs shared the machine; the checks after those (mutants, gate-level
-simulation, routing, IR, DRC, SDC, constraints, exceptions, clocks, goals, record) were started again on it in a second run with those checks alone, which had not ended when this was written.
+checks and views of commit 7e740b9 (runs/handoff_release.rst). The flow now places every pin from a committed table,
+fixed, and rebuilds that layout with only the pins' status changed from PLACED to FIXED (final DEF checksum
+9d3a1d98fd3d, runs/pins_fixed.rst). That layout passed the clean-clone run above, and a run of the 1.0 configuration
+on it in the project's checkout ended in `SIGNOFF PASS stirling_vse: 30 passed` with the lock compared.
 
 ## Targets
 
 Release 1.0 figures come from its release run on the layout of commit 7777543 (runs/handoff_release.rst), which the
-flow rebuilds with its pins fixed (final DEF checksum 9d3a1d98fd3d, runs/pins_fixed.rst). Release 1.1 figures come
-from the ECO sign-off runs in this checkout on the ECO layout of commit 845596b (runs/eco_link_disable.rst).
+flow rebuilds with its pins fixed (final DEF checksum 9d3a1d98fd3d, runs/pins_fixed.rst); the clean-clone run of
+commit 6cc3195 gave the same figures. Release 1.1 figures come from the clean-clone run of commit 6cc3195 on the ECO
+layout with final DEF checksum 462f1ad93b10, the same layout as the ECO runs in the project's checkout
+(runs/eco_link_disable.rst).
 
 | target | limit | release 1.0 | release 1.1 (ECO) |
 |---|---|---|---|
@@ -89,14 +87,12 @@ routing, the ECO stages, the GDS, the equivalence proofs, the hand-off views of 
 and every check of the sign-off command with its release bars.
 
 Open or thin:
-- `make signoff` makes and signs off both releases from a clean build, but has not been run from a clean clone since the
-  ECO was added. Release 1.1 is signed off by runs in this checkout.
 - A mutant of the new logic survives the draw of release 1.1: config_engine.sv:646 with `op_kind == KIND_CONFIG`
   stuck at 1 in the Link Disable write. No test can show it, and `make eco_mutant_proofs` proves it equal to the
   patched RTL at the engine's ports (runs/eco_link_disable.rst). That target runs outside CI.
-- The ECO's patch stage did not repeat exactly: two runs of one patch on one database differed after the first
-  detailed route (runs/eco_link_disable.rst). `make` rebuilds release 1.0 exactly, and the 1.1 layout up to the
-  router's variation.
+- The ECO's patch stage did not repeat exactly once: two runs of one patch on one database differed after the first
+  detailed route (runs/eco_link_disable.rst). The clean-clone release run then gave the signed-off ECO layout
+  exactly, but a later build may still differ within the router's variation. `make` rebuilds release 1.0 exactly.
 - The patch generator's own detection missed two read-data registers, which its rounds around the equivalence
   proof caught; the patch rests on that proof.
 - The ECO's repair moved the Liberty arcs of many pins (doc/integration.rst, Release 1.1), by up to 54.7 ps of setup
@@ -111,6 +107,9 @@ Open or thin:
 - The scan shift check runs without delays, so lockup-latch timing rests on shift-mode timing in sign-off.
 - Outputs whose budgets count from a register inside the block are pessimistic in the timing views by up to 13.1 ps
   (register port, functional) and 32.3 ps (shift), within the acceptance's allowance (doc/integration.rst).
+- The measured register-port and shift arcs hold the delay of the BUFx4 that the block's constraints put on
+  `clk_reg` and `clk_scan` (up to 2.6 and 6.4 ps at SS, `make clock_port_driver`). A top that times its own tree to
+  the pin counts its driver again, and reads those outputs' hold better by that much (doc/integration.rst).
 - The abstract carries no antenna figures and no symmetry, so the top places the block unrotated.
 - The proofs of the surviving mutants (`make mutant_proofs`, and `make eco_mutant_proofs` for the patched copy) run
   outside CI.
