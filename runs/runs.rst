@@ -179,5 +179,7 @@ something.
 The release run rebuilt the layout of the fourth sign-off run exactly (final DEF checksum 645bdeb53611), so its flow
 figures are those of that row. The run with fixed pins rebuilt it again from the floorplan, equal but for the status
 of 644 pins (final DEF checksum 9d3a1d98fd3d). The two ECO rows start from that layout, and their RTL column names
-the patched copy of eco/rtl.patch; the record gives every form of the change between them. The mutant proofs record covers a check outside the flow, the proofs that the two survivors of the sign-off mutant
+the patched copy of eco/rtl.patch; the record gives every form of the change between them. The release run of 1.1 from a
+clean clone of commit 6cc3195 rebuilt the final form exactly (final DEF checksum 462f1ad93b10) and signed off both
+releases (record, Release run). The mutant proofs record covers a check outside the flow, the proofs that the two survivors of the sign-off mutant
 draw leave the ports unchanged.
