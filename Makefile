@@ -4,6 +4,11 @@ BUILD := build/$(TOP)
 SIGNOFF_OUT := build/signoff
 PENDING := signoff/pending
 
+# the flow's kit and the python with the layout module, where the shell does not set them
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
+export FLOW_HOME PYTHON_EXE
+
 include tools/tools.mk
 include flow/flow.mk
 include tools/equiv.mk
