@@ -205,7 +205,9 @@ The two ``config_engine`` proofs also pass with the core reset held for a single
 With the dword term of line 646 set to 1, so that any configuration write to a bridge's Link Status sets its Link
 Disable, the induction failed on ``disable_q`` and a bounded run from reset found the ports differing at step 263,
 after the banks are cleared. ``assign done = w1_valid || w1_last;`` failed on the patched copy as on release 1.0
-(ports differing at step 6). The harness on the patched copy joins ``down_pipe`` and ``window_array`` through the
+(ports differing at step 6). On the patched down_pipe entry, ``cmp_valid <= 1'b0;`` on line 129 failed the
+induction on ``cmp_valid`` and the bounded run found the ports differing at step 9 (12 min 12 s). The harness on the
+patched copy joins ``down_pipe`` and ``window_array`` through the
 patched wrapper (eco/tests.patch), and the release 1.0 proofs on rtl/ passed again in 233, 423 and 3 s.
 
 What failed on the way, besides the forms above:
