@@ -15,13 +15,15 @@ ROUTE_OPTIONS ?= -spread_off_track
 SYNTH_VT ?= LVT RVT
 SYNTH_DIR ?= build/stirling_vse
 SYNTH_NETLIST = $(SYNTH_DIR)/1_synth.v
-SYNTH_INPUTS = tools/synth.tcl $(wildcard rtl/*.sv) $(wildcard constraints/func/*.sdc) constraints/derates.sdc \
+# the rtl comes from rtl/, or from a patched copy that holds rtl/ and links constraints/ and views/
+SYNTH_SOURCE_DIR ?= .
+SYNTH_INPUTS = tools/synth.tcl $(wildcard $(SYNTH_SOURCE_DIR)/rtl/*.sv) $(wildcard constraints/func/*.sdc) constraints/derates.sdc \
 	views/ring_pll_ss.lib views/ring_pll.lef
 
 # the netlist is remade when the content of its inputs changes, not their dates
 $(SYNTH_DIR)/1_synth.stamp: $(SYNTH_INPUTS) synth_inputs_changed
 	@mkdir -p $(@D)
-	@{ sha1sum $(SYNTH_INPUTS); echo '$(SYNTH) $(SYNTH_VT)'; } > $@.new
+	@{ sha1sum $(SYNTH_INPUTS); echo '$(SYNTH) $(SYNTH_VT)'$(if $(VSE_CLK_PERIOD_PS), 'period $(VSE_CLK_PERIOD_PS)'); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: synth_inputs_changed
@@ -29,7 +31,8 @@ synth_inputs_changed:
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/1_synth.stamp
 	mkdir -p $(SYNTH_DIR)
-	THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_VT) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	cd $(SYNTH_SOURCE_DIR) && THREADS=$(THREADS) $(SYNTH) $(CURDIR)/tools/synth.tcl $(abspath $(SYNTH_DIR)) $(SYNTH_VT) \
+	  > $(abspath $(SYNTH_DIR))/synth.log 2>&1 || (tail -20 $(abspath $(SYNTH_DIR))/synth.log; exit 1)
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
