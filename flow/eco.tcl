@@ -15,6 +15,41 @@ read_spef -corner fast $results/5_route.spef
 report_parasitic_annotation
 report_worst_slack -min
 global_route -start_incremental
+
+# a speed grade may take its last setup misses here, on the same parasitics. cells on the paths that end
+# under the slvt margin take the slvt cell of the same size, which has the same footprint and pins, so
+# nothing moves. clock gates keep theirs, since they stand in the clock tree too. the setup repair then
+# works on what is left.
+set slvt_margin [flow_setting slvt_swap_margin {}]
+if {$slvt_margin ne ""} {
+  set swapped {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+                  -slack_max $slvt_margin -sort_by_slack] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[dict exists $swapped [get_full_name $cell]] || [string match ICG* $master] \
+            || ![regsub {_ASAP7_75t_[RL]$} $master {_ASAP7_75t_SL} faster]} {
+        continue
+      }
+      set fast_cell [get_lib_cells */$faster]
+      if {[llength $fast_cell]} {
+        replace_cell $cell [lindex $fast_cell 0]
+        dict set swapped [get_full_name $cell] $master
+      }
+    }
+  }
+  puts "eco: [dict size $swapped] cells on paths under $slvt_margin ps made slvt"
+  report_worst_slack -max
+}
+set setup_margin [flow_setting eco_setup_margin {}]
+if {$setup_margin ne ""} {
+  repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+}
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 detailed_placement
 global_route -end_incremental

@@ -190,7 +190,8 @@ foreach {left right} $config_banks {
 # south row, west to east: downstream buffers at the west inputs, the pll,
 # then the remap banks and the upstream buffers at the east inputs
 set down_buffers [macros_of fakeregfile_128x64 u_dn_buffer]
-place_pair {*}$down_buffers [snap_near [expr {$core_x0 + $end_gap}] $site_width] $core_y0
+set down_buffer_x [flow_setting down_buffer_x [expr {$core_x0 + $end_gap}]]
+place_pair {*}$down_buffers [snap_near $down_buffer_x $site_width] $core_y0
 
 set east_rams [concat [macros_of fakeram7_256x32 u_id_remap] [macros_of fakeregfile_128x64 u_up_buffer]]
 set pairs [expr {[llength $east_rams] / 2}]

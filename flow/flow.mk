@@ -12,14 +12,17 @@ PLL_LIBS = $(PLL_LIB) $(PLL_LIB_FAST)
 PLACE_SDC ?= constraints/flow.sdc
 PIN_TABLE ?= flow/pins.csv
 
+# a speed grade adds its clock period and its own flow settings, which the release flows leave out
+FLOW_SETTINGS ?=
+GRADE_ENV = $(if $(VSE_CLK_PERIOD_PS), VSE_CLK_PERIOD_PS=$(VSE_CLK_PERIOD_PS))$(if $(FLOW_SETTINGS), FLOW_SETTINGS=$(FLOW_SETTINGS))
 FLOW_ENV = RESULTS_DIR=$(FLOW_RESULTS) SYNTH_NETLIST=$(SYNTH_NETLIST) PLL_LEF=$(PLL_LEF) \
-  PLL_LIB=$(PLL_LIB) PLL_LIB_FAST=$(PLL_LIB_FAST) SDC_FILE=$(PLACE_SDC) ROUTE_OPTIONS="$(ROUTE_OPTIONS)"
+  PLL_LIB=$(PLL_LIB) PLL_LIB_FAST=$(PLL_LIB_FAST) SDC_FILE=$(PLACE_SDC) ROUTE_OPTIONS="$(ROUTE_OPTIONS)"$(GRADE_ENV)
 
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(PLL_LEF) $(PLL_LIBS) flow/floorplan.tcl flow/libraries.tcl tools/router_hooks.tcl \
-  flow/scan_swap.tcl flow/pdn.tcl $(PIN_TABLE)
+  flow/scan_swap.tcl flow/pdn.tcl $(PIN_TABLE) $(FLOW_SETTINGS)
 PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(PLL_LIBS) $(PLACE_SDC) \
   $(wildcard constraints/func/*.sdc constraints/*.sdc) flow/place.tcl flow/libraries.tcl tools/router_hooks.tcl \
-  flow/scan_stitch.tcl
+  flow/scan_stitch.tcl $(FLOW_SETTINGS)
 
 .PHONY: floorplan place cts route eco final gds check_floorplan insertion_delay port_timing keepout_report layout_picture \
   flow_inputs_changed pin_table
@@ -68,7 +71,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_place.stamp
 
 # the stages after placement time the built tree with the constraints read again
 POST_CTS_SDC ?= constraints/after_cts.tcl
-LATE_SDC = $(POST_CTS_SDC) $(PLACE_SDC) $(wildcard constraints/func/*.sdc constraints/*.sdc)
+LATE_SDC = $(POST_CTS_SDC) $(PLACE_SDC) $(wildcard constraints/func/*.sdc constraints/*.sdc) $(FLOW_SETTINGS)
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(PLL_LIBS) $(LATE_SDC) flow/cts.tcl flow/libraries.tcl tools/router_hooks.tcl
 ROUTE_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(PLL_LIBS) $(LATE_SDC) flow/route.tcl flow/libraries.tcl tools/router_hooks.tcl
 ECO_INPUTS = $(FLOW_RESULTS)/5_route.odb $(PLL_LIBS) $(LATE_SDC) flow/eco.tcl flow/extract.tcl flow/libraries.tcl \

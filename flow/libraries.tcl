@@ -20,9 +20,23 @@ foreach {corner tag pll_lib} [list slow SS $::env(PLL_LIB) fast FF $::env(PLL_LI
   read_liberty -corner $corner $pll_lib
 }
 
-# repairs add no slvt cells, which the specification caps at 32%,
-# and none of the tiny or flop cells that have no scan twin
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4_* DFFLQ* SDFL* ICG*}
+# a speed grade's own settings; each script takes a setting that the file leaves out at the release's value
+proc flow_setting {name default} {
+  if {[info exists ::flow_settings($name)]} {
+    return $::flow_settings($name)
+  }
+  return $default
+}
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}
+
+# repairs add no slvt cells unless a grade's setting allows them, since the specification caps them
+# at 32%, and none of the tiny or flop cells that have no scan twin
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* ICG*}
+if {![flow_setting slvt_repair 0]} {
+  set_dont_use {*_ASAP7_75t_SL}
+}
 
 # wire parasitics; the platform leaves the two supply layers at zero resistance
 source $platform/setRC.tcl

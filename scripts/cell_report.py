@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cell counts, area and threshold shares of a synthesized netlist, from its Liberty files."""
+"""Cell counts, area and threshold shares of a gate netlist or a final DEF, from its Liberty files."""
 
 import argparse
 import glob
@@ -12,6 +12,12 @@ from collections import Counter
 TOKEN = re.compile(r'"(?:\\.|[^"\\])*"|[{}();:,\n]|[^\s{}();:,"]+')
 STATEMENT_SKIP = ("input", "output", "inout", "wire", "assign", "supply0", "supply1", "tri")
 INSTANCE = re.compile(r"^([A-Za-z_][\w$]*)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\((.*)\)$", re.S)
+COMPONENT = re.compile(
+    r"-\s+(\S+)\s+(\S+)"
+    r"(?:\s+\+\s+(?:SOURCE\s+(?:NETLIST|DIST|USER|TIMING)"
+    r"|(?:PLACED|FIXED|COVER)\s+\(\s*-?\d+\s+-?\d+\s*\)\s+F?[NSEW]|UNPLACED"
+    r"|HALO(?:\s+SOFT)?(?:\s+-?\d+){4}|WEIGHT\s+\d+|REGION\s+\S+|EEQMASTER\s+\S+))*\s*")
+PHYSICAL = re.compile(r"(FILLER|TAPCELL|DECAP)\w*_ASAP7_75t_(SL|L|R|SRAM)$")
 
 
 class ParseError(Exception):
@@ -159,6 +165,53 @@ def parse_netlist(path, top):
     return instances
 
 
+def parse_def(path, top):
+    """{component: master} of a DEF, read strictly inside COMPONENTS."""
+    instances, body, design, declared, state = {}, [], None, None, "header"
+    with (gzip.open if path.endswith(".gz") else open)(path, "rt") as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if state == "header":
+                if words[:1] == ["DESIGN"] and len(words) == 3:
+                    design = words[1]
+                elif words[:1] == ["COMPONENTS"]:
+                    if len(words) != 3 or words[2] != ";" or not words[1].isdigit():
+                        raise ParseError(f"{path}:{number}: cannot read '{line.strip()}'")
+                    declared, state = int(words[1]), "components"
+            elif state == "components":
+                if words == ["END", "COMPONENTS"]:
+                    state = "rest"
+                elif words and not words[0].startswith("#"):
+                    body.append(line)
+            elif words[:1] == ["COMPONENTS"]:
+                raise ParseError(f"{path}:{number}: second COMPONENTS section")
+            elif words == ["END", "DESIGN"]:
+                state = "done"
+            elif words and state == "done":
+                raise ParseError(f"{path}:{number}: text after END DESIGN")
+    if state != "done":
+        raise ParseError(f"{path}: {'no COMPONENTS section' if declared is None else 'ends before END DESIGN'}")
+    if top is not None and design != top:
+        raise ParseError(f"{path}: design is {design}, not {top}")
+
+    # a component may span lines, so statements are cut at semicolons
+    statements = "".join(body).split(";")
+    if statements[-1].strip():
+        raise ParseError(f"{path}: COMPONENTS ends inside a statement: {statements[-1].strip()[:80]}")
+    for statement in statements[:-1]:
+        found = COMPONENT.fullmatch(statement.strip())
+        if not found:
+            raise ParseError(f"{path}: cannot read component: {' '.join(statement.split())[:80]}")
+        if found[1] in instances:
+            raise ParseError(f"{path}: component {found[1]} is listed twice")
+        instances[found[1]] = found[2]
+    if len(instances) != declared:
+        raise ParseError(f"{path}: COMPONENTS declares {declared} but lists {len(instances)}")
+    if not instances:
+        raise ParseError(f"{path}: no components")
+    return instances
+
+
 def default_libraries():
     home = os.environ.get("FLOW_HOME")
     if not home:
@@ -172,8 +225,8 @@ def default_libraries():
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("netlist")
-    parser.add_argument("--top", help="top module (default: the last one in the file)")
+    parser.add_argument("design", help="gate netlist (.v) or final layout (.def, .def.gz)")
+    parser.add_argument("--top", help="top module or DEF design (default: the last module, any design)")
     parser.add_argument("--lib", action="append", help="Liberty file, repeated (default: the kit's SS files and the macros')")
     parser.add_argument("--slvt-limit", type=float, help="fail if SLVT cells exceed this percentage of the standard cells")
     options = parser.parse_args()
@@ -186,14 +239,25 @@ def main():
                 raise ParseError(f"{path}: no such Liberty file")
             for name, cell in parse_liberty(path).items():
                 cells.setdefault(name, cell)
-        instances = parse_netlist(options.netlist, options.top)
+        if re.search(r"\.def(\.gz)?$", options.design):
+            instances = parse_def(options.design, options.top)
+        else:
+            instances = parse_netlist(options.design, options.top)
     except (ParseError, OSError, ValueError) as error:
         print(f"cell_report: {error}", file=sys.stderr)
         return 2
 
+    # fillers, taps and decaps have no Liberty view and carry no signal
+    physical = Counter(PHYSICAL.match(cell)[1] for cell in instances.values() if PHYSICAL.match(cell))
+    instances = {name: cell for name, cell in instances.items() if not PHYSICAL.match(cell)}
+
     unknown = sorted({cell for cell in instances.values() if cell not in cells})
     if unknown:
         print(f"cell_report: {len(unknown)} cells have no Liberty view: {', '.join(unknown[:5])}", file=sys.stderr)
+        return 2
+    flavourless = sorted({cell for cell in instances.values() if "_ASAP7_" in cell and threshold_of(cell) is None})
+    if flavourless:
+        print(f"cell_report: {len(flavourless)} cells have no threshold flavour: {', '.join(flavourless[:5])}", file=sys.stderr)
         return 2
 
     kinds, areas, thresholds = Counter(), Counter(), Counter()
@@ -205,6 +269,9 @@ def main():
             thresholds[threshold_of(cell)] += 1
 
     standard = sum(count for kind, count in kinds.items() if kind != "macro")
+    if not standard:
+        print(f"cell_report: {options.design} has no standard cells to count", file=sys.stderr)
+        return 2
     rows = [
         ("instances", len(instances), sum(areas.values())),
         ("macros", kinds["macro"], areas["macro"]),
@@ -220,13 +287,16 @@ def main():
     print(f"{'':16} {'count':>8} {'area um2':>11}")
     for label, count, area in rows:
         print(f"{label:16} {count:8d} {area:11.1f}")
+    if physical:
+        names = ", ".join(f"{name}* {count}" for name, count in sorted(physical.items()))
+        print(f"{'physical only':16} {sum(physical.values()):8d}   not counted ({names})")
     print()
     for threshold in ("LVT", "RVT", "SLVT", "SRAM"):
-        share = 100.0 * thresholds[threshold] / standard if standard else 0.0
+        share = 100.0 * thresholds[threshold] / standard
         print(f"{threshold:16} {thresholds[threshold]:8d} {share:10.1f}%")
-    slvt = 100.0 * thresholds["SLVT"] / standard if standard else 0.0
+    slvt = 100.0 * thresholds["SLVT"] / standard
     if options.slvt_limit is not None and slvt > options.slvt_limit:
-        print(f"cell_report: SLVT share {slvt:.1f}% is over {options.slvt_limit:g}%", file=sys.stderr)
+        print(f"cell_report: SLVT share {slvt:.2f}% ({thresholds['SLVT']} of {standard} cells) is over {options.slvt_limit:g}%", file=sys.stderr)
         return 1
     return 0
 

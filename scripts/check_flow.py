@@ -34,8 +34,11 @@ def pending_keys(path):
 
 
 def main():
-    results = Path(sys.argv[1] if len(sys.argv) > 1 else "build/stirling_vse")
-    pending = pending_keys(Path(sys.argv[2] if len(sys.argv) > 2 else "signoff/pending"))
+    # --extracted judges the final setup and hold on the sign-off extraction of 6_final_extracted.txt
+    extracted = "--extracted" in sys.argv[1:]
+    arguments = [argument for argument in sys.argv[1:] if argument != "--extracted"]
+    results = Path(arguments[0] if arguments else "build/stirling_vse")
+    pending = pending_keys(Path(arguments[1] if len(arguments) > 1 else "signoff/pending"))
     # a layout made by the ECO stages on a routed database has no full global route, so no overflow count
     eco = (results / "1_patched.txt").exists()
     try:
@@ -45,7 +48,7 @@ def main():
             routed = read_figures(results / "5_route.txt") | read_figures(results / "5_global.txt") \
                 | read_figures(results / "5_eco.txt")
         # the ECO's final setup and hold are judged on the sign-off extraction, as its repair is
-        final = read_figures(results / ("6_final_extracted.txt" if eco else "6_final.txt"))
+        final = read_figures(results / ("6_final_extracted.txt" if eco or extracted else "6_final.txt"))
     except (OSError, ValueError) as error:
         print(f"check_flow: FAIL, cannot read the reports: {error}")
         return 1

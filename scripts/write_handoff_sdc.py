@@ -68,8 +68,8 @@ create_clock -name clk_ref -period 10000 [get_pins $vse/clk_ref]
 # pin, and every stream and path-loss arc of the block's Liberty counts from there. the source
 # latency, the late arrival at the pin, keeps clk_west and clk_east in their true phase. it is one
 # value for early and late because the block's arcs already hold its spread.
-create_clock -name clk_west -period 833.3 [get_pins $vse/clk_west]
-create_clock -name clk_east -period 833.3 [get_pins $vse/clk_east]
+create_clock -name clk_west -period @PERIOD@ [get_pins $vse/clk_west]
+create_clock -name clk_east -period @PERIOD@ [get_pins $vse/clk_east]
 set_clock_latency -source $west_late [get_clocks clk_west]
 set_clock_latency -source $east_late [get_clocks clk_east]
 
@@ -124,7 +124,7 @@ if {$vse_budgets} {
 # without waiting for the block clock, while the forwarded clocks stop. the block bounds each path to
 # one period of the forwarded clock from its register's clock pin, with no hold check. the model's arc
 # from clk_reg holds the register's clock arrival too, so the bound here is longer by the early arrival.
-set_max_delay -ignore_clock_latency [expr {833.3 + $enable_early}] -from [get_clocks clk_reg] -to [get_clocks {clk_west clk_east}]
+set_max_delay -ignore_clock_latency [expr {@PERIOD@ + $enable_early}] -from [get_clocks clk_reg] -to [get_clocks {clk_west clk_east}]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks {clk_west clk_east}]
 
 # resets
@@ -217,7 +217,14 @@ def main():
     parser.add_argument("--mode", choices=("func", "shift"), required=True)
     parser.add_argument("--arcs-dir", required=True)
     parser.add_argument("--output", required=True)
+    # the block clock's period in ps, as the block's own constraints take it
+    parser.add_argument("--period", default=os.environ.get("VSE_CLK_PERIOD_PS", "833.3"))
     args = parser.parse_args()
+    try:
+        if float(args.period) <= 0:
+            raise ValueError
+    except ValueError:
+        fail(f"unreadable period '{args.period}'")
 
     entries = []
     for corner in CORNERS:
@@ -236,7 +243,7 @@ def main():
         entries.append((corner, [f"{value:.2f}" for value in values]))
 
     template = FUNC if args.mode == "func" else SHIFT
-    text = template.replace("@LATENCIES@", latency_table("vse_arrivals", entries))
+    text = template.replace("@LATENCIES@", latency_table("vse_arrivals", entries)).replace("@PERIOD@", args.period)
     with open(args.output, "w") as output:
         output.write(text)
     print(f"write_handoff_sdc: {args.output}")

@@ -15,22 +15,6 @@ model = ["views/fakeram7_256x32.sv"]
 name = "fakeregfile_128x64"
 model = ["views/fakeregfile_128x64.sv"]
 
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func/mode.sdc", "constraints/func/clocks.sdc", "constraints/func/ports.sdc", "constraints/func/streams.sdc", "constraints/func/scan.sdc", "constraints/func/crossings.sdc", "constraints/derates.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift/mode.sdc", "constraints/shift/clocks.sdc", "constraints/shift/ports.sdc", "constraints/derates.sdc"]
-
-# forwarded clocks, the stream ports' references: the block clock at the port pins
-[[timing.clock]]
-name = ["clk_west", "clk_east"]
-modes = ["func"]
-period_ns = 0.8333
-uncertainty_ns = [0.008, 0.025]
-
 # ports that the specification gives no budget
 # clocks, resets and the scan pins still need the neighbours' driver and load in functional operation
 [[timing.port]]

@@ -1,7 +1,10 @@
 # clk: block clock from the ring PLL
 # created on the macro's output pin because its Liberty has no arc from the reference, and taken
 # through the test-clock mux to the core
-create_clock -name clk -period 833.3 [get_pins u_pll/clk_out]
+# its period in ps is 833.3 (1.2 GHz) unless VSE_CLK_PERIOD_PS sets a speed grade's, and every
+# figure that derives from the period follows that one setting
+set vse_clk_period [expr {[info exists ::env(VSE_CLK_PERIOD_PS)] ? $::env(VSE_CLK_PERIOD_PS) : 833.3}]
+create_clock -name clk -period $vse_clk_period [get_pins u_pll/clk_out]
 
 # forwarded clk for the neighbours' interface registers, west and east
 create_generated_clock -name clk_west -source [get_pins u_pll/clk_out] -divide_by 1 [get_ports clk_west]

@@ -4,7 +4,8 @@
 # enable also drops the streams' valid, ready and credit outputs without waiting for clk, while the
 # forwarded clocks stop.
 # each path is bounded to one period of the capturing clock, with no hold check.
-set_max_delay -ignore_clock_latency 833.3 -from [get_clocks clk_reg] -to [get_clocks {clk clk_west clk_east}]
+set vse_clk_period [expr {[info exists ::env(VSE_CLK_PERIOD_PS)] ? $::env(VSE_CLK_PERIOD_PS) : 833.3}]
+set_max_delay -ignore_clock_latency $vse_clk_period -from [get_clocks clk_reg] -to [get_clocks {clk clk_west clk_east}]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks {clk clk_west clk_east}]
 set_max_delay -ignore_clock_latency 5000 -from [get_clocks clk] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
@@ -12,7 +13,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
 # clk_ref to clk and clk_reg
 # the monitor gate and the PLL lock reach two-flop synchronizers.
 # each path is bounded to one period of the capturing clock, with no hold check.
-set_max_delay -ignore_clock_latency 833.3 -from [get_clocks clk_ref] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $vse_clk_period -from [get_clocks clk_ref] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk_ref] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency 5000 -from [get_clocks clk_ref] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_ref] -to [get_clocks clk_reg]
@@ -21,7 +22,7 @@ set_false_path -hold -from [get_clocks clk_ref] -to [get_clocks clk_reg]
 # the reset pins assert asynchronously and are released through reset synchronizers, so they have no
 # input delay. the assertion must reach every register and gated output within one cycle of the
 # fastest clock that the pin resets.
-set_max_delay -ignore_clock_latency 833.3 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $vse_clk_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 5000 -from [get_ports rst_reg_n]
 set_false_path -hold -from [get_ports rst_reg_n]
