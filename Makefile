@@ -17,6 +17,7 @@ include scripts/mutant_proofs.mk
 include flow/views.mk
 include scripts/acceptance.mk
 include eco/eco.mk
+include grade/grade.mk
 -include model/model.mk
 
 .DEFAULT_GOAL := help
@@ -76,32 +77,39 @@ equivalence:
 	$(MAKE) equiv EQUIV_DB=$(BUILD)/3_place.odb
 	$(call own_check,$(MAKE) equiv_layout,equiv_final)
 
-# the function checks of both releases and the flow run side by side, each at its own thread count
+# the function checks of the three releases and the two flows run side by side, each at its own thread count
 ci: lock
-	$(MAKE) -j 3 function gds eco_function ECO_FUNCTION_CHECKS=lock,design,bench,coverage
-	$(MAKE) views acceptance acceptance_cases early layout_checks xcheck scan_shift equivalence eco_ci
+	$(MAKE) -j 5 function gds eco_function grade_gds grade_function ECO_FUNCTION_CHECKS=lock,design,bench,coverage \
+	  GRADE_FUNCTION_CHECKS=lock,design,bench,coverage
+	$(MAKE) views acceptance acceptance_cases early layout_checks xcheck scan_shift equivalence eco_ci \
+	  grade_flow_check grade_early
 
 # the whole sign-off from a clean build, with the release bars
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_FLAGS_1_0 ?= $(SIGNOFF_FLAGS)
 SIGNOFF_JOBS ?= $(THREADS)
 
-# release 1.0 is rebuilt and signed off, then the release 1.1 ECO is made on its database and signed off
+# release 1.0 is rebuilt and signed off, then the release 1.1 ECO is made on its database and signed off,
+# while the 1.3 GHz grade is built beside them and signed off once the 1.0 run has ended, so that no more
+# than two sign-off runs share the machine
 signoff:
 	rm -rf build/stirling_vse build/equiv build/equiv_layout build/sim build/views $(SIGNOFF_OUT)/full \
-	  $(ECO_DIR) $(SIGNOFF_OUT)/eco_full
+	  $(ECO_DIR) $(SIGNOFF_OUT)/eco_full $(GRADE_DIR) $(SIGNOFF_OUT)/grade_full
 	$(MAKE) gds
 	$(MAKE) views
 	$(MAKE) acceptance
 	$(MAKE) own_checks
 	$(MAKE) equivalence
-	$(MAKE) -j 2 signoff_1_0 signoff_1_1
+	$(MAKE) -j 3 signoff_1_1 signoff_2_0
 
 # the sign-off of release 1.0 runs beside the making of the ECO, and each holds its largest process under 17 GB
-.PHONY: signoff_1_0 signoff_1_1
+.PHONY: signoff_1_0 signoff_1_1 signoff_2_0
 signoff_1_0:
 	$(MAKE) full_signoff
 	$(call own_check,python3 scripts/pll_ir_report.py $(SIGNOFF_OUT)/full/ir,pll_ir)
+
+signoff_2_0: signoff_1_0 grade_release_build
+	$(MAKE) grade_signoff
 
 signoff_1_1:
 	$(MAKE) eco_gds
