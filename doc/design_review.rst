@@ -213,3 +213,86 @@ RTL patch.
      - low
      - a second proof takes the patched synthesis to the patched RTL
      - ECO equivalence proofs
+
+Release 2.0: the 1.3 GHz grade
+==============================
+
+The plan of the 1.3 GHz grade (Release 2.0: the 1.3 GHz grade in the specification) was reviewed from the
+requirements and the plan alone, against its budgets, before the layout was made. The fixes went into the
+specification, the grade's test patch, the integration notes and the layout's own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G-1
+     - the released bench brings the PLL up at divider 12, so the workload runs ``clk`` at 833.3 ps, sign-off's
+       power check refuses it against the SDC's 769.2 ps, and the IR drop would rest on 1.2 GHz activity
+     - high
+     - a test patch of the grade's own makes the divider and the monitor limit run settings, and every run of the
+       grade's bench uses divider 13 and limit 26
+     - the grade's sign-off power and IR checks, and the workload run, which prints and checks a 769.231 ps period
+       at divider 13
+   * - G-2
+     - no run writes divider 13, so the monitor is tested only around 12,288 counts, and the limit's reset value of
+       24 is 0.2% of 12,288 and not of 13,312
+     - medium
+     - the grade's runs write divider 13 and a limit of 26, and the integration notes give firmware the same values
+     - monitor run at divider 13 (13,312 counts expected), no flag at 0.1% and a flag at 0.3%, both signs
+   * - G-3
+     - sign-off also derates the clock paths below their common point, up to 18 ps within one tap and 20 to 25 ps
+       across taps, which the stage and SRAM tables left out. Macro captures and clock-gate enables had no figure.
+     - medium
+     - both tables carry that term (about 570 ps a stage, about 425 ps after an SRAM read), with figures for paths
+       captured by a macro and for clock-gate enables
+     - the grade's sign-off slack check, and the worst paths of each class in the grade's closure record
+   * - G-4
+     - each ``rst_n`` of the reset runs brings the PLL up again at 12 with a limit of 24 and no check fails, since
+       the expected count follows the divider and 0.1% and 0.3% fall on the same side of 24 as of 26
+     - medium
+     - the patch applies divider and limit at every bring-up, and after every core-reset release reads both back
+       and measures the period. At 0.3% a limit of 43 does not flag and 36 does, so the written limit is used.
+     - resets, lock and monitor runs, seen to fail on a bench that brings the PLL up at 12 after a block reset and
+       on one that does not write the limit again
+   * - G-5
+     - the specification said that nothing outside the block changes, but the forwarded clocks go from 833.3 to
+       769.2 ps and the supply current rises by about 6%
+     - medium
+     - the integration notes list the changes outside the block: forwarded clocks, Liberty and SDC, supply current,
+       divider and limit for firmware, and PLL lock and jitter at divider 13 from the PLL's own views
+     - acceptance check on the grade's Liberty, SDC, netlist and GDS at the 1.0 abstract. The neighbours' and the
+       chip top's timing and IR are not checked here.
+   * - G-6
+     - the grade may hold SLVT cells, which a chip top set up for release 1.0 does not read, and its chains follow
+       its own placement, so the 1.0 chain list and patterns no longer fit
+     - low
+     - the hand-off carries the grade's chain list and states that test patterns must be generated again. The
+       integration notes name the SLVT views if the final layout has SLVT cells.
+     - the acceptance check's port comparison of netlist and Liberty, and the SLVT share report on the final
+       layout
+   * - G-7
+     - firmware writes 13 while the PLL runs, so the divider stays 12, and a limit of 26 then flags only from 0.22%
+     - low
+     - firmware disables the PLL, writes 13, enables it, reads the divider back and writes the limit from the divider
+       that it read (24 at 12, 26 at 13)
+     - lock run, with a case that writes the other divider with the PLL enabled and checks that the divider is kept
+       and that the limit from the read-back divider is 0.2% of the count in force
+   * - G-8
+     - the grid is the part of the flow that the grade changes, and no named check compares the power pins, so a
+       moved M9 strap would show only at the chip's bumps
+     - low
+     - the hand-off pin check (``scripts/check_abstract.py``) compares every pin of the final layout, power pins
+       included, with the 1.0 abstract, and ``[frozen]`` holds outline, pins and pin order to the 1.0 database
+     - that check in ``make signoff``, seen to fail once on a moved strap (the grade's closure record)
+   * - G-9
+     - the grid plan widened every M5 strap die-wide, taking 4 of the 112 M5 tracks in every 5.4 um across the
+       middle band, while the drop arises at the register files of the south corners
+     - low
+     - the down buffers' register-file pair is centred under the boundary of a ``VDD`` and a ``VSS`` bump column,
+       and M5 and M6 stay as in 1.0 unless the IR figures ask for more
+     - the grade's sign-off IR check (each net at most 1.8%) and the router's overflow

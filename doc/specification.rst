@@ -861,3 +861,414 @@ The testbench patch brings the reference model to release 1.1 and adds the link_
 run follows the hotplug run in the same simulation (``+test=hotplug +next=link_disable``), so the patched testbench
 keeps the twelve runs that the sign-off allows. The released runs pass on the patched RTL with the released model
 and with the patched one.
+
+Release 2.0: the 1.3 GHz grade
+==============================
+
+Release 2.0 is a faster speed grade of the block. It has the function of release 1.1 at 1.3 GHz (769.2 ps) and is
+a new layout that drops into the slot of release 1.0 in the chip top. Its RTL is that of release 1.1 (``rtl/`` with
+the patch in ``eco/``) at ``BRIDGES`` 28, unchanged, and the grade is reached by implementation alone (synthesis,
+placement, the clock tree, threshold voltages and the power grid). A path that cannot be closed without an RTL change
+is reported with its paths and not changed. The grade is signed off as ``stirling_vse_1300`` with separate locked
+limits, and its flow settings and build folder are separate from those of the releases, so the release 1.0 and 1.1
+builds still give their final databases (DEF checksums 9d3a1d98fd3d and 462f1ad93b10).
+
+The interface specification holds for the grade as written. Its figures in block clock cycles are unchanged, and
+those in time only shorten. The register port's watchdog of 64 ``clk_reg`` cycles (320 ns) still outlasts the longest
+core access, which takes about 305 block cycles at 40 bridges (235 ns at 769.2 ps) and about 20 ns for the
+crossings.
+
+Clocks of the grade
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - clock
+     - release 1.1
+     - release 2.0
+   * - ``clk``, ``clk_west``, ``clk_east``
+     - 833.3 ps, divider 12
+     - 769.2 ps, divider 13
+   * - ``clk_reg``
+     - 5 ns
+     - 5 ns
+   * - ``clk_ref``
+     - 10 ns
+     - 10 ns
+   * - ``clk_scan`` (shift)
+     - 10 ns
+     - 10 ns
+
+The budgets, the uncertainties (25 ps setup, 8 ps hold), the 5% OCV and the 10% derate of the SRAM views keep their
+release 1.0 values in picoseconds. Setup is timed at SS and hold at SS and FF. The insertion delay from the PLL output
+stays within 380 ps on the tree and budget of Clock tree (350 ps planned, and 335.0 ps measured in release 1.0 and
+334.7 ps in release 1.1, with the late derate). The constraints bound the ``clk_reg`` and ``clk_ref`` crossings into
+``clk`` and the assertion of ``rst_n`` to one ``clk`` period, so these bounds tighten to 769.2 ps with it.
+
+Divider and frequency monitor
+-----------------------------
+
+The divider's reset value stays 12, so the block starts at 1.2 GHz, which the grade's layout meets with 64 ps more
+in every stage. The monitor's expected count follows the divider as ``{divider, 10'd0}``, which is 13,312 at 13. The
+reset value of ``MON_LIMIT`` (24) is 0.2% of 12,288, and 26 is 0.2% of 13,312 (26.6) rounded down as the reset value
+is. The divider is taken only while the enable is clear (a write that sets the enable takes the new divider with it),
+so firmware sets the grade up in this order:
+
+#. Clear the enable in ``PLL_CTRL``.
+#. Write 13 into the divider and set the enable.
+#. Once the core has left reset, read the divider back.
+#. Write ``MON_LIMIT`` from the divider read back (24 at 12, 26 at 13).
+
+``MON_LIMIT`` is a ``clk`` register and returns to 24 at every core reset, so step 4 follows every enable of the PLL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - setting
+     - after reset
+     - release 2.0
+   * - divider (``PLL_CTRL[13:8]``)
+     - 12
+     - 13, written with the enable clear
+   * - ``clk`` period
+     - 833.3 ps
+     - 769.2 ps
+   * - expected count
+     - 12,288
+     - 13,312
+   * - ``MON_LIMIT``
+     - 24
+     - 26, written from the read-back divider after each enable
+   * - smallest deviation that sets the flag
+     - 25 counts (0.20%)
+     - 27 counts (0.20%)
+
+The monitor flags a deviation that exceeds the limit. At 13,312 counts the cases of the monitor run fall as below,
+with the one or two counts that the gate's synchronization can add or take.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - offset
+     - deviation (counts)
+     - with the synchronization
+     - against 26
+   * - 0.1%
+     - 13.3
+     - 11 to 16
+     - no flag
+   * - 0.3%
+     - 39.9
+     - 37 to 42
+     - flag
+
+A limit left at 24 would flag from 25 counts, 0.19% at 13,312, which is slightly stricter than specified. A limit of
+26 with the divider still at 12 would flag only from 27 of 12,288 counts (0.22%), which is looser, and the read-back
+of step 3 prevents it.
+
+Testbench of the grade
+----------------------
+
+The grade is verified with the released testbench and reference model and release 1.1's test patch, all of which stay
+as released. A further test patch for the grade, in ``grade/``, is applied to the copy after those of ``eco/``. It
+makes the PLL divider and the monitor limit run settings, whose defaults are the released values (12 and 24), and it
+removes or weakens no check. Every run of the grade sets 13 and 26. The workload then runs ``clk`` at 769.2 ps, which
+sign-off's power check needs (the clock of most registers within 1% of the SDC's period), so the power and the IR drop
+are those at 1.3 GHz. The monitor run checks 0.1% and 0.3% offsets, both signs, at 13,312 counts. The grade's netlists
+are proved equal to release 1.1's RTL, as those of release 1.1 are.
+
+Stage budget at 1.3 GHz
+-----------------------
+
+A register-to-register stage has about 570 ps for logic and wire at SS. The flop figures are those of Timing budget
+(SDFHx1 at SS). Sign-off derates the launch and capture clock paths by 5% below their common point, which adds up to
+about 18 ps within one tap (180 ps of tree on each side) and 20 to 25 ps across taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ps
+   * - period
+     - 769.2
+   * - setup uncertainty, PLL jitter included
+     - -25
+   * - clock to output of a scan flop (SDFHx1, 40 ps clock slew, 6 fF)
+     - -90
+   * - setup of a scan flop
+     - -30
+   * - 5% OCV on clock to output, logic and wire (0.05 x 660)
+     - -33
+   * - 5% OCV on the uncommon clock path within one tap
+     - -18
+   * - logic and wire
+     - about 570
+
+Timed at 769.2 ps, the release 1.1 layout (+10.5 ps at 833.3 ps) would miss by about 54 ps on its worst register
+path, and the release 1.0 layout (+52.5 ps) by about 12 ps. The grade is therefore a new layout and not a release
+timed again.
+
+A read of a ``fakeram7_256x32`` or a ``fakeregfile_128x64`` launches from the macro's clock pin. Both views give 218
+ps from clock to output at every slew and load, and the 10% derate of the typical-only views takes the place of the
+OCV on that delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ps
+   * - period
+     - 769.2
+   * - setup uncertainty
+     - -25
+   * - clock to output of the SRAM, 218 ps with the 10% derate
+     - -240
+   * - setup of a scan flop
+     - -30
+   * - 5% OCV on logic and wire (0.05 x 425)
+     - -21
+   * - 5% OCV on the uncommon clock path, across taps
+     - -25
+   * - logic and wire after the read
+     - about 425
+
+An SRAM read always crosses taps, because the SRAM rows have taps of their own and the flops that capture the read
+stand in the middle band. Of the 425 ps, about 350 ps are planned for logic, which leaves about 75 ps for the wire
+from the SRAM rows to the middle band. The paths concerned are the remap read of upstream stage 3, the reads of the
+configuration banks in ``config_engine`` and the reads at the stall-buffer heads. The figures rest on the
+typical-only views and are estimates.
+
+Two kinds of endpoint have less. A path captured at an SRAM's input pins meets the views' setup of 50 ps (55 ps
+with the derate) and crosses taps, so it has about 540 ps after a flop and about 400 ps after an SRAM read (upstream
+stage 2 ends at the remap banks' address pins). A clock-gate enable is captured by the gate's clock, which arrives
+about 40 to 60 ps ahead of the registers that it gates, against an ICG setup of 45 to 100 ps at SS by size, so an
+enable has about 450 to 510 ps. The SRAMs are placed, and SLVT cells used, against these figures.
+
+Port budgets at 1.3 GHz
+-----------------------
+
+The stream and path-loss budgets keep their values in picoseconds and still count from ``clk_west`` and
+``clk_east`` at the pin, so each port path loses the whole 64.1 ps of the shorter period. The items below are those
+of Timing budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - item (ps)
+     - west in
+     - east in
+     - path loss in
+   * - period
+     - 769.2
+     - 769.2
+     - 769.2
+   * - external delay
+     - -333
+     - -417
+     - -375
+   * - period less external delay
+     - 436.2
+     - 352.2
+     - 394.2
+   * - setup uncertainty
+     - -25
+     - -25
+     - -25
+   * - setup of the first flop
+     - -30
+     - -30
+     - -30
+   * - OCV
+     - -15
+     - -12
+     - -13
+   * - clock spread of the port registers
+     - -30
+     - -30
+     - -30
+   * - pin to first flop
+     - about 336
+     - about 255
+     - about 296
+   * - the same at 1.2 GHz
+     - about 400
+     - about 320
+     - about 360
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - item (ps)
+     - west out
+     - east out
+   * - period less external delay and uncertainty
+     - 411.2
+     - 327.2
+   * - clock to output
+     - -90
+     - -90
+   * - OCV and clock spread
+     - -45
+     - -42
+   * - last flop to pin
+     - about 276
+     - about 195
+   * - the same at 1.2 GHz
+     - about 340
+     - about 260
+
+Release 1.1 met the port budgets with 69.9 ps to spare on its worst group (east inputs at SS), so the same paths
+would keep about 6 ps at 769.2 ps. The port registers and the clock taps that feed them and the forwarded clocks
+therefore need work of their own, and the port paths are the first to take SLVT cells. The register port (2.25 ns
+on the 5 ns ``clk_reg``) and the scan ports (2 ns on 10 ns) are unchanged, with the margins of release 1.0.
+
+Threshold voltage
+-----------------
+
+Releases 1.0 and 1.1 use no SLVT cells. The grade's synthesis maps to LVT and RVT cells as before, and SLVT cells
+are used only where a setup path needs them. The SLVT share must stay within 32% of the standard cells (the
+specification's limit) and is planned under 15%, to leave room for later ECOs. It is counted on the grade's final
+layout, fillers and taps left out, by the project's cell report, which fails ``make signoff`` when the share is over
+32%. In the kit's views an SLVT cell is 15 to 20% faster at SS than its LVT twin.
+
+SLVT leakage enters the power and the IR-drop analysis. At TT, where that analysis runs, an SLVT cell of the kit leaks
+about ten times as much as its LVT twin (a mean of 11.4 against 1.1 nW over the kit's cells). At 15% of about
+81,000 cells that adds about 0.13 mW, and at 32% about 0.27 mW, which moves the IR drop by less than 0.01 of a
+percentage point (estimates).
+
+Faster cells shorten hold paths as well. At FF the kit gives these delays, each the mean of rise and fall at 40 ps
+input slew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - cell at FF (ps)
+     - LVT
+     - SLVT
+   * - SDFHx1, clock to output at 5.8 fF
+     - 48.3
+     - 41.0
+   * - BUFx2 at 11.5 fF
+     - 29.3
+     - 25.6
+
+An SLVT flop launching a short path takes about 7 ps off its hold slack and every SLVT buffer on it about 4 ps,
+against the +12.3 ps at FF of both releases. Hold is therefore repaired at SS and FF together, as in release 1.0,
+with 15 ps of margin at the clock-tree and routing stages, 20 ps on the clock gates' enables, and 10 ps on sign-off's
+extraction in the last repair.
+
+IR drop at 1.3 GHz
+------------------
+
+Sign-off runs the workload at the SDC's period, so the static IR drop grows with the clock. The cells' power and the
+power that the SRAMs' Liberty views give scale with frequency, and the specified figures (1.5 mW a 256x32, 1.2 mW a
+128x64, 2.5 mW for the PLL) do not. The worst place of ``VSS`` and of ``VDD`` lies beside a stall-buffer register
+file, where 6.4 of the 7.6 mW of each register file scale, so the drop there grows by a factor of (1.2 + 6.4 x 13/12)
+/ 7.6 = 1.070. The whole block then draws about 177 mW where release 1.0 drew 166.4 mW. These figures rest on the
+typical-only SRAM views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 30 28
+
+   * - net
+     - release 1.0 at 1.2 GHz
+     - 1.3 GHz on the 1.0 grid
+     - release 2.0 target
+   * - ``VDD``
+     - 1.42%
+     - 1.52%
+     - at most 1.8%
+   * - ``VSS``
+     - 1.82%
+     - 1.95%
+     - at most 1.8%
+   * - ``VDD_PLL``
+     - 0.19%
+     - 0.19%
+     - at most 1.8%
+   * - ``VSS_PLL``
+     - 0.23%
+     - 0.23%
+     - at most 1.8%
+
+Each net of the grade keeps at least 10% of the 2% limit in hand, so sign-off's figure of each must be 1.8% or less.
+On ``VSS`` that needs the drop at its worst place about 8% lower than the 1.0 grid would give. The PLL pair's grid
+stays as in release 1.0.
+
+The M9 straps are the abstract's power pins and stay as in release 1.0, and the grid is changed only where the drop
+arises. The worst ``VSS`` place of release 1.0, at (4.9, 32.4), lay beside the downstream stall buffers' register-file
+pair, up to 17 um of M8 from the nearest ``VSS`` bump column, and that current reaches M9 along the east-west layers.
+The pair is therefore first centred on x = 21.41 um, the boundary between a ``VDD`` and a ``VSS`` bump column, so that
+each net has M9 straps over one of its two macros. M8, M5 and M6 are strengthened, in the order of the table, only if
+the IR figures of the grade's layout leave a net over its target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - part
+     - release 1.0
+     - release 2.0
+   * - downstream stall buffers' register files
+     - at the west end of the south row, 5 um from the core edge
+     - centred on x = 21.41 um
+   * - M9 straps
+     - 2.0 um, four of each net under every bump pad
+     - unchanged
+   * - M8 straps
+     - 0.6 um, two of each net in every 5.4 um (22% of the height)
+     - if needed, 0.8 um (30%) with a third more V8 cuts and the stacks' pads within the deck's 0.64 um
+   * - M5 straps
+     - 0.216 um, one of each net in every 5.4 um
+     - if still needed, 0.312 um over the register files only
+   * - M6 straps
+     - 0.288 um, one of each net in every 5.4 um
+     - if still needed, 0.416 um
+   * - M1 and M2 rails
+     - 0.018 um on every row boundary
+     - unchanged
+
+M8 carries no signal, so a wider M8 costs no tracks. A wider M5 would take 4 of the 112 M5 tracks in every 5.4 um,
+so it is kept off the middle band, where the broadcast and the SRAM rows already compete for them. The final figures
+come from the grade's routed database and are recorded in the targets table of the README.
+
+Drop-in
+-------
+
+The grade takes the slot of release 1.0 with its outline, signal pins, pin order and power pins. The forwarded clocks
+(769.2 ps), the Liberty views, the SDC and the supply current (about 177 mW) change for the chip top, and the
+integration notes list what the chip top must time and analyse again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - item
+     - rule
+   * - outline
+     - 282.42 x 141.21 um, equal to the 1.0 abstract
+   * - signal pins
+     - every pin's name, layer, shape and place from the pin table (``flow/pins.csv``), equal to the 1.0 abstract
+   * - pin order
+     - equal to the 1.0 abstract
+   * - power pins
+     - the M9 straps of ``VDD``, ``VSS``, ``VDD_PLL`` and ``VSS_PLL``, equal to the 1.0 abstract, with the bumps and
+       feed points of release 1.0
+   * - ``ring_pll``
+     - 74.304 to 114.304 by 2.16 to 42.16, R0, fixed by the bumps that land over it, with its keep-out and the rules
+       over it as in release 1.0
+   * - SRAMs, cells, clock tree, grid below M9
+     - may move
+
+The grade's sign-off configuration holds the outline, the pins and the pin order to the final database of release
+1.0, and the hand-off acceptance reads the grade's views at the 1.0 abstract.
