@@ -703,7 +703,8 @@ for {set round 0} {$round < 12} {incr round} {
     lappend delay_cells $inst
     incr added
   }
-  puts [format "cts: round %d, latest tap %.1f ps, mean %.1f ps, %d delay buffers" $round $latest $overall $added]
+  puts [format "cts: round %d, latest tap %.1f ps, mean %.1f ps, ceiling %.1f ps, %d delay buffers" $round $latest \
+    $overall $ceiling $added]
   if {!$added} {
     break
   }

@@ -14,6 +14,99 @@ read_spef -corner slow $results/5_route.spef
 read_spef -corner fast $results/5_route.spef
 report_parasitic_annotation
 report_worst_slack -min
+
+# a grade may balance the port taps again on these parasitics. sign-off holds the port registers to
+# the mean arrival of all registers, and the tree step balanced them on estimates that read the long
+# branches to the edges short. a port tap whose registers are later than the mean by more than half a
+# delay buffer loses the last delay buffer ahead of it, which moves its forwarded clock with it.
+proc late_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene slow [sta::db_to_sta_pin $pin]}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return {}
+  }
+  return $late
+}
+
+proc tap_registers {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB|INV|CKINV|ICG)} $master] && ![string match *_driver [$inst getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[get_property [sta::db_to_sta_pin $iterm] is_register_clock]} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+if {[flow_setting port_tap_rebalance 0]} {
+  set block [ord::get_db_block]
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical * -filter "is_register_clock==1"] {
+    set late [late_arrival [sta::sta_to_db_pin $pin]]
+    if {$late ne ""} {
+      set total [expr {$total + $late}]
+      incr count
+    }
+  }
+  set mean [expr {$total / $count}]
+  foreach side {west east north south} {
+    set tap [$block findInst clk_tap_driver_port_$side]
+    if {$tap eq "NULL"} {
+      continue
+    }
+    set total 0.0
+    set registers [tap_registers [[$tap findITerm Y] getNet]]
+    foreach iterm $registers {
+      set total [expr {$total + [late_arrival $iterm]}]
+    }
+    set excess [expr {$total / [llength $registers] - $mean}]
+    puts [format "eco: port tap %s, %d registers %.1f ps after the mean of all registers, %.1f ps" $side \
+      [llength $registers] $excess $mean]
+    while {$excess > 10.0} {
+      set input [$tap findITerm A]
+      set driver [[[$input getNet] getFirstOutput] getInst]
+      if {![string match clk_delay_driver_port_* [$driver getName]]} {
+        break
+      }
+      set removed [expr {[late_arrival [$driver findITerm Y]] - [late_arrival [$driver findITerm A]]}]
+      set above [[$driver findITerm A] getNet]
+      set below [$input getNet]
+      set driver_name [$driver getName]
+      unset_dont_touch $driver_name
+      odb::dbInst_destroy $driver
+      foreach load [$below getITerms] {
+        set inst [$load getInst]
+        set kept [$inst isDoNotTouch]
+        unset_dont_touch [$inst getName]
+        $load disconnect
+        $load connect $above
+        if {$kept} {
+          set_dont_touch [$inst getName]
+        }
+      }
+      $below setDoNotTouch 0
+      odb::dbNet_destroy $below
+      puts [format "eco: %s taken out ahead of %s, %.1f ps" $driver_name [$tap getName] $removed]
+      set excess [expr {$excess - $removed}]
+    }
+  }
+}
+
 global_route -start_incremental
 
 # a speed grade may take its last setup misses here, on the same parasitics. cells on the paths that end
