@@ -52,9 +52,12 @@ $(GRADE_LAYOUT)/6_final_extracted.txt: $(GRADE_LAYOUT)/6_final.odb flow/eco_timi
 	  > $(GRADE_LAYOUT)/logs/6_timing.log 2>&1 || (tail -20 $(GRADE_LAYOUT)/logs/6_timing.log; exit 1)
 	@cat $@
 
+# the sub-makes below name this netlist as their scan netlist, whose rule they have already
+ifneq ($(SCAN_NETLIST),$(GRADE_LAYOUT)/6_final.v)
 $(GRADE_LAYOUT)/6_final.v: $(GRADE_LAYOUT)/6_final.odb flow/write_netlist.tcl
 	NETLIST_DB=$< NETLIST_OUT=$@ $(PNR) flow/write_netlist.tcl > $(GRADE_LAYOUT)/logs/write_netlist.log 2>&1 \
 	  || (tail -20 $(GRADE_LAYOUT)/logs/write_netlist.log; rm -f $@; exit 1)
+endif
 
 # views, acceptance and own checks of the grade by the release's targets on the grade's folders
 GRADE_CHECK_MAKE = $(GRADE_MAKE) SCAN_DB=$(GRADE_LAYOUT)/6_final.odb SCAN_NETLIST=$(GRADE_LAYOUT)/6_final.v \
@@ -78,9 +81,14 @@ grade_views: grade_gds $(GRADE_LAYOUT)/6_final.v
 grade_handoff: grade_views
 	$(GRADE_CHECK_MAKE) handoff
 
-# the top keeps the 1.0 abstract, so the grade's views are taken at it
+# the top keeps the 1.0 abstract, so the grade's views are taken at it. the clock-path credit of the register
+# port's outputs, which no view at the pins carries, is 19.0 ps at SS on the grade's layout (setup, 13.1 ps
+# hold), against 13.1 ps on 1.0's, so the view may fall that much further below the block
+GRADE_ACCEPT_PESSIMISM_func = register_out=22
+
 grade_acceptance: grade_views
-	$(GRADE_CHECK_MAKE) acceptance ACCEPT_OUT=$(GRADE_DIR)/acceptance ACCEPT_LEF=$(RELEASE_1_0_ABSTRACT)
+	$(GRADE_CHECK_MAKE) acceptance ACCEPT_OUT=$(GRADE_DIR)/acceptance ACCEPT_LEF=$(RELEASE_1_0_ABSTRACT) \
+	  ACCEPT_PESSIMISM_func=$(GRADE_ACCEPT_PESSIMISM_func)
 
 grade_layout_checks: grade_flow_check $(GRADE_LAYOUT)/6_final.v
 	$(GRADE_CHECK_MAKE) check_floorplan

@@ -4,10 +4,14 @@ design = "grade/design.json"
 patience = 2
 
 # release 2.0: the 1.3 GHz grade of the release 1.1 function, a layout of its own
+# -D layout=FOLDER judges a trial layout of the grade in another folder
+[vars]
+layout = "build/grade/layout"
+
 [files]
-synth = "build/grade/layout/1_synth.v"
-def = "build/grade/layout/6_final.def"
-gds = "build/grade/layout/6_final.gds"
+synth = "$layout/1_synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # the grade's period reaches the constraints through VSE_CLK_PERIOD_PS, the one setting that the
 # grade's flow reads too
