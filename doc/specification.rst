@@ -981,6 +981,15 @@ sign-off's power check needs (the clock of most registers within 1% of the SDC's
 are those at 1.3 GHz. The monitor run checks 0.1% and 0.3% offsets, both signs, at 13,312 counts. The grade's netlists
 are proved equal to release 1.1's RTL, as those of release 1.1 are.
 
+The patch also checks that the settings stay in force. Every bring-up of the PLL, after power-on, a block reset or
+a PLL disable, ends with a read of ``PLL_CTRL`` (the divider must be the run's setting), a fresh write and read of
+``MON_LIMIT`` where a limit is given, and a measurement of ``clk_west`` over 256 cycles against 10 ns divided by the
+divider. The workload run measures the period over its whole window. The monitor run requires the limit to be 0.2%
+of the expected count, rounded down, and at the +0.3% offset it writes a limit three counts above the deviation
+(no flag) and four below it (flag) before it restores the setting. The lock run writes the other divider (12 or 13)
+with the PLL enabled and checks that the divider, the period and the limit from the read-back divider stay those
+of the setting.
+
 Stage budget at 1.3 GHz
 -----------------------
 

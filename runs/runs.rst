@@ -175,6 +175,61 @@ something.
      - 0
      - 282.42 x 141.21
      - Link Disable ECO
+   * - grade run A: release 1.1 RTL synthesized at 769.2 ps, 1.0 floorplan, no SLVT
+     - grade
+     - 28
+     - ECO stage
+     - +10.0 (router; placement -53.4)
+     - 0 (placement -3.39)
+     - +9.8 (FF, router)
+     - 0
+     - 0
+     - 282.42 x 141.21
+     - the 1.3 GHz grade
+   * - grade run B: SLVT in every repair (5.3% of cells)
+     - grade
+     - 28
+     - GDS
+     - +3.0 (sign-off extraction; router -8.5)
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 282.42 x 141.21
+     - the 1.3 GHz grade
+   * - grade run C1: down buffers' pair centred between a VDD and a VSS bump column
+     - grade
+     - 28
+     - GDS
+     - +19.5 (sign-off; placement -94.3)
+     - 0 (placement -4.28)
+     - +11.3 (FF, sign-off)
+     - 0
+     - 0
+     - 282.42 x 141.21
+     - the 1.3 GHz grade
+   * - grade run F: C1 and the west port tap balanced again on the sign-off extraction
+     - grade
+     - 28
+     - GDS
+     - +20.2 (sign-off)
+     - 0
+     - +9.4 (FF, sign-off)
+     - 0
+     - 0
+     - 282.42 x 141.21
+     - the 1.3 GHz grade
+   * - grade run G, release 2.0: F and the SLVT swap under 40 ps (2.0% of cells)
+     - grade
+     - 28
+     - GDS
+     - +41.0 (sign-off)
+     - 0
+     - +8.1 (FF, sign-off)
+     - 0
+     - 0
+     - 282.42 x 141.21
+     - the 1.3 GHz grade
 
 The release run rebuilt the layout of the fourth sign-off run exactly (final DEF checksum 645bdeb53611), so its flow
 figures are those of that row. The run with fixed pins rebuilt it again from the floorplan, equal but for the status
@@ -183,3 +238,7 @@ the patched copy of eco/rtl.patch; the record gives every form of the change bet
 clean clone of commit 6cc3195 rebuilt the final form exactly (final DEF checksum 462f1ad93b10) and signed off both
 releases (record, Release run). The mutant proofs record covers a check outside the flow, the proofs that the two survivors of the sign-off mutant
 draw leave the ports unchanged.
+
+The grade's rows are the 1.3 GHz layouts of the release 1.1 RTL (RTL column: the grade's copy), each at 769.2 ps;
+their sign-off figures come from the sign-off command's timing group on that layout. Run G's layout is the one
+that the flow of commit 8d39c93 rebuilds (final DEF checksum 81ad6e08658c).
