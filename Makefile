@@ -90,8 +90,8 @@ SIGNOFF_FLAGS_1_0 ?= $(SIGNOFF_FLAGS)
 SIGNOFF_JOBS ?= $(THREADS)
 
 # release 1.0 is rebuilt and signed off, then the release 1.1 ECO is made on its database and signed off,
-# while the 1.3 GHz grade is built beside them and signed off once the 1.0 run has ended, so that no more
-# than two sign-off runs share the machine
+# while the 1.3 GHz grade is built beside them and signed off once the 1.0 run has ended; the sign-off runs
+# themselves take turns
 signoff:
 	rm -rf build/stirling_vse build/equiv build/equiv_layout build/sim build/views $(SIGNOFF_OUT)/full \
 	  $(ECO_DIR) $(SIGNOFF_OUT)/eco_full $(GRADE_DIR) $(SIGNOFF_OUT)/grade_full
@@ -119,5 +119,10 @@ signoff_1_1:
 	$(MAKE) eco_equivalence
 	$(MAKE) eco_signoff
 
+# one whole sign-off run at a time: with its parallel timing sessions one run took up to 30 GB, and two beside
+# the flows ran the 47 GB machine out of memory
+SIGNOFF_LOCK = flock $(CURDIR)/build/.signoff.lock
+
 full_signoff:
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS_1_0) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full
+	@mkdir -p build
+	$(SIGNOFF_LOCK) signoff run $(CONFIG) $(SIGNOFF_FLAGS_1_0) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full

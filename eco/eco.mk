@@ -226,5 +226,6 @@ eco_ci: eco_patch
 	$(MAKE) eco_patch_case
 
 eco_signoff:
-	signoff run signoff/stirling_vse_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eco_full
+	@mkdir -p build
+	$(SIGNOFF_LOCK) signoff run signoff/stirling_vse_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eco_full
 	$(call own_check,python3 scripts/pll_ir_report.py $(SIGNOFF_OUT)/eco_full/ir,eco_pll_ir)

@@ -120,7 +120,8 @@ grade_early: grade_place
 	signoff run $(GRADE_CONFIG) --early $(GRADE_LAYOUT)/3_place.def -j $(THREADS) --out $(SIGNOFF_OUT)/grade_early
 
 grade_signoff:
-	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/grade_full
+	@mkdir -p build
+	$(SIGNOFF_LOCK) signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/grade_full
 	$(call own_check,python3 scripts/pll_ir_report.py $(SIGNOFF_OUT)/grade_full/ir,grade_pll_ir)
 	$(call own_check,python3 scripts/pll_ir_report.py $(SIGNOFF_OUT)/grade_full/ir --nets VDD VSS VDD_PLL VSS_PLL --limit 1.8,grade_ir_margin)
 
