@@ -19,6 +19,26 @@ stirling_vse,synth_cells,80536
 stirling_vse,timed_endpoints,96914
 stirling_vse,window_hold_over_bridges,6
 stirling_vse,wire_length_um,856955
+stirling_vse_1300,bench_bridges,28
+stirling_vse_1300,bench_downstream_flits_per_cycle,1
+stirling_vse_1300,bench_downstream_latency_cycles,7
+stirling_vse_1300,bench_upstream_flits_per_cycle,1
+stirling_vse_1300,bench_upstream_latency_cycles,7
+stirling_vse_1300,bench_window_hold_cycles,34
+stirling_vse_1300,cell_area_um2,16930.5
+stirling_vse_1300,core_area_um2,38069.1
+stirling_vse_1300,die_area_um2,39880.5
+stirling_vse_1300,excepted_endpoints,17642
+stirling_vse_1300,exceptions,22
+stirling_vse_1300,hold_slack_ns,0.00809
+stirling_vse_1300,max_delays_ns,15.7692
+stirling_vse_1300,period_ns,10
+stirling_vse_1300,power_mw,176.861
+stirling_vse_1300,setup_slack_ns,0.041003
+stirling_vse_1300,synth_cells,81403
+stirling_vse_1300,timed_endpoints,97090
+stirling_vse_1300,window_hold_over_bridges,6
+stirling_vse_1300,wire_length_um,854163
 stirling_vse_eco,bench_bridges,28
 stirling_vse_eco,bench_downstream_flits_per_cycle,1
 stirling_vse_eco,bench_downstream_latency_cycles,7
