@@ -250,7 +250,7 @@ specification, the grade's test patch, the integration notes and the layout's ow
      - medium
      - both tables carry that term (about 570 ps a stage, about 425 ps after an SRAM read), with figures for paths
        captured by a macro and for clock-gate enables
-     - the grade's sign-off slack check, and the worst paths of each class in the grade's closure record
+     - the grade's sign-off slack check, and the worst paths of each class in the grade's run record (runs/grade_1300.rst, Paths by class)
    * - G-4
      - each ``rst_n`` of the reset runs brings the PLL up again at 12 with a limit of 24 and no check fails, since
        the expected count follows the divider and 0.1% and 0.3% fall on the same side of 24 as of 26
@@ -288,7 +288,7 @@ specification, the grade's test patch, the integration notes and the layout's ow
      - low
      - the hand-off pin check (``scripts/check_abstract.py``) compares every pin of the final layout, power pins
        included, with the 1.0 abstract, and ``[frozen]`` holds outline, pins and pin order to the 1.0 database
-     - that check in ``make signoff``, seen to fail once on a moved strap (the grade's closure record)
+     - that check in ``make signoff``, seen to fail once on a moved strap (runs/grade_1300.rst, Final layout and sign-off)
    * - G-9
      - the grid plan widened every M5 strap die-wide, taking 4 of the 112 M5 tracks in every 5.4 um across the
        middle band, while the drop arises at the register files of the south corners

@@ -42,6 +42,46 @@ release 1.0 database (runs/eco_link_disable.rst), so for the top:
 The 1.0 views stay in handoff/release_1.0/, and handoff/ holds those of 1.1. Figures in the sections below are those
 of release 1.0 unless a section names release 1.1.
 
+Release 2.0: the 1.3 GHz grade
+==============================
+
+Release 2.0 is the release 1.1 function laid out again for a 769.2 ps ``clk`` (Release 2.0: the 1.3 GHz grade in
+the specification, runs/grade_1300.rst). It drops into the release 1.0 slot, so for the top:
+
+- The outline, every signal pin (name, layer, shape and place), the pin order and the four M9 supply pins are those
+  of release 1.0. The grade's sign-off holds outline, pins and pin order to the 1.0 layout, the hand-off pin check
+  holds every pin of the grade's layout, the supply straps included, to the 1.0 abstract, and the acceptance check
+  reads the grade's views at the 1.0 abstract. The grade's own abstract has the same pins and outline. Its
+  obstructions also name the SLVT implant layers (SLVTN and SLVTP), and the inside of the block (macro places, cells
+  and wiring) is new.
+- Firmware brings the block up at 1.3 GHz. After ``rst_n`` the divider is 12, so the block first runs at 1.2 GHz.
+  Firmware clears the PLL enable, writes the divider as 13 and sets the enable, reads ``PLL_CTRL`` back, and then
+  writes ``MON_LIMIT`` from the divider it read (26 counts at 13, 24 at 12), which is 0.2% of the expected count of
+  13,312. ``MON_LIMIT`` returns to 24 at every core reset, every PLL disable included, so firmware writes it again
+  after each enable. A divider written while the PLL is enabled is not taken.
+- ``clk_west`` and ``clk_east`` run at 769.2 ps, so the neighbours' interface registers and the router's
+  ``path_lost`` registers must close at 1.3 GHz against the same budgets in picoseconds (west 333, east 417, path
+  loss 375 ps). Their own timing and crossings are outside this block and were not checked here. The forwarded
+  clocks reach their pins at 266.4 to 309.4 ps (``clk_west``) and 269.7 to 315.7 ps (``clk_east``) at SS, 212.8 to
+  246.9 and 211.7 to 247.6 ps at TT, and 181.6 to 210.3 and 178.5 to 208.1 ps at FF (scripts/port_timing.tcl on the
+  grade's layout with the sign-off extraction).
+- The PLL's views model any divider and give no lock time or jitter that depends on it, so its lock and jitter at
+  divider 13 rest on the PLL's own characterisation, which this hand-off does not carry.
+- The Liberty views, the SDC files, the netlist, the SPEF and the chain list are the grade's own, in
+  handoff/release_2.0/. The SDC files set ``clk_west`` and ``clk_east`` to 769.2 ps. The least port slacks of the
+  block at its pins are +61.6 ps setup (east inputs, SS) and +45.0 ps hold (east outputs, FF).
+- 2.0% of the standard cells (2,054) are SLVT cells, so the top's netlist read, LVS and GDS merge need the kit's
+  SLVT library views beside the LVT and RVT ones.
+- The chains were stitched again on the new placement: 16 chains, the longest 1,410 flops. Test patterns of release
+  1.0 or 1.1 do not apply and must be generated again from the grade's chain list and netlist.
+- The supply current rises with the clock. Sign-off's power check gives 176.9 mW at 1.3 GHz against 166.5 mW for
+  release 1.1, and the block's own static drop is VDD 1.51%, VSS 1.38%, VDD_PLL 0.19% and VSS_PLL 0.23% with its
+  feed points under the bumps. The chip's share of the drop, from the bumps through the package, is outside the
+  block and was not checked here.
+
+handoff/release_2.0/ holds the grade's views. Figures in the sections below are those of release 1.0 unless a
+section names another release.
+
 Outline
 =======
 
