@@ -4,14 +4,29 @@ Stirling-VSE is the PCIe virtual switch emulator of a USB4 dock controller. It s
 switch hierarchy of 28 bridges over 16 tunnel paths, carries one 128-bit flit a cycle in each direction between the
 host-side adapter (west) and the router's downstream side (east), answers configuration requests from SRAM, remaps
 requester and completer IDs, and handles hot-plug and Link Disable with Unsupported Request and MSI. It is one flat
-ASAP7 block at 1.2 GHz from a ring PLL (a black box with views written here), with 26 SRAMs and about 80,500 cells.
+ASAP7 block from a ring PLL (a black box with views written here), with 26 SRAMs and about 80,500 cells, at 1.2 GHz
+in releases 1.0 and 1.1 and at 1.3 GHz in release 2.0, a speed grade that drops into the 1.0 slot of the chip top.
 
-![floorplan of the release 1.1 layout](doc/images/layout_1_1.png)
+![floorplan of the release 2.0 layout](doc/images/layout_2_0.png)
 
-The release 1.1 layout (282.42 x 141.21 um) without its wiring, drawn by `make layout_picture`
-(scripts/layout_picture.py) from the final DEF of the ECO layout of commit 845596b: standard cells over their rows, the 592 cells of the Link
-Disable ECO in red, the SRAMs and register files with their pin edges dark, the ring PLL with its keep-out hatched,
-and the signal pins as ticks coloured by port group. doc/images/layout.png is the same picture of release 1.0.
+The release 2.0 layout (282.42 x 141.21 um) without its wiring, drawn by `make layout_picture`
+(scripts/layout_picture.py) from the grade's final DEF of commit 8d39c93 (checksum 81ad6e08658c): standard cells
+over their rows, the 2,054 SLVT cells in red, the SRAMs and register files with their pin edges dark, the ring PLL
+with its keep-out hatched, and the signal pins as ticks coloured by port group. doc/images/layout.png and
+doc/images/layout_1_1.png are the same pictures of releases 1.0 and 1.1.
+
+**Release 2.0 is signed off.** Release 2.0 is the 1.3 GHz grade of the release 1.1 function
+(signoff/stirling_vse_1300.toml, locked limits signoff/stirling_vse_1300.limits.toml), a layout of its own in the 1.0
+outline with the 1.0 pins, pin order and power pins (runs/grade_1300.rst). In a clean clone of commit 917a6f1 with an
+empty build folder, `make gds` rebuilt release 1.0 (final DEF 9d3a1d98fd3d), `make grade_release_build` built the
+grade (final DEF 81ad6e08658c) with its views, acceptance, own checks and proofs, all passing, and `make eco_gds`
+rebuilt the release 1.1 ECO layout (final DEF 462f1ad93b10, the signed-off one). With the clone brought to commit
+5b96206, which adds only the grade's row to runs/signoff.csv and a tools note, `make grade_signoff` with the release
+bars ended in `SIGNOFF PASS stirling_vse_1300: 30 passed` (not applicable: lock, antenna, levels, faults) in 27 min
+45 s, and the grade's IR report held every net under 1.8%. In the project's checkout, on the same layout, a run with
+the release bars and the lock compared passed 30 checks and failed only the record check, since runs/signoff.csv had
+no row for the grade yet, and the run that then wrote the row with `--record` ended in `SIGNOFF PASS
+stirling_vse_1300: 30 passed`.
 
 **Release 1.1 is signed off.** Release 1.1 is the Link Disable ECO on the routed 1.0 database. `make signoff
 THREADS=4 SIGNOFF_JOBS=10` on a clean clone of commit 6cc3195 rebuilt both releases from an empty build folder and
@@ -36,31 +51,34 @@ Release 1.0 figures come from its release run on the layout of commit 7777543 (r
 flow rebuilds with its pins fixed (final DEF checksum 9d3a1d98fd3d, runs/pins_fixed.rst); the clean-clone run of
 commit 6cc3195 gave the same figures. Release 1.1 figures come from the clean-clone run of commit 6cc3195 on the ECO
 layout with final DEF checksum 462f1ad93b10, the same layout as the ECO runs in the project's checkout
-(runs/eco_link_disable.rst).
+(runs/eco_link_disable.rst). Release 2.0 figures come from the
+sign-off runs in the project's checkout on the grade's final layout (DEF checksum 81ad6e08658c, commit 8d39c93),
+the port slacks from scripts/port_timing.tcl on sign-off's extraction, and the insertion and SLVT share from the own
+checks on the same layout.
 
-| target | limit | release 1.0 | release 1.1 (ECO) |
-|---|---|---|---|
-| bridges | 12 to 40, nearest 80,000 cells | 28 (80,536 cells at synthesis) | 28 (592 cells added by the patch) |
-| throughput, each direction | 1.0 flit a cycle | 1.000 and 1.000 | 1.000 and 1.000 |
-| edge-to-edge latency | at most 9 cycles | 7 and 7 | 7 and 7 |
-| window hold | at most BRIDGES + 8 = 36 | 34 | 34 |
-| setup, 5% OCV, 25 ps uncertainty | slack >= 0 | +52.5 ps at SS (TT +184.1, FF +227.3); shift +2543.1 at SS; TNS 0 | +10.5 ps at SS (TT +179.6, FF +222.9, the FF one at output ports); shift +2543.1 / +2695.9 / +2779.5 (outputs); TNS 0 |
-| hold, 8 ps uncertainty | slack >= 0 | +37.7 / +24.1 / +12.3 ps at SS / TT / FF | +37.3 / +24.4 / +12.3 ps at SS / TT / FF, in func and shift alike |
-| stream and path-loss ports | 333, 417 and 375 ps from clk_west or clk_east at the pin | least slack +78.8 ps setup (SS), +40.0 ps hold (FF) | +69.9 ps setup (SS, east inputs), +41.0 ps hold (FF, east outputs) |
-| hand-off views | accepted by a test top at the outline | abstract, GDS, ports and SDC equal; port slacks within tolerance | the same; abstract equal to 1.0's |
-| outline, pins, pin order | unchanged after hand-off | frozen at RTL freeze | 0 changes against the 1.0 layout (sign-off frozen) |
-| ECO size | goals of the ECO configuration | | 812 cells added, 98 removed, 40 moved, 6,604 nets rerouted (at most 1,200, 150, 200 and 8,000) |
-| clock insertion from the PLL output | at most 380 ps | 335.0 ps with the late derate | 334.7 ps with the late derate |
-| starting utilization | 62% | 62.05% | (layout of 1.0) |
-| SLVT share | at most 32% | 0.0% of cells | 0.0% of cells |
-| signal layers | M1 to M7 | M2 to M7 routed | M2 to M7 routed |
-| keep-out and PLL area | no cell within 5 um, no M1 to M6 shape over the PLL | clear | clear |
-| router violations | 0 | 0 | 0 |
-| DRC | no class beyond a stock block's | 0 | 0 |
-| static IR drop | 2% on each net | VDD 1.42%, VSS 1.82%, VDD_PLL 0.19%, VSS_PLL 0.23% | VDD 1.42%, VSS 1.82%, VDD_PLL 0.19%, VSS_PLL 0.23% |
-| power | | 166.4 mW (SRAMs and PLL 137.2 mW) | 166.5 mW (SRAMs and PLL 137.2 mW) |
-| coverage | | 98.2% lines, 96.9% branches | 98.2% lines, 97.1% branches (patched testbench) |
-| mutants | sign-off's bars | 30/30 and 19/20 | 96.7% and 90.0% (29/30 and 18/20) |
+| target | limit | release 1.0 | release 1.1 (ECO) | release 2.0 (1.3 GHz grade) |
+|---|---|---|---|---|
+| bridges | 12 to 40, nearest 80,000 cells | 28 (80,536 cells at synthesis) | 28 (592 cells added by the patch) | 28 (81,403 cells at synthesis) |
+| throughput, each direction | 1.0 flit a cycle | 1.000 and 1.000 | 1.000 and 1.000 | 1.000 and 1.000 |
+| edge-to-edge latency | at most 9 cycles | 7 and 7 | 7 and 7 | 7 and 7 |
+| window hold | at most BRIDGES + 8 = 36 | 34 | 34 | 34 |
+| setup, 5% OCV, 25 ps uncertainty | slack >= 0 | +52.5 ps at SS (TT +184.1, FF +227.3); shift +2543.1 at SS; TNS 0 | +10.5 ps at SS (TT +179.6, FF +222.9, the FF one at output ports); shift +2543.1 / +2695.9 / +2779.5 (outputs); TNS 0 | +41.0 ps at SS (TT +137.0, FF +173.5) at 769.2 ps; TNS 0 |
+| hold, 8 ps uncertainty | slack >= 0 | +37.7 / +24.1 / +12.3 ps at SS / TT / FF | +37.3 / +24.4 / +12.3 ps at SS / TT / FF, in func and shift alike | +26.8 / +15.5 / +8.1 ps at SS / TT / FF |
+| stream and path-loss ports | 333, 417 and 375 ps from clk_west or clk_east at the pin | least slack +78.8 ps setup (SS), +40.0 ps hold (FF) | +69.9 ps setup (SS, east inputs), +41.0 ps hold (FF, east outputs) | +61.6 ps setup (SS, east inputs), +45.0 ps hold (FF, east outputs) |
+| hand-off views | accepted by a test top at the outline | abstract, GDS, ports and SDC equal; port slacks within tolerance | the same; abstract equal to 1.0's | accepted at the 1.0 abstract; abstract equal to 1.0's in outline, signal and power pins |
+| outline, pins, pin order | unchanged after hand-off | frozen at RTL freeze | 0 changes against the 1.0 layout (sign-off frozen) | 0 changes against the 1.0 layout (sign-off frozen) |
+| ECO size | goals of the ECO configuration | | 812 cells added, 98 removed, 40 moved, 6,604 nets rerouted (at most 1,200, 150, 200 and 8,000) |  |
+| clock insertion from the PLL output | at most 380 ps | 335.0 ps with the late derate | 334.7 ps with the late derate | 351.4 ps with the late derate |
+| starting utilization | 62% | 62.05% | (layout of 1.0) | 62.20% |
+| SLVT share | at most 32% | 0.0% of cells | 0.0% of cells | 2.0% of cells (2,054, on paths within 40 ps of a miss) |
+| signal layers | M1 to M7 | M2 to M7 routed | M2 to M7 routed | M2 to M7 routed |
+| keep-out and PLL area | no cell within 5 um, no M1 to M6 shape over the PLL | clear | clear | clear |
+| router violations | 0 | 0 | 0 | 0 |
+| DRC | no class beyond a stock block's | 0 | 0 | 0 |
+| static IR drop | 2% on each net | VDD 1.42%, VSS 1.82%, VDD_PLL 0.19%, VSS_PLL 0.23% | VDD 1.42%, VSS 1.82%, VDD_PLL 0.19%, VSS_PLL 0.23% | VDD 1.51%, VSS 1.38%, VDD_PLL 0.19%, VSS_PLL 0.23% (own bar 1.8%) |
+| power | | 166.4 mW (SRAMs and PLL 137.2 mW) | 166.5 mW (SRAMs and PLL 137.2 mW) | 176.9 mW (SRAMs and PLL 144.5 mW, leakage 3.4 mW) at 1.3 GHz |
+| coverage | | 98.2% lines, 96.9% branches | 98.2% lines, 97.1% branches (patched testbench) | 98.2% lines, 97.1% branches (the grade's bench) |
+| mutants | sign-off's bars | 30/30 and 19/20 | 96.7% and 90.0% (29/30 and 18/20) | 96.7% and 90.0% (the grade's bench) |
 
 ## Release 1.1: the Link Disable ECO
 
@@ -76,6 +94,19 @@ pin order to the 1.0 database (`[frozen]`) and bounds the cells added, removed a
 `make eco_views eco_acceptance eco_own_checks eco_equivalence eco_signoff` run the hand-off views, their acceptance,
 the own checks, the equivalence proofs and the sign-off on the ECO layout.
 
+## Release 2.0: the 1.3 GHz grade
+
+The grade is the release 1.1 RTL at `BRIDGES` 28, unchanged, laid out again for a 769.2 ps `clk` (plan in
+doc/specification.rst, Release 2.0; review rows G-1 to G-9 in doc/design_review.rst). `make grade_src` copies the
+RTL and bench and applies the patches of eco/ and then grade/tb.patch, which makes the PLL divider and the monitor
+limit run settings; grade/design.json runs all twelve runs at divider 13 and limit 26. The constraints take the
+period from `VSE_CLK_PERIOD_PS`, which the grade's sign-off modes set, and grade/grade.mk runs the release flow on
+the copy in build/grade with that period and the settings of grade/flow.tcl: the down buffers' register-file pair
+centred between a VDD and a VSS bump column for the IR drop, and in the ECO stage, on sign-off's extraction, the
+port taps balanced again and the cells of paths within 40 ps of a miss swapped to SLVT. `make grade_gds`,
+`grade_views`, `grade_acceptance`, `grade_own_checks`, `grade_equivalence` and `grade_signoff` build and check it;
+the grade's own IR check holds each net to 1.8%. Release 1.0 still rebuilds to final DEF 9d3a1d98fd3d.
+
 ## Closed and open
 
 Closed: the specification and interface documents (doc/), the review tables with every finding and its test, the
@@ -83,10 +114,30 @@ two protocol models (make model, doc/model_check.rst), the RTL, the reference mo
 (twelve runs, the patched one with the link_disable run), coverage, the mutant draws, constraints by mode,
 synthesis, the floorplan and power grid with the pins fixed from a committed pin table (flow/pins.csv, written once
 from the 1.0 abstract), scan with 16 chains and the scan shift check, the clock tree with its trunk and port taps,
-routing, the ECO stages, the GDS, the equivalence proofs, the hand-off views of both releases and their acceptance,
-and every check of the sign-off command with its release bars.
+routing, the ECO stages, the GDS, the equivalence proofs, the hand-off views of the three releases and their
+acceptance, and every check of the sign-off command with its release bars. For the 1.3 GHz grade: its plan and
+review (G-1 to G-9), its test patch and bench at divider 13, the period from one setting, its layout with its own
+IR, clock and SLVT work, and its own checks.
 
 Open or thin:
+- Release 2.0 was not signed off by a whole `make signoff` from a clean clone, which rebuilds all three releases
+  and runs three sign-off runs. The grade's verdict comes from `make grade_signoff` in a
+  clean clone, with the 1.0 and ECO layouts rebuilt exactly beside it (see the top of this page); the 1.0 and 1.1
+  verdicts stand from the clean-clone run of commit 6cc3195 on the same layouts. A whole `make signoff` from a clean
+  clone did not fit this session after a first attempt, with two sign-off runs beside the flows, ran the machine
+  out of memory; the sign-off runs now take turns under a lock.
+- The grade's hold at FF has +8.1 ps, the least of the three releases, and its port registers stand 36.2 ps from the
+  mean arrival at SS where 38.5 ps (5% of the period) is allowed. The ECO stage's port-tap balance only takes delay
+  buffers out; the north tap's registers stay about 31 ps early.
+- The grade's flow judges its final setup and hold on sign-off's extraction with the flow's constraints, whose
+  stream budgets are 15 ps tighter and carry shift mode's early side, so its own figures (+27.1 and +6.2 ps) read
+  below sign-off's.
+- The south-east VDD drop of the grade (1.51%) stands where release 1.0 had its 1.42%, beside the up buffers'
+  register files; moving the east row to centre them between bump columns overflowed global routing.
+- For the grade's register-port outputs the timing views are pessimistic by up to 19.0 ps (the clock-path credit
+  on the grade's layout), and its acceptance allows 22 ps there against 16 ps for 1.0 (grade/grade.mk).
+- The chip top's side of the grade is not checked here: the neighbours' interface registers at 769.2 ps, the PLL's
+  lock and jitter at divider 13, and the package's share of the IR drop (doc/integration.rst, Release 2.0).
 - A mutant of the new logic survives the draw of release 1.1: config_engine.sv:646 with `op_kind == KIND_CONFIG`
   stuck at 1 in the Link Disable write. No test can show it, and `make eco_mutant_proofs` proves it equal to the
   patched RTL at the engine's ports (runs/eco_link_disable.rst). That target runs outside CI.
@@ -119,9 +170,11 @@ Open or thin:
 `make views` builds the hand-off views of the 1.0 layout into build/views, and `make eco_views` those of the 1.1
 layout into build/eco/views: the GDS with the kit's cells merged, the abstract LEF, the Liberty views at SS, TT and
 FF, the final netlist with its 16 scan chains and the chain lists, the SPEF per corner, the SDC per mode, and the
-PLL's own views. handoff/ holds the committed small views (abstract, Liberty, SDC, chain list) of release 1.1, and
-handoff/release_1.0/ those of 1.0; sign-off's rebuilt check holds each set equal to the built one. The 1.1 abstract
-equals the 1.0 one. doc/integration.rst is written for the chip-top team and says what changed in 1.1.
+PLL's own views. handoff/ holds the committed small views (abstract, Liberty, SDC, chain list) of release 1.1,
+handoff/release_1.0/ those of 1.0 and handoff/release_2.0/ those of the 1.3 GHz grade (`make grade_views
+grade_handoff`); sign-off's rebuilt check holds each set equal to the built one. The 1.1 abstract equals the 1.0
+one, and the grade's has the same outline, signal pins and power pins. doc/integration.rst is written for the
+chip-top team and says what changed in 1.1 and in 2.0.
 
 ## Building and testing
 
@@ -134,10 +187,13 @@ mutants) and of the patched release 1.1 copy (design, testbench, coverage) besid
 views, their acceptance and the edited views that the acceptance must refuse; the early sign-off run on the placed
 design; the flow and floorplan checks; the insertion-delay, port-timing, keep-out and SLVT reports; the four-state
 reset check; the scan shift check; the two equivalence proofs of 1.0; and the ECO's synthesis and functional patch,
-with its proof and the edited patch that both of its checks must refuse. The ECO layout, its views and checks, the
-1.1 mutants and both sign-off runs are left to `make signoff`, which rebuilds both releases from a clean build, runs
-every own check and the equivalence proofs on each, and runs the sign-off command on each with the release bars (use
-`make signoff THREADS=4 SIGNOFF_JOBS=10`: the flow repeats exactly at four threads). `make model` runs the protocol
+with its proof and the edited patch that both of its checks must refuse; and for the 1.3 GHz grade its function
+checks (design, testbench, coverage), its flow to GDS, the flow check on sign-off's extraction and its early
+sign-off run. The ECO layout, its views and checks, the grade's views, acceptance, own checks and proofs, the
+mutants of 1.1 and 2.0 and the three sign-off runs are left to `make signoff`, which rebuilds all three releases
+from a clean build, runs every own check and the equivalence proofs on each, and runs the sign-off command on each
+with the release bars, one run at a time (use `make signoff THREADS=4 SIGNOFF_JOBS=10`: the flow repeats exactly
+at four threads). `make model` runs the protocol
 models (outside CI, needs rumur). Run times on one machine are in tools/README.rst.
 
 Needed on the machine: the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is signed off),
@@ -150,13 +206,14 @@ Verilator and Python 3.
 |---|---|
 | rtl/ | SystemVerilog, one module per file (release 1.0) |
 | eco/ | the release 1.1 RTL and testbench patches, the patched copy's design description, and the ECO's make rules |
+| grade/ | the 1.3 GHz grade's test patch, design description, flow settings and make rules |
 | tb/, model/ | testbench and reference model; protocol models (Murphi) |
 | views/ | ring_pll LEF, Liberty and model; SRAM models |
-| handoff/ | the committed hand-off views of release 1.1, and of 1.0 under release_1.0/ |
+| handoff/ | the committed hand-off views of release 1.1, of 1.0 under release_1.0/ and of 2.0 under release_2.0/ |
 | constraints/ | SDC by mode (func, shift) and for the flow |
 | flow/ | floorplan, pin table, power grid, scan, placement, clock tree, routing, finishing and ECO stages |
 | scripts/ | own checks, reports, pictures and the ECO patch generator |
-| signoff/ | sign-off configurations of both releases, their shared settings, the locked limits and the open items |
+| signoff/ | sign-off configurations of the three releases, their shared settings, the locked limits and the open items |
 | doc/ | specification, interface, review table, model checks, integration notes |
 | runs/ | run table and run records |
 | tests/ | model-check and acceptance cases, kit-cell models, the reset check and the acceptance test top |
