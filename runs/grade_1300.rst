@@ -196,3 +196,28 @@ the block at SS, beyond the 16 ps that release 1.0 allows. The block's own timin
 launching registers share with the reference register (clock reconvergence pessimism 19.00 ps on this layout
 against 13.09 ps on release 1.0's), which no view at the pins carries, so the view is the pessimistic side. The
 grade allows 22 ps there (grade/grade.mk) and the check passed.
+
+Release run
+===========
+
+In a clean clone of commit 917a6f1 with an empty build folder, ``make gds`` rebuilt release 1.0 (final DEF
+9d3a1d98fd3d), and ``make -j 2 grade_release_build eco_gds`` built the grade with its views, acceptance, own checks
+and both proofs, all passing, and rebuilt the release 1.1 ECO (final DEF 462f1ad93b10). The grade's final DEF was
+81ad6e08658c, the same as the checkout's. The clone was then brought to commit 5b96206, which adds the grade's row
+to runs/signoff.csv and a tools note, and ``make grade_signoff`` ran with the release bars:
+
+::
+
+    SIGNOFF PASS stirling_vse_1300: 30 passed; not applicable: lock, antenna, levels, faults
+    pll_ir: pass, VSS 1.38% (9.67 mV), limit 1.8%
+
+It took 27 min 45 s, with the ECO's flow beside it. Its figures equal those of the recorded run; the port skew
+was 36.2 ps at SS against 38.5 ps allowed. In the same clone release 1.0's views, acceptance and ``make
+full_signoff`` then ended in ``SIGNOFF PASS stirling_vse: 29 passed`` (37 min 36 s), and the ECO's views,
+acceptance and ``make eco_signoff`` in ``SIGNOFF PASS stirling_vse_eco: 30 passed`` (48 min 47 s, most of it
+waiting on the lock), both with the release bars.
+
+A first attempt at a whole ``make signoff`` from a clean clone ran beside the recording run in the checkout.
+With the clone's 1.0 and grade sign-off runs and the checkout's run side by side, the machine ran out of memory
+and every run ended; a single sign-off run with its parallel timing sessions held up to 30 GB. The sign-off
+targets now wait on one lock (build/.signoff.lock), so that runs take turns while the builds go on.

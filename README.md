@@ -26,7 +26,10 @@ bars ended in `SIGNOFF PASS stirling_vse_1300: 30 passed` (not applicable: lock,
 45 s, and the grade's IR report held every net under 1.8%. In the project's checkout, on the same layout, a run with
 the release bars and the lock compared passed 30 checks and failed only the record check, since runs/signoff.csv had
 no row for the grade yet, and the run that then wrote the row with `--record` ended in `SIGNOFF PASS
-stirling_vse_1300: 30 passed`.
+stirling_vse_1300: 30 passed`. In the same clone, at commit 5b96206, release 1.0's views, acceptance and
+`make full_signoff` ended in `SIGNOFF PASS stirling_vse: 29 passed`, and the ECO's views, acceptance and `make
+eco_signoff` in `SIGNOFF PASS stirling_vse_eco: 30 passed`, both with the release bars (not applicable: lock,
+antenna, levels, faults, and frozen for 1.0), the sign-off runs taking turns under the lock.
 
 **Release 1.1 is signed off.** Release 1.1 is the Link Disable ECO on the routed 1.0 database. `make signoff
 THREADS=4 SIGNOFF_JOBS=10` on a clean clone of commit 6cc3195 rebuilt both releases from an empty build folder and
@@ -120,12 +123,12 @@ review (G-1 to G-9), its test patch and bench at divider 13, the period from one
 IR, clock and SLVT work, and its own checks.
 
 Open or thin:
-- Release 2.0 was not signed off by a whole `make signoff` from a clean clone, which rebuilds all three releases
-  and runs three sign-off runs. The grade's verdict comes from `make grade_signoff` in a
-  clean clone, with the 1.0 and ECO layouts rebuilt exactly beside it (see the top of this page); the 1.0 and 1.1
-  verdicts stand from the clean-clone run of commit 6cc3195 on the same layouts. A whole `make signoff` from a clean
-  clone did not fit this session after a first attempt, with two sign-off runs beside the flows, ran the machine
-  out of memory; the sign-off runs now take turns under a lock.
+- The three verdicts of this session come from one clean clone, but from its make targets run in turn (`make gds`,
+  `grade_release_build`, `eco_gds`, the views and acceptance of 1.0 and 1.1, and the three sign-off targets), not
+  from one `make signoff`; the clone was brought from commit 917a6f1 to 5b96206 (the grade's record row) before its
+  sign-off runs, and the own checks and proofs of 1.0 and 1.1 ran in the CI clone, not in this one. A first whole
+  `make signoff` from a clean clone, run beside a sign-off run in the checkout, ran the machine out of memory; the
+  sign-off runs now take turns under a lock.
 - The grade's hold at FF has +8.1 ps, the least of the three releases, and its port registers stand 36.2 ps from the
   mean arrival at SS where 38.5 ps (5% of the period) is allowed. The ECO stage's port-tap balance only takes delay
   buffers out; the north tap's registers stay about 31 ps early.
