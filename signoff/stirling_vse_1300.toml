@@ -1,4 +1,4 @@
-include = ["signoff/stirling_vse_1300.limits.toml", "signoff/stirling_vse.common.toml"]
+include = ["signoff/stirling_vse_1300.limits.toml", "signoff/stirling_vse.common.toml", "signoff/stirling_vse.bumps.toml"]
 design = "grade/design.json"
 # the RTL check's reader of the design ran past its default time-out on a loaded machine
 patience = 2

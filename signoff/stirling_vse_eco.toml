@@ -1,4 +1,4 @@
-include = ["signoff/stirling_vse.limits.toml", "signoff/stirling_vse.common.toml", "signoff/stirling_vse.1200.toml"]
+include = ["signoff/stirling_vse.limits.toml", "signoff/stirling_vse.common.toml", "signoff/stirling_vse.bumps.toml", "signoff/stirling_vse.1200.toml"]
 design = "eco/design.json"
 # the RTL check's reader of the design ran past its default time-out on a loaded machine
 patience = 2
