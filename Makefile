@@ -18,6 +18,7 @@ include flow/views.mk
 include scripts/acceptance.mk
 include eco/eco.mk
 include grade/grade.mk
+include derivative/derivative.mk
 -include model/model.mk
 
 .DEFAULT_GOAL := help
@@ -79,10 +80,11 @@ equivalence:
 
 # the function checks of the three releases and the two flows run side by side, each at its own thread count
 ci: lock
-	$(MAKE) -j 5 function gds eco_function grade_gds grade_function ECO_FUNCTION_CHECKS=lock,design,bench,coverage \
-	  GRADE_FUNCTION_CHECKS=lock,design,bench,coverage
+	$(MAKE) -j 7 function gds eco_function grade_gds grade_function deriv_gds deriv_function \
+	  ECO_FUNCTION_CHECKS=lock,design,bench,coverage GRADE_FUNCTION_CHECKS=lock,design,bench,coverage \
+	  DERIV_FUNCTION_CHECKS=lock,design,bench,coverage
 	$(MAKE) views acceptance acceptance_cases early layout_checks xcheck scan_shift equivalence eco_ci \
-	  grade_flow_check grade_early
+	  grade_flow_check grade_early deriv_flow_check deriv_early
 
 # the whole sign-off from a clean build, with the release bars
 SIGNOFF_FLAGS ?= --release
@@ -90,26 +92,29 @@ SIGNOFF_FLAGS_1_0 ?= $(SIGNOFF_FLAGS)
 SIGNOFF_JOBS ?= $(THREADS)
 
 # release 1.0 is rebuilt and signed off, then the release 1.1 ECO is made on its database and signed off,
-# while the 1.3 GHz grade is built beside them and signed off once the 1.0 run has ended; the sign-off runs
-# themselves take turns
+# while the 1.3 GHz grade and the 40-bridge derivative are built beside them and signed off once the 1.0 run
+# has ended; the sign-off runs themselves take turns, the derivative's last
 signoff:
 	rm -rf build/stirling_vse build/equiv build/equiv_layout build/sim build/views $(SIGNOFF_OUT)/full \
-	  $(ECO_DIR) $(SIGNOFF_OUT)/eco_full $(GRADE_DIR) $(SIGNOFF_OUT)/grade_full
+	  $(ECO_DIR) $(SIGNOFF_OUT)/eco_full $(GRADE_DIR) $(SIGNOFF_OUT)/grade_full $(DERIV_DIR) $(SIGNOFF_OUT)/deriv_full
 	$(MAKE) gds
 	$(MAKE) views
 	$(MAKE) acceptance
 	$(MAKE) own_checks
 	$(MAKE) equivalence
-	$(MAKE) -j 3 signoff_1_1 signoff_2_0
+	$(MAKE) -j 4 signoff_1_1 signoff_2_0 signoff_3_0
 
-# the sign-off of release 1.0 runs beside the making of the ECO, and each holds its largest process under 17 GB
-.PHONY: signoff_1_0 signoff_1_1 signoff_2_0
+# the sign-off of release 1.0 runs beside the making of the ECO and the other layouts
+.PHONY: signoff_1_0 signoff_1_1 signoff_2_0 signoff_3_0
 signoff_1_0:
 	$(MAKE) full_signoff
 	$(call own_check,python3 scripts/pll_ir_report.py $(SIGNOFF_OUT)/full/ir,pll_ir)
 
 signoff_2_0: signoff_1_0 grade_release_build
 	$(MAKE) grade_signoff
+
+signoff_3_0: signoff_2_0 signoff_1_1 deriv_release_build
+	$(MAKE) deriv_signoff
 
 signoff_1_1:
 	$(MAKE) eco_gds

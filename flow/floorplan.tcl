@@ -63,9 +63,9 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25.0
 
 # die 2:1, a whole number of rows. the outline was sized for the starting utilization from the
-# synthesized area and taps, and is frozen with the rtl at 507 rows, 282.42 x 141.21 um. the
-# utilization is measured after tapcell.
-set rows 507
+# synthesized area and taps, and is frozen with the rtl at 507 rows, 282.42 x 141.21 um; a derivative's
+# settings give its own count. the utilization is measured after tapcell.
+set rows [flow_setting rows 507]
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set die_width [expr {2 * $die_height}]
@@ -196,10 +196,20 @@ place_pair {*}$down_buffers [snap_near $down_buffer_x $site_width] $core_y0
 set east_rams [concat [macros_of fakeram7_256x32 u_id_remap] [macros_of fakeregfile_128x64 u_up_buffer]]
 set pairs [expr {[llength $east_rams] / 2}]
 set pair_width [expr {2 * [width_of [lindex $east_rams 0]]}]
-set room [expr {$core_x1 - $end_gap - [lindex $keepout_box 2]}]
-set gap [expr {min($pair_gap, ($room - $pairs * $pair_width) / $pairs)}]
-check_gap $gap $least_gap "the south row east of the keep-out"
-set x [expr {$core_x1 - $end_gap - $pairs * $pair_width - ($pairs - 1) * $gap}]
+set up_buffer_x [flow_setting up_buffer_x {}]
+if {$up_buffer_x eq {}} {
+  set room [expr {$core_x1 - $end_gap - [lindex $keepout_box 2]}]
+  set gap [expr {min($pair_gap, ($room - $pairs * $pair_width) / $pairs)}]
+  check_gap $gap $least_gap "the south row east of the keep-out"
+  set x [expr {$core_x1 - $end_gap - $pairs * $pair_width - ($pairs - 1) * $gap}]
+} else {
+  # the up buffers' pair stands where the setting puts it, and the remap banks close up to its west
+  check_gap [expr {$core_x1 - $up_buffer_x - $pair_width}] $end_gap "the up buffers' pair at the east end"
+  set room [expr {$up_buffer_x - [lindex $keepout_box 2]}]
+  set gap [expr {min($pair_gap, ($room - ($pairs - 1) * $pair_width) / $pairs)}]
+  check_gap $gap $least_gap "the south row east of the keep-out"
+  set x [expr {$up_buffer_x - ($pairs - 1) * ($pair_width + $gap)}]
+}
 foreach {left right} $east_rams {
   place_pair $left $right [snap_near $x $site_width] $core_y0
   set x [expr {$x + $pair_width + $gap}]

@@ -149,7 +149,7 @@ keepout_report: $(FLOW_RESULTS)/6_final.odb
 	RESULTS_DIR=$(FLOW_RESULTS) $(PNR) scripts/keepout_report.tcl
 
 check_floorplan: $(FLOW_RESULTS)/3_place.odb
-	RESULTS_DIR=$(FLOW_RESULTS) FLOW_DIR=flow $(PNR) scripts/check_floorplan.tcl
+	RESULTS_DIR=$(FLOW_RESULTS) FLOW_DIR=flow TOP_RTL=$(SYNTH_SOURCE_DIR)/rtl/stirling_vse.sv $(PNR) scripts/check_floorplan.tcl
 
 # floorplan picture of a placed or routed layout without its wiring, for any DEF of the block
 LAYOUT_DEF ?= $(FLOW_RESULTS)/6_final.def

@@ -349,7 +349,11 @@ proc check {} {
     return $found
   }
   # one configuration bank for every two bridges, as the top's parameter sets
-  set top_rtl [file join [file dirname [file normalize $::env(FLOW_DIR)]] rtl stirling_vse.sv]
+  if {[info exists ::env(TOP_RTL)]} {
+    set top_rtl $::env(TOP_RTL)
+  } else {
+    set top_rtl [file join [file dirname [file normalize $::env(FLOW_DIR)]] rtl stirling_vse.sv]
+  }
   set rtl_file [open $top_rtl]
   set rtl_text [read $rtl_file]
   close $rtl_file
