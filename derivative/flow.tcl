@@ -8,3 +8,9 @@ set ::flow_settings(rows) 566
 # buffers' pair on the one at x = 281.41, the last that leaves the pair its 5 um pin channel to the east
 set ::flow_settings(down_buffer_x) 13.05
 set ::flow_settings(up_buffer_x) 273.05
+
+# eco stage, on the sign-off extraction of the routed layout
+# dn_rx_valid feeds the up buffers' input register and the 14 clock-gate enables of its write side through one
+# stem. padding that stem for the enables' hold margin, as the repair may where it can break setup, took the
+# input register 8.7 ps past its setup budget, so the hold repair here keeps setup
+set ::flow_settings(hold_keeps_setup) 1

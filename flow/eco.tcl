@@ -143,7 +143,13 @@ set setup_margin [flow_setting eco_setup_margin {}]
 if {$setup_margin ne ""} {
   repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 }
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+# a layout whose port inputs fan out to clock-gate enables keeps the hold repair from taking the setup slack of
+# those inputs, which it spent on padding the shared stem
+if {[flow_setting hold_keeps_setup 0]} {
+  repair_timing -hold -hold_margin 10
+} else {
+  repair_timing -hold -hold_margin 10 -allow_setup_violations
+}
 detailed_placement
 global_route -end_incremental
 
