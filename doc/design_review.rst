@@ -296,3 +296,67 @@ specification, the grade's test patch, the integration notes and the layout's ow
      - the down buffers' register-file pair is centred under the boundary of a ``VDD`` and a ``VSS`` bump column,
        and M5 and M6 stay as in 1.0 unless the IR figures ask for more
      - the grade's sign-off IR check (each net at most 1.8%) and the router's overflow
+
+Release 3.0: the 40-bridge derivative
+=====================================
+
+The plan of the derivative (Release 3.0: the 40-bridge derivative in the specification) was reviewed from the
+requirements and the plan alone, across ordinary operation, limits and budgets, before the derivative was built. The
+outline and macro sums, the north and south rows, the hold bound and the stall-buffer depth, the address map, the pin
+counts per edge, the insertion delay and the latency held. The fixes went into the plan and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D-1
+     - the plan set 49.3 against 40.3 mW, counting the PLL's 2.5 mW, which has its own pair. On VDD and VSS the macro
+       power rises from 37.8 to 46.8 mW (24%) on a die planned 15% larger, about 8% more current density, so release
+       1.0's VSS drop of 1.82% beside the down buffers would read about 1.96% on the same grid and placement, above
+       the 1.8% planned
+     - medium
+     - the sum is corrected. Both register-file pairs are centred on a boundary between a VDD and a VSS bump column,
+       as release 2.0 did for the down buffers (1.82% at 1.2 GHz to 1.38% at 1.3 GHz), and the grid below M9 is
+       strengthened if the first routed IR figures leave a net less than 10% of the limit.
+     - sign-off IR on each net, and the project's IR report at 1.8% (``scripts/pll_ir_report.py --limit 1.8``) on
+       the derivative's routed database
+   * - D-2
+     - the plan scaled the worst path by a band 7% wider and one resolve level. At 40 bridges the broadcast drives 43%
+       more compare inputs along an array about 22% longer, and each of resolve's three trees in series (child clear
+       over 39 bridges, priority encoder over 40, 40:1 select of path and bus offset) gains a level, about 45 to 75 ps
+       at SS against the +10.5 ps of setup of release 1.1
+     - medium
+     - the specification budgets the compare, resolve, engine merge and walk classes from the placed timing of
+       release 1.0, on which release 1.1 is an ECO, plus these increments. If resolve cannot be closed in the layout,
+       the winner is registered one-hot at stage 5 and its path and bus offset are selected in stage 6, which takes
+       one tree out of stage 5 without a cycle.
+     - the derivative's placed timing report by class, and sign-off setup at SS
+   * - D-3
+     - at a planned height of 151.2 um the north row (42 um), the PLL (40 um) and its keep-out (5 um) leave about
+       64 um of band over the PLL column, not 67 um, and the array of 40 slices, about 120 um long, has its west end
+       over that column when centred on the die
+     - low
+     - over the PLL column the array takes only the band's height less the halos (65.8 um from the keep-out to the
+       north row at the fixed outline of 157.14 um), or it starts east of the column
+     - the derivative's placement density and the congestion map at global route
+   * - D-4
+     - the rule checked a derivative RTL change against the 9-cycle latency only, but the hold has two cycles in hand
+       (46 planned against 48). Splitting resolve, the walk's parent read and the compare keeps the latency at 9 and
+       makes the hold 49, and a split parent read also needs a bypass from the bridge visited two cycles before.
+     - low
+     - every added stage counts against both bounds, and a split walk adds the bypass from two cycles before
+     - the bench's window hold figure (at most ``BRIDGES + 8`` = 48) and latency figures (at most 9) on the
+       derivative's bench
+   * - D-5
+     - the locked ceiling, twice the 89,200-cell estimate, is 178,400 cells, while one sign-off level fits about
+       110,000 synthesized cells, so a first synthesis of 115,000 cells would pass the limit and then fail to sign
+       off. ``BRIDGES`` is fixed at 40 and cannot absorb the excess.
+     - low
+     - the ceiling stays at twice the estimate, as for every level, and a first synthesis above 110,000 cells stops
+       the derivative with a report. The first synthesis gave 102,808 cells, so the derivative goes on.
+     - the cell count of the derivative's first synthesis (Release 3.0, Size and outline in the specification)

@@ -1281,3 +1281,465 @@ integration notes list what the chip top must time and analyse again.
 
 The grade's sign-off configuration holds the outline, the pins and the pin order to the final database of release
 1.0, and the hand-off acceptance reads the grade's views at the 1.0 abstract.
+
+Release 3.0: the 40-bridge derivative
+=====================================
+
+Release 3.0 is a derivative of the block for a dock with more chained USB4 devices. It has the function of release
+1.1 at ``BRIDGES`` 40, the top of the accepted range, at 1.2 GHz (833.3 ps), in a new outline for a chip top that
+gives it a separate slot. The main design stays at 28 bridges. The derivative's RTL is that of release 1.1
+(``rtl/`` with the patch in ``eco/``) with ``BRIDGES`` set to 40 on the copy, and nothing else changed. It is signed
+off as ``stirling_vse_40`` with separate locked limits. Its copy (build/derivative/src), layout
+(build/derivative/layout), make rules (derivative/derivative.mk) and flow settings (derivative/flow.tcl) are its own,
+so that the builds of releases 1.0, 1.1 and 2.0 give the same final databases as before (DEF checksums 9d3a1d98fd3d,
+462f1ad93b10 and 81ad6e08658c).
+
+Every target of release 1.0 holds unchanged: setup at SS with 5% OCV and 25 ps of uncertainty, hold at SS and FF with
+8 ps, the stream and path-loss budgets from ``clk_west`` and ``clk_east`` at the pin and the register port's 2.25 ns,
+at most 9 cycles edge to edge and one flit a cycle in each direction, the 2:1 outline at 62% starting utilization,
+at most 32% SLVT cells, signals on M1 to M7, IR drop within 2% on each of the four supply nets, at most 380 ps of
+insertion from the PLL output, no cell in the keep-out and no M1 to M6 shape over the PLL. The window hold is bounded
+by ``BRIDGES + 8``, 48 cycles at 40 bridges.
+
+The interface specification holds for the derivative as written, with ``BRIDGES`` read as 40 from the ID register.
+The longest core access, about 305 block cycles at 40 bridges (Register port in the interface specification), still
+ends within the register port's 320 ns watchdog.
+
+The released testbench, reference model and release 1.1 test patch are used unchanged. The bench takes the bridge
+count from the design, so every run exercises the 40 bridges and ``FIGURE bridges`` reads 40. The hand-off carries the
+views of release 1.0, built from the derivative's layout and accepted by a test top at its abstract.
+
+Size and outline
+----------------
+
+The derivative's first synthesis (833.3 ps, LVT and RVT cells, macros included, before scan) is compared below with
+release 1.1 at 28 bridges in the same flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.1, 28 bridges
+     - release 3.0, 40 bridges
+   * - cells
+     - 80,854
+     - 102,808
+   * - registers
+     - 22,571
+     - 28,015
+   * - area with macros (um2)
+     - 23,294.1
+     - 28,919.2
+
+The 12 added bridges took 21,954 cells, about 3,660 for each pair of bridges. The first estimate of 89,200 cells took
+1,430 cells a pair from the bridge count record, and it was low. That record's own counts on one RTL (80,597 cells at
+28 bridges and 86,333 at 32) give about 2,870 a pair, and the derivative added more than either. The likely cause, not
+measured module by module, is logic that grows with the square of the bridge count, such as the child clear (each
+bridge against the 39 others), together with the selects by bridge number, which gain a level because 40 bridges need
+a sixth select bit where 28 and 32 need five. The count stays under the 110,000 cells that one sign-off level fits, so
+the derivative goes on. The locked ceiling (178,400 cells) stays at twice the first estimate, as for every level.
+
+The outline is sized at 62% starting utilization from the derivative's floorplan, with utilization counted as in
+release 1.0 (standard cells, taps and macros over the core area).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - item (um2 unless stated)
+     - release 1.0
+     - release 3.0
+   * - standard cells
+     - 12,977.4
+     - 16,586.8
+   * - taps (6,769 and 8,318)
+     - 197.4
+     - 242.6
+   * - configuration banks, 14 and 20 x 351.1
+     - 4,915.7
+     - 7,022.4
+   * - remap banks, 8 x 351.1
+     - 2,809.0
+     - 2,809.0
+   * - stall-buffer halves, 4 x 280.9
+     - 1,123.6
+     - 1,123.6
+   * - ``ring_pll``
+     - 1,600.0
+     - 1,600.0
+   * - total
+     - 23,623.0
+     - 29,384.3
+   * - rows of 0.27 um
+     - 507
+     - 566
+   * - core (um)
+     - 278.10 x 136.89
+     - 309.96 x 152.82
+   * - starting utilization
+     - 62.05%
+     - 62.03%
+   * - die at 2:1 with a 2.16 um margin (um)
+     - 282.42 x 141.21
+     - 314.28 x 157.14
+   * - die area
+     - 39,881
+     - 49,386
+
+The release 1.0 column is that of its floorplan stage. The first estimate of about 302 x 151 um rested on 89,200
+cells, so the outline is about 4% larger in each direction. It is fixed at 566 rows before the first layout, and the
+derivative's sign-off configuration holds it as a goal on ``die_area_um2`` (49,385 to 49,386). The scan swap, the
+clock tree and timing repair then take the utilization above 62% inside it.
+
+Floorplan
+---------
+
+The floorplan follows the data flow of release 1.0 on the larger die and is built by the same scripts. The
+derivative's settings give the row count and the places of the two register-file pairs. The positions below are from
+the derivative's floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - row
+     - contents
+     - x (um)
+   * - north
+     - 20 configuration banks in 10 back-to-back pairs (16.72 um a pair) with 10 um gaps, centred, over
+       ``config_engine``, ``csr`` and ``hotplug``, next to the register and path-loss pins, y from 112.94 um
+     - 28.59 to 285.88
+   * - south
+     - downstream stall buffer pair, centred on x = 21.41 um
+     - 13.08 to 29.80
+   * -
+     - ``ring_pll``, south side on the core edge
+     - 84.67 to 124.67
+   * -
+     - PLL keep-out, up to y = 47.16 um
+     - 79.67 to 129.67
+   * -
+     - ``freq_monitor``
+     - between the keep-out and the remap banks
+   * -
+     - 4 pairs of remap banks with 10 um gaps, closed up to the west of the upstream pair
+     - 166.20 to 263.08
+   * -
+     - upstream stall buffer pair, centred on x = 281.41 um
+     - 273.05 to 289.77
+
+The PLL stands a third of the die's width from the west corner less half its width, on a 1.728 um step, at x =
+84.672 um. That is 10.368 um east of its release 1.0 place, and its reference and supply bumps move with it.
+``clk_ref`` enters on M5 at x = 78.672 to 78.696 um, 1 um west of the keep-out as in release 1.0, and reaches the
+PLL's reference pin without a buffer as in release 1.0.
+
+The chip's bumps keep the 40 um grid and the four rows at y = 12.5 + 40k um. The outline holds eight VDD columns, at
+x = 11.41 + 40k um (k = 0 to 7), and seven VSS columns, at x = 31.41 + 40k um (k = 0 to 6). An eighth VSS column
+would put its pad past the die's east edge. The M9 straps stand under the columns as in release 1.0, four of a net
+under each pad. The feed points (signoff/stirling_vse_40.bumps.toml) are written by ``scripts/bump_sources.py
+--vdd-columns 8 --vss-columns 7 --pll-shift 10.368``, the last option moving the PLL pair's bumps with the macro.
+
+The boundaries between a VDD and a VSS column lie every 20 um, at x = 21.41 + 20k um. Each register-file pair is
+centred on one of them, so that each net has M9 straps over one of its two macros, as release 2.0 did for the
+downstream pair. The downstream pair takes the boundary at 21.41 um, as in release 2.0. The upstream pair takes the
+boundary at 281.41 um, the easternmost that leaves the pair its 5 um pin channel inside the core, and the remap banks
+close up to its west.
+
+The middle band runs from the south row to the north row at y = 112.94 um. It is 68.8 um high over the remap banks and
+65.8 um over the keep-out, less the halos. The match array of 40 slices, about 120 um long in the review's estimate,
+would stand with its west end over the PLL column if centred on the die (design review, D-3). The flow sets no region
+for the array. Over the PLL column (x = 79.67 to 129.67 um) the array may take only the band's height less the halos,
+and if the placement density or the congestion map at global route shows it crowded there, the array is given a region
+that starts east of the column.
+
+Pins
+----
+
+The derivative has a pin table of its own (derivative/pins.csv), written from the release 1.0 table by
+``scripts/derive_pin_table.py`` for the derivative's row count (``make deriv_pin_table``). The floorplan fixes every
+signal pin at its rectangle in that table, and ``make deriv_pin_table_check`` holds the committed table equal to one
+derived again. The table is written by these rules:
+
+- Every signal pin keeps the edge, layer and shape that it has in release 1.0, and its place in the order along its
+  edge.
+- A west or east pin keeps its height as a share of the die's height, so the streams stay on the middle third.
+- A north pin keeps its distance from the west corner as a share of the die's width.
+- ``clk_ref`` keeps its distance west of the PLL keep-out, which moves with the PLL.
+- Each centre goes to the nearest track of its layer, and on to the next track where it would stand at or before the
+  pin ahead of it on its edge, or within one track of the pin ahead on its own layer.
+- The script fails if the order along any edge changes, or if a pin falls off its edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 16 16 20
+
+   * - edge
+     - pins
+     - count
+     - layers
+     - span (um)
+   * - west
+     - ``up_*``, ``clk_west``
+     - 265
+     - M4, M6
+     - y = 52.42 to 104.74
+   * - east
+     - ``dn_*``, ``clk_east``
+     - 273
+     - M4, M6
+     - y = 52.42 to 93.29
+   * - north
+     - ``reg_*``, ``clk_reg``, ``rst_reg_n``, ``path_lost``, ``rst_n``, ``test_mode``, ``scan_*``, ``clk_scan``
+     - 138
+     - M5, M7
+     - any
+   * - south
+     - ``clk_ref``
+     - 1
+     - M5
+     - x = 78.672 to 78.696
+
+The 677 pins are those of release 1.0 in the same order, so the new top's bus planning carries over.
+
+Address map and hold at 40 bridges
+----------------------------------
+
+The register map of the interface specification takes these extents at 40 bridges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - registers
+     - addresses
+     - at 40 bridges
+   * - ``TOPOLOGY[b]``
+     - 0x1000 to 0x109C
+     - 40 registers, ending below 0x1000 + 4 x 40 = 0x10A0
+   * - ``ORDER[i]``
+     - 0x1100 to 0x119C
+     - 40 places of the visiting order
+   * - ``CONFIG[b][d]``
+     - 0x8000 to 0xCFFF
+     - 128 dwords (0x200 bytes) a bridge, bridge ``b`` in bank ``b/2`` of 20
+
+The hold follows the table under Window array and recompute, with one walk cycle for each of the 40 bridges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - cycles
+   * - planned hold, ``BRIDGES + 6``
+     - 46
+   * - specified bound, ``BRIDGES + 8``
+     - 48
+
+The 128-flit stall buffers still absorb the traffic of a whole hold at one flit a cycle.
+
+Stage budget at 40 bridges
+--------------------------
+
+The derivative runs at the period of release 1.0. With the 5% derate of the clock paths below their common point,
+which the budget of release 2.0 added, a register-to-register stage has about 634 ps for logic and wire at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ps
+   * - period
+     - 833.3
+   * - setup uncertainty, PLL jitter included
+     - -25
+   * - clock to output of a scan flop (SDFHx1, 40 ps clock slew, 6 fF)
+     - -90
+   * - setup of a scan flop
+     - -30
+   * - 5% OCV on clock to output, logic and wire (0.05 x 724)
+     - -36
+   * - 5% OCV on the uncommon clock path within one tap
+     - -18
+   * - logic and wire
+     - about 634
+
+A path that starts at an SRAM read has about 490 ps for logic and wire, after the read (218 ps, 240 ps with the 10%
+derate), the OCV and 25 ps of clock-path derate across taps.
+
+Four path classes grow with the bridge count and are the expected worst. Their increments are estimates at SS, one
+level of a tree or select being taken as 15 to 25 ps. The starting figures are those of the release 1.0 placement
+report, taken before setup repair. Release 1.1 has no placement of its own, since it is an ECO on the routed release
+1.0 database. Its worst paths after the ECO's repair lay at the stage 6 clock-gate enables, outside these classes,
+and its sign-off setup was +10.5 ps at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 20 20 22
+
+   * - class
+     - stage
+     - release 1.0 placed (ps)
+     - increment at 40 (ps)
+     - expected placed (ps)
+   * - compare: the broadcast to 43% more compare inputs along an array about 22% longer
+     - 4
+     - better than -3.4 (not among the five worst endpoints)
+     - 20 to 40, a buffer level and the longer wire
+     - no worse than about -23 to -43
+   * - resolve: child clear over the 39 other bridges, priority encoder over 40, and the 40:1 select of the winner's
+       path and bus offset, in series
+     - 5
+     - -17.9 (``dn_hit_copy`` to ``dn_res_path``)
+     - 45 to 75, a level in each tree
+     - about -63 to -93
+   * - configuration engine: the merge of 20 banks where there were 14
+     - engine
+     - better than -3.4 (not among the five worst endpoints)
+     - 15 to 25, one level
+     - no worse than about -18 to -28
+   * - walk: the parent read from 40 entries where there were 28
+     - walk
+     - -7.9 (``fetch_bridge`` to ``w1_parent``)
+     - 15 to 25, one level
+     - about -23 to -33
+
+Release 1.0's placement reported a worst slack of -17.9 ps and a TNS of -62.4 ps. After the repair of its clock tree
+stage the worst paths included the engine's paths from ``cfg_dword`` into ``old_q`` and ``merged_q`` (+23.8 ps) and
+the compare's child lookup from ``cmp_bus`` into ``dn_child_match_q`` (+25.0 ps), and after routing the downstream
+compare from ``cmp_addr`` into ``dn_hit_copy`` (+41.9 ps, the router's extraction). Placement in this flow does no
+setup repair. Release 1.0 went from -17.9 ps at placement to +52.5 ps of setup at sign-off, and release 2.0 from -94.3
+ps at placement (its run C1, at 769.2 ps) to +41.0 ps with 2% SLVT cells, so placed figures of the size expected here
+have been closed in the layout before. The derivative's placement report by class is read first, and its runs under
+runs/ record it.
+
+The RTL is changed only where a placed or routed timing report shows a path class that the layout cannot close,
+with those paths as the reason. The change is then a patch of the derivative's own in derivative/, applied to the
+copy after the patches of ``eco/`` and the ``BRIDGES`` setting, proved and tested as the patch of release 1.1 was, and
+the released builds do not change. Resolve has a change that costs no cycle. Its winner is registered one-hot at stage
+5, and the winner's path and bus offset are selected in stage 6, which uses them only for the rewrite and the source
+check, so one tree leaves stage 5.
+
+Every added stage counts against both the 9-cycle latency (7 cycles now) and the 48-cycle hold (46 planned), so at
+most two fit (design review, D-4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - change
+     - latency
+     - hold
+     - note
+   * - none
+     - 7
+     - 46
+     -
+   * - resolve's winner one-hot at stage 5, path and bus offset selected in stage 6
+     - 7
+     - 46
+     - no added cycle
+   * - compare in two stages
+     - +1
+     - +1
+     -
+   * - resolve in two stages
+     - +1
+     - +1
+     -
+   * - walk's parent read in two stages
+     - +0
+     - +1
+     - bypass from the bridges visited one and two cycles before
+   * - bound
+     - 9
+     - 48
+     -
+
+Splitting compare, resolve and the walk together keeps the latency at 9 cycles but makes the hold 49. A walk whose
+parent read takes two stages needs a bypass from the bridge visited two cycles before as well as from the one before,
+since either may be the parent of the bridge being read.
+
+IR drop at 46.8 mW of macro power
+---------------------------------
+
+On VDD and VSS the specified macro power is 28 x 1.5 + 4 x 1.2 = 46.8 mW, against 37.8 mW in release 1.0 (24% more).
+The PLL pair keeps its 2.5 mW on its own nets. Sign-off adds the specified figures to the power that the SRAMs'
+Liberty views give (Power grid), so the grid carries about 162 mW of SRAM power where release 1.0's carried 134 mW,
+and the block draws about 200 mW in all (estimates, with release 1.0's cell power scaled by the cell count).
+
+Release 1.0's worst VSS drop stood beside the downstream register-file pair, up to 17 um of M8 from the nearest VSS
+column, and its worst VDD drop beside the upstream pair. The review scaled the VSS figure by the 8% rise in current
+density that the planned outline of about 45,700 um2 gave (design review, D-1). On the fixed outline the die and the
+macro power both grow by 24%, so their mean density is that of release 1.0, but the worst drop arises locally beside a
+register-file pair and is not bounded by the mean. The review's figure stays the case planned against.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - case
+     - VDD
+     - VSS
+     - source
+   * - release 1.0 at 1.2 GHz, downstream pair at the west end
+     - 1.42%
+     - 1.82%
+     - sign-off
+   * - the same grid and placement with 8% more current density
+     - about 1.53%
+     - about 1.96%
+     - estimate
+   * - release 2.0 at 1.3 GHz, downstream pair centred on x = 21.41 um
+     - 1.51%
+     - 1.38%
+     - sign-off
+   * - release 3.0 target
+     - at most 1.8%
+     - at most 1.8%
+     -
+
+Release 2.0's VDD figure stood beside the upstream pair, which it left in the east corner because a trial that moved
+the east row overflowed global routing beside the first remap pair. The derivative centres both pairs (see Floorplan),
+and its congestion map at global route shows whether the remap banks, closed up to the upstream pair, leave their
+channels enough room.
+
+Each of VDD, VSS, ``VDD_PLL`` and ``VSS_PLL`` is planned under 1.8%, so that 10% of the 2% limit is kept in hand, and
+the project's IR report (``scripts/pll_ir_report.py --nets VDD VSS VDD_PLL VSS_PLL --limit 1.8``) holds each net to
+that on the sign-off logs of the derivative's routed database. The grid keeps the release 1.0 structure on the 40 um
+bump grid. The M9 straps, which are the abstract's power pins, stay on the bump columns. If the first routed IR
+figures leave a net less than 10% of the limit, the grid below M9 is strengthened before closure, in the order that
+release 2.0 set out (M8, then M5 over the register files, then M6, with their via arrays). The PLL pair's grid moves
+with the macro and is otherwise unchanged, so its drops are expected near release 1.0's 0.19% and 0.23% (estimate).
+
+Insertion delay
+---------------
+
+The clock tree keeps the structure and budget of Clock tree, 350 ps planned against the limit of 380 ps from the PLL
+output. The trunk runs about 10 um further each way on the larger die, about 5 ps at SS, so the insertion is expected
+near 340 ps with the late derate, against 335.0 ps in release 1.0 and 334.7 ps in release 1.1 (estimate). The tree
+below the taps clocks 24% more registers.
+
+Scan chains
+-----------
+
+The 28,015 registers of the first synthesis go into the same 16 chains, about 1,750 flops each, which shift in
+about 17.5 us at 100 MHz. Release 1.0's longest chain held 1,409 flops. The rules of Scan and test apply unchanged.
+The chains follow the derivative's placement, so the hand-off carries its own chain list, and test patterns are
+generated for it.
+
+Layout results
+--------------
+
+The derivative's placed timing by class, routed timing, IR drop on each net, insertion delay, keep-out report, SLVT
+share and sign-off figures are recorded by its runs under runs/, and the targets table of the README carries the
+signed-off figures.
+
+Resources
+---------
+
+The first synthesis already holds 102,808 cells, 27% more than release 1.1, before scan, the clock tree and repair. A
+sign-off run of release 2.0 held up to 30 GB with its timing sessions, so the derivative's sign-off runs alone, and
+``make signoff`` runs the four sign-off runs one after the other.
