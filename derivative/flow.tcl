@@ -14,3 +14,7 @@ set ::flow_settings(up_buffer_x) 273.05
 # stem. padding that stem for the enables' hold margin, as the repair may where it can break setup, took the
 # input register 8.7 ps past its setup budget, so the hold repair here keeps setup
 set ::flow_settings(hold_keeps_setup) 1
+# the larger die's longer branches and 24% more registers put the tree about 35 ps behind release 1.0's: the
+# dn_buffer register files' clock arrived at 399 ps with the late derate and 38 pins passed the specification's
+# 380 ps. the block clock's buffers and inverters take slvt, 1,276 cells, which brings the latest to 348 ps
+set ::flow_settings(clock_slvt) 1

@@ -52,6 +52,50 @@ proc tap_registers {net} {
   return $found
 }
 
+# a larger die's tree may take the buffers and inverters of the block clock in slvt, from the pll output
+# down to the registers; each keeps its footprint and pins, so nothing moves or is routed again
+if {[flow_setting clock_slvt 0]} {
+  set block [ord::get_db_block]
+  set nets [list [[[$block findInst u_pll] findITerm clk_out] getNet]]
+  set seen {}
+  set swapped 0
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|INV|CKINV|ICG)} $master] && [$inst getName] ne "u_clock_reset.u_clk_mux.u_mux"} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+      if {[regexp {^(BUF|INV|CKINV)} $master] && [regsub {_ASAP7_75t_[RL]$} $master {_ASAP7_75t_SL} faster]} {
+        set fast_cell [get_lib_cells */$faster]
+        if {[llength $fast_cell]} {
+          set kept [$inst isDoNotTouch]
+          unset_dont_touch [$inst getName]
+          replace_cell [get_cells [$inst getName]] [lindex $fast_cell 0]
+          if {$kept} {
+            set_dont_touch [$inst getName]
+          }
+          incr swapped
+        }
+      }
+    }
+  }
+  puts "eco: $swapped buffers and inverters of the block clock made slvt"
+}
+
 if {[flow_setting port_tap_rebalance 0]} {
   set block [ord::get_db_block]
   set total 0.0

@@ -556,6 +556,14 @@ module OA21x2_ASAP7_75t_L (input logic A1, input logic A2, input logic B, output
   assign Y = (A1 | A2) & B;
 endmodule
 
+module OA221x2_ASAP7_75t_R (input logic A1, input logic A2, input logic B1, input logic B2, input logic C, output logic Y);
+  assign Y = (A1 | A2) & (B1 | B2) & C;
+endmodule
+
+module OA221x2_ASAP7_75t_L (input logic A1, input logic A2, input logic B1, input logic B2, input logic C, output logic Y);
+  assign Y = (A1 | A2) & (B1 | B2) & C;
+endmodule
+
 module OA222x2_ASAP7_75t_R (input logic A1, input logic A2, input logic B1, input logic B2, input logic C1, input logic C2, output logic Y);
   assign Y = (A1 | A2) & (B1 | B2) & (C1 | C2);
 endmodule
@@ -1145,6 +1153,9 @@ module OA211x2_ASAP7_75t_SL (input logic A1, input logic A2, input logic B, inpu
 endmodule
 module OA21x2_ASAP7_75t_SL (input logic A1, input logic A2, input logic B, output logic Y);
   assign Y = (A1 | A2) & B;
+endmodule
+module OA221x2_ASAP7_75t_SL (input logic A1, input logic A2, input logic B1, input logic B2, input logic C, output logic Y);
+  assign Y = (A1 | A2) & (B1 | B2) & C;
 endmodule
 module OA222x2_ASAP7_75t_SL (input logic A1, input logic A2, input logic B1, input logic B2, input logic C1, input logic C2, output logic Y);
   assign Y = (A1 | A2) & (B1 | B2) & (C1 | C2);
