@@ -141,9 +141,13 @@ deriv_equivalence: deriv_gds
 deriv_early: deriv_place
 	signoff run $(DERIV_CONFIG) --early $(DERIV_LAYOUT)/3_place.def -j $(THREADS) --out $(SIGNOFF_OUT)/deriv_early
 
+# at four jobs the derivative's sign-off run held up to 25 GB beside nothing else; its timing sessions are the
+# largest of the four releases, so it keeps four whatever the others take
+DERIV_SIGNOFF_JOBS ?= 4
+
 deriv_signoff:
 	@mkdir -p build
-	$(SIGNOFF_LOCK) signoff run $(DERIV_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/deriv_full
+	$(SIGNOFF_LOCK) signoff run $(DERIV_CONFIG) $(SIGNOFF_FLAGS) -j $(DERIV_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/deriv_full
 	$(call own_check,python3 scripts/pll_ir_report.py $(SIGNOFF_OUT)/deriv_full/ir,deriv_pll_ir)
 	$(call own_check,python3 scripts/pll_ir_report.py $(SIGNOFF_OUT)/deriv_full/ir --nets VDD VSS VDD_PLL VSS_PLL --limit 1.8,deriv_ir_margin)
 
@@ -152,5 +156,8 @@ deriv_release_build:
 	$(MAKE) deriv_gds
 	$(MAKE) deriv_views
 	$(MAKE) deriv_acceptance
+	$(MAKE) deriv_acceptance_cases
 	$(MAKE) deriv_own_checks
 	$(MAKE) deriv_equivalence
+
+include derivative/mutant_proofs.mk

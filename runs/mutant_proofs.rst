@@ -143,3 +143,49 @@ With ``scan_en`` free the drawn mutant does reach the ports: a bounded run from 
 differing at step 10 while ``tx_valid`` is low, because the open clock gates load ``s6_path`` from the resolve
 registers that the mutant reloads in every cycle. That takes ``scan_en`` high, which functional operation never
 does. The equivalence tool was tried first and ended with no answer (notes in tools/).
+
+Release 3.0, the 40-bridge derivative
+=====================================
+
+The derivative's function run (``make deriv_function``: the locked testbench with the release 1.1 test patch on
+the copy at 40 bridges) passed its bench, coverage (98.2% of lines, 97.1% of branches) and mutant bars: 28 of 30
+mutants caught overall (93.3%, two others proved equivalent by the check) and 18 of 20 in control logic (90.0%). Four
+survived.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - drawn before
+     - result
+   * - down_pipe.sv:127, ``compare_next`` stuck at 1
+     - in release 1.0 and 1.1
+     - proved equal at ``down_pipe``'s ports on the copy, as drawn (1,243 s) and with the reset form (2,973 s),
+       induction over four steps with 962 register pairs
+   * - window_walk.sv:246, ``w1_valid`` stuck at 1 in ``done``
+     - in release 1.0 and 1.1
+     - proved equal at the walk's ports (4 s)
+   * - window_array.sv:361, bit 3 of ``parent[12]`` inverted where bridge 12 is decoded as a child of bridge 27
+     - new at 40 bridges
+     - not equal: the bounded run finds ``bridge_leaf[27]`` differing at step 7, after bridge 12 is written with
+       parent 27 and bridge 27 made active
+   * - id_remap.sv:210, ``commit_old[8]`` stuck at 0 for global bus 221
+     - new at 40 bridges
+     - not equal: the bounded run (270 cycles, past the 256-cycle bank clear) finds ``rev_valid`` differing at step
+       266, after an entry that holds bus 221 is replaced and bus 221 is looked up
+
+``make deriv_mutant_proofs`` (outside CI, about 72 minutes) runs the three proofs that pass, each with a two-hour
+limit. The last two survivors are misses of the testbench, which is locked: no run builds a topology in which
+bridge 12 hangs under bridge 19 or 27 and bridge 27 is then read as a leaf, and no run replaces a remap entry whose
+old global bus is 221 and then routes a request to that bus. Each difference was found at the module's ports, not at
+the block's pins, but the paths there are short (the leaf flag steers routing, hot-plug events and the secondary-bus
+write, and a stale reverse entry rewrites a forwarded request's bus). Their proof cases stay in
+scripts/mutant_proof.py by name (``deriv_window_array_361``, ``deriv_id_remap_210``) and fail (exit 1).
+
+Bad input on the derivative's copy: ``assign done = w1_valid || w1_last;`` makes the walk's induction fail, and the
+bounded run finds ``done`` differing at step 6 (exit 1).
+
+Release 1.1's proofs of config_engine.sv:646 do not carry over to 40 bridges. Both fail their induction on
+``disable_q``, since their invariant that a topology access has a dword below ``BRIDGES`` no longer excludes dword 28
+(Link Control) once there are 40 bridges. That mutant was not drawn for the derivative, so it is no survivor here,
+but a later draw that picks it would need a new proof or stand as a survivor.

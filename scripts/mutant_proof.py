@@ -103,18 +103,60 @@ PROOFS["eco_config_engine_646_every"] = dict(PROOFS["eco_config_engine_646"],
                                              after="if (1'b1 && !op_beyond")
 
 
+# Release 3.0 proofs read the copy at 40 bridges, whose lines are those of the release 1.1 copy.
+PROOFS["deriv_down_pipe_127"] = dict(PROOFS["eco_down_pipe_127"], source="deriv")
+PROOFS["deriv_down_pipe_127_reset"] = dict(PROOFS["eco_down_pipe_127_reset"], source="deriv")
+PROOFS["deriv_window_walk_246"] = dict(PROOFS["eco_window_walk_246"], source="deriv")
+
+# The drawn mutant inverts bit 3 of parent[12] where bridge 12 is decoded as a child of bridge 27,
+# so a parent of 19 reads as 27 and a parent of 27 as 19. Any topology that gives bridge 12 either
+# parent changes the leaf flag of bridge 27, and no invariant can close this one.
+PROOFS["deriv_window_array_361"] = {
+    "source": "deriv",
+    "top": "window_array",
+    "files": ["rtl/vse_pkg.sv", "rtl/clock_gate.sv", "rtl/window_walk.sv", "rtl/window_array.sv"],
+    "file": "rtl/window_array.sv",
+    "line": 361,
+    "before": "parent[c] == BIDX_W'(b);",
+    "after": "(parent[c] ^ BIDX_W'(b == 27 && c == 12 ? 8 : 0)) == BIDX_W'(b);",
+    "free": [],
+    "invariants": [],
+}
+
+# The drawn mutant never clears the reverse entry of global bus 221 (0xdd) when a table write
+# replaces it. The banks clear for 256 cycles after reset, so the bounded run must reach past them.
+PROOFS["deriv_id_remap_210"] = {
+    "source": "deriv",
+    "top": "id_remap",
+    "files": ["rtl/vse_pkg.sv", "views/fakeram7_256x32.sv", "rtl/sram_1p_256x32.sv", "rtl/id_remap.sv"],
+    "file": "rtl/id_remap.sv",
+    "line": 210,
+    "before": "else if (commit_old[8] && ",
+    "after": "else if (commit_old[8] && g != 221 && ",
+    "held": {},
+    "boxes": ["fakeram7_256x32"],
+    "free": [],
+    "invariants": [],
+    "bmc_cycles": 270,
+}
+
+# copies that make patches: option for the folder, and the target that writes it
+COPIES = {"eco": ("eco_source", "eco_src"), "deriv": ("deriv_source", "deriv_src")}
+
+
 def bridges(source):
     text = (source / "rtl/stirling_vse.sv").read_text()
     return int(re.search(r"parameter\s+int\s+BRIDGES\s*=\s*(\d+)", text).group(1))
 
 
-# the released sources, or the copy that make eco_src patches
+# the released sources, or a patched copy
 def source_root(proof, args):
-    if proof.get("source") != "eco":
+    if proof.get("source") not in COPIES:
         return ROOT
-    root = (ROOT / args.eco_source).resolve()
+    option, target = COPIES[proof["source"]]
+    root = (ROOT / getattr(args, option)).resolve()
     if not (root / "patched.stamp").exists():
-        raise SystemExit(f"no patched copy in {root}: make eco_src first")
+        raise SystemExit(f"no patched copy in {root}: make {target} first")
     return root
 
 
@@ -220,7 +262,8 @@ def prove(name, proof, args):
 
     # A bounded run on the ports alone, from a start of zeros, tells a mutant that differs from
     # invariants that are too weak. Its pass proves nothing.
-    depth = args.reset_edges + args.bmc_cycles
+    cycles = args.bmc_cycles if args.bmc_cycles is not None else proof.get("bmc_cycles", 12)
+    depth = args.reset_edges + cycles
     if run_sby(work, "bmc", "miter_ports.il", "bmc", depth, args.timeout, "abc bmc3", "setundef -init -zero\n"):
         print(f"  the ports agree for {depth} cycles from a start of zeros, but the induction did not close")
     return False
@@ -231,8 +274,9 @@ def main():
     parser.add_argument("names", nargs="*", default=["down_pipe_126", "down_pipe_126_reset", "window_walk_246"])
     parser.add_argument("--work", default="build/mutant_proofs")
     parser.add_argument("--eco-source", default="build/eco/src", help="the patched copy of make eco_src")
+    parser.add_argument("--deriv-source", default="build/derivative/src", help="the copy of make deriv_src")
     parser.add_argument("--reset-edges", type=int, default=RESET_EDGES)
-    parser.add_argument("--bmc-cycles", type=int, default=12)
+    parser.add_argument("--bmc-cycles", type=int, help="cycles after reset (12 unless a proof sets its own)")
     # four steps carry the alignment of each header with its compare and resolve, which no
     # invariant states
     parser.add_argument("--induction-depth", type=int, default=4)
