@@ -83,8 +83,15 @@ ci: lock
 	$(MAKE) -j 7 function gds eco_function grade_gds grade_function deriv_gds deriv_function \
 	  ECO_FUNCTION_CHECKS=lock,design,bench,coverage GRADE_FUNCTION_CHECKS=lock,design,bench,coverage \
 	  DERIV_FUNCTION_CHECKS=lock,design,bench,coverage
-	$(MAKE) views acceptance acceptance_cases early layout_checks xcheck scan_shift equivalence eco_ci \
-	  grade_flow_check grade_early deriv_flow_check deriv_early
+	$(MAKE) -j 2 ci_release_checks ci_layout_checks
+
+# the checks of release 1.0 and the ECO, and those of the grade and the derivative, in two lines side by side
+.PHONY: ci_release_checks ci_layout_checks
+ci_release_checks:
+	$(MAKE) -j 1 views acceptance acceptance_cases early layout_checks xcheck scan_shift equivalence eco_ci
+
+ci_layout_checks:
+	$(MAKE) -j 1 grade_flow_check grade_early deriv_flow_check deriv_early
 
 # the whole sign-off from a clean build, with the release bars
 SIGNOFF_FLAGS ?= --release

@@ -230,6 +230,39 @@ something.
      - 0
      - 282.42 x 141.21
      - the 1.3 GHz grade
+   * - derivative run A: first layout at 40 bridges
+     - derivative
+     - 40
+     - GDS
+     - -8.7 (flow, sign-off extraction; placement -46.9)
+     - -0.01
+     - +7.3 (FF, flow)
+     - 0
+     - 0
+     - 314.28 x 157.14
+     - the 40-bridge derivative
+   * - derivative run B: A, the ECO stage's hold repair keeps setup
+     - derivative
+     - 40
+     - GDS
+     - +16.6 (flow, sign-off extraction)
+     - 0
+     - +7.2 (FF, flow)
+     - 0
+     - 0
+     - 314.28 x 157.14
+     - the 40-bridge derivative
+   * - derivative run C, release 3.0: B and the block clock's buffers in SLVT
+     - derivative
+     - 40
+     - GDS
+     - +30.0 (flow, sign-off extraction)
+     - 0
+     - +9.7 (FF, flow)
+     - 0
+     - 0
+     - 314.28 x 157.14
+     - the 40-bridge derivative
 
 The release run rebuilt the layout of the fourth sign-off run exactly (final DEF checksum 645bdeb53611), so its flow
 figures are those of that row. The run with fixed pins rebuilt it again from the floorplan, equal but for the status
@@ -242,3 +275,7 @@ draw leave the ports unchanged.
 The grade's rows are the 1.3 GHz layouts of the release 1.1 RTL (RTL column: the grade's copy), each at 769.2 ps;
 their sign-off figures come from the sign-off command's timing group on that layout. Run G's layout is the one
 that the flow of commit 8d39c93 rebuilds (final DEF checksum 81ad6e08658c).
+
+The derivative's rows are layouts of the release 1.1 RTL at ``BRIDGES`` 40 (RTL column: the derivative's copy) at
+833.3 ps in its own outline. Run C's layout is the one that derivative/flow.tcl rebuilds (final DEF checksum
+df415e856bac).
