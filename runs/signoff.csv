@@ -39,6 +39,26 @@ stirling_vse_1300,synth_cells,81403
 stirling_vse_1300,timed_endpoints,97090
 stirling_vse_1300,window_hold_over_bridges,6
 stirling_vse_1300,wire_length_um,854163
+stirling_vse_40,bench_bridges,40
+stirling_vse_40,bench_downstream_flits_per_cycle,1
+stirling_vse_40,bench_downstream_latency_cycles,7
+stirling_vse_40,bench_upstream_flits_per_cycle,1
+stirling_vse_40,bench_upstream_latency_cycles,7
+stirling_vse_40,bench_window_hold_cycles,46
+stirling_vse_40,cell_area_um2,21433.3
+stirling_vse_40,core_area_um2,47368.1
+stirling_vse_40,die_area_um2,49386
+stirling_vse_40,excepted_endpoints,24522
+stirling_vse_40,exceptions,22
+stirling_vse_40,hold_slack_ns,0.009753
+stirling_vse_40,max_delays_ns,15.8333
+stirling_vse_40,period_ns,10
+stirling_vse_40,power_mw,202.697
+stirling_vse_40,setup_slack_ns,0.038221
+stirling_vse_40,synth_cells,102775
+stirling_vse_40,timed_endpoints,121158
+stirling_vse_40,window_hold_over_bridges,6
+stirling_vse_40,wire_length_um,1.18353e+06
 stirling_vse_eco,bench_bridges,28
 stirling_vse_eco,bench_downstream_flits_per_cycle,1
 stirling_vse_eco,bench_downstream_latency_cycles,7
