@@ -82,6 +82,64 @@ the specification, runs/grade_1300.rst). It drops into the release 1.0 slot, so 
 handoff/release_2.0/ holds the grade's views. Figures in the sections below are those of release 1.0 unless a
 section names another release.
 
+Release 3.0: the 40-bridge derivative
+=====================================
+
+Release 3.0 is the release 1.1 function at 40 bridges and 1.2 GHz in an outline of its own, for a chip top that
+gives it a slot of its own (Release 3.0: the 40-bridge derivative in the specification, runs/derivative_40.rst). Its
+views are in handoff/release_3.0/, and the figures below come from its sign-off run on the layout of commit 703a3cd
+(final DEF checksum df415e856bac) and the own checks on that layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - die
+     - 0 to 314.28 by 0 to 157.14, 49,386.0 um2
+   * - core
+     - 2.16 to 312.12 by 2.16 to 154.98, 566 rows of 0.27 um
+   * - ``ring_pll`` (``u_pll``)
+     - 84.672 to 124.672 by 2.16 to 42.16, R0, its south side on the core edge
+   * - PLL keep-out
+     - 79.672 to 129.672 by 2.16 to 47.16, free of cells
+   * - macros
+     - 28 ``fakeram7_256x32`` (20 configuration banks in the north row, 8 remap banks in the south row), 4
+       ``fakeregfile_128x64`` (the two stall-buffer pairs at the ends of the south row) and ``ring_pll``
+   * - signal and supply layers
+     - as release 1.0
+
+- Pins. The 677 signal pins have the names, layers, shapes, edges and order of release 1.0, placed by the same rules
+  on the new edges (derivative/pins.csv, written by scripts/derive_pin_table.py). The west pins stand between y =
+  52.42 and 104.74 and the east pins between y = 52.42 and 93.29, within the middle third of the 157.14 um edges. The
+  north pins keep their share of the width, and ``clk_ref`` (M5) stands at x = 78.672 to 78.696, 0.99 um west of the
+  keep-out. The abstract and the final DEF give every pin's exact place.
+- Bumps. ``VDD`` bumps stand at x = 11.41 + 40k (k = 0 to 7) and ``VSS`` bumps at x = 31.41 + 40k (k = 0 to 6), in
+  rows at y = 12.5, 52.5, 92.5 and 132.5, each over four M9 straps of its net as in release 1.0 (32 and 28 bumps).
+  An eighth ``VSS`` column would put its pad past the die's east edge. The PLL pair's bumps move with the macro, to x
+  = 91.67 (``VDD_PLL``, straps at 86.67 and 96.67) and 116.67 (``VSS_PLL``, straps at 111.67 and 121.67), y = 32.16.
+  The feed points are in signoff/stirling_vse_40.bumps.toml.
+- Supply current. Sign-off's power check gives 202.7 mW with the workload at 833.3 ps, 166.3 mW of it in the
+  macros (the specification's figures added to their Liberty power) and 20.3 mW in the clock. The block's own static
+  drop is ``VDD`` 1.16%, ``VSS`` 1.46%, ``VDD_PLL`` 0.19% and ``VSS_PLL`` 0.23% with its feed points under the bumps.
+  The package's share is outside the block and was not checked here.
+- Firmware. The ID register reads 40 bridges. The configuration space of bridge ``b`` is at 0x8000 + 0x200 x ``b``,
+  up to 0xCFFF, in bank ``b/2`` of 20, and the topology and window registers run to 0x1000 + 4 x 40. A configuration
+  write that moves windows holds the streams for up to 46 cycles (the bound is 48), and the longest core access
+  still ends within the register port's 320 ns watchdog. Firmware otherwise runs as for release 1.1, with the PLL
+  divider left at 12.
+- Forwarded clocks. ``clk_west`` and ``clk_east`` run at 833.3 ps and reach their pins at 275.6 to 320.8 ps and
+  279.3 to 325.8 ps at SS, 227.5 to 264.5 and 228.6 to 266.4 ps at TT, and 202.3 to 235.1 and 202.0 to 235.5 ps at FF
+  (scripts/port_timing.tcl on the sign-off extraction). The least port slacks at the pins are +65.9 ps setup (east
+  outputs, SS) and +40.3 ps hold (register inputs, FF), +44.1 ps for the streams (east outputs, FF).
+- Timing views. The Liberty views, SDC files, netlist, SPEF and chain list are the derivative's own. The views are
+  accepted by a test top at the derivative's abstract, which refuses the edited views as for release 1.0.
+- Threshold voltage. The block clock's buffers and inverters are SLVT cells (1,276, 1.0% of the standard cells), so
+  the top's netlist read, LVS and GDS merge need the kit's SLVT views.
+- Scan. 16 chains, the longest 1,751 flops (17.5 us a load at 100 MHz). Test patterns are generated from the
+  derivative's chain list and netlist.
+
 Outline
 =======
 

@@ -1733,9 +1733,51 @@ generated for it.
 Layout results
 --------------
 
-The derivative's placed timing by class, routed timing, IR drop on each net, insertion delay, keep-out report, SLVT
-share and sign-off figures are recorded by its runs under runs/, and the targets table of the README carries the
-signed-off figures.
+No path class needed an RTL change. After the tree step's repair the placed design met setup by 18.8 ps, and on
+the final layout the four expected classes stand at +32 to +42 ps on sign-off's extraction with the flow's
+constraints (runs/derivative_40.rst). Two settings of the derivative's own close it:
+
+- The ECO stage's hold repair keeps setup (``hold_keeps_setup``). Free to break setup, it padded the stem that
+  carries ``dn_rx_valid`` to the up buffers' input register and to the clock-gate enables of their write side,
+  and left the register 8.7 ps short.
+- The block clock's buffers and inverters take SLVT in the ECO stage (``clock_slvt``, 1,276 cells). The larger
+  die's branches and the extra registers put the tree about 35 ps behind release 1.0's, at 399.0 ps with the late
+  derate, and the swap brings the latest arrival to 348.0 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - limit
+     - release 3.0
+   * - setup at SS / TT / FF (ps)
+     - at least 0
+     - +38.2 / +169.6 / +227.6
+   * - hold at SS / TT / FF (ps)
+     - at least 0
+     - +36.6 / +22.7 / +9.8
+   * - insertion from the PLL output, late derate (ps)
+     - at most 380
+     - 348.0
+   * - port skew (ps)
+     - at most 41.7
+     - 35.2
+   * - IR drop VDD / VSS / VDD_PLL / VSS_PLL
+     - 2%, planned 1.8%
+     - 1.16% / 1.46% / 0.19% / 0.23%
+   * - SLVT share
+     - at most 32%
+     - 1.0%
+   * - power with the workload (mW)
+     -
+     - 202.7
+   * - utilization after placement and repair
+     -
+     - 72.3%
+
+The figures are those of the derivative's sign-off run on the layout of commit 703a3cd and of its own checks on the
+same layout.
 
 Resources
 ---------

@@ -147,8 +147,8 @@ the placed one.
 Sign-off
 ========
 
-The first whole sign-off run on this layout, with ``--record`` in the project's checkout (commit 2c81e30 with the
-layout of 703a3cd), ended in ``SIGNOFF PASS stirling_vse_40: 29 passed`` (not applicable: frozen, antenna, levels,
+The first whole sign-off run on this layout, with ``--record`` in the project's checkout on the files of commit
+703a3cd, ended in ``SIGNOFF PASS stirling_vse_40: 29 passed`` (not applicable: frozen, antenna, levels,
 faults, record) after 88 minutes at four jobs, and wrote the derivative's rows of runs/signoff.csv. The machine's used
 memory peaked at 31.2 GB while it ran alone, and at 36.0 GB while a test of the CI's later checks ran beside it.
 
