@@ -6,14 +6,25 @@ host-side adapter (west) and the router's downstream side (east), answers config
 requester and completer IDs, and handles hot-plug and Link Disable with Unsupported Request and MSI. It is one flat
 ASAP7 block from a ring PLL (a black box with views written here), with 26 SRAMs and about 80,500 cells, at 1.2 GHz
 in releases 1.0 and 1.1 and at 1.3 GHz in release 2.0, a speed grade that drops into the 1.0 slot of the chip top.
+Release 3.0 is a derivative with 40 bridges, 28 SRAMs and about 102,800 cells at 1.2 GHz in an outline of its own.
 
-![floorplan of the release 2.0 layout](doc/images/layout_2_0.png)
+![floorplan of the release 3.0 layout](doc/images/layout_3_0.png)
 
-The release 2.0 layout (282.42 x 141.21 um) without its wiring, drawn by `make layout_picture`
-(scripts/layout_picture.py) from the grade's final DEF of commit 8d39c93 (checksum 81ad6e08658c): standard cells
-over their rows, the 2,054 SLVT cells in red, the SRAMs and register files with their pin edges dark, the ring PLL
-with its keep-out hatched, and the signal pins as ticks coloured by port group. doc/images/layout.png and
-doc/images/layout_1_1.png are the same pictures of releases 1.0 and 1.1.
+The release 3.0 layout (314.28 x 157.14 um) without its wiring, drawn by `make layout_picture`
+(scripts/layout_picture.py) from the derivative's final DEF of commit 703a3cd (checksum df415e856bac): standard
+cells over their rows, the 1,276 SLVT clock buffers in red, the SRAMs and register files with their pin edges dark,
+the ring PLL with its keep-out hatched, and the signal pins as ticks coloured by port group.
+doc/images/layout.png, doc/images/layout_1_1.png and doc/images/layout_2_0.png are the same pictures of releases
+1.0, 1.1 and 2.0.
+
+**Release 3.0 is signed off in the project's checkout, not yet from a clean clone.** Release 3.0 is the release 1.1
+function with `BRIDGES` 40 (signoff/stirling_vse_40.toml, locked limits signoff/stirling_vse_40.limits.toml), laid out
+in its own 2:1 outline at 62.03% starting utilization (runs/derivative_40.rst). On its final layout (DEF
+df415e856bac, commit 703a3cd) `make deriv_release_build` passed every own check and both equivalence proofs, and the
+sign-off run with `--record` on the files of that commit ended in `SIGNOFF PASS stirling_vse_40: 29 passed` (not applicable:
+frozen, antenna, levels, faults, record) after 88 minutes, its memory peaking at 31.2 GB. The one `make signoff`
+from a clean clone that rebuilds and signs off all four releases in turn, with the release bars, was not run: the
+derivative's sign-off run alone takes about 90 minutes, and that run about four hours.
 
 **Release 2.0 is signed off.** Release 2.0 is the 1.3 GHz grade of the release 1.1 function
 (signoff/stirling_vse_1300.toml, locked limits signoff/stirling_vse_1300.limits.toml), a layout of its own in the 1.0
@@ -57,31 +68,33 @@ layout with final DEF checksum 462f1ad93b10, the same layout as the ECO runs in 
 (runs/eco_link_disable.rst). Release 2.0 figures come from the
 sign-off runs in the project's checkout on the grade's final layout (DEF checksum 81ad6e08658c, commit 8d39c93),
 the port slacks from scripts/port_timing.tcl on sign-off's extraction, and the insertion and SLVT share from the own
-checks on the same layout.
+checks on the same layout. Release 3.0 figures come from the derivative's sign-off run with `--record` in the
+project's checkout on its final layout (DEF checksum df415e856bac, commit 703a3cd), the port slacks from
+scripts/port_timing.tcl on sign-off's extraction, and the insertion and SLVT share from its own checks.
 
-| target | limit | release 1.0 | release 1.1 (ECO) | release 2.0 (1.3 GHz grade) |
-|---|---|---|---|---|
-| bridges | 12 to 40, nearest 80,000 cells | 28 (80,536 cells at synthesis) | 28 (592 cells added by the patch) | 28 (81,403 cells at synthesis) |
-| throughput, each direction | 1.0 flit a cycle | 1.000 and 1.000 | 1.000 and 1.000 | 1.000 and 1.000 |
-| edge-to-edge latency | at most 9 cycles | 7 and 7 | 7 and 7 | 7 and 7 |
-| window hold | at most BRIDGES + 8 = 36 | 34 | 34 | 34 |
-| setup, 5% OCV, 25 ps uncertainty | slack >= 0 | +52.5 ps at SS (TT +184.1, FF +227.3); shift +2543.1 at SS; TNS 0 | +10.5 ps at SS (TT +179.6, FF +222.9, the FF one at output ports); shift +2543.1 / +2695.9 / +2779.5 (outputs); TNS 0 | +41.0 ps at SS (TT +137.0, FF +173.5) at 769.2 ps; TNS 0 |
-| hold, 8 ps uncertainty | slack >= 0 | +37.7 / +24.1 / +12.3 ps at SS / TT / FF | +37.3 / +24.4 / +12.3 ps at SS / TT / FF, in func and shift alike | +26.8 / +15.5 / +8.1 ps at SS / TT / FF |
-| stream and path-loss ports | 333, 417 and 375 ps from clk_west or clk_east at the pin | least slack +78.8 ps setup (SS), +40.0 ps hold (FF) | +69.9 ps setup (SS, east inputs), +41.0 ps hold (FF, east outputs) | +61.6 ps setup (SS, east inputs), +45.0 ps hold (FF, east outputs) |
-| hand-off views | accepted by a test top at the outline | abstract, GDS, ports and SDC equal; port slacks within tolerance | the same; abstract equal to 1.0's | accepted at the 1.0 abstract; abstract equal to 1.0's in outline, signal and power pins |
-| outline, pins, pin order | unchanged after hand-off | frozen at RTL freeze | 0 changes against the 1.0 layout (sign-off frozen) | 0 changes against the 1.0 layout (sign-off frozen) |
-| ECO size | goals of the ECO configuration | | 812 cells added, 98 removed, 40 moved, 6,604 nets rerouted (at most 1,200, 150, 200 and 8,000) |  |
-| clock insertion from the PLL output | at most 380 ps | 335.0 ps with the late derate | 334.7 ps with the late derate | 351.4 ps with the late derate |
-| starting utilization | 62% | 62.05% | (layout of 1.0) | 62.20% |
-| SLVT share | at most 32% | 0.0% of cells | 0.0% of cells | 2.0% of cells (2,054, on paths within 40 ps of a miss) |
-| signal layers | M1 to M7 | M2 to M7 routed | M2 to M7 routed | M2 to M7 routed |
-| keep-out and PLL area | no cell within 5 um, no M1 to M6 shape over the PLL | clear | clear | clear |
-| router violations | 0 | 0 | 0 | 0 |
-| DRC | no class beyond a stock block's | 0 | 0 | 0 |
-| static IR drop | 2% on each net | VDD 1.42%, VSS 1.82%, VDD_PLL 0.19%, VSS_PLL 0.23% | VDD 1.42%, VSS 1.82%, VDD_PLL 0.19%, VSS_PLL 0.23% | VDD 1.51%, VSS 1.38%, VDD_PLL 0.19%, VSS_PLL 0.23% (own bar 1.8%) |
-| power | | 166.4 mW (SRAMs and PLL 137.2 mW) | 166.5 mW (SRAMs and PLL 137.2 mW) | 176.9 mW (SRAMs and PLL 144.5 mW, leakage 3.4 mW) at 1.3 GHz |
-| coverage | | 98.2% lines, 96.9% branches | 98.2% lines, 97.1% branches (patched testbench) | 98.2% lines, 97.1% branches (the grade's bench) |
-| mutants | sign-off's bars | 30/30 and 19/20 | 96.7% and 90.0% (29/30 and 18/20) | 96.7% and 90.0% (the grade's bench) |
+| target | limit | release 1.0 | release 1.1 (ECO) | release 2.0 (1.3 GHz grade) | release 3.0 (40 bridges) |
+|---|---|---|---|---|---|
+| bridges | 12 to 40, nearest 80,000 cells; 40 for release 3.0 | 28 (80,536 cells at synthesis) | 28 (592 cells added by the patch) | 28 (81,403 cells at synthesis) | 40 (102,808 cells at synthesis; outline 314.28 x 157.14 um) |
+| throughput, each direction | 1.0 flit a cycle | 1.000 and 1.000 | 1.000 and 1.000 | 1.000 and 1.000 | 1.000 and 1.000 |
+| edge-to-edge latency | at most 9 cycles | 7 and 7 | 7 and 7 | 7 and 7 | 7 and 7 |
+| window hold | at most BRIDGES + 8 (36, and 48 at 40 bridges) | 34 | 34 | 34 | 46 (bound 48) |
+| setup, 5% OCV, 25 ps uncertainty | slack >= 0 | +52.5 ps at SS (TT +184.1, FF +227.3); shift +2543.1 at SS; TNS 0 | +10.5 ps at SS (TT +179.6, FF +222.9, the FF one at output ports); shift +2543.1 / +2695.9 / +2779.5 (outputs); TNS 0 | +41.0 ps at SS (TT +137.0, FF +173.5) at 769.2 ps; TNS 0 | +38.2 ps at SS (TT +169.6, FF +227.6); shift +2665.3 at SS; TNS 0 |
+| hold, 8 ps uncertainty | slack >= 0 | +37.7 / +24.1 / +12.3 ps at SS / TT / FF | +37.3 / +24.4 / +12.3 ps at SS / TT / FF, in func and shift alike | +26.8 / +15.5 / +8.1 ps at SS / TT / FF | +36.6 / +22.7 / +9.8 ps at SS / TT / FF |
+| stream and path-loss ports | 333, 417 and 375 ps from clk_west or clk_east at the pin | least slack +78.8 ps setup (SS), +40.0 ps hold (FF) | +69.9 ps setup (SS, east inputs), +41.0 ps hold (FF, east outputs) | +61.6 ps setup (SS, east inputs), +45.0 ps hold (FF, east outputs) | +65.9 ps setup (SS, east outputs), +44.1 ps hold (FF, east outputs); register inputs +40.3 ps hold (FF) |
+| hand-off views | accepted by a test top at the outline | abstract, GDS, ports and SDC equal; port slacks within tolerance | the same; abstract equal to 1.0's | accepted at the 1.0 abstract; abstract equal to 1.0's in outline, signal and power pins | accepted at its own abstract |
+| outline, pins, pin order | unchanged after hand-off | frozen at RTL freeze | 0 changes against the 1.0 layout (sign-off frozen) | 0 changes against the 1.0 layout (sign-off frozen) | own outline fixed at the first synthesis; pins in the 1.0 order, edges and layers |
+| ECO size | goals of the ECO configuration | | 812 cells added, 98 removed, 40 moved, 6,604 nets rerouted (at most 1,200, 150, 200 and 8,000) |  |  |
+| clock insertion from the PLL output | at most 380 ps | 335.0 ps with the late derate | 334.7 ps with the late derate | 351.4 ps with the late derate | 348.0 ps with the late derate |
+| starting utilization | 62% | 62.05% | (layout of 1.0) | 62.20% | 62.03% |
+| SLVT share | at most 32% | 0.0% of cells | 0.0% of cells | 2.0% of cells (2,054, on paths within 40 ps of a miss) | 1.0% of cells (1,276 clock buffers and inverters) |
+| signal layers | M1 to M7 | M2 to M7 routed | M2 to M7 routed | M2 to M7 routed | M2 to M7 routed |
+| keep-out and PLL area | no cell within 5 um, no M1 to M6 shape over the PLL | clear | clear | clear | clear |
+| router violations | 0 | 0 | 0 | 0 | 0 |
+| DRC | no class beyond a stock block's | 0 | 0 | 0 | 0 |
+| static IR drop | 2% on each net | VDD 1.42%, VSS 1.82%, VDD_PLL 0.19%, VSS_PLL 0.23% | VDD 1.42%, VSS 1.82%, VDD_PLL 0.19%, VSS_PLL 0.23% | VDD 1.51%, VSS 1.38%, VDD_PLL 0.19%, VSS_PLL 0.23% (own bar 1.8%) | VDD 1.16%, VSS 1.46%, VDD_PLL 0.19%, VSS_PLL 0.23% (own bar 1.8%) |
+| power | | 166.4 mW (SRAMs and PLL 137.2 mW) | 166.5 mW (SRAMs and PLL 137.2 mW) | 176.9 mW (SRAMs and PLL 144.5 mW, leakage 3.4 mW) at 1.3 GHz | 202.7 mW (macros 166.3 mW, clock 20.3 mW, leakage 4.2 mW) |
+| coverage | | 98.2% lines, 96.9% branches | 98.2% lines, 97.1% branches (patched testbench) | 98.2% lines, 97.1% branches (the grade's bench) | 98.2% lines, 97.1% branches |
+| mutants | sign-off's bars | 30/30 and 19/20 | 96.7% and 90.0% (29/30 and 18/20) | 96.7% and 90.0% (the grade's bench) | 93.3% and 90.0% (two new survivors, runs/mutant_proofs.rst) |
 
 ## Release 1.1: the Link Disable ECO
 
@@ -110,6 +123,22 @@ port taps balanced again and the cells of paths within 40 ps of a miss swapped t
 `grade_views`, `grade_acceptance`, `grade_own_checks`, `grade_equivalence` and `grade_signoff` build and check it;
 the grade's own IR check holds each net to 1.8%. Release 1.0 still rebuilds to final DEF 9d3a1d98fd3d.
 
+## Release 3.0: the 40-bridge derivative
+
+The derivative is the release 1.1 RTL with `BRIDGES` 40 as its only change, laid out at 1.2 GHz in an outline of
+its own (plan in doc/specification.rst, Release 3.0; review rows D-1 to D-5 in doc/design_review.rst). `make
+deriv_src` copies the RTL and bench, applies the patches of eco/ and sets the nine `BRIDGES` defaults to 40;
+derivative/design.json runs the locked bench on the copy, whose figures read 40 bridges. Its first synthesis gave
+102,808 cells (runs/bridge_count.rst), under the 110,000 that one sign-off level fits, and the outline was fixed from
+it at 566 rows (62.03%), held as a goal on `die_area_um2`. derivative/derivative.mk runs the release flow on the copy
+in build/derivative with the settings of derivative/flow.tcl (row count, both register-file pairs centred on a bump
+column boundary, the ECO stage's hold repair keeping setup, and the block clock's buffers in SLVT) and the pin table
+derivative/pins.csv, which scripts/derive_pin_table.py writes from flow/pins.csv by the 1.0 rules on the new edges.
+No path class needed an RTL change. `make deriv_gds`, `deriv_views`, `deriv_acceptance`, `deriv_own_checks`,
+`deriv_equivalence` and `deriv_signoff` build and check it, and `make deriv_mutant_proofs` (outside CI) proves the
+survivors that can be proved. Releases 1.0, 1.1 and 2.0 still rebuild to final DEFs 9d3a1d98fd3d, 462f1ad93b10
+and 81ad6e08658c.
+
 ## Closed and open
 
 Closed: the specification and interface documents (doc/), the review tables with every finding and its test, the
@@ -120,10 +149,25 @@ from the 1.0 abstract), scan with 16 chains and the scan shift check, the clock 
 routing, the ECO stages, the GDS, the equivalence proofs, the hand-off views of the three releases and their
 acceptance, and every check of the sign-off command with its release bars. For the 1.3 GHz grade: its plan and
 review (G-1 to G-9), its test patch and bench at divider 13, the period from one setting, its layout with its own
-IR, clock and SLVT work, and its own checks.
+IR, clock and SLVT work, and its own checks. For the 40-bridge derivative: its copy and first synthesis, its plan and
+review (D-1 to D-5), its outline, pin table and floorplan, its layout with the hold repair that keeps setup and the
+SLVT clock tree, its views and their acceptance, its own checks and its sign-off in the checkout.
 
 Open or thin:
-- The three verdicts of this session come from one clean clone, but from its make targets run in turn (`make gds`,
+- Release 3.0's verdict comes from one sign-off run in the project's checkout with `--record`. The one `make
+  signoff` from a clean clone with an empty build folder that rebuilds releases 1.0, 1.1, 2.0 and 3.0 and signs each
+  off with the release bars was not run: the derivative's sign-off alone took 88 minutes at four jobs, and that run
+  takes about four hours. `make ci` from a clean clone of commit ddc6ce7 in an empty environment passed in 37 min
+  2 s and rebuilt the derivative's final DEF (df415e856bac), release 1.0's and the grade's exactly.
+- Two mutants of the derivative's draw survive: window_array.sv:361 (a bit of bridge 12's parent inverted against
+  bridge 27) and id_remap.sv:210 (the reverse entry of global bus 221 never cleared). Both differ at their modules'
+  ports, and the locked testbench has no run that shows them (runs/mutant_proofs.rst). The mutant scores (93.3% and
+  90.0%) pass sign-off's bars.
+- The derivative's hold at FF is +9.8 ps. Its tree runs in SLVT buffers to meet the 380 ps insertion limit (348.0
+  ps), which the chip top must support with the kit's SLVT views.
+- Release 1.1's proofs of the mutant at config_engine.sv:646 do not hold at 40 bridges, since a topology access can
+  then reach dword 28. That mutant was not drawn for the derivative.
+- The verdicts of releases 1.0, 1.1 and 2.0 come from one clean clone, but from its make targets run in turn (`make gds`,
   `grade_release_build`, `eco_gds`, the views and acceptance of 1.0 and 1.1, and the three sign-off targets), not
   from one `make signoff`; the clone was brought from commit 917a6f1 to 5b96206 (the grade's record row) before its
   sign-off runs, and the own checks and proofs of 1.0 and 1.1 ran in the CI clone, not in this one. A first whole
@@ -174,10 +218,10 @@ Open or thin:
 layout into build/eco/views: the GDS with the kit's cells merged, the abstract LEF, the Liberty views at SS, TT and
 FF, the final netlist with its 16 scan chains and the chain lists, the SPEF per corner, the SDC per mode, and the
 PLL's own views. handoff/ holds the committed small views (abstract, Liberty, SDC, chain list) of release 1.1,
-handoff/release_1.0/ those of 1.0 and handoff/release_2.0/ those of the 1.3 GHz grade (`make grade_views
-grade_handoff`); sign-off's rebuilt check holds each set equal to the built one. The 1.1 abstract equals the 1.0
+handoff/release_1.0/ those of 1.0, handoff/release_2.0/ those of the 1.3 GHz grade (`make grade_views
+grade_handoff`) and handoff/release_3.0/ those of the 40-bridge derivative (`make deriv_views deriv_handoff`); sign-off's rebuilt check holds each set equal to the built one. The 1.1 abstract equals the 1.0
 one, and the grade's has the same outline, signal pins and power pins. doc/integration.rst is written for the
-chip-top team and says what changed in 1.1 and in 2.0.
+chip-top team and says what changed in 1.1 and 2.0 and what the derivative's slot needs.
 
 ## Building and testing
 
@@ -192,11 +236,14 @@ design; the flow and floorplan checks; the insertion-delay, port-timing, keep-ou
 reset check; the scan shift check; the two equivalence proofs of 1.0; and the ECO's synthesis and functional patch,
 with its proof and the edited patch that both of its checks must refuse; and for the 1.3 GHz grade its function
 checks (design, testbench, coverage), its flow to GDS, the flow check on sign-off's extraction and its early
-sign-off run. The ECO layout, its views and checks, the grade's views, acceptance, own checks and proofs, the
-mutants of 1.1 and 2.0 and the three sign-off runs are left to `make signoff`, which rebuilds all three releases
-from a clean build, runs every own check and the equivalence proofs on each, and runs the sign-off command on each
-with the release bars, one run at a time (use `make signoff THREADS=4 SIGNOFF_JOBS=10`: the flow repeats exactly
-at four threads). `make model` runs the protocol
+sign-off run; and for the 40-bridge derivative its function checks (design, testbench, coverage), its flow to GDS
+through detailed routing, the flow check on sign-off's extraction and its early sign-off run. The flows and function
+checks run side by side at four threads each, and the later checks in two lines. The ECO layout, its views and
+checks, the views, acceptance, own checks and proofs of the grade and the derivative, the mutants of 1.1, 2.0 and
+3.0 and the four sign-off runs are left to `make signoff`, which rebuilds all four releases from a clean build,
+runs every own check and the equivalence proofs on each, and runs the sign-off command on each with the release
+bars, one run at a time and the derivative's last at four jobs (use `make signoff THREADS=4 SIGNOFF_JOBS=10`: the
+flow repeats exactly at four threads). `make model` runs the protocol
 models (outside CI, needs rumur). Run times on one machine are in tools/README.rst.
 
 Needed on the machine: the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is signed off),
@@ -210,13 +257,14 @@ Verilator and Python 3.
 | rtl/ | SystemVerilog, one module per file (release 1.0) |
 | eco/ | the release 1.1 RTL and testbench patches, the patched copy's design description, and the ECO's make rules |
 | grade/ | the 1.3 GHz grade's test patch, design description, flow settings and make rules |
+| derivative/ | the 40-bridge derivative's design description, flow settings, pin table and make rules |
 | tb/, model/ | testbench and reference model; protocol models (Murphi) |
 | views/ | ring_pll LEF, Liberty and model; SRAM models |
-| handoff/ | the committed hand-off views of release 1.1, of 1.0 under release_1.0/ and of 2.0 under release_2.0/ |
+| handoff/ | the committed hand-off views of release 1.1, of 1.0 under release_1.0/, of 2.0 under release_2.0/ and of 3.0 under release_3.0/ |
 | constraints/ | SDC by mode (func, shift) and for the flow |
 | flow/ | floorplan, pin table, power grid, scan, placement, clock tree, routing, finishing and ECO stages |
 | scripts/ | own checks, reports, pictures and the ECO patch generator |
-| signoff/ | sign-off configurations of the three releases, their shared settings, the locked limits and the open items |
+| signoff/ | sign-off configurations of the four releases, their shared settings, the locked limits and the open items |
 | doc/ | specification, interface, review table, model checks, integration notes |
 | runs/ | run table and run records |
 | tests/ | model-check and acceptance cases, kit-cell models, the reset check and the acceptance test top |
