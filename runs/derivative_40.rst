@@ -191,8 +191,26 @@ VSS leaves 27% of the 2% limit in hand, more than the 10% that the specification
 below M9 kept the release 1.0 structure. With both register-file pairs centred on a bump column boundary, VDD fell
 from release 1.0's 1.42% to 1.16% and VSS from 1.82% to 1.46%, at 24% more macro power on a 24% larger die.
 
+Clean clone
+===========
+
+``make ci`` on a clean clone of commit ddc6ce7, in an empty environment (``env -i`` with ``PATH`` only), passed in 37
+min 2 s and rebuilt the derivative's final DEF (df415e856bac), release 1.0's (9d3a1d98fd3d) and the grade's
+(81ad6e08658c) exactly. In the same clone, brought to commit 6268e80 (documents only):
+
+::
+
+    make deriv_views deriv_acceptance deriv_acceptance_cases    acceptance: PASS; acceptance cases: 8 of 8 refused as expected
+    make deriv_own_checks deriv_equivalence                     every own check passed, both proofs EQUIVALENT
+    make deriv_signoff                                          SIGNOFF PASS stirling_vse_40: 29 passed; not applicable:
+                                                                lock, frozen, antenna, levels, faults
+
+The sign-off run used the release bars, took 92 min 7 s at four jobs, matched every recorded figure (record: 22 of 22
+items passed), and the machine's used memory peaked at 30.8 GB, with the own checks and proofs running beside it for
+its first 15 minutes.
+
 Not run
 =======
 
 The single ``make signoff`` of all four releases from a clean clone was not run with this layout. The derivative's
-sign-off alone took 88 minutes, so that run takes about four hours with the three others and their builds.
+sign-off alone took 88 to 92 minutes, so that run takes about four hours with the three others and their builds.

@@ -17,14 +17,18 @@ the ring PLL with its keep-out hatched, and the signal pins as ticks coloured by
 doc/images/layout.png, doc/images/layout_1_1.png and doc/images/layout_2_0.png are the same pictures of releases
 1.0, 1.1 and 2.0.
 
-**Release 3.0 is signed off in the project's checkout, not yet from a clean clone.** Release 3.0 is the release 1.1
-function with `BRIDGES` 40 (signoff/stirling_vse_40.toml, locked limits signoff/stirling_vse_40.limits.toml), laid out
-in its own 2:1 outline at 62.03% starting utilization (runs/derivative_40.rst). On its final layout (DEF
-df415e856bac, commit 703a3cd) `make deriv_release_build` passed every own check and both equivalence proofs, and the
-sign-off run with `--record` on the files of that commit ended in `SIGNOFF PASS stirling_vse_40: 29 passed` (not applicable:
-frozen, antenna, levels, faults, record) after 88 minutes, its memory peaking at 31.2 GB. The one `make signoff`
-from a clean clone that rebuilds and signs off all four releases in turn, with the release bars, was not run: the
-derivative's sign-off run alone takes about 90 minutes, and that run about four hours.
+**Release 3.0 is signed off.** Release 3.0 is the release 1.1 function with `BRIDGES` 40
+(signoff/stirling_vse_40.toml, locked limits signoff/stirling_vse_40.limits.toml), laid out in its own 2:1 outline
+at 62.03% starting utilization (runs/derivative_40.rst). A clean clone in an empty environment passed `make ci` on
+commit ddc6ce7 (37 min 2 s), which rebuilt the derivative's final DEF df415e856bac. In that clone, brought to commit
+6268e80 (documents only), `make deriv_views deriv_acceptance deriv_acceptance_cases`, `deriv_own_checks` and
+`deriv_equivalence` passed (the test top accepted the views at the derivative's abstract and refused all 8 edited
+views), and `make deriv_signoff` with the release bars ended in `SIGNOFF PASS stirling_vse_40: 29 passed` (not
+applicable: lock, frozen, antenna, levels, faults) in 92 min 7 s at four jobs, the machine's memory peaking at 30.8
+GB. In the project's checkout the run with `--record` on the files of commit 703a3cd had ended in `SIGNOFF PASS
+stirling_vse_40: 29 passed` and written its figures to runs/signoff.csv. The one `make signoff` from a clean clone
+that rebuilds and signs off all four releases in turn was not run: with the derivative's sign-off at about 90 minutes
+that run takes about four hours.
 
 **Release 2.0 is signed off.** Release 2.0 is the 1.3 GHz grade of the release 1.1 function
 (signoff/stirling_vse_1300.toml, locked limits signoff/stirling_vse_1300.limits.toml), a layout of its own in the 1.0
@@ -151,13 +155,13 @@ acceptance, and every check of the sign-off command with its release bars. For t
 review (G-1 to G-9), its test patch and bench at divider 13, the period from one setting, its layout with its own
 IR, clock and SLVT work, and its own checks. For the 40-bridge derivative: its copy and first synthesis, its plan and
 review (D-1 to D-5), its outline, pin table and floorplan, its layout with the hold repair that keeps setup and the
-SLVT clock tree, its views and their acceptance, its own checks and its sign-off in the checkout.
+SLVT clock tree, its views and their acceptance, its own checks and its sign-off with the release bars.
 
 Open or thin:
-- Release 3.0's verdict comes from one sign-off run in the project's checkout with `--record`. The one `make
-  signoff` from a clean clone with an empty build folder that rebuilds releases 1.0, 1.1, 2.0 and 3.0 and signs each
-  off with the release bars was not run: the derivative's sign-off alone took 88 minutes at four jobs, and that run
-  takes about four hours. `make ci` from a clean clone of commit ddc6ce7 in an empty environment passed in 37 min
+- Release 3.0's verdict with the release bars comes from the derivative's make targets in a clean clone, not from
+  one `make signoff`. The one `make signoff` from a clean clone with an empty build folder that rebuilds releases
+  1.0, 1.1, 2.0 and 3.0 and signs each off with the release bars was not run: the derivative's sign-off alone took
+  88 to 92 minutes at four jobs, and that run takes about four hours. `make ci` from a clean clone of commit ddc6ce7 in an empty environment passed in 37 min
   2 s and rebuilt the derivative's final DEF (df415e856bac), release 1.0's and the grade's exactly.
 - Two mutants of the derivative's draw survive: window_array.sv:361 (a bit of bridge 12's parent inverted against
   bridge 27) and id_remap.sv:210 (the reverse entry of global bus 221 never cleared). Both differ at their modules'
