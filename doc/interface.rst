@@ -510,11 +510,11 @@ downstream drop counter.
      - function other than 0
      - UR
    * - Type 1 configuration
-     - bus is the secondary bus of bridge 0, or of a winner that has children
+     - bus is the secondary bus of the winner, and the winner is bridge 0 or has children
      - served by the engine as the child with that device number, or UR if the function is not 0 or no child
        whose parent's secondary bus is that bus has that device number
    * -
-     - winner is a leaf and bus is its secondary bus
+     - winner is a leaf other than bridge 0 and bus is its secondary bus
      - converted to Type 0 (type[0] cleared) with bus = the local secondary bus of the winner's path, forwarded
    * -
      - winner is a leaf and bus is below its secondary bus
@@ -522,7 +522,7 @@ downstream drop counter.
    * -
      - no bus hit, or a winner that has children and another bus
      - UR
-   * - memory or I/O request
+   * - memory, atomic or I/O request
      - winner is a leaf
      - forwarded to the winner's path
    * -
@@ -537,14 +537,18 @@ downstream drop counter.
    * - message routed by ID
      - bus hit on the target bus (DW2[31:24]), winner is a leaf
      - forwarded with that bus translated
+   * -
+     - otherwise
+     - dropped
    * - other message
      -
      - dropped
 
-A Type 0 configuration write to bridge 0 also sets bridge 0's bus number (``BUS0``) from DW2[31:24]. A TLP that
-would be forwarded to a leaf whose link is down (see Hot-plug) is dropped instead, with a UR if it is non-posted.
-Bridge 0 has no link, and as a leaf it is taken as down while its path is down. A forwarded TLP leaves with
-``dn_tx_path`` set to the winner's path and only the bus field named above changed. The payload is never changed.
+A Type 0 configuration write to bridge 0 also sets bridge 0's bus number (``BUS0``) from DW2[31:24], and the
+completion of that write carries the new ``BUS0`` in its completer ID. A TLP that would be forwarded to a leaf whose
+link is down (see Hot-plug) is dropped instead, with a UR if it is non-posted. Bridge 0 has no link, and as a leaf
+it is taken as down while its path is down. A forwarded TLP leaves with ``dn_tx_path`` set to the winner's path and
+only the bus field named above changed. The payload is never changed.
 
 Link Disable is read with the resolved bridge, in stage 5 of the downstream pipeline (Stirling-VSE specification,
 Pipelines), and the path state when the header is decided, in stage 6. The data flits follow that decision. A TLP
@@ -560,8 +564,8 @@ leaf with Link Disable set fails the source check (see below), so no TLP from a 
 
 Bus translation downstream takes the winner's path ``p`` and the global bus ``g`` from the header.
 
-#. If ``g`` equals ``path_secondary[p]`` (the global secondary bus of the leaf on path ``p``), the local bus is
-   ``local_secondary[p]``.
+#. If ``g`` equals ``path_secondary[p]`` (the global secondary bus of the leaf on path ``p``, 0 after a core
+   reset), the local bus is ``local_secondary[p]``.
 #. Otherwise, if the reverse table holds a valid entry for ``g``, the local bus is that entry's.
 #. Otherwise the bus passes unchanged.
 
@@ -571,7 +575,7 @@ remap entry of (``p``, ``L``) when that entry is valid, ``path_secondary[p]`` wh
 ``local_secondary[p]``, and ``L`` otherwise. The source is the winner of a bus hit on the global bus.
 
 A TLP passes when a source exists, its path equals ``p`` and, from release 1.1 on, it is not a leaf with Link
-Disable set (see Hot-plug). A memory or I/O request must also fall outside the
+Disable set (see Hot-plug). A memory, atomic or I/O request must also fall outside the
 source's own effective windows of its space, and the source's effective bus master enable must be set. A
 configuration request from the east never passes. A passing TLP leaves on the west with DW1[31:24] replaced by the
 global bus, and upstream requests that hit another bridge's window also go to the host, as Access Control Services
@@ -674,7 +678,8 @@ A walk recomputes every bridge's effective windows in the visiting order (``ORDE
 in order, one a cycle. Bridge 0 gets its programmed windows and enables (none while it is inactive), an inactive
 bridge gets empty ones, and any other bridge gets its programmed windows clipped to its parent's effective ones if
 the parent was visited earlier in this walk. Otherwise it gets empty windows and the sticky order error
-(``WALK_STATUS[0]``) is set. A bridge that no entry names keeps empty windows.
+(``WALK_STATUS[0]``) is set. A bridge that no entry names keeps empty windows. An entry of ``BRIDGES`` or more
+names no bridge and is skipped without an order error.
 
 A walk starts after a window dword write that changes a window field and after a ``TOPOLOGY`` write that changes the
 topology. An ``ORDER`` write does not start a walk, so firmware writes the order before the topology entries that
@@ -682,9 +687,10 @@ need it.
 
 A host configuration write holds both heads while it is served, whether or not it changes a window. The hold, from
 the cycle after the write leaves the downstream head until that head may issue again, lasts at most ``BRIDGES + 8``
-cycles (the specification plans ``BRIDGES + 6``). A TLP that enters right behind the write is delayed by the hold,
-which is how the testbench measures it at the ports. Every TLP is routed either entirely before the walk or entirely
-after it.
+cycles (the specification plans ``BRIDGES + 6``). A host configuration read holds the downstream head for 7 cycles,
+until the engine has finished it, which is within the same bound. A TLP that enters right behind the write is
+delayed by the hold, which is how the testbench measures it at the ports. Every TLP is routed either entirely before
+the walk or entirely after it.
 
 Hot-plug
 ========
@@ -716,7 +722,9 @@ the bridge's path is up. A topology write that makes a bridge a leaf or gives it
 state bits that it reads at once and sets neither changed bit, as for presence. When a path change and a Link Disable
 write change one bridge's link state in the same cycle, DLL state changed is set once, and when they cancel (the path
 comes up as Link Disable is set, or is lost as it is cleared) the link stays down and the bit is not set. A write of 1
-clears either changed bit, from the host or the register port. Other bridges read all these bits as stored.
+clears either changed bit, from the host or the register port. Other bridges read all these bits as stored in
+their configuration space. The hot-plug unit keeps its own bits of such a bridge meanwhile, and the bridge reads
+them again once it is a leaf.
 
 Link Disable of bridge 0 and of a bridge with children is stored only. Such a bridge is an upstream port or a
 downstream port with a chained switch below it, whose own leaves carry the traffic, so software that takes that part
@@ -749,9 +757,10 @@ The register port uses a four-phase level handshake on ``clk_reg``.
 #. The block lowers ``reg_ack``.
 
 Addresses below 0x0100 are served in the ``clk_reg`` domain. Core addresses (0x0100 and above) cross to the block
-clock, and are answered at once with ``reg_error`` while the core is in reset or the PLL is not locked. An unmapped
-address is answered with ``reg_error``, as is an address that is not a multiple of 4, and a write to a read-only
-register is ignored without an error.
+clock. While ``PLL_STATUS[2]`` or ``PLL_STATUS[0]`` reads 0, a core address is answered with ``reg_error``, and
+``reg_ack`` rises at the ``clk_reg`` edge that samples the request. An unmapped address is answered with
+``reg_error``, as is an address that is not a multiple of 4, and a write to a read-only register is ignored without
+an error.
 
 The PLL settings (``PLL_CTRL`` and ``PLL_STATUS``) are in reset while ``rst_n`` is low and for two ``clk_reg`` cycles
 after it rises. A local access that arrives in that time waits until they leave reset and then takes effect. One
@@ -761,8 +770,9 @@ repeat a ``PLL_CTRL`` write that was refused during a longer reset. A local acce
 ``reg_error`` has therefore always taken effect.
 
 A watchdog of 64 ``clk_reg`` cycles (320 ns) ends any core access with ``reg_error``. It is longer than the longest
-core access at divider 12, which waits for a TLP with 4 KB of payload (258 flits) to pass the heads, then for the
-two-cycle drain and a walk, about 305 block cycles or 260 ns at 40 bridges, plus about 20 ns for the crossings. A
+core access at divider 12, which waits for a TLP with 4 KB of payload (257 flits) to pass the heads, then for the
+two-cycle drain and a walk, about 305 block cycles or 260 ns at 40 bridges, plus about 20 ns for the crossings. Idle
+cycles between the flits of a TLP in either head lengthen that wait, and the access can then end by the watchdog. A
 write that ended by the watchdog may still be done once, and the core's late answer is never taken for a later
 access.
 
@@ -789,7 +799,7 @@ Registers are 32 bits at byte addresses. Bits not listed read zero and are ignor
      - [0] enable
      - RW
      - 0
-     - forced low in ``test_mode``
+     - reads back as written, and the PLL sees it low in ``test_mode``
    * -
      -
      -
@@ -835,7 +845,7 @@ Registers are 32 bits at byte addresses. Bits not listed read zero and are ignor
    * - 0x0114
      - ``UP_UR``
      - ``clk``
-     - [15:0] URs for upstream requests
+     - [15:0] URs sent for upstream requests
      - WC
      - 0
      - saturating
@@ -963,7 +973,8 @@ cycles without, so one measurement takes 1,040 reference cycles (10.4 us). ``MON
 clock cycles counted during the gate, and the deviation bit is set when ``|MON_COUNT - divider * 1024|`` exceeds
 ``MON_LIMIT``. At divider 12 the expected count is 12,288 and the reset limit of 24 is 0.2% of it, rounded down. An
 offset of 0.1% gives about 12 and 0.3% about 37, and the count can be off by one or two cycles of the gate's
-synchronization.
+synchronization. After the core leaves reset, counting starts at the next rising edge of the gate, so ``MON_COUNT``
+is the count of a whole gate and a measurement that a reset cut short is not reported.
 
 Requests that meet
 ==================
@@ -1045,8 +1056,9 @@ is asserted.
        ``reg_error``. A core access in flight ends with ``reg_error`` by the watchdog. Local accesses are
        handled as described under Register port.
      - ``PLL_CTRL`` holds enable 0 and divider 12. The core stays in reset until firmware enables the PLL and it
-       locks, then clears its SRAMs, returns 128 credits on each input and raises ready. Firmware then writes the
-       topology, order, remap exceptions and configuration space again.
+       locks. As the core leaves reset it raises ready and starts to return 128 credits on each input, and its SRAMs
+       are cleared in the cycles that follow. Firmware then writes the topology, order, remap exceptions and
+       configuration space again.
    * - ``rst_reg_n``
      - ``reg_ack`` goes low at once. The PLL, the core and the traffic keep running. A core access in flight is
        finished by the core or not taken at all, and its answer is discarded.
@@ -1062,6 +1074,9 @@ The core leaves reset only after a lock that was sampled after the PLL was enabl
 cycles after it. A later loss of lock does not reset the core. For 256 cycles after the core leaves reset its SRAMs
 are cleared. Traffic flows meanwhile, but configuration requests and register-port accesses to the engine wait until
 the clear has finished.
+
+``clk_ref`` must run without a stop while the PLL is enabled. After a stop of the reference, firmware clears the
+enable and sets it again.
 
 Each reset must be held low for its minimum length.
 
