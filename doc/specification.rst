@@ -182,8 +182,8 @@ until the head may issue again.
      - ``BRIDGES + 8`` (40 at 32)
 
 The two cycles of margin allow one more register on the engine's path and one in the release. Register-port accesses
-to the engine use the same hold, and wait for five more cycles after both heads are held so that the pipelines are
-empty before the access.
+to the engine use the same hold, and wait two more cycles after both heads are held so that the last header issued
+has passed resolve. An access that starts a walk leaves a gap of ``BRIDGES + 5`` cycles in each stream.
 
 ID translation
 ==============
