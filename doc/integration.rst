@@ -127,8 +127,8 @@ views are in handoff/release_3.0/, and the figures below come from its sign-off 
 - Firmware. The ID register reads 40 bridges. The configuration space of bridge ``b`` is at 0x8000 + 0x200 x ``b``,
   up to 0xCFFF, in bank ``b/2`` of 20, and the topology and window registers run to 0x1000 + 4 x 40. A configuration
   write that moves windows holds the streams for up to 46 cycles (the bound is 48), and the longest core access
-  still ends within the register port's 320 ns watchdog. Firmware otherwise runs as for release 1.1, with the PLL
-  divider left at 12.
+  still ends within the register port's 320 ns watchdog while the TLPs in the streams have no idle cycles between
+  their flits. Firmware otherwise runs as for release 1.1, with the PLL divider left at 12.
 - Forwarded clocks. ``clk_west`` and ``clk_east`` run at 833.3 ps and reach their pins at 275.6 to 320.8 ps and
   279.3 to 325.8 ps at SS, 227.5 to 264.5 and 228.6 to 266.4 ps at TT, and 202.3 to 235.1 and 202.0 to 235.5 ps at FF
   (scripts/port_timing.tcl on the sign-off extraction). The least port slacks at the pins are +65.9 ps setup (east
@@ -756,8 +756,9 @@ In ``test_mode`` each domain's reset is taken straight from its pin, so a reset 
 pin is low.
 
 After ``rst_n`` the PLL is disabled with a divider of 12. Firmware writes the divider and then sets the enable. The
-core leaves reset at least four block clock cycles after the PLL locks, clears its SRAMs in 256 cycles, returns 128
-credits on each input and raises ready.
+core leaves reset at least four block clock cycles after the PLL locks. It raises ready and starts to return 128
+credits on each input as it leaves reset, and clears its SRAMs during the 256 cycles that follow, while traffic
+flows.
 
 Test mode and scan chains
 =========================
