@@ -74,7 +74,9 @@ sign-off runs in the project's checkout on the grade's final layout (DEF checksu
 the port slacks from scripts/port_timing.tcl on sign-off's extraction, and the insertion and SLVT share from the own
 checks on the same layout. Release 3.0 figures come from the derivative's sign-off run with `--record` in the
 project's checkout on its final layout (DEF checksum df415e856bac, commit 703a3cd), the port slacks from
-scripts/port_timing.tcl on sign-off's extraction, and the insertion and SLVT share from its own checks.
+scripts/port_timing.tcl on sign-off's extraction, and the insertion and SLVT share from its own checks. The rows
+marked as estimates rest on the SRAM and register-file views, which are typical only (Stirling-VSE specification,
+Memories).
 
 | target | limit | release 1.0 | release 1.1 (ECO) | release 2.0 (1.3 GHz grade) | release 3.0 (40 bridges) |
 |---|---|---|---|---|---|
@@ -82,9 +84,9 @@ scripts/port_timing.tcl on sign-off's extraction, and the insertion and SLVT sha
 | throughput, each direction | 1.0 flit a cycle | 1.000 and 1.000 | 1.000 and 1.000 | 1.000 and 1.000 | 1.000 and 1.000 |
 | edge-to-edge latency | at most 9 cycles | 7 and 7 | 7 and 7 | 7 and 7 | 7 and 7 |
 | window hold | at most BRIDGES + 8 (36, and 48 at 40 bridges) | 34 | 34 | 34 | 46 (bound 48) |
-| setup, 5% OCV, 25 ps uncertainty | slack >= 0 | +52.5 ps at SS (TT +184.1, FF +227.3); shift +2543.1 at SS; TNS 0 | +10.5 ps at SS (TT +179.6, FF +222.9, the FF one at output ports); shift +2543.1 / +2695.9 / +2779.5 (outputs); TNS 0 | +41.0 ps at SS (TT +137.0, FF +173.5) at 769.2 ps; TNS 0 | +38.2 ps at SS (TT +169.6, FF +227.6); shift +2665.3 at SS; TNS 0 |
-| hold, 8 ps uncertainty | slack >= 0 | +37.7 / +24.1 / +12.3 ps at SS / TT / FF | +37.3 / +24.4 / +12.3 ps at SS / TT / FF, in func and shift alike | +26.8 / +15.5 / +8.1 ps at SS / TT / FF | +36.6 / +22.7 / +9.8 ps at SS / TT / FF |
-| stream and path-loss ports | 333, 417 and 375 ps from clk_west or clk_east at the pin | least slack +78.8 ps setup (SS), +40.0 ps hold (FF) | +69.9 ps setup (SS, east inputs), +41.0 ps hold (FF, east outputs) | +61.6 ps setup (SS, east inputs), +45.0 ps hold (FF, east outputs) | +65.9 ps setup (SS, east outputs), +44.1 ps hold (FF, east outputs); register inputs +40.3 ps hold (FF) |
+| setup, 5% OCV, 25 ps uncertainty (estimate) | slack >= 0 | +52.5 ps at SS (TT +184.1, FF +227.3); shift +2543.1 at SS; TNS 0 | +10.5 ps at SS (TT +179.6, FF +222.9, the FF one at output ports); shift +2543.1 / +2695.9 / +2779.5 (outputs); TNS 0 | +41.0 ps at SS (TT +137.0, FF +173.5) at 769.2 ps; TNS 0 | +38.2 ps at SS (TT +169.6, FF +227.6); shift +2665.3 at SS; TNS 0 |
+| hold, 8 ps uncertainty (estimate) | slack >= 0 | +37.7 / +24.1 / +12.3 ps at SS / TT / FF | +37.3 / +24.4 / +12.3 ps at SS / TT / FF, in func and shift alike | +26.8 / +15.5 / +8.1 ps at SS / TT / FF | +36.6 / +22.7 / +9.8 ps at SS / TT / FF |
+| stream and path-loss ports (estimate) | 333, 417 and 375 ps from clk_west or clk_east at the pin | least slack +78.8 ps setup (SS), +40.0 ps hold (FF) | +69.9 ps setup (SS, east inputs), +41.0 ps hold (FF, east outputs) | +61.6 ps setup (SS, east inputs), +45.0 ps hold (FF, east outputs) | +65.9 ps setup (SS, east outputs), +44.1 ps hold (FF, east outputs); register inputs +40.3 ps hold (FF) |
 | hand-off views | accepted by a test top at the outline | abstract, GDS, ports and SDC equal; port slacks within tolerance | the same; abstract equal to 1.0's | accepted at the 1.0 abstract; abstract equal to 1.0's in outline, signal and power pins | accepted at its own abstract |
 | outline, pins, pin order | unchanged after hand-off | frozen at RTL freeze | 0 changes against the 1.0 layout (sign-off frozen) | 0 changes against the 1.0 layout (sign-off frozen) | own outline fixed at the first synthesis; pins in the 1.0 order, edges and layers |
 | ECO size | goals of the ECO configuration | | 812 cells added, 98 removed, 40 moved, 6,604 nets rerouted (at most 1,200, 150, 200 and 8,000) |  |  |
@@ -95,8 +97,8 @@ scripts/port_timing.tcl on sign-off's extraction, and the insertion and SLVT sha
 | keep-out and PLL area | no cell within 5 um, no M1 to M6 shape over the PLL | clear | clear | clear | clear |
 | router violations | 0 | 0 | 0 | 0 | 0 |
 | DRC | no class beyond a stock block's | 0 | 0 | 0 | 0 |
-| static IR drop | 2% on each net | VDD 1.42%, VSS 1.82%, VDD_PLL 0.19%, VSS_PLL 0.23% | VDD 1.42%, VSS 1.82%, VDD_PLL 0.19%, VSS_PLL 0.23% | VDD 1.51%, VSS 1.38%, VDD_PLL 0.19%, VSS_PLL 0.23% (own bar 1.8%) | VDD 1.16%, VSS 1.46%, VDD_PLL 0.19%, VSS_PLL 0.23% (own bar 1.8%) |
-| power | | 166.4 mW (SRAMs and PLL 137.2 mW) | 166.5 mW (SRAMs and PLL 137.2 mW) | 176.9 mW (SRAMs and PLL 144.5 mW, leakage 3.4 mW) at 1.3 GHz | 202.7 mW (macros 166.3 mW, clock 20.3 mW, leakage 4.2 mW) |
+| static IR drop (estimate) | 2% on each net | VDD 1.42%, VSS 1.82%, VDD_PLL 0.19%, VSS_PLL 0.23% | VDD 1.42%, VSS 1.82%, VDD_PLL 0.19%, VSS_PLL 0.23% | VDD 1.51%, VSS 1.38%, VDD_PLL 0.19%, VSS_PLL 0.23% (own bar 1.8%) | VDD 1.16%, VSS 1.46%, VDD_PLL 0.19%, VSS_PLL 0.23% (own bar 1.8%) |
+| power (estimate) | | 166.4 mW (SRAMs and PLL 137.2 mW) | 166.5 mW (SRAMs and PLL 137.2 mW) | 176.9 mW (SRAMs and PLL 144.5 mW, leakage 3.4 mW) at 1.3 GHz | 202.7 mW (macros 166.3 mW, clock 20.3 mW, leakage 4.2 mW) |
 | coverage | | 98.2% lines, 96.9% branches | 98.2% lines, 97.1% branches (patched testbench) | 98.2% lines, 97.1% branches (the grade's bench) | 98.2% lines, 97.1% branches |
 | mutants | sign-off's bars | 30/30 and 19/20 | 96.7% and 90.0% (29/30 and 18/20) | 96.7% and 90.0% (the grade's bench) | 93.3% and 90.0% (two new survivors, runs/mutant_proofs.rst) |
 
