@@ -24,6 +24,7 @@ module config_engine
   input  logic                held_dn,
   input  logic                held_up,
   input  logic                cfg_write_wait,
+  input  logic                cfg_request_wait,
   output logic                cpl_valid,
   output logic [1:0]          cpl_flits,
   output logic [127:0]        cpl_flit0,
@@ -217,13 +218,21 @@ module config_engine
   logic take_msi;
   logic walk_ok;
   logic release_now;
+  logic acc_routing;
+  logic op_routing;
+  logic acc_defers;
 
   assign acc_waiting = acc_req && acc_armed;
   assign host_ready = host_pending || cfg_valid;
   assign host_first = host_pending ? !host_after_acc : !acc_seen;
-  // a register access defers to a host configuration write already past the head, whose hold it would lengthen
-  assign take_host = state == ST_IDLE && host_ready && (host_first || !acc_waiting || cfg_write_wait);
-  assign take_acc = state == ST_IDLE && acc_waiting && !take_host && !cfg_write_wait;
+  // A register access defers to a host configuration write already past the head, whose hold it would
+  // lengthen. A topology or window write also defers to a host read there, which was routed on the old
+  // topology and bus numbers and takes its completer ID from them.
+  assign acc_routing = acc_write && (acc_kind == KIND_TOPOLOGY || (acc_kind == KIND_CONFIG && acc_code[4]));
+  assign op_routing = op_write && (op_kind == KIND_TOPOLOGY || (op_kind == KIND_CONFIG && op_code[4]));
+  assign acc_defers = cfg_write_wait || (cfg_request_wait && acc_routing);
+  assign take_host = state == ST_IDLE && host_ready && (host_first || !acc_waiting || acc_defers);
+  assign take_acc = state == ST_IDLE && acc_waiting && !take_host && !acc_defers;
   assign take_msi = state == ST_IDLE && !host_ready && !acc_waiting && hp_msi_req && msi_can_reserve;
   assign walk_ok = !op_walk || walk_done || !walk_busy;
 
@@ -589,7 +598,7 @@ module config_engine
           held_dn_seen <= held_dn_seen || held_dn;
           held_up_seen <= held_up_seen || held_up;
           drain_count <= '0;
-          if (cfg_write_wait) begin
+          if (cfg_write_wait || (cfg_request_wait && op_routing)) begin
             hold_active <= 1'b0;
             acc_armed <= 1'b1;
             state <= ST_IDLE;
@@ -647,7 +656,7 @@ module config_engine
     case (state)
       ST_CLEAR: idle_next = clear_index == 8'hff;
       ST_IDLE: idle_next = !take_host && !take_acc && !take_msi;
-      ST_HOLD: idle_next = cfg_write_wait;
+      ST_HOLD: idle_next = cfg_write_wait || (cfg_request_wait && op_routing);
       ST_FINISH: idle_next = walk_ok;
       ST_MSI_SEND: idle_next = 1'b1;
       default: idle_next = state > ST_MSI_SEND;

@@ -21,6 +21,7 @@ module stall_buffer #(
   output logic         held,
   input  logic         cfg_release,
   output logic         cfg_write_wait,
+  output logic         cfg_request_wait,
   input  logic         np_can_issue,
   output logic         np_reserve,
   input  logic         inj_ready,
@@ -333,8 +334,10 @@ module stall_buffer #(
         cfg_write_wait <= 1'b0;
       end
     end
+    assign cfg_request_wait = cfg_wait;
   end else begin : g_no_cfg_wait
     assign cfg_wait = 1'b0;
+    assign cfg_request_wait = 1'b0;
     assign cfg_write_wait = 1'b0;
 
     // the upstream head has no configuration wait

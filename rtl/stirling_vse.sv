@@ -110,6 +110,7 @@ module stirling_vse #(
   logic dn_head_inject;
   logic dn_held;
   logic dn_cfg_write_wait;
+  logic dn_cfg_request_wait;
   logic [15:0] dn_wr_count;
   logic [15:0] dn_rd_count;
   logic dn_credit;
@@ -124,6 +125,7 @@ module stirling_vse #(
   logic up_head_inject;
   logic up_held;
   logic up_cfg_write_wait;
+  logic up_cfg_request_wait;
   logic up_np_reserve;
   logic [15:0] up_wr_count;
   logic [15:0] up_rd_count;
@@ -413,6 +415,7 @@ module stirling_vse #(
     .held(dn_held),
     .cfg_release(cfg_release_fwd | cfg_release_done),
     .cfg_write_wait(dn_cfg_write_wait),
+    .cfg_request_wait(dn_cfg_request_wait),
     .np_can_issue(upq_np_can_issue),
     .np_reserve(upq_np_reserve),
     .inj_ready(dnq_ready),
@@ -444,6 +447,7 @@ module stirling_vse #(
     .held(up_held),
     .cfg_release(1'b0),
     .cfg_write_wait(up_cfg_write_wait),
+    .cfg_request_wait(up_cfg_request_wait),
     .np_can_issue(1'b1),
     .np_reserve(up_np_reserve),
     .inj_ready(upq_ready),
@@ -706,6 +710,7 @@ module stirling_vse #(
     .held_dn(dn_held),
     .held_up(up_held),
     .cfg_write_wait(dn_cfg_write_wait),
+    .cfg_request_wait(dn_cfg_request_wait),
     .cpl_valid(upq_b_valid),
     .cpl_flits(upq_b_flits),
     .cpl_flit0(upq_b_flit0),

@@ -468,10 +468,10 @@ module window_array
   end
 
   // child lookup for configuration requests, done at compare so that resolve only picks the
-  // lowest bridge whose parent's secondary bus is the request's bus
+  // lowest bridge whose parent is another bridge with the request's bus as its secondary bus
   always_comb begin
     for (int c = 0; c < BRIDGES; c++)
-      dn_child_match[c] = dn_dev_eq[c] && parent[c] < BIDX_W'(BRIDGES) && dn_sec_eq[parent[c][SEL_W-1:0]];
+      dn_child_match[c] = dn_dev_eq[c] && parent[c] != BIDX_W'(c) && parent[c] < BIDX_W'(BRIDGES) && dn_sec_eq[parent[c][SEL_W-1:0]];
   end
 
   logic dn_cmp_clk;
