@@ -959,7 +959,10 @@ Every access in the engine's range (0x1000 and above) takes the routing hold, wa
 and two more cycles for the last header issued to pass resolve, and is then done at once, so a remap, topology or
 window change never meets a TLP in flight. An access does not start while a host configuration write is between the
 downstream head and the engine, and one that has raised its hold gives it up when such a write appears, so the
-write goes first and its hold is not lengthened by the access. Addresses in the engine's range beyond those listed answer ``reg_error``, as does every other unmapped
+write goes first and its hold is not lengthened by the access. A write of a ``TOPOLOGY`` entry or of a window dword
+waits for a host configuration read in the same way, so the read is answered from the topology and bus numbers on
+which it was routed. Host configuration requests sent back to back can keep such an access waiting until the
+watchdog ends it. Addresses in the engine's range beyond those listed answer ``reg_error``, as does every other unmapped
 address. A write to ``TOPOLOGY[b]`` that changes it, or to a window dword that changes a window field, starts a
 walk, whose end the answer waits for. A ``REMAP`` write also updates the reverse table, clearing the reverse entry
 of the old mapping when the old entry was valid and setting the new one when the new entry is valid.
@@ -1024,6 +1027,10 @@ Requests that meet
      - the downstream head issues nothing after a configuration request until the engine or the pipeline has
        finished it, and the upstream head stops for a configuration write as well. Configuration requests are
        therefore served in order and completed in order.
+   * - a host configuration request and a register-port write of a ``TOPOLOGY`` entry or a window dword
+     - a request that the downstream head issued before the access took its hold is routed and answered on the old
+       state, and every later one on the new state. Neither is ever answered with a completer ID or data from the
+       other state.
    * - a register-port access and host traffic
      - the access waits for both heads to stop between TLPs, so a TLP is never split by it.
    * - a W1C write and the event that sets the bit, in one cycle

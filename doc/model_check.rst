@@ -147,6 +147,9 @@ The models needed these decisions. The specification takes them as stated here.
    the engine lowers the hold and waits for the write to be released. Otherwise the host write
    waits for the whole register access, and its hold exceeds ``BRIDGES + 8`` (case 5).
    ``config_engine`` therefore needs the downstream stall buffer's ``cfg_write_wait`` as an input.
+   The RTL holds back a topology or window write in the same way for a host configuration read
+   (``cfg_request_wait``), so that the read is answered on the state it was routed on. The model
+   has no host reads and does not check this.
 #. After both heads report ``held``, the engine waits two cycles before it writes a table. That is
    long enough for the last header to leave resolve (one cycle is not, case 7). With a five-cycle
    drain the register-access hold exceeds ``BRIDGES + 8`` when a two-flit MSI is leaving the
