@@ -54,6 +54,28 @@ lock:
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
 
+# the runs of the bench additions on the release 1.0 rtl, whose own bench stays as released: a copy of the
+# bench takes the bench patch of eco/ and the additions, and its runs use the rtl of the build
+ROUTING_TEST_DIR = build/routing_tests
+ROUTING_TEST_RUNS = config_race self_parent
+ROUTING_TEST_BENCH = $(addprefix $(ROUTING_TEST_DIR)/,model/vse_model.sv tb/pll_stim_pkg.sv tb/vse_tb_pkg.sv \
+  tb/stirling_vse_tb.sv)
+
+.PHONY: routing_tests
+routing_tests:
+	rm -rf $(ROUTING_TEST_DIR)
+	mkdir -p $(ROUTING_TEST_DIR)/model
+	cp -r tb $(ROUTING_TEST_DIR)/
+	cp model/vse_model.sv $(ROUTING_TEST_DIR)/model/
+	for patch in eco/tb.patch $(BENCH_PATCHES); do \
+	  patch -d $(ROUTING_TEST_DIR) -p0 --no-backup-if-mismatch -s < $$patch || exit 1; done
+	@failed=0; for run in $(ROUTING_TEST_RUNS); do \
+	  log=$(ROUTING_TEST_DIR)/$$run.log; \
+	  $(SIM_RUN) --top $(BENCH_TOP) $(SIM_RTL) $(ROUTING_TEST_BENCH) $(SIM_MODELS) +test=$$run > $$log 2>&1; status=$$?; \
+	  if [ $$status = 0 ] && [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ]; then \
+	    echo "pass  $$run"; else failed=$$((failed + 1)); echo "FAIL  $$run (exit $$status, $$log)"; fi; \
+	done; test $$failed = 0
+
 # constraints and taps on the placed design
 early: $(BUILD)/3_place.odb
 	signoff run $(CONFIG) --early $(BUILD)/3_place.def -j $(THREADS) --out $(SIGNOFF_OUT)/early
@@ -83,7 +105,7 @@ equivalence:
 
 # the function checks of the three releases and the two flows run side by side, each at its own thread count
 ci: lock
-	$(MAKE) -j 7 function gds eco_function grade_gds grade_function deriv_gds deriv_function \
+	$(MAKE) -j 7 function gds eco_function grade_gds grade_function deriv_gds deriv_function routing_tests \
 	  ECO_FUNCTION_CHECKS=lock,design,bench,coverage GRADE_FUNCTION_CHECKS=lock,design,bench,coverage \
 	  DERIV_FUNCTION_CHECKS=lock,design,bench,coverage
 	$(MAKE) -j 2 ci_release_checks ci_layout_checks

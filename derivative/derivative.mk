@@ -19,13 +19,13 @@ deriv_src: $(DERIV_SRC)/patched.stamp
 
 # every module's default takes the new count, so that each instance and test harness sees it; the copy is
 # refused unless each of the nine defaults was set
-$(DERIV_SRC)/patched.stamp: $(ECO_PATCHES) $(DERIV_PATCHES) $(ECO_SOURCES) derivative/derivative.mk
+$(DERIV_SRC)/patched.stamp: $(ECO_PATCHES) $(BENCH_PATCHES) $(DERIV_PATCHES) $(ECO_SOURCES) derivative/derivative.mk
 	rm -rf $(DERIV_SRC)
 	mkdir -p $(DERIV_SRC)/model $(DERIV_SRC)/tests
 	cp -r rtl tb $(DERIV_SRC)/
 	cp model/vse_model.sv $(DERIV_SRC)/model/
 	cp tests/down_compare.sv $(DERIV_SRC)/tests/
-	for patch in $(ECO_PATCHES); do patch -d $(DERIV_SRC) -p0 --no-backup-if-mismatch -s < $$patch || exit 1; done
+	for patch in $(ECO_PATCHES) $(BENCH_PATCHES); do patch -d $(DERIV_SRC) -p0 --no-backup-if-mismatch -s < $$patch || exit 1; done
 	sed -i 's/^\(\s*parameter int BRIDGES = \)28\b/\1$(DERIV_BRIDGES)/' $(DERIV_SRC)/rtl/*.sv $(DERIV_SRC)/tests/*.sv
 	@set=$$(grep -c 'parameter int BRIDGES = $(DERIV_BRIDGES)\b' $(DERIV_SRC)/rtl/*.sv $(DERIV_SRC)/tests/*.sv | \
 	  awk -F: '{s += $$2} END {print s}'); left=$$(cat $(DERIV_SRC)/rtl/*.sv $(DERIV_SRC)/tests/*.sv | \
@@ -33,7 +33,7 @@ $(DERIV_SRC)/patched.stamp: $(ECO_PATCHES) $(DERIV_PATCHES) $(ECO_SOURCES) deriv
 	  test "$$set" = 9 -a "$$left" = 0 || { echo "deriv_src: BRIDGES set in $$set defaults, $$left left at 28"; exit 1; }
 	for patch in $(DERIV_PATCHES); do patch -d $(DERIV_SRC) -p0 --no-backup-if-mismatch -s < $$patch || exit 1; done
 	ln -s $(CURDIR)/constraints $(CURDIR)/views $(DERIV_SRC)/
-	sha1sum $(ECO_PATCHES) $(DERIV_PATCHES) $(ECO_SOURCES) > $@
+	sha1sum $(ECO_PATCHES) $(BENCH_PATCHES) $(DERIV_PATCHES) $(ECO_SOURCES) > $@
 
 # the release flow's rules, run on the derivative's folders with its settings
 DERIV_MAKE = $(MAKE) --no-print-directory FLOW_SETTINGS=$(DERIV_SETTINGS) PIN_TABLE=derivative/pins.csv \

@@ -72,8 +72,8 @@
     "timescale": "1ns/1fs",
     "plusargs": [
       "+test=workload",
-      "+test=config",
-      "+test=enumeration",
+      "+test=config +next=config_race",
+      "+test=enumeration +next=self_parent",
       "+test=window",
       "+test=hotplug +next=link_disable",
       "+test=remap",

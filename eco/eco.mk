@@ -4,6 +4,8 @@
 ECO_DIR ?= build/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_PATCHES = $(wildcard eco/*.patch)
+# bench additions over the released bench and the patches of eco/, applied to every copy after those
+BENCH_PATCHES = tests/config_routing.patch
 ECO_SOURCES = $(wildcard rtl/*.sv tb/*.sv) model/vse_model.sv tests/down_compare.sv
 
 .PHONY: eco_src
@@ -11,15 +13,15 @@ ECO_SOURCES = $(wildcard rtl/*.sv tb/*.sv) model/vse_model.sv tests/down_compare
 eco_src: $(ECO_SRC)/patched.stamp
 
 # the copy is made again when a patch or a released source changes content
-$(ECO_SRC)/patched.stamp: $(ECO_PATCHES) $(ECO_SOURCES) eco/eco.mk
+$(ECO_SRC)/patched.stamp: $(ECO_PATCHES) $(BENCH_PATCHES) $(ECO_SOURCES) eco/eco.mk
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/model $(ECO_SRC)/tests
 	cp -r rtl tb $(ECO_SRC)/
 	cp model/vse_model.sv $(ECO_SRC)/model/
 	cp tests/down_compare.sv $(ECO_SRC)/tests/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p0 --no-backup-if-mismatch -s < $$patch || exit 1; done
+	for patch in $(ECO_PATCHES) $(BENCH_PATCHES); do patch -d $(ECO_SRC) -p0 --no-backup-if-mismatch -s < $$patch || exit 1; done
 	ln -s $(CURDIR)/constraints $(CURDIR)/views $(ECO_SRC)/
-	sha1sum $(ECO_PATCHES) $(ECO_SOURCES) > $@
+	sha1sum $(ECO_PATCHES) $(BENCH_PATCHES) $(ECO_SOURCES) > $@
 
 # the survivors of the ECO's mutant draw, and those of release 1.0, proved on the patched copy (outside CI)
 ECO_MUTANT_PROOFS = eco_down_pipe_127 eco_down_pipe_127_reset eco_window_walk_246 eco_config_engine_646 \

@@ -72,8 +72,8 @@
     "timescale": "1ns/1fs",
     "plusargs": [
       "+test=workload +pll_divider=13 +monitor_limit=26",
-      "+test=config +pll_divider=13 +monitor_limit=26",
-      "+test=enumeration +pll_divider=13 +monitor_limit=26",
+      "+test=config +next=config_race +pll_divider=13 +monitor_limit=26",
+      "+test=enumeration +next=self_parent +pll_divider=13 +monitor_limit=26",
       "+test=window +pll_divider=13 +monitor_limit=26",
       "+test=hotplug +next=link_disable +pll_divider=13 +monitor_limit=26",
       "+test=remap +pll_divider=13 +monitor_limit=26",

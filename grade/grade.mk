@@ -10,7 +10,7 @@ GRADE_LAYOUT = $(GRADE_DIR)/layout
 GRADE_VIEWS = $(GRADE_DIR)/views
 GRADE_HANDOFF = handoff/release_2.0
 GRADE_SETTINGS = grade/flow.tcl
-GRADE_PATCHES = $(ECO_PATCHES) $(wildcard grade/*.patch)
+GRADE_PATCHES = $(ECO_PATCHES) $(BENCH_PATCHES) $(wildcard grade/*.patch)
 
 # the period is the one in the grade's sign-off modes
 GRADE_PERIOD_PS := $(shell sed -n 's/.*VSE_CLK_PERIOD_PS = "\([0-9.]*\)".*/\1/p' $(GRADE_CONFIG) | sort -u)
