@@ -89,7 +89,7 @@ layout_checks: $(BUILD)/6_final.gds
 	$(call own_check,$(MAKE) insertion_delay,insertion_delay)
 	$(call own_check,$(MAKE) port_timing,port_timing)
 	$(call own_check,$(MAKE) keepout_report,keepout)
-	$(call own_check,python3 scripts/cell_report.py $(BUILD)/1_synth.v --slvt-limit 32 > $(BUILD)/cell_report.txt,slvt_share)
+	$(call own_check,python3 scripts/cell_report.py $(BUILD)/6_final.def --top $(TOP) --slvt-limit 32 > $(BUILD)/cell_report.txt,slvt_share)
 	$(call own_check,$(MAKE) handoff_pins,handoff_pins)
 
 # the outline and pins stay as handed off: the committed abstract against the final def

@@ -199,7 +199,7 @@ eco_layout_checks: $(ECO_FILES)
 	$(call own_check,$(ECO_MAKE) insertion_delay,eco_insertion_delay)
 	$(call own_check,$(ECO_MAKE) port_timing,eco_port_timing)
 	$(call own_check,$(ECO_MAKE) keepout_report,eco_keepout)
-	$(call own_check,python3 scripts/cell_report.py $(ECO_SYNTH_NETLIST) --slvt-limit 32 > $(ECO_LAYOUT)/cell_report.txt,eco_slvt_share)
+	$(call own_check,python3 scripts/cell_report.py $(ECO_LAYOUT)/6_final.def --top $(TOP) --slvt-limit 32 > $(ECO_LAYOUT)/cell_report.txt,eco_slvt_share)
 	$(call own_check,$(PYTHON_EXE) scripts/check_abstract.py $(RELEASE_1_0_LEF) $(ECO_LAYOUT)/6_final.def,eco_handoff_pins)
 
 eco_own_checks: eco_src eco_layout_checks
