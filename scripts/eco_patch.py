@@ -1505,6 +1505,16 @@ class Eco:
                         work.append(target)
         return sorted(found)
 
+    def has_chain_flop(self, net):
+        loads = self.base_model.loads
+        for other, _ in loads.get(net, ()):
+            if not other or not self.base.cells[other][0].startswith("SDFH"):
+                continue
+            output = self.base.cells[other][1].get("QN")
+            if len([load for load in loads.get(output, ()) if load[1] == "SI"]) == 1:
+                return True
+        return False
+
     def clock_net(self, name, pin):
         clock = self.new.cells[name][1].get(pin)
         partners = [other for other, other_pin in self.new_model.loads.get(clock, ())
@@ -1518,8 +1528,11 @@ class Eco:
         for partner in sorted(partners, key=lambda other: (distance(self.placement.get(other), anchor), other)):
             partner_master = self.masters[self.base.cells[partner][0]]
             choices.append((partner, self.base.cells[partner][1][sorted(partner_master.clock_pins)[0]]))
-        partner, net = next((choice for choice in choices if self.clock_loads[choice[1]] < NEW_PER_CLOCK_NET),
-                            choices[0])
+        # the ECO stitches new flops into a chain behind a scan flop on their clock net, so a net without such a
+        # flop is taken only when no partner's net has one
+        candidates = [choice for choice in choices if self.has_chain_flop(choice[1])] or choices
+        partner, net = next((choice for choice in candidates if self.clock_loads[choice[1]] < NEW_PER_CLOCK_NET),
+                            candidates[0])
         self.clock_loads[net] += 1
         self.clock_choice[name] = f"{partner}, net {net}"
         return net
