@@ -34,7 +34,8 @@ help:
 	@echo "make views        the hand-off views of the final layout in build/views (views_layout, views_lib,"
 	@echo "                  views_sdc), and make handoff copies the small ones into handoff/"
 	@echo "make signoff      every release from a clean build to GDS, the sign-off command and the own checks"
-	@echo "make eco_gds      the release 1.1 ECO on the 1.0 database (eco_src, eco_synth, eco_patch first)"
+	@echo "make eco_gds      the release 1.1 layout from the patched copy (eco_src first); eco_patch_gds the"
+	@echo "                  Link Disable ECO on the 1.0 database, outside the build and CI"
 	@echo "make eco_views    the 1.1 hand-off views; eco_acceptance, eco_own_checks, eco_equivalence, eco_signoff"
 	@echo "make deriv_gds    the 40-bridge derivative to GDS (deriv_src, deriv_synth first); deriv_views,"
 	@echo "                  deriv_acceptance, deriv_own_checks, deriv_equivalence, deriv_signoff; deriv_pin_table"
@@ -103,29 +104,28 @@ equivalence:
 	$(MAKE) equiv EQUIV_DB=$(BUILD)/3_place.odb
 	$(call own_check,$(MAKE) equiv_layout,equiv_final)
 
-# the function checks of the three releases and the two flows run side by side, each at its own thread count
+# the function checks and flows of the four releases run side by side, each at its own thread count
 ci: lock
-	$(MAKE) -j 7 function gds eco_function grade_gds grade_function deriv_gds deriv_function routing_tests \
+	$(MAKE) -j 7 function gds eco_gds eco_function grade_gds grade_function deriv_gds deriv_function routing_tests \
 	  ECO_FUNCTION_CHECKS=lock,design,bench,coverage GRADE_FUNCTION_CHECKS=lock,design,bench,coverage \
 	  DERIV_FUNCTION_CHECKS=lock,design,bench,coverage
 	$(MAKE) -j 2 ci_release_checks ci_layout_checks
 
-# the checks of release 1.0 and the ECO, and those of the grade and the derivative, in two lines side by side
+# the checks of release 1.0, and the flow and early checks of releases 1.1, 2.0 and 3.0, in two lines side by side
 .PHONY: ci_release_checks ci_layout_checks
 ci_release_checks:
-	$(MAKE) -j 1 views acceptance acceptance_cases early layout_checks xcheck scan_shift equivalence eco_ci
+	$(MAKE) -j 1 views acceptance acceptance_cases early layout_checks xcheck scan_shift equivalence
 
 ci_layout_checks:
-	$(MAKE) -j 1 grade_flow_check grade_early deriv_flow_check deriv_early
+	$(MAKE) -j 1 eco_flow_check eco_early grade_flow_check grade_early deriv_flow_check deriv_early
 
 # the whole sign-off from a clean build, with the release bars
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_FLAGS_1_0 ?= $(SIGNOFF_FLAGS)
 SIGNOFF_JOBS ?= $(THREADS)
 
-# release 1.0 is rebuilt and signed off, then the release 1.1 ECO is made on its database and signed off,
-# while the 1.3 GHz grade and the 40-bridge derivative are built beside them and signed off once the 1.0 run
-# has ended; the sign-off runs themselves take turns, the derivative's last
+# release 1.0 is rebuilt and signed off, while releases 1.1, 2.0 and 3.0 are built beside it and signed off
+# once the 1.0 run has ended; the sign-off runs themselves take turns, the derivative's last
 signoff:
 	rm -rf build/stirling_vse build/equiv build/equiv_layout build/sim build/views $(SIGNOFF_OUT)/full \
 	  $(ECO_DIR) $(SIGNOFF_OUT)/eco_full $(GRADE_DIR) $(SIGNOFF_OUT)/grade_full $(DERIV_DIR) $(SIGNOFF_OUT)/deriv_full

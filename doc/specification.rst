@@ -801,9 +801,9 @@ Release 1.1: Link Disable
 
 Release 1.1 gives the Link Disable bit of a leaf bridge's Link Control register (PCI Express Base Specification,
 Link Control register, bit 4) its effect, as the interface specification describes under Hot-plug and Routing. It is
-made as an ECO on the routed release 1.0 database, so the outline, the pins and the clock tree stay as handed off.
-The released RTL and testbench are kept unchanged, and the change is a patch in ``eco/`` that the build applies to
-a copy.
+laid out by the release flow in the release 1.0 outline, with the 1.0 pins, pin order and power pins, so the chip top
+takes it in the 1.0 slot. The released RTL and testbench are kept unchanged, and the change is a patch in ``eco/``
+that the build applies to a copy.
 
 .. list-table::
    :header-rows: 1
@@ -846,16 +846,20 @@ ECO from about 1,400 new cells to about 700. The pipelines' decisions on the pat
 events are kept as nets, and Link Disable gates behind them, so that the ECO adds a few gates behind the released
 logic instead of rebuilding its deep decision cones, whose copies missed setup by about 100 ps on the ECO layout. No new crossing and no new port is made.
 
-The ECO is computed from the patched RTL. The copy is synthesized with the release script, the registers whose next
-state differs from the 1.0 netlist's are found by simulation of both netlists, and their changed logic is copied into
-the routed database up to nets that both netlists share. The new cells are placed next to the cells that they
-connect, and only cells in their way move. The new flops are scan flops, stitched into a chain behind a flop on the
-same clock leaf net, and their clock pins join the leaf net of the nearest flop of the same clock. The nets that
-changed, and those of any cell that moved, are routed again. Setup and hold are judged and repaired on the sign-off extraction, and the outline, the pins and the pin
-order are held to the 1.0 database by the ECO's own sign-off configuration. Every own check of the release runs again
-on the ECO layout, the scan shift through every chain and the insertion delay among them, and the hand-off views and
-chain lists are written again. The patched testbench runs on the patched RTL and on the ECO netlist. The patched
-synthesis is proved equal to the patched RTL, and the ECO netlist equal to the patched synthesis.
+The release flow lays out the patched copy with release 1.0's settings and pin table. The outline, the pins and the
+pin order are held to the 1.0 layout by the release's own sign-off configuration. Every own check of release 1.0
+runs on the 1.1 layout, and the hand-off views and chain lists are written from it. The patched testbench runs on
+the patched RTL and on the final netlist. The placed netlist is proved equal to the patched RTL, and the routed
+netlist equal to the placed one.
+
+The same change also exists as an ECO on the routed 1.0 database, for a change that must keep that database. The
+copy is synthesized with the release script, the registers whose next state differs from the 1.0 netlist's are found
+by simulation of both netlists, and their changed logic is copied into the routed database up to nets that both
+netlists share. The new cells are placed next to the cells that they connect, and only cells in their way move. The
+new flops are scan flops, stitched into a chain behind a flop on their clock leaf net, and their clock pins join the
+leaf net of the nearest flop of the same clock that has a scan flop to stitch behind. The nets that changed, and
+those of any cell that moved, are routed again, and setup and hold are repaired on the sign-off extraction. These
+stages (``make eco_patch_gds``) run outside the build and CI.
 
 The testbench patch brings the reference model to release 1.1 and adds the link_disable run (see Verification). That
 run follows the hotplug run in the same simulation (``+test=hotplug +next=link_disable``), so the patched testbench
@@ -1571,9 +1575,7 @@ derate), the OCV and 25 ps of clock-path derate across taps.
 
 Four path classes grow with the bridge count and are the expected worst. Their increments are estimates at SS, one
 level of a tree or select being taken as 15 to 25 ps. The starting figures are those of the release 1.0 placement
-report, taken before setup repair. Release 1.1 has no placement of its own, since it is an ECO on the routed release
-1.0 database. Its worst paths after the ECO's repair lay at the stage 6 clock-gate enables, outside these classes,
-and its sign-off setup was +10.5 ps at SS.
+report of commit 7777543, taken before setup repair.
 
 .. list-table::
    :header-rows: 1

@@ -49,74 +49,95 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/1_synth.stamp
 	cd $(ECO_SRC) && $(call synth_in_folder,$(CURDIR)/$(ECO_SYNTH_DIR)) > $(CURDIR)/$(ECO_SYNTH_DIR)/synth.log 2>&1 \
 	  || (tail -20 $(CURDIR)/$(ECO_SYNTH_DIR)/synth.log; exit 1)
 
-# the ECO on the routed 1.0 database: the patch applied and routed, then repaired on the sign-off
-# extraction and finished as the release was
-ECO_LAYOUT ?= $(ECO_DIR)/layout
+# The Link Disable ECO on the routed 1.0 database: the patch applied and routed, then repaired on the
+# sign-off extraction and finished as the release was. Release 1.1 is now laid out by the release flow
+# (below), so these stages run outside the build and CI. At commit 73826f5 they built the 1.1 layout
+# from the 1.0 layout of that commit; on today's 1.0 layout they end 67.8 ps short of setup at SS.
+ECO_PATCH_LAYOUT ?= $(ECO_DIR)/patch_layout
 ECO_START ?= $(FLOW_RESULTS)/6_final.odb
 ECO_PATCH_FILE ?= $(ECO_DIR)/patch/link_disable.patch
-ECO_ENV = RESULTS_DIR=$(ECO_LAYOUT) FLOW_HOME=$(FLOW_HOME) PLL_LIB=$(PLL_LIB) PLL_LIB_FAST=$(PLL_LIB_FAST) \
+ECO_ENV = RESULTS_DIR=$(ECO_PATCH_LAYOUT) FLOW_HOME=$(FLOW_HOME) PLL_LIB=$(PLL_LIB) PLL_LIB_FAST=$(PLL_LIB_FAST) \
   POST_CTS_SDC=$(POST_CTS_SDC) ROUTE_OPTIONS="$(ROUTE_OPTIONS)"
 ECO_PATCH_INPUTS = $(ECO_START) $(ECO_PATCH_FILE) $(PLL_LIBS) $(LATE_SDC) flow/functional_eco.tcl flow/eco_route.tcl flow/libraries.tcl \
   tools/router_hooks.tcl
 ECO_REPAIR_SCRIPTS = $(PLL_LIBS) $(LATE_SDC) flow/functional_eco_repair.tcl flow/eco_route.tcl flow/extract.tcl \
   flow/libraries.tcl tools/router_hooks.tcl
-ECO_FINAL_INPUTS = $(ECO_LAYOUT)/5_eco.odb $(PLL_LIBS) $(LATE_SDC) flow/finish.tcl flow/libraries.tcl tools/router_hooks.tcl
+ECO_FINAL_INPUTS = $(ECO_PATCH_LAYOUT)/5_eco.odb $(PLL_LIBS) $(LATE_SDC) flow/finish.tcl flow/libraries.tcl tools/router_hooks.tcl
 
-.PHONY: eco_layout eco_gds
+.PHONY: eco_patch_layout eco_patch_gds
 
-eco_layout: $(ECO_LAYOUT)/6_final.odb
-eco_gds: $(ECO_LAYOUT)/6_final.gds
+eco_patch_layout: $(ECO_PATCH_LAYOUT)/6_final.odb
+eco_patch_gds: $(ECO_PATCH_LAYOUT)/6_final.gds
 
-$(ECO_LAYOUT)/1_patched.stamp: $(ECO_PATCH_INPUTS) flow_inputs_changed
+$(ECO_PATCH_LAYOUT)/1_patched.stamp: $(ECO_PATCH_INPUTS) flow_inputs_changed
 	$(call content_stamp,$(ECO_PATCH_INPUTS))
 
-$(ECO_LAYOUT)/2_repaired.stamp: $(ECO_LAYOUT)/1_patched.odb $(ECO_REPAIR_SCRIPTS) flow_inputs_changed
-	$(call content_stamp,$(ECO_LAYOUT)/1_patched.odb $(ECO_REPAIR_SCRIPTS))
+$(ECO_PATCH_LAYOUT)/2_repaired.stamp: $(ECO_PATCH_LAYOUT)/1_patched.odb $(ECO_REPAIR_SCRIPTS) flow_inputs_changed
+	$(call content_stamp,$(ECO_PATCH_LAYOUT)/1_patched.odb $(ECO_REPAIR_SCRIPTS))
 
-$(ECO_LAYOUT)/5_eco.stamp: $(ECO_LAYOUT)/2_repaired.odb $(ECO_REPAIR_SCRIPTS) flow_inputs_changed
-	$(call content_stamp,$(ECO_LAYOUT)/2_repaired.odb $(ECO_REPAIR_SCRIPTS))
+$(ECO_PATCH_LAYOUT)/5_eco.stamp: $(ECO_PATCH_LAYOUT)/2_repaired.odb $(ECO_REPAIR_SCRIPTS) flow_inputs_changed
+	$(call content_stamp,$(ECO_PATCH_LAYOUT)/2_repaired.odb $(ECO_REPAIR_SCRIPTS))
 
-$(ECO_LAYOUT)/6_final.stamp: $(ECO_FINAL_INPUTS) flow_inputs_changed
+$(ECO_PATCH_LAYOUT)/6_final.stamp: $(ECO_FINAL_INPUTS) flow_inputs_changed
 	$(call content_stamp,$(ECO_FINAL_INPUTS))
 
-$(ECO_LAYOUT)/1_patched.odb: $(ECO_LAYOUT)/1_patched.stamp
-	@mkdir -p $(ECO_LAYOUT)/logs
+$(ECO_PATCH_LAYOUT)/1_patched.odb: $(ECO_PATCH_LAYOUT)/1_patched.stamp
+	@mkdir -p $(ECO_PATCH_LAYOUT)/logs
 	$(ECO_ENV) ECO_START_DB=$(ECO_START) ECO_PATCH=$(ECO_PATCH_FILE) $(PNR) flow/functional_eco.tcl \
-	  > $(ECO_LAYOUT)/logs/1_patched.log 2>&1 || (tail -20 $(ECO_LAYOUT)/logs/1_patched.log; exit 1)
-	@grep '^functional eco:' $(ECO_LAYOUT)/logs/1_patched.log
-	@cat $(ECO_LAYOUT)/1_patched.txt
+	  > $(ECO_PATCH_LAYOUT)/logs/1_patched.log 2>&1 || (tail -20 $(ECO_PATCH_LAYOUT)/logs/1_patched.log; exit 1)
+	@grep '^functional eco:' $(ECO_PATCH_LAYOUT)/logs/1_patched.log
+	@cat $(ECO_PATCH_LAYOUT)/1_patched.txt
 
 # two rounds of repair, each on the sign-off extraction of the stage before it
 define eco_repair_round
-	RESULTS_DIR=$(ECO_LAYOUT) EXTRACT_STAGE=$(1) EXTRACT_LEFS="$(LAYOUT_LEF)" $(OPENROAD) -no_splash -threads $(THREADS) \
-	  -exit flow/extract.tcl > $(ECO_LAYOUT)/logs/$(1)_extract.log 2>&1 || (tail -20 $(ECO_LAYOUT)/logs/$(1)_extract.log; exit 1)
-	$(ECO_ENV) ECO_REPAIR_FROM=$(1) ECO_REPAIR_TO=$(2) $(PNR) flow/functional_eco_repair.tcl > $(ECO_LAYOUT)/logs/$(2).log 2>&1 \
-	  || (tail -20 $(ECO_LAYOUT)/logs/$(2).log; exit 1)
-	@cat $(ECO_LAYOUT)/$(2).txt
+	RESULTS_DIR=$(ECO_PATCH_LAYOUT) EXTRACT_STAGE=$(1) EXTRACT_LEFS="$(LAYOUT_LEF)" $(OPENROAD) -no_splash -threads $(THREADS) \
+	  -exit flow/extract.tcl > $(ECO_PATCH_LAYOUT)/logs/$(1)_extract.log 2>&1 || (tail -20 $(ECO_PATCH_LAYOUT)/logs/$(1)_extract.log; exit 1)
+	$(ECO_ENV) ECO_REPAIR_FROM=$(1) ECO_REPAIR_TO=$(2) $(PNR) flow/functional_eco_repair.tcl > $(ECO_PATCH_LAYOUT)/logs/$(2).log 2>&1 \
+	  || (tail -20 $(ECO_PATCH_LAYOUT)/logs/$(2).log; exit 1)
+	@cat $(ECO_PATCH_LAYOUT)/$(2).txt
 endef
 
-$(ECO_LAYOUT)/2_repaired.odb: $(ECO_LAYOUT)/2_repaired.stamp
+$(ECO_PATCH_LAYOUT)/2_repaired.odb: $(ECO_PATCH_LAYOUT)/2_repaired.stamp
 	$(call eco_repair_round,1_patched,2_repaired)
 
-$(ECO_LAYOUT)/5_eco.odb: $(ECO_LAYOUT)/5_eco.stamp
+$(ECO_PATCH_LAYOUT)/5_eco.odb: $(ECO_PATCH_LAYOUT)/5_eco.stamp
 	$(call eco_repair_round,2_repaired,5_eco)
 
-$(ECO_LAYOUT)/6_final.odb: $(ECO_LAYOUT)/6_final.stamp
-	$(ECO_ENV) $(PNR) flow/finish.tcl > $(ECO_LAYOUT)/logs/6_final.log 2>&1 \
-	  || (tail -20 $(ECO_LAYOUT)/logs/6_final.log; exit 1)
-	@cat $(ECO_LAYOUT)/6_final.txt
+$(ECO_PATCH_LAYOUT)/6_final.odb: $(ECO_PATCH_LAYOUT)/6_final.stamp
+	$(ECO_ENV) $(PNR) flow/finish.tcl > $(ECO_PATCH_LAYOUT)/logs/6_final.log 2>&1 \
+	  || (tail -20 $(ECO_PATCH_LAYOUT)/logs/6_final.log; exit 1)
+	@cat $(ECO_PATCH_LAYOUT)/6_final.txt
 
 # the final figures on the sign-off extraction, which the flow check reads for a layout made by the ECO
-$(ECO_LAYOUT)/6_final_extracted.txt: $(ECO_LAYOUT)/6_final.odb flow/eco_timing.tcl flow/extract.tcl
-	RESULTS_DIR=$(ECO_LAYOUT) EXTRACT_STAGE=6_final EXTRACT_LEFS="$(LAYOUT_LEF)" $(OPENROAD) -no_splash -threads $(THREADS) \
-	  -exit flow/extract.tcl > $(ECO_LAYOUT)/logs/6_extract.log 2>&1 || (tail -20 $(ECO_LAYOUT)/logs/6_extract.log; exit 1)
-	$(ECO_ENV) $(PNR) flow/eco_timing.tcl > $(ECO_LAYOUT)/logs/6_timing.log 2>&1 || (tail -20 $(ECO_LAYOUT)/logs/6_timing.log; exit 1)
+$(ECO_PATCH_LAYOUT)/6_final_extracted.txt: $(ECO_PATCH_LAYOUT)/6_final.odb flow/eco_timing.tcl flow/extract.tcl
+	RESULTS_DIR=$(ECO_PATCH_LAYOUT) EXTRACT_STAGE=6_final EXTRACT_LEFS="$(LAYOUT_LEF)" $(OPENROAD) -no_splash -threads $(THREADS) \
+	  -exit flow/extract.tcl > $(ECO_PATCH_LAYOUT)/logs/6_extract.log 2>&1 || (tail -20 $(ECO_PATCH_LAYOUT)/logs/6_extract.log; exit 1)
+	$(ECO_ENV) $(PNR) flow/eco_timing.tcl > $(ECO_PATCH_LAYOUT)/logs/6_timing.log 2>&1 || (tail -20 $(ECO_PATCH_LAYOUT)/logs/6_timing.log; exit 1)
 	@cat $@
 
-$(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/6_final.odb $(ECO_LAYOUT)/6_final_extracted.txt scripts/merge_gds.py $(PLL_LEF)
-	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_LAYOUT)/6_final.def --top stirling_vse \
+$(ECO_PATCH_LAYOUT)/6_final.gds: $(ECO_PATCH_LAYOUT)/6_final.odb $(ECO_PATCH_LAYOUT)/6_final_extracted.txt scripts/merge_gds.py $(PLL_LEF)
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_PATCH_LAYOUT)/6_final.def --top stirling_vse \
 	  --tech $(PLATFORM)/KLayout/asap7.lyt --lef $(LAYOUT_LEF) --gds $(CELL_GDS) \
 	  --black-box '$(BLACK_BOXES)' --output $@
+
+# release 1.1 laid out by the release flow from the patched copy, in its own folders, with the 1.0
+# period, settings, pins and outline
+ECO_LAYOUT ?= $(ECO_DIR)/layout
+ECO_VIEWS ?= $(ECO_DIR)/views
+ECO_FLOW_MAKE = $(MAKE) --no-print-directory SYNTH_SOURCE_DIR=$(ECO_SRC) SYNTH_DIR=$(ECO_LAYOUT) FLOW_RESULTS=$(ECO_LAYOUT) \
+  BUILD=$(ECO_LAYOUT) VIEWS=$(ECO_VIEWS) CONFIG=signoff/stirling_vse_eco.toml SIGNOFF_OUT=build/signoff/eco
+
+.PHONY: eco_place eco_gds eco_flow_check eco_early
+
+eco_place eco_gds: eco_src
+	$(ECO_FLOW_MAKE) $(subst eco_,,$@)
+
+eco_flow_check: eco_gds
+	python3 scripts/check_flow.py $(ECO_LAYOUT) $(PENDING)
+
+# constraints and taps on the placed design of release 1.1
+eco_early: eco_place
+	signoff run signoff/stirling_vse_eco.toml --early $(ECO_LAYOUT)/3_place.def -j $(THREADS) --out $(SIGNOFF_OUT)/eco_early
 
 # the functional patch of the routed 1.0 netlist, from the netlist synthesized from the patched RTL. the script checks
 # the patch applied to the 1.0 netlist by simulation and proofs, and make equiv_eco proves that patched netlist
@@ -166,11 +187,10 @@ $(ECO_LAYOUT)/6_final.v: $(ECO_LAYOUT)/6_final.odb flow/write_netlist.tcl
 	NETLIST_DB=$< NETLIST_OUT=$@ $(PNR) flow/write_netlist.tcl > $(ECO_LAYOUT)/logs/write_netlist.log 2>&1 \
 	  || (tail -20 $(ECO_LAYOUT)/logs/write_netlist.log; rm -f $@; exit 1)
 
-# views, acceptance and own checks of the ECO layout, by the release's own targets on the ECO's folders;
-# -o keeps the sub-make from remaking the ECO's final database by the 1.0 flow's rules
-ECO_VIEWS ?= $(ECO_DIR)/views
+# views, acceptance and own checks of release 1.1, by the release's own targets on its folders; -o keeps
+# the sub-make from remaking the final database, which eco_gds has built
 ECO_FILES = $(ECO_LAYOUT)/6_final.odb $(ECO_LAYOUT)/6_final.gds $(ECO_LAYOUT)/6_final.v
-ECO_MAKE = $(MAKE) FLOW_RESULTS=$(ECO_LAYOUT) BUILD=$(ECO_LAYOUT) VIEWS=$(ECO_VIEWS) \
+ECO_MAKE = $(MAKE) SYNTH_SOURCE_DIR=$(ECO_SRC) SYNTH_DIR=$(ECO_LAYOUT) FLOW_RESULTS=$(ECO_LAYOUT) BUILD=$(ECO_LAYOUT) VIEWS=$(ECO_VIEWS) \
   SCAN_DB=$(ECO_LAYOUT)/6_final.odb SCAN_NETLIST=$(ECO_LAYOUT)/6_final.v SCAN_CHAINS=$(ECO_LAYOUT)/scan_chains.txt \
   SCAN_LOG=$(ECO_DIR)/sim/scan_shift.log SIM_DIR=$(ECO_DIR)/sim $(addprefix -o ,$(ECO_FILES))
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])'))
@@ -178,7 +198,7 @@ RELEASE_1_0_LEF = $(HANDOFF)/release_1.0/$(TOP).lef
 
 .PHONY: eco_views eco_handoff eco_acceptance eco_layout_checks eco_own_checks eco_equivalence eco_function eco_signoff
 
-eco_views: $(ECO_FILES)
+eco_views: eco_gds $(ECO_LAYOUT)/6_final.v
 	$(ECO_MAKE) views
 
 .PHONY: eco_clock_port_driver
@@ -192,10 +212,9 @@ eco_handoff: eco_views
 eco_acceptance: eco_views
 	$(ECO_MAKE) acceptance ACCEPT_OUT=$(ECO_DIR)/acceptance
 
-# the release's layout checks that apply to a layout made by an ECO; the floorplan check reads the
-# placed 1.0 database, which the ECO leaves as it was
-eco_layout_checks: $(ECO_FILES)
-	python3 scripts/check_flow.py $(ECO_LAYOUT) $(PENDING)
+# the release's layout checks, with the pins held to the 1.0 abstract
+eco_layout_checks: eco_flow_check $(ECO_LAYOUT)/6_final.v
+	$(ECO_MAKE) check_floorplan
 	$(call own_check,$(ECO_MAKE) insertion_delay,eco_insertion_delay)
 	$(call own_check,$(ECO_MAKE) port_timing,eco_port_timing)
 	$(call own_check,$(ECO_MAKE) keepout_report,eco_keepout)
@@ -206,11 +225,12 @@ eco_own_checks: eco_src eco_layout_checks
 	$(ECO_MAKE) xcheck SIM_RTL="$(ECO_RTL)"
 	$(ECO_MAKE) scan_shift
 
-# the patched synthesis is proved equal to the patched rtl, and the ECO netlist to the patched synthesis
-eco_equivalence: eco_synth $(ECO_FILES)
-	$(MAKE) equiv EQUIV_RTL="$(ECO_RTL)" EQUIV_NETLIST=$(ECO_SYNTH_NETLIST) EQUIV_HINTS=$(ECO_SYNTH_DIR)/stages \
-	  EQUIV_DIR=$(ECO_DIR)/equiv_rtl
-	$(call own_check,$(MAKE) equiv_eco EQUIV_ECO_CANDIDATE=$(ECO_LAYOUT)/6_final.v EQUIV_ECO_DIR=$(ECO_DIR)/equiv_layout,eco_equiv_layout)
+# the placed netlist is proved equal to the patched rtl, and the routed one equal to the placed one
+eco_equivalence: eco_gds
+	$(ECO_FLOW_MAKE) equiv EQUIV_RTL="$(ECO_RTL)" EQUIV_DB=$(ECO_LAYOUT)/3_place.odb EQUIV_HINTS=$(ECO_LAYOUT)/stages \
+	  EQUIV_DIR=$(ECO_DIR)/equiv
+	$(call own_check,$(ECO_FLOW_MAKE) equiv_layout EQUIV_GOLDEN_DB=$(ECO_LAYOUT)/3_place.odb \
+	  EQUIV_FINAL_DB=$(ECO_LAYOUT)/6_final.odb EQUIV_LAYOUT_DIR=$(ECO_DIR)/equiv_layout,eco_equiv_final)
 
 # the patched testbench, coverage and mutants on the patched rtl; CI leaves the mutants to make signoff, whose
 # sign-off of the ECO runs them
@@ -220,8 +240,8 @@ eco_function: eco_src
 	signoff run signoff/stirling_vse_eco.toml --only $(ECO_FUNCTION_CHECKS) -j $(THREADS) \
 	  --out $(SIGNOFF_OUT)/eco_function
 
-# the parts of the ECO that CI runs: the patched testbench, and the functional patch of the 1.0 netlist with its
-# two checks and the case that both must refuse. The ECO layout and its sign-off run only in make signoff.
+# the functional patch of the 1.0 netlist with its two checks and the case that both must refuse, outside the
+# build and CI since release 1.1 is laid out by the release flow
 .PHONY: eco_ci
 eco_ci: eco_patch
 	$(MAKE) equiv_eco EQUIV_ECO_DIR=$(ECO_DIR)/equiv_patch
