@@ -850,6 +850,24 @@ module DLLx1_ASAP7_75t_L (input logic CLK, input logic D, output logic Q);
       Q = D;
 endmodule
 
+module DLLx2_ASAP7_75t_R (input logic CLK, input logic D, output logic Q);
+  always_latch
+    if (!CLK)
+      Q = D;
+endmodule
+
+module DLLx2_ASAP7_75t_L (input logic CLK, input logic D, output logic Q);
+  always_latch
+    if (!CLK)
+      Q = D;
+endmodule
+
+module DLLx2_ASAP7_75t_SL (input logic CLK, input logic D, output logic Q);
+  always_latch
+    if (!CLK)
+      Q = D;
+endmodule
+
 // clock gates
 
 module ICGx1_ASAP7_75t_R (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
