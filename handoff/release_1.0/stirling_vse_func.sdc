@@ -17,9 +17,9 @@ set vse $vse_instance
 # early and late arrival of each forwarded clock's rising edge at its pin, from the PLL output, and
 # of clk_reg at the register that the register port's budgets count from
 set vse_arrivals {
-  SS {284.30 332.14 266.11 312.20 106.71 125.77 102.42}
-  TT {224.90 262.15 208.75 244.72 77.28 90.41 74.19}
-  FF {190.24 221.14 175.95 205.63 60.43 70.59 58.44}
+  SS {279.07 330.10 263.06 309.50 112.01 132.09 105.93}
+  TT {222.55 262.25 206.76 242.58 80.76 94.41 76.38}
+  FF {189.75 223.24 174.72 204.78 63.02 73.57 60.12}
 }
 if {![dict exists $vse_arrivals $vse_corner]} {
   error "stirling_vse: vse_corner must be one of [dict keys $vse_arrivals]"
