@@ -17,9 +17,9 @@ set vse $vse_instance
 # early and late arrival of each forwarded clock's rising edge at its pin, from the PLL output, and
 # of clk_reg at the register that the register port's budgets count from
 set vse_arrivals {
-  SS {283.74 331.56 267.97 314.28 106.72 125.78 102.42}
-  TT {224.46 261.73 210.32 246.51 77.29 90.41 74.20}
-  FF {189.88 220.74 177.33 207.15 60.40 70.64 58.44}
+  SS {278.07 330.44 275.74 324.22 113.60 134.81 107.06}
+  TT {222.51 263.32 217.88 255.61 82.48 97.87 78.30}
+  FF {190.50 225.08 184.97 216.73 64.96 76.73 62.23}
 }
 if {![dict exists $vse_arrivals $vse_corner]} {
   error "stirling_vse: vse_corner must be one of [dict keys $vse_arrivals]"

@@ -15,9 +15,9 @@ set vse $vse_instance
 
 # early and late arrival of clk_scan at the register that the tester's budgets count from
 set vse_arrivals {
-  SS {336.43 399.60}
-  TT {267.30 317.35}
-  FF {229.30 267.73}
+  SS {338.84 401.06}
+  TT {269.22 319.75}
+  FF {230.31 272.48}
 }
 if {![dict exists $vse_arrivals $vse_corner]} {
   error "stirling_vse: vse_corner must be one of [dict keys $vse_arrivals]"
