@@ -17,9 +17,9 @@ set vse $vse_instance
 # early and late arrival of each forwarded clock's rising edge at its pin, from the PLL output, and
 # of clk_reg at the register that the register port's budgets count from
 set vse_arrivals {
-  SS {266.37 309.42 269.71 315.68 105.77 124.93 101.52}
-  TT {212.78 246.92 211.72 247.56 77.05 90.70 74.09}
-  FF {181.62 210.25 178.52 208.14 60.71 71.10 58.80}
+  SS {240.92 280.85 267.73 313.52 108.33 127.87 102.96}
+  TT {193.84 225.32 209.99 245.38 78.44 92.17 74.72}
+  FF {166.27 193.17 176.98 206.58 61.71 72.01 59.08}
 }
 if {![dict exists $vse_arrivals $vse_corner]} {
   error "stirling_vse: vse_corner must be one of [dict keys $vse_arrivals]"

@@ -15,9 +15,9 @@ set vse $vse_instance
 
 # early and late arrival of clk_scan at the register that the tester's budgets count from
 set vse_arrivals {
-  SS {343.86 409.04}
-  TT {271.50 320.57}
-  FF {229.41 269.65}
+  SS {336.19 397.69}
+  TT {266.20 314.86}
+  FF {226.81 266.66}
 }
 if {![dict exists $vse_arrivals $vse_corner]} {
   error "stirling_vse: vse_corner must be one of [dict keys $vse_arrivals]"
