@@ -17,9 +17,9 @@ set vse $vse_instance
 # early and late arrival of each forwarded clock's rising edge at its pin, from the PLL output, and
 # of clk_reg at the register that the register port's budgets count from
 set vse_arrivals {
-  SS {275.56 320.80 279.32 325.84 111.29 131.10 108.30}
-  TT {227.51 264.45 228.58 266.37 79.96 94.16 77.61}
-  FF {202.33 235.09 201.97 235.54 62.46 73.10 60.55}
+  SS {289.22 339.22 273.37 319.39 128.00 148.82 125.59}
+  TT {236.99 277.24 223.25 260.87 92.87 108.09 91.21}
+  FF {209.36 244.79 197.19 230.43 73.07 84.75 71.87}
 }
 if {![dict exists $vse_arrivals $vse_corner]} {
   error "stirling_vse: vse_corner must be one of [dict keys $vse_arrivals]"

@@ -15,9 +15,9 @@ set vse $vse_instance
 
 # early and late arrival of clk_scan at the register that the tester's budgets count from
 set vse_arrivals {
-  SS {413.47 483.74}
-  TT {319.54 374.30}
-  FF {268.33 313.66}
+  SS {415.88 488.55}
+  TT {324.25 377.60}
+  FF {271.51 317.59}
 }
 if {![dict exists $vse_arrivals $vse_corner]} {
   error "stirling_vse: vse_corner must be one of [dict keys $vse_arrivals]"
