@@ -228,7 +228,6 @@ module config_engine
   // A register access defers to a host configuration write already past the head, whose hold it would
   // lengthen. A topology or window write also defers to a host read there, which was routed on the old
   // topology and bus numbers and takes its completer ID from them.
-  assign acc_routing = acc_write && (acc_kind == KIND_TOPOLOGY || (acc_kind == KIND_CONFIG && acc_code[4]));
   assign op_routing = op_write && (op_kind == KIND_TOPOLOGY || (op_kind == KIND_CONFIG && op_code[4]));
   assign acc_defers = cfg_write_wait || (cfg_request_wait && acc_routing);
   assign take_host = state == ST_IDLE && host_ready && (host_first || !acc_waiting || acc_defers);
@@ -295,6 +294,8 @@ module config_engine
       end
     end
   end
+
+  assign acc_routing = acc_write && (acc_kind == KIND_TOPOLOGY || (acc_kind == KIND_CONFIG && acc_code[4]));
 
   // configuration banks, cleared after reset
   logic [BANKS-1:0] bank_ce;
