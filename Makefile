@@ -40,6 +40,7 @@ help:
 	@echo "make deriv_gds    the 40-bridge derivative to GDS (deriv_src, deriv_synth first); deriv_views,"
 	@echo "                  deriv_acceptance, deriv_own_checks, deriv_equivalence, deriv_signoff; deriv_pin_table"
 	@echo "                  writes its pin table, deriv_mutant_proofs proves its survivors (outside CI)"
+	@echo "make routing_tests  the bench additions of tests/config_routing.patch on the release 1.0 rtl"
 	@echo "make model        the protocol model checks (outside CI)"
 	@echo "make mutant_proofs  the equivalence proofs of the surviving mutants (outside CI); eco_mutant_proofs"
 	@echo "                  those of the patched copy"
