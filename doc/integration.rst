@@ -7,34 +7,40 @@ reference, forwards that clock to its two stream neighbours, and takes the PLL's
 The top places the block, connects its pins by abutment or short routes at the edges named below, and lands its
 bumps on the block's M9 straps, without changing the outline or the pins.
 
-Unless a section names another run, its figures come from sign-off run 4 on the layout of commit 7777543 (final DEF
-checksum 645bdeb53611) with the sign-off configuration of commit 4330283. That run ended in ``SIGNOFF PASS`` with 28
-checks passed, and its figures are recorded in runs/signoff.csv. The release 1.0 run (runs/handoff_release.rst)
-rebuilt the same layout from a clean clone and gave the same figures, apart from the PLL pair's IR drop, whose feed
-points it models under the pair's two bumps. The fakeram and fakeregfile views are typical only,
-so every figure that rests on them is marked as an estimate. Coordinates are block coordinates in um, with the
-origin at the south-west corner of the die.
+Unless a section names another run, its figures come from the sign-off run on the release 1.0 layout of commit
+d98bf95 (final DEF checksum 753f1e09693d), signed off in runs/routing_faults.rst with the sign-off configuration of
+the same commit. That run ended in ``SIGNOFF PASS`` with 29 checks passed, and its figures are recorded in
+runs/signoff.csv. The fakeram and fakeregfile views are typical only, so every figure that rests on them is marked
+as an estimate. Coordinates are block coordinates in um, with the origin at the south-west corner of the die.
 
 Release 1.1
 ===========
 
-Release 1.1 gives Link Disable its effect (interface specification, Hot-plug and Routing). It is an ECO on the routed
-release 1.0 database (runs/eco_link_disable.rst), so for the top:
+Release 1.1 gives Link Disable its effect (interface specification, Hot-plug and Routing). It is a layout of its own,
+made by the release flow from the patched RTL in the release 1.0 outline with the 1.0 pin table (Release 1.1: Link
+Disable in the specification). Its figures below come from the layout of commit 02132df (final DEF checksum
+d88306f11c53) and the views written from it. For the top:
 
 - The outline, every pin (name, layer, shape and place), the pin order, the M9 straps, the bumps and feed points and
-  the supply pins are those of release 1.0. The ECO's sign-off holds outline, pins and pin order to the 1.0 layout,
-  the hand-off pin check holds the 1.1 layout to the 1.0 abstract, and the 1.1 abstract equals it.
-- The Liberty views, the SDC files and the chain lists are written again from the ECO layout, and the netlist and
-  SPEF with them. The 30 new flops are on chains 9 and 10, which now hold 1,427 and 1,421 flops (1,409 in 1.0), so a
-  load of the longest chain takes 1,427 shift cycles (14.27 us at 100 MHz).
-- In the SDC files only the clock arrivals at the pins moved, by at most 2.1 ps in functional mode and 5.0 ps in
-  shift mode.
-- In the Liberty views the hold cells and resized cells of the ECO's repair moved the arcs of many pins. At SS,
-  633 of the 2,747 setup and hold tables and 665 of the 1,288 clock-to-output tables changed by more than 5 ps. The
-  largest functional change is 54.7 ps more setup on ``path_lost[9]`` and ``path_lost[11]`` against ``clk_east``,
-  and in shift mode 71.0 ps more setup on ``rst_n`` and 49.9 ps more clock-to-output on ``up_tx_valid``. The
-  block's own port timing with these views (scripts/port_timing.tcl) still meets every budget (see Port budgets
-  for the figures of release 1.1 in runs/eco_link_disable.rst), and the acceptance check accepts them.
+  the supply pins are those of release 1.0, and the macros are placed as in release 1.0. The release's sign-off
+  configuration holds outline, pins and pin order to the 1.0 layout, the 1.1 abstract equals the 1.0 abstract, and
+  the abstract check holds the 1.1 layout to it. The cells and wiring inside the block are the layout's own.
+- The Liberty views, the SDC files, the netlist, the SPEF and the chain lists are written from the 1.1 layout. The SDC
+  files differ from those of release 1.0 only in the clock arrivals. In functional mode ``clk_west`` reaches its pin
+  at 278.1 to 330.4 ps and ``clk_east`` at 275.7 to 324.2 ps at SS, 222.5 to 263.3 and 217.9 to 255.6 ps at TT, and
+  190.5 to 225.1 and 185.0 to 216.7 ps at FF, so ``clk_east`` arrives up to 14.7 ps later than in release 1.0. In
+  shift mode ``clk_scan`` reaches the register that the tester's budgets count from up to 58.9 ps earlier.
+- The block's own port timing on the sign-off extraction (scripts/port_timing.tcl) meets every budget at SS and FF
+  in both modes. In functional mode the least slacks at the pins are +66.6 ps setup (west outputs, SS) and +36.8 ps
+  hold (register inputs, FF), +49.7 ps for path loss and +49.9 ps for the streams (east outputs, FF). The acceptance
+  check accepts the views with the limits of Acceptance tolerance, except that in shift mode the scan outputs' view
+  may fall 48 ps below the block, since it reads 47.2 ps below the block's setup at SS there.
+- The chains are stitched on the 1.1 placement. The 16 chains hold 22,560 scan flops, 1,410 on each, so a load takes
+  1,410 shift cycles (14.10 us at 100 MHz). Chain 1 is the one that changes clock domain. It starts with the 12
+  ``clk_ref`` and 116 ``clk_reg`` flops, with the lockup latches ``scan_lockup_1_0`` and ``scan_lockup_1_1``, and
+  ends with 1,282 ``clk`` flops. Every chain has an even number of inversions, so a bit leaves its chain as it
+  entered, and the scan shift check passes on every chain. Test patterns of release 1.0 do not apply and are
+  generated from the 1.1 chain list and netlist.
 - Firmware writes dword 0x70 of a bridge only while the bridge is inactive, and writes it again whenever it
   activates a bridge for another device, which clears a Link Disable left from the bridge's last use. The block does
   not reset the device behind a disabled link.
@@ -46,7 +52,9 @@ Release 2.0: the 1.3 GHz grade
 ==============================
 
 Release 2.0 is the release 1.1 function laid out again for a 769.2 ps ``clk`` (Release 2.0: the 1.3 GHz grade in
-the specification, runs/grade_1300.rst). It drops into the release 1.0 slot, so for the top:
+the specification, runs/grade_1300.rst). Its figures below come from its sign-off run on the layout of commit
+ea1a369 (final DEF checksum 5ede8ae38502) and the own checks on that layout. It drops into the release 1.0 slot,
+so for the top:
 
 - The outline, every signal pin (name, layer, shape and place), the pin order and the four M9 supply pins are those
   of release 1.0. The grade's sign-off holds outline, pins and pin order to the 1.0 layout, the hand-off pin check
@@ -62,22 +70,22 @@ the specification, runs/grade_1300.rst). It drops into the release 1.0 slot, so 
 - ``clk_west`` and ``clk_east`` run at 769.2 ps, so the neighbours' interface registers and the router's
   ``path_lost`` registers must close at 1.3 GHz against the same budgets in picoseconds (west 333, east 417, path
   loss 375 ps). Their own timing and crossings are outside this block and were not checked here. The forwarded
-  clocks reach their pins at 266.4 to 309.4 ps (``clk_west``) and 269.7 to 315.7 ps (``clk_east``) at SS, 212.8 to
-  246.9 and 211.7 to 247.6 ps at TT, and 181.6 to 210.3 and 178.5 to 208.1 ps at FF (scripts/port_timing.tcl on the
+  clocks reach their pins at 240.9 to 280.9 ps (``clk_west``) and 267.7 to 313.5 ps (``clk_east``) at SS, 193.8 to
+  225.3 and 210.0 to 245.4 ps at TT, and 166.3 to 193.2 and 177.0 to 206.6 ps at FF (scripts/port_timing.tcl on the
   grade's layout with the sign-off extraction).
 - The PLL's views model any divider and give no lock time or jitter that depends on it, so its lock and jitter at
   divider 13 rest on the PLL's own characterisation, which this hand-off does not carry.
 - The Liberty views, the SDC files, the netlist, the SPEF and the chain list are the grade's own, in
   handoff/release_2.0/. The SDC files set ``clk_west`` and ``clk_east`` to 769.2 ps. The least port slacks of the
-  block at its pins are +61.6 ps setup (east inputs, SS) and +45.0 ps hold (east outputs, FF).
-- 2.0% of the standard cells (2,054) are SLVT cells, so the top's netlist read, LVS and GDS merge need the kit's
+  block at its pins are +27.0 ps setup (west outputs, SS) and +44.2 ps hold (west inputs, FF).
+- 1.9% of the standard cells (1,886) are SLVT cells, so the top's netlist read, LVS and GDS merge need the kit's
   SLVT library views beside the LVT and RVT ones.
-- The chains were stitched again on the new placement: 16 chains, the longest 1,410 flops. Test patterns of release
-  1.0 or 1.1 do not apply and must be generated again from the grade's chain list and netlist.
+- The chains are stitched on the grade's own placement: 16 chains, the longest 1,410 flops. Test patterns of release
+  1.0 or 1.1 do not apply and must be generated from the grade's chain list and netlist.
 - The supply current rises with the clock. Sign-off's power check gives 176.9 mW at 1.3 GHz against 166.5 mW for
-  release 1.1, and the block's own static drop is VDD 1.51%, VSS 1.38%, VDD_PLL 0.19% and VSS_PLL 0.23% with its
-  feed points under the bumps. The chip's share of the drop, from the bumps through the package, is outside the
-  block and was not checked here.
+  release 1.0 at 1.2 GHz, and the block's own static drop is VDD 1.51%, VSS 1.56%, VDD_PLL 0.19% and VSS_PLL 0.23%
+  with its feed points under the bumps. The chip's share of the drop, from the bumps through the package, is outside
+  the block and was not checked here.
 
 handoff/release_2.0/ holds the grade's views. Figures in the sections below are those of release 1.0 unless a
 section names another release.
@@ -85,10 +93,12 @@ section names another release.
 Release 3.0: the 40-bridge derivative
 =====================================
 
-Release 3.0 is the release 1.1 function at 40 bridges and 1.2 GHz in an outline of its own, for a chip top that
-gives it a slot of its own (Release 3.0: the 40-bridge derivative in the specification, runs/derivative_40.rst). Its
-views are in handoff/release_3.0/, and the figures below come from its sign-off run on the layout of commit 703a3cd
-(final DEF checksum df415e856bac) and the own checks on that layout.
+Release 3.0 is the release 1.1 function at 40 bridges and 1.2 GHz in an outline of its own, for a chip top that gives
+it a slot of its own (Release 3.0: the 40-bridge derivative in the specification, runs/derivative_40.rst). Its views
+are in handoff/release_3.0/, and the figures below come from its sign-off run on the layout of commit 0e7e97d (final
+DEF checksum 68b4832aff9f) and the own checks on that layout. That sign-off run failed one item: ``rst_n`` drives
+``u_clock_reset.u_ref_reset_mux`` directly beside its port buffer, so the pin sees that gate's input as a load.
+Release 3.0 is not signed off until that buffer is restored.
 
 .. list-table::
    :header-rows: 1
@@ -120,23 +130,24 @@ views are in handoff/release_3.0/, and the figures below come from its sign-off 
   An eighth ``VSS`` column would put its pad past the die's east edge. The PLL pair's bumps move with the macro, to x
   = 91.67 (``VDD_PLL``, straps at 86.67 and 96.67) and 116.67 (``VSS_PLL``, straps at 111.67 and 121.67), y = 32.16.
   The feed points are in signoff/stirling_vse_40.bumps.toml.
-- Supply current. Sign-off's power check gives 202.7 mW with the workload at 833.3 ps, 166.3 mW of it in the
-  macros (the specification's figures added to their Liberty power) and 20.3 mW in the clock. The block's own static
-  drop is ``VDD`` 1.16%, ``VSS`` 1.46%, ``VDD_PLL`` 0.19% and ``VSS_PLL`` 0.23% with its feed points under the bumps.
+- Supply current. Sign-off's power check gives 199.0 mW with the workload at 833.3 ps, 166.3 mW of it in the
+  macros (the specification's figures added to their Liberty power) and 16.9 mW in the clock. The block's own static
+  drop is ``VDD`` 1.22%, ``VSS`` 1.33%, ``VDD_PLL`` 0.19% and ``VSS_PLL`` 0.23% with its feed points under the bumps.
   The package's share is outside the block and was not checked here.
 - Firmware. The ID register reads 40 bridges. The configuration space of bridge ``b`` is at 0x8000 + 0x200 x ``b``,
   up to 0xCFFF, in bank ``b/2`` of 20, and the topology and window registers run to 0x1000 + 4 x 40. A configuration
   write that moves windows holds the streams for up to 46 cycles (the bound is 48), and the longest core access
   still ends within the register port's 320 ns watchdog while the TLPs in the streams have no idle cycles between
   their flits. Firmware otherwise runs as for release 1.1, with the PLL divider left at 12.
-- Forwarded clocks. ``clk_west`` and ``clk_east`` run at 833.3 ps and reach their pins at 275.6 to 320.8 ps and
-  279.3 to 325.8 ps at SS, 227.5 to 264.5 and 228.6 to 266.4 ps at TT, and 202.3 to 235.1 and 202.0 to 235.5 ps at FF
-  (scripts/port_timing.tcl on the sign-off extraction). The least port slacks at the pins are +65.9 ps setup (east
-  outputs, SS) and +40.3 ps hold (register inputs, FF), +44.1 ps for the streams (east outputs, FF).
+- Forwarded clocks. ``clk_west`` and ``clk_east`` run at 833.3 ps and reach their pins at 289.2 to 339.2 ps and
+  273.4 to 319.4 ps at SS, 237.0 to 277.2 and 223.3 to 260.9 ps at TT, and 209.4 to 244.8 and 197.2 to 230.4 ps at FF
+  (scripts/port_timing.tcl on the sign-off extraction). The least port slacks at the pins are +57.7 ps setup (east
+  outputs, SS) and +28.4 ps hold (register inputs, FF), +48.6 ps for path loss and +61.5 ps for the streams (east
+  inputs, FF).
 - Timing views. The Liberty views, SDC files, netlist, SPEF and chain list are the derivative's own. The views are
   accepted by a test top at the derivative's abstract, which refuses the edited views as for release 1.0.
-- Threshold voltage. The block clock's buffers and inverters are SLVT cells (1,276, 1.0% of the standard cells), so
-  the top's netlist read, LVS and GDS merge need the kit's SLVT views.
+- Threshold voltage. The SLVT cells are buffers of the block clock's tree (952, 0.8% of the standard cells), so the
+  top's netlist read, LVS and GDS merge need the kit's SLVT views.
 - Scan. 16 chains, the longest 1,751 flops (17.5 us a load at 100 MHz). Test patterns are generated from the
   derivative's chain list and netlist.
 
@@ -144,7 +155,8 @@ Outline
 =======
 
 The outline is a 2:1 rectangle, long east to west. It was fixed at RTL freeze from the first synthesis (see
-Floorplan in the specification). The pin places given below are those of the layout of commit 7777543.
+Floorplan in the specification). The pin places given below are those of the release 1.0 layout (final DEF checksum
+753f1e09693d).
 
 .. list-table::
    :header-rows: 1
@@ -450,8 +462,8 @@ shift mode they carry ``clk_scan``.
 
 The table gives the rising edge at each pin after the edge at the PLL's output, early and late under the 5% derates
 of the constraints, and the mean arrival of ``clk`` at the block's registers. The figures come from
-scripts/port_timing.tcl (``make port_timing``) on the layout of commit 7777543 with the router's extraction, one
-corner to a session.
+scripts/port_timing.tcl (``make port_timing``) on the release 1.0 layout with the router's extraction, one corner to
+a session.
 
 .. list-table::
    :header-rows: 1
@@ -462,25 +474,25 @@ corner to a session.
      - ``clk_east`` (ps)
      - ``clk`` at the registers, mean (ps)
    * - SS
-     - 278.7 to 326.1
-     - 260.6 to 306.2
-     - 274.1
+     - 271.7 to 321.9
+     - 259.7 to 305.6
+     - 278.1
    * - TT
-     - 219.4 to 256.1
-     - 203.8 to 239.2
-     - 214.2
+     - 215.2 to 254.1
+     - 203.7 to 239.1
+     - 217.1
    * - FF
-     - 185.1 to 215.4
-     - 171.5 to 200.7
-     - 180.9
+     - 182.6 to 215.3
+     - 171.8 to 201.5
+     - 183.6
 
-On the parasitics of sign-off run 4 the same script reads ``clk_west`` at 284.3 to 332.1 ps and ``clk_east`` at
-266.1 to 312.2 ps at SS, about 6 ps later (run record of the forwarded clocks). Every stream and path-loss port is
-launched and sampled on the rising edge.
+On the sign-off extraction (the hand-off SPEF) the same script reads ``clk_west`` at 279.1 to 330.1 ps and
+``clk_east`` at 263.1 to 309.5 ps at SS, 3 to 8 ps later, and these are the arrivals that the hand-off SDC files
+carry. Every stream and path-loss port is launched and sampled on the rising edge.
 
 The block's outputs carry no back pressure, so the router's credit loop must be sized for the edge-to-edge latency,
 which is 7 cycles and at most 9 (see Credits, ready and latency in the interface specification). The testbench
-measured 7 cycles in both directions in sign-off run 4. A sender starts with no credits and clears its count while
+measured 7 cycles in both directions in the sign-off run. A sender starts with no credits and clears its count while
 ready is low. It must take a stop of its forwarded clock (the PLL disabled, or ``rst_n``) as the end of its credits,
 because ready is low for at least two cycles when the clock starts again.
 
@@ -526,10 +538,10 @@ The ``path_lost`` pins stand on the north edge while ``clk_east`` leaves on the 
 them cross to the north edge inside the 375 ps.
 
 ``clk_reg`` is the register port's own 200 MHz clock, asynchronous to the others, and its constraints take the
-register nearest the mean arrival as the reference. In sign-off run 4 the mean arrival of ``clk_reg`` at its 88 port
-registers was 116.3 ps after the edge at the ``clk_reg`` pin at SS, 83.9 ps at TT and 65.6 ps at FF, so at SS a
-register-port input may arrive up to 2,366 ps after the edge at the pin. In the same run ``clk_scan`` reached its
-port registers at a mean of 363.4, 288.3 and 245.0 ps.
+register nearest the mean arrival as the reference. In the sign-off run the mean arrival of ``clk_reg`` at its 88
+port registers is 122.3 ps after the edge at the ``clk_reg`` pin at SS, 87.7 ps at TT and 68.4 ps at FF, so at SS a
+register-port input may arrive up to 2,372 ps after the edge at the pin. In the same run ``clk_scan`` reaches its
+port registers at a mean of 426.5, 324.3 and 265.5 ps.
 
 The least slack of each port group, in ps, setup and hold, from the same port timing run as the arrivals above:
 
@@ -542,29 +554,29 @@ The least slack of each port group, in ps, setup and hold, from the same port ti
      - TT
      - FF
    * - west in
-     - +84.0 / +190.8
-     - +213.0 / +131.4
-     - +281.2 / +91.8
+     - +110.8 / +138.5
+     - +217.2 / +97.0
+     - +274.8 / +71.4
    * - west out
-     - +96.1 / +145.9
-     - +208.3 / +94.0
-     - +269.4 / +65.7
+     - +59.2 / +192.7
+     - +187.6 / +122.7
+     - +241.8 / +83.0
    * - east in
-     - +78.6 / +163.4
-     - +186.9 / +108.8
-     - +243.4 / +78.0
+     - +81.4 / +148.5
+     - +182.7 / +92.3
+     - +241.1 / +62.7
    * - east out
-     - +100.0 / +88.9
-     - +181.7 / +58.2
-     - +225.4 / +41.0
+     - +53.7 / +135.9
+     - +153.4 / +85.2
+     - +203.5 / +55.9
    * - path loss in
-     - +84.1 / +156.8
-     - +195.2 / +98.0
-     - +256.5 / +67.2
+     - +102.7 / +142.5
+     - +210.6 / +88.2
+     - +269.3 / +58.4
 
-On the parasitics of sign-off run 4 the same script gives figures within 10.6 ps of these at SS and FF. The largest
-difference is the west outputs' hold at SS (+135.3 ps there), and the least hold at FF is then +40.0 ps at the east
-outputs. The setup and hold figures already include the 25 ps and 8 ps uncertainties.
+On the sign-off extraction the same script gives figures within 14.6 ps of these at SS and FF (``make acceptance``
+runs it there). The largest difference is the west outputs' setup at FF (+256.4 ps there), and the least hold at FF
+is then +51.5 ps at the east outputs. The setup and hold figures already include the 25 ps and 8 ps uncertainties.
 
 PLL reference and supply pair
 =============================
@@ -684,11 +696,9 @@ IR-drop share
 =============
 
 The block's analysis is static, at 0.7 V, with the workload's activity at TT and ideal sources at the feed points.
-The ``VDD`` and ``VSS`` figures come from sign-off run 4. The PLL pair's come from the sign-off IR check alone on the
-same layout with the feed points of the PLL pair's two bumps (see Bumps and feed points), which replaced run 4's
-points on all four straps of each net (0.26% and 0.69% there).
-It adds 1.5 mW on each 256x32, 1.2 mW on each 128x64 and 2.5 mW on the PLL to what the macros' Liberty views give.
-Because the SRAM views are typical only, every figure in this section is an estimate.
+The figures come from the sign-off run, with the PLL pair's feed points under its two bumps (see Bumps and feed
+points). It adds 1.5 mW on each 256x32, 1.2 mW on each 128x64 and 2.5 mW on the PLL to what the macros' Liberty
+views give. Because the SRAM views are typical only, every figure in this section is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -700,15 +710,15 @@ Because the SRAM views are typical only, every figure in this section is an esti
      - limit
      - left for the chip
    * - ``VDD``
-     - 9.93 mV, 1.42%
-     - upstream stall buffer, (271.1, 19.1)
+     - 10.10 mV, 1.44%
+     - beside the upstream stall buffers, (276.9, 33.8)
      - 14 mV, 2%
-     - 4.07 mV, 0.58%
+     - 3.90 mV, 0.56%
    * - ``VSS``
-     - 12.72 mV, 1.82%
-     - beside the downstream stall buffers, (4.9, 32.4)
+     - 13.29 mV, 1.90%
+     - beside the downstream stall buffers, (5.6, 34.0)
      - 14 mV, 2%
-     - 1.28 mV, 0.18%
+     - 0.71 mV, 0.10%
    * - ``VDD_PLL``
      - 1.33 mV, 0.19%
      - PLL, (79.4, 32.2)
@@ -722,9 +732,9 @@ Because the SRAM views are typical only, every figure in this section is an esti
 
 The drops of the levels add. The cells and the PLL see the block's own drop plus the drop of the package, the bumps
 and whatever the top puts above M9, so if the chip holds each net within 2% at the cells, its own share is the last
-column. On ``VSS`` that leaves 1.28 mV for the package, the bumps and the top together.
+column. On ``VSS`` that leaves 0.71 mV for the package, the bumps and the top together.
 
-The same run gives 166.4 mW for the block in the workload at TT, of which the SRAMs and the PLL take 137.2 mW (an
+The same run gives 166.5 mW for the block in the workload at TT, of which the SRAMs and the PLL take 137.2 mW (an
 estimate). That is about 234 mA on ``VDD`` and ``VSS`` and 3.6 mA on the PLL pair at 0.7 V.
 
 Resets
@@ -794,7 +804,7 @@ chain has an odd number of inversions from ``scan_in`` to ``scan_out``, so a bit
 asynchronously reset flops of the reset synchronizers and the lock release have no scan twin and stay off the chains.
 
 A load of the longest chain takes 1,409 shift cycles, 14.09 us at 100 MHz. The chains below come from
-scripts/scan_chains.tcl on the layout of commit 7777543, and the scan shift check on that layout passed
+scripts/scan_chains.tcl on the release 1.0 layout, and the scan shift check on that layout passes
 (``SCAN SHIFT PASS: 16 chains, longest 1409``).
 
 .. list-table::
@@ -1006,11 +1016,11 @@ Each Liberty file joins three parts, all written from the routed layout with tha
   of the block's timing.
 
 The BUFx4 on ``clk_reg`` and ``clk_scan`` stays in those measured arcs. It delays the clock at its first load inside
-the block by the amounts below (``make clock_port_driver`` and ``make eco_clock_port_driver``, the same on the 1.0
-and 1.1 layouts). A top that creates these clocks on the block's pins, as the hand-off SDC does, sees the block's own
-slack. A top that times its own clock tree up to the pin counts its driver a second time, so it reads the hold of the
-register port's outputs (or of every output in shift mode) better by that amount, and their setup and the inputs'
-hold worse by it. Hold at the top should then keep that much margin on those outputs.
+the block by the amounts below (``make clock_port_driver`` on the 1.0 layout; ``make eco_clock_port_driver`` gives the
+1.1 layout's within 0.2 ps). A top that creates these clocks on the block's pins, as the hand-off SDC does, sees the
+block's own slack. A top that times its own clock tree up to the pin counts its driver a second time, so it reads the
+hold of the register port's outputs (or of every output in shift mode) better by that amount, and their setup and the
+inputs' hold worse by it. Hold at the top should then keep that much margin on those outputs.
 
 .. list-table::
    :header-rows: 1
@@ -1021,12 +1031,12 @@ hold worse by it. Hold at the top should then keep that much margin on those out
      - TT
      - FF
    * - ``clk_reg`` (functional)
-     - 2.6 ps
-     - 1.8 ps
-     - 1.4 ps
+     - 3.9 ps
+     - 2.7 ps
+     - 2.0 ps
    * - ``clk_scan`` (shift)
-     - 6.4 ps
-     - 4.6 ps
+     - 6.5 ps
+     - 4.7 ps
      - 3.5 ps
 
 ``test_mode`` and ``scan_en`` are straps and carry no arcs. The arcs already hold the block's own derates and clock
@@ -1049,12 +1059,12 @@ the view leaves out the delay of the neighbour's driver into the port's wire ins
 own timing counts (5.3 ps at SS into the heaviest stream or path-loss pin, 3.4 fF), and table interpolation in slew
 and load adds up to 2 ps. Outputs whose budgets count from a register inside the block may also fall further below
 the block: the block's own timing credits the clock path that the launching registers share with that register,
-which no view at the pins can carry. That allowance is 16 ps for the register port's outputs in functional mode
-(13.1 ps measured at SS) and 36 ps for the stream and scan outputs in shift mode, where every budget counts from the
-mean arrival of ``clk_scan`` (21.6 ps measured at SS, 32.3 ps on the scan outputs' hold). A view more optimistic than
-the block by over 8 ps always fails.
+which no view at the pins can carry. That allowance is 22 ps for the register port's outputs in functional mode
+(19.7 ps measured at SS) and 36 ps for the stream and scan outputs in shift mode, where every budget counts from the
+mean arrival of ``clk_scan`` (25.3 ps measured at SS). A view more optimistic than the block by over 8 ps always
+fails.
 
-On the layout of commit 7777543 the check passed with these differences (view minus block, in ps):
+On the release 1.0 layout the check passes with these differences (view minus block, in ps):
 
 .. list-table::
    :header-rows: 1
@@ -1070,86 +1080,86 @@ On the layout of commit 7777543 the check passed with these differences (view mi
      - shift FF setup
      - shift FF hold
    * - west inputs
-     - +3.3
-     - -1.3
-     - +1.6
-     - -0.6
-     - +2.4
-     - -2.0
-     - +2.3
-     - 0.0
-   * - west outputs
-     - +0.8
-     - 0.0
-     - +1.6
-     - 0.0
-     - -21.5
-     - -21.6
-     - -11.8
-     - -11.8
-   * - east inputs
-     - +1.0
+     - +2.8
+     - -3.0
+     - +1.3
      - -0.9
-     - +0.6
-     - -0.5
-     - +0.2
-     - -1.7
-     - +1.4
-     - +0.1
-   * - east outputs
-     - -0.2
-     - 0.0
-     - 0.0
-     - 0.0
-     - -21.6
-     - -21.6
-     - -11.8
-     - -11.8
-   * - path loss
-     - +4.7
-     - -1.9
-     - +2.2
-     - -1.7
      - +3.9
-     - -2.7
-     - +2.9
-     - -1.2
+     - +0.8
+     - +1.3
+     - -0.6
+   * - west outputs
+     - +1.3
+     - 0.0
+     - 0.0
+     - 0.0
+     - -25.3
+     - -25.2
+     - -13.7
+     - -13.7
+   * - east inputs
+     - +2.2
+     - -2.0
+     - +1.1
+     - -0.7
+     - +4.3
+     - -0.1
+     - +1.1
+     - -0.7
+   * - east outputs
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - -25.3
+     - -25.2
+     - -13.6
+     - -13.6
+   * - path loss
+     - +3.1
+     - -3.0
+     - +1.5
+     - -1.4
+     - +5.2
+     - -1.0
+     - +1.4
+     - -1.3
    * - register inputs
      - +2.7
-     - -2.9
-     - +1.3
-     - -1.3
-     - +1.8
-     - -3.7
-     - +2.0
-     - -0.7
+     - -2.8
+     - +0.8
+     - -1.4
+     - +4.8
+     - -0.8
+     - +0.7
+     - -1.4
    * - register outputs
-     - -13.1
-     - -13.1
-     - -6.8
-     - -6.8
-     - -5.3
-     - -5.3
-     - -1.5
-     - -1.5
+     - -19.7
+     - -14.1
+     - -7.3
+     - -7.3
+     - -2.4
+     - -2.4
+     - -2.2
+     - -2.2
    * - scan inputs
      -
      -
      -
      -
-     - +1.7
-     - -4.4
-     - +1.9
-     - -1.2
+     - +5.2
+     - -0.1
+     - +1.3
+     - -1.1
    * - scan outputs
      -
      -
      -
      -
-     - -21.6
-     - -32.3
-     - -11.8
-     - -11.8
+     - -25.3
+     - -25.2
+     - -13.6
+     - -13.6
 
 In shift mode the reset pins reach the outputs under their own bound alone, which the hand-off SDC leaves to the
 top's reset distribution, so the block's side counts only clocked paths there.

@@ -875,7 +875,7 @@ the patch in ``eco/``) at ``BRIDGES`` 28, unchanged, and the grade is reached by
 placement, the clock tree, threshold voltages and the power grid). A path that cannot be closed without an RTL change
 is reported with its paths and not changed. The grade is signed off as ``stirling_vse_1300`` with separate locked
 limits, and its flow settings and build folder are separate from those of the releases, so the release 1.0 and 1.1
-builds still give their final databases (DEF checksums 9d3a1d98fd3d and 462f1ad93b10).
+builds still give their final databases (DEF checksums 753f1e09693d and d88306f11c53).
 
 The interface specification holds for the grade as written. Its figures in block clock cycles are unchanged, and
 those in time only shorten. The register port's watchdog of 64 ``clk_reg`` cycles (320 ns) still outlasts the longest
@@ -908,8 +908,9 @@ Clocks of the grade
 The budgets, the uncertainties (25 ps setup, 8 ps hold), the 5% OCV and the 10% derate of the SRAM views keep their
 release 1.0 values in picoseconds. Setup is timed at SS and hold at SS and FF. The insertion delay from the PLL output
 stays within 380 ps on the tree and budget of Clock tree (350 ps planned, and 335.0 ps measured in release 1.0 and
-334.7 ps in release 1.1, with the late derate). The constraints bound the ``clk_reg`` and ``clk_ref`` crossings into
-``clk`` and the assertion of ``rst_n`` to one ``clk`` period, so these bounds tighten to 769.2 ps with it.
+334.7 ps in release 1.1 on the layouts of commits 7777543 and 4017df7, with the late derate). The constraints bound
+the ``clk_reg`` and ``clk_ref`` crossings into ``clk`` and the assertion of ``rst_n`` to one ``clk`` period, so these
+bounds tighten to 769.2 ps with it.
 
 Divider and frequency monitor
 -----------------------------
@@ -1022,9 +1023,9 @@ about 18 ps within one tap (180 ps of tree on each side) and 20 to 25 ps across 
    * - logic and wire
      - about 570
 
-Timed at 769.2 ps, the release 1.1 layout (+10.5 ps at 833.3 ps) would miss by about 54 ps on its worst register
-path, and the release 1.0 layout (+52.5 ps) by about 12 ps. The grade is therefore a new layout and not a release
-timed again.
+Timed at 769.2 ps, the release 1.1 ECO layout of commit 4017df7 (+10.5 ps at 833.3 ps) would miss by about 54 ps on
+its worst register path, and the release 1.0 layout of commit 7777543 (+52.5 ps) by about 12 ps. The grade is
+therefore a new layout and not a release timed again.
 
 A read of a ``fakeram7_256x32`` or a ``fakeregfile_128x64`` launches from the macro's clock pin. Both views give 218
 ps from clock to output at every slew and load, and the 10% derate of the typical-only views takes the place of the
@@ -1138,10 +1139,10 @@ of Timing budget.
      - about 340
      - about 260
 
-Release 1.1 met the port budgets with 69.9 ps to spare on its worst group (east inputs at SS), so the same paths
-would keep about 6 ps at 769.2 ps. The port registers and the clock taps that feed them and the forwarded clocks
-therefore need work of their own, and the port paths are the first to take SLVT cells. The register port (2.25 ns
-on the 5 ns ``clk_reg``) and the scan ports (2 ns on 10 ns) are unchanged, with the margins of release 1.0.
+The release 1.1 ECO layout met the port budgets with 69.9 ps to spare on its worst group (east inputs at SS), so the
+same paths would keep about 6 ps at 769.2 ps. The port registers and the clock taps that feed them and the forwarded
+clocks therefore need work of their own, and the port paths are the first to take SLVT cells. The register port (2.25
+ns on the 5 ns ``clk_reg``) and the scan ports (2 ns on 10 ns) are unchanged, with the margins of release 1.0.
 
 Threshold voltage
 -----------------
@@ -1175,9 +1176,9 @@ input slew.
      - 25.6
 
 An SLVT flop launching a short path takes about 7 ps off its hold slack and every SLVT buffer on it about 4 ps,
-against the +12.3 ps at FF of both releases. Hold is therefore repaired at SS and FF together, as in release 1.0,
-with 15 ps of margin at the clock-tree and routing stages, 20 ps on the clock gates' enables, and 10 ps on sign-off's
-extraction in the last repair.
+against the +12.3 ps at FF of both releases on those layouts. Hold is therefore repaired at SS and FF together, as in
+release 1.0, with 15 ps of margin at the clock-tree and routing stages, 20 ps on the clock gates' enables, and 10 ps
+on sign-off's extraction in the last repair.
 
 IR drop at 1.3 GHz
 ------------------
@@ -1186,8 +1187,8 @@ Sign-off runs the workload at the SDC's period, so the static IR drop grows with
 power that the SRAMs' Liberty views give scale with frequency, and the specified figures (1.5 mW a 256x32, 1.2 mW a
 128x64, 2.5 mW for the PLL) do not. The worst place of ``VSS`` and of ``VDD`` lies beside a stall-buffer register
 file, where 6.4 of the 7.6 mW of each register file scale, so the drop there grows by a factor of (1.2 + 6.4 x 13/12)
-/ 7.6 = 1.070. The whole block then draws about 177 mW where release 1.0 drew 166.4 mW. These figures rest on the
-typical-only SRAM views and are estimates.
+/ 7.6 = 1.070. The whole block then draws about 177 mW where release 1.0 drew 166.4 mW on the layout of commit
+7777543. These figures rest on the typical-only SRAM views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -1219,11 +1220,11 @@ On ``VSS`` that needs the drop at its worst place about 8% lower than the 1.0 gr
 stays as in release 1.0.
 
 The M9 straps are the abstract's power pins and stay as in release 1.0, and the grid is changed only where the drop
-arises. The worst ``VSS`` place of release 1.0, at (4.9, 32.4), lay beside the downstream stall buffers' register-file
-pair, up to 17 um of M8 from the nearest ``VSS`` bump column, and that current reaches M9 along the east-west layers.
-The pair is therefore first centred on x = 21.41 um, the boundary between a ``VDD`` and a ``VSS`` bump column, so that
-each net has M9 straps over one of its two macros. M8, M5 and M6 are strengthened, in the order of the table, only if
-the IR figures of the grade's layout leave a net over its target.
+arises. The worst ``VSS`` place of release 1.0 on that layout, at (4.9, 32.4), lay beside the downstream stall
+buffers' register-file pair, up to 17 um of M8 from the nearest ``VSS`` bump column, and that current reaches M9 along
+the east-west layers. The pair is therefore first centred on x = 21.41 um, the boundary between a ``VDD`` and a
+``VSS`` bump column, so that each net has M9 straps over one of its two macros. M8, M5 and M6 are strengthened, in the
+order of the table, only if the IR figures of the grade's layout leave a net over its target.
 
 .. list-table::
    :header-rows: 1
@@ -1295,8 +1296,8 @@ gives it a separate slot. The main design stays at 28 bridges. The derivative's 
 (``rtl/`` with the patch in ``eco/``) with ``BRIDGES`` set to 40 on the copy, and nothing else changed. It is signed
 off as ``stirling_vse_40`` with separate locked limits. Its copy (build/derivative/src), layout
 (build/derivative/layout), make rules (derivative/derivative.mk) and flow settings (derivative/flow.tcl) are its own,
-so that the builds of releases 1.0, 1.1 and 2.0 give the same final databases as before (DEF checksums 9d3a1d98fd3d,
-462f1ad93b10 and 81ad6e08658c).
+so that the builds of releases 1.0, 1.1 and 2.0 give the same final databases as before (DEF checksums 753f1e09693d,
+d88306f11c53 and 5ede8ae38502).
 
 Every target of release 1.0 holds unchanged: setup at SS with 5% OCV and 25 ps of uncertainty, hold at SS and FF with
 8 ps, the stream and path-loss budgets from ``clk_west`` and ``clk_east`` at the pin and the register port's 2.25 ns,
@@ -1355,7 +1356,7 @@ release 1.0 (standard cells, taps and macros over the core area).
      - release 1.0
      - release 3.0
    * - standard cells
-     - 12,977.4
+     - 12,987.6
      - 16,586.8
    * - taps (6,769 and 8,318)
      - 197.4
@@ -1373,7 +1374,7 @@ release 1.0 (standard cells, taps and macros over the core area).
      - 1,600.0
      - 1,600.0
    * - total
-     - 23,623.0
+     - 23,633.3
      - 29,384.3
    * - rows of 0.27 um
      - 507
@@ -1382,7 +1383,7 @@ release 1.0 (standard cells, taps and macros over the core area).
      - 278.10 x 136.89
      - 309.96 x 152.82
    * - starting utilization
-     - 62.05%
+     - 62.08%
      - 62.03%
    * - die at 2:1 with a 2.16 um margin (um)
      - 282.42 x 141.21
@@ -1687,8 +1688,8 @@ register-file pair and is not bounded by the mean. The review's figure stays the
      - VSS
      - source
    * - release 1.0 at 1.2 GHz, downstream pair at the west end
-     - 1.42%
-     - 1.82%
+     - 1.44%
+     - 1.90%
      - sign-off
    * - the same grid and placement with 8% more current density
      - about 1.53%
@@ -1696,7 +1697,7 @@ register-file pair and is not bounded by the mean. The review's figure stays the
      - estimate
    * - release 2.0 at 1.3 GHz, downstream pair centred on x = 21.41 um
      - 1.51%
-     - 1.38%
+     - 1.56%
      - sign-off
    * - release 3.0 target
      - at most 1.8%
@@ -1721,7 +1722,7 @@ Insertion delay
 
 The clock tree keeps the structure and budget of Clock tree, 350 ps planned against the limit of 380 ps from the PLL
 output. The trunk runs about 10 um further each way on the larger die, about 5 ps at SS, so the insertion is expected
-near 340 ps with the late derate, against 335.0 ps in release 1.0 and 334.7 ps in release 1.1 (estimate). The tree
+near 340 ps with the late derate, against 331.9 ps in release 1.0 and 379.1 ps in release 1.1 (estimate). The tree
 below the taps clocks 24% more registers.
 
 Scan chains
@@ -1742,9 +1743,9 @@ constraints (runs/derivative_40.rst). Two settings of the derivative's own close
 - The ECO stage's hold repair keeps setup (``hold_keeps_setup``). Free to break setup, it padded the stem that
   carries ``dn_rx_valid`` to the up buffers' input register and to the clock-gate enables of their write side,
   and left the register 8.7 ps short.
-- The block clock's buffers and inverters take SLVT in the ECO stage (``clock_slvt``, 1,276 cells). The larger
+- The block clock's buffers and inverters take SLVT in the ECO stage (``clock_slvt``, 952 cells). The larger
   die's branches and the extra registers put the tree about 35 ps behind release 1.0's, at 399.0 ps with the late
-  derate, and the swap brings the latest arrival to 348.0 ps.
+  derate, and the swap brings the latest arrival to 349.2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1755,31 +1756,32 @@ constraints (runs/derivative_40.rst). Two settings of the derivative's own close
      - release 3.0
    * - setup at SS / TT / FF (ps)
      - at least 0
-     - +38.2 / +169.6 / +227.6
+     - +26.9 / +155.2 / +209.9
    * - hold at SS / TT / FF (ps)
      - at least 0
-     - +36.6 / +22.7 / +9.8
+     - +40.6 / +24.6 / +10.3
    * - insertion from the PLL output, late derate (ps)
      - at most 380
-     - 348.0
+     - 349.2
    * - port skew (ps)
      - at most 41.7
-     - 35.2
+     - 26.8
    * - IR drop VDD / VSS / VDD_PLL / VSS_PLL
      - 2%, planned 1.8%
-     - 1.16% / 1.46% / 0.19% / 0.23%
+     - 1.22% / 1.33% / 0.19% / 0.23%
    * - SLVT share
      - at most 32%
-     - 1.0%
+     - 0.8%
    * - power with the workload (mW)
      -
-     - 202.7
+     - 199.0
    * - utilization after placement and repair
      -
-     - 72.3%
+     - 71.7%
 
-The figures are those of the derivative's sign-off run on the layout of commit 703a3cd and of its own checks on the
-same layout.
+The insertion and SLVT figures are those of the derivative's own checks, and the others those of its sign-off run, on
+the layout of commit 0e7e97d (final DEF checksum 68b4832aff9f). That run failed one item, the port buffer of
+``rst_n``, whose net also reaches ``u_clock_reset.u_ref_reset_mux`` directly (runs/routing_faults.rst).
 
 Resources
 ---------
