@@ -263,6 +263,72 @@ something.
      - 0
      - 314.28 x 157.14
      - the 40-bridge derivative
+   * - release 1.0, first form of the routing mend
+     - uncommitted
+     - 28
+     - global route
+     - +8.2 (global route)
+     - 0
+     - +8.3 (FF, global route)
+     - 1 gcell
+     - 
+     - 282.42 x 141.21
+     - routing faults
+   * - release 1.0 after the routing mend
+     - 06be82e
+     - 28
+     - GDS
+     - +19.2 (flow)
+     - 0
+     - +9.1 (FF, flow)
+     - 0
+     - 0
+     - 282.42 x 141.21
+     - routing faults
+   * - release 1.1 as the Link Disable ECO on that database
+     - 1.1 copy of 06be82e
+     - 28
+     - GDS
+     - -67.8 (sign-off extraction)
+     - -1.54
+     - +10.3 (FF)
+     - 
+     - 0
+     - 282.42 x 141.21
+     - routing faults
+   * - release 1.1 by the release flow
+     - 1.1 copy of 08665bb
+     - 28
+     - GDS
+     - +15.9 (flow)
+     - 0
+     - +10.9 (FF, flow)
+     - 0
+     - 0
+     - 282.42 x 141.21
+     - routing faults
+   * - grade after the routing mend, release 2.0
+     - grade copy of 06be82e
+     - 28
+     - GDS
+     - +30.7 (flow, sign-off extraction)
+     - 0
+     - +10.2 (FF, flow)
+     - 0
+     - 0
+     - 282.42 x 141.21
+     - routing faults
+   * - derivative after the routing mend, release 3.0
+     - derivative copy of 06be82e
+     - 40
+     - GDS
+     - +26.8 (flow, sign-off extraction)
+     - 0
+     - +10.3 (FF, flow)
+     - 0
+     - 0
+     - 314.28 x 157.14
+     - routing faults
 
 The release run rebuilt the layout of the fourth sign-off run exactly (final DEF checksum 645bdeb53611), so its flow
 figures are those of that row. The run with fixed pins rebuilt it again from the floorplan, equal but for the status
@@ -274,8 +340,12 @@ draw leave the ports unchanged.
 
 The grade's rows are the 1.3 GHz layouts of the release 1.1 RTL (RTL column: the grade's copy), each at 769.2 ps;
 their sign-off figures come from the sign-off command's timing group on that layout. Run G's layout is the one
-that the flow of commit 8d39c93 rebuilds (final DEF checksum 81ad6e08658c).
+that the flow of commit 8d39c93 built (final DEF checksum 81ad6e08658c).
 
 The derivative's rows are layouts of the release 1.1 RTL at ``BRIDGES`` 40 (RTL column: the derivative's copy) at
-833.3 ps in its own outline. Run C's layout is the one that derivative/flow.tcl rebuilds (final DEF checksum
-df415e856bac).
+833.3 ps in its own outline. Run C's layout is the one that derivative/flow.tcl built at commit 703a3cd (final DEF
+checksum df415e856bac).
+
+The last six rows are the runs after the mend of the two routing faults (runs/routing_faults.rst). The layouts of
+the four releases that the tree builds are theirs: final DEF checksums 753f1e09693d (1.0), d88306f11c53 (1.1),
+5ede8ae38502 (2.0) and 68b4832aff9f (3.0). Their sign-off figures are in runs/signoff.csv.
