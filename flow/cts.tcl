@@ -3,6 +3,7 @@ set results $::env(RESULTS_DIR)
 
 read_db $results/3_place.odb
 source $flow_dir/libraries.tcl
+source $flow_dir/port_buffers.tcl
 read_sdc $::env(SDC_FILE)
 
 set block [ord::get_db_block]
@@ -827,6 +828,7 @@ foreach net $other_roots {
 repair_timing -setup
 repair_timing -hold -hold_margin 15 -allow_setup_violations
 repair_timing -setup
+restore_port_buffers cts
 detailed_placement
 check_placement -report_file_name $results/4_cts_check.txt
 

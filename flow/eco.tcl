@@ -4,6 +4,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 
 read_db $results/5_route.odb
 source $flow_dir/libraries.tcl
+source $flow_dir/port_buffers.tcl
 source $::env(POST_CTS_SDC)
 
 # the last hold misses, repaired on the routed database's wires as the open extractor gives them,
@@ -194,6 +195,7 @@ if {[flow_setting hold_keeps_setup 0]} {
 } else {
   repair_timing -hold -hold_margin 10 -allow_setup_violations
 }
+restore_port_buffers eco
 detailed_placement
 global_route -end_incremental
 

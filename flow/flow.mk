@@ -72,10 +72,12 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_place.stamp
 # the stages after placement time the built tree with the constraints read again
 POST_CTS_SDC ?= constraints/after_cts.tcl
 LATE_SDC = $(POST_CTS_SDC) $(PLACE_SDC) $(wildcard constraints/func/*.sdc constraints/*.sdc) $(FLOW_SETTINGS)
-CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(PLL_LIBS) $(LATE_SDC) flow/cts.tcl flow/libraries.tcl tools/router_hooks.tcl
-ROUTE_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(PLL_LIBS) $(LATE_SDC) flow/route.tcl flow/libraries.tcl tools/router_hooks.tcl
+CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(PLL_LIBS) $(LATE_SDC) flow/cts.tcl flow/libraries.tcl tools/router_hooks.tcl \
+  flow/port_buffers.tcl
+ROUTE_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(PLL_LIBS) $(LATE_SDC) flow/route.tcl flow/libraries.tcl tools/router_hooks.tcl \
+  flow/port_buffers.tcl
 ECO_INPUTS = $(FLOW_RESULTS)/5_route.odb $(PLL_LIBS) $(LATE_SDC) flow/eco.tcl flow/extract.tcl flow/libraries.tcl \
-  tools/router_hooks.tcl
+  tools/router_hooks.tcl flow/port_buffers.tcl
 FINAL_INPUTS = $(FLOW_RESULTS)/5_eco.odb $(PLL_LIBS) $(LATE_SDC) flow/finish.tcl flow/libraries.tcl tools/router_hooks.tcl
 
 $(FLOW_RESULTS)/4_cts.stamp: $(CTS_INPUTS) flow_inputs_changed

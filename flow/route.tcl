@@ -4,6 +4,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 
 read_db $results/4_cts.odb
 source $flow_dir/libraries.tcl
+source $flow_dir/port_buffers.tcl
 source $::env(POST_CTS_SDC)
 
 # signals on m2 to m7, and the clock trunk from the mux to the taps on m6 and m7
@@ -100,6 +101,7 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name gate_hold -net_name gate_hold
   }
 }
+restore_port_buffers route
 detailed_placement
 
 # the router writes its congestion report only where gcells overflow, but it also writes the markers
