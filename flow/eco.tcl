@@ -190,33 +190,56 @@ if {$setup_margin ne ""} {
 }
 # a layout whose port inputs fan out to clock-gate enables keeps the hold repair from taking the setup slack of
 # those inputs, which it spent on padding the shared stem
-if {[flow_setting hold_keeps_setup 0]} {
-  repair_timing -hold -hold_margin 10
-} else {
-  repair_timing -hold -hold_margin 10 -allow_setup_violations
+proc eco_hold_repair {} {
+  if {[flow_setting hold_keeps_setup 0]} {
+    repair_timing -hold -hold_margin 10
+  } else {
+    repair_timing -hold -hold_margin 10 -allow_setup_violations
+  }
 }
-restore_port_buffers eco
-detailed_placement
-global_route -end_incremental
+eco_hold_repair
 
-# only the nets that the repair touched are routed again
-set route_options [expr {[info exists ::env(ROUTE_OPTIONS)] ? $::env(ROUTE_OPTIONS) : ""}]
-set_thread_count 8
-detailed_route -output_drc $results/5_eco_drc.rpt -verbose 1 {*}$route_options
-set_thread_count 4
-check_placement -report_file_name $results/5_eco_check.txt
+# only the nets that the repair touched are routed again; the stage's database, its timing on the router's
+# extraction and its router violations are written after each round
+proc eco_route_and_write {} {
+  global results platform
+  restore_port_buffers eco
+  detailed_placement
+  global_route -end_incremental
+  set route_options [expr {[info exists ::env(ROUTE_OPTIONS)] ? $::env(ROUTE_OPTIONS) : ""}]
+  set_thread_count 8
+  detailed_route -output_drc $results/5_eco_drc.rpt -verbose 1 {*}$route_options
+  set_thread_count 4
+  check_placement -report_file_name $results/5_eco_check.txt
 
-write_db $results/5_eco.odb
-write_def $results/5_eco.def
+  write_db $results/5_eco.odb
+  write_def $results/5_eco.def
 
-extract_for_timing $platform/rcx_patterns.rules
-set file [open $results/5_eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $file]]
-close $file
-set report [open $results/5_eco.txt w]
-write_timing $report
-puts $report "drc_violations $violations"
-close $report
+  extract_for_timing $platform/rcx_patterns.rules
+  set file [open $results/5_eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  set report [open $results/5_eco.txt w]
+  write_timing $report
+  puts $report "drc_violations $violations"
+  close $report
+}
+eco_route_and_write
+
+# the repair above times the nets that it adds or changes by estimate. release 3.0's register-port inputs in
+# shift mode came out of its routing 0.9 ps short of hold at the slow corner, which sign-off found too, after the
+# repair had seen them above its margin. a layout that misses hold on the router's extraction of the routed
+# repair is repaired once more on that extraction, and the nets touched are routed again; one that meets hold
+# here is left as it is.
+set hold_round 0
+while {min([corner_slack slow min], [corner_slack fast min]) < 0.0 && $hold_round < 2} {
+  incr hold_round
+  puts [format "eco: hold %.1f ps at the slow corner and %.1f ps at the fast one after routing, round %d" \
+    [corner_slack slow min] [corner_slack fast min] $hold_round]
+  global_route -start_incremental
+  eco_hold_repair
+  eco_route_and_write
+}
 report_wns
 report_tns
 report_worst_slack -min
