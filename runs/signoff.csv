@@ -45,20 +45,20 @@ stirling_vse_40,bench_downstream_latency_cycles,7
 stirling_vse_40,bench_upstream_flits_per_cycle,1
 stirling_vse_40,bench_upstream_latency_cycles,7
 stirling_vse_40,bench_window_hold_cycles,46
-stirling_vse_40,cell_area_um2,21154.3
+stirling_vse_40,cell_area_um2,21172.6
 stirling_vse_40,core_area_um2,47368.1
 stirling_vse_40,die_area_um2,49386
 stirling_vse_40,excepted_endpoints,24124
 stirling_vse_40,exceptions,22
-stirling_vse_40,hold_slack_ns,0.005754
+stirling_vse_40,hold_slack_ns,0.009033
 stirling_vse_40,max_delays_ns,15.8333
 stirling_vse_40,period_ns,10
-stirling_vse_40,power_mw,199.048
-stirling_vse_40,setup_slack_ns,0.02686
+stirling_vse_40,power_mw,199.028
+stirling_vse_40,setup_slack_ns,0.030379
 stirling_vse_40,synth_cells,102810
 stirling_vse_40,timed_endpoints,120722
 stirling_vse_40,window_hold_over_bridges,6
-stirling_vse_40,wire_length_um,1.12728e+06
+stirling_vse_40,wire_length_um,1.12736e+06
 stirling_vse_eco,bench_bridges,28
 stirling_vse_eco,bench_downstream_flits_per_cycle,1
 stirling_vse_eco,bench_downstream_latency_cycles,7

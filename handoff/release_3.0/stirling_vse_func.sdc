@@ -17,9 +17,9 @@ set vse $vse_instance
 # early and late arrival of each forwarded clock's rising edge at its pin, from the PLL output, and
 # of clk_reg at the register that the register port's budgets count from
 set vse_arrivals {
-  SS {289.22 339.22 273.37 319.39 128.00 148.82 125.59}
-  TT {236.99 277.24 223.25 260.87 92.87 108.09 91.21}
-  FF {209.36 244.79 197.19 230.43 73.07 84.75 71.87}
+  SS {289.14 338.70 272.71 318.08 128.49 149.37 126.09}
+  TT {236.74 276.58 222.14 259.11 93.16 108.40 91.53}
+  FF {208.93 243.89 195.74 228.18 73.30 85.00 72.13}
 }
 if {![dict exists $vse_arrivals $vse_corner]} {
   error "stirling_vse: vse_corner must be one of [dict keys $vse_arrivals]"

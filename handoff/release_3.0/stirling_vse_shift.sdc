@@ -15,9 +15,9 @@ set vse $vse_instance
 
 # early and late arrival of clk_scan at the register that the tester's budgets count from
 set vse_arrivals {
-  SS {415.88 488.55}
-  TT {324.25 377.60}
-  FF {271.51 317.59}
+  SS {405.51 474.03}
+  TT {311.89 365.76}
+  FF {261.20 305.03}
 }
 if {![dict exists $vse_arrivals $vse_corner]} {
   error "stirling_vse: vse_corner must be one of [dict keys $vse_arrivals]"
