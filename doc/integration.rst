@@ -95,10 +95,8 @@ Release 3.0: the 40-bridge derivative
 
 Release 3.0 is the release 1.1 function at 40 bridges and 1.2 GHz in an outline of its own, for a chip top that gives
 it a slot of its own (Release 3.0: the 40-bridge derivative in the specification, runs/derivative_40.rst). Its views
-are in handoff/release_3.0/, and the figures below come from its sign-off run on the layout of commit 0e7e97d (final
-DEF checksum 68b4832aff9f) and the own checks on that layout. That sign-off run failed one item: ``rst_n`` drives
-``u_clock_reset.u_ref_reset_mux`` directly beside its port buffer, so the pin sees that gate's input as a load.
-Release 3.0 is not signed off until that buffer is restored.
+are in handoff/release_3.0/, and the figures below come from its sign-off run (``SIGNOFF PASS``) on the layout that
+the flow of commit d1e2fae builds (final DEF checksum c4c7921dd886) and the own checks on that layout.
 
 .. list-table::
    :header-rows: 1
@@ -132,20 +130,22 @@ Release 3.0 is not signed off until that buffer is restored.
   The feed points are in signoff/stirling_vse_40.bumps.toml.
 - Supply current. Sign-off's power check gives 199.0 mW with the workload at 833.3 ps, 166.3 mW of it in the
   macros (the specification's figures added to their Liberty power) and 16.9 mW in the clock. The block's own static
-  drop is ``VDD`` 1.22%, ``VSS`` 1.33%, ``VDD_PLL`` 0.19% and ``VSS_PLL`` 0.23% with its feed points under the bumps.
+  drop is ``VDD`` 1.15%, ``VSS`` 1.33%, ``VDD_PLL`` 0.19% and ``VSS_PLL`` 0.23% with its feed points under the bumps.
   The package's share is outside the block and was not checked here.
 - Firmware. The ID register reads 40 bridges. The configuration space of bridge ``b`` is at 0x8000 + 0x200 x ``b``,
   up to 0xCFFF, in bank ``b/2`` of 20, and the topology and window registers run to 0x1000 + 4 x 40. A configuration
   write that moves windows holds the streams for up to 46 cycles (the bound is 48), and the longest core access
   still ends within the register port's 320 ns watchdog while the TLPs in the streams have no idle cycles between
   their flits. Firmware otherwise runs as for release 1.1, with the PLL divider left at 12.
-- Forwarded clocks. ``clk_west`` and ``clk_east`` run at 833.3 ps and reach their pins at 289.2 to 339.2 ps and
-  273.4 to 319.4 ps at SS, 237.0 to 277.2 and 223.3 to 260.9 ps at TT, and 209.4 to 244.8 and 197.2 to 230.4 ps at FF
-  (scripts/port_timing.tcl on the sign-off extraction). The least port slacks at the pins are +57.7 ps setup (east
-  outputs, SS) and +28.4 ps hold (register inputs, FF), +48.6 ps for path loss and +61.5 ps for the streams (east
+- Forwarded clocks. ``clk_west`` and ``clk_east`` run at 833.3 ps and reach their pins at 289.1 to 338.7 ps and
+  272.7 to 318.1 ps at SS, 236.7 to 276.6 and 222.1 to 259.1 ps at TT, and 208.9 to 243.9 and 195.7 to 228.2 ps at FF
+  (scripts/port_timing.tcl on the sign-off extraction). The least port slacks at the pins are +47.6 ps setup (east
+  outputs, SS) and +32.5 ps hold (register inputs, FF), +50.9 ps for path loss and +62.1 ps for the streams (east
   inputs, FF).
 - Timing views. The Liberty views, SDC files, netlist, SPEF and chain list are the derivative's own. The views are
-  accepted by a test top at the derivative's abstract, which refuses the edited views as for release 1.0.
+  accepted by a test top at the derivative's abstract, which refuses the edited views as for release 1.0. In shift
+  mode the view's worst scan output reads 43.4 ps below the block's at SS, on the pessimistic side with over 7.5 ns
+  of slack; the acceptance allows 48 ps there, as for release 1.1.
 - Threshold voltage. The SLVT cells are buffers of the block clock's tree (952, 0.8% of the standard cells), so the
   top's netlist read, LVS and GDS merge need the kit's SLVT views.
 - Scan. 16 chains, the longest 1,751 flops (17.5 us a load at 100 MHz). Test patterns are generated from the

@@ -1745,7 +1745,12 @@ constraints (runs/derivative_40.rst). Two settings of the derivative's own close
   and left the register 8.7 ps short.
 - The block clock's buffers and inverters take SLVT in the ECO stage (``clock_slvt``, 952 cells). The larger
   die's branches and the extra registers put the tree about 35 ps behind release 1.0's, at 399.0 ps with the late
-  derate, and the swap brings the latest arrival to 349.2 ps.
+  derate, and the swap brings the latest arrival to 347.9 ps.
+
+Two steps of the release flow act on the derivative alone, since the other releases never need them: the tree
+stage's repair had joined ``rst_n`` to a reset mux beside its port buffer, and the port gets its buffer back after
+that repair; and the ECO stage's routing left the register port's inputs 0.9 ps short of hold in shift mode, which
+its second hold round, on the routed repair's own extraction, repaired (runs/routing_faults.rst).
 
 .. list-table::
    :header-rows: 1
@@ -1756,19 +1761,19 @@ constraints (runs/derivative_40.rst). Two settings of the derivative's own close
      - release 3.0
    * - setup at SS / TT / FF (ps)
      - at least 0
-     - +26.9 / +155.2 / +209.9
+     - +30.4 / +149.4 / +205.3
    * - hold at SS / TT / FF (ps)
      - at least 0
-     - +40.6 / +24.6 / +10.3
+     - +39.9 / +24.7 / +13.2 (shift mode +12.3 / +17.7 / +9.0)
    * - insertion from the PLL output, late derate (ps)
      - at most 380
-     - 349.2
+     - 347.9
    * - port skew (ps)
      - at most 41.7
-     - 26.8
+     - 29.7
    * - IR drop VDD / VSS / VDD_PLL / VSS_PLL
      - 2%, planned 1.8%
-     - 1.22% / 1.33% / 0.19% / 0.23%
+     - 1.15% / 1.33% / 0.19% / 0.23%
    * - SLVT share
      - at most 32%
      - 0.8%
@@ -1779,9 +1784,8 @@ constraints (runs/derivative_40.rst). Two settings of the derivative's own close
      -
      - 71.7%
 
-The insertion and SLVT figures are those of the derivative's own checks, and the others those of its sign-off run, on
-the layout of commit 0e7e97d (final DEF checksum 68b4832aff9f). That run failed one item, the port buffer of
-``rst_n``, whose net also reaches ``u_clock_reset.u_ref_reset_mux`` directly (runs/routing_faults.rst).
+The insertion and SLVT figures are those of the derivative's own checks, and the others those of its sign-off run
+(``SIGNOFF PASS``), on the layout that the flow of commit d1e2fae builds (final DEF checksum c4c7921dd886).
 
 Resources
 ---------

@@ -318,13 +318,35 @@ something.
      - 0
      - 282.42 x 141.21
      - routing faults
-   * - derivative after the routing mend, release 3.0
+   * - derivative after the routing mend
      - derivative copy of 06be82e
      - 40
      - GDS
      - +26.8 (flow, sign-off extraction)
      - 0
      - +10.3 (FF, flow)
+     - 0
+     - 0
+     - 314.28 x 157.14
+     - routing faults
+   * - derivative with the rst_n port buffer
+     - derivative copy of fb71827
+     - 40
+     - GDS
+     - +23.2 (flow, sign-off extraction)
+     - 0
+     - +3.8 (SS, flow)
+     - 0
+     - 0
+     - 314.28 x 157.14
+     - routing faults
+   * - derivative with the second hold round, release 3.0
+     - derivative copy of fb71827
+     - 40
+     - GDS
+     - +23.2 (flow, sign-off extraction)
+     - 0
+     - +7.4 (FF, flow)
      - 0
      - 0
      - 314.28 x 157.14
@@ -346,6 +368,7 @@ The derivative's rows are layouts of the release 1.1 RTL at ``BRIDGES`` 40 (RTL 
 833.3 ps in its own outline. Run C's layout is the one that derivative/flow.tcl built at commit 703a3cd (final DEF
 checksum df415e856bac).
 
-The last six rows are the runs after the mend of the two routing faults (runs/routing_faults.rst). The layouts of
+The last eight rows are the runs after the mend of the two routing faults (runs/routing_faults.rst). The layouts of
 the four releases that the tree builds are theirs: final DEF checksums 753f1e09693d (1.0), d88306f11c53 (1.1),
-5ede8ae38502 (2.0) and 68b4832aff9f (3.0). Their sign-off figures are in runs/signoff.csv.
+5ede8ae38502 (2.0) and c4c7921dd886 (3.0). The flow of commit d1e2fae rebuilds the first three exactly. Their
+sign-off figures are in runs/signoff.csv.
