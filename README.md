@@ -22,29 +22,32 @@ Two routing faults of the configuration path, present since release 1.0, are men
 a host configuration read that raced a register-port topology or window write could be answered with the new
 state's completer ID on the old state's routing, and a bridge that named itself as parent was served as its own
 child. The bench additions that show both (tests/config_routing.patch, `make routing_tests` for release 1.0) fail
-on the RTL before the mend and pass after it. Every release was then laid out again, one run each, and judged in the
-project's checkout by one run of the sign-off command with `--record` (runs/routing_faults.rst). **Releases 1.0, 1.1
-and 2.0 are signed off. Release 3.0 is not:** its run failed one item of the electrical check, `port_buffers`, since
-the clock tree stage's repair joined `u_clock_reset.u_ref_reset_mux` to the bare `rst_n` port net beside the port's
-buffer. Every other check of that run passed.
+on the RTL before the mend and pass after it. Every release was then laid out again and judged in the project's
+checkout by a run of the sign-off command with `--record` (runs/routing_faults.rst). **All four releases are signed
+off.** Release 3.0's first layout failed one item, the port buffer of `rst_n`, whose net the clock
+tree stage's repair had joined to `u_clock_reset.u_ref_reset_mux`. The flow now gives every data port that a repair
+has left bare a buffer again after the tree, route and ECO stages' repairs (flow/port_buffers.tcl), and the ECO stage
+repairs hold once more on the routed repair's own extraction where hold is still missed, which the rebuilt 3.0
+needed at `reg_wdata[4]` in shift mode (its second layout missed hold there by 0.16 fs in sign-off). Its third
+layout passed; releases 1.0, 1.1 and 2.0 rebuild their signed-off layouts exactly under that flow.
 
 | release | configuration | final DEF (sha1) | verdict |
 |---|---|---|---|
 | 1.0 | signoff/stirling_vse.toml | 753f1e09693d | `SIGNOFF PASS stirling_vse: 29 passed` (not applicable: frozen, antenna, levels, faults, record) |
 | 1.1 | signoff/stirling_vse_eco.toml | d88306f11c53 | `SIGNOFF PASS stirling_vse_eco: 30 passed` (not applicable: antenna, levels, faults, record) |
 | 2.0 | signoff/stirling_vse_1300.toml | 5ede8ae38502 | `SIGNOFF PASS stirling_vse_1300: 30 passed` (not applicable: antenna, levels, faults, record) |
-| 3.0 | signoff/stirling_vse_40.toml | 68b4832aff9f | `SIGNOFF FAIL stirling_vse_40 (not signed off): 28 passed; failed: electrical` (not applicable: frozen, antenna, levels, faults, record) |
+| 3.0 | signoff/stirling_vse_40.toml | c4c7921dd886 | `SIGNOFF PASS stirling_vse_40: 29 passed` (not applicable: frozen, antenna, levels, faults, record) |
 
 `--record` writes each run's figures to runs/signoff.csv instead of comparing them, which is why the record check
 reads not applicable. No run with the release bars (`--release`) and no `make signoff` from a clean clone was made
 on these layouts. The runs of releases 1.0, 1.1 and 2.0 read the RTL before commit fb71827, which moves one
 continuous assignment of config_engine.sv below the declarations that it reads; the netlists synthesized from the
 RTL of that commit are byte-identical for all four releases, so the layouts are the same, and the run of release 3.0
-read it. The own checks of each release (flow, floorplan, insertion, port timing, keep-out, SLVT share on
-the final layout, abstract pins, reset X check, scan shift), its views and their acceptance and refused cases where
-the release has them, and its equivalence proofs passed on the same layouts in the checkout. `.ci/run` from a clean
-clone of commit 413ff68 in an empty environment (`env -i`, `PATH` only) passed `make ci` in 30 min 59 s and rebuilt
-the four final DEFs above exactly; the later commits change documents only.
+read it. The layouts are those that the flow of commit d1e2fae builds. The own checks of each release (flow,
+floorplan, insertion, port timing, keep-out, SLVT share on the final layout, abstract pins, reset X check, scan
+shift), its views and their acceptance and refused cases where the release has them, and its equivalence proofs
+passed on the same layouts in the checkout. `.ci/run` from a clean clone of commit fe1910e in an empty environment (`env -i`, `PATH` only) passed `make ci`
+in 31 min 19 s and rebuilt the four final DEFs above exactly.
 
 Release 1.1 is laid out by the release flow from the patched copy, in the 1.0 outline with the 1.0 pin table, and
 its abstract equals 1.0's. The Link Disable ECO on the rebuilt 1.0 database missed setup by 67.8 ps after its repair
@@ -53,7 +56,7 @@ its abstract equals 1.0's. The Link Disable ECO on the rebuilt 1.0 database miss
 
 ## Targets
 
-Figures come from the sign-off runs above on the layouts named there, which the tree builds from commit fb71827 on,
+Figures come from the sign-off runs above on the layouts named there, which the tree builds from commit d1e2fae on,
 the port slacks from scripts/port_timing.tcl, and the insertion, utilization and SLVT share from each release's own
 checks on the same layouts. The rows marked
 as estimates rest on the SRAM and register-file views, which are typical only (Stirling-VSE specification,
@@ -65,19 +68,19 @@ Memories).
 | throughput, each direction | 1.0 flit a cycle | 1.000 and 1.000 | 1.000 and 1.000 | 1.000 and 1.000 | 1.000 and 1.000 |
 | edge-to-edge latency | at most 9 cycles | 7 and 7 | 7 and 7 | 7 and 7 | 7 and 7 |
 | window hold | at most BRIDGES + 8 (36, and 48 at 40 bridges) | 34 | 34 | 34 | 46 (bound 48) |
-| setup, 5% OCV, 25 ps uncertainty (estimate) | slack >= 0 | +29.8 ps at SS (TT +158.3, FF +204.1); shift +2518.6 at SS; TNS 0 | +24.6 ps at SS (TT +170.6, FF +223.8); shift +2590.3 at SS; TNS 0 | +27.0 ps at SS (TT +138.4, FF +188.1) at 769.2 ps; shift +2540.8 at SS; TNS 0 | +26.9 ps at SS (TT +155.2, FF +209.9); shift +2463.5 at SS; TNS 0 |
-| hold, 8 ps uncertainty (estimate) | slack >= 0 | +39.7 / +23.8 / +9.9 ps at SS / TT / FF; least in shift mode +9.9 | +38.9 / +23.7 / +10.2 ps at SS / TT / FF; least in shift mode +10.2 | +27.0 / +15.9 / +10.2 ps at SS / TT / FF; least in shift mode +10.2 | +40.6 / +24.6 / +10.3 ps at SS / TT / FF; least in shift mode +5.8 |
-| stream and path-loss ports (estimate) | 333, 417 and 375 ps from clk_west or clk_east at the pin | +53.7 ps setup (SS, east outputs), +55.9 ps hold (FF, east outputs); register inputs +24.0 ps hold (FF) | +66.6 ps setup (SS, west outputs), +49.9 ps hold (FF, east outputs), path loss +49.7 ps; register inputs +36.8 ps hold (FF) | +27.0 ps setup (SS, west outputs), +44.2 ps hold (FF, west inputs) | +57.7 ps setup (SS), +61.5 ps hold (FF, east inputs), path loss +48.6 ps; register inputs +28.4 ps hold (FF) |
+| setup, 5% OCV, 25 ps uncertainty (estimate) | slack >= 0 | +29.8 ps at SS (TT +158.3, FF +204.1); shift +2518.6 at SS; TNS 0 | +24.6 ps at SS (TT +170.6, FF +223.8); shift +2590.3 at SS; TNS 0 | +27.0 ps at SS (TT +138.4, FF +188.1) at 769.2 ps; shift +2540.8 at SS; TNS 0 | +30.4 ps at SS (TT +149.4, FF +205.3); shift +2463.6 at SS; TNS 0 |
+| hold, 8 ps uncertainty (estimate) | slack >= 0 | +39.7 / +23.8 / +9.9 ps at SS / TT / FF; least in shift mode +9.9 | +38.9 / +23.7 / +10.2 ps at SS / TT / FF; least in shift mode +10.2 | +27.0 / +15.9 / +10.2 ps at SS / TT / FF; least in shift mode +10.2 | +39.9 / +24.7 / +13.2 ps at SS / TT / FF; least in shift mode +9.0 (FF) |
+| stream and path-loss ports (estimate) | 333, 417 and 375 ps from clk_west or clk_east at the pin | +53.7 ps setup (SS, east outputs), +55.9 ps hold (FF, east outputs); register inputs +24.0 ps hold (FF) | +66.6 ps setup (SS, west outputs), +49.9 ps hold (FF, east outputs), path loss +49.7 ps; register inputs +36.8 ps hold (FF) | +27.0 ps setup (SS, west outputs), +44.2 ps hold (FF, west inputs) | +47.6 ps setup (SS, east outputs), +62.1 ps hold (FF, east inputs), path loss +50.9 ps; register inputs +32.5 ps hold (FF) |
 | hand-off views | accepted by a test top at the outline | abstract, GDS, ports and SDC equal; port slacks within tolerance | the same; abstract equal to 1.0's | accepted at the 1.0 abstract; abstract equal to 1.0's in outline, signal and power pins | accepted at its own abstract |
 | outline, pins, pin order | unchanged after hand-off | frozen at RTL freeze | 0 changes against the 1.0 layout (sign-off frozen) | 0 changes against the 1.0 layout (sign-off frozen) | own outline fixed at the first synthesis; pins in the 1.0 order, edges and layers |
-| clock insertion from the PLL output | at most 380 ps | 331.9 ps with the late derate | 379.1 ps (at the down buffers' register file; next 346.2 ps) with the late derate | 325.0 ps with the late derate | 349.2 ps with the late derate |
+| clock insertion from the PLL output | at most 380 ps | 331.9 ps with the late derate | 379.1 ps (at the down buffers' register file; next 346.2 ps) with the late derate | 325.0 ps with the late derate | 347.9 ps with the late derate |
 | starting utilization | 62% | 62.08% | 62.17% | 62.28% | 62.11% |
 | SLVT share | at most 32% | 0.0% of cells | 0.0% of cells | 1.9% of cells (1,886, on paths within 40 ps of a miss) | 0.8% of cells (952 clock buffers) |
 | signal layers | M1 to M7 | M2 to M7 routed | M2 to M7 routed | M2 to M7 routed | M2 to M7 routed |
 | keep-out and PLL area | no cell within 5 um, no M1 to M6 shape over the PLL | clear | clear | clear | clear |
 | router violations | 0 | 0 | 0 | 0 | 0 |
 | DRC | no class beyond a stock block's | 0 | 0 | 0 | 0 |
-| static IR drop (estimate) | 2% on each net | VDD 1.44%, VSS 1.90%, VDD_PLL 0.19%, VSS_PLL 0.23% | VDD 1.42%, VSS 1.69%, VDD_PLL 0.19%, VSS_PLL 0.23% | VDD 1.51%, VSS 1.56%, VDD_PLL 0.19%, VSS_PLL 0.23% (own bar 1.8%) | VDD 1.22%, VSS 1.33%, VDD_PLL 0.19%, VSS_PLL 0.23% (own bar 1.8%) |
+| static IR drop (estimate) | 2% on each net | VDD 1.44%, VSS 1.90%, VDD_PLL 0.19%, VSS_PLL 0.23% | VDD 1.42%, VSS 1.69%, VDD_PLL 0.19%, VSS_PLL 0.23% | VDD 1.51%, VSS 1.56%, VDD_PLL 0.19%, VSS_PLL 0.23% (own bar 1.8%) | VDD 1.15%, VSS 1.33%, VDD_PLL 0.19%, VSS_PLL 0.23% (own bar 1.8%) |
 | power (estimate) |  | 166.5 mW (SRAMs and PLL 137.2 mW, leakage 3.4 mW) | 166.9 mW (SRAMs and PLL 137.2 mW, leakage 3.4 mW) | 176.9 mW (SRAMs and PLL 144.5 mW, leakage 3.4 mW) at 1.3 GHz | 199.0 mW (SRAMs and PLL 166.3 mW, leakage 4.2 mW) |
 | coverage |  | 98.2% lines, 96.9% branches | 98.2% lines, 97.1% branches | 98.2% lines, 97.1% branches | 98.2% lines, 97.1% branches |
 | mutants | sign-off's bars | 96.7% and 95.0% | 100.0% and 90.0% | 100.0% and 90.0% | 93.3% and 90.0% |
@@ -133,7 +136,8 @@ two protocol models (make model, doc/model_check.rst), the RTL with the two rout
 model and the self-checking testbench (twelve runs; the patched one with the link_disable run and the two bench
 additions), coverage, the mutant draws, constraints by mode, synthesis, the floorplan and power grid with the pins
 fixed from a committed pin table (flow/pins.csv, written once from the 1.0 abstract), scan with 16 chains and the
-scan shift check, the clock tree with its trunk and port taps, routing, the ECO stage, the GDS, the equivalence
+scan shift check, the clock tree with its trunk and port taps, routing, the port buffers given again after each
+repair stage, the ECO stage with its second hold round where hold is still missed, the GDS, the equivalence
 proofs, the hand-off views of the four releases and their acceptance, the SLVT share counted on each final layout,
 and every check of the sign-off command on each of the four layouts. For the 1.3 GHz grade: its plan and review (G-1
 to G-9), its test patch and bench at divider 13, the period from one setting, its layout with its own IR, clock and
@@ -142,10 +146,6 @@ to D-5), its outline, pin table and floorplan, its layout with the hold repair t
 tree, its views and their acceptance and its own checks.
 
 Open or thin:
-- Release 3.0 is not signed off: on its rebuilt layout `rst_n` drives `u_clock_reset.u_ref_reset_mux` directly
-  beside its buffer (`rebuffer1`), which sign-off's `port_buffers` item refuses. The join appears at the clock tree
-  stage (4_cts.def), after placement had left the port with its buffer alone, so a port buffer has to be restored
-  after that stage's repair and the derivative laid out and signed off again. That is not done.
 - The verdicts come from runs with `--record` in the project's checkout. No run with the release bars and no
   `make signoff` from a clean clone with an empty build folder was made on these layouts; the derivative's sign-off
   alone takes 75 to 90 minutes at four jobs, and that one command takes about four hours.
@@ -156,17 +156,19 @@ Open or thin:
 - Release 1.1's clock insertion is 379.1 ps with the late derate against the 380 ps limit, at the down buffers'
   register file, the next pin 346.2 ps.
 - The hand-off views are pessimistic by up to 19.7 ps on the register port's outputs of release 1.0 (the acceptance
-  allows 22 ps, as for the grade) and by 47.2 ps on the scan outputs' setup in shift mode on release 1.1 (48 ps
-  allowed there, 36 ps elsewhere), where the slack exceeds 7.5 ns.
+  allows 22 ps, as for the grade) and on the scan outputs' setup in shift mode by 47.2 ps on release 1.1 and 43.4 ps
+  on release 3.0 (48 ps allowed on both, 36 ps elsewhere), where the slack exceeds 7.5 ns.
 - Release 1.0's VSS drop is 1.90% against 2%, beside the down buffers' register files. Hold at FF has +9.9 ps in 1.0,
-  +10.2 ps in 1.1, +10.2 ps in the grade and +10.3 ps in the derivative.
+  +10.2 ps in 1.1, +10.2 ps in the grade and +13.2 ps in the derivative, whose least hold in shift mode is +9.0 ps
+  (FF, `up_rx_data[88]`).
 - The mutant draws keep survivors that proofs cover: down_pipe.sv:126 and window_walk.sv:246 in 1.0, and
   window_walk.sv:246 and config_engine.sv:656 (the Link Disable write, drawn at 655 before commit fb71827) in the
   copies of 1.1 and 2.0. `make mutant_proofs` proves the two of 1.0 (three proofs) and `make eco_mutant_proofs` those
   of the patched copy (five proofs); all passed. The proofs run outside CI.
 - Two mutants of the derivative's earlier draw survived (window_array.sv:361, id_remap.sv:210): both differ at their
   modules' ports and the locked testbench has no run that shows them (runs/mutant_proofs.rst). The draw on the rebuilt
-  derivative keeps them, beside down_pipe.sv:127 and window_walk.sv:246; `make deriv_mutant_proofs` was not run.
+  derivative keeps them, beside down_pipe.sv:127 and window_walk.sv:246, which `make deriv_mutant_proofs` proves:
+  its three proofs passed on the derivative's copy of the RTL of fb71827.
 - Release 1.1's proofs of the mutant at config_engine.sv:656 do not hold at 40 bridges, since a topology access can
   then reach dword 28.
 - The Link Disable ECO stages, kept outside the build and CI, do not close on the rebuilt 1.0 layout (67.8 ps short
