@@ -136,7 +136,7 @@ Sign-off
 
 Each release was judged in the project's checkout by one run with ``--record``, which writes the run's figures to
 runs/signoff.csv instead of comparing them; release 3.0's row below is its first layout (68b4832aff9f), whose later
-runs are under Release 3.0 again. No run with ``--release`` was made on these layouts. Setup and hold are those of
+runs are under Release 3.0 again, with the runs with ``--release`` that followed. Setup and hold are those of
 functional mode; in shift mode the least hold is +9.9, +10.2, +10.2 and +5.8 ps (3.0 at SS, on ``reg_addr[4]``).
 
 .. list-table:: Sign-off runs with ``--record`` in the project's checkout
@@ -260,5 +260,15 @@ The sign-off run with ``--record`` on it::
    * - run time
      - 73 minutes at four jobs
 
-Not run: ``signoff run --release`` on any of these layouts and ``make signoff`` from a clean clone.
+Runs with the release bars (``--release``) in the checkout, one at a time, after the CI run of fe1910e had rebuilt the
+four layouts exactly in a clean clone:
+
+- release 3.0 (c4c7921dd886), four jobs: ``SIGNOFF PASS stirling_vse_40: 30 passed; not applicable: frozen, antenna,
+  levels, faults`` (record 22 of 22);
+- release 1.0 (753f1e09693d), eight jobs: ``SIGNOFF PASS stirling_vse: 30 passed; not applicable: frozen, antenna,
+  levels, faults`` (record 22 of 22);
+- release 1.1 (d88306f11c53), eight jobs: ``SIGNOFF PASS stirling_vse_eco: 31 passed; not applicable: antenna,
+  levels, faults`` (record 22 of 22).
+
+Not run: ``signoff run --release`` on release 2.0 and ``make signoff`` from a clean clone.
 

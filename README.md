@@ -39,8 +39,11 @@ layout passed; releases 1.0, 1.1 and 2.0 rebuild their signed-off layouts exactl
 | 3.0 | signoff/stirling_vse_40.toml | c4c7921dd886 | `SIGNOFF PASS stirling_vse_40: 29 passed` (not applicable: frozen, antenna, levels, faults, record) |
 
 `--record` writes each run's figures to runs/signoff.csv instead of comparing them, which is why the record check
-reads not applicable. No run with the release bars (`--release`) and no `make signoff` from a clean clone was made
-on these layouts. The runs of releases 1.0, 1.1 and 2.0 read the RTL before commit fb71827, which moves one
+reads not applicable. Releases 3.0, 1.0 and 1.1 then passed a run with the release bars (`--release`) each in the
+checkout, which compares the lock and these figures: `SIGNOFF PASS stirling_vse_40: 30 passed` (not applicable:
+frozen, antenna, levels, faults), `SIGNOFF PASS stirling_vse: 30 passed` (not applicable: frozen, antenna, levels,
+faults) and `SIGNOFF PASS stirling_vse_eco: 31 passed` (not applicable: antenna, levels, faults). Release 2.0 had no
+such run, and no `make signoff` from a clean clone was made on these layouts. The runs of releases 1.0, 1.1 and 2.0 read the RTL before commit fb71827, which moves one
 continuous assignment of config_engine.sv below the declarations that it reads; the netlists synthesized from the
 RTL of that commit are byte-identical for all four releases, so the layouts are the same, and the run of release 3.0
 read it. The layouts are those that the flow of commit d1e2fae builds. The own checks of each release (flow,
@@ -146,9 +149,10 @@ to D-5), its outline, pin table and floorplan, its layout with the hold repair t
 tree, its views and their acceptance and its own checks.
 
 Open or thin:
-- The verdicts come from runs with `--record` in the project's checkout. No run with the release bars and no
-  `make signoff` from a clean clone with an empty build folder was made on these layouts; the derivative's sign-off
-  alone takes 75 to 90 minutes at four jobs, and that one command takes about four hours.
+- The verdicts come from runs in the project's checkout: `--record` for all four, and the release bars for 3.0, 1.0
+  and 1.1. Release 2.0 had no run with the release bars, and no `make signoff` from a clean clone with an empty build
+  folder was made on these layouts; the derivative's sign-off alone takes 73 to 90 minutes at four jobs, and that one
+  command takes about four hours.
 - A register-port write of a `TOPOLOGY` entry or a window dword waits for every host configuration request between
   the downstream head and its answer, as every register access waits for a host configuration write. Host requests
   sent back to back can therefore keep such an access waiting until the register port's watchdog ends it with
