@@ -74,7 +74,7 @@
       "+test=workload",
       "+test=config +next=config_race",
       "+test=enumeration +next=self_parent",
-      "+test=window",
+      "+test=window +next=config_stream",
       "+test=hotplug +next=link_disable",
       "+test=remap",
       "+test=monitor",

@@ -74,7 +74,7 @@
       "+test=workload +pll_divider=13 +monitor_limit=26",
       "+test=config +next=config_race +pll_divider=13 +monitor_limit=26",
       "+test=enumeration +next=self_parent +pll_divider=13 +monitor_limit=26",
-      "+test=window +pll_divider=13 +monitor_limit=26",
+      "+test=window +next=config_stream +pll_divider=13 +monitor_limit=26",
       "+test=hotplug +next=link_disable +pll_divider=13 +monitor_limit=26",
       "+test=remap +pll_divider=13 +monitor_limit=26",
       "+test=monitor +pll_divider=13 +monitor_limit=26",

@@ -25,6 +25,7 @@ module config_engine
   input  logic                held_up,
   input  logic                cfg_write_wait,
   input  logic                cfg_request_wait,
+  output logic                cfg_hold,
   output logic                cpl_valid,
   output logic [1:0]          cpl_flits,
   output logic [127:0]        cpl_flit0,
@@ -536,6 +537,7 @@ module config_engine
       host_after_acc <= 1'b0;
       acc_armed <= 1'b1;
       acc_seen <= 1'b0;
+      cfg_hold <= 1'b0;
       hold_active <= 1'b0;
       held_dn_seen <= 1'b0;
       held_up_seen <= 1'b0;
@@ -547,6 +549,10 @@ module config_engine
       hp_msi_enable <= '0;
     end else begin
       acc_seen <= acc_waiting && !take_acc;
+      // From the cycle after an access arrives, the downstream head starts no configuration request, so the
+      // access waits at most for the one already past the head. A request that starts in the cycle of the
+      // arrival goes first, as one that started before it does.
+      cfg_hold <= acc_waiting;
       if (!acc_req)
         acc_armed <= 1'b1;
       else if (take_acc)

@@ -20,6 +20,7 @@ module stall_buffer #(
   input  logic         hold_req,
   output logic         held,
   input  logic         cfg_release,
+  input  logic         cfg_hold,
   output logic         cfg_write_wait,
   output logic         cfg_request_wait,
   input  logic         np_can_issue,
@@ -40,6 +41,7 @@ module stall_buffer #(
   logic [3:0] in_path;
   logic [127:0] in_data;
   logic in_nonposted;
+  logic in_cfg;
   logic in_clk;
 
   clock_gate u_in_gate (
@@ -56,14 +58,15 @@ module stall_buffer #(
       in_valid <= rx_valid;
   end
 
-  // The non-posted class is decoded here, because the input port has time to spare and the
-  // head's issue decision has none.
+  // The non-posted class and configuration requests are decoded here, because the input port has
+  // time to spare and the head's issue decision has none.
   always_ff @(posedge in_clk) begin
     in_sop <= rx_sop;
     in_eop <= rx_eop;
     in_path <= rx_path;
     in_data <= rx_data;
     in_nonposted <= tlp_is_nonposted(rx_data);
+    in_cfg <= tlp_is_cfg(rx_data);
   end
 
   // buffer state
@@ -85,6 +88,7 @@ module stall_buffer #(
   logic [3:0] out0_path;
   logic [127:0] out0_data;
   logic out0_nonposted;
+  logic out0_cfg;
   logic out0_load;
   logic out0_clk;
   logic out1_sop;
@@ -92,6 +96,7 @@ module stall_buffer #(
   logic [3:0] out1_path;
   logic [127:0] out1_data;
   logic out1_nonposted;
+  logic out1_cfg;
   logic out1_load;
   logic out1_clk;
 
@@ -107,11 +112,13 @@ module stall_buffer #(
   logic [3:0] next_path;
   logic [127:0] next_data;
   logic next_nonposted;
+  logic next_cfg;
   logic hold_now;
   logic start_inject;
   logic emit_slot;
   logic slot_last;
   logic np_block;
+  logic cfg_block;
   logic issue_flit;
   logic start_tlp;
   logic head_clk;
@@ -130,6 +137,7 @@ module stall_buffer #(
   logic [3:0] fill_path;
   logic [127:0] fill_data;
   logic fill_nonposted;
+  logic fill_cfg;
   logic [7:0] credit_owed;
   logic credit_next;
 
@@ -142,6 +150,7 @@ module stall_buffer #(
   assign next_path = from_output ? out0_path : in_path;
   assign next_data = from_output ? out0_data : in_data;
   assign next_nonposted = output_waiting ? out0_nonposted : in_nonposted;
+  assign next_cfg = output_waiting ? out0_cfg : in_cfg;
 
   // issue decision: inject slots, then holds, then the next tlp
   assign hold_now = hold_req || cfg_wait;
@@ -149,7 +158,10 @@ module stall_buffer #(
   assign emit_slot = start_inject || (inject_left != 2'd0);
   assign slot_last = start_inject ? (inj_flits != 2'd2) : (inject_left == 2'd1);
   assign np_block = DOWNSTREAM && next_sop && next_nonposted && !np_can_issue;
-  assign issue_flit = available && (mid_tlp || (!emit_slot && !hold_now && !np_block));
+  // A configuration request does not start while a register access waits for the engine, which defers
+  // to the requests past the head: a stream of them would keep the access waiting until its watchdog.
+  assign cfg_block = DOWNSTREAM && next_sop && next_cfg && cfg_hold;
+  assign issue_flit = available && (mid_tlp || (!emit_slot && !hold_now && !np_block && !cfg_block));
   assign start_tlp = issue_flit && !mid_tlp && next_sop;
   assign held = !mid_tlp && !emit_slot && hold_now;
   assign inj_issue = start_inject;
@@ -236,6 +248,7 @@ module stall_buffer #(
   assign fill_path = read_pending ? read_side[3:0] : in_path;
   assign fill_data = read_pending ? {read_high, read_low} : in_data;
   assign fill_nonposted = read_pending ? tlp_is_nonposted({read_high, read_low}) : in_nonposted;
+  assign fill_cfg = read_pending ? tlp_is_cfg({read_high, read_low}) : in_cfg;
   assign out0_load = (pop_output && (out_count == 2'd2)) || (output_fill && (out_after_pop == 3'd0));
   assign out1_load = output_fill && (out_after_pop == 3'd1);
 
@@ -254,12 +267,14 @@ module stall_buffer #(
       out0_path <= out1_path;
       out0_data <= out1_data;
       out0_nonposted <= out1_nonposted;
+      out0_cfg <= out1_cfg;
     end else begin
       out0_sop <= fill_sop;
       out0_eop <= fill_eop;
       out0_path <= fill_path;
       out0_data <= fill_data;
       out0_nonposted <= fill_nonposted;
+      out0_cfg <= fill_cfg;
     end
   end
 
@@ -276,6 +291,7 @@ module stall_buffer #(
     out1_path <= fill_path;
     out1_data <= fill_data;
     out1_nonposted <= fill_nonposted;
+    out1_cfg <= fill_cfg;
   end
 
   // stage 2, head register

@@ -111,6 +111,7 @@ module stirling_vse #(
   logic dn_held;
   logic dn_cfg_write_wait;
   logic dn_cfg_request_wait;
+  logic dn_cfg_hold;
   logic [15:0] dn_wr_count;
   logic [15:0] dn_rd_count;
   logic dn_credit;
@@ -414,6 +415,7 @@ module stirling_vse #(
     .hold_req(hold_req_dn),
     .held(dn_held),
     .cfg_release(cfg_release_fwd | cfg_release_done),
+    .cfg_hold(dn_cfg_hold),
     .cfg_write_wait(dn_cfg_write_wait),
     .cfg_request_wait(dn_cfg_request_wait),
     .np_can_issue(upq_np_can_issue),
@@ -446,6 +448,7 @@ module stirling_vse #(
     .hold_req(hold_req_up | dn_cfg_write_wait),
     .held(up_held),
     .cfg_release(1'b0),
+    .cfg_hold(1'b0),
     .cfg_write_wait(up_cfg_write_wait),
     .cfg_request_wait(up_cfg_request_wait),
     .np_can_issue(1'b1),
@@ -711,6 +714,7 @@ module stirling_vse #(
     .held_up(up_held),
     .cfg_write_wait(dn_cfg_write_wait),
     .cfg_request_wait(dn_cfg_request_wait),
+    .cfg_hold(dn_cfg_hold),
     .cpl_valid(upq_b_valid),
     .cpl_flits(upq_b_flits),
     .cpl_flit0(upq_b_flit0),
