@@ -368,6 +368,10 @@ module BUFx8_ASAP7_75t_L (input logic A, output logic Y);
   assign Y = A;
 endmodule
 
+module CKINVDCx14_ASAP7_75t_R (input logic A, output logic Y);
+  assign Y = ~A;
+endmodule
+
 module CKINVDCx16_ASAP7_75t_R (input logic A, output logic Y);
   assign Y = ~A;
 endmodule
