@@ -2083,6 +2083,120 @@ module stirling_vse_tb;
         up_queue.push_back(device_stream_tlp(j, leaves[j % 8]));
       end
       wait_idle(5000);
+      arrival_order_sweep();
+    endtask
+
+    // A register-port write of CONFIG[0][15] and a host Type 0 read of that dword are served in the order in
+    // which they reach the engine. The read enters the west input a given number of cycles after the write is
+    // raised, with the engine idle and again while it clears its memories after a core reset, where both wait.
+    // Neither path from the pins to the engine depends on the engine's state, so each delay must find the read
+    // on the same side of the write both times.
+    task arrival_trial(bit [31:0] value, int delay, string what, output bit on_new);
+      bit [15:0] addr;
+      vse_tlp read;
+      bit [31:0] data;
+      bit answered;
+      bit error;
+      bit walked;
+      int waited;
+      addr = 16'(16'h8000 + 4 * 15);
+      on_new = 1'b0;
+      read = cfg_request(rng, 1'b0, 1'b0, 8'h00, 5'd0, 3'd0, 15, 4'hF, 32'd0, 16'h0000, 8'(delay),
+                         $sformatf("%s, read %0d cycles behind a register write", what, delay));
+
+      // the scoreboard takes either value, and the answer is read at the west output
+      model.config_known[0][15] = '0;
+      answered = 1'b0;
+      data = '0;
+      fork
+        begin
+          start_access(1'b1, addr, value);
+          wait_cycles(delay);
+          down_queue.push_back(read);
+          finish_access(error);
+        end
+        begin
+          waited = 0;
+          while (!answered && waited < 3000) begin
+            @(negedge clk_west);
+            waited = waited + 1;
+            if (up_tx_valid === 1'b1 && up_tx_sop === 1'b1 && up_tx_data[28:24] === 5'b01010 &&
+                up_tx_data[95:72] === {16'h0000, 8'(delay)}) begin
+              answered = 1'b1;
+              data = up_tx_data[127:96];
+            end
+          end
+        end
+      join
+      if (model.reg_write(addr, value, walked) != error)
+        fail($sformatf("%s: register write answered with error %0d", read.label, error));
+      if (!answered)
+        fail($sformatf("%s: no completion at the west output", read.label));
+      else if (data == value)
+        on_new = 1'b1;
+      else if (data != 32'd0)
+        fail($sformatf("%s: answered 0x%08h, neither the old value 0 nor the written 0x%08h", read.label, data,
+                       value));
+      wait_idle(2000);
+    endtask
+
+    // The PLL is enabled again at the divider in use, and the core is left in its memory clear. enable_pll is not
+    // used here, because checks that follow it can outlast the clear.
+    task restart_into_clear(bit [5:0] divider, output longint ready_cycle);
+      bit [31:0] status;
+      bit error;
+      bit done;
+      int polls;
+      core_quiet = 1'b0;
+      if (divider != 6'd12)
+        reg_put(16'h0000, {18'd0, divider, 7'd0, 1'b0});
+      reg_put(16'h0000, {18'd0, divider, 7'd0, 1'b1});
+      wait (up_rx_ready === 1'b1 && dn_rx_ready === 1'b1);
+      ready_cycle = cycle;
+      polls = 0;
+      status = '0;
+      while (!status[2] && polls < 200) begin
+        reg_access(1'b0, 16'h0004, 32'd0, 1'b0, status, error, done);
+        polls = polls + 1;
+      end
+      if (!status[2])
+        fail("core not ready after the PLL was enabled");
+      model.core_up = 1'b1;
+      checking = 1'b1;
+    endtask
+
+    task arrival_order_sweep();
+      bit idle_new[25];
+      bit clear_new[25];
+      bit [31:0] control;
+      longint ready_cycle;
+      int on_new;
+      reg_read_raw(16'h0000, control);
+
+      // engine idle
+      on_new = 0;
+      for (int delay = 0; delay < 25; delay++) begin
+        reg_put(16'(16'h8000 + 4 * 15), 32'd0);
+        arrival_trial(32'h5A00_0000 + delay, delay, "engine idle", idle_new[delay]);
+        on_new = on_new + idle_new[delay];
+      end
+      note($sformatf("engine idle: %0d of 25 reads answered with the written value", on_new));
+      if (on_new == 0 || on_new == 25)
+        fail("engine idle: the sweep did not cross the arrival of the register write");
+
+      // engine clearing, each read sent at least 64 cycles before the clear ends
+      for (int delay = 0; delay < 25; delay++) begin
+        block_reset(1'b0);
+        restart_into_clear(control[13:8], ready_cycle);
+        if (cycle - ready_cycle + delay + 64 > 256)
+          fail($sformatf({"engine clearing: the write starts %0d cycles into the memory clear, too late for a read ",
+                          "%0d cycles behind it"}, cycle - ready_cycle, delay));
+        arrival_trial(32'hA500_0000 + delay, delay, "engine clearing", clear_new[delay]);
+        if (clear_new[delay] != idle_new[delay])
+          fail($sformatf({"read %0d cycles behind a register write of its dword answered with the %s value while ",
+                          "the engine clears its memories, with the %s value when it is idle"}, delay,
+                         clear_new[delay] ? "written" : "old", idle_new[delay] ? "written" : "old"));
+      end
     endtask
 
     // model_cex run
