@@ -14,6 +14,10 @@ set ::flow_settings(up_buffer_x) 273.05
 # stem. padding that stem for the enables' hold margin, as the repair may where it can break setup, took the
 # input register 8.7 ps past its setup budget, so the hold repair here keeps setup
 set ::flow_settings(hold_keeps_setup) 1
+# the constraints are read after the routed wires, as sign-off reads them, so that the budgets on the tester
+# clock count from the reference pin that sign-off chooses. chosen on cell delays alone, clk_scan's came
+# 21 ps away from it, and the register-port inputs left the repair 16 ps short of hold in shift mode at SS
+set ::flow_settings(eco_reference_on_wires) 1
 # the larger die's longer branches and 24% more registers put the tree about 35 ps behind release 1.0's: the
 # dn_buffer register files' clock arrived at 399 ps with the late derate and 38 pins passed the specification's
 # 380 ps. the block clock's buffers and inverters take slvt, 1,276 cells, which brings the latest to 348 ps

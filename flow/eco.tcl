@@ -5,14 +5,27 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 read_db $results/5_route.odb
 source $flow_dir/libraries.tcl
 source $flow_dir/port_buffers.tcl
-source $::env(POST_CTS_SDC)
 
 # the last hold misses, repaired on the routed database's wires as the open extractor gives them,
 # which sign-off uses too. the router's own extraction gave the long trunk branches up to 8 ps less
 # delay, and hold at the registers behind them up to 19 ps more slack than sign-off found. the margin
 # covers the repair's new wires and the step to one corner a session.
-read_spef -corner slow $results/5_route.spef
-read_spef -corner fast $results/5_route.spef
+proc read_route_parasitics {} {
+  global results
+  read_spef -corner slow $results/5_route.spef
+  read_spef -corner fast $results/5_route.spef
+}
+
+# the constraints take their port budgets from a reference pin at the mean clock arrival, chosen when
+# they are read. read before the wires, they choose it on cell delays alone; a layout may have them
+# read after the wires, as sign-off reads them
+if {[flow_setting eco_reference_on_wires 0]} {
+  read_route_parasitics
+  source $::env(POST_CTS_SDC)
+} else {
+  source $::env(POST_CTS_SDC)
+  read_route_parasitics
+}
 report_parasitic_annotation
 report_worst_slack -min
 
