@@ -79,7 +79,7 @@
       "+test=remap",
       "+test=monitor",
       "+test=lock",
-      "+test=resets",
+      "+test=resets +next=arrival_order",
       "+test=random +seed=1",
       "+test=model_cex",
       "+test=bridges"
