@@ -109,16 +109,12 @@ deriv_views: deriv_gds $(DERIV_LAYOUT)/6_final.v
 deriv_handoff: deriv_views
 	$(DERIV_CHECK_MAKE) handoff
 
-# the chip top takes the derivative at its own abstract. in shift mode the view's worst scan output (scan_out[9])
-# reads 43.4 ps below the block's worst (scan_out[3]) at SS, where the slack is over 7.5 ns: the view is
-# pessimistic there, never optimistic, as on release 1.1, whose allowance it takes
-DERIV_ACCEPT_PESSIMISM_shift = west_out=36 east_out=36 scan_out=48
-
+# the chip top takes the derivative at its own abstract
 deriv_acceptance: deriv_views
-	$(DERIV_CHECK_MAKE) acceptance ACCEPT_OUT=$(DERIV_DIR)/acceptance ACCEPT_PESSIMISM_shift="$(DERIV_ACCEPT_PESSIMISM_shift)"
+	$(DERIV_CHECK_MAKE) acceptance ACCEPT_OUT=$(DERIV_DIR)/acceptance
 
 deriv_acceptance_cases: deriv_views
-	$(DERIV_CHECK_MAKE) acceptance_cases ACCEPT_OUT=$(DERIV_DIR)/acceptance ACCEPT_PESSIMISM_shift="$(DERIV_ACCEPT_PESSIMISM_shift)"
+	$(DERIV_CHECK_MAKE) acceptance_cases ACCEPT_OUT=$(DERIV_DIR)/acceptance
 
 # pins keep the edge, layer and order of the release 1.0 table, placed as the derivative's table has them
 deriv_layout_checks: deriv_flow_check $(DERIV_LAYOUT)/6_final.v deriv_pin_table_check

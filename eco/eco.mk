@@ -209,12 +209,8 @@ eco_clock_port_driver: eco_views
 eco_handoff: eco_views
 	$(ECO_MAKE) handoff
 
-# in shift mode the view of the scan outputs reads 47.2 ps below the block's own setup at SS on the 1.1 layout
-# (25.3 ps on 1.0's). the view is pessimistic there, never optimistic, and the slack is over 7.5 ns
-ECO_ACCEPT_PESSIMISM_shift = west_out=36 east_out=36 scan_out=48
-
 eco_acceptance: eco_views
-	$(ECO_MAKE) acceptance ACCEPT_OUT=$(ECO_DIR)/acceptance ACCEPT_PESSIMISM_shift="$(ECO_ACCEPT_PESSIMISM_shift)"
+	$(ECO_MAKE) acceptance ACCEPT_OUT=$(ECO_DIR)/acceptance
 
 # the release's layout checks, with the pins held to the 1.0 abstract
 eco_layout_checks: eco_flow_check $(ECO_LAYOUT)/6_final.v

@@ -81,9 +81,8 @@ grade_views: grade_gds $(GRADE_LAYOUT)/6_final.v
 grade_handoff: grade_views
 	$(GRADE_CHECK_MAKE) handoff
 
-# the top keeps the 1.0 abstract, so the grade's views are taken at it. the clock-path credit of the register
-# port's outputs, which no view at the pins carries, is 19.0 ps at SS on the grade's layout (setup, 13.1 ps
-# hold), against 13.1 ps on 1.0's, so the view may fall that much further below the block
+# the top keeps the 1.0 abstract, so the grade's views are taken at it, with the register port's allowance
+# of the releases (scripts/acceptance.mk)
 GRADE_ACCEPT_PESSIMISM_func = register_out=22
 
 grade_acceptance: grade_views

@@ -29,11 +29,10 @@ ACCEPT_TOLERANCE ?= 8
 
 # outputs whose budgets count from a register inside the block: the block's own timing credits the clock path
 # that the launching registers share with that register, which a view at the pins cannot carry, so their view
-# may fall below the block by this much. on the release 1.0 layout with final DEF checksum 753f1e09693d the view
-# reads 19.7 ps below the block at SS on the register port in functional mode (13.1 ps on the layout of 7777543,
-# 19.0 ps on the grade's), and up to 25.3 ps in shift mode, where every budget counts from the mean arrival of
-# clk_scan (32.3 ps on the scan outputs' hold of 7777543). the view is never allowed to be more optimistic than
-# the tolerance above.
+# may fall below the block by this much. on the register port in functional mode the views read up to 19.4 ps
+# below the block at SS (release 1.1, final DEF 14ea50d8b41a; 13.3 to 13.7 ps on 1.0, the grade and the
+# derivative), and in shift mode, where every budget counts from the mean arrival of clk_scan, up to 34.3 ps
+# (1.1's scan outputs' setup at SS). the view is never allowed to be more optimistic than the tolerance above.
 ACCEPT_PESSIMISM_func ?= register_out=22
 ACCEPT_PESSIMISM_shift ?= west_out=36 east_out=36 scan_out=36
 
