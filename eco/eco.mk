@@ -52,7 +52,7 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/1_synth.stamp
 # The Link Disable ECO on the routed 1.0 database: the patch applied and routed, then repaired on the
 # sign-off extraction and finished as the release was. Release 1.1 is now laid out by the release flow
 # (below), so these stages run outside the build and CI. At commit 73826f5 they built the 1.1 layout
-# from the 1.0 layout of that commit; on today's 1.0 layout they end 67.8 ps short of setup at SS.
+# from the 1.0 layout of that commit; on the 1.0 layout 753f1e09693d they ended 67.8 ps short of setup at SS.
 ECO_PATCH_LAYOUT ?= $(ECO_DIR)/patch_layout
 ECO_START ?= $(FLOW_RESULTS)/6_final.odb
 ECO_PATCH_FILE ?= $(ECO_DIR)/patch/link_disable.patch

@@ -82,13 +82,13 @@ PROOFS["eco_window_walk_246"] = dict(PROOFS["window_walk_246"], source="eco")
 # below BRIDGES, so it never addresses DW_LINK_STATUS. Induction needs that fact stated (kind 0 is
 # KIND_TOPOLOGY), since a state it cannot reach could hold such an access in ST_HOLD for any number
 # of cycles. The draw named line 646, which the wait for host requests ahead of topology and window
-# writes moved to 656.
+# writes moved to 656, and the configuration-request hold for a waiting access to 662.
 PROOFS["eco_config_engine_646"] = {
     "source": "eco",
     "top": "config_engine",
     "files": ["rtl/vse_pkg.sv", "views/fakeram7_256x32.sv", "rtl/sram_1p_256x32.sv", "rtl/config_engine.sv"],
     "file": "rtl/config_engine.sv",
-    "line": 656,
+    "line": 662,
     "before": "if (op_kind == KIND_CONFIG && !op_beyond",
     "after": "if ((op_kind == KIND_CONFIG || b == 26) && !op_beyond",
     "held": {},
