@@ -17,9 +17,9 @@ set vse $vse_instance
 # early and late arrival of each forwarded clock's rising edge at its pin, from the PLL output, and
 # of clk_reg at the register that the register port's budgets count from
 set vse_arrivals {
-  SS {278.07 330.44 275.74 324.22 113.60 134.81 107.06}
-  TT {222.51 263.32 217.88 255.61 82.48 97.87 78.30}
-  FF {190.50 225.08 184.97 216.73 64.96 76.73 62.23}
+  SS {298.98 352.56 268.52 316.23 112.19 131.83 107.55}
+  TT {236.44 277.99 211.61 248.79 80.49 94.36 77.63}
+  FF {200.07 234.78 179.07 210.31 62.90 73.26 61.23}
 }
 if {![dict exists $vse_arrivals $vse_corner]} {
   error "stirling_vse: vse_corner must be one of [dict keys $vse_arrivals]"

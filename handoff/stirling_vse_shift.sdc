@@ -15,9 +15,9 @@ set vse $vse_instance
 
 # early and late arrival of clk_scan at the register that the tester's budgets count from
 set vse_arrivals {
-  SS {338.84 401.06}
-  TT {269.22 319.75}
-  FF {230.31 272.48}
+  SS {405.03 478.69}
+  TT {309.81 364.04}
+  FF {255.02 297.60}
 }
 if {![dict exists $vse_arrivals $vse_corner]} {
   error "stirling_vse: vse_corner must be one of [dict keys $vse_arrivals]"

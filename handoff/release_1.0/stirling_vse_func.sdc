@@ -17,9 +17,9 @@ set vse $vse_instance
 # early and late arrival of each forwarded clock's rising edge at its pin, from the PLL output, and
 # of clk_reg at the register that the register port's budgets count from
 set vse_arrivals {
-  SS {279.07 330.10 263.06 309.50 112.01 132.09 105.93}
-  TT {222.55 262.25 206.76 242.58 80.76 94.41 76.38}
-  FF {189.75 223.24 174.72 204.78 63.02 73.57 60.12}
+  SS {273.66 323.61 268.50 314.22 133.66 155.48 127.85}
+  TT {217.26 255.85 210.21 245.51 96.89 112.54 92.98}
+  FF {184.56 216.96 177.04 206.48 75.71 87.59 72.96}
 }
 if {![dict exists $vse_arrivals $vse_corner]} {
   error "stirling_vse: vse_corner must be one of [dict keys $vse_arrivals]"

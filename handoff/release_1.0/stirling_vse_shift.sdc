@@ -15,9 +15,9 @@ set vse $vse_instance
 
 # early and late arrival of clk_scan at the register that the tester's budgets count from
 set vse_arrivals {
-  SS {391.97 459.99}
-  TT {297.81 349.88}
-  FF {244.63 285.62}
+  SS {344.93 407.66}
+  TT {275.02 321.00}
+  FF {233.85 272.04}
 }
 if {![dict exists $vse_arrivals $vse_corner]} {
   error "stirling_vse: vse_corner must be one of [dict keys $vse_arrivals]"

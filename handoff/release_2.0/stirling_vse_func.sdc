@@ -17,9 +17,9 @@ set vse $vse_instance
 # early and late arrival of each forwarded clock's rising edge at its pin, from the PLL output, and
 # of clk_reg at the register that the register port's budgets count from
 set vse_arrivals {
-  SS {240.92 280.85 267.73 313.52 108.33 127.87 102.96}
-  TT {193.84 225.32 209.99 245.38 78.44 92.17 74.72}
-  FF {166.27 193.17 176.98 206.58 61.71 72.01 59.08}
+  SS {263.95 306.06 266.10 312.24 110.49 130.02 105.24}
+  TT {209.40 242.54 208.76 244.43 79.73 93.38 76.20}
+  FF {177.63 205.36 175.88 205.39 62.50 72.87 60.22}
 }
 if {![dict exists $vse_arrivals $vse_corner]} {
   error "stirling_vse: vse_corner must be one of [dict keys $vse_arrivals]"

@@ -15,9 +15,9 @@ set vse $vse_instance
 
 # early and late arrival of clk_scan at the register that the tester's budgets count from
 set vse_arrivals {
-  SS {336.19 397.69}
-  TT {266.20 314.86}
-  FF {226.81 266.66}
+  SS {352.67 419.34}
+  TT {279.99 330.28}
+  FF {237.42 279.66}
 }
 if {![dict exists $vse_arrivals $vse_corner]} {
   error "stirling_vse: vse_corner must be one of [dict keys $vse_arrivals]"

@@ -17,9 +17,9 @@ set vse $vse_instance
 # early and late arrival of each forwarded clock's rising edge at its pin, from the PLL output, and
 # of clk_reg at the register that the register port's budgets count from
 set vse_arrivals {
-  SS {289.14 338.70 272.71 318.08 128.49 149.37 126.09}
-  TT {236.74 276.58 222.14 259.11 93.16 108.40 91.53}
-  FF {208.93 243.89 195.74 228.18 73.30 85.00 72.13}
+  SS {289.27 335.09 286.61 331.96 109.66 128.88 107.06}
+  TT {240.20 277.83 232.40 268.92 78.86 92.32 77.43}
+  FF {214.27 247.65 203.84 235.86 61.61 71.93 61.12}
 }
 if {![dict exists $vse_arrivals $vse_corner]} {
   error "stirling_vse: vse_corner must be one of [dict keys $vse_arrivals]"

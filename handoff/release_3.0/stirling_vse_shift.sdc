@@ -15,9 +15,9 @@ set vse $vse_instance
 
 # early and late arrival of clk_scan at the register that the tester's budgets count from
 set vse_arrivals {
-  SS {405.51 474.03}
-  TT {311.89 365.76}
-  FF {261.20 305.03}
+  SS {403.86 472.80}
+  TT {312.44 364.79}
+  FF {263.36 305.63}
 }
 if {![dict exists $vse_arrivals $vse_corner]} {
   error "stirling_vse: vse_corner must be one of [dict keys $vse_arrivals]"
