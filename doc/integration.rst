@@ -7,19 +7,20 @@ reference, forwards that clock to its two stream neighbours, and takes the PLL's
 The top places the block, connects its pins by abutment or short routes at the edges named below, and lands its
 bumps on the block's M9 straps, without changing the outline or the pins.
 
-Unless a section names another run, its figures come from the sign-off run on the release 1.0 layout of commit
-d98bf95 (final DEF checksum 753f1e09693d), signed off in runs/routing_faults.rst with the sign-off configuration of
-the same commit. That run ended in ``SIGNOFF PASS`` with 29 checks passed, and its figures are recorded in
-runs/signoff.csv. The fakeram and fakeregfile views are typical only, so every figure that rests on them is marked
-as an estimate. Coordinates are block coordinates in um, with the origin at the south-west corner of the die.
+Unless a section names another run, its figures come from the sign-off run on the release 1.0 layout with final DEF
+checksum c3e5c253df57, which the tree builds from commit e6f4296, with the sign-off configuration of the
+same commit (runs/register_access_stream.rst). That run ended in ``SIGNOFF PASS`` with 29 checks passed, and its
+figures are recorded in runs/signoff.csv. The fakeram and fakeregfile views are typical only, so every figure that
+rests on them is marked as an estimate. Coordinates are block coordinates in um, with the origin at the south-west
+corner of the die.
 
 Release 1.1
 ===========
 
 Release 1.1 gives Link Disable its effect (interface specification, Hot-plug and Routing). It is a layout of its own,
 made by the release flow from the patched RTL in the release 1.0 outline with the 1.0 pin table (Release 1.1: Link
-Disable in the specification). Its figures below come from the layout of commit 02132df (final DEF checksum
-d88306f11c53) and the views written from it. For the top:
+Disable in the specification). Its figures below come from the layout with final DEF checksum 14ea50d8b41a, which
+the tree builds from commit e6f4296, and the views written from it. For the top:
 
 - The outline, every pin (name, layer, shape and place), the pin order, the M9 straps, the bumps and feed points and
   the supply pins are those of release 1.0, and the macros are placed as in release 1.0. The release's sign-off
@@ -27,20 +28,21 @@ d88306f11c53) and the views written from it. For the top:
   the abstract check holds the 1.1 layout to it. The cells and wiring inside the block are the layout's own.
 - The Liberty views, the SDC files, the netlist, the SPEF and the chain lists are written from the 1.1 layout. The SDC
   files differ from those of release 1.0 only in the clock arrivals. In functional mode ``clk_west`` reaches its pin
-  at 278.1 to 330.4 ps and ``clk_east`` at 275.7 to 324.2 ps at SS, 222.5 to 263.3 and 217.9 to 255.6 ps at TT, and
-  190.5 to 225.1 and 185.0 to 216.7 ps at FF, so ``clk_east`` arrives up to 14.7 ps later than in release 1.0. In
-  shift mode ``clk_scan`` reaches the register that the tester's budgets count from up to 58.9 ps earlier.
+  at 299.0 to 352.6 ps and ``clk_east`` at 268.5 to 316.2 ps at SS, 236.4 to 278.0 and 211.6 to 248.8 ps at TT, and
+  200.1 to 234.8 and 179.1 to 210.3 ps at FF, so ``clk_west`` arrives up to 29.0 ps later than in release 1.0 and
+  ``clk_east`` up to 3.8 ps later. In shift mode ``clk_scan`` reaches the register that the tester's budgets count
+  from up to 71.0 ps later.
 - The block's own port timing on the sign-off extraction (scripts/port_timing.tcl) meets every budget at SS and FF
-  in both modes. In functional mode the least slacks at the pins are +66.6 ps setup (west outputs, SS) and +36.8 ps
-  hold (register inputs, FF), +49.7 ps for path loss and +49.9 ps for the streams (east outputs, FF). The acceptance
-  check accepts the views with the limits of Acceptance tolerance, except that in shift mode the scan outputs' view
-  may fall 48 ps below the block, since it reads 47.2 ps below the block's setup at SS there.
-- The chains are stitched on the 1.1 placement. The 16 chains hold 22,560 scan flops, 1,410 on each, so a load takes
-  1,410 shift cycles (14.10 us at 100 MHz). Chain 1 is the one that changes clock domain. It starts with the 12
-  ``clk_ref`` and 116 ``clk_reg`` flops, with the lockup latches ``scan_lockup_1_0`` and ``scan_lockup_1_1``, and
-  ends with 1,282 ``clk`` flops. Every chain has an even number of inversions, so a bit leaves its chain as it
-  entered, and the scan shift check passes on every chain. Test patterns of release 1.0 do not apply and are
-  generated from the 1.1 chain list and netlist.
+  in both modes. In functional mode the least slacks at the pins are +39.2 ps setup (west inputs, SS) and +24.5 ps
+  hold (register inputs, FF), +43.3 ps for path loss and +42.3 ps for the streams (east outputs, FF). The acceptance
+  check accepts the views with the limits of Acceptance tolerance. The views read up to 19.4 ps below the block on
+  the register port's outputs, and in shift mode 34.3 ps below the block's setup on the scan outputs, both at SS.
+- The chains are stitched on the 1.1 placement. The 16 chains hold 22,564 scan flops, 1,411 on each of chains 0 to
+  14 and 1,399 on chain 15, so a load takes 1,411 shift cycles (14.11 us at 100 MHz). As in release 1.0, chain 0 is
+  the one that changes clock domain. It starts with the 12 ``clk_ref`` and 116 ``clk_reg`` flops, with the lockup
+  latches ``scan_lockup_0_0`` and ``scan_lockup_0_1``, and ends with 1,283 ``clk`` flops. Every chain has an odd
+  number of inversions, so a bit leaves its chain inverted, and the scan shift check passes on every chain. Test
+  patterns of release 1.0 do not apply and are generated from the 1.1 chain list and netlist.
 - Firmware writes dword 0x70 of a bridge only while the bridge is inactive, and writes it again whenever it
   activates a bridge for another device, which clears a Link Disable left from the bridge's last use. The block does
   not reset the device behind a disabled link.
@@ -52,9 +54,9 @@ Release 2.0: the 1.3 GHz grade
 ==============================
 
 Release 2.0 is the release 1.1 function laid out again for a 769.2 ps ``clk`` (Release 2.0: the 1.3 GHz grade in
-the specification, runs/grade_1300.rst). Its figures below come from its sign-off run on the layout of commit
-ea1a369 (final DEF checksum 5ede8ae38502) and the own checks on that layout. It drops into the release 1.0 slot,
-so for the top:
+the specification, runs/grade_1300.rst). Its figures below come from its sign-off run on the layout with final DEF
+checksum 080625302fdb, which the tree builds from commit e6f4296, and the own checks on that layout. It
+drops into the release 1.0 slot, so for the top:
 
 - The outline, every signal pin (name, layer, shape and place), the pin order and the four M9 supply pins are those
   of release 1.0. The grade's sign-off holds outline, pins and pin order to the 1.0 layout, the hand-off pin check
@@ -70,20 +72,20 @@ so for the top:
 - ``clk_west`` and ``clk_east`` run at 769.2 ps, so the neighbours' interface registers and the router's
   ``path_lost`` registers must close at 1.3 GHz against the same budgets in picoseconds (west 333, east 417, path
   loss 375 ps). Their own timing and crossings are outside this block and were not checked here. The forwarded
-  clocks reach their pins at 240.9 to 280.9 ps (``clk_west``) and 267.7 to 313.5 ps (``clk_east``) at SS, 193.8 to
-  225.3 and 210.0 to 245.4 ps at TT, and 166.3 to 193.2 and 177.0 to 206.6 ps at FF (scripts/port_timing.tcl on the
+  clocks reach their pins at 264.0 to 306.1 ps (``clk_west``) and 266.1 to 312.2 ps (``clk_east``) at SS, 209.4 to
+  242.5 and 208.8 to 244.4 ps at TT, and 177.6 to 205.4 and 175.9 to 205.4 ps at FF (scripts/port_timing.tcl on the
   grade's layout with the sign-off extraction).
 - The PLL's views model any divider and give no lock time or jitter that depends on it, so its lock and jitter at
   divider 13 rest on the PLL's own characterisation, which this hand-off does not carry.
 - The Liberty views, the SDC files, the netlist, the SPEF and the chain list are the grade's own, in
   handoff/release_2.0/. The SDC files set ``clk_west`` and ``clk_east`` to 769.2 ps. The least port slacks of the
-  block at its pins are +27.0 ps setup (west outputs, SS) and +44.2 ps hold (west inputs, FF).
-- 1.9% of the standard cells (1,886) are SLVT cells, so the top's netlist read, LVS and GDS merge need the kit's
+  block at its pins are +33.0 ps setup (east outputs, SS) and +32.2 ps hold (path loss inputs, FF).
+- 1.7% of the standard cells (1,691) are SLVT cells, so the top's netlist read, LVS and GDS merge need the kit's
   SLVT library views beside the LVT and RVT ones.
-- The chains are stitched on the grade's own placement: 16 chains, the longest 1,410 flops. Test patterns of release
+- The chains are stitched on the grade's own placement: 16 chains, the longest 1,411 flops. Test patterns of release
   1.0 or 1.1 do not apply and must be generated from the grade's chain list and netlist.
-- The supply current rises with the clock. Sign-off's power check gives 176.9 mW at 1.3 GHz against 166.5 mW for
-  release 1.0 at 1.2 GHz, and the block's own static drop is VDD 1.51%, VSS 1.56%, VDD_PLL 0.19% and VSS_PLL 0.23%
+- The supply current rises with the clock. Sign-off's power check gives 176.5 mW at 1.3 GHz against 167.8 mW for
+  release 1.0 at 1.2 GHz, and the block's own static drop is VDD 1.52%, VSS 1.26%, VDD_PLL 0.19% and VSS_PLL 0.23%
   with its feed points under the bumps. The chip's share of the drop, from the bumps through the package, is outside
   the block and was not checked here.
 
@@ -95,8 +97,9 @@ Release 3.0: the 40-bridge derivative
 
 Release 3.0 is the release 1.1 function at 40 bridges and 1.2 GHz in an outline of its own, for a chip top that gives
 it a slot of its own (Release 3.0: the 40-bridge derivative in the specification, runs/derivative_40.rst). Its views
-are in handoff/release_3.0/, and the figures below come from its sign-off run (``SIGNOFF PASS``) on the layout that
-the flow of commit d1e2fae builds (final DEF checksum c4c7921dd886) and the own checks on that layout.
+are in handoff/release_3.0/, and the figures below come from its sign-off run (``SIGNOFF PASS``) on the layout
+with final DEF checksum 5de9b43dd320, which the tree builds from commit e6f4296, and the own checks on that
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -128,26 +131,27 @@ the flow of commit d1e2fae builds (final DEF checksum c4c7921dd886) and the own 
   An eighth ``VSS`` column would put its pad past the die's east edge. The PLL pair's bumps move with the macro, to x
   = 91.67 (``VDD_PLL``, straps at 86.67 and 96.67) and 116.67 (``VSS_PLL``, straps at 111.67 and 121.67), y = 32.16.
   The feed points are in signoff/stirling_vse_40.bumps.toml.
-- Supply current. Sign-off's power check gives 199.0 mW with the workload at 833.3 ps, 166.3 mW of it in the
-  macros (the specification's figures added to their Liberty power) and 16.9 mW in the clock. The block's own static
-  drop is ``VDD`` 1.15%, ``VSS`` 1.33%, ``VDD_PLL`` 0.19% and ``VSS_PLL`` 0.23% with its feed points under the bumps.
-  The package's share is outside the block and was not checked here.
+- Supply current. Sign-off's power check gives 201.8 mW with the workload at 833.3 ps,
+  166.3 mW of it in the macros (the specification's figures added to their Liberty power) and
+  19.4 mW in the clock. The block's own static drop is ``VDD`` 1.16%, ``VSS``
+  1.39%, ``VDD_PLL`` 0.19% and ``VSS_PLL`` 0.23%
+  with its feed points under the bumps. The package's share is outside the block and was not checked here.
 - Firmware. The ID register reads 40 bridges. The configuration space of bridge ``b`` is at 0x8000 + 0x200 x ``b``,
   up to 0xCFFF, in bank ``b/2`` of 20, and the topology and window registers run to 0x1000 + 4 x 40. A configuration
   write that moves windows holds the streams for up to 46 cycles (the bound is 48), and the longest core access
   still ends within the register port's 320 ns watchdog while the TLPs in the streams have no idle cycles between
   their flits. Firmware otherwise runs as for release 1.1, with the PLL divider left at 12.
-- Forwarded clocks. ``clk_west`` and ``clk_east`` run at 833.3 ps and reach their pins at 289.1 to 338.7 ps and
-  272.7 to 318.1 ps at SS, 236.7 to 276.6 and 222.1 to 259.1 ps at TT, and 208.9 to 243.9 and 195.7 to 228.2 ps at FF
-  (scripts/port_timing.tcl on the sign-off extraction). The least port slacks at the pins are +47.6 ps setup (east
-  outputs, SS) and +32.5 ps hold (register inputs, FF), +50.9 ps for path loss and +62.1 ps for the streams (east
-  inputs, FF).
+- Forwarded clocks. ``clk_west`` and ``clk_east`` run at 833.3 ps and reach their pins at 289.3 to 335.1 ps and
+  286.6 to 332.0 ps at SS, 240.2 to 277.8 and 232.4 to 268.9 ps at TT, and 214.3 to 247.7 and 203.8 to 235.9 ps at FF
+  (scripts/port_timing.tcl on the sign-off extraction). The least port slacks at the pins are +29.3 ps setup (west
+  inputs, SS) and +48.4 ps hold (register inputs, FF), +79.1 ps for path loss and +48.8 ps for the streams (east
+  outputs, FF).
 - Timing views. The Liberty views, SDC files, netlist, SPEF and chain list are the derivative's own. The views are
   accepted by a test top at the derivative's abstract, which refuses the edited views as for release 1.0. In shift
-  mode the view's worst scan output reads 43.4 ps below the block's at SS, on the pessimistic side with over 7.5 ns
-  of slack; the acceptance allows 48 ps there, as for release 1.1.
-- Threshold voltage. The SLVT cells are buffers of the block clock's tree (952, 0.8% of the standard cells), so the
-  top's netlist read, LVS and GDS merge need the kit's SLVT views.
+  mode the view's scan outputs read up to 28.0 ps below the block's at SS, on the pessimistic side, within the 36 ps
+  that the acceptance allows there for every release.
+- Threshold voltage. The SLVT cells are buffers of the block clock's tree (1,193, 0.9% of the standard cells), so
+  the top's netlist read, LVS and GDS merge need the kit's SLVT views.
 - Scan. 16 chains, the longest 1,751 flops (17.5 us a load at 100 MHz). Test patterns are generated from the
   derivative's chain list and netlist.
 
@@ -156,7 +160,7 @@ Outline
 
 The outline is a 2:1 rectangle, long east to west. It was fixed at RTL freeze from the first synthesis (see
 Floorplan in the specification). The pin places given below are those of the release 1.0 layout (final DEF checksum
-753f1e09693d).
+c3e5c253df57).
 
 .. list-table::
    :header-rows: 1
@@ -474,20 +478,20 @@ a session.
      - ``clk_east`` (ps)
      - ``clk`` at the registers, mean (ps)
    * - SS
-     - 271.7 to 321.9
-     - 259.7 to 305.6
-     - 278.1
+     - 269.2 to 318.7
+     - 263.2 to 308.5
+     - 281.5
    * - TT
-     - 215.2 to 254.1
-     - 203.7 to 239.1
-     - 217.1
+     - 212.8 to 251.0
+     - 205.4 to 240.3
+     - 218.8
    * - FF
-     - 182.6 to 215.3
-     - 171.8 to 201.5
-     - 183.6
+     - 180.3 to 212.2
+     - 172.7 to 201.6
+     - 184.1
 
-On the sign-off extraction (the hand-off SPEF) the same script reads ``clk_west`` at 279.1 to 330.1 ps and
-``clk_east`` at 263.1 to 309.5 ps at SS, 3 to 8 ps later, and these are the arrivals that the hand-off SDC files
+On the sign-off extraction (the hand-off SPEF) the same script reads ``clk_west`` at 273.7 to 323.6 ps and
+``clk_east`` at 268.5 to 314.2 ps at SS, 4 to 6 ps later, and these are the arrivals that the hand-off SDC files
 carry. Every stream and path-loss port is launched and sampled on the rising edge.
 
 The block's outputs carry no back pressure, so the router's credit loop must be sized for the edge-to-edge latency,
@@ -539,9 +543,9 @@ them cross to the north edge inside the 375 ps.
 
 ``clk_reg`` is the register port's own 200 MHz clock, asynchronous to the others, and its constraints take the
 register nearest the mean arrival as the reference. In the sign-off run the mean arrival of ``clk_reg`` at its 88
-port registers is 122.3 ps after the edge at the ``clk_reg`` pin at SS, 87.7 ps at TT and 68.4 ps at FF, so at SS a
-register-port input may arrive up to 2,372 ps after the edge at the pin. In the same run ``clk_scan`` reaches its
-port registers at a mean of 426.5, 324.3 and 265.5 ps.
+port registers is 144.8 ps after the edge at the ``clk_reg`` pin at SS, 104.8 ps at TT and 81.8 ps at FF, so at SS a
+register-port input may arrive up to 2,395 ps after the edge at the pin. In the same run ``clk_scan`` reaches its
+port registers at a mean of 376.2, 297.8 and 252.7 ps.
 
 The least slack of each port group, in ps, setup and hold, from the same port timing run as the arrivals above:
 
@@ -554,29 +558,29 @@ The least slack of each port group, in ps, setup and hold, from the same port ti
      - TT
      - FF
    * - west in
-     - +110.8 / +138.5
-     - +217.2 / +97.0
-     - +274.8 / +71.4
+     - +109.8 / +153.2
+     - +229.3 / +99.8
+     - +292.1 / +69.0
    * - west out
-     - +59.2 / +192.7
-     - +187.6 / +122.7
-     - +241.8 / +83.0
+     - +71.0 / +140.1
+     - +184.9 / +96.2
+     - +249.4 / +71.7
    * - east in
-     - +81.4 / +148.5
-     - +182.7 / +92.3
-     - +241.1 / +62.7
+     - +100.2 / +133.6
+     - +200.9 / +83.6
+     - +253.1 / +56.4
    * - east out
-     - +53.7 / +135.9
-     - +153.4 / +85.2
-     - +203.5 / +55.9
+     - +49.3 / +161.8
+     - +160.6 / +104.9
+     - +211.6 / +69.7
    * - path loss in
-     - +102.7 / +142.5
-     - +210.6 / +88.2
-     - +269.3 / +58.4
+     - +124.7 / +143.4
+     - +226.4 / +86.7
+     - +276.6 / +58.6
 
-On the sign-off extraction the same script gives figures within 14.6 ps of these at SS and FF (``make acceptance``
-runs it there). The largest difference is the west outputs' setup at FF (+256.4 ps there), and the least hold at FF
-is then +51.5 ps at the east outputs. The setup and hold figures already include the 25 ps and 8 ps uncertainties.
+On the sign-off extraction the same script gives figures within 9.3 ps of these at SS and FF (``make acceptance``
+runs it there). The largest difference is the east outputs' hold at SS (+152.5 ps there), and the least hold at FF
+is then +56.6 ps at the east inputs. The setup and hold figures already include the 25 ps and 8 ps uncertainties.
 
 PLL reference and supply pair
 =============================
@@ -710,15 +714,15 @@ views give. Because the SRAM views are typical only, every figure in this sectio
      - limit
      - left for the chip
    * - ``VDD``
-     - 10.10 mV, 1.44%
+     - 9.99 mV, 1.43%
      - beside the upstream stall buffers, (276.9, 33.8)
      - 14 mV, 2%
-     - 3.90 mV, 0.56%
+     - 4.01 mV, 0.57%
    * - ``VSS``
-     - 13.29 mV, 1.90%
+     - 12.40 mV, 1.77%
      - beside the downstream stall buffers, (5.6, 34.0)
      - 14 mV, 2%
-     - 0.71 mV, 0.10%
+     - 1.60 mV, 0.23%
    * - ``VDD_PLL``
      - 1.33 mV, 0.19%
      - PLL, (79.4, 32.2)
@@ -732,10 +736,10 @@ views give. Because the SRAM views are typical only, every figure in this sectio
 
 The drops of the levels add. The cells and the PLL see the block's own drop plus the drop of the package, the bumps
 and whatever the top puts above M9, so if the chip holds each net within 2% at the cells, its own share is the last
-column. On ``VSS`` that leaves 0.71 mV for the package, the bumps and the top together.
+column. On ``VSS`` that leaves 1.60 mV for the package, the bumps and the top together.
 
-The same run gives 166.5 mW for the block in the workload at TT, of which the SRAMs and the PLL take 137.2 mW (an
-estimate). That is about 234 mA on ``VDD`` and ``VSS`` and 3.6 mA on the PLL pair at 0.7 V.
+The same run gives 167.8 mW for the block in the workload at TT, of which the SRAMs and the PLL take 137.2 mW (an
+estimate). That is about 236 mA on ``VDD`` and ``VSS`` and 3.6 mA on the PLL pair at 0.7 V.
 
 Resets
 ======
@@ -796,7 +800,7 @@ samples every pin on ``clk_scan`` with 2 ns in and out (see Port budgets), holds
 and sees ``clk_scan`` on ``clk_west`` and ``clk_east``. Sign-off times the two modes func and shift, and capture
 cycles (``test_mode`` high, ``scan_en`` low) are not timed as a mode of their own.
 
-The 16 chains hold 22,530 scan flops. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, whose M5 pins stand
+The 16 chains hold 22,534 scan flops. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, whose M5 pins stand
 about 2 um apart. Only chain 0 changes clock domain. It starts with the ``clk_ref`` and ``clk_reg`` flops, and a
 lockup latch (DLLx1, on the clock of the flop before it and open while that clock is low) stands at each change. Every
 chain ends on a block-clock register. Each flop passes its inverted output to the next one's scan input, and every
@@ -910,7 +914,7 @@ scripts/scan_chains.tcl on the release 1.0 layout, and the scan shift check on t
    * - 15
      - 270.588
      - 272.556
-     - 1,395
+     - 1,399
      - ``clk``
      - none
 
@@ -1016,11 +1020,11 @@ Each Liberty file joins three parts, all written from the routed layout with tha
   of the block's timing.
 
 The BUFx4 on ``clk_reg`` and ``clk_scan`` stays in those measured arcs. It delays the clock at its first load inside
-the block by the amounts below (``make clock_port_driver`` on the 1.0 layout; ``make eco_clock_port_driver`` gives the
-1.1 layout's within 0.2 ps). A top that creates these clocks on the block's pins, as the hand-off SDC does, sees the
-block's own slack. A top that times its own clock tree up to the pin counts its driver a second time, so it reads the
-hold of the register port's outputs (or of every output in shift mode) better by that amount, and their setup and the
-inputs' hold worse by it. Hold at the top should then keep that much margin on those outputs.
+the block by the amounts below (``make clock_port_driver`` on the 1.0 layout; ``make eco_clock_port_driver`` gives
+0.3 to 0.9 ps less on the 1.1 layout). A top that creates these clocks on the block's pins, as the hand-off SDC does,
+sees the block's own slack. A top that times its own clock tree up to the pin counts its driver a second time, so it
+reads the hold of the register port's outputs (or of every output in shift mode) better by that amount, and their
+setup and the inputs' hold worse by it. Hold at the top should then keep that much margin on those outputs.
 
 .. list-table::
    :header-rows: 1
@@ -1031,13 +1035,13 @@ inputs' hold worse by it. Hold at the top should then keep that much margin on t
      - TT
      - FF
    * - ``clk_reg`` (functional)
-     - 3.9 ps
+     - 3.8 ps
      - 2.7 ps
      - 2.0 ps
    * - ``clk_scan`` (shift)
-     - 6.5 ps
-     - 4.7 ps
-     - 3.5 ps
+     - 7.1 ps
+     - 5.0 ps
+     - 3.8 ps
 
 ``test_mode`` and ``scan_en`` are straps and carry no arcs. The arcs already hold the block's own derates and clock
 tree, so the top should not derate the block's instance again, and times the block's clocks as propagated (the SDC
@@ -1060,9 +1064,9 @@ own timing counts (5.3 ps at SS into the heaviest stream or path-loss pin, 3.4 f
 and load adds up to 2 ps. Outputs whose budgets count from a register inside the block may also fall further below
 the block: the block's own timing credits the clock path that the launching registers share with that register,
 which no view at the pins can carry. That allowance is 22 ps for the register port's outputs in functional mode
-(19.7 ps measured at SS) and 36 ps for the stream and scan outputs in shift mode, where every budget counts from the
-mean arrival of ``clk_scan`` (25.3 ps measured at SS). A view more optimistic than the block by over 8 ps always
-fails.
+(13.3 ps measured at SS) and 36 ps for the stream and scan outputs in shift mode, where every budget counts from the
+mean arrival of ``clk_scan`` (21.4 ps measured at SS, and 27.4 ps on the scan outputs' setup at FF). Both
+allowances hold for every release. A view more optimistic than the block by over 8 ps always fails.
 
 On the release 1.0 layout the check passes with these differences (view minus block, in ps):
 
@@ -1080,86 +1084,86 @@ On the release 1.0 layout the check passes with these differences (view minus bl
      - shift FF setup
      - shift FF hold
    * - west inputs
-     - +2.8
-     - -3.0
-     - +1.3
-     - -0.9
-     - +3.9
-     - +0.8
-     - +1.3
-     - -0.6
-   * - west outputs
-     - +1.3
-     - 0.0
-     - 0.0
-     - 0.0
-     - -25.3
-     - -25.2
-     - -13.7
-     - -13.7
-   * - east inputs
-     - +2.2
+     - +3.5
      - -2.0
-     - +1.1
-     - -0.7
-     - +4.3
-     - -0.1
-     - +1.1
-     - -0.7
-   * - east outputs
-     - 0.0
-     - 0.0
-     - 0.0
-     - 0.0
-     - -25.3
-     - -25.2
-     - -13.6
-     - -13.6
-   * - path loss
+     - +1.8
+     - -1.7
+     - +3.5
+     - -2.0
      - +3.1
-     - -3.0
-     - +1.5
-     - -1.4
-     - +5.2
-     - -1.0
-     - +1.4
-     - -1.3
-   * - register inputs
-     - +2.7
-     - -2.8
-     - +0.8
-     - -1.4
-     - +4.8
-     - -0.8
      - +0.7
-     - -1.4
+   * - west outputs
+     - -0.3
+     - 0.0
+     - 0.0
+     - 0.0
+     - -21.4
+     - -21.4
+     - -11.6
+     - -11.6
+   * - east inputs
+     - +2.1
+     - -1.0
+     - +0.5
+     - -0.9
+     - +2.1
+     - -1.0
+     - +1.9
+     - +0.4
+   * - east outputs
+     - -2.6
+     - 0.0
+     - 0.0
+     - 0.0
+     - -21.4
+     - -21.4
+     - -11.6
+     - -11.5
+   * - path loss
+     - +2.9
+     - -3.1
+     - +1.2
+     - -1.6
+     - +2.8
+     - -3.1
+     - +2.5
+     - -0.2
+   * - register inputs
+     - +1.2
+     - -3.0
+     - +0.9
+     - -1.1
+     - +1.6
+     - -2.6
+     - +2.3
+     - +0.3
    * - register outputs
-     - -19.7
-     - -14.1
-     - -7.3
-     - -7.3
-     - -2.4
-     - -2.4
-     - -2.2
-     - -2.2
+     - -13.2
+     - -13.3
+     - -6.8
+     - -6.8
+     - -4.5
+     - -4.4
+     - -0.9
+     - -0.8
    * - scan inputs
      -
      -
      -
      -
-     - +5.2
+     - +1.7
+     - -3.0
+     - +2.2
      - -0.1
-     - +1.3
-     - -1.1
    * - scan outputs
      -
      -
      -
      -
-     - -25.3
-     - -25.2
-     - -13.6
-     - -13.6
+     - -21.4
+     - -21.4
+     - -27.4
+     - -11.6
 
 In shift mode the reset pins reach the outputs under their own bound alone, which the hand-off SDC leaves to the
 top's reset distribution, so the block's side counts only clocked paths there.

@@ -961,11 +961,13 @@ window change never meets a TLP in flight. An access does not start while a host
 downstream head and the engine, and one that has raised its hold gives it up when such a write appears, so the
 write goes first and its hold is not lengthened by the access. A write of a ``TOPOLOGY`` entry or of a window dword
 waits for a host configuration read in the same way, so the read is answered from the topology and bus numbers on
-which it was routed. Host configuration requests sent back to back can keep such an access waiting until the
-watchdog ends it. Addresses in the engine's range beyond those listed answer ``reg_error``, as does every other unmapped
-address. A write to ``TOPOLOGY[b]`` that changes it, or to a window dword that changes a window field, starts a
-walk, whose end the answer waits for. A ``REMAP`` write also updates the reverse table, clearing the reverse entry
-of the old mapping when the old entry was valid and setting the new one when the new entry is valid.
+which it was routed. From the cycle after an access reaches the engine until the engine takes it, the downstream
+head starts no host configuration request, so an access waits at most for the one request already past the head,
+and host configuration requests sent back to back never keep it past the longest core access. Addresses in the
+engine's range beyond those listed answer ``reg_error``, as does every other unmapped address. A write to
+``TOPOLOGY[b]`` that changes it, or to a window dword that changes a window field, starts a walk, whose end the
+answer waits for. A ``REMAP`` write also updates the reverse table, clearing the reverse entry of the old mapping
+when the old entry was valid and setting the new one when the new entry is valid.
 
 Firmware writes the divider while the PLL is disabled, then sets the enable. A write that sets the enable and a new
 divider at once takes both. After clearing the enable, firmware waits at least the PLL lock time before setting it
@@ -988,10 +990,12 @@ Requests that meet
 
    * - requests
      - outcome
-   * - a host configuration write and a register-port write to one bridge
+   * - a host configuration request and a register-port access to one bridge
      - served one after the other in the order in which they reach the engine, the host request first when both
-       arrive in one cycle. Each is a whole read, merge and write, and the one served last stands. Which one
-       reaches the engine first is free while the host request is between the pins and the engine.
+       arrive in one cycle, whether the engine is idle or busy when they arrive. An access defers to a host write,
+       and a topology or window write to a host read, that is between the head and the engine (Register map).
+       Each write is a whole read, merge and write, and the one served last stands. Which one reaches the engine
+       first is free while the host request is between the pins and the engine.
    * - a remap write and a lookup
      - the write is done under the routing hold with the pipelines empty, so every TLP is translated with the old
        entry in both directions or with the new one in both directions. TLPs that leave the heads before the hold

@@ -148,8 +148,11 @@ The models needed these decisions. The specification takes them as stated here.
    waits for the whole register access, and its hold exceeds ``BRIDGES + 8`` (case 5).
    ``config_engine`` therefore needs the downstream stall buffer's ``cfg_write_wait`` as an input.
    The RTL holds back a topology or window write in the same way for a host configuration read
-   (``cfg_request_wait``), so that the read is answered on the state it was routed on. The model
-   has no host reads and does not check this.
+   (``cfg_request_wait``), so that the read is answered on the state it was routed on. From the
+   cycle after an access reaches the engine, the downstream head starts no configuration request
+   until the engine takes it (``cfg_hold``), so a stream of host requests cannot keep the access
+   waiting. The model has no host reads and takes one host configuration write at a time, so it
+   checks neither the wait for a read nor ``cfg_hold``.
 #. After both heads report ``held``, the engine waits two cycles before it writes a table. That is
    long enough for the last header to leave resolve (one cycle is not, case 7). With a five-cycle
    drain the register-access hold exceeds ``BRIDGES + 8`` when a two-flit MSI is leaving the

@@ -875,7 +875,7 @@ the patch in ``eco/``) at ``BRIDGES`` 28, unchanged, and the grade is reached by
 placement, the clock tree, threshold voltages and the power grid). A path that cannot be closed without an RTL change
 is reported with its paths and not changed. The grade is signed off as ``stirling_vse_1300`` with separate locked
 limits, and its flow settings and build folder are separate from those of the releases, so the release 1.0 and 1.1
-builds still give their final databases (DEF checksums 753f1e09693d and d88306f11c53).
+builds still give their final databases (DEF checksums c3e5c253df57 and 14ea50d8b41a).
 
 The interface specification holds for the grade as written. Its figures in block clock cycles are unchanged, and
 those in time only shorten. The register port's watchdog of 64 ``clk_reg`` cycles (320 ns) still outlasts the longest
@@ -1296,8 +1296,8 @@ gives it a separate slot. The main design stays at 28 bridges. The derivative's 
 (``rtl/`` with the patch in ``eco/``) with ``BRIDGES`` set to 40 on the copy, and nothing else changed. It is signed
 off as ``stirling_vse_40`` with separate locked limits. Its copy (build/derivative/src), layout
 (build/derivative/layout), make rules (derivative/derivative.mk) and flow settings (derivative/flow.tcl) are its own,
-so that the builds of releases 1.0, 1.1 and 2.0 give the same final databases as before (DEF checksums 753f1e09693d,
-d88306f11c53 and 5ede8ae38502).
+so that the builds of releases 1.0, 1.1 and 2.0 give the same final databases as without it (DEF checksums
+c3e5c253df57, 14ea50d8b41a and 080625302fdb).
 
 Every target of release 1.0 holds unchanged: setup at SS with 5% OCV and 25 ps of uncertainty, hold at SS and FF with
 8 ps, the stream and path-loss budgets from ``clk_west`` and ``clk_east`` at the pin and the register port's 2.25 ns,
@@ -1738,19 +1738,18 @@ Layout results
 
 No path class needed an RTL change. After the tree step's repair the placed design met setup by 18.8 ps, and on
 the final layout the four expected classes stand at +32 to +42 ps on sign-off's extraction with the flow's
-constraints (runs/derivative_40.rst). Two settings of the derivative's own close it:
+constraints (runs/derivative_40.rst). Three settings of the derivative's own close it:
 
 - The ECO stage's hold repair keeps setup (``hold_keeps_setup``). Free to break setup, it padded the stem that
   carries ``dn_rx_valid`` to the up buffers' input register and to the clock-gate enables of their write side,
   and left the register 8.7 ps short.
-- The block clock's buffers and inverters take SLVT in the ECO stage (``clock_slvt``, 952 cells). The larger
+- The block clock's buffers and inverters take SLVT in the ECO stage (``clock_slvt``, 1,193 cells). The larger
   die's branches and the extra registers put the tree about 35 ps behind release 1.0's, at 399.0 ps with the late
-  derate, and the swap brings the latest arrival to 347.9 ps.
-
-Two steps of the release flow act on the derivative alone, since the other releases never need them: the tree
-stage's repair had joined ``rst_n`` to a reset mux beside its port buffer, and the port gets its buffer back after
-that repair; and the ECO stage's routing left the register port's inputs 0.9 ps short of hold in shift mode, which
-its second hold round, on the routed repair's own extraction, repaired (runs/routing_faults.rst).
+  derate, and the swap brings the latest arrival to 349.2 ps.
+- The ECO stage reads its constraints after the routed wires (``eco_reference_on_wires``), so that each port budget
+  counts from the reference pin at the mean clock arrival that sign-off chooses on the wires. Chosen on cell delays
+  alone, the pin of ``clk_scan`` lay 21 ps away, and the register port's inputs left the repair 16.2 ps short of
+  hold in shift mode at SS (runs/register_access_stream.rst).
 
 .. list-table::
    :header-rows: 1
@@ -1761,31 +1760,32 @@ its second hold round, on the routed repair's own extraction, repaired (runs/rou
      - release 3.0
    * - setup at SS / TT / FF (ps)
      - at least 0
-     - +30.4 / +149.4 / +205.3
+     - +30.1 / +162.3 / +208.1
    * - hold at SS / TT / FF (ps)
      - at least 0
-     - +39.9 / +24.7 / +13.2 (shift mode +12.3 / +17.7 / +9.0)
+     - +36.5 / +23.9 / +10.4 (shift mode +15.2 / +20.5 / +10.4)
    * - insertion from the PLL output, late derate (ps)
      - at most 380
-     - 347.9
+     - 349.2
    * - port skew (ps)
      - at most 41.7
-     - 29.7
+     - 37.6
    * - IR drop VDD / VSS / VDD_PLL / VSS_PLL
      - 2%, planned 1.8%
-     - 1.15% / 1.33% / 0.19% / 0.23%
+     - 1.16% / 1.39% / 0.19% / 0.23%
    * - SLVT share
      - at most 32%
-     - 0.8%
+     - 0.9%
    * - power with the workload (mW)
      -
-     - 199.0
+     - 201.8
    * - utilization after placement and repair
      -
-     - 71.7%
+     - 72.2%
 
 The insertion and SLVT figures are those of the derivative's own checks, and the others those of its sign-off run
-(``SIGNOFF PASS``), on the layout that the flow of commit d1e2fae builds (final DEF checksum c4c7921dd886).
+with ``--record`` (``SIGNOFF PASS``), on the layout that the tree builds from commit e6f4296 on (final DEF checksum
+5de9b43dd320).
 
 Resources
 ---------

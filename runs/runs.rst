@@ -351,6 +351,72 @@ something.
      - 0
      - 314.28 x 157.14
      - routing faults
+   * - 1.0 after the register-access mend
+     - 43aa62d
+     - 28
+     - GDS
+     - +22.9 (flow)
+     - 0
+     - +14.8 (FF, flow)
+     - 0
+     - 0
+     - 282.42 x 141.21
+     - register access stream
+   * - 1.1 after the register-access mend
+     - 1.1 copy of 43aa62d
+     - 28
+     - GDS
+     - +17.6 (flow)
+     - 0
+     - +8.3 (FF, flow)
+     - 0
+     - 0
+     - 282.42 x 141.21
+     - register access stream
+   * - 1.1 with the constraints read after the wires
+     - 1.1 copy of 43aa62d
+     - 28
+     - ECO route
+     - +18.3 (flow)
+     - 0
+     - +10.4 (FF, flow)
+     - 0
+     - 303
+     - 282.42 x 141.21
+     - register access stream
+   * - grade after the register-access mend, release 2.0
+     - grade copy of 43aa62d
+     - 28
+     - GDS
+     - +37.2 (flow, sign-off extraction)
+     - 0
+     - +8.1 (FF, flow)
+     - 0
+     - 0
+     - 282.42 x 141.21
+     - register access stream
+   * - derivative after the register-access mend
+     - derivative copy of 43aa62d
+     - 40
+     - GDS
+     - +6.2 (flow, sign-off extraction)
+     - 0
+     - -16.2 (SS, flow)
+     - 0
+     - 0
+     - 314.28 x 157.14
+     - register access stream
+   * - derivative with the constraints read after the wires, release 3.0
+     - derivative copy of 43aa62d
+     - 40
+     - GDS
+     - +23.1 (flow, sign-off extraction)
+     - 0
+     - +10.4 (FF, flow)
+     - 0
+     - 0
+     - 314.28 x 157.14
+     - register access stream
 
 The release run rebuilt the layout of the fourth sign-off run exactly (final DEF checksum 645bdeb53611), so its flow
 figures are those of that row. The run with fixed pins rebuilt it again from the floorplan, equal but for the status
@@ -368,7 +434,12 @@ The derivative's rows are layouts of the release 1.1 RTL at ``BRIDGES`` 40 (RTL 
 833.3 ps in its own outline. Run C's layout is the one that derivative/flow.tcl built at commit 703a3cd (final DEF
 checksum df415e856bac).
 
-The last eight rows are the runs after the mend of the two routing faults (runs/routing_faults.rst). The layouts of
-the four releases that the tree builds are theirs: final DEF checksums 753f1e09693d (1.0), d88306f11c53 (1.1),
-5ede8ae38502 (2.0) and c4c7921dd886 (3.0). The flow of commit d1e2fae rebuilds the first three exactly. Their
-sign-off figures are in runs/signoff.csv.
+The eight rows before the last six are the runs after the mend of the two routing faults (runs/routing_faults.rst),
+whose layouts had the final DEF checksums 753f1e09693d (1.0), d88306f11c53 (1.1), 5ede8ae38502 (2.0) and
+c4c7921dd886 (3.0).
+
+The last six rows are the runs after the mend of the register-access wait (runs/register_access_stream.rst). The
+layouts of the four releases that the tree builds are theirs: final DEF checksums c3e5c253df57 (1.0),
+14ea50d8b41a (1.1), 080625302fdb (2.0) and 5de9b43dd320 (3.0). The 1.1 run with the constraints read after the
+wires was stopped after its ECO route and is not built by the tree. The sign-off figures of the four layouts are in
+runs/signoff.csv.
