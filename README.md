@@ -4,62 +4,63 @@ Stirling-VSE is the PCIe virtual switch emulator of a USB4 dock controller. It s
 switch hierarchy of 28 bridges over 16 tunnel paths, carries one 128-bit flit a cycle in each direction between the
 host-side adapter (west) and the router's downstream side (east), answers configuration requests from SRAM, remaps
 requester and completer IDs, and handles hot-plug and Link Disable with Unsupported Request and MSI. It is one flat
-ASAP7 block from a ring PLL (a black box with views written here), with 26 SRAMs and about 80,700 cells, at 1.2 GHz
+ASAP7 block from a ring PLL (a black box with views written here), with 26 SRAMs and about 81,000 cells, at 1.2 GHz
 in releases 1.0 and 1.1 and at 1.3 GHz in release 2.0, a speed grade that drops into the 1.0 slot of the chip top.
-Release 3.0 is a derivative with 40 bridges, 28 SRAMs and about 102,800 cells at 1.2 GHz in an outline of its own.
+Release 3.0 is a derivative with 40 bridges, 28 SRAMs and about 102,600 cells at 1.2 GHz in an outline of its own.
 
 ![floorplan of the release 1.0 layout](doc/images/layout.png)
 
 The release 1.0 layout (282.42 x 141.21 um) without its wiring, drawn by `make layout_picture`
-(scripts/layout_picture.py) from the final DEF of commit d98bf95 (checksum 753f1e09693d): standard cells over their
+(scripts/layout_picture.py) from the final DEF c3e5c253df57 that the tree builds from commit e6f4296: standard cells over their
 rows, the SRAMs and register files with their pin edges dark, the ring PLL with its keep-out hatched, and the signal
 pins as ticks coloured by port group. doc/images/layout_1_1.png, doc/images/layout_2_0.png (SLVT cells marked) and
 doc/images/layout_3_0.png (SLVT clock buffers marked) are the same pictures of releases 1.1, 2.0 and 3.0.
 
 ## Status
 
-Two routing faults of the configuration path, present since release 1.0, are mended in `rtl/` at their cause:
-a host configuration read that raced a register-port topology or window write could be answered with the new
-state's completer ID on the old state's routing, and a bridge that named itself as parent was served as its own
-child. The bench additions that show both (tests/config_routing.patch, `make routing_tests` for release 1.0) fail
-on the RTL before the mend and pass after it. Every release was then laid out again and judged in the project's
-checkout by a run of the sign-off command with `--record` (runs/routing_faults.rst). **All four releases are signed
-off.** Release 3.0's first layout failed one item, the port buffer of `rst_n`, whose net the clock
-tree stage's repair had joined to `u_clock_reset.u_ref_reset_mux`. The flow now gives every data port that a repair
-has left bare a buffer again after the tree, route and ECO stages' repairs (flow/port_buffers.tcl), and the ECO stage
-repairs hold once more on the routed repair's own extraction where hold is still missed, which the rebuilt 3.0
-needed at `reg_wdata[4]` in shift mode (its second layout missed hold there by 0.16 fs in sign-off). Its third
-layout passed; releases 1.0, 1.1 and 2.0 rebuild their signed-off layouts exactly under that flow.
+**Not signed off.** The requirements sign the design off on one `make signoff` from a clean checkout that rebuilds
+every level to GDS and gives `SIGNOFF PASS` at every level with the project's own scripts passing. No such run was
+made on the current layouts. Each release's current layout passed one run of the sign-off command in the project's
+checkout with `--record`, which writes the run's figures to runs/signoff.csv instead of comparing them, so its record
+check reads not applicable. No run with the release bars (`--release`) was made on these layouts.
 
-| release | configuration | final DEF (sha1) | verdict |
+| release | configuration | final DEF (sha1) | run with `--record` in the checkout |
 |---|---|---|---|
-| 1.0 | signoff/stirling_vse.toml | 753f1e09693d | `SIGNOFF PASS stirling_vse: 29 passed` (not applicable: frozen, antenna, levels, faults, record) |
-| 1.1 | signoff/stirling_vse_eco.toml | d88306f11c53 | `SIGNOFF PASS stirling_vse_eco: 30 passed` (not applicable: antenna, levels, faults, record) |
-| 2.0 | signoff/stirling_vse_1300.toml | 5ede8ae38502 | `SIGNOFF PASS stirling_vse_1300: 30 passed` (not applicable: antenna, levels, faults, record) |
-| 3.0 | signoff/stirling_vse_40.toml | c4c7921dd886 | `SIGNOFF PASS stirling_vse_40: 29 passed` (not applicable: frozen, antenna, levels, faults, record) |
+| 1.0 | signoff/stirling_vse.toml | c3e5c253df57 | `SIGNOFF PASS stirling_vse: 29 passed` (not applicable: frozen, antenna, levels, faults, record) |
+| 1.1 | signoff/stirling_vse_eco.toml | 14ea50d8b41a | `SIGNOFF PASS stirling_vse_eco: 30 passed` (not applicable: antenna, levels, faults, record) |
+| 2.0 | signoff/stirling_vse_1300.toml | 080625302fdb | `SIGNOFF PASS stirling_vse_1300: 30 passed` (not applicable: antenna, levels, faults, record) |
+| 3.0 | signoff/stirling_vse_40.toml | 5de9b43dd320 | `SIGNOFF PASS stirling_vse_40: 29 passed` (not applicable: frozen, antenna, levels, faults, record) |
 
-`--record` writes each run's figures to runs/signoff.csv instead of comparing them, which is why the record check
-reads not applicable. Releases 3.0, 1.0 and 1.1 then passed a run with the release bars (`--release`) each in the
-checkout, which compares the lock and these figures: `SIGNOFF PASS stirling_vse_40: 30 passed` (not applicable:
-frozen, antenna, levels, faults), `SIGNOFF PASS stirling_vse: 30 passed` (not applicable: frozen, antenna, levels,
-faults) and `SIGNOFF PASS stirling_vse_eco: 31 passed` (not applicable: antenna, levels, faults). Release 2.0 had no
-such run, and no `make signoff` from a clean clone was made on these layouts. The runs of releases 1.0, 1.1 and 2.0 read the RTL before commit fb71827, which moves one
-continuous assignment of config_engine.sv below the declarations that it reads; the netlists synthesized from the
-RTL of that commit are byte-identical for all four releases, so the layouts are the same, and the run of release 3.0
-read it. The layouts are those that the flow of commit d1e2fae builds. The own checks of each release (flow,
-floorplan, insertion, port timing, keep-out, SLVT share on the final layout, abstract pins, reset X check, scan
-shift), its views and their acceptance and refused cases where the release has them, and its equivalence proofs
-passed on the same layouts in the checkout. `.ci/run` from a clean clone of commit fe1910e in an empty environment (`env -i`, `PATH` only) passed `make ci`
-in 31 min 19 s and rebuilt the four final DEFs above exactly.
+The layouts are those that the tree builds from commit e6f4296 on. The own checks of each release (flow, floorplan,
+insertion, port timing, keep-out, SLVT share on the final layout, abstract pins, reset X check, scan shift), its
+hand-off views with their acceptance and, for 1.0 and 3.0, the edited views that the acceptance must refuse, and
+its two equivalence proofs passed on the same layouts in the checkout. `.ci/run` from a clean clone of commit aaa1e6b
+in an empty environment (`env -i`, `PATH` only) passed `make ci` in 29 min 34 s and rebuilt the four final DEFs above
+exactly; the later commits change only documents and tools/README.rst.
+
+The RTL of every release carries three mends of the configuration path, each shown by a bench addition in
+tests/config_routing.patch that fails on the RTL before the mend and passes after it at 28 and 40 bridges:
+- A host configuration read that raced a register-port topology or window write is answered wholly on the state on
+  which it was routed (`config_race`).
+- A bridge that names itself as parent is no child of itself (`self_parent`).
+- From the cycle after a register-port access reaches the configuration engine, the downstream head starts no host
+  configuration request until the engine takes the access, so host configuration requests sent back to back no
+  longer keep an access waiting until the register port's watchdog ends it (`config_stream`,
+  runs/register_access_stream.rst).
+
+`arrival_order`, also in the patch, holds a host read and a register write to their order of arrival while the
+engine is busy, which the mutant draw of release 1.0 showed no run checked. `make routing_tests` runs the four on the
+release 1.0 RTL, and the patched run lists of 1.1, 2.0 and 3.0 run them behind four of their twelve runs. The
+released testbench, which the sign-off limits lock, is unchanged.
 
 Release 1.1 is laid out by the release flow from the patched copy, in the 1.0 outline with the 1.0 pin table, and
-its abstract equals 1.0's. The Link Disable ECO on the rebuilt 1.0 database missed setup by 67.8 ps after its repair
-(runs/routing_faults.rst). Its stages stay in the tree as `make eco_patch_gds`, outside the build and CI; at commit
-73826f5 they built the ECO layout 462f1ad93b10, signed off then.
+its abstract equals 1.0's. The Link Disable ECO stages that built the 1.1 layout on the routed 1.0 database stay in
+the tree as `make eco_patch_gds`, outside the build and CI; they run at commit 73826f5, where they built the ECO
+layout 462f1ad93b10.
 
 ## Targets
 
-Figures come from the sign-off runs above on the layouts named there, which the tree builds from commit d1e2fae on,
+Figures come from the sign-off runs above on the layouts named there, which the tree builds from commit e6f4296 on,
 the port slacks from scripts/port_timing.tcl, and the insertion, utilization and SLVT share from each release's own
 checks on the same layouts. The rows marked
 as estimates rest on the SRAM and register-file views, which are typical only (Stirling-VSE specification,
@@ -67,26 +68,26 @@ Memories).
 
 | target | limit | release 1.0 | release 1.1 (Link Disable) | release 2.0 (1.3 GHz grade) | release 3.0 (40 bridges) |
 |---|---|---|---|---|---|
-| bridges | 12 to 40, nearest 80,000 cells; 40 for release 3.0 | 28 (80,712 cells at synthesis) | 28 (80,852 cells at synthesis) | 28 (80,946 cells at synthesis) | 40 (102,810 cells at synthesis; outline 314.28 x 157.14 um) |
+| bridges | 12 to 40, nearest 80,000 cells; 40 for release 3.0 | 28 (81,012 cells at synthesis) | 28 (81,479 cells at synthesis) | 28 (81,200 cells at synthesis) | 40 (102,633 cells at synthesis; outline 314.28 x 157.14 um) |
 | throughput, each direction | 1.0 flit a cycle | 1.000 and 1.000 | 1.000 and 1.000 | 1.000 and 1.000 | 1.000 and 1.000 |
 | edge-to-edge latency | at most 9 cycles | 7 and 7 | 7 and 7 | 7 and 7 | 7 and 7 |
 | window hold | at most BRIDGES + 8 (36, and 48 at 40 bridges) | 34 | 34 | 34 | 46 (bound 48) |
-| setup, 5% OCV, 25 ps uncertainty (estimate) | slack >= 0 | +29.8 ps at SS (TT +158.3, FF +204.1); shift +2518.6 at SS; TNS 0 | +24.6 ps at SS (TT +170.6, FF +223.8); shift +2590.3 at SS; TNS 0 | +27.0 ps at SS (TT +138.4, FF +188.1) at 769.2 ps; shift +2540.8 at SS; TNS 0 | +30.4 ps at SS (TT +149.4, FF +205.3); shift +2463.6 at SS; TNS 0 |
-| hold, 8 ps uncertainty (estimate) | slack >= 0 | +39.7 / +23.8 / +9.9 ps at SS / TT / FF; least in shift mode +9.9 | +38.9 / +23.7 / +10.2 ps at SS / TT / FF; least in shift mode +10.2 | +27.0 / +15.9 / +10.2 ps at SS / TT / FF; least in shift mode +10.2 | +39.9 / +24.7 / +13.2 ps at SS / TT / FF; least in shift mode +9.0 (FF) |
-| stream and path-loss ports (estimate) | 333, 417 and 375 ps from clk_west or clk_east at the pin | +53.7 ps setup (SS, east outputs), +55.9 ps hold (FF, east outputs); register inputs +24.0 ps hold (FF) | +66.6 ps setup (SS, west outputs), +49.9 ps hold (FF, east outputs), path loss +49.7 ps; register inputs +36.8 ps hold (FF) | +27.0 ps setup (SS, west outputs), +44.2 ps hold (FF, west inputs) | +47.6 ps setup (SS, east outputs), +62.1 ps hold (FF, east inputs), path loss +50.9 ps; register inputs +32.5 ps hold (FF) |
+| setup, 5% OCV, 25 ps uncertainty (estimate) | slack >= 0 | +31.2 ps at SS (TT +159.7, FF +217.2); shift +2542.4 at SS; TNS 0 | +25.6 ps at SS (TT +173.9, FF +232.1); shift +2600.6 at SS; TNS 0 | +33.1 ps at SS (TT +119.3, FF +166.7) at 769.2 ps; shift +2560.3 at SS; TNS 0 | +30.1 ps at SS (TT +162.3, FF +208.1); shift +2620.4 at SS; TNS 0 |
+| hold, 8 ps uncertainty (estimate) | slack >= 0 | +39.0 / +24.2 / +13.2 ps at SS / TT / FF; least in shift mode +13.2 (FF) | +37.7 / +24.8 / +11.0 ps at SS / TT / FF; least in shift mode +8.0 (FF) | +24.2 / +14.3 / +9.3 ps at SS / TT / FF; least in shift mode +7.3 (FF) | +36.5 / +23.9 / +10.4 ps at SS / TT / FF; least in shift mode +10.4 (FF) |
+| stream and path-loss ports (estimate) | 333, 417 and 375 ps from clk_west or clk_east at the pin | +49.3 ps setup (SS, east outputs), +56.4 ps hold (FF, east inputs), path loss +58.6 ps; register inputs +43.6 ps hold (FF) | +39.2 ps setup (SS, west inputs), +42.3 ps hold (FF, east outputs), path loss +43.3 ps; register inputs +24.5 ps hold (FF) | +33.0 ps setup (SS, east outputs), +37.9 ps hold (FF, east inputs), path loss +32.2 ps; register inputs +41.7 ps hold (FF) | +29.3 ps setup (SS, west inputs), +48.8 ps hold (FF, east outputs), path loss +79.1 ps; register inputs +48.4 ps hold (FF) |
 | hand-off views | accepted by a test top at the outline | abstract, GDS, ports and SDC equal; port slacks within tolerance | the same; abstract equal to 1.0's | accepted at the 1.0 abstract; abstract equal to 1.0's in outline, signal and power pins | accepted at its own abstract |
 | outline, pins, pin order | unchanged after hand-off | frozen at RTL freeze | 0 changes against the 1.0 layout (sign-off frozen) | 0 changes against the 1.0 layout (sign-off frozen) | own outline fixed at the first synthesis; pins in the 1.0 order, edges and layers |
-| clock insertion from the PLL output | at most 380 ps | 331.9 ps with the late derate | 379.1 ps (at the down buffers' register file; next 346.2 ps) with the late derate | 325.0 ps with the late derate | 347.9 ps with the late derate |
-| starting utilization | 62% | 62.08% | 62.17% | 62.28% | 62.11% |
-| SLVT share | at most 32% | 0.0% of cells | 0.0% of cells | 1.9% of cells (1,886, on paths within 40 ps of a miss) | 0.8% of cells (952 clock buffers) |
+| clock insertion from the PLL output | at most 380 ps | 336.4 ps with the late derate | 345.2 ps with the late derate | 350.7 ps with the late derate | 349.2 ps with the late derate |
+| starting utilization | 62% | 62.12% | 62.28% | 62.27% | 62.09% |
+| SLVT share | at most 32% | 0.0% of cells | 0.0% of cells | 1.7% of cells (1,691, on paths within 40 ps of a miss) | 0.9% of cells (1,193 clock buffers) |
 | signal layers | M1 to M7 | M2 to M7 routed | M2 to M7 routed | M2 to M7 routed | M2 to M7 routed |
 | keep-out and PLL area | no cell within 5 um, no M1 to M6 shape over the PLL | clear | clear | clear | clear |
 | router violations | 0 | 0 | 0 | 0 | 0 |
 | DRC | no class beyond a stock block's | 0 | 0 | 0 | 0 |
-| static IR drop (estimate) | 2% on each net | VDD 1.44%, VSS 1.90%, VDD_PLL 0.19%, VSS_PLL 0.23% | VDD 1.42%, VSS 1.69%, VDD_PLL 0.19%, VSS_PLL 0.23% | VDD 1.51%, VSS 1.56%, VDD_PLL 0.19%, VSS_PLL 0.23% (own bar 1.8%) | VDD 1.15%, VSS 1.33%, VDD_PLL 0.19%, VSS_PLL 0.23% (own bar 1.8%) |
-| power (estimate) |  | 166.5 mW (SRAMs and PLL 137.2 mW, leakage 3.4 mW) | 166.9 mW (SRAMs and PLL 137.2 mW, leakage 3.4 mW) | 176.9 mW (SRAMs and PLL 144.5 mW, leakage 3.4 mW) at 1.3 GHz | 199.0 mW (SRAMs and PLL 166.3 mW, leakage 4.2 mW) |
-| coverage |  | 98.2% lines, 96.9% branches | 98.2% lines, 97.1% branches | 98.2% lines, 97.1% branches | 98.2% lines, 97.1% branches |
-| mutants | sign-off's bars | 96.7% and 95.0% | 100.0% and 90.0% | 100.0% and 90.0% | 93.3% and 90.0% |
+| static IR drop (estimate) | 2% on each net | VDD 1.43%, VSS 1.77%, VDD_PLL 0.19%, VSS_PLL 0.23% | VDD 1.43%, VSS 1.75%, VDD_PLL 0.19%, VSS_PLL 0.23% | VDD 1.52%, VSS 1.26%, VDD_PLL 0.19%, VSS_PLL 0.23% (own bar 1.8%) | VDD 1.16%, VSS 1.39%, VDD_PLL 0.19%, VSS_PLL 0.23% (own bar 1.8%) |
+| power (estimate) |  | 167.8 mW (SRAMs and PLL 137.2 mW, leakage 3.4 mW) | 166.7 mW (SRAMs and PLL 137.2 mW, leakage 3.4 mW) | 176.5 mW (SRAMs and PLL 144.5 mW, leakage 3.4 mW) at 1.3 GHz | 201.8 mW (SRAMs and PLL 166.3 mW, leakage 4.2 mW) |
+| coverage |  | 97.3% lines, 94.1% branches | 98.2% lines, 97.1% branches | 98.2% lines, 97.1% branches | 98.2% lines, 97.1% branches |
+| mutants | sign-off's bars | 96.7% and 95.0% | 100.0% and 90.0% | 100.0% and 90.0% | 96.7% and 90.0% |
 
 ## Release 1.1: Link Disable
 
@@ -103,7 +104,8 @@ The Link Disable ECO on the routed 1.0 database stays in the tree for a change t
 the build and CI: scripts/eco_patch.py finds the functional patch of the routed 1.0 netlist and proves it (`make
 eco_patch eco_patch_case`), and flow/functional_eco.tcl and flow/functional_eco_repair.tcl apply and repair it (`make
 eco_patch_gds`, in build/eco/patch_layout). At commit 73826f5 these stages built the ECO layout 462f1ad93b10, signed
-off then. On the rebuilt 1.0 layout they end 67.8 ps short of setup at SS (runs/routing_faults.rst).
+off then. They were not run on the current 1.0 layout; on the 1.0 layout before it (753f1e09693d) they ended 67.8 ps
+short of setup at SS (runs/routing_faults.rst).
 
 ## Release 2.0: the 1.3 GHz grade
 
@@ -127,7 +129,8 @@ defaults to 40; derivative/design.json runs the bench on the copy, whose figures
 gave 102,808 cells (runs/bridge_count.rst), under the 110,000 that one sign-off level fits, and the outline was fixed
 from it at 566 rows, held as a goal on `die_area_um2`. derivative/derivative.mk runs the release flow on the copy in
 build/derivative with the settings of derivative/flow.tcl (row count, both register-file pairs centred on a bump
-column boundary, the ECO stage's hold repair keeping setup, and the block clock's buffers in SLVT) and the pin table
+column boundary, the ECO stage's hold repair keeping setup and its constraints read after the routed wires, and the
+block clock's buffers in SLVT) and the pin table
 derivative/pins.csv, which scripts/derive_pin_table.py writes from flow/pins.csv by the 1.0 rules on the new edges.
 `make deriv_gds`, `deriv_views`, `deriv_acceptance`, `deriv_own_checks`, `deriv_equivalence` and `deriv_signoff` build
 and check it, and `make deriv_mutant_proofs` (outside CI) proves survivors of an earlier draw.
@@ -135,9 +138,9 @@ and check it, and `make deriv_mutant_proofs` (outside CI) proves survivors of an
 ## Closed and open
 
 Closed: the specification and interface documents (doc/), the review tables with every finding and its test, the
-two protocol models (make model, doc/model_check.rst), the RTL with the two routing faults mended, the reference
-model and the self-checking testbench (twelve runs; the patched one with the link_disable run and the two bench
-additions), coverage, the mutant draws, constraints by mode, synthesis, the floorplan and power grid with the pins
+two protocol models (make model, doc/model_check.rst), the RTL with the three mends of the configuration path, the
+reference model and the self-checking testbench (twelve runs; the patched one with the link_disable run and the four
+bench additions), coverage, the mutant draws, constraints by mode, synthesis, the floorplan and power grid with the pins
 fixed from a committed pin table (flow/pins.csv, written once from the 1.0 abstract), scan with 16 chains and the
 scan shift check, the clock tree with its trunk and port taps, routing, the port buffers given again after each
 repair stage, the ECO stage with its second hold round where hold is still missed, the GDS, the equivalence
@@ -145,38 +148,47 @@ proofs, the hand-off views of the four releases and their acceptance, the SLVT s
 and every check of the sign-off command on each of the four layouts. For the 1.3 GHz grade: its plan and review (G-1
 to G-9), its test patch and bench at divider 13, the period from one setting, its layout with its own IR, clock and
 SLVT work, and its own checks. For the 40-bridge derivative: its copy and first synthesis, its plan and review (D-1
-to D-5), its outline, pin table and floorplan, its layout with the hold repair that keeps setup and the SLVT clock
-tree, its views and their acceptance and its own checks.
+to D-5), its outline, pin table and floorplan, its layout with the hold repair that keeps setup, the SLVT clock
+tree and the ECO stage's constraints read after the wires, its views and their acceptance and its own checks.
 
 Open or thin:
-- The verdicts come from runs in the project's checkout: `--record` for all four, and the release bars for 3.0, 1.0
-  and 1.1. Release 2.0 had no run with the release bars, and no `make signoff` from a clean clone with an empty build
-  folder was made on these layouts; the derivative's sign-off alone takes 73 to 90 minutes at four jobs, and that one
-  command takes about four hours.
-- A register-port write of a `TOPOLOGY` entry or a window dword waits for every host configuration request between
-  the downstream head and its answer, as every register access waits for a host configuration write. Host requests
-  sent back to back can therefore keep such an access waiting until the register port's watchdog ends it with
-  `reg_error` (doc/interface.rst, Register map). The protocol model has no host reads and does not check this wait.
-- Release 1.1's clock insertion is 379.1 ps with the late derate against the 380 ps limit, at the down buffers'
-  register file, the next pin 346.2 ps.
-- The hand-off views are pessimistic by up to 19.7 ps on the register port's outputs of release 1.0 (the acceptance
-  allows 22 ps, as for the grade) and on the scan outputs' setup in shift mode by 47.2 ps on release 1.1 and 43.4 ps
-  on release 3.0 (48 ps allowed on both, 36 ps elsewhere), where the slack exceeds 7.5 ns.
-- Release 1.0's VSS drop is 1.90% against 2%, beside the down buffers' register files. Hold at FF has +9.9 ps in 1.0,
-  +10.2 ps in 1.1, +10.2 ps in the grade and +13.2 ps in the derivative, whose least hold in shift mode is +9.0 ps
-  (FF, `up_rx_data[88]`).
-- The mutant draws keep survivors that proofs cover: down_pipe.sv:126 and window_walk.sv:246 in 1.0, and
-  window_walk.sv:246 and config_engine.sv:656 (the Link Disable write, drawn at 655 before commit fb71827) in the
-  copies of 1.1 and 2.0. `make mutant_proofs` proves the two of 1.0 (three proofs) and `make eco_mutant_proofs` those
-  of the patched copy (five proofs); all passed. The proofs run outside CI.
-- Two mutants of the derivative's earlier draw survived (window_array.sv:361, id_remap.sv:210): both differ at their
-  modules' ports and the locked testbench has no run that shows them (runs/mutant_proofs.rst). The draw on the rebuilt
-  derivative keeps them, beside down_pipe.sv:127 and window_walk.sv:246, which `make deriv_mutant_proofs` proves:
-  its three proofs passed on the derivative's copy of the RTL of fb71827.
-- Release 1.1's proofs of the mutant at config_engine.sv:656 do not hold at 40 bridges, since a topology access can
+- Sign-off as the requirements define it, one `make signoff` from a clean checkout with `SIGNOFF PASS` at every
+  level, was not run on these layouts, and neither was a run with the release bars (`--release`). The verdicts above
+  come from runs with `--record` in the project's checkout. The derivative's sign-off alone takes about 73 minutes
+  at four jobs, and `make signoff` about four hours.
+- The released testbench is locked, so the mutant draw of release 1.0 keeps the survivor config_engine.sv:228
+  (`'!host_after_acc' stuck at 1`) that `arrival_order` in the bench additions kills at 28 and 40 bridges. On the
+  mended RTL the locked bench no longer makes a host request wait behind a busy engine, and its coverage of 1.0 is
+  97.3% of lines and 94.1% of branches (98.2% and 96.9% before the mend), the engine's pending host request among
+  the paths left out.
+- The derivative's ECO stage and flow check read the constraints after the routed wires, as sign-off does, so that
+  the reference pins at the mean clock arrival are chosen on them. Releases 1.0, 1.1 and 2.0 choose them on cell
+  delays: read after the wires, 1.1's ECO repair crowded one spot of the die into 303 router violations, and the
+  grade's layout reads -1.5 ps of hold on the flow's stream budgets, which are 15 ps tighter than sign-off's. Their
+  sign-off runs pass.
+- The protocol model has no host reads and carries one host configuration write at a time, so it checks neither the
+  wait of a topology or window write for a host read nor the head's hold of configuration requests for a waiting
+  access (doc/model_check.rst).
+- Hold at FF is +13.2 ps in 1.0, +11.0 ps in 1.1 (+8.0 ps in shift mode, `up_rx_data[116]`), +9.3 ps in the grade
+  (+7.3 ps in shift mode, `dn_rx_data[57]`) and +10.4 ps in the derivative. The derivative's port skew at SS is
+  37.6 ps against 41.7 ps, at `u_dn_buffer.in_data[61]`.
+- Release 1.0's VSS drop is 1.77% and 1.1's 1.75% against 2%, beside the down buffers' register files.
+- The hand-off views are pessimistic by up to 19.4 ps on the register port's outputs (release 1.1; 22 ps allowed)
+  and by up to 34.3 ps in shift mode (1.1's scan outputs' setup at SS; 36 ps allowed), where the slack exceeds
+  7.5 ns.
+- The mutant draws keep survivors that proofs cover: window_walk.sv:246 in 1.0, 1.1 and 2.0, and config_engine.sv:662
+  (the Link Disable write, drawn at 656 before the register-access mend) in 1.1 and 2.0. `make mutant_proofs` proves
+  the one of 1.0 (three proofs, with down_pipe.sv:126 of an earlier draw) and `make eco_mutant_proofs` those of the
+  patched copy (five proofs); both passed on the current RTL. The proofs run outside CI.
+- Two mutants of the derivative's draw survive without a proof (window_array.sv:361, id_remap.sv:210): both differ at
+  their modules' ports and the locked testbench has no run that shows them (runs/mutant_proofs.rst). The draw's third
+  survivor, window_walk.sv:246, and down_pipe.sv:127 of an earlier draw are proved by `make deriv_mutant_proofs`,
+  whose three proofs passed on the derivative's current copy.
+- Release 1.1's proofs of the mutant at config_engine.sv:662 do not hold at 40 bridges, since a topology access can
   then reach dword 28.
-- The Link Disable ECO stages, kept outside the build and CI, do not close on the rebuilt 1.0 layout (67.8 ps short
-  of setup), and their patch stage varied once between two runs of one patch (runs/eco_link_disable.rst).
+- The Link Disable ECO stages, kept outside the build and CI, were not run on the current 1.0 layout. On the 1.0
+  layout before it (753f1e09693d) they ended 67.8 ps short of setup, and their patch stage varied once between two
+  runs of one patch (runs/eco_link_disable.rst).
 - The grade's SLVT cells, and the derivative's SLVT clock buffers that meet the 380 ps insertion limit, need the kit's
   SLVT views at the chip top.
 - The grade's and the derivative's flows judge their final setup and hold on sign-off's extraction with the flow's
@@ -192,9 +204,10 @@ Open or thin:
 - The scan shift check runs without delays, so lockup-latch timing rests on shift-mode timing in sign-off.
 - The measured register-port and shift arcs hold the delay of the BUFx4 that the block's constraints put on
   `clk_reg` and `clk_scan` (`make clock_port_driver`, doc/integration.rst). A top that times its own tree to the pin
-  counts its driver again, and reads those outputs' hold better by that much. On release 1.0 that driver is 3.9 ps
-  at SS on `clk_reg` and 6.5 ps on `clk_scan`.
+  counts its driver again, and reads those outputs' hold better by that much. On release 1.0's layout before the
+  register-access mend that driver was 3.9 ps at SS on `clk_reg` and 6.5 ps on `clk_scan`; it was not measured again.
 - The abstract carries no antenna figures and no symmetry, so the top places the block unrotated.
+- The specification's plans for releases 2.0 and 3.0 quote the figures of the layouts they were planned from.
 
 ## Hand-off
 
