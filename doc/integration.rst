@@ -924,7 +924,7 @@ length, clock domains and lockup latches in a form that a test engineer can load
 What the top must not change
 ============================
 
-The block was signed off as it stands, so the top must keep the following.
+The hand-off views describe the block as it stands, so the top must keep the following.
 
 - The outline and orientation. The block is placed as in its abstract (R0), with the west edge towards the
   host-side adapter and its origin on the chip's bump grid, so that a ``VDD`` bump centre falls at (11.41, 12.5).
@@ -944,7 +944,7 @@ The block was signed off as it stands, so the top must keep the following.
 Hand-off views
 ==============
 
-``make views`` builds the hand-off views from the signed-off routed database into build/views/, and ``make signoff``
+``make views`` builds the hand-off views from the routed database into build/views/, and ``make signoff``
 builds them as well. Committed copies of the small views stand in handoff/. The GDS, the netlist and the SPEF are
 built only.
 
