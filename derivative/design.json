@@ -76,13 +76,13 @@
       "+test=enumeration +next=self_parent",
       "+test=window +next=config_stream",
       "+test=hotplug +next=link_disable",
-      "+test=remap",
+      "+test=remap +next=remap_replace",
       "+test=monitor",
       "+test=lock",
       "+test=resets +next=arrival_order",
       "+test=random +seed=1",
       "+test=model_cex",
-      "+test=bridges"
+      "+test=bridges +next=leaf_parent"
     ]
   },
   "spec": "doc/specification.rst",

@@ -168,19 +168,110 @@ survived.
    * - window_array.sv:361, bit 3 of ``parent[12]`` inverted where bridge 12 is decoded as a child of bridge 27
      - new at 40 bridges
      - not equal: the bounded run finds ``bridge_leaf[27]`` differing at step 7, after bridge 12 is written with
-       parent 27 and bridge 27 made active
+       parent 27 and bridge 27 made active. The bench addition ``leaf_parent`` fails on it (below).
    * - id_remap.sv:210, ``commit_old[8]`` stuck at 0 for global bus 221
      - new at 40 bridges
      - not equal: the bounded run (270 cycles, past the 256-cycle bank clear) finds ``rev_valid`` differing at step
-       266, after an entry that holds bus 221 is replaced and bus 221 is looked up
+       266, after an entry that holds bus 221 is replaced and bus 221 is looked up. The bench addition
+       ``remap_replace`` fails on it (below).
 
 ``make deriv_mutant_proofs`` (outside CI, about 72 minutes) runs the three proofs that pass, each with a two-hour
-limit. The last two survivors are misses of the testbench, which is locked: no run builds a topology in which
-bridge 12 hangs under bridge 19 or 27 and bridge 27 is then read as a leaf, and no run replaces a remap entry whose
-old global bus is 221 and then routes a request to that bus. Each difference was found at the module's ports, not at
-the block's pins, but the paths there are short (the leaf flag steers routing, hot-plug events and the secondary-bus
-write, and a stale reverse entry rewrites a forwarded request's bus). Their proof cases stay in
-scripts/mutant_proof.py by name (``deriv_window_array_361``, ``deriv_id_remap_210``) and fail (exit 1).
+limit. The last two survivors were misses of the locked testbench: no run built a topology in which bridge 12 hangs
+under bridge 19 or 27 and bridge 27 is then read as a leaf, and no run replaced a remap entry whose old global bus
+is 221 and then routed a request to that bus. Both reach the block's ports, since the leaf flag steers routing, the
+slot's hot-plug state and the secondary-bus write, and a stale reverse entry rewrites a forwarded TLP's bus. Their
+proof cases stay in scripts/mutant_proof.py by name (``deriv_window_array_361``, ``deriv_id_remap_210``) and fail
+(exit 1).
+
+Two bench additions in tests/config_routing.patch now show them. derivative/design.json runs them behind two of
+its twelve runs (``+test=bridges +next=leaf_parent`` and ``+test=remap +next=remap_replace``), and ``make
+routing_tests`` runs them on the release 1.0 RTL. Each states the outcome of every request that it sends, reads it
+at the ports by the request's tag and fails where they differ, beside the scoreboards that compare every TLP with
+the reference model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - what it checks at the ports
+   * - ``leaf_parent``
+     - Bridges 19 and 27 hang under bridge 0 with paths 2 and 3, their own buses and memory windows, and bridge 12
+       (device 0, path 5) is placed under bridge 27, then under bridge 19, then made inactive. In each state both
+       bridges get a memory read and a write in their window outside bridge 12's and a Type 1 read of their
+       secondary bus, and their dwords 0x70 and 0x78 are read through the register port. A leaf forwards all three
+       on its path, the Type 1 read as Type 0, and reads its link and presence as up. A bridge with children
+       answers the read with a UR, drops the write, has the engine answer the Type 1 read as bridge 12 and reads
+       both bits as stored (Stirling-VSE interface, Routing and Hot-plug). Bridges 19 and 27 differ in bit 3.
+   * - ``remap_replace``
+     - Remap entry (9, 5) of the leaf bridge 5 (buses 0xD0 to 0xDF) is moved through the global buses 0xD1 to 0xDF
+       in turn and invalidated, and entry (9, 6) is set to 0xDD and invalidated. After each write a completion and
+       a Type 1 read for the bus left leave on path 9 with that bus unchanged, a completion for the new bus takes
+       the local bus, and a device write from the local bus reaches the host with the new bus (Stirling-VSE
+       interface, Register map and Routing).
+
+The reference model resets the visiting order to zeros, where the interface gives ``ORDER[i]`` the reset value
+``i``, so both tests write every entry of the order before the topology. ``leaf_parent`` fails at fewer than 28
+bridges, where bridge 27 does not exist.
+
+Each mutant was applied by hand to a copy of the derivative's copy (40 bridges), at the drawn line only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - line in the copy
+     - new test
+     - run it follows, alone
+     - the chained run
+   * - window_array.sv:361, ``((b == 27 && c == 12) ? parent[c] ^ BIDX_W'(8) : parent[c]) == BIDX_W'(b)``
+     - ``leaf_parent`` FAIL
+     - ``bridges`` pass
+     - FAIL
+   * - window_array.sv:361, ``(c == 12 ? parent[c] ^ BIDX_W'(8) : parent[c]) == BIDX_W'(b)``, the inversion in
+       every comparison of bridge 12
+     - ``leaf_parent`` FAIL
+     - ``bridges`` FAIL (its watchdog)
+     - FAIL
+   * - id_remap.sv:210, ``else if ((g == 221 ? 1'b0 : commit_old[8]) && commit_old[7:0] == 8'(g))``
+     - ``remap_replace`` FAIL
+     - ``remap`` pass
+     - FAIL
+
+The first form is the drawn one, since the released runs already catch the second. With it, bridge 27 forwards
+its read, write and Type 1 read on path 3 while bridge 12 hangs under it, and answers them as a bridge with
+children once bridge 12 hangs under bridge 19. With the third, the completion and the Type 1 read for bus 0xDD keep
+the local bus 5 after entry (9, 5) moves to 0xDE, and the local bus 6 after entry (9, 6) is invalidated::
+
+    BENCH FAIL 8009.167 ns cycle 9281: bridge 12 under bridge 27: read in the window of bridge 27: 1 TLPs with its
+      tag at the east output, 0 at the west; east  path 3: cc92f4fa9000004000000a0f00000001, stated answered with a UR
+    BENCH FAIL 7242.500 ns cycle 8361: entry (9, 5) moved to bus 0xde: completion for bus 0xdd: 1 TLPs with its tag
+      at the east output, 0 at the west; east  path 9: f934fde705103500000000044a000001, stated forwarded on path 9
+      with 0xdd
+
+On the copies without a mutant every run passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - runs
+     - result
+   * - the derivative's (``make deriv_src``), 40 bridges
+     - ``leaf_parent``, ``remap_replace``, and the twelve runs of derivative/design.json
+     - 14 passed
+   * - release 1.1's (``make eco_src``), 28 bridges
+     - ``leaf_parent``, ``remap_replace``, ``+test=remap +next=remap_replace``, ``+test=bridges +next=leaf_parent``
+     - 4 passed
+   * - release 1.0 RTL, 28 bridges
+     - ``make routing_tests``, the six bench additions
+     - 6 passed
+
+The copies were made with ``make deriv_src DERIV_DIR=...`` and ``make eco_src ECO_DIR=...`` in a folder outside
+build/, and ``make routing_tests ROUTING_TEST_DIR=...`` ran there too. Each other run was ``make sim`` with
+``SIM_DIR`` in that folder, ``SIM_RTL`` and ``BENCH_FILES`` set to the copy's files in the order of design.json,
+and ``BENCH_PLUSARGS`` set to the runs. Alone, each new test simulates about 5 us and takes under a second. The
+chained runs grow from about 71 to 76 us (``bridges``) and from 7 to 13 us (``remap``). Built in Verilator, the
+derivative's copy passed both new tests and both chained runs, and the first and third mutant copies failed their
+chained runs and passed the runs they follow. The mutant draw was not run again with the new tests.
 
 Bad input on the derivative's copy: ``assign done = w1_valid || w1_last;`` makes the walk's induction fail, and the
 bounded run finds ``done`` differing at step 6 (exit 1).
