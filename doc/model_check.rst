@@ -3,8 +3,9 @@ Protocol model checks
 
 The TLP ordering rules and the route-and-walk pipeline are checked in two Murphi models before the
 pipeline RTL is trusted. Both are written from the plan and the unit interfaces in the specification,
-not from the RTL. They are explored exhaustively by the rumur model checker at the smallest size at
-which requests collide: three bridges (bridge 0, the upstream port, and two leaves) and two paths.
+and the pipeline model's configuration engine and configuration waits also follow the RTL cycle by
+cycle. They are explored exhaustively by the rumur model checker at the smallest size at which
+requests collide: three bridges (bridge 0, the upstream port, and two leaves) and two paths.
 
 ``make model`` generates each verifier, compiles it (``cc -O2 -mcx16``) and runs it with four
 threads and a limit of 300 s. It needs ``rumur`` on the path (Debian package ``rumur``) and fails if
@@ -73,9 +74,11 @@ Pipeline model
 --------------
 
 ``model/route_walk.m`` fires one rule per block-clock cycle. The rule's parameters are that cycle's
-inputs: a flit from the host (none, a memory request, or a configuration write to bridge 1 or 2), a
-flit from a device, a hot-plug MSI request and a register-port topology write. It holds the
-following:
+inputs: a flit from the host (none, a configuration read or a configuration write), the bridge (1 or
+2) and window of a write that reaches the engine in that cycle, a flit from a device, a hot-plug MSI
+request and a register-port topology write. The host can send a configuration request in every cycle
+in which its stall buffer has room, so the requests meet the downstream head back to back. It holds
+the following:
 
 * The tables: programmed and effective windows, the parent of each bridge, the visiting order, the
   visited mask and the walk error bit. A window is a set of addresses in a space of one address, so
@@ -87,8 +90,22 @@ following:
   stages 3 to 6. Stage 3 compares on the effective windows and stage 4 resolves on the topology.
 * The upstream inject queue with write counts, reservations and one- and two-flit entries. The head
   gives injected slots priority, then holds, then buffered TLPs.
-* The configuration wait, the upstream hold one registered cycle later, the held signals, the
-  register-access hold with its drain, MSI builds of four cycles, and release.
+* The downstream stall buffer's configuration waits, as in ``stall_buffer``. ``cfg_request_wait``
+  rises in the cycle after a request issues and falls in the cycle after its release.
+  ``cfg_write_wait`` does the same for a write and also holds the upstream head. While ``cfg_hold``
+  is high, the head starts no configuration request.
+* The configuration engine's choice in idle and its host request states, as in ``config_engine``. A
+  request that finds the engine idle is taken in the cycle it arrives, and one that finds it busy is
+  latched and read first. ``host_after_acc`` and ``acc_seen`` decide between a latched request and a
+  waiting access. The completion is written into the queue one cycle after it is formed, and a
+  window-changing write is released when the last order entry reaches the walk's parent read.
+* A register access is taken in an idle cycle in which no request that it defers to is past the
+  head (a host write, and for a topology write also a host read). Its hold starts in the next cycle.
+  If a request was issued in the cycle of the take, the engine gives the access up and arms it again.
+  ``cfg_hold`` is a registered copy of "an access waits". From its hold on, the access follows the
+  plan: the held signals are registered, the drain takes two cycles, and the topology is written
+  before the walk runs to its end.
+* MSI builds of four cycles.
 
 The two starting visiting orders are 0, 1, 2 and 0, 2, 1, with bridge 1 below bridge 0. Register-port
 writes move bridge 2 through every parent. This gives a parent right before its child (the
@@ -103,12 +120,19 @@ Properties:
    * - property
      - check
    * - no half-walked table
-     - A header in stage 3 of either pipeline sees effective windows equal to what a whole walk gives
-       for the current programmed windows and topology. The topology is never written while a header
-       is in stage 3 or 4.
+     - A device header in stage 3 sees effective windows equal to what a whole walk gives for the
+       current programmed windows and topology. The topology is never written while a device header
+       or a host configuration request is in stage 3 or 4.
+   * - read on one topology
+     - The topology is never written while a host configuration read is between the head and its
+       release, so the read is routed and answered on one topology.
    * - hold bound
      - The downstream head is held by a configuration write for at most ``BRIDGES + 8`` cycles. The
        register-access hold is counted separately against the same bound.
+   * - access taken
+     - A register access is taken within ``BRIDGES + 7`` cycles of reaching the engine. The count
+       starts in the first cycle of ``acc_req`` and ends with the take that the engine keeps. A take
+       that the engine gives up in the next cycle counts as waiting.
    * - bad order
      - Once a walk ends, the effective windows are those of a whole walk. An out-of-order bridge and
        its descendants have empty windows, and the walk error bit is set exactly when some walk
@@ -117,11 +141,53 @@ Properties:
      - Every hold ends within the bound above. The upstream inject queue never overflows, and the
        reservations never exceed its free entries. Stuttering deadlock detection is on.
 
-The model leaves out multi-flit host TLPs, the downstream inject queue, bus ranges and the other
-window kinds, and windows wider than one address. It also leaves out configuration writes to
-bridge 0, which are the same case for the walk as writes to bridge 1. It allows one host
-configuration write in the block at a time and one hot-plug MSI a run, to keep the state count
-under the time limit.
+The bound for the take is derived from the RTL. Let the access reach the engine in cycle A. From
+A + 1 ``cfg_hold`` is high, so a configuration request can start at the head only in cycle A or
+before. Only one request is past the head at a time, because ``cfg_request_wait`` holds the head from
+the cycle after an issue to the cycle after the release, and no MSI starts while the access waits.
+The longest wait is for a window-changing host write that issues in cycle A and finds the engine
+idle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - cycle
+     - step
+   * - A
+     - The write issues. The engine takes the access and gives it up in A + 1.
+   * - A + 5
+     - ``cfg_valid``, and the engine takes the write.
+   * - A + 6
+     - ``ST_WRITE`` starts the walk.
+   * - A + 6 + ``BRIDGES``
+     - The last order entry reaches the walk's parent read (``walk_done``), and the engine raises
+       ``cfg_release``.
+   * - A + 7 + ``BRIDGES``
+     - ``cfg_request_wait`` is low, and the engine takes the access.
+
+A write that issued before A can be delayed at the engine by an MSI, by up to five cycles (four MSI
+states and the read of a latched request). That MSI started before A, so the take still comes
+within ``BRIDGES + 7`` cycles of A. A host read, or a write that changes no window, is released
+two cycles after it reaches the engine, and the access then waits eight cycles at most. The bound
+is 35 cycles at 28 bridges and 47 at 40, well within the register port's watchdog of 64 ``clk_reg``
+cycles (320 ns). The model checks it at three bridges (10 cycles) and reaches it, since a limit of
+``BRIDGES + 6`` fails.
+
+The model leaves out multi-flit TLPs, the downstream inject queue, bus ranges and the other window
+kinds, and windows wider than one address. Host memory requests are left out too. The upstream head
+is held only by host writes and register accesses, which also hold the downstream head, so a
+device's memory request can reach stage 3 in any cycle in which a host memory request could.
+Configuration requests that are forwarded to a device or answered with Unsupported Request are left
+out, since they are released five cycles after they issue, sooner than any request that the engine
+answers. The model also leaves out configuration writes to bridge 0, which are the same case for the
+walk as writes to bridge 1, register accesses other than a topology write, and the engine's clear
+after a core reset. A window write from the register port waits for its take in the same way as a
+topology write, and other accesses defer only to host writes. From its hold on, a register access
+writes the topology one cycle earlier and releases the heads one cycle later than ``config_engine``,
+which makes the header and hold checks only harder to pass. The upstream queue has two entries, so a
+hot-plug MSI cannot be reserved while a host request holds a reservation (see Results), and one MSI
+is allowed a run, to keep the state count under the time limit.
 
 Decisions
 ---------
@@ -151,8 +217,11 @@ The models needed these decisions. The specification takes them as stated here.
    (``cfg_request_wait``), so that the read is answered on the state it was routed on. From the
    cycle after an access reaches the engine, the downstream head starts no configuration request
    until the engine takes it (``cfg_hold``), so a stream of host requests cannot keep the access
-   waiting. The model has no host reads and takes one host configuration write at a time, so it
-   checks neither the wait for a read nor ``cfg_hold``.
+   waiting. The pipeline model checks both under back-to-back host reads and writes, and an access
+   is taken within ``BRIDGES + 7`` cycles of reaching the engine. With ``CFG_HOLD`` = 0, each host
+   read that issues in the cycle of a take makes the engine give the access up, so a stream of reads
+   keeps it waiting for as long as the stream lasts. With ``READ_DEFERS`` = 0, the topology is
+   written while a host read is past the head.
 #. After both heads report ``held``, the engine waits two cycles before it writes a table. That is
    long enough for the last header to leave resolve (one cycle is not, case 7). With a five-cycle
    drain the register-access hold exceeds ``BRIDGES + 8`` when a two-flit MSI is leaving the
@@ -170,8 +239,8 @@ The models needed these decisions. The specification takes them as stated here.
 Results
 -------
 
-Both models pass with the rules above. The runs used four threads. Times are wall-clock times on a
-shared machine.
+Both models pass with the rules above (``make model``). The runs used four threads. Times are
+wall-clock times of the verifier on a shared machine.
 
 .. list-table::
    :header-rows: 1
@@ -184,13 +253,87 @@ shared machine.
    * - tlp_ordering
      - 6,448,086
      - 31,224,011
-     - 174 s
+     - 120 s
      - no error
    * - route_walk
-     - 4,830,240
-     - 30,895,320
-     - 68 s
+     - 8,558,104
+     - 41,205,260
+     - 83 s
      - no error
+
+Before host reads and streams of configuration requests were added, route_walk took 4,830,240
+states in 68 s. The runs below changed constants in a copy of the model with ``make model_route_walk
+MODEL_SET=NAME=VALUE``. A run that finds an error stops at the first one, and with four threads its
+state count differs from run to run. The limit's message keeps its text when ``TAKE_LIMIT`` is
+changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 12 12
+
+   * - constants
+     - result
+     - states
+     - time
+   * - ``CFG_HOLD`` = 0
+     - register access not taken within ``BRIDGES + 7`` cycles
+     - 29,798
+     - 0 s
+   * - ``READ_DEFERS`` = 0
+     - topology written while a host configuration read is past the head
+     - 87,118
+     - 1 s
+   * - ``TAKE_LIMIT`` = ``BRIDGES + 6``
+     - register access not taken within ``BRIDGES + 7`` cycles
+     - 138,012
+     - 1 s
+   * - ``REG_DEFERS`` = 0 (case 5)
+     - configuration write hold longer than ``BRIDGES + 8`` cycles
+     - 244,107
+     - 2 s
+   * - ``DRAIN_CYCLES`` = 5 (case 6)
+     - register-port hold longer than ``BRIDGES + 8`` cycles
+     - 1,207,817
+     - 10 s
+   * - ``DRAIN_CYCLES`` = 1 (case 7)
+     - topology written under a header
+     - 24,446
+     - 0 s
+   * - ``VISITED_BYPASS`` = 0 (case 4)
+     - a finished walk leaves the windows of a whole walk (invariant failed)
+     - 44,894
+     - 0 s
+   * - ``MSI_WHILE_UNHELD`` = 0
+     - no error
+     - 8,558,104
+     - 83 s
+   * - ``MSI_WHILE_UNHELD`` = 0, ``INJECT_DEPTH`` = 3
+     - configuration write hold longer than ``BRIDGES + 8`` cycles
+     - 1,498,067
+     - 11 s
+   * - ``INJECT_DEPTH`` = 3
+     - register-port hold longer than ``BRIDGES + 8`` cycles
+     - 2,671,571
+     - 22 s
+
+With ``CFG_HOLD`` = 0 the access reaches the engine in the cycle that a host read issues. The engine
+takes the access in that cycle and gives it up in the next. In the cycle after the read's release it
+takes the access again, a second read issues in the same cycle, and the access is given up again.
+Its wait passes ten cycles, and each further read in a stream repeats the pattern eight cycles
+later. With ``cfg_hold`` the second read waits at the head, and the take holds.
+
+With a three-entry upstream queue and no ``cfg_write_wait`` condition on the MSI start, a host
+window write issues and the engine starts an MSI four cycles later, one cycle before the write
+reaches it. The write is latched, read after the MSI's four states, and written a cycle later, so its
+hold passes the bound and would reach ``BRIDGES + 11`` cycles. ``config_engine`` starts an MSI
+without that condition, and its upstream queue has eight entries, so this hold applies to the RTL
+(decision 8 requires the condition). It has not been run in simulation.
+
+With the condition and three entries, an MSI and two completions become ready behind two device
+writes just as a register access raises its hold. The upstream head then injects four slots before
+it reports held, and the register-access hold passes the bound. That wait grows with the slots that
+the upstream head injects, as it does with a long TLP, so the model checks the register-access hold
+only with its two-entry queue.
 
 Counterexamples
 ---------------

@@ -4,6 +4,9 @@ MODEL_THREADS ?= 4
 MODEL_TIMEOUT := 300
 MODELS := tlp_ordering route_walk
 
+# constants changed in a copy of the model, as NAME=VALUE words, to reproduce a counterexample
+MODEL_SET ?=
+
 .PHONY: model $(addprefix model_,$(MODELS))
 
 model: $(addprefix model_,$(MODELS))
@@ -12,7 +15,14 @@ model: $(addprefix model_,$(MODELS))
 $(addprefix model_,$(MODELS)): model_%: model/%.m
 	@command -v rumur > /dev/null || { echo "model: rumur is not on PATH (Debian package rumur)"; exit 1; }
 	@mkdir -p $(MODEL_BUILD)
-	rumur --quiet --threads $(MODEL_THREADS) --pack-state off --output $(MODEL_BUILD)/$*.c $<
+	@cp $< $(MODEL_BUILD)/$*.m
+	@for setting in $(MODEL_SET); do \
+	  name=$${setting%%=*}; \
+	  grep -q "^  $$name: " $(MODEL_BUILD)/$*.m || { echo "model $*: no constant $$name"; exit 1; }; \
+	  sed -i "s/^  $$name: .*;/  $$name: $${setting#*=};/" $(MODEL_BUILD)/$*.m; \
+	  echo "model $*: $$name set to $${setting#*=}"; \
+	done
+	rumur --quiet --threads $(MODEL_THREADS) --pack-state off --output $(MODEL_BUILD)/$*.c $(MODEL_BUILD)/$*.m
 	cc -O2 -mcx16 -o $(MODEL_BUILD)/$* $(MODEL_BUILD)/$*.c -lpthread
 	@start=$$(date +%s); \
 	timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/$* > $(MODEL_BUILD)/$*.log 2>&1; \

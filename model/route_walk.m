@@ -1,12 +1,14 @@
 -- Route-and-walk pipeline, one rule firing per clock cycle.
 -- A window is a set of addresses in a small space, held as a bit mask, so clipping is an AND.
--- One hot-plug MSI is allowed a run, to keep the state count down.
+-- One hot-plug MSI is allowed a run, to keep the state count down. The engine's arbitration, its
+-- host request states and the configuration waits follow config_engine and stall_buffer cycle by cycle.
 
 const
   BRIDGES: 3;
   BUFFER_DEPTH: 2;
   INJECT_DEPTH: 2;
   HOLD_LIMIT: BRIDGES + 8;
+  TAKE_LIMIT: BRIDGES + 7;
   MSI_CYCLES: 4;
   COUNT_MOD: 8;
   WINDOWS: 2;
@@ -15,15 +17,20 @@ const
   DRAIN_CYCLES: 2;
   VISITED_BYPASS: 1;
   REG_DEFERS: 1;
+  READ_DEFERS: 1;
   MSI_WHILE_UNHELD: 1;
+  CFG_HOLD: 1;
 
 type
   bridge_t: 0..BRIDGES-1;
   window_t: 0..WINDOWS-1;
   count_t: 0..COUNT_MOD-1;
-  slot_t: enum {slot_none, slot_mem, slot_cfg, slot_inject};
-  input_t: enum {in_none, in_mem, in_cfg};
-  engine_t: enum {engine_idle, engine_walk, engine_msi, engine_reg_wait, engine_reg_drain, engine_reg_walk};
+  slot_t: enum {slot_none, slot_mem, slot_read, slot_write, slot_inject};
+  pending_t: enum {pending_none, pending_read, pending_write};
+  engine_t: enum {
+    engine_idle, engine_fetch_read, engine_fetch_write, engine_respond, engine_write, engine_finish,
+    engine_walk, engine_msi, engine_reg_take, engine_reg_wait, engine_reg_drain, engine_reg_walk
+  };
 
   stage_t: record
     kind: slot_t;
@@ -75,11 +82,13 @@ var
   dn_count: 0..BUFFER_DEPTH;
   dn_stage: array [2..6] of slot_t;
   cfg_wait: boolean;
+  cfg_write_wait: boolean;
+  cfg_hold: boolean;
   cfg_bridge: bridge_t;
   cfg_window: window_t;
-  cfg_at_engine: boolean;
   hold_count: 0..HOLD_LIMIT;
   reg_hold_count: 0..HOLD_LIMIT;
+  take_count: 0..TAKE_LIMIT;
 
   -- upstream: input register, stall buffer, head, stages 3 to 6, inject queue
   up_input: stage_t;
@@ -96,7 +105,10 @@ var
   -- engine
   engine: engine_t;
   engine_count: 0..7;
-  hold_req: boolean;
+  host_pending: pending_t;
+  host_after_acc: boolean;
+  acc_seen: boolean;
+  cpl_valid: boolean;
   held_dn: boolean;
   held_up: boolean;
   reg_pending: boolean;
@@ -167,6 +179,28 @@ begin
   return walk_index < BRIDGES | walk1.valid | walk2.valid;
 end;
 
+-- the last order entry is in the parent read, as window_walk's done
+function walk_done(): boolean;
+begin
+  return walk1.valid & walk_index = BRIDGES;
+end;
+
+function in_access(e: engine_t): boolean;
+begin
+  return e = engine_reg_take | e = engine_reg_wait | e = engine_reg_drain | e = engine_reg_walk;
+end;
+
+function is_cfg(s: slot_t): boolean;
+begin
+  return s = slot_read | s = slot_write;
+end;
+
+-- a topology write defers to a host write past the head and to a host read there
+function defers(request_wait: boolean; write_wait: boolean): boolean;
+begin
+  return (REG_DEFERS = 1 & write_wait) | (READ_DEFERS = 1 & request_wait & !write_wait);
+end;
+
 function up_free(): 0..INJECT_DEPTH;
 var pending: 0..INJECT_DEPTH;
 begin
@@ -184,6 +218,7 @@ end;
 
 procedure start_walk();
 begin
+  assert !walk_active() "walk started while one runs";
   expected_error := expected_error | bad_order();
   for b: bridge_t do visited[b] := false; end;
   walk_index := 0;
@@ -234,11 +269,13 @@ ruleset start: 0..1 do
     dn_count := 0;
     for i: 2..6 do dn_stage[i] := slot_none; end;
     cfg_wait := false;
+    cfg_write_wait := false;
+    cfg_hold := false;
     undefine cfg_bridge;
     undefine cfg_window;
-    cfg_at_engine := false;
     hold_count := 0;
     reg_hold_count := 0;
+    take_count := 0;
 
     clear_stage(up_input);
     for i: 0..BUFFER_DEPTH-1 do clear_stage(up_buffer[i]); end;
@@ -253,7 +290,10 @@ ruleset start: 0..1 do
 
     engine := engine_idle;
     engine_count := 0;
-    hold_req := false;
+    host_pending := pending_none;
+    undefine host_after_acc;
+    acc_seen := false;
+    cpl_valid := false;
     held_dn := false;
     held_up := false;
     reg_pending := false;
@@ -264,15 +304,16 @@ ruleset start: 0..1 do
   end;
 end;
 
--- host input: 0 none, 1 memory request, 2 and up a configuration write of (bridge 1 or 2, window);
--- a register-port topology write moves bridge 2 to the next parent index
-ruleset host: 0..1 + (BRIDGES - 1) * WINDOWS; up_in: boolean; hot: boolean; reg: boolean do
-  alias dn_in: (host = 0 ? in_none : (host = 1 ? in_mem : in_cfg));
-        cfg_b: (host < 2 ? 0 : 1 + (host - 2) / WINDOWS);
-        cfg_w: (host < 2 ? 0 : (host - 2) % WINDOWS) do
+-- host input: none, a configuration read or a configuration write, back to back as the buffer
+-- allows. A write's bridge (1 or 2) and window are picked when it reaches the engine, since nothing
+-- before the engine depends on them. Host memory requests are left out: they meet no hold that the
+-- device's do not, and a gap in the requests is the host's own choice. A register-port topology
+-- write moves bridge 2 to the next parent index.
+ruleset host: 0..2; payload: 0..(BRIDGES - 1) * WINDOWS - 1; up_in: boolean; hot: boolean; reg: boolean do
+  alias dn_in: (host = 0 ? slot_none : (host = 1 ? slot_read : slot_write)) do
   rule "clock"
-    (dn_in != in_cfg | isundefined(cfg_bridge))
-    & (dn_in = in_none | (dn_input = slot_none ? 0 : 1) + dn_count < BUFFER_DEPTH)
+    (dn_in = slot_none | (dn_input = slot_none ? 0 : 1) + dn_count < BUFFER_DEPTH)
+    & (payload = 0 | dn_stage[6] = slot_write)
     & (!up_in | (up_input.kind = slot_none ? 0 : 1) + up_count < BUFFER_DEPTH)
     & (!hot | !msi_used)
     & (!reg | !reg_pending)
@@ -283,6 +324,20 @@ ruleset host: 0..1 + (BRIDGES - 1) * WINDOWS; up_in: boolean; hot: boolean; reg:
   var up_take: stage_t;
   var up_inject: boolean;
   var release: boolean;
+  var reg_release: boolean;
+  var aborted: boolean;
+  var hold: boolean;
+  var request_wait: boolean;
+  var write_wait: boolean;
+  var engine_start: engine_t;
+  var cfg_valid: boolean;
+  var acc_waiting: boolean;
+  var host_ready: boolean;
+  var host_first: boolean;
+  var acc_defers: boolean;
+  var take_host: boolean;
+  var take_acc: boolean;
+  var take_msi: boolean;
   var window: window_t;
   var visited_parent: boolean;
   var held_dn_next: boolean;
@@ -290,15 +345,8 @@ ruleset host: 0..1 + (BRIDGES - 1) * WINDOWS; up_in: boolean; hot: boolean; reg:
   var next_walk2: walk2_t;
   begin
     -- stage 3 compares on the effective windows as they stand at the start of the cycle
-    if dn_stage[3] = slot_mem | up_stage[3].kind = slot_mem then
+    if up_stage[3].kind = slot_mem then
       assert tables_consistent() "header compared on a half-walked table";
-    end;
-
-    -- downstream stage 6: the configuration write reaches the engine
-    release := false;
-    if dn_stage[6] = slot_cfg then
-      assert !cfg_at_engine "second configuration write at the engine";
-      cfg_at_engine := true;
     end;
 
     -- upstream stage 6: an entry's slots arrive back to back
@@ -306,28 +354,86 @@ ruleset host: 0..1 + (BRIDGES - 1) * WINDOWS; up_in: boolean; hot: boolean; reg:
       assert up_stage[5].kind = slot_inject & up_stage[5].last "two-flit entry split";
     end;
 
-    -- engine
+    -- completion loaded by the engine in the cycle before
+    if cpl_valid then
+      assert up_reserved > 0 "completion without a reservation";
+      up_reserved := up_reserved - 1;
+      write_entry(1);
+      cpl_valid := false;
+    end;
+
+    -- engine arbitration on the registers of the cycle
+    request_wait := cfg_wait;
+    write_wait := cfg_write_wait;
+    engine_start := engine;
+    cfg_valid := is_cfg(dn_stage[6]);
+    acc_waiting := reg_pending & !in_access(engine);
+    host_ready := host_pending != pending_none | cfg_valid;
+    if host_pending != pending_none then
+      host_first := !host_after_acc;
+    else
+      host_first := !acc_seen;
+    end;
+    acc_defers := defers(request_wait, write_wait);
+    take_host := engine = engine_idle & host_ready & (host_first | !acc_waiting | acc_defers);
+    take_acc := engine = engine_idle & acc_waiting & !take_host & !acc_defers;
+    take_msi := engine = engine_idle & !host_ready & !acc_waiting & msi_pending
+      & up_free() > up_reserved + 1 & (MSI_WHILE_UNHELD = 0 | !write_wait);
+
+    -- downstream stage 6: the request reaches the engine
+    if cfg_valid then
+      assert host_pending = pending_none "second configuration request at the engine";
+      if dn_stage[6] = slot_write then
+        cfg_bridge := 1 + payload / WINDOWS;
+        cfg_window := payload % WINDOWS;
+      end;
+    end;
+
+    -- engine states
+    release := false;
+    reg_release := false;
+    aborted := false;
     if engine = engine_idle then
-      if cfg_at_engine then
-        assert up_reserved > 0 "completion without a reservation";
-        up_reserved := up_reserved - 1;
-        write_entry(1);
-        if cfg_window = programmed[cfg_bridge] then
-          release := true;
+      if take_host then
+        if host_pending = pending_none then
+          engine := (dn_stage[6] = slot_write ? engine_write : engine_respond);
+        elsif host_pending = pending_write then
+          engine := engine_fetch_write;
         else
-          programmed[cfg_bridge] := cfg_window;
-          start_walk();
-          engine := engine_walk;
+          engine := engine_fetch_read;
         end;
-      elsif reg_pending & (REG_DEFERS = 0 | !cfg_wait) then
-        hold_req := true;
-        engine := engine_reg_wait;
-      elsif msi_pending & up_free() > up_reserved + 1 & (MSI_WHILE_UNHELD = 0 | !cfg_wait) then
+      elsif take_acc then
+        engine := engine_reg_take;
+      elsif take_msi then
         msi_pending := false;
         msi_reserved := true;
         up_reserved := up_reserved + 1;
         engine_count := MSI_CYCLES - 1;
         engine := engine_msi;
+      end;
+    elsif engine = engine_fetch_write then
+      engine := engine_write;
+    elsif engine = engine_fetch_read then
+      engine := engine_respond;
+    elsif engine = engine_write then
+      cpl_valid := true;
+      if cfg_window = programmed[cfg_bridge] then
+        engine := engine_finish;
+      else
+        programmed[cfg_bridge] := cfg_window;
+        start_walk();
+        engine := engine_walk;
+      end;
+    elsif engine = engine_respond then
+      cpl_valid := true;
+      engine := engine_finish;
+    elsif engine = engine_finish then
+      release := true;
+      engine := engine_idle;
+    elsif engine = engine_walk then
+      if walk_done() | !walk_active() then
+        release := true;
+        engine := engine_idle;
       end;
     elsif engine = engine_msi then
       if engine_count = 0 then
@@ -339,17 +445,16 @@ ruleset host: 0..1 + (BRIDGES - 1) * WINDOWS; up_in: boolean; hot: boolean; reg:
       else
         engine_count := engine_count - 1;
       end;
-    elsif engine = engine_walk then
-      if !walk_active() then
-        release := true;
+    elsif engine = engine_reg_take then
+      -- a request issued in the cycle of the take goes first, and the access is armed again
+      if acc_defers then
+        aborted := true;
         engine := engine_idle;
+      else
+        engine := engine_reg_wait;
       end;
     elsif engine = engine_reg_wait then
-      if REG_DEFERS = 1 & cfg_wait then
-        -- a configuration write issued in the cycle the hold was raised goes first
-        hold_req := false;
-        engine := engine_idle;
-      elsif held_dn & held_up then
+      if held_dn & held_up then
         engine_count := DRAIN_CYCLES - 1;
         engine := engine_reg_drain;
       end;
@@ -357,6 +462,7 @@ ruleset host: 0..1 + (BRIDGES - 1) * WINDOWS; up_in: boolean; hot: boolean; reg:
       if engine_count = 0 then
         assert dn_stage[3] = slot_none & dn_stage[4] = slot_none & up_stage[3].kind != slot_mem
           & up_stage[4].kind != slot_mem "topology written under a header";
+        assert !(request_wait & !write_wait) "topology written while a host configuration read is past the head";
         parent[2] := reg_parent;
         undefine reg_parent;
         start_walk();
@@ -366,14 +472,23 @@ ruleset host: 0..1 + (BRIDGES - 1) * WINDOWS; up_in: boolean; hot: boolean; reg:
       end;
     elsif engine = engine_reg_walk then
       if !walk_active() then
-        hold_req := false;
+        reg_release := true;
         reg_pending := false;
         engine := engine_idle;
       end;
     end;
-    if engine = engine_idle & hold_req then
-      hold_req := false;
+
+    -- host request latch
+    if take_host then
+      host_pending := pending_none;
+      undefine host_after_acc;
+    elsif cfg_valid then
+      host_pending := (dn_stage[6] = slot_write ? pending_write : pending_read);
+      host_after_acc := acc_seen;
     end;
+
+    -- the register-access hold is registered at the take and drops in the cycle of the release
+    hold := in_access(engine_start) & !reg_release;
 
     -- walk: stage 2 reads the parent as the tables stand at the start of the cycle, stage 3 clips
     -- and writes, stage 1 reads the order
@@ -423,21 +538,22 @@ ruleset host: 0..1 + (BRIDGES - 1) * WINDOWS; up_in: boolean; hot: boolean; reg:
       undefine walk1.bridge;
     end;
 
-    -- downstream head: holds, then the next TLP (buffered or bypassed)
-    dn_issue := dn_stage[2] != slot_cfg & (!cfg_wait | release) & !hold_req;
+    -- downstream head: holds, then the next TLP (buffered or bypassed). A configuration request
+    -- also waits for a reservation and, while an access waits, for cfg_hold.
+    dn_issue := !request_wait & !hold;
     if dn_issue & (dn_count > 0 | dn_input != slot_none) then
       if dn_count > 0 then
         dn_take := dn_buffer[0];
       else
         dn_take := dn_input;
       end;
-      if dn_take = slot_cfg & up_free() <= up_reserved then
+      if is_cfg(dn_take) & (up_free() <= up_reserved | cfg_hold) then
         dn_issue := false;
       end;
     else
       dn_issue := false;
     end;
-    held_dn_next := (cfg_wait & !release) | hold_req | dn_stage[2] = slot_cfg;
+    held_dn_next := request_wait | hold;
 
     -- downstream stages move on; neither pipeline stalls after the head
     dn_stage[6] := dn_stage[5];
@@ -445,37 +561,35 @@ ruleset host: 0..1 + (BRIDGES - 1) * WINDOWS; up_in: boolean; hot: boolean; reg:
     dn_stage[4] := dn_stage[3];
     dn_stage[3] := dn_stage[2];
 
-    -- a header has no use for the tables after resolve, so later stages keep only what is checked
-    if dn_stage[5] = slot_mem then dn_stage[5] := slot_none; end;
-    if dn_stage[6] = slot_mem then dn_stage[6] := slot_none; end;
-    if dn_stage[3] = slot_cfg then
-      cfg_wait := true;
-    end;
     -- hold lengths at the downstream head, one count for each cause
-    if cfg_wait & !release then
+    if write_wait then
       assert hold_count < HOLD_LIMIT "configuration write hold longer than BRIDGES + 8 cycles";
       hold_count := hold_count + 1;
     else
       hold_count := 0;
     end;
-    if hold_req then
+    if hold then
       assert reg_hold_count < HOLD_LIMIT "register-port hold longer than BRIDGES + 8 cycles";
       reg_hold_count := reg_hold_count + 1;
     else
       reg_hold_count := 0;
     end;
+
+    -- configuration waits, set by the issue and cleared after the release
     if release then
-      assert cfg_wait & cfg_at_engine "release with no configuration write";
+      assert request_wait "release with no configuration request";
       cfg_wait := false;
-      cfg_at_engine := false;
+      cfg_write_wait := false;
       undefine cfg_bridge;
       undefine cfg_window;
     end;
+    if dn_issue & is_cfg(dn_take) then
+      cfg_wait := true;
+      cfg_write_wait := dn_take = slot_write;
+      up_reserved := up_reserved + 1;
+    end;
     if dn_issue then
       dn_stage[2] := dn_take;
-      if dn_take = slot_cfg then
-        up_reserved := up_reserved + 1;
-      end;
       if dn_count > 0 then
         for i: 0..BUFFER_DEPTH-2 do dn_buffer[i] := dn_buffer[i+1]; end;
         dn_buffer[BUFFER_DEPTH-1] := slot_none;
@@ -493,7 +607,7 @@ ruleset host: 0..1 + (BRIDGES - 1) * WINDOWS; up_in: boolean; hot: boolean; reg:
       end;
     end;
 
-    -- upstream head
+    -- upstream head, held by the host write's wait and the access
     up_inject := false;
     up_issue := false;
     if inject_left > 0 then
@@ -501,15 +615,16 @@ ruleset host: 0..1 + (BRIDGES - 1) * WINDOWS; up_in: boolean; hot: boolean; reg:
     elsif inject_ready() then
       up_inject := true;
       inject_left := up_queue[0].flits;
-    elsif !cfg_wait & !hold_req & (up_count > 0 | up_input.kind != slot_none) then
+    elsif !write_wait & !hold & (up_count > 0 | up_input.kind != slot_none) then
       up_issue := true;
     end;
-    held_up_next := !up_inject & (cfg_wait | hold_req);
+    held_up_next := !up_inject & (write_wait | hold);
 
     up_stage[6] := up_stage[5];
     up_stage[5] := up_stage[4];
     up_stage[4] := up_stage[3];
     up_stage[3] := up_stage[2];
+    -- a header has no use for the tables after resolve, so later stages keep only what is checked
     for i: 5..6 do
       if up_stage[i].kind = slot_mem then clear_stage(up_stage[i]); end;
     end;
@@ -549,6 +664,16 @@ ruleset host: 0..1 + (BRIDGES - 1) * WINDOWS; up_in: boolean; hot: boolean; reg:
     held_dn := held_dn_next;
     held_up := held_up_next;
 
+    -- an access is taken when a take is not undone in the next cycle; each cycle before counts
+    if take_acc & !defers(cfg_wait, cfg_write_wait) then
+      take_count := 0;
+    elsif acc_waiting | aborted then
+      assert take_count < TAKE_LIMIT "register access not taken within BRIDGES + 7 cycles";
+      take_count := take_count + 1;
+    end;
+    acc_seen := acc_waiting & !take_acc;
+    cfg_hold := CFG_HOLD = 1 & acc_waiting;
+
     -- counts are kept relative to the read count, which the signed compare allows
     up_wr_count := (up_wr_count + COUNT_MOD - up_rd_count) % COUNT_MOD;
     for i: 0..INJECT_DEPTH-1 do
@@ -559,15 +684,7 @@ ruleset host: 0..1 + (BRIDGES - 1) * WINDOWS; up_in: boolean; hot: boolean; reg:
     up_rd_count := 0;
 
     -- inputs sampled at the edge, written into the stall buffers next cycle
-    if dn_in = in_mem then
-      dn_input := slot_mem;
-    elsif dn_in = in_cfg then
-      dn_input := slot_cfg;
-      cfg_bridge := cfg_b;
-      cfg_window := cfg_w;
-    else
-      dn_input := slot_none;
-    end;
+    dn_input := dn_in;
     if up_in then
       up_input.kind := slot_mem;
       up_input.last := true;
