@@ -59,7 +59,7 @@ function:
 # the runs of the bench additions on the release 1.0 rtl, whose own bench stays as released: a copy of the
 # bench takes the bench patch of eco/ and the additions, and its runs use the rtl of the build
 ROUTING_TEST_DIR = build/routing_tests
-ROUTING_TEST_RUNS = config_race self_parent config_stream arrival_order leaf_parent remap_replace
+ROUTING_TEST_RUNS = config_race self_parent config_stream arrival_order leaf_parent remap_replace msi_write_race
 ROUTING_TEST_BENCH = $(addprefix $(ROUTING_TEST_DIR)/,model/vse_model.sv tb/pll_stim_pkg.sv tb/vse_tb_pkg.sv \
   tb/stirling_vse_tb.sv)
 

@@ -81,7 +81,7 @@
       "+test=lock",
       "+test=resets +next=arrival_order",
       "+test=random +seed=1",
-      "+test=model_cex",
+      "+test=model_cex +next=msi_write_race",
       "+test=bridges +next=leaf_parent"
     ]
   },

@@ -81,7 +81,7 @@
       "+test=lock +pll_divider=13 +monitor_limit=26",
       "+test=resets +next=arrival_order +pll_divider=13 +monitor_limit=26",
       "+test=random +seed=1 +pll_divider=13 +monitor_limit=26",
-      "+test=model_cex +pll_divider=13 +monitor_limit=26",
+      "+test=model_cex +next=msi_write_race +pll_divider=13 +monitor_limit=26",
       "+test=bridges +pll_divider=13 +monitor_limit=26"
     ]
   },

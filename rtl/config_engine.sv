@@ -233,7 +233,7 @@ module config_engine
   assign acc_defers = cfg_write_wait || (cfg_request_wait && acc_routing);
   assign take_host = state == ST_IDLE && host_ready && (host_first || !acc_waiting || acc_defers);
   assign take_acc = state == ST_IDLE && acc_waiting && !take_host && !acc_defers;
-  assign take_msi = state == ST_IDLE && !host_ready && !acc_waiting && hp_msi_req && msi_can_reserve;
+  assign take_msi = state == ST_IDLE && !host_ready && !acc_waiting && !cfg_write_wait && hp_msi_req && msi_can_reserve;
   assign walk_ok = !op_walk || walk_done || !walk_busy;
 
   // a host request that finds the engine idle is read in the cycle it arrives. The read

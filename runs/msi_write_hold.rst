@@ -1,0 +1,197 @@
+======================================================
+Hot-plug MSI against a host window write, and the mend
+======================================================
+
+The configuration engine started a hot-plug MSI in any idle cycle in which no host request or register access was
+waiting, also while a host configuration write was between the downstream head and the engine. A write issued at the
+head in cycle ``t`` reaches the engine in cycle ``t + 5``. An MSI started in one of the cycles ``t + 1`` to
+``t + 4`` took the engine for its four states, so the write was latched, taken in the first idle cycle after the
+MSI, then read and written in the next two. Its hold grew by two to five cycles, to ``BRIDGES + 11`` against the
+bound of ``BRIDGES + 8``. The pipeline model found it with a three-entry upstream queue and ``MSI_WHILE_UNHELD=0``.
+Its earlier two-entry queue could not reserve an MSI while the write held its own entry, but the RTL's upstream
+queue has eight entries, so the fault was in the RTL of every release.
+
+The test
+========
+
+The bench addition ``msi_write_race`` (tests/config_routing.patch) programs the standard layout of the window run
+and bridge 5's 32-bit MSI with its slot interrupts enabled. Each trial sends a posted write to bridge 2, a write of
+bridge 3's memory window that changes its limit, and a second posted write to bridge 2, back to back into an empty
+west input. Path 4 is lost, or comes back, a set number of cycles from the window write, from 10 cycles before it
+to 10 cycles after it. Both inputs are set 100 ps after a falling edge, so the offset is exact. The MSI build starts
+two cycles after the path change is sampled, which places it in every cycle from well before the write's issue to
+well after its arrival at the engine. The hold is measured as the window run measures it, as the extra latency of
+the posted write behind the window write over the one before it, and every trial must stay within ``BRIDGES + 8``.
+The MSI must reach the west output in every trial, and it must leave ahead of the write's completion at some offsets
+and behind it at others, so that a sweep that misses the write fails. The run follows ``model_cex`` in the runs of
+eco/, grade/ and derivative/ and joins ``make routing_tests``. It adds about 9,000 cycles to ``model_cex`` at 28
+bridges, most of them for its own reset and set-up.
+
+.. list-table:: ``msi_write_race``, hold of the downstream head (cycles) by the path change's offset from the write
+   :header-rows: 1
+
+   * - RTL
+     - ``BRIDGES``
+     - -10 to -2
+     - -1
+     - 0
+     - 1
+     - 2
+     - 3 to 10
+     - MSI ahead of the completion
+   * - before the mend
+     - 28
+     - 34
+     - 36
+     - 37
+     - 38
+     - 39
+     - 34
+     - offsets -10 to 2
+   * - after the mend
+     - 28
+     - 34
+     - 34
+     - 34
+     - 34
+     - 34
+     - 34
+     - offsets -10 to -2
+   * - before the mend
+     - 40
+     - 46
+     - 48
+     - 49
+     - 50
+     - 51
+     - 46
+     - offsets -10 to 2
+   * - after the mend
+     - 40
+     - 46
+     - 46
+     - 46
+     - 46
+     - 46
+     - 46
+     - offsets -10 to -2
+
+Before the mend the run failed on the release 1.1 copy::
+
+    BENCH FAIL 6392.500 ns cycle 7341: window hold 37 cycles, above BRIDGES + 8, with the path change 0 cycles after the write
+    BENCH FAIL 6521.667 ns cycle 7496: window hold 38 cycles, above BRIDGES + 8, with the path change 1 cycles after the write
+    BENCH FAIL 6651.667 ns cycle 7652: window hold 39 cycles, above BRIDGES + 8, with the path change 2 cycles after the write
+
+The derivative's copy failed at the same offsets with 49, 50 and 51 cycles, and ``make routing_tests`` failed
+``msi_write_race`` on the release 1.0 RTL with the lines above.
+
+The mend
+========
+
+``take_msi`` in ``config_engine`` also requires ``cfg_write_wait`` to be low, as decision 8 of the model-check
+document states. The MSI reservation, the hot-plug unit's acknowledge, the operation registers and ``idle_next`` are
+all formed from ``take_msi``, so they follow it without a change of their own. The host and register-access choices,
+``cfg_hold`` and the deferral of accesses (cases 5 to 7) are unchanged. The change stays on its line, so the line
+that the mutant proof ``eco_config_engine_646`` names (662 in the release 1.1 copy) does not move. An MSI that finds
+a write past the head starts in the first idle cycle after the write's release, when ``cfg_write_wait`` has fallen
+and a following write can only just issue, so back-to-back writes cannot keep it waiting. In one trial outside the
+bench, with 60 window writes sent back to back, the MSI left between two of their completions, 27 cycles after the
+path change was sampled.
+
+After the mend every run passed:
+
+.. list-table:: Runs on fresh copies with the mended RTL
+   :header-rows: 1
+
+   * - runs
+     - result
+     - wall time
+   * - ``msi_write_race`` alone, release 1.1 copy (28) and derivative copy (40)
+     - ``bench: 1 passed, 0 failed`` each
+     - 0.8 s and 0.9 s
+   * - the 12 runs of eco/design.json
+     - ``bench: 12 passed, 0 failed``
+     - 10.0 s
+   * - the 12 runs of grade/design.json, divider 13 and monitor limit 26
+     - ``bench: 12 passed, 0 failed``
+     - 8.9 s
+   * - the 12 runs of derivative/design.json
+     - ``bench: 12 passed, 0 failed``
+     - 12.2 s
+   * - the 12 runs of design.json on rtl/ (release 1.0 bench)
+     - ``bench: 12 passed, 0 failed``
+     - 7.6 s
+   * - ``make routing_tests``, seven runs on rtl/
+     - ``pass  msi_write_race`` and the six others
+     - 3.8 s
+
+``FIGURE window_hold_cycles`` stays 34 at 28 bridges and 46 at 40. ``msi_write_race`` prints no figure line of its
+own, so sign-off's ``window_hold_over_bridges`` does not see its holds and only the run's verdict judges them.
+
+Register-access hold with a full inject queue
+=============================================
+
+The model also found that a register-access hold passes ``BRIDGES + 8`` when the upstream head injects several
+slots before it reports ``held``. A copy of the bench with a probe on the engine (not kept) wrote a topology entry
+under the window run's downstream stream of posted writes, with the write swept over 20 start cycles, in three
+cases: the stream alone, the stream with a burst of seven reads to a lost path every ten writes (their URs fill the
+upstream queue), and four 64-dword device writes upstream (17 flits each). The hold is measured as the window run's
+``register_hold`` measures it.
+
+.. list-table:: Longest register-access hold of the downstream head (cycles)
+   :header-rows: 1
+
+   * - case
+     - 28 bridges
+     - 40 bridges
+     - cycles from the take to ``held_up``
+   * - stream alone
+     - 32
+     - 44
+     - 1
+   * - with seven URs in the upstream queue
+     - 39
+     - 51
+     - up to 8 (7 inject slots)
+   * - with 17-flit upstream writes
+     - 47
+     - 59
+     - up to 16
+
+From ``held_up`` to the answer the engine took 32 cycles at 28 bridges and 44 at 40 in every trial, so the part
+after both heads are held does not change. The interface specification (Register map) says that an access waits
+until both heads have stopped, and its Register port section sizes the watchdog for a wait behind a 4 KB TLP. The
+specification (Window array and recompute) gives an access that starts a walk a gap of ``BRIDGES + 5`` cycles, its
+drain counted from both heads held, and no bound for the wait before that. The ``BRIDGES + 8`` bound of the
+interface is stated for host configuration writes. The wait for the upstream head to end a TLP or its ready inject
+slots is therefore outside what the documents bound, and no test was added for it. Note that the window run's
+``register_hold`` and the case 6 test measure the register-access hold from the stall of the downstream stream,
+which includes that wait, and do so only with an idle upstream stream.
+
+Commands
+========
+
+From the checkout, with ``OUT`` a folder outside it and each copy in a folder of its own::
+
+    make eco_src ECO_DIR=$OUT/eco
+    make deriv_src DERIV_DIR=$OUT/derivative
+    make grade_src GRADE_DIR=$OUT/grade
+    make sim SIM_DIR=$OUT/eco_race SIM_RTL="<the copy's rtl files>" BENCH_FILES="<the copy's bench files>" \
+      BENCH_PLUSARGS="+test=msi_write_race"
+    make sim SIM_DIR=$OUT/eco_runs SIM_RTL=... BENCH_FILES=... BENCH_PLUSARGS="<every run of the copy's design.json>"
+    make sim SIM_DIR=$OUT/release_1.0
+    make routing_tests ROUTING_TEST_DIR=$OUT/routing_tests
+    make model_route_walk MODEL_BUILD=$OUT/model MODEL_SET="MSI_WHILE_UNHELD=0 INJECT_DEPTH=3"
+
+The RTL and bench files are those of the copy's design.json, in its order, with its build folder replaced by the
+copy's. The model run ended with ``configuration write hold longer than BRIDGES + 8 cycles`` in 14 s, as the
+model-check document gives it.
+
+Not run
+=======
+
+No layout was rebuilt. The mend changes ``config_engine`` in every release, so the final databases of releases 1.0,
+1.1, 2.0 and 3.0 and their DEF checksums will change when they are rebuilt. Synthesis, the equivalence checks, the
+sign-off command (its coverage, mutant and gate-level checks included), the reset X check, the mutant proofs and
+``make model`` with the default constants were not run. The model-check document's Results still say that this case
+has not been run in simulation, and the documents were not changed with this record.
