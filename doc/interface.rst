@@ -744,7 +744,9 @@ A bridge sends one MSI each time its interrupt condition rises, as a hot-plug ca
 is MSI enable and hot-plug interrupt enable set, with presence detect changed and its enable set or DLL state changed
 and its enable set. A path change that finds an enabled status bit still set therefore sends no new MSI. A request
 not yet sent stays one request, and the lowest bridge index is served first. The MSI waits while the upstream inject
-queue has no room for it beyond the entries kept for the downstream head, and is sent once there is.
+queue has no room for it beyond the entries kept for the downstream head, and is sent once there is. It also waits
+while a host configuration write is between the downstream head and its release, so that the write's hold stays
+within ``BRIDGES + 8`` cycles, and starts in the first idle cycle of the engine after that release.
 
 Register port
 =============

@@ -226,9 +226,10 @@ The models needed these decisions. The specification takes them as stated here.
    long enough for the last header to leave resolve (one cycle is not, case 7). With a five-cycle
    drain the register-access hold exceeds ``BRIDGES + 8`` when a two-flit MSI is leaving the
    upstream head (case 6).
-#. An MSI build starts only while ``cfg_write_wait`` is low and takes at most four cycles. With the
-   four-cycle build the check also passes without the first condition, because a build started in
-   the write's issue cycle ends before the write reaches the engine.
+#. An MSI build starts only while ``cfg_write_wait`` is low and takes at most four cycles. With a
+   two-entry upstream queue the check also passes without the first condition, because the write's
+   reservation leaves no room for the MSI's. The RTL's queue has eight entries, so
+   ``config_engine`` needs the condition (see Results).
 #. A configuration write that leaves its window unchanged is released without a walk. A write that
    changes it releases both heads in the cycle the last bridge is written, and the downstream head
    may issue in the cycle of ``cfg_release``.
@@ -325,9 +326,11 @@ later. With ``cfg_hold`` the second read waits at the head, and the take holds.
 With a three-entry upstream queue and no ``cfg_write_wait`` condition on the MSI start, a host
 window write issues and the engine starts an MSI four cycles later, one cycle before the write
 reaches it. The write is latched, read after the MSI's four states, and written a cycle later, so its
-hold passes the bound and would reach ``BRIDGES + 11`` cycles. ``config_engine`` starts an MSI
-without that condition, and its upstream queue has eight entries, so this hold applies to the RTL
-(decision 8 requires the condition). It has not been run in simulation.
+hold passes the bound and would reach ``BRIDGES + 11`` cycles. ``config_engine`` started an MSI
+without that condition, and its upstream queue has eight entries, so the hold applied to the RTL.
+In simulation the bench addition ``msi_write_race`` read holds of 39 cycles at 28 bridges and 51 at
+40. ``config_engine`` now starts an MSI only while ``cfg_write_wait`` is low, and the same run reads
+34 and 46 at every offset (runs/msi_write_hold.rst).
 
 With the condition and three entries, an MSI and two completions become ready behind two device
 writes just as a register access raises its hold. The upstream head then injects four slots before
