@@ -9,6 +9,11 @@ set ::flow_settings(rows) 566
 set ::flow_settings(down_buffer_x) 13.05
 set ::flow_settings(up_buffer_x) 273.05
 
+# global route
+# the second global route, after the route stage's repair, left 1 gcell on m7 one track over, near the die's centre.
+# m7 is under 20% used, and its adjustment of 0.10 (or 0.05, which rounds to the same capacity) held back that track
+set ::flow_settings(m7_adjustment) 0.00
+
 # eco stage, on the sign-off extraction of the routed layout
 # dn_rx_valid feeds the up buffers' input register and the 14 clock-gate enables of its write side through one
 # stem. padding that stem for the enables' hold margin, as the repair may where it can break setup, took the

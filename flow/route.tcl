@@ -68,7 +68,7 @@ set_global_routing_layer_adjustment M3 0.05
 set_global_routing_layer_adjustment M4 0.00
 set_global_routing_layer_adjustment M5 0.05
 set_global_routing_layer_adjustment M6 0.00
-set_global_routing_layer_adjustment M7 0.10
+set_global_routing_layer_adjustment M7 [flow_setting m7_adjustment 0.10]
 
 global_route -verbose
 estimate_parasitics -global_routing
