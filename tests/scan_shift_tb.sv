@@ -97,6 +97,7 @@ module scan_shift_tb;
   int capture_edge = -1;
   logic [15:0] applied [];
   bit [31:0] lfsr = 32'h1d87_2b41;
+  event memories_refill;
 
   function automatic void fail(string text);
     $display("SCAN SHIFT FAIL %s", text);
@@ -226,6 +227,16 @@ module scan_shift_tb;
     rst_n = 1'b1;
     rst_reg_n = 1'b1;
 
+    // flops power up unknown here, and while the chains still carry unknowns the shift writes unknown words
+    // into the memories, which silicon would not. a first pass of zeros makes every chain flop known, and the
+    // memories then take their known words again
+    scan_in = '0;
+    repeat (longest + margin) begin
+      @(posedge clk_scan);
+      @(negedge clk_scan);
+    end
+    -> memories_refill;
+
     applied = new[2 * (longest + margin) + 1];
     shift(longest + margin, "load");
 
@@ -253,24 +264,31 @@ module scan_shift_tb;
 endmodule
 
 // the memories start with known words, as they would in silicon, so that only the logic can
-// bring an unknown value into the capture. the fill writes the model's own variables once at time 0.
+// bring an unknown value into the capture. the fill writes the model's own variables at time 0 and again
+// after the first pass of the chains.
 module scan_ram_fill;
 
-  initial begin
+  task automatic fill();
     for (int word = 0; word < $size(fakeram7_256x32.mem); word++)
       fakeram7_256x32.mem[word] = 32'h9e37_79b9 * (word + 1);
     fakeram7_256x32.rd_out = '0;
-  end
+  endtask
+
+  initial fill();
+  always @(scan_shift_tb.memories_refill) fill();
 
 endmodule
 
 module scan_regfile_fill;
 
-  initial begin
+  task automatic fill();
     for (int word = 0; word < $size(fakeregfile_128x64.mem); word++)
       fakeregfile_128x64.mem[word] = {32'h85eb_ca6b * (word + 1), 32'hc2b2_ae35 * (word + 1)};
     fakeregfile_128x64.rdata_out = '0;
-  end
+  endtask
+
+  initial fill();
+  always @(scan_shift_tb.memories_refill) fill();
 
 endmodule
 
