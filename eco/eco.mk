@@ -121,11 +121,13 @@ $(ECO_PATCH_LAYOUT)/6_final.gds: $(ECO_PATCH_LAYOUT)/6_final.odb $(ECO_PATCH_LAY
 	  --black-box '$(BLACK_BOXES)' --output $@
 
 # release 1.1 laid out by the release flow from the patched copy, in its own folders, with the 1.0
-# period, settings, pins and outline
+# period, pins and outline and the 1.0 settings up to the eco stage
 ECO_LAYOUT ?= $(ECO_DIR)/layout
 ECO_VIEWS ?= $(ECO_DIR)/views
+ECO_SETTINGS = eco/flow.tcl
 ECO_FLOW_MAKE = $(MAKE) --no-print-directory SYNTH_SOURCE_DIR=$(ECO_SRC) SYNTH_DIR=$(ECO_LAYOUT) FLOW_RESULTS=$(ECO_LAYOUT) \
-  BUILD=$(ECO_LAYOUT) VIEWS=$(ECO_VIEWS) CONFIG=signoff/stirling_vse_eco.toml SIGNOFF_OUT=build/signoff/eco
+  BUILD=$(ECO_LAYOUT) VIEWS=$(ECO_VIEWS) CONFIG=signoff/stirling_vse_eco.toml SIGNOFF_OUT=build/signoff/eco \
+  FLOW_SETTINGS=$(ECO_SETTINGS)
 
 .PHONY: eco_place eco_gds eco_flow_check eco_early
 
