@@ -372,6 +372,10 @@ module CKINVDCx14_ASAP7_75t_R (input logic A, output logic Y);
   assign Y = ~A;
 endmodule
 
+module CKINVDCx14_ASAP7_75t_L (input logic A, output logic Y);
+  assign Y = ~A;
+endmodule
+
 module CKINVDCx16_ASAP7_75t_R (input logic A, output logic Y);
   assign Y = ~A;
 endmodule
@@ -867,6 +871,18 @@ module DLLx2_ASAP7_75t_L (input logic CLK, input logic D, output logic Q);
 endmodule
 
 module DLLx2_ASAP7_75t_SL (input logic CLK, input logic D, output logic Q);
+  always_latch
+    if (!CLK)
+      Q = D;
+endmodule
+
+module DLLx3_ASAP7_75t_R (input logic CLK, input logic D, output logic Q);
+  always_latch
+    if (!CLK)
+      Q = D;
+endmodule
+
+module DLLx3_ASAP7_75t_L (input logic CLK, input logic D, output logic Q);
   always_latch
     if (!CLK)
       Q = D;
