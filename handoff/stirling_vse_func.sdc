@@ -17,9 +17,9 @@ set vse $vse_instance
 # early and late arrival of each forwarded clock's rising edge at its pin, from the PLL output, and
 # of clk_reg at the register that the register port's budgets count from
 set vse_arrivals {
-  SS {298.98 352.56 268.52 316.23 112.19 131.83 107.55}
-  TT {236.44 277.99 211.61 248.79 80.49 94.36 77.63}
-  FF {200.07 234.78 179.07 210.31 62.90 73.26 61.23}
+  SS {299.95 351.72 248.60 293.85 112.60 131.49 106.61}
+  TT {238.77 279.36 197.41 233.35 81.57 95.13 77.26}
+  FF {203.31 237.15 168.37 198.42 63.59 73.93 60.50}
 }
 if {![dict exists $vse_arrivals $vse_corner]} {
   error "stirling_vse: vse_corner must be one of [dict keys $vse_arrivals]"

@@ -15,9 +15,9 @@ set vse $vse_instance
 
 # early and late arrival of clk_scan at the register that the tester's budgets count from
 set vse_arrivals {
-  SS {405.03 478.69}
-  TT {309.81 364.04}
-  FF {255.02 297.60}
+  SS {368.98 436.82}
+  TT {281.17 330.90}
+  FF {231.42 271.26}
 }
 if {![dict exists $vse_arrivals $vse_corner]} {
   error "stirling_vse: vse_corner must be one of [dict keys $vse_arrivals]"

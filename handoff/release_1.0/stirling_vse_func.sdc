@@ -17,9 +17,9 @@ set vse $vse_instance
 # early and late arrival of each forwarded clock's rising edge at its pin, from the PLL output, and
 # of clk_reg at the register that the register port's budgets count from
 set vse_arrivals {
-  SS {273.66 323.61 268.50 314.22 133.66 155.48 127.85}
-  TT {217.26 255.85 210.21 245.51 96.89 112.54 92.98}
-  FF {184.56 216.96 177.04 206.48 75.71 87.59 72.96}
+  SS {284.29 336.42 273.34 320.68 106.49 125.69 101.50}
+  TT {227.26 267.89 215.94 252.69 77.02 90.67 73.64}
+  FF {194.17 228.84 183.16 214.13 60.38 70.76 58.04}
 }
 if {![dict exists $vse_arrivals $vse_corner]} {
   error "stirling_vse: vse_corner must be one of [dict keys $vse_arrivals]"

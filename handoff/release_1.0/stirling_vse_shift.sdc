@@ -15,9 +15,9 @@ set vse $vse_instance
 
 # early and late arrival of clk_scan at the register that the tester's budgets count from
 set vse_arrivals {
-  SS {344.93 407.66}
-  TT {275.02 321.00}
-  FF {233.85 272.04}
+  SS {336.66 399.75}
+  TT {268.27 316.23}
+  FF {228.16 269.26}
 }
 if {![dict exists $vse_arrivals $vse_corner]} {
   error "stirling_vse: vse_corner must be one of [dict keys $vse_arrivals]"

@@ -17,9 +17,9 @@ set vse $vse_instance
 # early and late arrival of each forwarded clock's rising edge at its pin, from the PLL output, and
 # of clk_reg at the register that the register port's budgets count from
 set vse_arrivals {
-  SS {263.95 306.06 266.10 312.24 110.49 130.02 105.24}
-  TT {209.40 242.54 208.76 244.43 79.73 93.38 76.20}
-  FF {177.63 205.36 175.88 205.39 62.50 72.87 60.22}
+  SS {251.01 295.40 274.49 321.94 113.03 132.98 107.24}
+  TT {206.62 242.88 215.94 253.12 81.78 95.88 77.82}
+  FF {181.42 212.55 182.51 213.19 64.09 75.10 61.55}
 }
 if {![dict exists $vse_arrivals $vse_corner]} {
   error "stirling_vse: vse_corner must be one of [dict keys $vse_arrivals]"

@@ -15,9 +15,9 @@ set vse $vse_instance
 
 # early and late arrival of clk_scan at the register that the tester's budgets count from
 set vse_arrivals {
-  SS {352.67 419.34}
-  TT {279.99 330.28}
-  FF {237.42 279.66}
+  SS {358.96 420.39}
+  TT {275.54 326.80}
+  FF {230.03 270.65}
 }
 if {![dict exists $vse_arrivals $vse_corner]} {
   error "stirling_vse: vse_corner must be one of [dict keys $vse_arrivals]"

@@ -17,9 +17,9 @@ set vse $vse_instance
 # early and late arrival of each forwarded clock's rising edge at its pin, from the PLL output, and
 # of clk_reg at the register that the register port's budgets count from
 set vse_arrivals {
-  SS {289.27 335.09 286.61 331.96 109.66 128.88 107.06}
-  TT {240.20 277.83 232.40 268.92 78.86 92.32 77.43}
-  FF {214.27 247.65 203.84 235.86 61.61 71.93 61.12}
+  SS {276.23 322.08 260.11 304.94 107.09 125.78 104.17}
+  TT {230.66 268.71 213.71 250.24 76.79 90.14 74.97}
+  FF {206.91 240.84 189.59 222.13 59.75 69.76 58.62}
 }
 if {![dict exists $vse_arrivals $vse_corner]} {
   error "stirling_vse: vse_corner must be one of [dict keys $vse_arrivals]"

@@ -15,9 +15,9 @@ set vse $vse_instance
 
 # early and late arrival of clk_scan at the register that the tester's budgets count from
 set vse_arrivals {
-  SS {403.86 472.80}
-  TT {312.44 364.79}
-  FF {263.36 305.63}
+  SS {397.11 469.58}
+  TT {310.42 362.08}
+  FF {260.20 305.58}
 }
 if {![dict exists $vse_arrivals $vse_corner]} {
   error "stirling_vse: vse_corner must be one of [dict keys $vse_arrivals]"
