@@ -243,4 +243,7 @@ Not run
 =======
 
 No clean-clone ``make signoff`` and no run of the sign-off command with the release bars were made on the new
-layouts. The mutant proofs and ``make model`` with the default constants were not run on the mended RTL.
+layouts; the sign-off command ran once on each with ``--record`` in the checkout (the README gives the verdicts).
+On the mended RTL ``make mutant_proofs`` (3 of 3), ``make eco_mutant_proofs`` (5 of 5) and ``make
+deriv_mutant_proofs`` (3 of 3) passed, and ``make model`` passed with its default constants (tlp_ordering 6,448,086
+states in 116 s, route_walk 8,558,104 states in 83 s).

@@ -417,6 +417,94 @@ something.
      - 0
      - 314.28 x 157.14
      - register access stream
+   * - 1.0 after the MSI mend, release 1.0
+     - 479bc01
+     - 28
+     - GDS
+     - +11.1 (flow)
+     - 0
+     - +10.1 (FF, flow)
+     - 0
+     - 0
+     - 282.42 x 141.21
+     - MSI write hold
+   * - 1.1 after the MSI mend
+     - 1.1 copy of 479bc01
+     - 28
+     - GDS
+     - +12.0 (flow)
+     - 0
+     - +9.0 (FF, flow)
+     - 0
+     - 0
+     - 282.42 x 141.21
+     - MSI write hold
+   * - 1.1 with eco/flow.tcl, 35 ps setup margin, release 1.1
+     - 1.1 copy of 479bc01
+     - 28
+     - GDS
+     - +21.9 (flow)
+     - 0
+     - +2.5 (FF, flow)
+     - 0
+     - 0
+     - 282.42 x 141.21
+     - MSI write hold
+   * - grade after the MSI mend
+     - grade copy of 479bc01
+     - 28
+     - global route
+     - +8.1 (global route)
+     - 0
+     - +10.4 (FF, global route)
+     - 2 gcells
+     - 
+     - 282.42 x 141.21
+     - MSI write hold
+   * - grade with M7 unadjusted
+     - grade copy of 479bc01
+     - 28
+     - GDS
+     - -7.1 (flow, sign-off extraction)
+     - -0.078
+     - +7.3 (FF, flow)
+     - 0
+     - 0
+     - 282.42 x 141.21
+     - MSI write hold
+   * - grade with the hold repair keeping setup, release 2.0
+     - grade copy of 479bc01
+     - 28
+     - GDS
+     - +1.9 (flow, sign-off extraction)
+     - 0
+     - +2.1 (FF, flow)
+     - 0
+     - 0
+     - 282.42 x 141.21
+     - MSI write hold
+   * - derivative after the MSI mend
+     - derivative copy of 479bc01
+     - 40
+     - global route
+     - +7.2 (global route)
+     - 0
+     - +12.4 (FF, global route)
+     - 1 gcell
+     - 
+     - 314.28 x 157.14
+     - MSI write hold
+   * - derivative with M7 unadjusted, release 3.0
+     - derivative copy of 479bc01
+     - 40
+     - GDS
+     - +6.2 (flow, sign-off extraction)
+     - 0
+     - +8.2 (FF, flow)
+     - 0
+     - 0
+     - 314.28 x 157.14
+     - MSI write hold
 
 The release run rebuilt the layout of the fourth sign-off run exactly (final DEF checksum 645bdeb53611), so its flow
 figures are those of that row. The run with fixed pins rebuilt it again from the floorplan, equal but for the status
@@ -434,12 +522,18 @@ The derivative's rows are layouts of the release 1.1 RTL at ``BRIDGES`` 40 (RTL 
 833.3 ps in its own outline. Run C's layout is the one that derivative/flow.tcl built at commit 703a3cd (final DEF
 checksum df415e856bac).
 
-The eight rows before the last six are the runs after the mend of the two routing faults (runs/routing_faults.rst),
+The eight rows before the last fourteen are the runs after the mend of the two routing faults (runs/routing_faults.rst),
 whose layouts had the final DEF checksums 753f1e09693d (1.0), d88306f11c53 (1.1), 5ede8ae38502 (2.0) and
 c4c7921dd886 (3.0).
 
-The last six rows are the runs after the mend of the register-access wait (runs/register_access_stream.rst). The
-layouts of the four releases that the tree builds are theirs: final DEF checksums c3e5c253df57 (1.0),
+The six rows before the last eight are the runs after the mend of the register-access wait
+(runs/register_access_stream.rst). Their release layouts had the final DEF checksums c3e5c253df57 (1.0),
 14ea50d8b41a (1.1), 080625302fdb (2.0) and 5de9b43dd320 (3.0). The 1.1 run with the constraints read after the
-wires was stopped after its ECO route and is not built by the tree. The sign-off figures of the four layouts are in
+wires was stopped after its ECO route.
+
+The last eight rows are the runs after the MSI mend (runs/msi_write_hold.rst). The global-route figures of the
+grade's and the derivative's first runs were read from a repeat of the route stage with M7 at 0.05, which rounds to
+the same capacity and gave the same overflow. Between the last two 1.1 rows, eco/flow.tcl was run with setup margins of
+5 and 25 ps (the run record gives their results); neither layout is built by the tree. The layouts of the four releases that the tree builds are theirs: final DEF checksums
+a06c1aec6c43 (1.0), 01d2c82bed40 (1.1), 12403b70949b (2.0) and 1b02120fa9a8 (3.0). Their sign-off figures are in
 runs/signoff.csv.
