@@ -688,9 +688,9 @@ need it.
 A host configuration write holds both heads while it is served, whether or not it changes a window. The hold, from
 the cycle after the write leaves the downstream head until that head may issue again, lasts at most ``BRIDGES + 8``
 cycles (the specification plans ``BRIDGES + 6``). A host configuration read holds the downstream head for 7 cycles,
-until the engine has finished it, which is within the same bound. A TLP that enters right behind the write is
-delayed by the hold, which is how the testbench measures it at the ports. Every TLP is routed either entirely before
-the walk or entirely after it.
+or up to 12 when a hot-plug MSI starts in the engine ahead of it, until the engine has finished it, which is within
+the same bound. A TLP that enters right behind the write is delayed by the hold, which is how the testbench measures
+it at the ports. Every TLP is routed either entirely before the walk or entirely after it.
 
 Hot-plug
 ========

@@ -183,7 +183,9 @@ until the head may issue again.
 
 The two cycles of margin allow one more register on the engine's path and one in the release. Register-port accesses
 to the engine use the same hold, and wait two more cycles after both heads are held so that the last header issued
-has passed resolve. An access that starts a walk leaves a gap of ``BRIDGES + 5`` cycles in each stream.
+has passed resolve. An access that starts a walk leaves a gap of ``BRIDGES + 5`` cycles in each stream from the
+cycle in which both heads are held; a head that stops first also waits for the other head to end its TLP or its
+ready inject slots.
 
 ID translation
 ==============

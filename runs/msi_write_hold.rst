@@ -161,12 +161,13 @@ upstream queue), and four 64-dword device writes upstream (17 flits each). The h
 From ``held_up`` to the answer the engine took 32 cycles at 28 bridges and 44 at 40 in every trial, so the part
 after both heads are held does not change. The interface specification (Register map) says that an access waits
 until both heads have stopped, and its Register port section sizes the watchdog for a wait behind a 4 KB TLP. The
-specification (Window array and recompute) gives an access that starts a walk a gap of ``BRIDGES + 5`` cycles, its
-drain counted from both heads held, and no bound for the wait before that. The ``BRIDGES + 8`` bound of the
-interface is stated for host configuration writes. The wait for the upstream head to end a TLP or its ready inject
-slots is therefore outside what the documents bound, and no test was added for it. Note that the window run's
-``register_hold`` and the case 6 test measure the register-access hold from the stall of the downstream stream,
-which includes that wait, and do so only with an idle upstream stream.
+specification (Window array and recompute) gives an access that starts a walk a gap of ``BRIDGES + 5`` cycles in
+each stream from the cycle in which both heads are held, and says that a head that stops first also waits for the
+other head to end its TLP or its ready inject slots; it gives that wait no figure, and the requirements bound no gap
+of a register-port access. The ``BRIDGES + 8`` bound of the interface is stated for host configuration writes. No
+test was added for the wait. Note that the window run's ``register_hold`` and the case 6 test measure the
+register-access hold from the stall of the downstream stream, which includes that wait, and do so only with an idle
+upstream stream.
 
 Commands
 ========
