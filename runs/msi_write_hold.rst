@@ -240,11 +240,52 @@ The final DEF checksums (sha1, first 12 digits) of the new layouts are a06c1aec6
 (and, for 1.0, the 8 edited views that the acceptance must refuse), the reset X check, the scan shift check and both
 equivalence proofs passed in the checkout.
 
+Sign-off runs with ``--record``
+================================
+
+The layouts were built again from an empty build folder at commit 81b8a5e and gave the same final DEFs. The sign-off
+command then ran once on each with ``--record``, one run at a time in the checkout, and wrote runs/signoff.csv.
+Excerpts of the four reports (the verdict, the worst setup and hold endpoints and the drop of the two main nets):
+
+::
+
+    release 1.0, final DEF a06c1aec6c43, 8 jobs
+    SIGNOFF PASS stirling_vse: 29 passed; not applicable: frozen, antenna, levels, faults, record
+      setup/func/SS: 0.021529 ns (at least 0), u_csr.mon_count_q[1]$_SDFFE_PP0P_/QN to u_csr.mon_distance_q[15]$_SDFFE_PP0P_/D
+      hold/func/FF: 0.011283 ns (at least 0), u_up_buffer.side[59][3]$_DFFE_PP_/QN to u_up_buffer.in_path[0]$_DFF_P_/SI
+      hold/shift/SS: 0.024636 ns (at least 0), u_csr.rdata_q[0]$_SDFFE_PP0P_/QN to u_reg_port.rdata_q[0]$_SDFFE_PP0P_/D
+      drop/VDD: 1.4196 % (at most 2), 9.94 mV at u_up_buffer.u_sram_low.u_macro (271.096, 19.104)
+      drop/VSS: 1.7126 % (at most 2), 12 mV at clk_sram_11_driver (5.616, 34.02)
+
+    release 1.1, final DEF 01d2c82bed40, 8 jobs
+    SIGNOFF PASS stirling_vse_eco: 30 passed; not applicable: antenna, levels, faults, record
+      setup/func/SS: 0.024249 ns (at least 0), up_rx_data[26] to u_dn_buffer.in_nonposted$_DFF_P_/D
+      hold/func/FF: 0.00972 ns (at least 0), u_down_pipe.s6_data[102]$_DFF_P_/QN to u_down_pipe.tx_data[102]$_DFF_P_/D
+      hold/shift/SS: 0.031247 ns (at least 0), reg_addr[8] to u_reg_port.addr_q[8]$_DFFE_PP_/D
+      drop/VDD: 1.419 % (at most 2), 9.93 mV at u_up_buffer.u_sram_low.u_macro (271.096, 19.104)
+      drop/VSS: 1.7763 % (at most 2), 12.4 mV at clk_sram_11_driver (5.616, 34.02)
+
+    release 2.0, final DEF 12403b70949b, 8 jobs
+    SIGNOFF PASS stirling_vse_1300: 30 passed; not applicable: antenna, levels, faults, record
+      setup/func/SS: 0.034618 ns (at least 0), u_window_array.u_walk.w1_bridge[0]$_DFFE_PP_/QN to u_window_array.u_walk.w2_prog[74]$_DFFE_PP_/D
+      hold/func/FF: 0.003095 ns (at least 0), u_dn_buffer.in_data[106]$_DFF_P_/QN to u_dn_buffer.u_sram_high.u_macro/wdata_in[42]
+      hold/shift/SS: 0.026167 ns (at least 0), reg_addr[14] to u_reg_port.addr_q[14]$_DFFE_PP_/D
+      drop/VDD: 1.5216 % (at most 2), 10.7 mV at clk_sram_0_driver (276.912, 33.75)
+      drop/VSS: 1.2749 % (at most 2), 8.92 mV at clk_sram_11_driver (11.448, 34.02)
+
+    release 3.0, final DEF 1b02120fa9a8, 6 jobs
+    SIGNOFF PASS stirling_vse_40: 29 passed; not applicable: frozen, antenna, levels, faults, record
+      setup/func/SS: 0.020356 ns (at least 0), up_rx_data[28] to u_dn_buffer.in_cfg$_DFF_P_/D
+      hold/func/FF: 0.008231 ns (at least 0), u_dn_inject.entry_flit1[4][2]$_DFFE_PP_/QN to u_up_buffer.in_data[51]$_DFF_P_/SI
+      hold/shift/SS: 0.008144 ns (at least 0), reg_wdata[31] to u_reg_port.wdata_q[31]$_DFFE_PP_/D
+      drop/VDD: 1.193 % (at most 2), 8.35 mV at clk_sram_1_driver (271.458, 33.75)
+      drop/VSS: 1.4477 % (at most 2), 10.1 mV at clk_sram_11_driver (11.448, 34.02)
+
 Not run
 =======
 
 No clean-clone ``make signoff`` and no run of the sign-off command with the release bars were made on the new
-layouts; the sign-off command ran once on each with ``--record`` in the checkout (the README gives the verdicts).
+layouts; the sign-off command ran once on each with ``--record`` in the checkout (above).
 On the mended RTL ``make mutant_proofs`` (3 of 3), ``make eco_mutant_proofs`` (5 of 5) and ``make
 deriv_mutant_proofs`` (3 of 3) passed, and ``make model`` passed with its default constants (tlp_ordering 6,448,086
 states in 116 s, route_walk 8,558,104 states in 83 s).
