@@ -848,9 +848,11 @@ ECO from about 1,400 new cells to about 700. The pipelines' decisions on the pat
 events are kept as nets, and Link Disable gates behind them, so that the ECO adds a few gates behind the released
 logic instead of rebuilding its deep decision cones, whose copies missed setup by about 100 ps on the ECO layout. No new crossing and no new port is made.
 
-The release flow lays out the patched copy with release 1.0's settings and pin table. The outline, the pins and the
-pin order are held to the 1.0 layout by the release's own sign-off configuration. Every own check of release 1.0
-runs on the 1.1 layout, and the hand-off views and chain lists are written from it. The patched testbench runs on
+The release flow lays out the patched copy with release 1.0's pin table and with release 1.0's settings up to the
+ECO stage. The ECO stage has settings of its own (eco/flow.tcl): it reads the constraints after the routed wires,
+repairs setup to a 35 ps margin, and keeps setup in its hold repair. The outline, the pins and the pin order are
+held to the 1.0 layout by the release's own sign-off configuration. Every own check of release 1.0 runs on the 1.1
+layout, and the hand-off views and chain lists are written from it. The patched testbench runs on
 the patched RTL and on the final netlist. The placed netlist is proved equal to the patched RTL, and the routed
 netlist equal to the placed one.
 
@@ -877,7 +879,7 @@ the patch in ``eco/``) at ``BRIDGES`` 28, unchanged, and the grade is reached by
 placement, the clock tree, threshold voltages and the power grid). A path that cannot be closed without an RTL change
 is reported with its paths and not changed. The grade is signed off as ``stirling_vse_1300`` with separate locked
 limits, and its flow settings and build folder are separate from those of the releases, so the release 1.0 and 1.1
-builds still give their final databases (DEF checksums c3e5c253df57 and 14ea50d8b41a).
+builds still give their final databases (DEF checksums a06c1aec6c43 and 01d2c82bed40).
 
 The interface specification holds for the grade as written. Its figures in block clock cycles are unchanged, and
 those in time only shorten. The register port's watchdog of 64 ``clk_reg`` cycles (320 ns) still outlasts the longest
@@ -1299,7 +1301,7 @@ gives it a separate slot. The main design stays at 28 bridges. The derivative's 
 off as ``stirling_vse_40`` with separate locked limits. Its copy (build/derivative/src), layout
 (build/derivative/layout), make rules (derivative/derivative.mk) and flow settings (derivative/flow.tcl) are its own,
 so that the builds of releases 1.0, 1.1 and 2.0 give the same final databases as without it (DEF checksums
-c3e5c253df57, 14ea50d8b41a and 080625302fdb).
+a06c1aec6c43, 01d2c82bed40 and 12403b70949b).
 
 Every target of release 1.0 holds unchanged: setup at SS with 5% OCV and 25 ps of uncertainty, hold at SS and FF with
 8 ps, the stream and path-loss budgets from ``clk_west`` and ``clk_east`` at the pin and the register port's 2.25 ns,
@@ -1738,20 +1740,24 @@ generated for it.
 Layout results
 --------------
 
-No path class needed an RTL change. After the tree step's repair the placed design met setup by 18.8 ps, and on
-the final layout the four expected classes stand at +32 to +42 ps on sign-off's extraction with the flow's
-constraints (runs/derivative_40.rst). Three settings of the derivative's own close it:
+No path class needed an RTL change. After the tree step's repair the placed design met setup by 21.5 ps. On the
+final layout, with the flow's constraints on sign-off's extraction, the worst endpoint is a west input into the down
+buffer's input register (+6.2 ps), and none of the four expected classes is among the five worst endpoints, which
+end at +25.0 ps. Four settings of the derivative's own close it:
 
 - The ECO stage's hold repair keeps setup (``hold_keeps_setup``). Free to break setup, it padded the stem that
   carries ``dn_rx_valid`` to the up buffers' input register and to the clock-gate enables of their write side,
   and left the register 8.7 ps short.
-- The block clock's buffers and inverters take SLVT in the ECO stage (``clock_slvt``, 1,193 cells). The larger
-  die's branches and the extra registers put the tree about 35 ps behind release 1.0's, at 399.0 ps with the late
-  derate, and the swap brings the latest arrival to 349.2 ps.
+- The block clock's buffers and inverters take SLVT in the ECO stage (``clock_slvt``, 874 cells). Without the swap,
+  the larger die's branches and the extra registers put the tree at 399.0 ps with the late derate (measured on an
+  earlier layout, not on this one). With the swap the latest arrival is 338.9 ps.
 - The ECO stage reads its constraints after the routed wires (``eco_reference_on_wires``), so that each port budget
   counts from the reference pin at the mean clock arrival that sign-off chooses on the wires. Chosen on cell delays
   alone, the pin of ``clk_scan`` lay 21 ps away, and the register port's inputs left the repair 16.2 ps short of
   hold in shift mode at SS (runs/register_access_stream.rst).
+- The second global route, after the route stage's repair, takes M7 without the flow's capacity adjustment of 0.10
+  (``m7_adjustment``). With it, the route left one gcell on M7 one track over near the die's centre, although M7 is
+  under 20% used.
 
 .. list-table::
    :header-rows: 1
@@ -1762,32 +1768,33 @@ constraints (runs/derivative_40.rst). Three settings of the derivative's own clo
      - release 3.0
    * - setup at SS / TT / FF (ps)
      - at least 0
-     - +30.1 / +162.3 / +208.1
+     - +20.4 / +151.3 / +215.3
    * - hold at SS / TT / FF (ps)
      - at least 0
-     - +36.5 / +23.9 / +10.4 (shift mode +15.2 / +20.5 / +10.4)
+     - +37.2 / +23.2 / +8.2 (shift mode +8.1 / +19.0 / +8.2)
    * - insertion from the PLL output, late derate (ps)
      - at most 380
-     - 349.2
+     - 338.9
    * - port skew (ps)
      - at most 41.7
-     - 37.6
+     - 26.1
    * - IR drop VDD / VSS / VDD_PLL / VSS_PLL
      - 2%, planned 1.8%
-     - 1.16% / 1.39% / 0.19% / 0.23%
+     - 1.19% / 1.45% / 0.19% / 0.23%
    * - SLVT share
      - at most 32%
-     - 0.9%
+     - 0.7%
    * - power with the workload (mW)
      -
-     - 201.8
+     - 199.6
    * - utilization after placement and repair
      -
-     - 72.2%
+     - 72.0%
 
-The insertion and SLVT figures are those of the derivative's own checks, and the others those of its sign-off run
-with ``--record`` (``SIGNOFF PASS``), on the layout that the tree builds from commit e6f4296 on (final DEF checksum
-5de9b43dd320).
+The insertion, SLVT and utilization figures come from the derivative's own checks and layout reports, and the others
+from its sign-off run with ``--record`` (``SIGNOFF PASS``), on the layout that the tree builds from commit a0836a0
+on (final DEF checksum 1b02120fa9a8). The utilization is that of the ECO stage's last placement. With the flow's
+constraints on sign-off's extraction the same layout reads +6.2 ps of setup and +8.2 ps of hold.
 
 Resources
 ---------
