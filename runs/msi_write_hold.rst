@@ -284,8 +284,10 @@ Excerpts of the four reports (the verdict, the worst setup and hold endpoints an
 Not run
 =======
 
-No clean-clone ``make signoff`` and no run of the sign-off command with the release bars were made on the new
-layouts; the sign-off command ran once on each with ``--record`` in the checkout (above).
-On the mended RTL ``make mutant_proofs`` (3 of 3), ``make eco_mutant_proofs`` (5 of 5) and ``make
-deriv_mutant_proofs`` (3 of 3) passed, and ``make model`` passed with its default constants (tlp_ordering 6,448,086
-states in 116 s, route_walk 8,558,104 states in 83 s).
+No clean-clone ``make signoff`` was made on the new layouts. In the checkout the sign-off command ran once on each
+with ``--record`` (above), and then with the release bars on releases 1.0
+(``SIGNOFF PASS stirling_vse: 30 passed``), 1.1 (``SIGNOFF PASS stirling_vse_eco: 31 passed``) and 2.0
+(``SIGNOFF PASS stirling_vse_1300: 31 passed``); the derivative's run with the release bars was not made. On the
+mended RTL ``make mutant_proofs`` (3 of 3), ``make eco_mutant_proofs`` (5 of 5) and ``make deriv_mutant_proofs`` (3
+of 3) passed, and ``make model`` passed with its default constants (tlp_ordering 6,448,086 states in 116 s,
+route_walk 8,558,104 states in 83 s).

@@ -21,16 +21,17 @@ hatched, and the signal pins as ticks coloured by port group. doc/images/layout_
 
 **Not signed off.** The requirements sign the design off on one `make signoff` from a clean checkout that rebuilds
 every level to GDS and gives `SIGNOFF PASS` at every level with the project's own scripts passing. No such run was
-made on the current layouts, and no run with the release bars (`--release`). The sign-off command was run once on
-each release's current layout in the project's checkout with `--record`, which writes the run's figures to
-runs/signoff.csv instead of comparing them, so its record check reads not applicable.
+made on the current layouts. In the project's checkout the sign-off command was run on each release's current layout
+with `--record`, which writes the run's figures to runs/signoff.csv instead of comparing them, and then on releases
+1.0, 1.1 and 2.0 with the release bars (`--release`), which compare them with that record. The derivative's run with
+the release bars was not made on its layout; it takes about an hour on its own.
 
-| release | configuration | final DEF (sha1) | run with `--record` in the checkout |
-|---|---|---|---|
-| 1.0 | signoff/stirling_vse.toml | a06c1aec6c43 | `SIGNOFF PASS stirling_vse: 29 passed` (not applicable: frozen, antenna, levels, faults, record) |
-| 1.1 | signoff/stirling_vse_eco.toml | 01d2c82bed40 | `SIGNOFF PASS stirling_vse_eco: 30 passed` (not applicable: antenna, levels, faults, record) |
-| 2.0 | signoff/stirling_vse_1300.toml | 12403b70949b | `SIGNOFF PASS stirling_vse_1300: 30 passed` (not applicable: antenna, levels, faults, record) |
-| 3.0 | signoff/stirling_vse_40.toml | 1b02120fa9a8 | `SIGNOFF PASS stirling_vse_40: 29 passed` (not applicable: frozen, antenna, levels, faults, record) |
+| release | configuration | final DEF (sha1) | run with `--record` in the checkout | run with `--release` in the checkout |
+|---|---|---|---|---|
+| 1.0 | signoff/stirling_vse.toml | a06c1aec6c43 | `SIGNOFF PASS stirling_vse: 29 passed` (not applicable: frozen, antenna, levels, faults, record) | `SIGNOFF PASS stirling_vse: 30 passed` (not applicable: frozen, antenna, levels, faults) |
+| 1.1 | signoff/stirling_vse_eco.toml | 01d2c82bed40 | `SIGNOFF PASS stirling_vse_eco: 30 passed` (not applicable: antenna, levels, faults, record) | `SIGNOFF PASS stirling_vse_eco: 31 passed` (not applicable: antenna, levels, faults) |
+| 2.0 | signoff/stirling_vse_1300.toml | 12403b70949b | `SIGNOFF PASS stirling_vse_1300: 30 passed` (not applicable: antenna, levels, faults, record) | `SIGNOFF PASS stirling_vse_1300: 31 passed` (not applicable: antenna, levels, faults) |
+| 3.0 | signoff/stirling_vse_40.toml | 1b02120fa9a8 | `SIGNOFF PASS stirling_vse_40: 29 passed` (not applicable: frozen, antenna, levels, faults, record) | not run |
 
 The layouts are those that the tree builds from commit a0836a0 on, with the RTL of the MSI mend below. The own checks
 of each release (flow, floorplan, insertion, port timing, keep-out, SLVT share on the final layout, abstract pins,
@@ -161,9 +162,9 @@ tree and the ECO stage's constraints read after the wires, its views and their a
 
 Open or thin:
 - Sign-off as the requirements define it, one `make signoff` from a clean checkout with `SIGNOFF PASS` at every
-  level, was not run on these layouts, and neither was a run with the release bars (`--release`). The verdicts above
-  come from runs with `--record` in the project's checkout, one at a time (1.0 took 28 minutes at eight jobs). The
-  clean-clone `make ci` of commit 81b8a5e runs sign-off's function checks and early runs only.
+  level, was not run on these layouts. The verdicts above come from runs in the project's checkout, one at a time
+  (1.0 took 28 minutes at eight jobs); release 3.0 has no run with the release bars. The clean-clone `make ci` of
+  commit 81b8a5e runs sign-off's function checks and early runs only.
 - The released testbench is locked, so the mutant draw of release 1.0 keeps the survivor config_engine.sv:228
   (`'!host_after_acc' stuck at 1`) that `arrival_order` in the bench additions kills at 28 and 40 bridges, and its
   coverage of 1.0 is 97.3% of lines and 94.1% of branches. It does not run `msi_write_race` either.
